@@ -1,0 +1,207 @@
+.. ---------------------------------------------------------------------------
+.. interface.rst  Ports, registers and transfer rules
+.. ---------------------------------------------------------------------------
+
+=========================
+Rangiora-PRX interface
+=========================
+
+1 Top ports
+===========
+
+The ports of ``prx_top`` are listed by interface in the following table.
+Budgets count from the mean clock arrival at the port registers.
+
+==================  =====  ======  ========  ========  ===================================
+Port                Dir    Width   Edge      Clock     Budget and use
+==================  =====  ======  ========  ========  ===================================
+``clk_a``           in     1       north     (clock)   133.12 MHz, protocol A
+``clk_b``           in     1       north     (clock)   96 MHz, protocol B
+``pclk``            in     1       north     (clock)   25 MHz APB clock
+``scan_clk``        in     1       north     (clock)   25 MHz, shift only
+``core_clk_out``    out    1       north     core      forwarded core clock
+``core_rst_n``      in     1       north     async     core, clk_a and clk_b reset, low active
+``presetn``         in     1       north     async     APB reset, low active
+``afe_data``        in     1548    south     core      input 3.5 ns
+``afe_convert``     out    1       south     core      output 3.1 ns
+``res_data``        out    32      north     core      output 3.1 ns
+``res_valid``       out    1       north     core      output 3.1 ns
+``res_last``        out    1       north     core      output 3.1 ns
+``res_ready``       in     1       north     core      input 3.1 ns
+``paddr``           in     12      north     pclk      input 20 ns
+``psel``            in     1       north     pclk      input 20 ns
+``penable``         in     1       north     pclk      input 20 ns
+``pwrite``          in     1       north     pclk      input 20 ns
+``pwdata``          in     32      north     pclk      input 20 ns
+``prdata``          out    32      north     pclk      output 20 ns
+``pready``          out    1       north     pclk      output 20 ns
+``pslverr``         out    1       north     pclk      output 20 ns
+``irq``             out    1       north     pclk      output 20 ns, level
+``line_sync``       in     1       north     async     display line sync, rising edge
+``test_mode``       in     1       north     static    1 in scan modes
+``scan_en``         in     1       north     scan_clk  1 while shifting
+``scan_in``         in     8      north     scan_clk  chain inputs
+``scan_out``        out    8      north     scan_clk  chain outputs
+==================  =====  ======  ========  ========  ===================================
+
+1.1 AFE sample bus
+------------------
+
+Electrode e (0 to 128) occupies ``afe_data[12e+11:12e]``, two's complement.
+``afe_convert`` is high for one core cycle at the start of each prime and
+sample period (specification, section 3.1). The AFE presents the words of
+that conversion before the capture edge that starts the next period, 256
+core cycles after the strobe, within the input budget of 3.5 ns, and holds
+them until after that edge.
+A strobe that is not followed by a capture (the conversion in flight at a
+STOP or SWITCH) is discarded by the block.
+
+The AFE pins lie on the south edge in electrode order from west to east.
+Bit b of electrode e has the pin position given in the following table,
+where p is the partition and x0 the west edge of that partition's pin row.
+
+=============================  ==================================================
+Electrode                      Position
+=============================  ==================================================
+e = 32p + k, k = 1 to 31       under partition p, x = x0 + (12(k-1) + b + 0.5) pitch
+e = 0                          under partition 0, west of electrode 1
+e = 32p, p = 1 to 3            channel between partitions p-1 and p, bit order west to east
+e = 128                        under partition 3, east of electrode 127
+=============================  ==================================================
+
+The exact pin coordinates are written by the floorplan script to
+``runs/afe_pin_order.csv`` (electrode, bit, x in um).
+
+1.2 Result stream
+-----------------
+
+A word is transferred on a rising edge of core at which ``res_valid`` and
+``res_ready`` are both 1. Once raised, ``res_valid`` stays high and
+``res_data`` and ``res_last`` stay unchanged until the word is transferred.
+A symbol is 1,024 words, and ``res_last`` is 1 on the last. ``res_ready`` may
+change in any cycle, and the stream waits for it without limit until the
+next dump, which then overruns (specification, section 3.4).
+
+2 Partition ports
+=================
+
+The ports of ``prx_part`` are listed in the following table. Flags are
+registered by the partition at edge -1 of the period (specification,
+section 4.1).
+
+=====================  =====  =====  =======  ===============================================
+Port                   Dir    Width  Edge     Use
+=====================  =====  =====  =======  ===============================================
+``clk``                in     1      north    gated core clock
+``rst_n``              in     1      north    core reset from the top's synchronizer
+``afe_data``           in     396    south    words 0 to 32, word 0 at the west end
+``cm_psum``            out    18     north    partial sum, valid from edge 2
+``bc_valid``           in     1      north    broadcast word strobe
+``bc_addr``            in     5      north    0 to 15 taps, 16 + 2i cosine and 17 + 2i sine of tone i
+``bc_data``            in     16     north    tap or NCO value (NCO values sign-extended)
+``ctl_sample``         in     1      north    period start, one cycle
+``ctl_flush``          in     1      north    with ``ctl_sample``, a flush period
+``ctl_sym_first``      in     1      north    with ``ctl_sample``, first sample of a symbol
+``ctl_frame_first``    in     1      north    with ``ctl_sample``, first sample of a segment
+``ctl_adapt``          in     1      north    with ``ctl_sample``, weights may adapt
+``ctl_mu``             in     4      north    LMS step shift minus 8, static in a frame
+``ctl_edge``           in     1      north    1 on the partition that adds electrode 128
+``acc_valid``          out    1      north    dump word strobe
+``acc_data``           out    32     north    dump word
+``test_mode``          in     1      north    scan test
+``scan_en``            in     1      north    scan shift enable
+``scan_in``            in     8      north    chain inputs
+``scan_out``           out    8      north    chain outputs
+=====================  =====  =====  =======  ===============================================
+
+The top drives ``bc_valid`` with word j (j = 0 to 23) of a sample in the cycle
+before edge 6+j of that sample. ``acc_valid`` is high for 256 consecutive
+cycles in a dump, word i at the address given in the specification, section
+2.7.
+
+3 Registers
+===========
+
+The APB slave decodes ``paddr[11:2]``. Accesses take two cycles with
+``PREADY`` high and no wait state. A read of an address not listed returns 0,
+and a write to it is ignored, both without error. All registers reset to the
+values in the table on ``presetn``.
+
+==========  ===================  ======  ===========  ==============================================
+Address     Name                 Access  Reset        Fields
+==========  ===================  ======  ===========  ==============================================
+0x000       ``CTRL``             W       0            [0] START, [1] STOP, [2] SWITCH; reads 0
+0x004       ``STATUS``           R       see below    [0] RUNNING, [1] PROTOCOL, [2] CMD_BUSY,
+                                                      [3] CORE_RESET, [4] PERIOD_VALID
+0x008       ``IRQ_STATUS``       R/W1C   0            [0] OVERRUN
+0x00C       ``IRQ_ENABLE``       RW      0            [0] OVERRUN
+0x010       ``CONFIG``           RW      0x0000_4420  [0] LINE_LOCKED, [7:4] MU, [10:8] CM_GAIN,
+                                                      [15:12] CM_SHIFT
+0x014       ``FRAME``            RW      0x00FF_0408  [7:0] SAMPLES, [15:8] SYMBOLS, [23:16] TRAIN
+0x018       ``OVERRUN_COUNT``    R       0            [15:0] overruns since core reset, saturating
+0x01C       ``LINE_PERIOD``      R       0            [15:0] L, samples with 4 fraction bits
+0x040+4i    ``NCO_A[i]``         RW      0            [23:0] phase increment of tone i, protocol A
+0x050+4i    ``NCO_B[i]``         RW      0            [23:0] phase increment of tone i, protocol B
+0x080+4t    ``DELAY_A[t]``       RW      8t           [7:0] delay of tap t (1 to 15), protocol A
+0x0C0+4t    ``DELAY_B[t]``       RW      8t           [7:0] delay of tap t (1 to 15), protocol B
+0x100+4t    ``TAP_DELAY[t]``     R       0            [7:0] delay of tap t in use by core (0 to 15)
+==========  ===================  ======  ===========  ==============================================
+
+``DELAY_A[0]`` and ``DELAY_B[0]`` (addresses 0x080 and 0x0C0) do not exist,
+since tap 0 has no delay. ``STATUS`` resets to ``CORE_RESET`` as core reports
+it and the other bits 0. The reset of ``FRAME`` gives 8 samples, 4 symbols
+and continuous training.
+
+3.1 Field rules
+---------------
+
+The following table lists the values that are refused. A refused write
+returns ``PSLVERR`` and changes nothing.
+
+=======================  ==================================================
+Register                 Refused
+=======================  ==================================================
+``CTRL``                 more than one bit set; a command while
+                         ``CMD_BUSY``; any command while ``CORE_RESET``
+``FRAME``                ``SAMPLES`` below 8
+``DELAY_A``, ``DELAY_B``  a delay of 0
+``CONFIG``, ``FRAME``,   any write while a START is in flight
+``NCO_*``, ``DELAY_*``
+=======================  ==================================================
+
+A write of 0 to ``CTRL`` is accepted and does nothing.
+
+3.2 Status transfer
+-------------------
+
+``RUNNING``, ``PROTOCOL``, ``PERIOD_VALID``, ``OVERRUN_COUNT``,
+``LINE_PERIOD`` and ``TAP_DELAY`` are copied from core under a toggle
+handshake, one snapshot at a time. A snapshot is at most about 10 pclk
+cycles old. An overrun in core sets ``IRQ_STATUS.OVERRUN`` through the same
+handshake. ``irq`` is ``IRQ_STATUS & IRQ_ENABLE``.
+
+4 Requests that meet
+====================
+
+The outcome wherever requests can meet on one address or resource is given
+in the following table.
+
+============================================  ==========================================================
+Case                                          Outcome
+============================================  ==========================================================
+configuration write while a frame runs        accepted in the APB register; takes effect at the next START
+configuration write while a START is in       refused with ``PSLVERR``
+flight
+START, then configuration, then START         each START uses the values written before it
+a second command while ``CMD_BUSY``           refused with ``PSLVERR``
+STOP and SWITCH pending at one symbol end     one flush; the frame ends and the clock switches after it
+SWITCH during a dump or the stream            taken at the next symbol end; the stream keeps its words
+                                              and continues on the new clock
+SWITCH while idle                             the clock switches at once
+START while running, STOP while idle          no effect
+stream not drained when the next dump begins  the new symbol is dropped, ``OVERRUN`` set, count +1
+``res_ready`` low for a long time             words wait; no word is lost or repeated
+W1C write and a new overrun in one cycle      the bit stays set
+``core_rst_n`` during a dump or the stream    the symbol is lost, ``res_valid`` falls at once
+``presetn`` during a frame                    the frame continues; registers return to reset values
+============================================  ==========================================================

@@ -1,0 +1,604 @@
+.. ---------------------------------------------------------------------------
+.. specification.rst  Rangiora-PRX block specification
+.. ---------------------------------------------------------------------------
+
+==============================
+Rangiora-PRX block specification
+==============================
+
+1 Design
+========
+
+Rangiora-PRX is the active-pen receive array of a large-panel touch
+controller for 21- to 27-inch interactive displays. It takes 129 electrode
+words of 12 bits from the analog front end (AFE) once per sample, forms 128
+differential channels, cancels display noise in each channel with a
+delayed-LMS filter whose reference is the common-mode (CM) signal of the
+panel, and demodulates every channel at four pen tones into I and Q sums. At
+the end of each pen symbol the 1,024 sums (128 channels, 4 tones, I and Q)
+leave on a 32-bit valid/ready stream.
+
+The block is built on IHP SG13G2 as a top level (``prx_top``) that holds four
+copies of one hardened partition (``prx_part``). Every channel is processed
+once per 256 core cycles. This is 520 kS/s with core at 133.12 MHz
+(protocol A) and 375 kS/s at 96 MHz (protocol B).
+
+The sizing parameter ``TAPS`` is the number of reference taps per channel.
+It is 16, and 8 to 16 are accepted. The number of LMS lanes and weight banks
+in a partition is ``TAPS/8`` rounded up, so the memory list below holds for 9
+to 16 taps.
+
+The ports and registers are specified in the interface description
+(``interface.rst``). This document specifies the function, the schedule, the
+clocks and resets, the floorplan, the power grid and the test plan.
+
+1.1 Units
+---------
+
+The partition units are listed in data-flow order in the following table.
+
+=========  ===========================================================  =================
+Unit       Function                                                     Storage
+=========  ===========================================================  =================
+capture    registers the 33 AFE words of a sample                       396 flops
+diff       forms 32 differences and holds them for the period           416 flops
+psum       sums the partition's words in two pipeline stages            18-bit result
+refs       holds the 16 reference taps of this and the previous sample  512 flops
+lane 0, 1  delayed-LMS filter, 16 channels each, one tap per cycle      banks ``w0``, ``w1``
+demod      multiplies each filtered channel by four tones, accumulates  bank ``acc``
+ctl        period, sample and symbol sequencing from the top's flags    counters
+=========  ===========================================================  =================
+
+The top units are listed in the following table.
+
+===========  ===========================================================  ===========================
+Unit         Function                                                     Storage
+===========  ===========================================================  ===========================
+clock entry  glitch-free mux of ``clk_a`` and ``clk_b``, test muxes,       none
+             common trunk, partition and datapath clock gates
+reset        reset synchronizers for core, clk_a, clk_b and pclk          none
+sequencer    period counter, ``afe_convert``, symbols, frames, segments,  counters
+             command execution and clock switch
+cm           four-way sum, high-pass, scale, history write                2P 256x16 SRAM
+broadcast    16 reference taps and 8 NCO values to all partitions         none
+nco          four phase accumulators with 12-bit cosine and sine           none
+results      dump capture and the result stream                           4 x 1P 256x32 SRAM
+apb          configuration, commands, status and interrupt                none
+line sync    synchronizes ``line_sync``, measures the line period          none
+===========  ===========================================================  ===========================
+
+1.2 Memories
+------------
+
+All 17 SRAMs are kit macros behind wrappers in ``rtl/common``. The following
+table lists them.
+
+=====================================  ======  ==========================================
+Macro                                  Count   Use
+=====================================  ======  ==========================================
+``RM_IHPSG13_2P_256x32_c2_bm_bist``    12      banks ``w0``, ``w1`` and ``acc``, three per partition
+``RM_IHPSG13_2P_256x16_c2_bm_bist``    1       CM history
+``RM_IHPSG13_1P_256x32_c2_bm_bist``    4       result memory, one per partition
+=====================================  ======  ==========================================
+
+Port A of a two-port macro reads and port B writes. The SRAM clock-to-output
+at the slow corner is 5.25 ns of the 7.512 ns period, so every SRAM output is
+registered by a flop at the macro pins with no logic in front of it. The
+``A_DLY`` and ``B_DLY`` inputs are tied high and the BIST inputs low.
+
+2 Data path
+===========
+
+All arithmetic is two's complement. ``>>>`` is an arithmetic shift right
+(rounding towards minus infinity). ``sat_N(v)`` limits v to the range of an
+N-bit signed number. The reference model in ``model/`` implements this
+section bit for bit.
+
+2.1 Samples, periods and indices
+--------------------------------
+
+Electrode e (0 to 128) delivers the 12-bit signed word ``a_e[n]`` for sample
+n. Partition p (0 to 3) captures electrodes 32p to 32p+32, so word 32 of
+partition p is word 0 of partition p+1. Channel c of the block (0 to 127)
+belongs to partition ``c / 32`` and is
+
+    ``d_c[n] = a_{c+1}[n] - a_c[n]``  (13 bits)
+
+Within partition p, local channel k (0 to 31) is block channel 32p+k. Lane 0
+serves local channels 0 to 15 and lane 1 local channels 16 to 31.
+
+2.2 Common-mode estimate
+------------------------
+
+Partition p forms the partial sum
+
+    ``P_p[n] = sum_{k=0..31} a_{32p+k}[n] + (ctl_edge ? a_{32p+32}[n] : 0)``
+
+(18 bits). ``ctl_edge`` is 1 only on partition 3, so that electrode 128 is
+counted once. The top forms ``S[n] = P_0 + P_1 + P_2 + P_3`` (20 bits) and a
+first-order high-pass with the mean accumulator A (36 bits) and the
+configured shift k (``CM_SHIFT``, 0 to 15) and gain shift g (``CM_GAIN``, 0 to
+7):
+
+=======================  ===============================================
+First sample of segment  ``h[n] = 0``,  ``A = S[n] << k``
+Other samples            ``h[n] = S[n] - (A >>> k)``,  ``A = A + h[n]``
+Both                     ``CM[n] = sat_16(h[n] >>> g)``
+=======================  ===============================================
+
+Removing the DC level keeps the LMS step usable, and the fixed gain is taken
+up by the weights. Loading A at a segment's first sample makes the estimate
+start at zero, so a DC offset on the electrodes produces no step.
+
+2.3 History and reference taps
+------------------------------
+
+``CM[n]`` is written to history address ``n mod 256``. Reference tap t of
+sample n is
+
+=========  =========================================================
+t = 0      ``x_0[n] = CM[n]``
+t = 1..15  ``x_t[n] = H[(n - D_t) mod 256]`` if ``D_t <= j[n]``, else 0
+=========  =========================================================
+
+where ``D_t`` (1 to 255) is the delay of tap t and ``j[n]`` is the number of
+samples captured in the segment before sample n (0 for its first sample,
+saturating at 255). A read therefore never meets the write of the same
+sample, and history from before the segment started, which is stale or was
+never written, is never used.
+
+The delays come from the registers ``DELAY_A`` or ``DELAY_B`` of the
+running protocol, or, in line-locked mode, from the measured line period L
+(section 2.8) as
+
+    ``D_t = max(1, min(255, (t * L + 8) >> 4))``
+
+with L in samples with 4 fraction bits. Line-locked delays are loaded at
+frame start and at each segment start, and stand between them. While no line
+period has been measured, the register delays of the running protocol are
+used.
+
+2.4 Delayed-LMS lanes
+---------------------
+
+Each channel has 16 weights ``w_t`` of 24 bits (20 fraction bits) and keeps
+its last output ``e = y[n-1]``. For sample n of channel c the lane computes
+
+    ``sum = sum_{t=0..15} w_t * x_t[n]``  (44 bits)
+
+    ``y[n] = sat_16(d_c[n] - (sum >>> 20))``
+
+    ``w_t = sat_24(w_t + ((e * x_t[n-1]) >>> (ctl_mu + 8)))``  for every t
+
+The products in ``sum`` use the weights before this sample's update, and the
+update uses the previous sample's error and taps (delayed LMS). Two flags of
+the sample modify this:
+
+=================  ==========================================================
+``ctl_frame_first`` every weight is used as 0 and written as 0, and
+                    ``e`` is taken as 0 (first sample of a segment)
+``ctl_adapt`` = 0   the weights are used and written back unchanged
+=================  ==========================================================
+
+``ctl_adapt`` is 1 during the first ``TRAIN`` symbols of a segment, which the
+pen protocol keeps free of pen signal, and 0 afterwards. The weights then
+hold, so that the filter cannot learn to cancel the pen tones. ``TRAIN`` =
+255 adapts for the whole segment.
+
+With ``ctl_mu`` from 0 to 15 the step shift is 8 to 23. For a reference of
+about 4,096 on all 16 taps the update stays stable for shifts of 8 and more.
+
+2.5 Demodulator
+---------------
+
+For each channel and tone i (0 to 3) the demodulator accumulates
+
+    ``I_i += (y[n] * cos_i[n]) >>> 4``,  ``Q_i += (y[n] * sin_i[n]) >>> 4``
+
+in 32 bits. A term is below 2^23 in magnitude, so 255 samples cannot
+overflow the accumulator. In the first sample of a symbol each accumulator
+restarts from the new term, and its old value is dumped to the top, except in
+the first symbol of a segment, which has nothing to dump. A flush period
+(section 3.3) dumps every accumulator and clears it.
+
+The accumulator of local channel k, tone i and component q (0 for I, 1 for
+Q) lies at address ``8k + 2i + q`` of bank ``acc``.
+
+2.6 NCO
+-------
+
+Each tone i has a 24-bit phase ``phi_i``, 0 at the start of a segment and
+advanced by the increment ``NCO_A[i]`` or ``NCO_B[i]`` of the running
+protocol after each sample. With ``u`` = ``phi_i[23:15]`` (9 bits), the
+quadrant ``q = u[8:7]`` and ``m = u[6:0]``,
+
+=====  ==================
+q      ``sin``
+=====  ==================
+0      ``T[m]``
+1      ``T[127 - m]``
+2      ``-T[m]``
+3      ``-T[127 - m]``
+=====  ==================
+
+where ``T[m] = floor(2047 * sin(pi/2 * (m + 0.5) / 128) + 0.5)`` and ``cos``
+of u is ``sin`` of ``u + 128`` (modulo 512). Both are 12-bit signed values.
+The table in the RTL is generated by ``model/nco_table.py``.
+
+The broadcast of sample n carries ``cos_i`` and ``sin_i`` of the phase
+before the sample's advance, so the first sample of a segment sees phase 0.
+
+2.7 Results
+-----------
+
+A dump carries 256 words from each partition. The top writes partition p's
+dump into result memory p at the accumulator address, and the stream sends
+memory 0 to 3, addresses 0 to 255, so the 1,024 words of a symbol leave in
+the order partition, channel, tone, I then Q. ``res_last`` marks word 1,023.
+
+Word i of a partition's dump (i = 0 to 255) holds the accumulator at address
+``128 * i[3] + 8 * i[7:4] + i[2:0]``, which is the order in which the two
+lanes finish their channels.
+
+2.8 Line period
+---------------
+
+``line_sync`` is synchronized into core. The count of a line is the number
+of period starts (every 256-cycle period of a running frame, of any kind)
+between its rising edge and the previous one. The counts of 16 consecutive
+lines are summed, which gives L in samples with 4 fraction bits, and L is
+then valid and replaced every 16 lines. A count over 4,095 discards the sum
+and starts again. At each segment start the sum and the count restart, and
+the first edge after it only starts the count. Edges while no frame runs are
+ignored. A valid L is kept between frames. At a protocol switch a valid L is
+converted to the new sample rate as
+
+====================  ====================================
+A to B                ``L = (L * 47262 + 32768) >> 16``
+B to A                ``L = (L * 90877 + 32768) >> 16``
+====================  ====================================
+
+which are the rate ratios 375/520 and 520/375 in 16 fraction bits. The new
+delays are computed from the converted L at the segment start.
+
+3 Sequencing
+============
+
+3.1 Periods
+-----------
+
+Core time is divided into periods of 256 cycles while a frame runs. A period
+is one of the following kinds.
+
+=========  ============================================================
+Kind       Action
+=========  ============================================================
+prime      ``afe_convert`` is pulsed, nothing is captured
+sample     the conversion of the previous period is captured and processed,
+           and ``afe_convert`` is pulsed unless this is the segment's last sample
+flush      nothing is captured, the demodulator dumps and clears every accumulator
+=========  ============================================================
+
+``afe_convert`` is high for exactly one core cycle, starting at the first
+edge of the period. The AFE holds the converted words on ``afe_data`` until
+the first edge of the next period, at which they are captured. A period in
+which the capture happens is the sample's period, and its first edge is the
+sample's capture edge (edge 0).
+
+3.2 Frames, symbols and segments
+--------------------------------
+
+A frame is started by the START command. It consists of ``SYMBOLS`` symbols
+of ``SAMPLES`` samples each (``SYMBOLS`` = 0 runs until STOP). Each frame
+begins a segment, and so does each protocol switch inside a frame. The
+sequence of one segment is
+
+1. one prime period;
+2. the segment's samples, back to back with no gap, the first flagged
+   ``ctl_frame_first`` and ``ctl_sym_first``, the first of each later symbol
+   ``ctl_sym_first``;
+3. at the end of the frame, or before a protocol switch, one flush period.
+
+In a segment's first symbol there is no dump. In the first sample of each
+later symbol the old accumulators are dumped, and the flush period dumps the
+segment's last symbol. A frame of F symbols therefore delivers exactly F
+symbols, each exactly once, and never an uninitialized memory.
+
+3.3 Commands
+------------
+
+Commands START, STOP and SWITCH are written to ``CTRL`` in the pclk domain
+and reach core under their own request and acknowledge handshake. The
+acknowledge returns when core has taken the command. The sequencer acts on
+them as follows.
+
+=========  ===================================  ======================================
+Command    Idle                                 Frame running
+=========  ===================================  ======================================
+START      copies the configuration, starts     no effect
+           a frame on the running protocol
+STOP       no effect                            ends the frame at the next symbol end
+SWITCH     switches the clock at once           switches at the next symbol end
+=========  ===================================  ======================================
+
+At a symbol end with STOP or SWITCH pending the sequencer does not pulse
+``afe_convert`` in the last sample, runs the flush period, and then
+
+- for STOP, or for a SWITCH at the frame's end, ends the frame (and switches
+  the clock if a SWITCH is pending);
+- for a SWITCH alone, drives the clock mux to the other protocol, waits until
+  the mux reports the new clock, and starts a new segment.
+
+A command that arrives during the last sample of a symbol, after its
+``afe_convert``, is taken at that symbol end, and the conversion in flight is
+dropped. At most one conversion is therefore lost at a switch, and no sample
+that was captured is lost.
+
+A frame ends when its flush dump has been written and the stream has sent the
+last symbol. The partition clock gates and the top's datapath gates then
+close. The configuration is copied to core only at START, from the APB
+registers, which are held still from the command's write until its
+acknowledge (section 6.2). A START is therefore never overtaken by
+configuration written before it.
+
+3.4 Overrun
+-----------
+
+The stream must have sent a symbol before the next dump begins. If it has
+not, the new symbol is dropped whole, the stream goes on sending the old one,
+the sticky ``OVERRUN`` interrupt bit is set and ``OVERRUN_COUNT`` is
+incremented. With ``res_ready`` held high a symbol needs about 1,030 cycles,
+and the shortest symbol (8 samples) leaves 2,048.
+
+4 Schedule
+==========
+
+4.1 Partition
+-------------
+
+Edges are counted from the sample's capture edge (edge 0) in core cycles.
+R is the number of repeater stages on the top's buses, 0 in this design.
+The partition registers ``ctl_sample`` and the flags of a period at edge -1.
+
+=====  ==============================================================
+Edge   Action
+=====  ==============================================================
+-1     flags of the period registered (``ctl_*``)
+0      33 AFE words captured
+1      differences registered, first psum stage
+2      second psum stage, ``cm_psum`` driven
+6+j    broadcast word j (j = 0 to 23) registered
+7+R    lane start: lane l begins channel 16l+0, one tap per cycle
+7+R+16k+t   lane l applies tap t of channel 16l+k
+=====  ==============================================================
+
+Each lane reads the weight from port A of its bank and writes the updated
+weight to port B three cycles later, with 24 of 32 bits written. The last
+channel ends about 28 cycles into the next period, so each lane copies the
+channel's difference at its first tap, and the period's flags are registered
+at lane start and travel with the sample. The demodulator takes one ``y``
+from each lane every 16 cycles and performs the eight accumulator updates of
+each channel, one read-modify-write of ``acc`` per cycle. A flush period runs
+the demodulator's slots with no lane results, dumping and clearing.
+
+Tap t of sample n+1 arrives at edge 256+6+t, after its last use for sample
+n at edge 247+R+t, for every R from 0 to 3. The NCO values of sample n are
+copied at lane start and held until the demodulator's last slot of the
+sample.
+
+4.2 Fixed CM latency
+--------------------
+
+The latency from the capture of a sample to its CM reference in all four
+partitions is budgeted in the following table. The specification's limit is
+9 cycles.
+
+=====  =====================================================
+Edge   Register
+=====  =====================================================
+0      capture in each partition
+1, 2   psum tree, the second stage drives ``cm_psum``
+3      top input register of each partition's sum
+4      four-way sum, high-pass and scale, CM register
+5      broadcast output register, history write
+6      partition input register
+=====  =====================================================
+
+The latency is 6 cycles. This leaves three cycles (R at most 3) for repeater
+stages on the long top wires, and the lanes start at edge 7+R. History reads
+for taps 1 to 15 start at edge 2 and are registered at the SRAM pins at edge
+4+t, so that tap t is in the broadcast register at edge 5+t.
+
+5 Clocks and modes
+==================
+
+5.1 Clocks
+----------
+
+The clocks are listed in the following table. All are asynchronous to each
+other.
+
+============  ======================  ==========  ==================================
+Clock         Source                  Period      Domain
+============  ======================  ==========  ==================================
+``clk_a``     port                    7.512 ns    mux synchronizers
+``clk_b``     port                    10.416 ns   mux synchronizers
+``core``      glitch-free mux output  A or B      datapath, SRAMs, partitions
+``pclk``      port                    40 ns       APB registers
+``scan_clk``  port                    40 ns       every flop in shift mode
+============  ======================  ==========  ==================================
+
+``core_clk_out`` forwards core to the receiver of the result stream and to
+the AFE, so that both interfaces keep working across a protocol switch. The
+stream and AFE budgets are given against core at the port registers.
+
+5.2 Modes
+---------
+
+The modes are ``func_a`` (core from ``clk_a``), ``func_b`` (core from
+``clk_b``) and ``scan_shift`` (``test_mode`` and ``scan_en`` at 1, every
+tree driven by ``scan_clk``). All three are timed on one layout. The flow
+optimizes with ``func_a`` and ``scan_shift``, and sign-off times all three at
+the slow, typical and fast corners.
+
+5.3 Glitch-free mux
+-------------------
+
+Each input clock has an enable flop pair that samples the select and the
+other side's enable on its own clock's falling edge, through a two-flop
+synchronizer. An enable therefore changes only while its clock is low, and a
+new clock is enabled only after the old one is off. The mux never emits a
+high or low phase shorter than 3.75 ns at any corner. ``clk_a``'s half period
+is 3.756 ns, so the path from the ``clk_a`` port to the mux output may
+distort the duty cycle by at most 6 ps. It is built from pairs of like
+inverting stages with matched loads, whose rise and fall differences cancel,
+and each functional SDC sets ``set_min_pulse_width 3.75`` on the mux output.
+
+The sequencer drives the select and waits until the enable of the new clock,
+synchronized into core, is seen. Both ``clk_a`` and ``clk_b`` must run while
+``core_rst_n`` is released and during a switch.
+
+5.4 Clock tree
+--------------
+
+The insertion delay is at most 5.1 ns at every corner from the clock port to
+every flop and SRAM clock pin, in ``func_a`` and ``func_b``. Core sinks are
+balanced close to 5.1 ns at the slow corner, to match the touch processor,
+within the skew limits of 0.6 ns inside a partition and 0.8 ns across the
+block. Most of the core latency is spent in a common trunk after the mux and
+before the partition gates, so that the 5% OCV acts only on the part below
+the gates (about 2.5 ns). The gates feed an H-tree in the top strip to the
+four partition clock pins, each at the north edge of the partition's free
+column. The mux synchronizers and the APB flops are not behind the trunk and
+have a shorter latency, because the mux select must change while its clock
+is low and pclk has no balancing requirement.
+
+6 Resets
+========
+
+6.1 Reset domains
+-----------------
+
+The resets are listed in the following table. Each is asserted
+asynchronously and released through a synchronizer in each domain it
+serves. In ``test_mode`` the synchronizers are bypassed and the port drives
+the domain.
+
+================  ====================  ===========================  =================
+Reset             Domains               Minimum length               State after it
+================  ====================  ===========================  =================
+``core_rst_n``    core, clk_a, clk_b    200 ns, both clocks running  idle, protocol A
+``presetn``       pclk                  4 pclk cycles (160 ns)       registers at reset value
+================  ====================  ===========================  =================
+
+No reset acts asynchronously on the mux enables, because that would cut the
+running clock's phase short. They are reset synchronously on their own
+clock's falling edge, from a synchronized copy of ``core_rst_n``. After
+``core_rst_n`` core is held stopped until both enables are off, and then
+starts on ``clk_a`` through the normal mux handshake. The minimum length
+covers two falling edges of ``clk_b`` through its reset synchronizer, the two
+enable stages, and the pclk synchronizer of the core reset status.
+
+6.2 A reset alone
+-----------------
+
+``core_rst_n`` alone ends a running frame at once, without a flush. The
+stream holds ``res_valid`` low and ignores ``res_ready``, ``afe_convert``
+stays low, and the weights, accumulators and history are invalid until a new
+segment starts. The APB registers keep their values. While core is in reset
+``STATUS.CORE_RESET`` is 1 and a write to ``CTRL`` is refused with
+``PSLVERR``. A command whose handshake was in flight is taken by core after
+the reset if its request is still raised.
+
+``presetn`` alone returns the APB registers to their reset values and
+refuses no core transfer. A running frame continues on its own copy of the
+configuration, and the stream continues. A command whose request was not yet
+seen by core is lost. The interrupt and the sticky bits are cleared, and
+``OVERRUN_COUNT`` is read from core again.
+
+No port accepts a transfer while the logic behind it is in reset. The APB
+holds ``PREADY`` low while ``presetn`` is low. The first access after either
+reset ends is served normally.
+
+7 Crossings
+===========
+
+Every crossing has a synchronizer or is qualified by one. They are listed in
+the following table.
+
+=======================  ===============  =====================================
+Signal                   Direction        Scheme
+=======================  ===============  =====================================
+command request          pclk to core     two-flop synchronizer, four-phase
+command acknowledge      core to pclk     two-flop synchronizer, four-phase
+configuration            pclk to core     held by the START request, copied on it
+status, counters         core to pclk     toggle handshake, held while in flight
+clock select             core to clk_a/b  mux synchronizers
+mux enables              clk_a, clk_b     cross-coupled synchronizers
+mux enable, new clock    clk_a/b to core  two-flop synchronizer
+``line_sync``            port to core     two-flop synchronizer
+``core_rst_n`` status    core to pclk     two-flop synchronizer
+=======================  ===============  =====================================
+
+Each crossing is bounded in the SDC with ``set_max_delay
+-ignore_clock_latency`` and ``set_false_path -hold``.
+
+8 Floorplan
+===========
+
+8.1 Partition
+-------------
+
+A partition is about 1,060 by 1,100 um. From south to north it holds the
+capture band (capture, diff and psum, about 170 um), bank ``w0`` mirrored
+about X with its pins facing north, the lane band, bank ``w1`` with its pins
+facing south, the demod band, and bank ``acc`` with its pins facing south at
+the north edge. The SRAMs are 702.83 um wide and stand against the west edge.
+The free column to their east, about 340 um wide, carries all vertical
+traffic, because the SRAMs block Metal1 to Metal4 and Metal5 runs east-west.
+All north pins lie above that column. No SRAM is rotated, and none lies
+within 150 um of the AFE edge. The AFE pins are on the south edge, word 0 at
+the west end.
+
+8.2 Block
+---------
+
+The die is about 4,400 by 1,440 um, 3.06 to 1. The four partitions stand in
+a row, unmirrored, 20 um above the south edge with 40 um channels between
+them. The top strip, about 300 um tall, holds each result memory above its
+partition's SRAM column with its pins facing south, so that the partition's
+pins above the free column stay clear. The CM unit, history memory, NCO,
+sequencer, APB and clock entry are near the centre, and the north pins above
+them. Electrode 32p (p = 1 to 3) has its 12 pins in the channel between
+partitions p-1 and p, wired to both. The other AFE pins lie directly below
+their partition's pins, in electrode order from west to east.
+
+The sizes are rescaled to 53% starting utilization after the first
+synthesis. Utilization is standard-cell and macro area over core area, with
+the scan netlist placed, before the clock tree and repair.
+
+9 Power
+=======
+
+Signals use Metal1 to Metal5. The grid uses Metal5 and TopMetal1, and
+nothing in the block uses TopMetal2. A partition has Metal1 rails, Metal5
+straps that cross the SRAM supply pins on Metal4, and TopMetal1 straps,
+which are its supply pins. The top's TopMetal1 straps run over the
+partitions on the same positions. The block is fed from the chip's TopMetal2
+straps at the points stated in the integration notes. The 2.5% static
+IR-drop limit is shared as 1.0% in the partition and 1.5% in the top.
+
+When no frame runs, the four partition gates and the top's datapath gates
+are off, and only the APB logic, the mux, the trunk and leakage draw power.
+The idle standard-cell power must be at most 15% of the power in a
+sustained frame.
+
+10 Test
+=======
+
+Every flop except the clock-mux synchronizers and the reset synchronizers is
+a scan flop. There are eight chains, each from ``scan_in[k]`` through a top
+segment and then partitions 0 to 3 to ``scan_out[k]``, about 1,700 flops
+each. A chain that passes from one clock tree to another has a lockup latch,
+and no chain ends on a synchronizer's first stage. The clock gates take
+``test_mode`` on their test enable.

@@ -1,0 +1,35 @@
+# ------------------------------------------------------------------
+# prx_part.limits.toml  Partition limits from the specification
+# ------------------------------------------------------------------
+
+kind = "block"
+kit = "ihp-sg13g2"
+cells = 34000
+
+[limits]
+ir_drop_pct = 1.0
+
+[routing]
+top_layer = "Metal5"
+top_supply_layer = "TopMetal1"
+
+# ------------------------------------------------------------------
+# Clocks by mode
+# ------------------------------------------------------------------
+[[timing.clock]]
+name = "core"
+modes = ["func_a"]
+period_ns = 7.512
+uncertainty_ns = [0.05, 0.21]
+
+[[timing.clock]]
+name = "core"
+modes = ["func_b"]
+period_ns = 10.417
+uncertainty_ns = [0.05, 0.21]
+
+[[timing.clock]]
+name = "scan_clk"
+modes = ["scan_shift"]
+period_ns = 40.0
+uncertainty_ns = [0.05, 0.21]
