@@ -99,7 +99,7 @@ Port                   Dir    Width  Edge     Use
 ``bc_valid``           in     1      north    broadcast word strobe
 ``bc_addr``            in     5      north    0 to 15 taps, 16 + 2i cosine and 17 + 2i sine of tone i
 ``bc_data``            in     16     north    tap or NCO value (NCO values sign-extended)
-``ctl_sample``         in     1      north    period start, one cycle
+``ctl_sample``         in     1      north    start of a sample or flush period, one cycle
 ``ctl_flush``          in     1      north    with ``ctl_sample``, a flush period
 ``ctl_sym_first``      in     1      north    with ``ctl_sample``, first sample of a symbol
 ``ctl_frame_first``    in     1      north    with ``ctl_sample``, first sample of a segment

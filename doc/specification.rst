@@ -359,6 +359,8 @@ and the shortest symbol (8 samples) leaves 2,048.
 Edges are counted from the sample's capture edge (edge 0) in core cycles.
 R is the number of repeater stages on the top's buses, 0 in this design.
 The partition registers ``ctl_sample`` and the flags of a period at edge -1.
+``ctl_sample`` is raised for sample and flush periods only, never for a
+prime period.
 
 =====  ==============================================================
 Edge   Action
@@ -374,7 +376,7 @@ Edge   Action
 
 Each lane reads the weight from port A of its bank and writes the updated
 weight to port B three cycles later, with 24 of 32 bits written. The last
-channel ends about 28 cycles into the next period, so each lane copies the
+channel ends about 30 cycles into the next period, so each lane copies the
 channel's difference at its first tap, and the period's flags are registered
 at lane start and travel with the sample. The demodulator takes one ``y``
 from each lane every 16 cycles and performs the eight accumulator updates of
@@ -382,9 +384,11 @@ each channel, one read-modify-write of ``acc`` per cycle. A flush period runs
 the demodulator's slots with no lane results, dumping and clearing.
 
 Tap t of sample n+1 arrives at edge 256+6+t, after its last use for sample
-n at edge 247+R+t, for every R from 0 to 3. The NCO values of sample n are
-copied at lane start and held until the demodulator's last slot of the
-sample.
+n at edge 249+R+t, for every R from 0 to 3. The NCO value j of sample n
+(broadcast word 16+j) arrives at edge 22+j+R and is read by the
+demodulator from edge 28+j+R to 276+j+R. The value of sample n+1 replaces it
+at edge 278+j+R, so no copy is needed. The last accumulator write of a
+sample lands at edge 286+R, 30 cycles into the next period.
 
 4.2 Fixed CM latency
 --------------------

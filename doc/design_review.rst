@@ -1,0 +1,183 @@
+.. ---------------------------------------------------------------------------
+.. design_review.rst  Review findings on the plan and their coverage
+.. ---------------------------------------------------------------------------
+
+=============================
+Rangiora-PRX design review
+=============================
+
+1 Findings
+==========
+
+The plan was reviewed against the requirements by working concrete cases
+through it. Each finding below was fixed in the specification, and each names
+the testbench run or layout run that covers it. The runs are listed in
+``tb/README.rst``. A row whose coverage does not exist yet is marked open.
+
+.. list-table:: Review findings
+   :header-rows: 1
+   :widths: 6 30 8 30 20 6
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - State
+   * - DR-1
+     - A frame of 4 symbols of 8 samples dumps 1,024 words of an unwritten
+       ``acc`` bank at sample 0, and symbol 3 stays in ``acc`` when the gates
+       close.
+     - high
+     - No dump in a segment's first symbol. A flush period after the last
+       sample dumps and clears. Gates close after the flush and the stream
+       have drained (specification 3.2).
+     - bench run ``frame``: every symbol against the model, none before the
+       first symbol ends
+     - open
+   * - DR-2
+     - After reset with ``D_t = 8t`` taps 1 to 15 read unwritten history, and
+       later frames read history from before an idle gap. ``D_t = 0`` reads
+       the address written in the same cycle.
+     - high
+     - A tap is sent as 0 while ``D_t`` exceeds the samples captured in the
+       segment. ``D_t`` is 1 to 255, tap 0 comes from the CM register
+       (specification 2.3).
+     - bench run ``history``: frames right after reset and after a long
+       gap, ``D_t`` at 1 and 255
+     - open
+   * - DR-3
+     - With lane start at edge 7, channel 15 of each lane runs past the
+       reload of ``diff``, so 8 channels mix samples n and n+1, and flags
+       applied by period restart accumulators one sample early.
+     - high
+     - Each lane copies d at the channel's first tap. Flags are registered
+       at lane start and travel with the sample. Lane start is 7+R
+       (specification 4.1).
+     - bench runs ``frame`` and ``workload``: all 128 channels in every
+       sample against the model, R = 0 as built
+     - open
+   * - DR-4
+     - A 1080p60 line is 7.70 samples at 520 kS/s. Whole-sample counting
+       makes ``D_15`` jump between 105 and 120 against 115.6.
+     - medium
+     - L is the sum of 16 line counts (4 fraction bits), ``D_t = round(t L)``
+       limited to 255, loaded only at frame and segment start
+       (specification 2.8).
+     - bench run ``linelock``: non-integer period with jitter, ``TAP_DELAY``
+       and ``LINE_PERIOD`` read back
+     - open
+   * - DR-5
+     - Offset-binary words put the CM sum at 16,512 and wrap it. A DC level
+       in the reference forces a step too small to converge in a frame.
+     - medium
+     - Words are two's complement. The CM reference is the sum less its
+       running mean, started at the segment's first sample, saturated to 16
+       bits (specification 2.2).
+     - bench run ``dc_pen``: DC offset on every electrode, convergence
+       checked
+     - open
+   * - DR-6
+     - In func_b, ``core_rst_n`` asserted 1.0 ns after a clk_b rising edge
+       clears the mux enable and ends core's high phase after 1.0 ns.
+     - high
+     - No reset acts asynchronously on the mux enables. They are reset
+       synchronously on their own clock's falling edge. Core starts on
+       protocol A after ``core_rst_n`` (specification 5.3, 6.1).
+     - switch simulation (``tests/run_switch.sh``): resets at random phases
+       of both clocks, every core phase measured
+     - open
+   * - DR-7
+     - Configuration reached core only while no frame ran, so neither a
+       protocol switch nor a stop could reach a running frame.
+     - high
+     - START, STOP and SWITCH cross under their own handshake at any time.
+       A switch is taken at a symbol end after a flush (specification 3.3).
+     - bench runs ``switch`` and ``commands``, switch simulation
+     - open
+   * - DR-8
+     - clk_a's phases are 3.756 ns. Through an OR or a MUX2 cell the low
+       phase falls to 3.719 or 3.737 ns.
+     - medium
+     - The mux path is pairs of like inverting stages with matched loads,
+       distortion budgeted at 6 ps, ``set_min_pulse_width 3.75`` on the mux
+       output (specification 5.3).
+     - sign-off pulse-width slack in func_a and func_b at every corner;
+       switch simulation on the routed netlist with delays
+     - open
+   * - DR-9
+     - A 4.3 to 5.1 ns insertion window on every flop pushes the mux's
+       falling-edge select flops behind the trunk, where a select change cuts
+       a 0.54 ns pulse.
+     - medium
+     - 5.1 ns is a maximum. Core sinks are balanced close to it. The mux
+       synchronizers and APB flops stay ahead of the trunk
+       (specification 5.4).
+     - insertion-delay and skew script on flat timing, every sink by domain
+     - open
+   * - DR-10
+     - A 416.64 um result memory above a 357 um free column covers the
+       partition's north pins and clock pin.
+     - medium
+     - Each result memory sits above its partition's SRAM column with pins
+       facing south (specification 8.2).
+     - floorplan check in CI (no macro over a pin window); top global
+       routing without overflow
+     - open
+
+2 Second review
+===============
+
+A second reading of the plan gave the cases below. Each was settled in the
+specification and the reference model.
+
+.. list-table:: Second review
+   :header-rows: 1
+   :widths: 6 30 30 24 10
+
+   * - ID
+     - Failing case
+     - Fix
+     - Covered by
+     - State
+   * - R2-1
+     - With the pen on electrode 40 only, the CM reference contains the pen,
+       and weights that update in every sample drive the pen's I and Q sums
+       to zero.
+     - Weights adapt only in the first ``TRAIN`` symbols of a segment, which
+       the pen protocol keeps silent, and hold afterwards
+       (``ctl_adapt``, specification 2.4).
+     - bench run ``dc_pen``: pen amplitude after training, with and without
+       display noise
+     - open
+   * - R2-2
+     - Stream and AFE are timed to core, which never leaves the block. After
+       a switch to B a receiver on clk_a sees about 1,420 transfers for a
+       symbol of 1,024.
+     - ``core_clk_out`` forwards core to the stream receiver and the AFE
+       (specification 5.1).
+     - port present in RTL and SDC; switch simulation measures phases at it
+     - open
+   * - R2-3
+     - After a mid-frame switch, delays and history stay at the old sample
+       rate, and a 16-line average spans both rates.
+     - Delay registers per protocol. At a switch L is converted by the rate
+       ratio, the line average and the history count restart, and the
+       weights are cleared at the new segment (specification 2.3, 2.8).
+     - bench run ``linelock`` with a switch mid-frame
+     - open
+   * - R2-4
+     - The first symbol after a mid-frame switch dumps 1,024 zeros after the
+       flush dump, which overruns the stream and raises ``irq``.
+     - A switch starts a new segment, and a segment's first symbol has no
+       dump (specification 3.2).
+     - bench run ``switch``: symbol count and ``OVERRUN_COUNT`` checked
+     - open
+   * - R2-5
+     - Two configuration writes and a START at 80 ns spacing: the START
+       overtakes the second write, which then waits for the whole frame.
+     - START copies the complete configuration, which is held still from
+       the command's write until its acknowledge (specification 3.3,
+       interface 4).
+     - bench run ``commands``: back-to-back writes and START
+     - open
