@@ -183,7 +183,8 @@ the sample modify this:
 ``ctl_adapt`` is 1 during the first ``TRAIN`` symbols of a segment, which the
 pen protocol keeps free of pen signal, and 0 afterwards. The weights then
 hold, so that the filter cannot learn to cancel the pen tones. ``TRAIN`` =
-255 adapts for the whole segment.
+255 adapts for the whole segment, however long, and ``TRAIN`` = 0 never
+adapts.
 
 With ``ctl_mu`` from 0 to 15 the step shift is 8 to 23. For a reference of
 about 4,096 on all 16 taps the update stays stable for shifts of 8 and more.
@@ -258,8 +259,12 @@ A to B                ``L = (L * 47262 + 32768) >> 16``
 B to A                ``L = (L * 90877 + 32768) >> 16``
 ====================  ====================================
 
-which are the rate ratios 375/520 and 520/375 in 16 fraction bits. The new
-delays are computed from the converted L at the segment start.
+which are the rate ratios 375/520 and 520/375 in 16 fraction bits, the
+second saturated to 16 bits. The new delays are computed from the converted
+L at the segment start. An L that becomes valid inside a segment is used
+from the next segment start. The edge that ends a line of over 4,095
+periods starts the next count. A switch while idle converts L and leaves the
+delays in use until the next START.
 
 3 Sequencing
 ============
