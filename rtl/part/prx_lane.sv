@@ -9,10 +9,10 @@ module prx_lane
   input  logic                                     rst_n,
   input  logic                                     test_mode,
 
-  input  logic                                     issue_valid,
-  input  logic [INDEX_BITS-1:0]                    issue_index,
-  input  logic                                     issue_frame_first,
-  input  logic                                     issue_adapt,
+  input  logic                                     mac_valid,
+  input  logic [INDEX_BITS-1:0]                    mac_index,
+  input  logic                                     mac_frame_first,
+  input  logic                                     mac_adapt,
   input  logic [MU_WIDTH-1:0]                      mu,
 
   input  logic [LANE_CHANNELS-1:0][DIFF_WIDTH-1:0] diffs,
@@ -88,7 +88,7 @@ module prx_lane
   // Channel operands, loaded at the first tap
   // ---------------------------------------------------------------------------
 
-  assign channel_first = issue_valid && issue_index[TAP_BITS-1:0] == '0;
+  assign channel_first = mac_valid && mac_index[TAP_BITS-1:0] == '0;
 
   prx_clock_gate u_operand_gate (
     .clk         (clk),
@@ -103,8 +103,8 @@ module prx_lane
       error_q <= '0;
       diff_q  <= '0;
     end else begin
-      error_q <= (issue_adapt && !issue_frame_first) ? signed'(error_history_q[0]) : '0;
-      diff_q  <= diffs[issue_index[INDEX_BITS-1:TAP_BITS]];
+      error_q <= (mac_adapt && !mac_frame_first) ? signed'(error_history_q[0]) : '0;
+      diff_q  <= diffs[mac_index[INDEX_BITS-1:TAP_BITS]];
     end
   end
 
@@ -118,9 +118,9 @@ module prx_lane
       s0_index       <= '0;
       s0_frame_first <= 1'b0;
     end else begin
-      s0_valid       <= issue_valid;
-      s0_index       <= issue_index;
-      s0_frame_first <= issue_frame_first;
+      s0_valid       <= mac_valid;
+      s0_index       <= mac_index;
+      s0_frame_first <= mac_frame_first;
     end
   end
 

@@ -38,10 +38,10 @@ module prx_part
   logic [MU_WIDTH-1:0]                  mu;
   logic                                 add_edge_word;
 
-  logic                                 issue_valid;
-  logic [INDEX_BITS-1:0]                issue_index;
-  logic                                 issue_frame_first;
-  logic                                 issue_adapt;
+  logic                                 mac_valid;
+  logic [INDEX_BITS-1:0]                mac_index;
+  logic                                 mac_frame_first;
+  logic                                 mac_adapt;
 
   logic                                 slot_valid;
   logic [INDEX_BITS-1:0]                slot_index;
@@ -75,10 +75,10 @@ module prx_part
     .psum_load         (psum_load),
     .mu                (mu),
     .add_edge_word     (add_edge_word),
-    .issue_valid       (issue_valid),
-    .issue_index       (issue_index),
-    .issue_frame_first (issue_frame_first),
-    .issue_adapt       (issue_adapt),
+    .mac_valid       (mac_valid),
+    .mac_index       (mac_index),
+    .mac_frame_first (mac_frame_first),
+    .mac_adapt       (mac_adapt),
     .slot_valid        (slot_valid),
     .slot_index        (slot_index),
     .slot_restart      (slot_restart),
@@ -130,7 +130,7 @@ module prx_part
     .bc_valid   (bc_valid),
     .bc_addr    (bc_addr),
     .bc_data    (bc_data),
-    .issue_tap  (issue_index[TAP_BITS-1:0]),
+    .mac_tap  (mac_index[TAP_BITS-1:0]),
     .tap_prev   (tap_prev),
     .tap_cur    (tap_cur),
     .nco_values (nco_values)
@@ -145,10 +145,10 @@ module prx_part
       .clk               (clk),
       .rst_n             (rst_n),
       .test_mode         (test_mode),
-      .issue_valid       (issue_valid),
-      .issue_index       (issue_index),
-      .issue_frame_first (issue_frame_first),
-      .issue_adapt       (issue_adapt),
+      .mac_valid       (mac_valid),
+      .mac_index       (mac_index),
+      .mac_frame_first (mac_frame_first),
+      .mac_adapt       (mac_adapt),
       .mu                (mu),
       .diffs             (diffs[l*LANE_CHANNELS +: LANE_CHANNELS]),
       .tap_prev          (tap_prev),

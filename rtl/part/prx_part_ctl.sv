@@ -22,10 +22,10 @@ module prx_part_ctl
   output logic [MU_WIDTH-1:0]   mu,
   output logic                  add_edge_word,
 
-  output logic                  issue_valid,
-  output logic [INDEX_BITS-1:0] issue_index,
-  output logic                  issue_frame_first,
-  output logic                  issue_adapt,
+  output logic                  mac_valid,
+  output logic [INDEX_BITS-1:0] mac_index,
+  output logic                  mac_frame_first,
+  output logic                  mac_adapt,
 
   output logic                  slot_valid,
   output logic [INDEX_BITS-1:0] slot_index,
@@ -133,19 +133,19 @@ module prx_part_ctl
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      issue_valid       <= 1'b0;
-      issue_index       <= '0;
-      issue_frame_first <= 1'b0;
-      issue_adapt       <= 1'b0;
+      mac_valid       <= 1'b0;
+      mac_index       <= '0;
+      mac_frame_first <= 1'b0;
+      mac_adapt       <= 1'b0;
     end else if (lane_start) begin
-      issue_valid       <= 1'b1;
-      issue_index       <= '0;
-      issue_frame_first <= frame_first_q;
-      issue_adapt       <= adapt_q;
-    end else if (issue_valid) begin
-      issue_index <= issue_index + 1'b1;
-      if (&issue_index)
-        issue_valid <= 1'b0;
+      mac_valid       <= 1'b1;
+      mac_index       <= '0;
+      mac_frame_first <= frame_first_q;
+      mac_adapt       <= adapt_q;
+    end else if (mac_valid) begin
+      mac_index <= mac_index + 1'b1;
+      if (&mac_index)
+        mac_valid <= 1'b0;
     end
   end
 

@@ -13,7 +13,7 @@ module prx_refs
   input  logic [BC_ADDR_WIDTH-1:0]                bc_addr,
   input  logic [BC_WIDTH-1:0]                     bc_data,
 
-  input  logic [TAP_BITS-1:0]                     issue_tap,
+  input  logic [TAP_BITS-1:0]                     mac_tap,
   output logic signed [TAP_WIDTH-1:0]             tap_prev,
   output logic signed [TAP_WIDTH-1:0]             tap_cur,
   output logic [NCO_VALUES-1:0][NCO_WIDTH-1:0]    nco_values
@@ -94,8 +94,8 @@ module prx_refs
       cur_select_q2 <= '0;
       tap_cur       <= '0;
     end else begin
-      tap_prev      <= prev_taps[issue_tap];
-      cur_select_q1 <= issue_tap;
+      tap_prev      <= prev_taps[mac_tap];
+      cur_select_q1 <= mac_tap;
       cur_select_q2 <= cur_select_q1;
       tap_cur       <= cur_taps[cur_select_q2];
     end
