@@ -1,0 +1,224 @@
+// -----------------------------------------------------------------------------
+// prx_cm.sv  Common-mode estimate, history memory and tap reads
+// -----------------------------------------------------------------------------
+
+module prx_cm
+  import prx_top_pkg::*;
+(
+  input  logic                                clk,
+  input  logic                                rst_n,
+
+  // Configuration
+  input  logic                                config_load,
+  input  logic [3:0]                          cfg_cm_shift,
+  input  logic [2:0]                          cfg_cm_gain,
+
+  // Period timing
+  input  logic [7:0]                          cycle,
+  input  logic                                sample_period,
+  input  logic                                sample_first,
+  input  logic [7:0]                          samples_before,
+  input  logic                                segment_start,
+
+  // Partial sums and delays
+  input  logic [PARTITIONS-1:0][PSUM_BITS-1:0] psum,
+  input  logic [TAPS-1:1][7:0]                tap_delay,
+
+  // To the broadcast
+  output logic [15:0]                         cm_value,
+  output logic [15:0]                         tap_value,
+  output logic                                tap_valid
+);
+
+  localparam int HIGH_BITS = 21;
+  localparam int MEAN_BITS = 36;
+  localparam int MEAN_LOW  = 18;
+
+  logic [3:0]                           cm_shift;
+  logic [2:0]                           cm_gain;
+  logic [PARTITIONS-1:0][PSUM_BITS-1:0] psum_q;
+  logic signed [HIGH_BITS-1:0]          high;
+  logic signed [HIGH_BITS-1:0]          high_scaled;
+  logic signed [15:0]                   cm_next;
+  logic signed [HIGH_BITS-1:0]          high_q;
+  logic                                 first_q;
+  logic signed [MEAN_BITS-1:0]          mean;
+  logic                                 mean_carry;
+  logic signed [HIGH_BITS-1:0]          mean_term;
+
+  logic [7:0]                           history_ptr;
+  logic                                 write_enable;
+  logic                                 read_window;
+  logic [3:0]                           read_tap;
+  logic [7:0]                           read_delay;
+  logic [TAPS-1:0][7:0]                 delay_view;
+  logic                                 read_enable;
+  logic [7:0]                           read_address;
+  logic [15:0]                          read_data;
+  logic [2:0]                           read_ok;
+
+  // ---------------------------------------------------------------------------
+  // Configuration copy
+  // ---------------------------------------------------------------------------
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cm_shift <= '0;
+      cm_gain  <= '0;
+    end else if (config_load) begin
+      cm_shift <= cfg_cm_shift;
+      cm_gain  <= cfg_cm_gain;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Input register, edge 3
+  // ---------------------------------------------------------------------------
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      psum_q <= '0;
+    end else if (sample_period && cycle == CYCLE_PSUM) begin
+      psum_q <= psum;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Mean term, ahead of edge 4
+  // ---------------------------------------------------------------------------
+
+  // ~(A >>> k) is prepared from the mean in the cycles before edge 4, and
+  // the sum adds the 1 that completes the negation. In a segment's first
+  // sample both are 0, so that the register takes S itself to load the mean.
+  // The mean is bounded by the largest sum, so the term fits in 21 bits.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      mean_term <= '0;
+      first_q   <= 1'b0;
+    end else begin
+      mean_term <= sample_first ? HIGH_BITS'(0) : ~HIGH_BITS'(mean >>> cm_shift);
+      first_q   <= sample_first;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Sum, high-pass and scale, edge 4
+  // ---------------------------------------------------------------------------
+
+  always_comb begin
+    high = HIGH_BITS'(signed'(psum_q[0])) + HIGH_BITS'(signed'(psum_q[1]))
+         + HIGH_BITS'(signed'(psum_q[2])) + HIGH_BITS'(signed'(psum_q[3]))
+         + mean_term + HIGH_BITS'(!first_q);
+    high_scaled = high >>> cm_gain;
+    if (first_q) begin
+      cm_next = '0;
+    end else if (high_scaled > HIGH_BITS'(32767)) begin
+      cm_next = 16'sh7FFF;
+    end else if (high_scaled < -HIGH_BITS'(32768)) begin
+      cm_next = 16'sh8000;
+    end else begin
+      cm_next = high_scaled[15:0];
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cm_value <= '0;
+      high_q   <= '0;
+    end else if (sample_period && cycle == CYCLE_CM) begin
+      cm_value <= cm_next;
+      high_q   <= high;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Mean accumulator, edges 5 and 6
+  // ---------------------------------------------------------------------------
+
+  // The 36-bit add is split over two cycles, low half first
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      mean       <= '0;
+      mean_carry <= 1'b0;
+    end else if (sample_period && cycle == CYCLE_MEAN) begin
+      if (first_q) begin
+        mean       <= MEAN_BITS'(high_q) <<< cm_shift;
+        mean_carry <= 1'b0;
+      end else begin
+        {mean_carry, mean[MEAN_LOW-1:0]} <= {1'b0, mean[MEAN_LOW-1:0]} + {1'b0, high_q[MEAN_LOW-1:0]};
+      end
+    end else if (sample_period && cycle == CYCLE_MEAN_HIGH) begin
+      mean[MEAN_BITS-1:MEAN_LOW] <= mean[MEAN_BITS-1:MEAN_LOW]
+                                  + {{(MEAN_BITS-HIGH_BITS){high_q[HIGH_BITS-1]}}, high_q[HIGH_BITS-1:MEAN_LOW]}
+                                  + (MEAN_BITS-MEAN_LOW)'(mean_carry);
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // History write, edge 5
+  // ---------------------------------------------------------------------------
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      history_ptr  <= '0;
+      write_enable <= 1'b0;
+    end else begin
+      write_enable <= sample_period && cycle == CYCLE_CM;
+      if (segment_start) begin
+        history_ptr <= '0;
+      end else if (sample_period && cycle == CYCLE_HIST_ADVANCE) begin
+        history_ptr <= history_ptr + 8'd1;
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Tap reads
+  // ---------------------------------------------------------------------------
+
+  // Tap t is addressed in cycle t + 1, read at edge t + 3, registered at the
+  // pins at edge t + 4 and broadcast from edge t + 5.
+  assign read_window = sample_period && cycle >= CYCLE_READ_FIRST && cycle <= CYCLE_READ_LAST;
+  assign read_tap    = cycle[3:0] - 4'd1;
+  assign delay_view  = {tap_delay, 8'd0};
+  assign read_delay  = delay_view[read_tap];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_enable  <= 1'b0;
+      read_address <= '0;
+      read_ok      <= '0;
+    end else begin
+      read_enable <= read_window;
+      read_ok[0]  <= read_window && (read_delay <= samples_before);
+      read_ok[1]  <= read_ok[0];
+      read_ok[2]  <= read_ok[1];
+      if (read_window) begin
+        read_address <= history_ptr - read_delay;
+      end
+    end
+  end
+
+  prx_sram_2p_256x16 u_history (
+    .clk     (clk),
+    .rd_en   (read_enable),
+    .rd_addr (read_address),
+    .rd_data (read_data),
+    .wr_en   (write_enable),
+    .wr_addr (history_ptr),
+    .wr_data (cm_value),
+    .wr_mask (16'hFFFF)
+  );
+
+  // Pin register, no logic in front
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      tap_value <= '0;
+    end else begin
+      tap_value <= read_data;
+    end
+  end
+
+  assign tap_valid = read_ok[2];
+
+endmodule
