@@ -1,0 +1,261 @@
+# -----------------------------------------------------------------------------
+# common/procs.tcl  Loading, saving and queries shared by the stages
+# -----------------------------------------------------------------------------
+
+proc env_or {name default} {
+  if {[info exists ::env($name)] && $::env($name) ne ""} {
+    return $::env($name)
+  }
+  return $default
+}
+
+# -----------------------------------------------------------------------------
+# Libraries and views
+# -----------------------------------------------------------------------------
+proc read_physical {} {
+  global kit design views_dir
+  read_lef $kit(tech_lef)
+  read_lef $kit(cell_lef)
+  foreach macro $design(macros) {
+    read_lef $kit(sram)/lef/$macro.lef
+  }
+  foreach block $design(blocks) {
+    read_lef $views_dir/$block.lef
+  }
+}
+
+proc read_timing {corner_name} {
+  global kit corner design views_dir
+  lassign $corner($corner_name) cell_suffix sram_suffix
+  read_liberty $kit(platform)/lib/sg13g2_stdcell_$cell_suffix.lib
+  foreach macro $design(macros) {
+    read_liberty $kit(sram)/lib/${macro}_$sram_suffix.lib
+  }
+  foreach block $design(blocks) {
+    read_liberty $views_dir/${block}_$corner_name.lib
+  }
+}
+
+proc load_netlist {} {
+  global design netlist session_corner
+  read_physical
+  read_timing $session_corner
+  read_verilog $netlist
+  link_design $design(name)
+}
+
+proc load_stage {odb} {
+  global session_corner
+  read_db $odb
+  read_timing $session_corner
+}
+
+proc read_constraints {sdc} {
+  global kit run
+  read_sdc $sdc
+  source $kit(rc)
+  set_dont_use $run(dont_use)
+}
+
+proc save_stage {dir name} {
+  file mkdir $dir
+  write_db $dir/$name.odb
+  write_def $dir/$name.def
+}
+
+# -----------------------------------------------------------------------------
+# Queries
+# -----------------------------------------------------------------------------
+proc block {} {
+  return [ord::get_db_block]
+}
+
+# Instances of the block whose master matches a glob
+proc insts_of_master {pattern} {
+  set found {}
+  foreach inst [[block] getInsts] {
+    if {[string match $pattern [[$inst getMaster] getName]]} {
+      lappend found $inst
+    }
+  }
+  return $found
+}
+
+# The one instance among a list whose name matches a glob
+proc pick_by_name {insts pattern} {
+  set found {}
+  foreach inst $insts {
+    if {[string match $pattern [$inst getName]]} {
+      lappend found $inst
+    }
+  }
+  if {[llength $found] != 1} {
+    error "pattern $pattern matches [llength $found] of [llength $insts] instances"
+  }
+  return [lindex $found 0]
+}
+
+proc um {dbu} {
+  return [expr {double($dbu) / [[block] getDbUnitsPerMicron]}]
+}
+
+proc dbu {microns} {
+  return [expr {round($microns * [[block] getDbUnitsPerMicron])}]
+}
+
+proc snap_down {value step} {
+  return [expr {floor($value / $step + 1e-6) * $step}]
+}
+
+proc snap_up {value step} {
+  return [expr {ceil($value / $step - 1e-6) * $step}]
+}
+
+proc master_area {master} {
+  return [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+}
+
+# Bus bits of a port, index order
+proc port_bits {name} {
+  set bits {}
+  foreach bterm [[block] getBTerms] {
+    set bterm_name [$bterm getName]
+    if {$bterm_name eq $name} {
+      lappend bits [list 0 $bterm_name]
+    } elseif {[regexp "^${name}\\\[(\\d+)\\\]\$" $bterm_name -> index]} {
+      lappend bits [list $index $bterm_name]
+    }
+  }
+  set names {}
+  foreach bit [lsort -integer -index 0 $bits] {
+    lappend names [lindex $bit 1]
+  }
+  return $names
+}
+
+# Flops that get a scan twin
+proc scan_candidates {} {
+  global scan
+  set found {}
+  foreach inst [[block] getInsts] {
+    if {![dict exists $scan(swap) [[$inst getMaster] getName]]} {
+      continue
+    }
+    set keep 0
+    foreach pattern $scan(keep_plain) {
+      if {[string match $pattern [$inst getName]]} {
+        set keep 1
+        break
+      }
+    }
+    if {!$keep} {
+      lappend found $inst
+    }
+  }
+  return $found
+}
+
+# -----------------------------------------------------------------------------
+# Area and utilization
+# -----------------------------------------------------------------------------
+proc area_summary {} {
+  set cells 0.0
+  set macros 0.0
+  foreach inst [[block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock]} {
+      set macros [expr {$macros + [master_area $master]}]
+    } elseif {![$master isFiller]} {
+      set cells [expr {$cells + [master_area $master]}]
+    }
+  }
+  set core [[block] getCoreArea]
+  set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
+  return [dict create cells $cells macros $macros core $core_area \
+    utilization [expr {($cells + $macros) / $core_area}]]
+}
+
+proc report_utilization {file} {
+  set area [area_summary]
+  set out [open $file w]
+  puts $out [format "%-22s %14.1f um2" "standard cells" [dict get $area cells]]
+  puts $out [format "%-22s %14.1f um2" "macros" [dict get $area macros]]
+  puts $out [format "%-22s %14.1f um2" "core" [dict get $area core]]
+  puts $out [format "%-22s %14.2f %%" "utilization" [expr {100.0 * [dict get $area utilization]}]]
+  close $out
+  puts [format "utilization %.2f %%" [expr {100.0 * [dict get $area utilization]}]]
+}
+
+# -----------------------------------------------------------------------------
+# Stage timer
+# -----------------------------------------------------------------------------
+proc stage_timer {file stage start} {
+  set lines {}
+  if {[file exists $file]} {
+    set in [open $file r]
+    foreach line [split [string trimright [read $in] "\n"] "\n"] {
+      if {[lindex $line 0] ne $stage} {
+        lappend lines $line
+      }
+    }
+    close $in
+  }
+  lappend lines [format "%-16s %8.1f s" $stage [expr {([clock milliseconds] - $start) / 1000.0}]]
+  set out [open $file w]
+  puts $out [join $lines "\n"]
+  close $out
+}
+
+# -----------------------------------------------------------------------------
+# Registers at SRAM outputs
+# -----------------------------------------------------------------------------
+# Every SRAM output is registered with no logic in front, and the read
+# leaves under 2.3 ns of the period. Global placement pulls these registers
+# towards their readers, so each is held at its pin while the rest is placed
+# and freed for legalizing afterwards (free_macro_registers).
+proc hold_macro_registers {pattern gap} {
+  global scan
+  set held {}
+  foreach macro [insts_of_master $pattern] {
+    set box [$macro getBBox]
+    foreach iterm [$macro getITerms] {
+      if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      set pin_box [$iterm getBBox]
+      set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+      set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+      if {$pin_y - [$box yMin] < [$box yMax] - $pin_y} {
+        set y [expr {[$box yMin] - [dbu $gap]}]
+      } else {
+        set y [expr {[$box yMax] + [dbu $gap]}]
+      }
+      foreach load [[$iterm getNet] getITerms] {
+        set inst [$load getInst]
+        if {[$load isOutputSignal] || $inst eq $macro} {
+          continue
+        }
+        set master [[$inst getMaster] getName]
+        set flop [dict exists $scan(swap) $master]
+        foreach twin $scan(masters) {
+          if {[string match $twin $master]} {
+            set flop 1
+          }
+        }
+        if {$flop && [[$load getMTerm] getName] eq "D"} {
+          $inst setLocation [expr {$x - [[$inst getMaster] getWidth] / 2}] $y
+          $inst setPlacementStatus FIRM
+          lappend held $inst
+        }
+      }
+    }
+  }
+  puts "placement: [llength $held] registers held at their SRAM pins"
+  return $held
+}
+
+proc free_macro_registers {held} {
+  foreach inst $held {
+    $inst setPlacementStatus PLACED
+  }
+}

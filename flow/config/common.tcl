@@ -1,0 +1,50 @@
+# -----------------------------------------------------------------------------
+# config/common.tcl  Kit, corners and run settings shared by both levels
+# -----------------------------------------------------------------------------
+
+# -----------------------------------------------------------------------------
+# Kit
+# -----------------------------------------------------------------------------
+set kit(platform)   $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set kit(sram)       $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+set kit(tech_lef)   $kit(platform)/lef/sg13g2_tech.lef
+set kit(cell_lef)   $kit(platform)/lef/sg13g2_stdcell.lef
+set kit(site)       CoreSite
+set kit(site_x)     0.48
+set kit(row_y)      3.78
+set kit(rc)         $kit(platform)/setRC.tcl
+
+# Liberty suffix of each corner, standard cells then SRAMs
+set corner(slow)    {slow_1p08V_125C  slow_1p08V_125C}
+set corner(typ)     {typ_1p20V_25C    typ_1p20V_25C}
+set corner(fast)    {fast_1p32V_m40C  fast_1p32V_m55C}
+
+# -----------------------------------------------------------------------------
+# Run
+# -----------------------------------------------------------------------------
+set run(threads)    4
+set run(seed)       1
+
+# Signals stay on Metal1 to Metal5, and the grid ends on TopMetal1
+set route(signal_min)   Metal1
+set route(signal_max)   Metal5
+set route(place_min)    Metal2
+set route(grid_top)     TopMetal1
+set route(forbidden)    TopMetal2
+
+# Cells that no step may add
+set run(dont_use) {
+  sg13g2_lgcp_1
+  sg13g2_sighold
+  sg13g2_dfrbp_2
+  sg13g2_antennanp
+}
+
+# -----------------------------------------------------------------------------
+# Placed timing
+# -----------------------------------------------------------------------------
+set timing(derate_late)   1.05
+set timing(derate_early)  0.95
+set timing(wns_target)   -0.38
+set timing(path_count)    20
+set timing(report_slack)  0.5

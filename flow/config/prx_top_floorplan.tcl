@@ -1,0 +1,44 @@
+# -----------------------------------------------------------------------------
+# config/prx_top_floorplan.tcl  Top die, macros and pins
+# -----------------------------------------------------------------------------
+
+set design(name)        prx_top
+set design(macros)      {RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_2P_256x16_c2_bm_bist}
+set design(blocks)      {prx_part}
+
+# -----------------------------------------------------------------------------
+# Die and macros
+# -----------------------------------------------------------------------------
+set fp(part_master)     prx_part
+set fp(south_space)     20.0
+set fp(side_space)      20.0
+set fp(strip)           300.0
+set fp(core_space)      {3.78 3.78 2.40 2.40}
+set fp(halo)            10.0
+set fp(row_min_width)   40.0
+
+# Result memories stand over each partition's SRAM column, the history
+# memory over the result memory nearest the centre, all pins facing south
+set fp(result_master)   RM_IHPSG13_1P_256x32*
+set fp(history_master)  RM_IHPSG13_2P_256x16*
+set fp(result_x)        12.48
+set fp(result_gap)      20.0
+set fp(history_gap)     40.0
+set fp(orient)          R0
+
+# -----------------------------------------------------------------------------
+# Pins
+# -----------------------------------------------------------------------------
+set pins(layer)         Metal4
+set pins(afe_port)      afe_data
+set pins(afe_word)      12
+set pins(part_words)    32
+set pins(north_pitch)   2.88
+set pins(south_extra)   {afe_convert}
+
+set pins(north_order) {
+  scan_in scan_out scan_en test_mode scan_clk
+  paddr psel penable pwrite pwdata prdata pready pslverr irq presetn pclk
+  clk_a clk_b core_clk_out core_rst_n line_sync
+  res_ready res_valid res_last res_data
+}

@@ -1,0 +1,36 @@
+# -----------------------------------------------------------------------------
+# config/scan.tcl  Scan swap map, exclusions and chain settings
+# -----------------------------------------------------------------------------
+
+# Functional flop and its scan twin
+set scan(swap) {
+  sg13g2_dfrbpq_1  sg13g2_sdfrbpq_1
+  sg13g2_dfrbpq_2  sg13g2_sdfrbpq_2
+  sg13g2_dfrbp_1   sg13g2_sdfrbp_1
+  sg13g2_dfrbp_2   sg13g2_sdfrbp_2
+}
+set scan(masters)     {sg13g2_sdfrbpq_* sg13g2_sdfrbp_*}
+
+set scan(chains)      8
+set scan(in_port)     scan_in
+set scan(out_port)    scan_out
+set scan(enable_port) scan_en
+
+# Clock-mux and reset synchronizers keep their plain flops
+set scan(keep_plain) {
+  *u_mux.u_*sync.stage*
+  *u_reset.u_*sync.stage*
+}
+
+# First stages of the other synchronizers, which must not end a chain
+set scan(first_stage) {*sync*.stage1*}
+
+# Lockup latch, transparent while its clock is low
+set scan(lockup_master) sg13g2_dllrq_1
+set scan(tie_high)      sg13g2_tiehi
+
+# Chain order runs in bands of this height, west to east and back
+set scan(band)        40.0
+
+# Clock pin of a hardened block, which clocks the lockup latch behind it
+set scan(block_clock)   clk

@@ -1,0 +1,11 @@
+# -----------------------------------------------------------------------------
+# prx_top/setup.tcl  Top session setup
+# -----------------------------------------------------------------------------
+
+set level prx_top
+source [file dirname [file dirname [file normalize [info script]]]]/common/setup.tcl
+source $views_dir/prx_part_outline.tcl
+
+set fp_dir    $build_dir/floorplan
+set place_dir $build_dir/place
+file mkdir $fp_dir $place_dir

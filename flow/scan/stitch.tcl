@@ -1,0 +1,249 @@
+# -----------------------------------------------------------------------------
+# scan/stitch.tcl  Scan chains by location, lockup latches between trees
+# -----------------------------------------------------------------------------
+
+set db [ord::get_db]
+
+# -----------------------------------------------------------------------------
+# Clock trees
+# -----------------------------------------------------------------------------
+# A tree is named by the net at its root, found by walking up through
+# buffers, inverters and clock gates. Each hardened block is a tree of its own.
+proc scan_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] eq "OUTPUT"} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+proc scan_tree {clock_net} {
+  set net $clock_net
+  for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+    set driver [scan_driver $net]
+    if {$driver eq ""} {
+      break
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[regexp {^sg13g2_(buf|inv|.*lgcp)_} $master]} {
+      set pin [expr {[string match *lgcp* $master] ? "CLK" : "A"}]
+      set net [[$inst findITerm $pin] getNet]
+    } else {
+      return [$net getName]
+    }
+  }
+  return [expr {$net eq "NULL" ? "unclocked" : [$net getName]}]
+}
+
+proc scan_centre {inst} {
+  set box [$inst getBBox]
+  return [list [um [expr {([$box xMin] + [$box xMax]) / 2}]] [um [expr {([$box yMin] + [$box yMax]) / 2}]]]
+}
+
+# -----------------------------------------------------------------------------
+# Chain elements
+# -----------------------------------------------------------------------------
+# Each element is {inst in_pin out_pin clock_pin tree x y}
+proc scan_flops {} {
+  global scan
+  set elements {}
+  foreach inst [[block] getInsts] {
+    set master [[$inst getMaster] getName]
+    set match 0
+    foreach pattern $scan(masters) {
+      if {[string match $pattern $master]} {
+        set match 1
+      }
+    }
+    if {!$match} {
+      continue
+    }
+    lassign [scan_centre $inst] x y
+    set tree [scan_tree [[$inst findITerm CLK] getNet]]
+    lappend elements [list $inst SCD Q CLK $tree $x $y]
+  }
+  return $elements
+}
+
+# Serpentine order in bands, west to east and back
+proc scan_serpentine {elements} {
+  global scan
+  set keyed {}
+  foreach element $elements {
+    lassign $element inst in out clock tree x y
+    set band [expr {int(floor($y / $scan(band)))}]
+    set along [expr {$band % 2 ? -$x : $x}]
+    lappend keyed [list $band $along $element]
+  }
+  set sorted {}
+  set ordered {}
+  foreach item [lsort -real -index 1 $keyed] {
+    lappend sorted $item
+  }
+  foreach item [lsort -integer -index 0 $sorted] {
+    lappend ordered [lindex $item 2]
+  }
+  return $ordered
+}
+
+# Runs of one tree stay together, trees in the order of their first flop
+proc scan_group_trees {elements} {
+  set trees {}
+  foreach element $elements {
+    set tree [lindex $element 4]
+    if {[lsearch -exact $trees $tree] < 0} {
+      lappend trees $tree
+    }
+  }
+  set keyed {}
+  foreach element $elements {
+    lappend keyed [list [lsearch -exact $trees [lindex $element 4]] $element]
+  }
+  set grouped {}
+  foreach item [lsort -integer -index 0 $keyed] {
+    lappend grouped [lindex $item 1]
+  }
+  return $grouped
+}
+
+# A first synchronizer stage never ends a segment
+proc scan_fix_end {elements} {
+  global scan
+  set last [expr {[llength $elements] - 1}]
+  for {set index $last} {$index >= 0} {incr index -1} {
+    set name [[lindex $elements $index 0] getName]
+    set first_stage 0
+    foreach pattern $scan(first_stage) {
+      if {[string match $pattern $name]} {
+        set first_stage 1
+      }
+    }
+    if {!$first_stage} {
+      break
+    }
+  }
+  if {$index < 0 || $index == $last} {
+    return $elements
+  }
+  set tail [lindex $elements $index]
+  return [concat [lreplace $elements $index $index] [list $tail]]
+}
+
+# -----------------------------------------------------------------------------
+# Netlist edits
+# -----------------------------------------------------------------------------
+proc scan_output_net {inst pin name} {
+  set iterm [$inst findITerm $pin]
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create [block] $name]
+    $iterm connect $net
+  }
+  return $net
+}
+
+proc scan_drive {net inst pin} {
+  set iterm [$inst findITerm $pin]
+  if {[$iterm getNet] ne "NULL"} {
+    $iterm disconnect
+  }
+  $iterm connect $net
+}
+
+proc scan_lockup {net clock_net name x y} {
+  global db scan
+  set latch [odb::dbInst_create [block] [$db findMaster $scan(lockup_master)] $name]
+  set tie   [odb::dbInst_create [block] [$db findMaster $scan(tie_high)] ${name}_tie]
+  set high  [odb::dbNet_create [block] ${name}_high]
+  set out   [odb::dbNet_create [block] ${name}_q]
+  [$tie findITerm L_HI] connect $high
+  [$latch findITerm RESET_B] connect $high
+  [$latch findITerm D] connect $net
+  [$latch findITerm GATE_N] connect $clock_net
+  [$latch findITerm Q] connect $out
+  foreach inst [list $latch $tie] {
+    $inst setLocation [dbu $x] [dbu $y]
+    $inst setPlacementStatus PLACED
+  }
+  return $out
+}
+
+# Drops a net left with a tie cell alone, and the tie cell with it
+proc scan_sweep {net} {
+  if {$net eq "NULL" || [llength [$net getBTerms]] > 0} {
+    return
+  }
+  set iterms [$net getITerms]
+  if {[llength $iterms] == 0} {
+    odb::dbNet_destroy $net
+  } elseif {[llength $iterms] == 1} {
+    set inst [[lindex $iterms 0] getInst]
+    if {[string match sg13g2_tie* [[$inst getMaster] getName]]} {
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $net
+    }
+  }
+}
+
+# -----------------------------------------------------------------------------
+# Stitch
+# -----------------------------------------------------------------------------
+proc scan_stitch {chain elements report} {
+  global scan
+  set in_port  [[block] findBTerm $scan(in_port)\[$chain\]]
+  set out_port [[block] findBTerm $scan(out_port)\[$chain\]]
+
+  set net [$in_port getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create [block] $scan(in_port)_$chain]
+    $in_port connect $net
+  }
+  set old_out [$out_port getNet]
+  if {$old_out ne "NULL"} {
+    $out_port disconnect
+  }
+
+  set latches 0
+  set previous {}
+  set index 0
+  foreach element $elements {
+    lassign $element inst in out clock tree x y
+    if {$previous ne "" && [lindex $previous 4] ne $tree} {
+      set launch_clock [[[lindex $previous 0] findITerm [lindex $previous 3]] getNet]
+      set net [scan_lockup $net $launch_clock scan_lockup_${chain}_$index $x $y]
+      incr latches
+    }
+    scan_drive $net $inst $in
+    set net [scan_output_net $inst $out scan_chain_${chain}_$index]
+    set previous $element
+    incr index
+  }
+  $out_port connect $net
+  scan_sweep $old_out
+  puts $report [format "chain %d  %5d elements  %2d lockup latches  first %s  last %s" \
+    $chain [llength $elements] $latches \
+    [[lindex $elements 0 0] getName] [[lindex $elements end 0] getName]]
+}
+
+# Own flops split into equal runs, then the blocks in the order given
+proc scan_build_chains {blocks report_file} {
+  global scan
+  set flops [scan_serpentine [scan_flops]]
+  set count [llength $flops]
+  set report [open $report_file w]
+  for {set chain 0} {$chain < $scan(chains)} {incr chain} {
+    set first [expr {$chain * $count / $scan(chains)}]
+    set last  [expr {($chain + 1) * $count / $scan(chains) - 1}]
+    set elements [scan_fix_end [scan_group_trees [lrange $flops $first $last]]]
+    foreach inst $blocks {
+      lassign [scan_centre $inst] x y
+      lappend elements [list $inst $scan(in_port)\[$chain\] $scan(out_port)\[$chain\] \
+        $scan(block_clock) block:[$inst getName] $x $y]
+    }
+    scan_stitch $chain $elements $report
+  }
+  close $report
+  puts "scan stitch: $count flops in $scan(chains) chains"
+}
