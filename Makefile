@@ -1,0 +1,145 @@
+# -----------------------------------------------------------------------------
+# Makefile  Build entry point of Rangiora-PRX
+# -----------------------------------------------------------------------------
+
+SHELL       := /bin/bash
+.SHELLFLAGS := -e -o pipefail -c
+
+include tools/tools.mk
+
+.PHONY: synth
+synth: synth-part synth-top
+
+# =============================================================================
+# Inputs
+# =============================================================================
+PART_FILES ?= rtl/part/files.f
+TOP_FILES  ?= rtl/top/files.f
+
+# Partition views from layout, read by the top's synthesis once they exist
+PART_VIEW_LIB ?= build/prx_part/place/prx_part_slow.lib
+PART_VIEW_LEF ?= build/prx_part/place/prx_part.lef
+
+# Sources named by file lists, one a line, with // or # comments
+list_files = $(shell sed -e 's:\(//\|\#\).*::' -e 's:^[[:space:]]*::' -e '/^[-+]/d' -e '/^$$/d' $(1))
+
+# =============================================================================
+# Content stamps
+# =============================================================================
+# A stage runs again when the content of its inputs or its command changes,
+# never on a date alone. Its stamp holds a hash over both and is rewritten
+# only when that hash changes, so a rule that depends on it sees a new date
+# exactly then.
+define stamp
+@mkdir -p $(@D)
+@{ printf '%s\n' '$(2)'; sha256sum $(1); } | sha256sum > $@.next
+@if cmp -s $@.next $@; then rm -f $@.next; else mv -f $@.next $@; fi
+endef
+
+.PHONY: FORCE
+FORCE:
+
+# =============================================================================
+# Synthesis
+# =============================================================================
+SYNTH_PART_DIR := build/prx_part/synth
+SYNTH_TOP_DIR  := build/prx_top/synth
+
+SYNTH_PART_RUN = $(SYNTH) top prx_part files $(PART_FILES) resets rst_n \
+                 sdc constraints/prx_part_func_a.sdc out $(SYNTH_PART_DIR)
+SYNTH_PART_INPUTS = $(PART_FILES) $(call list_files,$(PART_FILES)) \
+                    $(wildcard constraints/prx_part_*.sdc) tools/synth.tcl
+
+# The top holds prx_part as a black box, with its layout views where they
+# exist and else with the ports of its RTL. The clock entry's hand-placed
+# cells stay exactly as written.
+SYNTH_TOP_RUN = $(SYNTH) top prx_top files $(TOP_FILES) extra_files $(PART_FILES) \
+                box prx_part box_lib $(PART_VIEW_LIB) box_lef $(PART_VIEW_LEF) \
+                resets "core_rst_n presetn" hold u_clock_entry \
+                sdc constraints/prx_top_func_a.sdc out $(SYNTH_TOP_DIR)
+SYNTH_TOP_INPUTS = $(TOP_FILES) $(PART_FILES) $(call list_files,$(TOP_FILES) $(PART_FILES)) \
+                   $(wildcard constraints/prx_top_*.sdc) tools/synth.tcl \
+                   $(wildcard $(PART_VIEW_LIB) $(PART_VIEW_LEF))
+
+$(SYNTH_PART_DIR)/inputs.sha256: FORCE
+	$(call stamp,$(SYNTH_PART_INPUTS),$(SYNTH_PART_RUN) $(SYNTH_VERSION))
+
+$(SYNTH_TOP_DIR)/inputs.sha256: FORCE
+	$(call stamp,$(SYNTH_TOP_INPUTS),$(SYNTH_TOP_RUN) $(SYNTH_VERSION))
+
+$(SYNTH_PART_DIR)/prx_part.v: $(SYNTH_PART_DIR)/inputs.sha256
+	@rm -f $@
+	@echo "synthesis of prx_part, log in $(SYNTH_PART_DIR)/synth.log"
+	@$(SYNTH_PART_RUN) > $(SYNTH_PART_DIR)/synth.log 2>&1 || { tail -n 20 $(SYNTH_PART_DIR)/synth.log; exit 1; }
+	@cat $(SYNTH_PART_DIR)/slack.txt
+
+$(SYNTH_TOP_DIR)/prx_top.v: $(SYNTH_TOP_DIR)/inputs.sha256
+	@rm -f $@
+	@echo "synthesis of prx_top, log in $(SYNTH_TOP_DIR)/synth.log"
+	@$(SYNTH_TOP_RUN) > $(SYNTH_TOP_DIR)/synth.log 2>&1 || { tail -n 20 $(SYNTH_TOP_DIR)/synth.log; exit 1; }
+	@cat $(SYNTH_TOP_DIR)/slack.txt
+
+.PHONY: synth-part synth-top
+synth-part: $(SYNTH_PART_DIR)/prx_part.v
+synth-top: $(SYNTH_TOP_DIR)/prx_top.v
+
+# =============================================================================
+# Equivalence of the synthesized netlists with the RTL
+# =============================================================================
+EQUIV_PART_DIR := build/prx_part/equiv
+EQUIV_TOP_DIR  := build/prx_top/equiv
+
+EQUIV_PART_RUN = $(EQUIV) --top prx_part --netlist $(SYNTH_PART_DIR)/prx_part.v \
+                 --stages $(SYNTH_PART_DIR)/stages --work $(EQUIV_PART_DIR) \
+                 --files $(PART_FILES) --clock clk
+EQUIV_TOP_RUN  = $(EQUIV) --top prx_top --netlist $(SYNTH_TOP_DIR)/prx_top.v \
+                 --stages $(SYNTH_TOP_DIR)/stages --work $(EQUIV_TOP_DIR) \
+                 --files $(TOP_FILES) --files $(PART_FILES) --blackbox prx_part \
+                 --clock clk_a --clock clk_b --clock pclk --clock scan_clk
+
+$(EQUIV_PART_DIR)/inputs.sha256: $(SYNTH_PART_DIR)/prx_part.v FORCE
+	$(call stamp,$< $(call list_files,$(PART_FILES)) tools/equiv_job.sh,$(EQUIV_PART_RUN) $(EQUIV_VERSION))
+
+$(EQUIV_TOP_DIR)/inputs.sha256: $(SYNTH_TOP_DIR)/prx_top.v FORCE
+	$(call stamp,$< $(call list_files,$(TOP_FILES) $(PART_FILES)) tools/equiv_job.sh,$(EQUIV_TOP_RUN) $(EQUIV_VERSION))
+
+# The mark is left only by a proof, so a failed or open check runs again.
+$(EQUIV_PART_DIR)/proved: $(EQUIV_PART_DIR)/inputs.sha256
+	@rm -f $@
+	@echo "equivalence of prx_part, log in $(EQUIV_PART_DIR)"
+	@$(EQUIV_PART_RUN)
+	@touch $@
+
+$(EQUIV_TOP_DIR)/proved: $(EQUIV_TOP_DIR)/inputs.sha256
+	@rm -f $@
+	@echo "equivalence of prx_top, log in $(EQUIV_TOP_DIR)"
+	@$(EQUIV_TOP_RUN)
+	@touch $@
+
+.PHONY: equiv-part equiv-top
+equiv-part: $(EQUIV_PART_DIR)/proved
+equiv-top: $(EQUIV_TOP_DIR)/proved
+
+# =============================================================================
+# Cell counts
+# =============================================================================
+# Standard cells of each netlist, with buffers and tie cells apart from the
+# logic. Macros and partitions are counted on their own.
+.PHONY: cells
+cells: $(SYNTH_PART_DIR)/prx_part.v $(SYNTH_TOP_DIR)/prx_top.v
+	@printf '%-9s %8s %8s %8s %6s %10s %7s %7s\n' level cells logic buffers ties registers macros blocks
+	@for level in prx_part prx_top; do \
+	  awk -F'\t' -v level=$$level 'NR > 1 { count[$$2] += $$3 } \
+	    END { cells = 0; \
+	          for (kind in count) if (kind != "macro" && kind != "block") cells += count[kind]; \
+	          printf "%-9s %8d %8d %8d %6d %10d %7d %7d\n", level, cells, \
+	                 cells - count["buffer"] - count["tie"], count["buffer"], count["tie"], \
+	                 count["register"], count["macro"], count["block"] }' \
+	    build/$$level/synth/cells.tsv; \
+	done
+
+# =============================================================================
+# Layout
+# =============================================================================
+# Read last, so that its rules see the netlists and variables above.
+-include flow/layout.mk

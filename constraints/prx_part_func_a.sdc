@@ -1,0 +1,41 @@
+# -----------------------------------------------------------------------------
+# prx_part_func_a.sdc  Partition constraints, protocol A
+# -----------------------------------------------------------------------------
+
+# =============================================================================
+# Clock
+# =============================================================================
+create_clock -name core -period 7.512 [get_ports clk]
+
+# =============================================================================
+# Test controls
+# =============================================================================
+# Functional modes run with the scan enable and the test mode at 0.
+set_case_analysis 0 [get_ports test_mode]
+# Same reason as above.
+set_case_analysis 0 [get_ports scan_en]
+
+# =============================================================================
+# Port environment
+# =============================================================================
+# The top drives every partition pin through a buffer of its own, so a 4x
+# buffer and a 10 fF load stand in for it on all ports, the clock included.
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+set_load 0.010 [all_outputs]
+
+# =============================================================================
+# Shared margins and budgets
+# =============================================================================
+set port_clock core
+source constraints/prx_part_common.sdc
+
+# =============================================================================
+# Scan chains on core
+# =============================================================================
+# Each link of a chain crosses one partition width, about 1.1 mm, to the
+# next partition. A budget covers 1 ns of that wire and 2.5 ns inside the
+# partition on the far side.
+set_input_delay  {*}$outside -max 3.5 [get_ports scan_in*]
+set_input_delay  {*}$outside -min 0.0 [get_ports scan_in*]
+set_output_delay {*}$outside -max 3.5 [get_ports scan_out*]
+set_output_delay {*}$outside -min 0.0 [get_ports scan_out*]

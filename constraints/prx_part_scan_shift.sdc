@@ -1,0 +1,40 @@
+# -----------------------------------------------------------------------------
+# prx_part_scan_shift.sdc  Partition constraints, scan shift
+# -----------------------------------------------------------------------------
+
+# =============================================================================
+# Clock
+# =============================================================================
+create_clock -name scan_clk -period 40.0 [get_ports clk]
+
+# =============================================================================
+# Test controls
+# =============================================================================
+# Shift mode holds the scan enable and the test mode at 1.
+set_case_analysis 1 [get_ports test_mode]
+# Same reason as above.
+set_case_analysis 1 [get_ports scan_en]
+
+# =============================================================================
+# Port environment
+# =============================================================================
+# The top drives every partition pin through a buffer of its own, so a 4x
+# buffer and a 10 fF load stand in for it on all ports, the clock included.
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+set_load 0.010 [all_outputs]
+
+# =============================================================================
+# Shared margins and budgets
+# =============================================================================
+# The functional ports keep their budgets on scan_clk, so that their
+# registers are held to the same budgets while the chains shift.
+set port_clock scan_clk
+source constraints/prx_part_common.sdc
+
+# =============================================================================
+# Scan chains on scan_clk
+# =============================================================================
+set_input_delay  {*}$outside -max 10.0 [get_ports scan_in*]
+set_input_delay  {*}$outside -min 0.0  [get_ports scan_in*]
+set_output_delay {*}$outside -max 10.0 [get_ports scan_out*]
+set_output_delay {*}$outside -min 0.0  [get_ports scan_out*]

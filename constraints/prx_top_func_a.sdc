@@ -1,0 +1,64 @@
+# -----------------------------------------------------------------------------
+# prx_top_func_a.sdc  Top constraints, protocol A
+# -----------------------------------------------------------------------------
+
+# =============================================================================
+# Clocks
+# =============================================================================
+create_clock -name clk_a -period 7.512  [get_ports clk_a]
+create_clock -name clk_b -period 10.416 [get_ports clk_b]
+create_clock -name pclk  -period 40.0   [get_ports pclk]
+
+# core is clk_a after the glitch-free mux. A combinational source keeps its
+# latency off the enable flops that also reach the mux output.
+create_generated_clock -name core -source [get_ports clk_a] -combinational \
+  [get_pins u_clock_entry.u_mux.u_merge/Y]
+# The mux passes clk_a in this mode, so clk_b's leg into the last mux gate
+# is cut, and only core leaves the mux.
+set_disable_timing -from B -to Y [get_cells u_clock_entry.u_mux.u_merge]
+
+# The mux must never pass a phase under 3.75 ns, and clk_a's half period
+# leaves it only 6 ps of duty-cycle distortion.
+set_min_pulse_width 3.75 [get_pins u_clock_entry.u_mux.u_merge/Y]
+
+# core_clk_out forwards core to the AFE and the stream receiver.
+create_generated_clock -name core_clk_out -source [get_pins u_clock_entry.u_mux.u_merge/Y] \
+  -combinational [get_ports core_clk_out]
+
+# =============================================================================
+# Test controls
+# =============================================================================
+# Functional modes run with the test mode and the scan enable at 0, so the
+# test muxes pass the functional clocks.
+set_case_analysis 0 [get_ports test_mode]
+# Same reason as above.
+set_case_analysis 0 [get_ports scan_en]
+
+# =============================================================================
+# Port environment
+# =============================================================================
+# No drive or load is given for the block's pins, so a 4x buffer drives
+# every input, the clocks included, and each output sees 10 fF.
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+set_load 0.010 [all_outputs]
+
+# =============================================================================
+# Shared margins, budgets and crossings
+# =============================================================================
+set data_clock core
+set apb_clock  pclk
+source constraints/prx_top_common.sdc
+source constraints/prx_top_crossings.sdc
+
+# =============================================================================
+# Scan chains on core
+# =============================================================================
+# The chains do not shift in these modes, but their ends are timed on core
+# with the budgets of the AFE and stream ports, so that no port is left
+# unconstrained.
+set outside [at_mean_arrival core]
+
+set_input_delay  {*}$outside -max 3.5 [get_ports scan_in*]
+set_input_delay  {*}$outside -min 0.0 [get_ports scan_in*]
+set_output_delay {*}$outside -max 3.1 [get_ports scan_out*]
+set_output_delay {*}$outside -min 0.0 [get_ports scan_out*]

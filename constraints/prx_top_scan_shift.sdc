@@ -1,0 +1,55 @@
+# -----------------------------------------------------------------------------
+# prx_top_scan_shift.sdc  Top constraints, scan shift
+# -----------------------------------------------------------------------------
+
+# =============================================================================
+# Clock
+# =============================================================================
+create_clock -name scan_clk -period 40.0 [get_ports scan_clk]
+
+# core_clk_out forwards scan_clk, which the test mux puts on the core tree.
+create_generated_clock -name core_clk_out -source [get_ports scan_clk] \
+  -combinational [get_ports core_clk_out]
+
+# =============================================================================
+# Test controls
+# =============================================================================
+# Shift mode holds the test mode and the scan enable at 1, so that scan_clk
+# drives every clock tree through the test muxes.
+set_case_analysis 1 [get_ports test_mode]
+# Same reason as above.
+set_case_analysis 1 [get_ports scan_en]
+# Both resets stay released while the chains shift. In test mode they
+# bypass their synchronizers, so a change would clear scan flops mid-shift.
+set_case_analysis 1 [get_ports {core_rst_n presetn}]
+# Only scan_clk runs while the chains shift. Holding clk_a and clk_b low
+# stops the mux enable and reset synchronizers, the only flops outside
+# the chains.
+set_case_analysis 0 [get_ports {clk_a clk_b}]
+
+# =============================================================================
+# Port environment
+# =============================================================================
+# No drive or load is given for the block's pins, so a 4x buffer drives
+# every input, the clocks included, and each output sees 10 fF.
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+set_load 0.010 [all_outputs]
+
+# =============================================================================
+# Shared margins and budgets
+# =============================================================================
+# The functional ports keep their budgets on scan_clk, so that their
+# registers are held to the same budgets while the chains shift.
+set data_clock scan_clk
+set apb_clock  scan_clk
+source constraints/prx_top_common.sdc
+
+# =============================================================================
+# Scan chains on scan_clk
+# =============================================================================
+set outside [at_mean_arrival scan_clk]
+
+set_input_delay  {*}$outside -max 10.0 [get_ports scan_in*]
+set_input_delay  {*}$outside -min 0.0  [get_ports scan_in*]
+set_output_delay {*}$outside -max 10.0 [get_ports scan_out*]
+set_output_delay {*}$outside -min 0.0  [get_ports scan_out*]
