@@ -138,6 +138,39 @@ cells: $(SYNTH_PART_DIR)/prx_part.v $(SYNTH_TOP_DIR)/prx_top.v
 	    build/$$level/synth/cells.tsv; \
 	done
 
+
+# =============================================================================
+# Equivalence of the placed partition, scan chains in, with the RTL
+# =============================================================================
+EQUIV_PLACED_DIR := build/prx_part/equiv_placed
+
+.PHONY: equiv-part-placed
+equiv-part-placed: build/prx_part/place/place.odb
+	@echo "equivalence of the placed prx_part, log in $(EQUIV_PLACED_DIR)"
+	$(EQUIV) --top prx_part --netlist build/prx_part/place/place.v \
+	  --work $(EQUIV_PLACED_DIR) --files $(PART_FILES) --clock clk --scan
+
+# =============================================================================
+# Reference model self-test
+# =============================================================================
+MODEL_DIR := build/model
+
+.PHONY: model-test
+model-test:
+	@mkdir -p $(MODEL_DIR)
+	verilator --binary --timing -Wno-fatal -Wno-lint --top-module prx_model_test \
+	  model/prx_model_pkg.sv model/prx_model_test.sv -Mdir $(MODEL_DIR)/obj > $(MODEL_DIR)/build.log 2>&1
+	$(MODEL_DIR)/obj/Vprx_model_test | tee $(MODEL_DIR)/run.log | tail -n 3
+	@grep -q '^MODEL PASS' $(MODEL_DIR)/run.log
+
+# =============================================================================
+# Landing checks
+# =============================================================================
+.PHONY: test ci
+test: ci
+ci:
+	scripts/ci.sh
+
 # =============================================================================
 # Layout
 # =============================================================================

@@ -1,0 +1,82 @@
+.. ---------------------------------------------------------------------------
+.. integration.rst  Notes for chip integration
+.. ---------------------------------------------------------------------------
+
+==============================
+Rangiora-PRX integration notes
+==============================
+
+1 Block
+=======
+
+Rangiora-PRX is delivered as one hard block, ``prx_top``, with four copies of
+the hardened partition ``prx_part`` inside it. The block is about 4,400 by
+1,440 um with the AFE bus on the south edge and every other port on the north
+edge. Signals use Metal1 to Metal5, the block's grid uses Metal5 and
+TopMetal1, and TopMetal2 is left to the chip.
+
+2 Views
+=======
+
+The hand-off views are built by ``make views`` from a clean checkout into
+``build/handoff/``. They are listed in the following table.
+
+=====================  ===================================================
+View                   Use
+=====================  ===================================================
+GDS                    block layout with the partitions and SRAMs merged
+LEF                    abstract of the block and of the partition
+Liberty                timing models per mode and corner, block and partition
+netlist                final Verilog netlist of each level
+SPEF                   extracted parasitics per corner
+SDC                    the mode constraints in ``constraints/``
+AFE pin order          ``runs/afe_pin_order.csv`` (electrode, bit, x in um)
+=====================  ===================================================
+
+Each Liberty model is written in a session with one corner loaded, so that
+the fast model carries the fast clock-to-output.
+
+3 Clocks and resets
+===================
+
+``clk_a`` (133.12 MHz) and ``clk_b`` (96 MHz) must both run while
+``core_rst_n`` is released and while a protocol switch is in progress, since
+the glitch-free mux hands over only on falling edges of both clocks. The
+minimum reset lengths are 200 ns for ``core_rst_n`` with both clocks running
+and four pclk cycles for ``presetn``.
+
+``core_clk_out`` carries core out of the block. The receiver of the result
+stream and the AFE are clocked from it, so that their transfers follow the
+protocol switch. The stream and AFE budgets (3.1 and 3.5 ns) count from the
+mean clock arrival at the block's port registers. The insertion delay from
+``clk_a`` or ``clk_b`` to every core register and SRAM is at most 5.1 ns, to
+balance with the touch processor.
+
+4 Modes
+=======
+
+The three modes and their constraint files are listed in the following
+table.
+
+============  ==========================================  ================================
+Mode          Case                                        Files
+============  ==========================================  ================================
+func_a        core from ``clk_a``                          ``constraints/prx_top_func_a.sdc``
+func_b        core from ``clk_b``                          ``constraints/prx_top_func_b.sdc``
+scan_shift    ``test_mode`` = 1, ``scan_en`` = 1           ``constraints/prx_top_scan_shift.sdc``
+============  ==========================================  ================================
+
+5 Power
+=======
+
+The block's TopMetal1 straps are its supply pins. The chip feeds them from
+its TopMetal2 straps, crossing each TopMetal1 strap of the block. The static
+IR-drop budget of the block is 1.5% in the top and 1.0% in a partition, 2.5%
+in all.
+
+6 Test
+======
+
+There are eight scan chains from ``scan_in[k]`` to ``scan_out[k]``. Each
+passes through a segment of the top and then partitions 0 to 3. The chains
+shift on ``scan_clk`` with ``test_mode`` and ``scan_en`` at 1.

@@ -1,0 +1,67 @@
+#!/usr/bin/env bash
+# -----------------------------------------------------------------------------
+# ci.sh  Landing checks: sign-off subsets, flow to placement, equivalence
+# -----------------------------------------------------------------------------
+
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+passed=0
+failed=0
+failures=()
+jobs=${CI_CORES:-8}
+
+step() {
+  local name=$1
+  shift
+  local log=build/ci/$name.log
+  local start=$SECONDS
+  mkdir -p build/ci
+  echo "== $name: $*"
+  if "$@" > "$log" 2>&1; then
+    passed=$((passed + 1))
+    echo "   pass ($((SECONDS - start)) s)"
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "   FAIL ($((SECONDS - start)) s), last lines of $log:"
+    tail -n 25 "$log" | sed 's/^/   | /'
+  fi
+}
+
+# A sign-off run passes here only with a verdict line that says so
+signoff_step() {
+  local name=$1
+  shift
+  step "$name" bash -c 'signoff run "$@" | tee /dev/stderr | grep -Eq "^SIGNOFF (PASS|OPEN|PARTIAL)"' _ "$@"
+}
+
+# -----------------------------------------------------------------------------
+# Reference model and testbench
+# -----------------------------------------------------------------------------
+step model_selftest make model-test
+
+signoff_step signoff_part signoff/prx_part.toml --only lock,design,bench,mutants \
+  --out build/signoff/ci_part -j "$jobs"
+signoff_step signoff_top signoff/prx_top.toml --only lock,design,bench,mutants \
+  --out build/signoff/ci_top -j "$jobs"
+
+# -----------------------------------------------------------------------------
+# Flow through global placement, floorplan targets, equivalence
+# -----------------------------------------------------------------------------
+step flow make ci-flow
+step equiv_placed make equiv-part-placed
+
+signoff_step early_part signoff/prx_part.toml --early build/prx_part/place/place.def \
+  --out build/signoff/ci_early_part -j "$jobs"
+signoff_step early_top signoff/prx_top.toml --early build/prx_top/place/place.def \
+  --out build/signoff/ci_early_top -j "$jobs"
+
+# -----------------------------------------------------------------------------
+# Summary
+# -----------------------------------------------------------------------------
+if [[ $failed -gt 0 ]]; then
+  echo "failed steps: ${failures[*]}"
+fi
+echo "ci: $passed passed, $failed failed"
+[[ $failed -eq 0 ]]

@@ -1,0 +1,84 @@
+# ------------------------------------------------------------------
+# prx_part.toml  Partition sign-off configuration
+# ------------------------------------------------------------------
+
+include = "signoff/prx_part.limits.toml"
+design  = "designs/prx_part.json"
+
+[files]
+synth = "build/prx_part/synth/prx_part.v"
+def   = "build/prx_part/place/place.def"
+
+# ------------------------------------------------------------------
+# Modes
+# ------------------------------------------------------------------
+[[mode]]
+name = "func_a"
+sdc  = ["constraints/prx_part_func_a.sdc"]
+
+[[mode]]
+name = "func_b"
+sdc  = ["constraints/prx_part_func_b.sdc"]
+
+[[mode]]
+name = "scan_shift"
+sdc  = ["constraints/prx_part_scan_shift.sdc"]
+
+# ------------------------------------------------------------------
+# Macros
+# ------------------------------------------------------------------
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+# ------------------------------------------------------------------
+# Scan, added in layout
+# ------------------------------------------------------------------
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped after the floorplan and stitched after placement"
+
+# ------------------------------------------------------------------
+# Port budgets derived from the top's timing
+# ------------------------------------------------------------------
+[[timing.port]]
+name     = ["*"]
+driver   = "sg13g2_buf_4"
+load_ff  = 10
+
+[[timing.port]]
+name     = ["afe_data*"]
+input_ns = [0.0, 3.9]
+
+[[timing.port]]
+name     = ["ctl_*", "bc_*", "rst_n"]
+input_ns = [0.0, 3.0]
+
+[[timing.port]]
+name      = ["cm_psum*"]
+output_ns = [0.0, 3.0]
+
+[[timing.port]]
+name      = ["acc_valid", "acc_data*"]
+output_ns = [0.0, 2.5]
+
+[[timing.port]]
+name      = ["scan_in*"]
+modes     = ["func_a", "func_b"]
+input_ns  = [0.0, 3.5]
+
+[[timing.port]]
+name      = ["scan_out*"]
+modes     = ["func_a", "func_b"]
+output_ns = [0.0, 3.5]
+
+[[timing.port]]
+name      = ["scan_in*"]
+modes     = ["scan_shift"]
+input_ns  = [0.0, 10.0]
+
+[[timing.port]]
+name      = ["scan_out*"]
+modes     = ["scan_shift"]
+output_ns = [0.0, 10.0]

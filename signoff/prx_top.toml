@@ -1,0 +1,87 @@
+# ------------------------------------------------------------------
+# prx_top.toml  Block top sign-off configuration
+# ------------------------------------------------------------------
+
+include = "signoff/prx_top.limits.toml"
+design  = "designs/prx_top.json"
+
+[files]
+synth = "build/prx_top/synth/prx_top.v"
+def   = "build/prx_top/place/place.def"
+
+# ------------------------------------------------------------------
+# Modes
+# ------------------------------------------------------------------
+[[mode]]
+name = "func_a"
+sdc  = ["constraints/prx_top_func_a.sdc"]
+
+[[mode]]
+name = "func_b"
+sdc  = ["constraints/prx_top_func_b.sdc"]
+
+[[mode]]
+name = "scan_shift"
+sdc  = ["constraints/prx_top_scan_shift.sdc"]
+
+# ------------------------------------------------------------------
+# Macros and the hardened partition
+# ------------------------------------------------------------------
+[[macro]]
+name = "prx_part"
+lef  = "build/prx_part/place/prx_part.lef"
+lib  = { slow = "build/prx_part/place/prx_part_slow.lib", typical = "build/prx_part/place/prx_part_typ.lib", fast = "build/prx_part/place/prx_part_fast.lib" }
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x16_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+# ------------------------------------------------------------------
+# Scan, added in layout
+# ------------------------------------------------------------------
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped after the floorplan and stitched after placement"
+
+# ------------------------------------------------------------------
+# Asynchronous inputs
+# ------------------------------------------------------------------
+[[crossing]]
+scheme = "synchroniser"
+from   = ["line_sync"]
+reason = "display line sync from the panel, asynchronous to every clock"
+
+# ------------------------------------------------------------------
+# Ports the specification leaves without a budget
+# ------------------------------------------------------------------
+[[timing.port]]
+name     = ["*"]
+driver   = "sg13g2_buf_4"
+load_ff  = 10
+
+[[timing.port]]
+name      = ["scan_in*"]
+modes     = ["func_a", "func_b"]
+input_ns  = [0.0, 3.5]
+
+[[timing.port]]
+name      = ["scan_out*"]
+modes     = ["func_a", "func_b"]
+output_ns = [0.0, 3.1]
+
+[[timing.port]]
+name      = ["scan_in*"]
+modes     = ["scan_shift"]
+input_ns  = [0.0, 10.0]
+
+[[timing.port]]
+name      = ["scan_out*"]
+modes     = ["scan_shift"]
+output_ns = [0.0, 10.0]
