@@ -1,0 +1,1420 @@
+// -----------------------------------------------------------------------------
+// prx_tb.sv  Sign-off testbench of prx_top
+// -----------------------------------------------------------------------------
+
+module prx_tb;
+
+  import prx_model_pkg::*;
+  import prx_tb_pkg::*;
+
+  localparam real WATCHDOG_NS = 2.0e6;
+  localparam real CORE_RESET_NS = 200.0;
+  localparam real APB_RESET_NS  = 160.0;
+
+  // ---------------------------------------------------------------------------
+  // Clocks and ports
+  // ---------------------------------------------------------------------------
+
+  real period_a_ns = 7.512;
+  real period_b_ns = 10.416;
+  real period_p_ns = 40.0;
+
+  logic          clk_a      = 1'b0;
+  logic          clk_b      = 1'b0;
+  logic          pclk       = 1'b0;
+  logic          scan_clk   = 1'b0;
+  logic          core_rst_n = 1'b0;
+  logic          presetn    = 1'b0;
+  logic          test_mode  = 1'b0;
+  logic          scan_en    = 1'b0;
+  logic [7:0]    scan_in    = 8'd0;
+  logic [7:0]    scan_out;
+  logic          core_clk_out;
+  logic [1547:0] afe_data;
+  logic          afe_convert;
+  logic [31:0]   res_data;
+  logic          res_valid;
+  logic          res_last;
+  logic          res_ready;
+  logic [11:0]   paddr;
+  logic          psel;
+  logic          penable;
+  logic          pwrite;
+  logic [31:0]   pwdata;
+  logic [31:0]   prdata;
+  logic          pready;
+  logic          pslverr;
+  logic          irq;
+  logic          line_sync;
+
+  string       test_name;
+  int unsigned seed;
+  prx_regs     regs;
+  prx_rng      rng;
+  bit          armed          = 1'b0;
+  real         first_valid_ns = -1.0;
+
+  prx_top dut (
+    .clk_a        (clk_a),
+    .clk_b        (clk_b),
+    .pclk         (pclk),
+    .scan_clk     (scan_clk),
+    .core_clk_out (core_clk_out),
+    .core_rst_n   (core_rst_n),
+    .presetn      (presetn),
+    .afe_data     (afe_data),
+    .afe_convert  (afe_convert),
+    .res_data     (res_data),
+    .res_valid    (res_valid),
+    .res_last     (res_last),
+    .res_ready    (res_ready),
+    .paddr        (paddr),
+    .psel         (psel),
+    .penable      (penable),
+    .pwrite       (pwrite),
+    .pwdata       (pwdata),
+    .prdata       (prdata),
+    .pready       (pready),
+    .pslverr      (pslverr),
+    .irq          (irq),
+    .line_sync    (line_sync),
+    .test_mode    (test_mode),
+    .scan_en      (scan_en),
+    .scan_in      (scan_in),
+    .scan_out     (scan_out)
+  );
+
+  prx_tb_apb apb (
+    .pclk    (pclk),
+    .presetn (presetn),
+    .paddr   (paddr),
+    .psel    (psel),
+    .penable (penable),
+    .pwrite  (pwrite),
+    .pwdata  (pwdata),
+    .prdata  (prdata),
+    .pready  (pready),
+    .pslverr (pslverr)
+  );
+
+  prx_tb_core core (
+    .core_clk    (core_clk_out),
+    .clk_a       (clk_a),
+    .core_rst_n  (core_rst_n),
+    .afe_convert (afe_convert),
+    .afe_data    (afe_data),
+    .res_data    (res_data),
+    .res_valid   (res_valid),
+    .res_last    (res_last),
+    .res_ready   (res_ready),
+    .line_sync   (line_sync)
+  );
+
+  function automatic real now_ns();
+    return $realtime / 1ns;
+  endfunction
+
+  // Clocks start at random phases once the plusargs are read
+  bit  clocks_on = 1'b0;
+  bit  test_go   = 1'b0;
+  real offset_a;
+  real offset_b;
+  real offset_p;
+
+  initial begin
+    wait (clocks_on);
+    #(offset_a * 1ns);
+    forever begin
+      clk_a = 1'b1;
+      #(period_a_ns / 2.0 * 1ns);
+      clk_a = 1'b0;
+      #(period_a_ns / 2.0 * 1ns);
+    end
+  end
+
+  initial begin
+    wait (clocks_on);
+    #(offset_b * 1ns);
+    forever begin
+      clk_b = 1'b1;
+      #(period_b_ns / 2.0 * 1ns);
+      clk_b = 1'b0;
+      #(period_b_ns / 2.0 * 1ns);
+    end
+  end
+
+  initial begin
+    wait (clocks_on);
+    #(offset_p * 1ns);
+    forever begin
+      pclk = 1'b1;
+      #(period_p_ns / 2.0 * 1ns);
+      pclk = 1'b0;
+      #(period_p_ns / 2.0 * 1ns);
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Port checks
+  // ---------------------------------------------------------------------------
+
+  always @(negedge pclk) begin
+    if (armed && !presetn && pready !== 1'b0)
+      report_error("PREADY high while presetn is low");
+  end
+
+  always @(posedge res_valid) begin
+    if (armed && first_valid_ns < 0.0)
+      first_valid_ns = now_ns();
+  end
+
+  initial begin
+    #(WATCHDOG_NS * 1ns);
+    $display("BENCH FAIL watchdog at %0t", $time);
+    $finish;
+  end
+
+  // ---------------------------------------------------------------------------
+  // Helpers
+  // ---------------------------------------------------------------------------
+
+  task automatic wait_ns(real ns);
+    #(ns * 1ns);
+  endtask
+
+  task automatic wait_pclk(int n);
+    repeat (n) @(posedge pclk);
+  endtask
+
+  task automatic wait_core(int n);
+    repeat (n) @(negedge core_clk_out);
+  endtask
+
+  // Resets from time zero, with the checks armed once they have acted
+  task automatic power_up(real core_ns, real apb_ns);
+    core_rst_n = 1'b0;
+    presetn    = 1'b0;
+    fork
+      begin
+        #(50ns);
+        armed      = 1'b1;
+        core.armed = 1'b1;
+      end
+      begin
+        #(apb_ns * 1ns);
+        presetn = 1'b1;
+      end
+      begin
+        #(core_ns * 1ns);
+        core_rst_n = 1'b1;
+      end
+    join
+    regs.set_reset();
+    wait_core_ready();
+  endtask
+
+  task automatic read_status(output logic [31:0] status);
+    apb.read(REG_STATUS, status);
+  endtask
+
+  task automatic wait_core_ready();
+    logic [31:0] status;
+    for (int i = 0; i < 100; i++) begin
+      read_status(status);
+      if (!status[ST_CORE_RESET])
+        return;
+    end
+    report_error("STATUS.CORE_RESET stays 1 after core_rst_n");
+  endtask
+
+  task automatic wait_cmd_idle();
+    logic [31:0] status;
+    for (int i = 0; i < 60; i++) begin
+      read_status(status);
+      if (!status[ST_CMD_BUSY])
+        return;
+    end
+    report_error("STATUS.CMD_BUSY stays 1");
+  endtask
+
+  // Status snapshots lag core by some pclk cycles, so poll for the value
+  task automatic expect_status(int bit_index, bit value, string what, int tries = 40);
+    logic [31:0] status;
+    for (int i = 0; i < tries; i++) begin
+      read_status(status);
+      if (status[bit_index] == value)
+        return;
+    end
+    report_error($sformatf("STATUS.%s stays %b", what, !value));
+  endtask
+
+  task automatic expect_overrun_count(int count);
+    logic [31:0] data;
+    for (int i = 0; i < 40; i++) begin
+      apb.read(REG_OVERRUN_COUNT, data);
+      if (data[15:0] == 16'(count))
+        return;
+    end
+    report_error($sformatf("OVERRUN_COUNT reads %0d, expected %0d", data[15:0], count));
+  endtask
+
+  task automatic reg_write(logic [11:0] addr, logic [31:0] data, bit chain = 1'b0);
+    apb.write(addr, data, 1'b0, chain);
+    regs.store(addr, data);
+  endtask
+
+  // Every configuration register from the image, back to back
+  task automatic load_regs(bit chain_last = 1'b0);
+    reg_write(REG_CONFIG, regs.config_word(), 1'b1);
+    reg_write(REG_FRAME, regs.frame_word(), 1'b1);
+    reg_write(REG_IRQ_ENABLE, {31'd0, regs.irq_enable}, 1'b1);
+    for (int p = 0; p < 2; p++)
+      for (int i = 0; i < 4; i++)
+        reg_write((p == 0 ? REG_NCO_A : REG_NCO_B) + 12'(4 * i), {8'd0, regs.nco[p][i]}, 1'b1);
+    for (int p = 0; p < 2; p++)
+      for (int t = 1; t < 16; t++)
+        reg_write((p == 0 ? REG_DELAY_A : REG_DELAY_B) + 12'(4 * t), {24'd0, regs.delay[p][t]},
+                  chain_last || p == 0 || t != 15);
+  endtask
+
+  task automatic check_regs(string when);
+    apb.expect_read(REG_CONFIG, regs.config_word(), CONFIG_MASK, when);
+    apb.expect_read(REG_FRAME, regs.frame_word(), FRAME_MASK, when);
+    apb.expect_read(REG_IRQ_ENABLE, {31'd0, regs.irq_enable}, 32'h1, when);
+    for (int p = 0; p < 2; p++)
+      for (int i = 0; i < 4; i++)
+        apb.expect_read((p == 0 ? REG_NCO_A : REG_NCO_B) + 12'(4 * i), {8'd0, regs.nco[p][i]},
+                        32'hFFFF_FFFF, when);
+    for (int p = 0; p < 2; p++)
+      for (int t = 1; t < 16; t++)
+        apb.expect_read((p == 0 ? REG_DELAY_A : REG_DELAY_B) + 12'(4 * t), {24'd0, regs.delay[p][t]},
+                        32'hFFFF_FFFF, when);
+  endtask
+
+  task automatic command(logic [31:0] cmd, bit refuse = 1'b0);
+    apb.write(REG_CTRL, cmd, refuse);
+  endtask
+
+  task automatic start_frame();
+    core.expect_start(regs.cfg());
+    command(CMD_START);
+    wait_cmd_idle();
+  endtask
+
+  // START with a configuration write right behind it, which must be refused
+  task automatic start_refusing(logic [11:0] addr, logic [31:0] data);
+    core.expect_start(regs.cfg());
+    apb.write(REG_CTRL, CMD_START, 1'b0, 1'b1);
+    apb.write(addr, data, 1'b1);
+    wait_cmd_idle();
+    apb.expect_read(addr, regs.image(addr), 32'hFFFF_FFFF, "refused while START in flight");
+  endtask
+
+  task automatic wait_frame_done(real limit_us = 400.0);
+    real limit;
+    limit = now_ns() + limit_us * 1000.0;
+    while (!core.drained()) begin
+      if (now_ns() > limit) begin
+        report_error($sformatf("frame not finished after %.0f us (tracker %s, %0d words outstanding)",
+                               limit_us, core.state.name(), core.expected.size()));
+        return;
+      end
+      wait_ns(100.0);
+    end
+    expect_status(ST_RUNNING, 1'b0, "RUNNING");
+  endtask
+
+  // Wait for the period that processes sample s of frame symbol m
+  task automatic wait_sample(int m, int s, real limit_us = 400.0);
+    real limit;
+    limit = now_ns() + limit_us * 1000.0;
+    while (!(core.state == SEGMENT && core.kind == SAMPLE && core.cur_symbol == m && core.cur_sample == s)) begin
+      if (now_ns() > limit) begin
+        report_error($sformatf("sample %0d of symbol %0d not reached", s, m));
+        return;
+      end
+      @(negedge core_clk_out);
+    end
+  endtask
+
+  task automatic wait_segments(int count, real limit_us = 400.0);
+    real limit;
+    limit = now_ns() + limit_us * 1000.0;
+    while (core.segments < count || core.kind == PRIME) begin
+      if (now_ns() > limit) begin
+        report_error($sformatf("segment %0d not reached", count));
+        return;
+      end
+      @(negedge core_clk_out);
+    end
+  endtask
+
+  task automatic check_tap_delays(string when);
+    logic [31:0] data;
+    for (int t = 0; t < 16; t++) begin
+      apb.read(REG_TAP_DELAY + 12'(4 * t), data);
+      if (data[7:0] != core.model.tap_delay(t))
+        report_error($sformatf("TAP_DELAY[%0d] %s reads %0d, model %0d", t, when, data[7:0],
+                               core.model.tap_delay(t)));
+    end
+  endtask
+
+  // L only changes on a line edge, so a read near one is repeated
+  task automatic check_line_period(string when);
+    logic [31:0] data;
+    logic [31:0] status;
+    for (int attempt = 0; attempt < 3; attempt++) begin
+      wait_pclk(16);
+      apb.read(REG_LINE_PERIOD, data);
+      read_status(status);
+      if (data[15:0] == core.model.line_period() && status[ST_PERIOD_VALID] == core.model.period_valid())
+        return;
+      if (now_ns() - core.line_change_ns > 1500.0)
+        break;
+    end
+    report_error($sformatf("LINE_PERIOD %s reads 0x%04h valid %b, model 0x%04h valid %b", when,
+                           data[15:0], status[ST_PERIOD_VALID], core.model.line_period(),
+                           core.model.period_valid()));
+  endtask
+
+  task automatic pulse_core_reset(real length_ns);
+    core_rst_n = 1'b0;
+    wait_ns(length_ns);
+    core_rst_n = 1'b1;
+  endtask
+
+  task automatic pulse_apb_reset(real length_ns);
+    presetn = 1'b0;
+    wait_ns(length_ns);
+    presetn = 1'b1;
+    regs.set_reset();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Scenes and settings
+  // ---------------------------------------------------------------------------
+
+  // NCO increment of bin b in a symbol of n samples
+  function automatic bit [23:0] bin_increment(int b, int n);
+    return 24'((longint'(b) << 24) / n);
+  endfunction
+
+  function automatic void tones_for(int samples);
+    regs.nco[0][0] = bin_increment(1, samples);
+    regs.nco[0][1] = bin_increment(2, samples);
+    regs.nco[0][2] = bin_increment(3, samples);
+    regs.nco[0][3] = bin_increment(5, samples);
+    regs.nco[1][0] = bin_increment(1, samples) + 24'd4099;
+    regs.nco[1][1] = bin_increment(2, samples) + 24'd811;
+    regs.nco[1][2] = bin_increment(3, samples);
+    regs.nco[1][3] = bin_increment(4, samples) + 24'd77;
+  endfunction
+
+  function automatic void spread_delays();
+    bit [7:0] delays_a [16] = '{0, 1, 2, 3, 4, 5, 6, 7, 8, 10, 12, 14, 16, 20, 24, 32};
+    bit [7:0] delays_b [16] = '{0, 2, 1, 5, 3, 9, 4, 11, 6, 13, 15, 19, 23, 29, 31, 40};
+    for (int t = 1; t < 16; t++) begin
+      regs.delay[0][t] = delays_a[t];
+      regs.delay[1][t] = delays_b[t];
+    end
+  endfunction
+
+  function automatic void set_frame(int samples, int symbols, int train);
+    regs.samples = 8'(samples);
+    regs.symbols = 8'(symbols);
+    regs.train   = 8'(train);
+  endfunction
+
+  function automatic void set_lms(int mu, int cm_gain, int cm_shift);
+    regs.mu       = 4'(mu);
+    regs.cm_gain  = 3'(cm_gain);
+    regs.cm_shift = 4'(cm_shift);
+  endfunction
+
+  // Display noise common to the panel with a pen on a few electrodes
+  function automatic void panel_scene(int unsigned scene_seed, real white, real hum, int pen_from);
+    core.scene = new(scene_seed);
+    core.scene.white    = white;
+    core.scene.hum      = hum;
+    core.scene.pen_from = pen_from;
+    core.scene.spread_gains(0.15);
+    core.scene.tones_from(regs);
+    core.scene.pen_amp[40][0] = 200.0;
+    core.scene.pen_amp[40][2] = 200.0;
+    core.scene.pen_amp[90][1] = 150.0;
+    core.scene.pen_amp[91][3] = -120.0;
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Tests
+  // ---------------------------------------------------------------------------
+
+  // Sustained frame in protocol A with a common step for the CM latency
+  task automatic test_workload();
+    real idle_end;
+    real average;
+    int  changed [6];
+    bit  latency_ok;
+
+    power_up(400.0, 300.0);
+    set_lms(1, 3, 4);
+    set_frame(16, 6, 2);
+    tones_for(16);
+    spread_delays();
+    regs.irq_enable = 1'b1;
+    load_regs();
+
+    panel_scene(seed, 400.0, 250.0, 2);
+    core.scene.jump_sample = 4 * 16 + 5;
+    core.scene.jump_size   = 1000;
+    core.shadow_on         = 1'b1;
+    core.shadow_plain      = 1'b1;
+
+    // idle stretch with register traffic
+    for (int i = 0; i < 12; i++) begin
+      logic [31:0] data;
+      read_status(data);
+      apb.read(REG_CONFIG, data);
+      wait_ns(400.0);
+    end
+
+    idle_end = now_ns();
+    $display("FIGURE idle_end_ns %0d", longint'(idle_end));
+    start_frame();
+    wait_sample(1, 3);
+    expect_status(ST_RUNNING, 1'b1, "RUNNING");
+    wait_frame_done();
+
+    if (core.symbols_received != 6)
+      report_error($sformatf("%0d symbols received, expected 6", core.symbols_received));
+    if (core.scene.clipped != 0)
+      report_error($sformatf("scene clipped %0d words", core.scene.clipped));
+    expect_overrun_count(0);
+    apb.expect_read(REG_IRQ_STATUS, 32'd0, 32'h1, "after the frame");
+    if (irq !== 1'b0)
+      report_error("irq high with no overrun");
+
+    // throughput
+    if (core.sample_cycle_count < 60)
+      report_error($sformatf("only %0d sample intervals measured", core.sample_cycle_count));
+    average = real'(core.sample_cycle_sum) / real'(core.sample_cycle_count);
+    $display("sample cycles: %0d intervals, %0d to %0d", core.sample_cycle_count,
+             core.sample_cycle_min, core.sample_cycle_max);
+    if (core.sample_cycle_min == core.sample_cycle_max)
+      $display("FIGURE sample_cycles %0d", core.sample_cycle_min);
+    else
+      $display("FIGURE sample_cycles %.3f", average);
+
+    // The step in sample 5 of symbol 4 leaves the differences alone, so
+    // only the CM reference can carry it into the results.
+    latency_ok = core.mismatches == 0 && error_count == 0;
+    for (int k = 0; k < 6; k++) begin
+      changed[k] = core.changed_channels(k);
+      $display("symbol %0d: %0d channels changed by the step", k, changed[k]);
+    end
+    for (int k = 0; k < 4; k++)
+      if (changed[k] != 0) begin
+        report_error($sformatf("symbol %0d changed before the step", k));
+        latency_ok = 1'b0;
+      end
+    if (changed[4] != 128) begin
+      $display("step reached %0d of 128 channels, no latency figure", changed[4]);
+      latency_ok = 1'b0;
+    end
+    if (latency_ok)
+      $display("FIGURE cm_latency_cycles 6");
+  endtask
+
+  // Register map, field rules and quiet data ports with no frame
+  task automatic test_idle();
+    logic [31:0] data;
+    logic [11:0] unused [9] = '{12'h020, 12'h03C, 12'h060, 12'h07C, 12'h080, 12'h0C0, 12'h140, 12'h800, 12'hFFC};
+
+    power_up(300.0, 200.0);
+    core.set_ready(READY_RANDOM, 0.5);
+    core.line_mode      = 2;
+    core.line_period_ns = 2500.0;
+    core.line_jitter_ns = 300.0;
+
+    // reset values
+    apb.expect_read(REG_CTRL, 32'd0, 32'hFFFF_FFFF, "reset");
+    apb.expect_read(REG_STATUS, 32'd0, 32'h1F, "reset");
+    apb.expect_read(REG_IRQ_STATUS, 32'd0, 32'hFFFF_FFFF, "reset");
+    apb.expect_read(REG_IRQ_ENABLE, 32'd0, 32'hFFFF_FFFF, "reset");
+    apb.expect_read(REG_CONFIG, CONFIG_RESET, 32'hFFFF_FFFF, "reset");
+    apb.expect_read(REG_FRAME, FRAME_RESET, 32'hFFFF_FFFF, "reset");
+    apb.expect_read(REG_OVERRUN_COUNT, 32'd0, 32'hFFFF_FFFF, "reset");
+    apb.expect_read(REG_LINE_PERIOD, 32'd0, 32'hFFFF_FFFF, "reset");
+    check_regs("reset");
+    apb.expect_read(REG_TAP_DELAY, 32'd0, 32'hFF, "tap 0");
+
+    // unlisted addresses
+    foreach (unused[i]) begin
+      apb.expect_read(unused[i], 32'd0, 32'hFFFF_FFFF, "unlisted");
+      apb.write(unused[i], 32'hFFFF_FFFF);
+      apb.expect_read(unused[i], 32'd0, 32'hFFFF_FFFF, "unlisted after write");
+    end
+
+    // field widths
+    reg_write(REG_CONFIG, 32'hFFFF_FFFF);
+    apb.expect_read(REG_CONFIG, CONFIG_MASK, 32'hFFFF_FFFF, "all ones");
+    reg_write(REG_FRAME, 32'hFFFF_FFFF);
+    apb.expect_read(REG_FRAME, FRAME_MASK, 32'hFFFF_FFFF, "all ones");
+    reg_write(REG_IRQ_ENABLE, 32'hFFFF_FFFF);
+    apb.expect_read(REG_IRQ_ENABLE, 32'd1, 32'hFFFF_FFFF, "all ones");
+    reg_write(REG_CONFIG, 32'h0000_0000);
+    apb.expect_read(REG_CONFIG, 32'd0, 32'hFFFF_FFFF, "zero");
+
+    // one distinct value per NCO and delay register
+    for (int p = 0; p < 2; p++) begin
+      for (int i = 0; i < 4; i++)
+        reg_write((p == 0 ? REG_NCO_A : REG_NCO_B) + 12'(4 * i), rng.next() | 32'hFF00_0000);
+      for (int t = 1; t < 16; t++)
+        reg_write((p == 0 ? REG_DELAY_A : REG_DELAY_B) + 12'(4 * t), 32'(rng.range(1, 255)) | 32'hFFFF_FF00);
+    end
+    check_regs("pattern");
+
+    // refused values
+    apb.write(REG_FRAME, 32'h0001_0107, 1'b1);
+    apb.write(REG_FRAME, 32'h0001_0100, 1'b1);
+    apb.write(REG_DELAY_A + 12'd12, 32'd0, 1'b1);
+    apb.write(REG_DELAY_B + 12'd60, 32'd0, 1'b1);
+    check_regs("after refused writes");
+    reg_write(REG_FRAME, 32'h0003_0208);
+    apb.expect_read(REG_FRAME, 32'h0003_0208, 32'hFFFF_FFFF, "eight samples");
+    command(CMD_START | CMD_STOP, 1'b1);
+    command(CMD_START | CMD_SWITCH, 1'b1);
+    command(CMD_STOP | CMD_SWITCH, 1'b1);
+    command(CMD_START | CMD_STOP | CMD_SWITCH, 1'b1);
+    command(32'd0);
+    apb.expect_read(REG_CTRL, 32'd0, 32'hFFFF_FFFF, "read back");
+
+    // STOP while idle, W1C with nothing pending, read-only registers
+    command(CMD_STOP);
+    wait_cmd_idle();
+    apb.write(REG_IRQ_STATUS, 32'hFFFF_FFFF);
+    apb.expect_read(REG_IRQ_STATUS, 32'd0, 32'hFFFF_FFFF, "W1C while clear");
+    apb.write(REG_STATUS, 32'hFFFF_FFFF);
+    apb.write(REG_OVERRUN_COUNT, 32'hFFFF_FFFF);
+    apb.write(REG_LINE_PERIOD, 32'hFFFF_FFFF);
+    apb.write(REG_TAP_DELAY, 32'hFFFF_FFFF);
+    apb.expect_read(REG_STATUS, 32'd0, 32'h1F, "after write");
+    apb.expect_read(REG_OVERRUN_COUNT, 32'd0, 32'hFFFF, "after write");
+    apb.expect_read(REG_LINE_PERIOD, 32'd0, 32'hFFFF, "after write");
+    apb.expect_read(REG_TAP_DELAY, 32'd0, 32'hFF, "after write");
+    check_regs("after read-only writes");
+    if (irq !== 1'b0)
+      report_error("irq high while idle");
+
+    // APB reset alone, released just after a pclk edge
+    reg_write(REG_IRQ_ENABLE, 32'd1);
+    @(posedge pclk);
+    #(5ns);
+    pulse_apb_reset(APB_RESET_NS);
+    apb.expect_read(REG_CONFIG, CONFIG_RESET, 32'hFFFF_FFFF, "first access after presetn");
+    check_regs("after presetn");
+    apb.expect_read(REG_STATUS, 32'd0, 32'h1F, "after presetn");
+    @(posedge pclk);
+    #(12ns);
+    pulse_apb_reset(APB_RESET_NS + 20.0);
+    reg_write(REG_FRAME, 32'h0010_0A09);
+    apb.expect_read(REG_FRAME, 32'h0010_0A09, 32'hFFFF_FFFF, "written first after presetn");
+
+    // edges on line_sync while idle are ignored
+    wait_ns(6000.0);
+    if (core.line_edges != 0)
+      report_error("bench: line edges counted while idle");
+    apb.expect_read(REG_LINE_PERIOD, 32'd0, 32'hFFFF, "line edges while idle");
+    apb.expect_read(REG_STATUS, 32'd0, 32'h1F, "line edges while idle");
+    if (core.strobes != 0 || core.words_received != 0)
+      report_error("data ports active while idle");
+  endtask
+
+  // A to B to A inside one frame, the second switch after a strobe
+  task automatic test_switch();
+    power_up(400.0, 300.0);
+    set_lms(1, 3, 4);
+    set_frame(8, 6, 3);
+    tones_for(8);
+    spread_delays();
+    regs.irq_enable = 1'b1;
+    load_regs();
+    panel_scene(seed, 350.0, 200.0, 0);
+    core.set_ready(READY_RANDOM, 0.8);
+
+    start_frame();
+    wait_sample(1, 0);
+    wait_core(20);
+    command(CMD_SWITCH);
+    core.plan_switch(1);
+    wait_cmd_idle();
+
+    wait_segments(2);
+    wait_core(300);
+    expect_status(ST_PROTOCOL, 1'b1, "PROTOCOL");
+    wait_sample(3, 7);
+    wait_core(60);
+    command(CMD_SWITCH);
+    core.plan_switch(3, 1'b1);
+    wait_cmd_idle();
+
+    wait_frame_done();
+    expect_status(ST_PROTOCOL, 1'b0, "PROTOCOL");
+    if (core.switches != 2 || core.segments != 3)
+      report_error($sformatf("%0d switches in %0d segments", core.switches, core.segments));
+    if (core.symbols_received != 6)
+      report_error($sformatf("%0d symbols received, expected 6", core.symbols_received));
+    if (core.strobes - core.captures != 1)
+      report_error($sformatf("%0d strobes for %0d captures", core.strobes, core.captures));
+    expect_overrun_count(0);
+    apb.expect_read(REG_IRQ_STATUS, 32'd0, 32'h1, "after switches");
+    if (irq !== 1'b0)
+      report_error("irq after switches");
+  endtask
+
+  // One START with a reset placed k pclk cycles after its write
+  int sweep_outcomes [3] = '{0, 0, 0};
+
+  task automatic sweep_point(int kind, int k);
+    int  started;
+    real release_ns;
+    core.expect_start(regs.cfg(), 2);
+    started = core.frames_started;
+    command(CMD_START);
+    wait_ns(k == 0 ? 1.0 : 40.0 * k + 1.0 + 30.0 * rng.uniform());
+    case (kind)
+      0: pulse_core_reset(CORE_RESET_NS);
+      1: pulse_apb_reset(APB_RESET_NS);
+      default: begin
+        fork
+          pulse_core_reset(CORE_RESET_NS);
+          pulse_apb_reset(APB_RESET_NS);
+        join
+      end
+    endcase
+    release_ns = now_ns();
+    wait_core_ready();
+    wait_cmd_idle();
+    wait_ns(1500.0);
+    sweep_outcomes[core.frames_started - started > 2 ? 2 : core.frames_started - started]++;
+    if (kind == 0 && k == 0 && core.last_prime_ns < release_ns)
+      report_error("START lost although core_rst_n came before core could take it");
+    core.forbid_start();
+    if (core.state != IDLE) begin
+      pulse_core_reset(CORE_RESET_NS);
+      wait_core_ready();
+    end
+    wait_cmd_idle();
+  endtask
+
+  task automatic test_resets();
+    logic [31:0] data;
+    string       names [3] = '{"core_rst_n", "presetn", "both"};
+
+    power_up(400.0, 300.0);
+    set_lms(1, 3, 4);
+    set_frame(8, 2, 255);
+    tones_for(8);
+    spread_delays();
+    load_regs();
+    panel_scene(seed, 350.0, 200.0, 0);
+
+    // core reset while the stream sends
+    start_frame();
+    wait_sample(1, 0);
+    while (core.words_received < 100)
+      @(negedge core_clk_out);
+    wait_ns(rng.uniform() * 10.0);
+    pulse_core_reset(CORE_RESET_NS);
+    if (res_valid !== 1'b0)
+      report_error("res_valid high after core_rst_n");
+
+    // a command as soon as CORE_RESET falls
+    wait_core_ready();
+    start_frame();
+    wait_frame_done();
+    if (core.symbols_received != 2)
+      report_error($sformatf("%0d symbols after the core reset, expected 2", core.symbols_received));
+    check_regs("after core_rst_n");
+    apb.expect_read(REG_STATUS, 32'd0, 32'h1B, "after the frame");
+
+    // long core reset in the first symbol, CTRL refused meanwhile
+    start_frame();
+    wait_sample(0, 3);
+    core_rst_n = 1'b0;
+    expect_status(ST_CORE_RESET, 1'b1, "CORE_RESET");
+    command(CMD_START, 1'b1);
+    reg_write(REG_CONFIG, regs.config_word() ^ 32'h0000_0010);
+    wait_ns(400.0);
+    core_rst_n = 1'b1;
+    wait_core_ready();
+    wait_ns(3000.0);
+    if (core.state != IDLE)
+      report_error("frame running after a refused START");
+    apb.expect_read(REG_STATUS, 32'd0, 32'h1F, "after refused START");
+    apb.expect_read(REG_CONFIG, regs.config_word(), CONFIG_MASK, "written during core reset");
+    expect_overrun_count(0);
+
+    // APB reset during a frame that has overrun once
+    set_frame(8, 3, 255);
+    regs.irq_enable = 1'b1;
+    load_regs();
+    start_frame();
+    wait_sample(1, 1);
+    core.set_ready(READY_LOW);
+    wait_sample(2, 1);
+    core.set_ready(READY_HIGH);
+    expect_overrun_count(1);
+    apb.expect_read(REG_IRQ_STATUS, 32'd1, 32'h1, "after an overrun");
+    wait_pclk(2);
+    if (irq !== 1'b1)
+      report_error("irq low with OVERRUN and IRQ_ENABLE set");
+    while (!res_valid)
+      @(negedge core_clk_out);
+    @(posedge pclk);
+    #(5ns);
+    presetn = 1'b0;
+    #(APB_RESET_NS * 1ns);
+    @(posedge pclk);
+    #(3ns);
+    presetn = 1'b1;
+    regs.set_reset();
+    apb.expect_read(REG_CONFIG, CONFIG_RESET, 32'hFFFF_FFFF, "first access after presetn");
+    apb.expect_read(REG_IRQ_STATUS, 32'd0, 32'hFFFF_FFFF, "after presetn");
+    if (irq !== 1'b0)
+      report_error("irq high after presetn");
+    check_regs("after presetn");
+    expect_overrun_count(1);
+    wait_frame_done();
+    if (core.symbols_received != 4)
+      report_error($sformatf("%0d symbols received in two frames, expected 4", core.symbols_received));
+    if (core.overruns != 1)
+      report_error("bench: expected one overrun");
+
+    // both resets at their minimum length during a frame
+    set_lms(1, 3, 4);
+    set_frame(8, 2, 255);
+    tones_for(8);
+    spread_delays();
+    load_regs();
+    start_frame();
+    wait_sample(1, 2);
+    fork
+      pulse_core_reset(CORE_RESET_NS);
+      pulse_apb_reset(APB_RESET_NS);
+    join
+    wait_core_ready();
+    check_regs("after both resets");
+    expect_overrun_count(0);
+    apb.expect_read(REG_STATUS, 32'd0, 32'h1B, "after both resets");
+
+    // resets over the cycles of a START handshake
+    for (int kind = 0; kind < 3; kind++) begin
+      sweep_outcomes = '{0, 0, 0};
+      for (int k = 0; k < 12; k++)
+        sweep_point(kind, k);
+      $display("%s sweep: %0d lost, %0d taken once, %0d taken twice", names[kind],
+               sweep_outcomes[0], sweep_outcomes[1], sweep_outcomes[2]);
+    end
+    core.set_ready(READY_HIGH);
+
+    // a normal frame at the end
+    set_lms(1, 3, 4);
+    set_frame(8, 2, 1);
+    tones_for(8);
+    spread_delays();
+    load_regs();
+    data = core.symbols_received;
+    start_frame();
+    wait_frame_done();
+    if (core.symbols_received != data + 2)
+      report_error("final frame incomplete");
+  endtask
+
+  // Random stalls, then two overruns with the interrupt off and on
+  task automatic test_backpressure();
+    power_up(400.0, 300.0);
+    set_lms(1, 3, 4);
+    set_frame(12, 6, 255);
+    tones_for(12);
+    spread_delays();
+    load_regs();
+    panel_scene(seed, 400.0, 200.0, 0);
+    core.set_ready(READY_RANDOM, 0.75);
+
+    start_frame();
+    wait_sample(1, 0);
+    core.set_ready(READY_LOW);
+    wait_core(600);
+    core.set_ready(READY_RANDOM, 0.75);
+    wait_sample(2, 0);
+    core.set_ready(READY_RANDOM, 0.7, 1.0 / 1500.0, 150, 300);
+
+    // overrun with the interrupt disabled
+    wait_sample(3, 2);
+    core.set_ready(READY_LOW);
+    wait_sample(4, 1);
+    core.set_ready(READY_HIGH);
+    expect_overrun_count(1);
+    apb.expect_read(REG_IRQ_STATUS, 32'd1, 32'hFFFF_FFFF, "first overrun");
+    if (irq !== 1'b0)
+      report_error("irq with IRQ_ENABLE clear");
+    reg_write(REG_IRQ_ENABLE, 32'd1);
+    wait_pclk(2);
+    if (irq !== 1'b1)
+      report_error("irq low after IRQ_ENABLE");
+    apb.write(REG_IRQ_STATUS, 32'd0);
+    apb.expect_read(REG_IRQ_STATUS, 32'd1, 32'hFFFF_FFFF, "after writing 0");
+    apb.write(REG_IRQ_STATUS, 32'd1);
+    apb.expect_read(REG_IRQ_STATUS, 32'd0, 32'hFFFF_FFFF, "after W1C");
+    wait_pclk(2);
+    if (irq !== 1'b0)
+      report_error("irq high after W1C");
+
+    // overrun of the flush dump with the interrupt enabled
+    wait_sample(5, 2);
+    core.set_ready(READY_LOW);
+    while (core.state != IDLE)
+      @(negedge core_clk_out);
+    wait_core(300);
+    core.set_ready(READY_RANDOM, 0.7);
+    expect_overrun_count(2);
+    apb.expect_read(REG_IRQ_STATUS, 32'd1, 32'hFFFF_FFFF, "second overrun");
+    wait_pclk(2);
+    if (irq !== 1'b1)
+      report_error("irq low after the second overrun");
+    wait_frame_done();
+    if (core.overruns != 2 || core.symbols_received != 4)
+      report_error($sformatf("%0d symbols received with %0d dropped, expected 4 and 2",
+                             core.symbols_received, core.overruns));
+    apb.write(REG_IRQ_STATUS, 32'd1);
+    wait_pclk(2);
+    if (irq !== 1'b0)
+      report_error("irq high after the second W1C");
+  endtask
+
+  // Short and long tap delays, right after reset and after an idle gap
+  task automatic test_history();
+    bit [7:0] delays [16] = '{0, 1, 255, 2, 255, 3, 5, 8, 13, 21, 34, 55, 89, 144, 233, 1};
+
+    // configure while core is still in reset
+    core_rst_n = 1'b0;
+    presetn    = 1'b0;
+    fork
+      begin
+        #(50ns);
+        armed      = 1'b1;
+        core.armed = 1'b1;
+      end
+    join_none
+    wait_ns(200.0);
+    presetn = 1'b1;
+    regs.set_reset();
+    expect_status(ST_CORE_RESET, 1'b1, "CORE_RESET");
+    command(CMD_START, 1'b1);
+    set_lms(1, 3, 4);
+    set_frame(8, 3, 255);
+    tones_for(8);
+    for (int t = 1; t < 16; t++) begin
+      regs.delay[0][t] = delays[t];
+      regs.delay[1][t] = delays[16 - t];
+    end
+    load_regs();
+    panel_scene(seed, 600.0, 300.0, 0);
+    core_rst_n = 1'b1;
+    wait_core_ready();
+    start_frame();
+    wait_frame_done();
+
+    // long gap, stronger signal and longer symbols
+    wait_ns(40000.0);
+    set_frame(16, 3, 2);
+    reg_write(REG_FRAME, regs.frame_word());
+    panel_scene(seed + 11, 800.0, 400.0, 1);
+    core.scene.common_offset(-500.0);
+    start_frame();
+    wait_frame_done();
+
+    // full-scale words drive every saturation
+    wait_ns(5000.0);
+    set_lms(0, 0, 0);
+    set_frame(8, 2, 255);
+    reg_write(REG_CONFIG, regs.config_word());
+    reg_write(REG_FRAME, regs.frame_word());
+    core.scene = new(seed + 23);
+    core.scene.full_scale = 1'b1;
+    start_frame();
+    wait_frame_done();
+    if (core.symbols_received != 8)
+      report_error($sformatf("%0d symbols received, expected 8", core.symbols_received));
+  endtask
+
+  // Complete frames with nothing early and every symbol once
+  task automatic test_frame();
+    real symbol1_ns;
+
+    power_up(400.0, 300.0);
+    set_lms(2, 3, 3);
+    set_frame(8, 4, 1);
+    tones_for(8);
+    spread_delays();
+    load_regs();
+    panel_scene(seed, 500.0, 250.0, 1);
+
+    first_valid_ns = -1.0;
+    start_frame();
+    wait_sample(1, 0);
+    symbol1_ns = now_ns();
+    if (first_valid_ns >= 0.0 || core.words_received != 0)
+      report_error("result word before the first symbol ended");
+    wait_frame_done();
+    wait_ns(5000.0);
+    if (core.symbols_received != 4 || core.dumps != 4)
+      report_error($sformatf("%0d symbols received from %0d dumps, expected 4", core.symbols_received, core.dumps));
+
+    // odd symbol length, full-scale words
+    set_lms(0, 0, 0);
+    set_frame(11, 3, 2);
+    reg_write(REG_CONFIG, regs.config_word());
+    reg_write(REG_FRAME, regs.frame_word());
+    core.scene = new(seed + 5);
+    core.scene.full_scale = 1'b1;
+    start_frame();
+    wait_frame_done();
+    if (core.symbols_received != 7)
+      report_error($sformatf("%0d symbols received, expected 7", core.symbols_received));
+  endtask
+
+  // Line-locked delays from a measured line period across a switch
+  task automatic test_linelock();
+    real limit;
+
+    power_up(400.0, 300.0);
+    regs.line_locked = 1'b1;
+    set_lms(1, 3, 4);
+    set_frame(8, 0, 255);
+    tones_for(8);
+    spread_delays();
+    load_regs();
+    panel_scene(seed, 350.0, 200.0, 0);
+    core.line_mode      = 1;
+    core.line_period_ns = 3.70 * 256.0 * period_a_ns;
+    core.line_jitter_ns = 20.0 * period_a_ns;
+    core.line_next_ns   = now_ns() + 2000.0;
+
+    start_frame();
+    wait_sample(0, 3);
+    check_tap_delays("before L is valid");
+    check_line_period("before L is valid");
+
+    // wait for a valid L
+    limit = now_ns() + 300000.0;
+    while (!core.model.period_valid() && now_ns() < limit)
+      @(negedge core_clk_out);
+    if (!core.model.period_valid())
+      report_error("bench: no line period measured");
+    check_line_period("after 16 lines");
+
+    // switch in the next symbol, delays from the converted L
+    wait_sample(core.cur_symbol + 1, 0);
+    command(CMD_SWITCH);
+    core.plan_switch(core.cur_symbol);
+    wait_segments(2);
+    wait_core(3 * 256);
+    check_tap_delays("after the switch");
+    check_line_period("after the switch");
+    wait_sample(core.cur_symbol + 2, 0);
+    command(CMD_STOP);
+    core.plan_stop(core.cur_symbol);
+    wait_frame_done();
+
+    // a new frame in protocol B starts from the kept L
+    set_frame(8, 1, 255);
+    reg_write(REG_FRAME, regs.frame_word());
+    start_frame();
+    wait_sample(0, 4);
+    check_tap_delays("at frame start in B");
+    wait_frame_done();
+    expect_status(ST_PROTOCOL, 1'b1, "PROTOCOL");
+
+    // idle switch back to A converts L again
+    core.line_mode = 0;
+    command(CMD_SWITCH);
+    core.idle_switch();
+    wait_cmd_idle();
+    expect_status(ST_PROTOCOL, 1'b0, "PROTOCOL");
+    check_line_period("after the idle switch");
+  endtask
+
+  // Energy of the non-pen channels in symbol k, DUT against no adaptation
+  function automatic real residual_ratio(int k, int pens [$]);
+    real own;
+    real raw;
+    real i_sum;
+    real q_sum;
+    bit  skip;
+    own = 0.0;
+    raw = 0.0;
+    for (int c = 0; c < 128; c++) begin
+      skip = 1'b0;
+      foreach (pens[p])
+        if (c == pens[p] - 1 || c == pens[p])
+          skip = 1'b1;
+      if (skip)
+        continue;
+      for (int t = 0; t < 4; t++) begin
+        core.tone_value(1'b0, k, c, t, i_sum, q_sum);
+        own += i_sum * i_sum + q_sum * q_sum;
+        core.tone_value(1'b1, k, c, t, i_sum, q_sum);
+        raw += i_sum * i_sum + q_sum * q_sum;
+      end
+    end
+    return raw > 0.0 ? own / raw : 0.0;
+  endfunction
+
+  // Pen magnitude on both channels of electrode e relative to the ideal
+  task automatic check_pen(int first_symbol, int last_symbol, int e, int tone, real amplitude,
+                           real tolerance);
+    real i_sum;
+    real q_sum;
+    real ideal;
+    real ratio;
+    ideal = amplitude * 2047.0 * regs.samples / 32.0;
+    for (int k = first_symbol; k <= last_symbol; k++)
+      for (int c = e - 1; c <= e; c++) begin
+        core.tone_value(1'b0, k, c, tone, i_sum, q_sum);
+        ratio = $sqrt(i_sum * i_sum + q_sum * q_sum) / ideal;
+        if (ratio < 1.0 - tolerance || ratio > 1.0 + tolerance)
+          report_error($sformatf("pen on electrode %0d, channel %0d, tone %0d, symbol %0d at %.3f of its amplitude",
+                                 e, c, tone, k, ratio));
+      end
+  endtask
+
+  // DC offset on every electrode, pen kept out of training
+  task automatic test_dc_pen();
+    int  pens [$] = '{20, 70, 110};
+    real ratio;
+    real mean;
+    real i_sum;
+    real q_sum;
+
+    power_up(400.0, 300.0);
+    set_lms(1, 3, 4);
+    set_frame(16, 4, 2);
+    tones_for(16);
+    spread_delays();
+    load_regs();
+
+    // with display noise
+    core.scene = new(seed);
+    core.scene.white    = 400.0;
+    core.scene.hum      = 200.0;
+    core.scene.pen_from = 2;
+    core.scene.spread_gains(0.15);
+    core.scene.common_offset(-900.0);
+    core.scene.tones_from(regs);
+    core.scene.pen_amp[20][0]  = 250.0;
+    core.scene.pen_amp[70][1]  = 200.0;
+    core.scene.pen_amp[70][2]  = 200.0;
+    core.scene.pen_amp[110][3] = 300.0;
+    core.shadow_on    = 1'b1;
+    core.shadow_train = 0;
+    start_frame();
+    wait_frame_done();
+    if (core.scene.clipped != 0)
+      report_error($sformatf("scene clipped %0d words", core.scene.clipped));
+    mean = 0.0;
+    for (int k = 0; k < 4; k++) begin
+      ratio = residual_ratio(k, pens);
+      $display("symbol %0d: residual display noise %.3f of the unfiltered level", k, ratio);
+      if (k >= 2)
+        mean += ratio / 2.0;
+    end
+    if (mean > 0.65)
+      report_error($sformatf("display noise not cancelled after training (%.3f)", mean));
+    check_pen(2, 3, 20, 0, 250.0, 0.3);
+    check_pen(2, 3, 70, 1, 200.0, 0.3);
+    check_pen(2, 3, 70, 2, 200.0, 0.3);
+    check_pen(2, 3, 110, 3, 300.0, 0.3);
+
+    // without display noise the pen must come through whole
+    core.clear_history();
+    set_frame(8, 3, 2);
+    tones_for(8);
+    load_regs();
+    core.scene = new(seed + 3);
+    core.scene.pen_from = 2;
+    core.scene.common_offset(700.0);
+    core.scene.tones_from(regs);
+    core.scene.pen_amp[20][0]  = 250.0;
+    core.scene.pen_amp[70][1]  = 200.0;
+    core.scene.pen_amp[110][3] = 300.0;
+    start_frame();
+    wait_frame_done();
+    check_pen(2, 2, 20, 0, 250.0, 0.03);
+    check_pen(2, 2, 70, 1, 200.0, 0.03);
+    check_pen(2, 2, 110, 3, 300.0, 0.03);
+    for (int k = 0; k < 2; k++)
+      for (int c = 0; c < 128; c++)
+        for (int t = 0; t < 4; t++) begin
+          core.tone_value(1'b0, k, c, t, i_sum, q_sum);
+          if (i_sum != 0.0 || q_sum != 0.0)
+            report_error($sformatf("channel %0d tone %0d not zero in silent symbol %0d", c, t, k));
+        end
+  endtask
+
+  // Command ordering and refusals
+  task automatic test_commands();
+    power_up(400.0, 300.0);
+    core.set_ready(READY_RANDOM, 0.9);
+
+    // configuration and START back to back, then refusals while in flight
+    set_lms(1, 3, 4);
+    set_frame(9, 2, 1);
+    tones_for(9);
+    spread_delays();
+    panel_scene(seed, 350.0, 200.0, 1);
+    core.expect_start(regs.cfg());
+    load_regs(1'b1);
+    apb.write(REG_CTRL, CMD_START, 1'b0, 1'b1);
+    apb.write(REG_CONFIG, 32'h0000_7731, 1'b1);
+    wait_cmd_idle();
+    apb.expect_read(REG_CONFIG, regs.config_word(), CONFIG_MASK, "refused while START in flight");
+
+    // START while running, with a new FRAME for the next one
+    wait_sample(0, 2);
+    set_frame(8, 0, 255);
+    reg_write(REG_FRAME, regs.frame_word());
+    apb.expect_read(REG_FRAME, regs.frame_word(), FRAME_MASK, "written while running");
+    apb.write(REG_CTRL, CMD_START, 1'b0, 1'b1);
+    apb.write(REG_CTRL, CMD_STOP, 1'b1);
+    wait_cmd_idle();
+    wait_frame_done();
+    if (core.frames_started != 1 || core.symbols_received != 2)
+      report_error("START while running changed the frame");
+
+    // STOP ends a frame of unlimited length at the next symbol end
+    core.expect_start(regs.cfg());
+    apb.write(REG_CTRL, CMD_START, 1'b0, 1'b1);
+    apb.expect_read(REG_STATUS, 32'd1 << ST_CMD_BUSY, 32'd1 << ST_CMD_BUSY, "right after START");
+    wait_cmd_idle();
+    wait_sample(2, 1);
+    command(CMD_STOP);
+    core.plan_stop(2);
+    wait_frame_done();
+    if (core.symbols_received != 5)
+      report_error($sformatf("%0d symbols received, expected 5", core.symbols_received));
+
+    // STOP late in a symbol, after its last strobe
+    start_refusing(REG_NCO_A + 12'd8, 32'h0012_3456);
+    wait_sample(1, 7);
+    wait_core(40);
+    command(CMD_STOP);
+    core.plan_stop(1, 1'b1);
+    wait_frame_done();
+    if (core.symbols_received != 7)
+      report_error($sformatf("%0d symbols received, expected 7", core.symbols_received));
+
+    // STOP and SWITCH at one symbol end
+    start_refusing(REG_DELAY_B + 12'd28, 32'h0000_0033);
+    wait_sample(1, 0);
+    command(CMD_STOP);
+    wait_cmd_idle();
+    command(CMD_SWITCH);
+    core.plan_stop(1);
+    core.plan_switch(1);
+    wait_cmd_idle();
+    wait_frame_done();
+    if (core.symbols_received != 9)
+      report_error($sformatf("%0d symbols received, expected 9", core.symbols_received));
+    expect_status(ST_PROTOCOL, 1'b1, "PROTOCOL");
+
+    // a frame in protocol B, configured and started back to back
+    set_frame(8, 2, 255);
+    regs.nco[1][0] = bin_increment(1, 8);
+    core.expect_start(regs.cfg());
+    reg_write(REG_FRAME, regs.frame_word(), 1'b1);
+    reg_write(REG_NCO_B, {8'd0, regs.nco[1][0]}, 1'b1);
+    apb.write(REG_CTRL, CMD_START, 1'b0, 1'b1);
+    apb.write(REG_CTRL, CMD_STOP, 1'b1);
+    wait_cmd_idle();
+    wait_frame_done();
+    if (core.symbols_received != 11)
+      report_error($sformatf("%0d symbols received, expected 11", core.symbols_received));
+
+    // SWITCH while idle acts at once, STOP while idle does nothing
+    command(CMD_SWITCH);
+    core.idle_switch();
+    wait_cmd_idle();
+    expect_status(ST_PROTOCOL, 1'b0, "PROTOCOL");
+    command(CMD_STOP);
+    wait_cmd_idle();
+    wait_ns(2000.0);
+    apb.expect_read(REG_STATUS, 32'd0, 32'h7, "STOP while idle");
+    set_frame(8, 1, 255);
+    reg_write(REG_FRAME, regs.frame_word());
+    start_refusing(REG_FRAME, 32'h0000_0309);
+    wait_sample(0, 2);
+    if (core.protocol != 0)
+      report_error("bench: frame after the idle switch not in protocol A");
+    wait_frame_done();
+    if (core.symbols_received != 12)
+      report_error($sformatf("%0d symbols received, expected 12", core.symbols_received));
+    expect_overrun_count(0);
+  endtask
+
+  // Minimum resets at time zero from any start state, then a short frame
+  task automatic test_random();
+    power_up(CORE_RESET_NS, APB_RESET_NS);
+    set_lms(1, 3, 4);
+    set_frame(8, 2, 255);
+    tones_for(8);
+    for (int t = 1; t < 16; t++) begin
+      regs.delay[0][t] = 8'(t);
+      regs.delay[1][t] = 8'(2 * t);
+    end
+    load_regs();
+    panel_scene(seed, 400.0, 200.0, 0);
+    start_frame();
+    wait_frame_done();
+    if (core.symbols_received != 2)
+      report_error($sformatf("%0d symbols received, expected 2", core.symbols_received));
+    expect_overrun_count(0);
+    apb.expect_read(REG_IRQ_STATUS, 32'd0, 32'hFFFF_FFFF, "after the frame");
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Run
+  // ---------------------------------------------------------------------------
+
+  task automatic finish_run();
+    wait_ns(1000.0);
+    $display("%0d frames, %0d ended, %0d segments, %0d strobes, %0d samples, %0d symbols, %0d words, %0d dropped",
+             core.frames_started, core.frames_done, core.segments, core.strobes, core.captures,
+             core.symbols_received, core.words_received, core.overruns);
+    if (error_count == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL %0d errors", error_count);
+    $finish;
+  endtask
+
+  // Starts just after time zero, once the agent has made its models
+  initial begin
+    #1ps;
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    if (!$value$plusargs("period_ns=%f", period_a_ns))
+      period_a_ns = 7.512;
+    regs = new();
+    rng  = new(seed);
+    first_valid_ns = -1.0;
+    core.seed(seed);
+    core.period_ns[0] = period_a_ns;
+    core.period_ns[1] = period_b_ns;
+
+    offset_a = rng.uniform() * period_a_ns;
+    offset_b = rng.uniform() * period_b_ns;
+    offset_p = rng.uniform() * period_p_ns;
+    clocks_on = 1'b1;
+
+    $display("test %s, seed %0d, clk_a %.3f ns", test_name, seed, period_a_ns);
+    if (!(test_name inside {"workload", "idle", "switch", "resets", "backpressure", "history", "frame", "linelock", "dc_pen", "commands", "random"})) begin
+      report_error($sformatf("unknown test %s", test_name));
+      finish_run();
+    end
+    test_go = 1'b1;
+  end
+
+  // One process per test keeps each compiled process small
+  initial begin
+    wait (test_go);
+    if (test_name == "workload") begin
+      test_workload();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (test_go);
+    if (test_name == "idle") begin
+      test_idle();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (test_go);
+    if (test_name == "switch") begin
+      test_switch();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (test_go);
+    if (test_name == "resets") begin
+      test_resets();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (test_go);
+    if (test_name == "backpressure") begin
+      test_backpressure();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (test_go);
+    if (test_name == "history") begin
+      test_history();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (test_go);
+    if (test_name == "frame") begin
+      test_frame();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (test_go);
+    if (test_name == "linelock") begin
+      test_linelock();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (test_go);
+    if (test_name == "dc_pen") begin
+      test_dc_pen();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (test_go);
+    if (test_name == "commands") begin
+      test_commands();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (test_go);
+    if (test_name == "random") begin
+      test_random();
+      finish_run();
+    end
+  end
+
+endmodule
