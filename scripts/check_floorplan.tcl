@@ -78,7 +78,7 @@ proc run_group {name} {
 }
 
 # -----------------------------------------------------------------------------
-# Geometry helpers
+# Geometry procedures
 # -----------------------------------------------------------------------------
 set die [$block getDieArea]
 set die_x0 [um [$die xMin]]
