@@ -3,6 +3,7 @@
  "files": [
   "rtl/part/prx_part_pkg.sv",
   "rtl/common/prx_clock_gate.sv",
+  "rtl/common/prx_reset_sync.sv",
   "rtl/common/prx_sram_2p_256x32.sv",
   "rtl/part/prx_part_ctl.sv",
   "rtl/part/prx_capture.sv",
@@ -13,7 +14,6 @@
   "rtl/part/prx_demod.sv",
   "rtl/part/prx_part.sv",
   "rtl/common/prx_sync.sv",
-  "rtl/common/prx_reset_sync.sv",
   "rtl/common/prx_sram_2p_256x16.sv",
   "rtl/common/prx_sram_1p_256x32.sv",
   "rtl/top/prx_top_pkg.sv",
@@ -28,6 +28,7 @@
   "rtl/top/prx_cm.sv",
   "rtl/top/prx_nco.sv",
   "rtl/top/prx_broadcast.sv",
+  "rtl/top/prx_result_bank.sv",
   "rtl/top/prx_results.sv",
   "rtl/top/prx_top.sv"
  ],

@@ -30,6 +30,13 @@ sdc  = ["constraints/prx_part_scan_shift.sdc"]
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 
+# The top's memories, for the bench that tests the partition in place
+[[macro]]
+name = "RM_IHPSG13_2P_256x16_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
 # ------------------------------------------------------------------
 # Scan, added in layout
 # ------------------------------------------------------------------

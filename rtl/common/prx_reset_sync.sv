@@ -24,7 +24,10 @@ module prx_reset_sync (
   end
 
   // In test mode the port reset drives the domain directly, so that the
-  // scan shift never sees a reset that a scan flop could release
-  assign rst_out_n = test_mode ? rst_in_n : stage2;
+  // scan shift never sees a reset that a scan flop could release. The bypass
+  // is an OR rather than a multiplexer, so that a change of test_mode while
+  // the domain is out of reset cannot pulse the clear. A low rst_in_n also
+  // holds stage2 low, so in test mode the output is rst_in_n.
+  assign rst_out_n = stage2 || (test_mode && rst_in_n);
 
 endmodule

@@ -1,5 +1,10 @@
+// -----------------------------------------------------------------------------
+// files.f  Partition sources in compile order
+// -----------------------------------------------------------------------------
+
 rtl/part/prx_part_pkg.sv
 rtl/common/prx_clock_gate.sv
+rtl/common/prx_reset_sync.sv
 rtl/common/prx_sram_2p_256x32.sv
 rtl/part/prx_part_ctl.sv
 rtl/part/prx_capture.sv

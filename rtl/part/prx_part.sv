@@ -32,6 +32,8 @@ module prx_part
   output logic [7:0]                    scan_out
 );
 
+  logic                                 part_rst_n;
+
   logic                                 capture_load;
   logic                                 diff_load;
   logic                                 psum_load;
@@ -57,12 +59,26 @@ module prx_part
   logic [LANES-1:0][Y_WIDTH-1:0]        ys;
 
   // ---------------------------------------------------------------------------
+  // Reset
+  // ---------------------------------------------------------------------------
+
+  // The port reset feeds only this synchronizer, so that every register is
+  // released from a stage next to it. The first ctl_sample comes long after
+  // the release, which takes two edges of the resumed partition clock.
+  prx_reset_sync u_reset_sync (
+    .clk       (clk),
+    .rst_in_n  (rst_n),
+    .test_mode (test_mode),
+    .rst_out_n (part_rst_n)
+  );
+
+  // ---------------------------------------------------------------------------
   // Sequencing
   // ---------------------------------------------------------------------------
 
   prx_part_ctl u_ctl (
     .clk               (clk),
-    .rst_n             (rst_n),
+    .rst_n             (part_rst_n),
     .ctl_sample        (ctl_sample),
     .ctl_flush         (ctl_flush),
     .ctl_sym_first     (ctl_sym_first),
@@ -75,10 +91,10 @@ module prx_part
     .psum_load         (psum_load),
     .mu                (mu),
     .add_edge_word     (add_edge_word),
-    .mac_valid       (mac_valid),
-    .mac_index       (mac_index),
-    .mac_frame_first (mac_frame_first),
-    .mac_adapt       (mac_adapt),
+    .mac_valid         (mac_valid),
+    .mac_index         (mac_index),
+    .mac_frame_first   (mac_frame_first),
+    .mac_adapt         (mac_adapt),
     .slot_valid        (slot_valid),
     .slot_index        (slot_index),
     .slot_restart      (slot_restart),
@@ -92,7 +108,7 @@ module prx_part
 
   prx_capture u_capture (
     .clk       (clk),
-    .rst_n     (rst_n),
+    .rst_n     (part_rst_n),
     .test_mode (test_mode),
     .load      (capture_load),
     .afe_data  (afe_data),
@@ -101,7 +117,7 @@ module prx_part
 
   prx_diff u_diff (
     .clk       (clk),
-    .rst_n     (rst_n),
+    .rst_n     (part_rst_n),
     .test_mode (test_mode),
     .load      (diff_load),
     .words     (words),
@@ -110,7 +126,7 @@ module prx_part
 
   prx_psum u_psum (
     .clk           (clk),
-    .rst_n         (rst_n),
+    .rst_n         (part_rst_n),
     .test_mode     (test_mode),
     .half_load     (diff_load),
     .sum_load      (psum_load),
@@ -125,12 +141,12 @@ module prx_part
 
   prx_refs u_refs (
     .clk        (clk),
-    .rst_n      (rst_n),
+    .rst_n      (part_rst_n),
     .test_mode  (test_mode),
     .bc_valid   (bc_valid),
     .bc_addr    (bc_addr),
     .bc_data    (bc_data),
-    .mac_tap  (mac_index[TAP_BITS-1:0]),
+    .mac_tap    (mac_index[TAP_BITS-1:0]),
     .tap_prev   (tap_prev),
     .tap_cur    (tap_cur),
     .nco_values (nco_values)
@@ -143,12 +159,12 @@ module prx_part
   for (genvar l = 0; l < LANES; l++) begin : g_lane
     prx_lane u_lane (
       .clk               (clk),
-      .rst_n             (rst_n),
+      .rst_n             (part_rst_n),
       .test_mode         (test_mode),
-      .mac_valid       (mac_valid),
-      .mac_index       (mac_index),
-      .mac_frame_first (mac_frame_first),
-      .mac_adapt       (mac_adapt),
+      .mac_valid         (mac_valid),
+      .mac_index         (mac_index),
+      .mac_frame_first   (mac_frame_first),
+      .mac_adapt         (mac_adapt),
       .mu                (mu),
       .diffs             (diffs[l*LANE_CHANNELS +: LANE_CHANNELS]),
       .tap_prev          (tap_prev),
@@ -163,7 +179,7 @@ module prx_part
 
   prx_demod u_demod (
     .clk          (clk),
-    .rst_n        (rst_n),
+    .rst_n        (part_rst_n),
     .test_mode    (test_mode),
     .slot_valid   (slot_valid),
     .slot_index   (slot_index),

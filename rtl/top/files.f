@@ -3,7 +3,6 @@
 // -----------------------------------------------------------------------------
 
 rtl/common/prx_sync.sv
-rtl/common/prx_reset_sync.sv
 rtl/common/prx_sram_2p_256x16.sv
 rtl/common/prx_sram_1p_256x32.sv
 rtl/top/prx_top_pkg.sv
@@ -18,5 +17,6 @@ rtl/top/prx_line_sync.sv
 rtl/top/prx_cm.sv
 rtl/top/prx_nco.sv
 rtl/top/prx_broadcast.sv
+rtl/top/prx_result_bank.sv
 rtl/top/prx_results.sv
 rtl/top/prx_top.sv

@@ -81,9 +81,9 @@ module prx_apb
   logic                   is_delay_b;
   logic                   is_tap_delay;
   logic                   command_count_ok;
-  logic [TAPS-1:0][7:0]   delay_a_view;
-  logic [TAPS-1:0][7:0]   delay_b_view;
-  logic [TAPS-1:0][7:0]   tap_delay_view;
+  logic [7:0]             delay_a_read;
+  logic [7:0]             delay_b_read;
+  logic [7:0]             tap_delay_read;
 
   assign word   = paddr[11:2];
   assign setup  = psel && !penable;
@@ -181,9 +181,18 @@ module prx_apb
   // last snapshot before it.
 
   // Tap 0 has no delay register and reads 0
-  assign delay_a_view   = {cfg_delay_a, 8'd0};
-  assign delay_b_view   = {cfg_delay_b, 8'd0};
-  assign tap_delay_view = {st_tap_delay, 8'd0};
+  always_comb begin
+    delay_a_read   = '0;
+    delay_b_read   = '0;
+    tap_delay_read = '0;
+    for (int t = 1; t < TAPS; t++) begin
+      if (index == 4'(t)) begin
+        delay_a_read   = cfg_delay_a[t];
+        delay_b_read   = cfg_delay_b[t];
+        tap_delay_read = st_tap_delay[t];
+      end
+    end
+  end
 
   always_comb begin
     read_value = '0;
@@ -215,11 +224,11 @@ module prx_apb
     end else if (is_nco_b) begin
       read_value[23:0] = cfg_nco_b[tone];
     end else if (is_delay_a) begin
-      read_value[7:0] = delay_a_view[index];
+      read_value[7:0] = delay_a_read;
     end else if (is_delay_b) begin
-      read_value[7:0] = delay_b_view[index];
+      read_value[7:0] = delay_b_read;
     end else if (is_tap_delay && core_up) begin
-      read_value[7:0] = tap_delay_view[index];
+      read_value[7:0] = tap_delay_read;
     end
   end
 
@@ -229,11 +238,11 @@ module prx_apb
 
   // Read data and the refusal are registered in the setup phase and shown
   // in the access phase. A write takes effect at the end of the access.
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      prdata  <= '0;
-      pslverr <= 1'b0;
-    end else if (setup) begin
+  // These two have no reset, so that they still take the setup phase of the
+  // first access after presetn, which can fall on the edge that releases the
+  // synchronizer. The access phase allows no wait state.
+  always_ff @(posedge clk) begin
+    if (setup) begin
       prdata  <= pwrite ? 32'd0 : read_value;
       pslverr <= pwrite && refused;
     end else begin
@@ -299,11 +308,13 @@ module prx_apb
       if (is_nco_b) begin
         cfg_nco_b[tone] <= pwdata[PHASE_BITS-1:0];
       end
-      if (is_delay_a) begin
-        cfg_delay_a[index] <= pwdata[7:0];
-      end
-      if (is_delay_b) begin
-        cfg_delay_b[index] <= pwdata[7:0];
+      for (int t = 1; t < TAPS; t++) begin
+        if (is_delay_a && index == 4'(t)) begin
+          cfg_delay_a[t] <= pwdata[7:0];
+        end
+        if (is_delay_b && index == 4'(t)) begin
+          cfg_delay_b[t] <= pwdata[7:0];
+        end
       end
     end
   end

@@ -48,10 +48,10 @@ module prx_cm
 
   logic [7:0]                           history_ptr;
   logic                                 write_enable;
-  logic                                 read_window;
-  logic [3:0]                           read_tap;
+  logic                                 select_window;
+  logic [7:0]                           select_delay;
+  logic                                 select_valid;
   logic [7:0]                           read_delay;
-  logic [TAPS-1:0][7:0]                 delay_view;
   logic                                 read_enable;
   logic [7:0]                           read_address;
   logic [15:0]                          read_data;
@@ -135,7 +135,8 @@ module prx_cm
   // Mean accumulator, edges 5 and 6
   // ---------------------------------------------------------------------------
 
-  // The 36-bit add is split over two cycles, low half first
+  // The 36-bit add is split over two cycles, low half first. A segment's
+  // first sample loads the whole mean at edge 5 and skips the high half.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       mean       <= '0;
@@ -147,7 +148,7 @@ module prx_cm
       end else begin
         {mean_carry, mean[MEAN_LOW-1:0]} <= {1'b0, mean[MEAN_LOW-1:0]} + {1'b0, high_q[MEAN_LOW-1:0]};
       end
-    end else if (sample_period && cycle == CYCLE_MEAN_HIGH) begin
+    end else if (sample_period && cycle == CYCLE_MEAN_HIGH && !first_q) begin
       mean[MEAN_BITS-1:MEAN_LOW] <= mean[MEAN_BITS-1:MEAN_LOW]
                                   + {{(MEAN_BITS-HIGH_BITS){high_q[HIGH_BITS-1]}}, high_q[HIGH_BITS-1:MEAN_LOW]}
                                   + (MEAN_BITS-MEAN_LOW)'(mean_carry);
@@ -176,12 +177,32 @@ module prx_cm
   // Tap reads
   // ---------------------------------------------------------------------------
 
-  // Tap t is addressed in cycle t + 1, read at edge t + 3, registered at the
-  // pins at edge t + 4 and broadcast from edge t + 5.
-  assign read_window = sample_period && cycle >= CYCLE_READ_FIRST && cycle <= CYCLE_READ_LAST;
-  assign read_tap    = cycle[3:0] - 4'd1;
-  assign delay_view  = {tap_delay, 8'd0};
-  assign read_delay  = delay_view[read_tap];
+  // The delay of tap t is picked in cycle t and its address formed in cycle
+  // t + 1, so the period counter never reaches the subtraction. The read at
+  // edge t + 3 is registered at the pins at edge t + 4 and broadcast from
+  // edge t + 5.
+  assign select_window = sample_period && cycle >= CYCLE_READ_FIRST && cycle <= CYCLE_READ_LAST;
+
+  always_comb begin
+    select_delay = '0;
+    for (int t = 1; t < TAPS; t++) begin
+      if (cycle[3:0] == 4'(t)) begin
+        select_delay = tap_delay[t];
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      select_valid <= 1'b0;
+      read_delay   <= '0;
+    end else begin
+      select_valid <= select_window;
+      if (select_window) begin
+        read_delay <= select_delay;
+      end
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -189,11 +210,11 @@ module prx_cm
       read_address <= '0;
       read_ok      <= '0;
     end else begin
-      read_enable <= read_window;
-      read_ok[0]  <= read_window && (read_delay <= samples_before);
+      read_enable <= select_valid;
+      read_ok[0]  <= select_valid && (read_delay <= samples_before);
       read_ok[1]  <= read_ok[0];
       read_ok[2]  <= read_ok[1];
-      if (read_window) begin
+      if (select_valid) begin
         read_address <= history_ptr - read_delay;
       end
     end

@@ -54,7 +54,10 @@ module prx_line_sync
   logic [4:0]               step;
   logic [16:0]              rate_bits;
   logic [18:0]              product;
-  logic [17:0]              product_next;
+  logic [17:0]              addend;
+  logic                     convert_high;
+  logic [8:0]               low_sum;
+  logic                     low_carry;
   logic [DELAY_BITS-1:0]    delay_sum;
   logic [DELAY_BITS-1:0]    delay_sum_next;
   logic [15:0]              delay_scaled;
@@ -153,7 +156,9 @@ module prx_line_sync
   // first. Only bits 16 and up of the running product are kept, because
   // nothing is added below bit 17. It starts at 2^32, which the 17 shifts
   // turn into the rounding half, so that it ends as (L * rate + 32768) >> 16.
-  assign product_next = product[18:1] + (rate_bits[0] ? {2'b00, line_period} : 18'd0);
+  // Each step adds in two halves of 9 bits on two cycles, so no full-width
+  // carry chain lies between two registers.
+  assign addend = rate_bits[0] ? {2'b00, line_period} : 18'd0;
 
   // ---------------------------------------------------------------------------
   // Line-locked delays
@@ -180,16 +185,20 @@ module prx_line_sync
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      mode      <= MODE_IDLE;
-      step      <= '0;
-      rate_bits <= '0;
-      product   <= '0;
-      delay_sum <= '0;
-      tap_delay <= '0;
+      mode         <= MODE_IDLE;
+      step         <= '0;
+      rate_bits    <= '0;
+      product      <= '0;
+      convert_high <= 1'b0;
+      low_sum      <= '0;
+      low_carry    <= 1'b0;
+      delay_sum    <= '0;
+      tap_delay    <= '0;
     end else begin
       case (mode)
         MODE_IDLE: begin
-          step <= '0;
+          step         <= '0;
+          convert_high <= 1'b0;
           if (convert && period_valid) begin
             mode      <= MODE_CONVERT;
             product   <= 19'h10000;
@@ -202,12 +211,18 @@ module prx_line_sync
           end
         end
 
+        // The result is taken into line_period in the cycle with step 17
         MODE_CONVERT: begin
-          step      <= step + 5'd1;
-          product   <= {1'b0, product_next};
-          rate_bits <= rate_bits >> 1;
           if (step == 5'd17) begin
             mode <= MODE_IDLE;
+          end else if (!convert_high) begin
+            {low_carry, low_sum} <= {1'b0, product[9:1]} + {1'b0, addend[8:0]};
+            convert_high         <= 1'b1;
+          end else begin
+            product      <= {1'b0, product[18:10] + addend[17:9] + 9'(low_carry), low_sum};
+            rate_bits    <= rate_bits >> 1;
+            step         <= step + 5'd1;
+            convert_high <= 1'b0;
           end
         end
 

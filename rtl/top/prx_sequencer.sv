@@ -35,6 +35,7 @@ module prx_sequencer
   // Results
   input  logic        dump_active,
   input  logic        stream_busy,
+  output logic        dump_check,
 
   // Period timing
   output logic [7:0]  cycle,
@@ -98,6 +99,7 @@ module prx_sequencer
   logic         end_request;
   logic [7:0]   next_segment_symbol;
   logic         train_all;
+  logic         dump_due;
 
   // ===========================================================================
   // Control, on the ungated clock
@@ -286,7 +288,10 @@ module prx_sequencer
       ctl_sym_first    <= 1'b0;
       ctl_frame_first  <= 1'b0;
       ctl_adapt        <= 1'b0;
+      dump_due         <= 1'b0;
+      dump_check       <= 1'b0;
     end else begin
+      dump_check      <= 1'b0;
       segment_done    <= 1'b0;
       segment_start   <= 1'b0;
       period_start    <= 1'b0;
@@ -314,8 +319,14 @@ module prx_sequencer
         afe_convert   <= 1'b1;
         segment_start <= 1'b1;
         period_start  <= 1'b1;
+        dump_due      <= 1'b0;
       end else if (kind != KIND_NONE) begin
         cycle <= cycle + 8'd1;
+
+        // Keep decision of a dumping period
+        if (cycle == CYCLE_KEEP - 8'd1) begin
+          dump_check <= dump_due;
+        end
 
         // Decide the next period
         if (cycle == CYCLE_FLAGS) begin
@@ -369,7 +380,8 @@ module prx_sequencer
 
         // Start the next period
         if (cycle == CYCLE_LAST) begin
-          kind <= next_kind;
+          kind     <= next_kind;
+          dump_due <= (next_kind == KIND_FLUSH) || (next_kind == KIND_SAMPLE && next_sym_first && !next_frame_first);
           if (next_kind == KIND_NONE) begin
             segment_done <= 1'b1;
           end else begin

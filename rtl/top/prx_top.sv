@@ -124,6 +124,7 @@ module prx_top
   logic [PARTITIONS-1:0]                acc_valid;
   logic [PARTITIONS-1:0][31:0]          acc_data;
   logic                                 dump_active;
+  logic                                 dump_check;
   logic                                 stream_busy;
   logic                                 overrun_event;
   logic [15:0]                          overrun_count;
@@ -283,6 +284,7 @@ module prx_top
     .line_busy       (line_busy),
     .dump_active     (dump_active),
     .stream_busy     (stream_busy),
+    .dump_check      (dump_check),
     .cycle           (cycle),
     .sample_period   (sample_period),
     .sample_first    (sample_first),
@@ -377,6 +379,7 @@ module prx_top
   prx_results u_results (
     .clk           (results_clk),
     .rst_n         (core_rst_sync_n),
+    .dump_check    (dump_check),
     .acc_valid     (acc_valid),
     .acc_data      (acc_data),
     .res_data      (res_data),

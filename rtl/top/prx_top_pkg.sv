@@ -49,14 +49,19 @@ package prx_top_pkg;
   localparam logic [7:0] CYCLE_CM           = 8'd3;
   localparam logic [7:0] CYCLE_MEAN         = 8'd4;
   localparam logic [7:0] CYCLE_MEAN_HIGH    = 8'd5;
-  localparam logic [7:0] CYCLE_READ_FIRST   = 8'd2;
-  localparam logic [7:0] CYCLE_READ_LAST    = 8'd16;
+  localparam logic [7:0] CYCLE_READ_FIRST   = 8'd1;
+  localparam logic [7:0] CYCLE_READ_LAST    = 8'd15;
   localparam logic [7:0] CYCLE_BC_FIRST     = 8'd4;
   localparam logic [7:0] CYCLE_BC_LAST      = 8'd27;
   localparam logic [7:0] CYCLE_NCO_FIRST    = 8'd18;
   localparam logic [7:0] CYCLE_NCO_LAST     = 8'd25;
   localparam logic [7:0] CYCLE_NCO_ADVANCE  = 8'd28;
   localparam logic [7:0] CYCLE_HIST_ADVANCE = 8'd28;
+
+  // The keep or drop decision of a dump is loaded in this cycle of the
+  // dumping period. The result memories take the first dump word at edge 32
+  // with no repeaters, and later with them.
+  localparam logic [7:0] CYCLE_KEEP         = 8'd16;
 
   // ---------------------------------------------------------------------------
   // Line period
