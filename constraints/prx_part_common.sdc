@@ -40,8 +40,9 @@ set_input_delay {*}$outside -max 3.0 [get_ports {ctl_* bc_*}]
 set_input_delay {*}$outside -min 0.0 [get_ports {ctl_* bc_*}]
 
 # Reset
-# rst_n comes from the core reset synchronizer in the clock entry through
-# the top's reset tree, over the same distance as the flags.
+# rst_n comes from the core reset synchronizer in the clock entry, over the
+# same distance as the flags, and feeds only the partition's own two-stage
+# reset synchronizer.
 set_input_delay {*}$outside -max 3.0 [get_ports rst_n]
 set_input_delay {*}$outside -min 0.0 [get_ports rst_n]
 

@@ -93,7 +93,7 @@ section 4.1).
 Port                   Dir    Width  Edge     Use
 =====================  =====  =====  =======  ===============================================
 ``clk``                in     1      north    gated core clock
-``rst_n``              in     1      north    core reset from the top's synchronizer
+``rst_n``              in     1      north    core reset from the top's synchronizer, re-synchronized inside
 ``afe_data``           in     396    south    words 0 to 32, word 0 at the west end
 ``cm_psum``            out    18     north    partial sum, valid from edge 2
 ``bc_valid``           in     1      north    broadcast word strobe

@@ -349,10 +349,12 @@ configuration written before it.
 3.4 Overrun
 -----------
 
-The stream must have sent a symbol before the next dump begins. If it has
-not, the new symbol is dropped whole, the stream goes on sending the old one,
+The stream must have sent a symbol before the next dump begins. The top
+decides this in cycle 16 of the dumping period, about 15 cycles before the
+first dump word reaches the result memories. If the stream has not finished
+then, the new symbol is dropped whole, the stream goes on sending the old one,
 the sticky ``OVERRUN`` interrupt bit is set and ``OVERRUN_COUNT`` is
-incremented. With ``res_ready`` held high a symbol needs about 1,030 cycles,
+incremented. With ``res_ready`` held high a symbol needs about 1,024 cycles,
 and the shortest symbol (8 samples) leaves 2,048.
 
 4 Schedule
@@ -499,6 +501,11 @@ Reset             Domains               Minimum length               State after
 ``core_rst_n``    core, clk_a, clk_b    200 ns, both clocks running  idle, protocol A
 ``presetn``       pclk                  4 pclk cycles (160 ns)       registers at reset value
 ================  ====================  ===========================  =================
+
+Each partition re-synchronizes the ``rst_n`` it receives from the top's core
+synchronizer with two stages of its own, so that the reset tree of a
+partition starts inside it. A partition leaves reset two cycles after the
+top, long before a START can raise its first ``ctl_sample``.
 
 No reset acts asynchronously on the mux enables, because that would cut the
 running clock's phase short. They are reset synchronously on their own

@@ -41,10 +41,10 @@ name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 # Scan, added in layout
 # ------------------------------------------------------------------
 [[inserted]]
-hold   = { scan_en = 0 }
+hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
-reason = "scan flops are swapped after the floorplan and stitched after placement"
+reason = "scan flops are swapped after the floorplan and stitched after placement; test_mode is 0 in every functional mode, and the scan modes are tested by the scan shift simulation"
 
 # ------------------------------------------------------------------
 # Port budgets derived from the top's timing

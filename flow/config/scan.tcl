@@ -16,10 +16,12 @@ set scan(in_port)     scan_in
 set scan(out_port)    scan_out
 set scan(enable_port) scan_en
 
-# Clock-mux and reset synchronizers keep their plain flops
+# Clock-mux and reset synchronizers keep their plain flops. The mux's
+# select synchronizers end in _a and _b, so the pattern leaves room for it.
 set scan(keep_plain) {
-  *u_mux.u_*sync.stage*
+  *u_mux.u_*sync*.stage*
   *u_reset.u_*sync.stage*
+  *u_reset_sync.stage*
 }
 
 # First stages of the other synchronizers, which must not end a chain
