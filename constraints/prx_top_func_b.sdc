@@ -61,3 +61,17 @@ set_input_delay  {*}$outside -max 3.5 [get_ports scan_in*]
 set_input_delay  {*}$outside -min 0.0 [get_ports scan_in*]
 set_output_delay {*}$outside -max 3.1 [get_ports scan_out*]
 set_output_delay {*}$outside -min 0.0 [get_ports scan_out*]
+
+# The chains shift only in scan_shift. Here scan_en is held at 0, so no scan
+# data pin is ever selected. Every scan enable pin is driven from scan_en
+# alone, which the floorplan check confirms on the stitched netlist. A chain
+# hop may join two clock domains, so it is bounded like any crossing.
+set_max_delay 7.512 -ignore_clock_latency -to [get_pins -hierarchical -quiet */SCD]
+# The hold check of a chain hop matters only while shifting, and the
+# scan_shift mode times it there.
+set_false_path -hold -to [get_pins -hierarchical -quiet */SCD]
+# The chains enter each partition through a lockup latch, which is bounded
+# like a chain hop for the same reason.
+set_max_delay 7.512 -ignore_clock_latency -to [get_pins u_part*/scan_in*]
+# Their hold matters only while shifting, which scan_shift times.
+set_false_path -hold -to [get_pins u_part*/scan_in*]

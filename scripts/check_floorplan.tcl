@@ -400,7 +400,8 @@ proc is_scan_master {name} {
   return 0
 }
 
-# Chain elements fed by a net, looking through buffers and inverters
+# Chain elements fed by a net, looking through buffers, inverters and
+# hold delay cells
 proc chain_loads {net chain} {
   global scan
   set found {}
@@ -431,7 +432,7 @@ proc chain_loads {net chain} {
         lappend found [list latch $inst]
       } elseif {[[$inst getMaster] isBlock] && $pin eq "$scan(in_port)\[$chain\]"} {
         lappend found [list block $inst]
-      } elseif {[regexp {^sg13g2_(buf|inv)_} $master]} {
+      } elseif {[regexp {^sg13g2_(buf|inv|dlygate\w*)_} $master]} {
         foreach out [$inst getITerms] {
           if {[$out isOutputSignal]} {
             lappend nets [$out getNet]
@@ -522,6 +523,45 @@ if {[run_group chains]} {
   }
   result chains [expr {$on_chain == $scan_flops}] "$on_chain of $scan_flops scan flops on the chains"
   result chains [expr {[llength $plain] == 0}] "[llength $plain] plain flops outside the synchronizers [lrange $plain 0 2]"
+
+  # Scan enables. The functional SDCs cut the chain hops' hold and bound
+  # their setup on the grounds that scan_en alone selects every scan data
+  # pin, so each SCE pin must reach the port through buffers and inverter
+  # pairs only, with no inversion left over.
+  set enable_port [$block findBTerm $scan(enable_port)]
+  set reached {}
+  if {$enable_port ne "NULL"} {
+    set nets [list [list [$enable_port getNet] 0]]
+    set seen {}
+    while {[llength $nets] > 0} {
+      lassign [lindex $nets 0] net inverted
+      set nets [lrange $nets 1 end]
+      if {$net eq "NULL" || [dict exists $seen [$net getName]]} {
+        continue
+      }
+      dict set seen [$net getName] 1
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          continue
+        }
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        set pin [[$iterm getMTerm] getName]
+        if {[is_scan_master $master] && $pin eq "SCE" && !$inverted} {
+          dict set reached [$inst getName] 1
+        } elseif {[regexp {^sg13g2_(buf|inv|dlygate\w*)_} $master -> kind]} {
+          set next [expr {$kind eq "inv" ? !$inverted : $inverted}]
+          foreach out [$inst getITerms] {
+            if {[$out isOutputSignal]} {
+              lappend nets [list [$out getNet] $next]
+            }
+          }
+        }
+      }
+    }
+  }
+  result chains [expr {[dict size $reached] == $scan_flops}] \
+    "[dict size $reached] of $scan_flops scan enables driven from $scan(enable_port) through buffers"
 }
 
 # -----------------------------------------------------------------------------

@@ -29,8 +29,8 @@ sdc  = ["constraints/prx_top_scan_shift.sdc"]
 # ------------------------------------------------------------------
 [[macro]]
 name = "prx_part"
-lef  = "build/prx_part/place/prx_part.lef"
-lib  = { slow = "build/prx_part/place/prx_part_slow.lib", typical = "build/prx_part/place/prx_part_typ.lib", fast = "build/prx_part/place/prx_part_fast.lib" }
+lef  = "build/prx_part/views/prx_part.lef"
+lib  = { slow = "build/prx_part/views/prx_part_slow.lib", typical = "build/prx_part/views/prx_part_typ.lib", fast = "build/prx_part/views/prx_part_fast.lib" }
 
 [[macro]]
 name = "RM_IHPSG13_2P_256x16_c2_bm_bist"
@@ -85,3 +85,29 @@ input_ns  = [0.0, 10.0]
 name      = ["scan_out*"]
 modes     = ["scan_shift"]
 output_ns = [0.0, 10.0]
+
+# The scan_shift mode keeps the functional budgets on the other ports
+[[timing.port]]
+name      = ["afe_data*"]
+modes     = ["scan_shift"]
+input_ns  = [0.0, 3.5]
+
+[[timing.port]]
+name      = ["afe_convert", "res_data*", "res_valid", "res_last"]
+modes     = ["scan_shift"]
+output_ns = [0.0, 3.1]
+
+[[timing.port]]
+name      = ["res_ready"]
+modes     = ["scan_shift"]
+input_ns  = [0.0, 3.1]
+
+[[timing.port]]
+name      = ["paddr*", "psel", "penable", "pwrite", "pwdata*"]
+modes     = ["scan_shift"]
+input_ns  = [0.0, 20.0]
+
+[[timing.port]]
+name      = ["prdata*", "pready", "pslverr", "irq"]
+modes     = ["scan_shift"]
+output_ns = [0.0, 20.0]
