@@ -68,7 +68,8 @@
    "+test=linelock +seed=8",
    "+test=dc_pen +seed=9",
    "+test=commands +seed=10",
-   "+test=random +seed=11"
+   "+test=random +seed=11",
+   "+test=long +seed=12"
   ],
   "instance": "dut.u_part0",
   "timescale": "1ns/1ps"

@@ -90,7 +90,8 @@
    "+test=linelock +seed=8",
    "+test=dc_pen +seed=9",
    "+test=commands +seed=10",
-   "+test=random +seed=11"
+   "+test=random +seed=11",
+   "+test=long +seed=12"
   ],
   "timescale": "1ns/1ps"
  },

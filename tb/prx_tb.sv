@@ -168,6 +168,16 @@ module prx_tb;
       first_valid_ns = now_ns();
   end
 
+  // Core follows the selected clock in phase. With no delays in the path the
+  // input clock has always changed before core_clk_out rises, so its level
+  // is read on that edge.
+  always @(posedge core_clk_out) begin
+    if (armed && clk_a !== 1'b1 && clk_b !== 1'b1)
+      report_error("core_clk_out rose while clk_a and clk_b are low");
+    else if (armed && core.state == SEGMENT && (core.protocol == 0 ? clk_a !== 1'b1 : clk_b !== 1'b1))
+      report_error($sformatf("core_clk_out rose while clk_%s is low", core.protocol ? "b" : "a"));
+  end
+
   initial begin
     #(WATCHDOG_NS * 1ns);
     $display("BENCH FAIL watchdog at %0t", $time);
@@ -643,6 +653,19 @@ module prx_tb;
     core.set_ready(READY_RANDOM, 0.8);
 
     start_frame();
+
+    // a new configuration written in the first segment waits for the next START
+    wait_sample(0, 2);
+    set_lms(2, 2, 5);
+    set_frame(9, 2, 1);
+    tones_for(9);
+    for (int t = 1; t < 16; t++) begin
+      regs.delay[0][t] = 8'(3 * t + 1);
+      regs.delay[1][t] = 8'(2 * t + 3);
+    end
+    load_regs();
+    check_regs("written while running");
+
     wait_sample(1, 0);
     wait_core(20);
     command(CMD_SWITCH);
@@ -670,6 +693,12 @@ module prx_tb;
     apb.expect_read(REG_IRQ_STATUS, 32'd0, 32'h1, "after switches");
     if (irq !== 1'b0)
       report_error("irq after switches");
+
+    // the next frame takes the values written during the last one
+    start_frame();
+    wait_frame_done();
+    if (core.symbols_received != 8)
+      report_error($sformatf("%0d symbols received in two frames, expected 8", core.symbols_received));
   endtask
 
   // One START with a reset placed k pclk cycles after its write
@@ -709,6 +738,7 @@ module prx_tb;
 
   task automatic test_resets();
     logic [31:0] data;
+    int          words;
     string       names [3] = '{"core_rst_n", "presetn", "both"};
 
     power_up(400.0, 300.0);
@@ -817,6 +847,27 @@ module prx_tb;
                sweep_outcomes[0], sweep_outcomes[1], sweep_outcomes[2]);
     end
     core.set_ready(READY_HIGH);
+
+    // core reset in the middle of a dump, then a frame over the old memories
+    set_lms(2, 3, 4);
+    set_frame(8, 3, 2);
+    tones_for(8);
+    spread_delays();
+    load_regs();
+    data  = core.symbols_received;
+    words = core.words_received;
+    start_frame();
+    wait_sample(1, 0);
+    wait_core(120);
+    if (res_valid !== 1'b0 || core.words_received != words)
+      report_error("bench: stream active in the first dump");
+    pulse_core_reset(CORE_RESET_NS);
+    wait_core_ready();
+    start_frame();
+    wait_frame_done();
+    if (core.symbols_received != data + 3)
+      report_error($sformatf("%0d symbols after the reset in a dump, expected %0d", core.symbols_received,
+                             data + 3));
 
     // a normal frame at the end
     set_lms(1, 3, 4);
@@ -972,11 +1023,15 @@ module prx_tb;
     if (core.symbols_received != 4 || core.dumps != 4)
       report_error($sformatf("%0d symbols received from %0d dumps, expected 4", core.symbols_received, core.dumps));
 
-    // odd symbol length, full-scale words
+    // odd symbol length, full-scale words, and increments whose four tones
+    // read every entry of the sine table within the 33 samples
     set_lms(0, 0, 0);
     set_frame(11, 3, 2);
+    regs.nco[0] = '{24'h2B819B, 24'h3F19D2, 24'hC1200E, 24'h5A40D5};
     reg_write(REG_CONFIG, regs.config_word());
     reg_write(REG_FRAME, regs.frame_word());
+    for (int i = 0; i < 4; i++)
+      reg_write(REG_NCO_A + 12'(4 * i), {8'd0, regs.nco[0][i]});
     core.scene = new(seed + 5);
     core.scene.full_scale = 1'b1;
     start_frame();
@@ -1044,6 +1099,58 @@ module prx_tb;
     wait_cmd_idle();
     expect_status(ST_PROTOCOL, 1'b0, "PROTOCOL");
     check_line_period("after the idle switch");
+  endtask
+
+  // A segment longer than the history, then line-locked delays at their limit
+  task automatic test_long();
+    bit [7:0] delays [16] = '{0, 255, 1, 254, 128, 253, 2, 200, 64, 250, 17, 255, 100, 240, 33, 251};
+    real      limit;
+
+    power_up(400.0, 300.0);
+    regs.line_locked = 1'b1;
+    set_lms(1, 3, 4);
+    set_frame(8, 0, 255);
+    tones_for(8);
+    for (int t = 1; t < 16; t++) begin
+      regs.delay[0][t] = delays[t];
+      regs.delay[1][t] = delays[16 - t];
+    end
+    load_regs();
+    panel_scene(seed, 350.0, 200.0, 0);
+    core.line_mode      = 1;
+    core.line_period_ns = 17.5 * 256.0 * period_a_ns;
+    core.line_jitter_ns = 30.0 * period_a_ns;
+    core.line_next_ns   = now_ns() + 2000.0;
+
+    // register delays until L is valid, so that taps of 255 samples come into use
+    start_frame();
+    wait_sample(0, 3);
+    check_tap_delays("before L is valid");
+    limit = now_ns() + 900000.0;
+    while ((!core.model.period_valid() || core.frame_sample < 264) && now_ns() < limit)
+      @(negedge core_clk_out);
+    if (!core.model.period_valid() || core.frame_sample < 264)
+      report_error("bench: no line period within the long segment");
+    wait_sample(core.cur_symbol + 1, 0);
+    command(CMD_STOP);
+    core.plan_stop(core.cur_symbol);
+    wait_frame_done();
+    check_line_period("after 16 long lines");
+
+    // the next frame loads delays from L, the longest clamped to 255
+    core.line_mode = 0;
+    set_frame(8, 2, 255);
+    reg_write(REG_FRAME, regs.frame_word());
+    start_frame();
+    wait_sample(0, 3);
+    if (core.model.tap_delay(15) != 8'd255 || core.model.tap_delay(14) == 8'd255)
+      report_error($sformatf("bench: line-locked delays %0d and %0d, expected 255 only for tap 15",
+                             core.model.tap_delay(14), core.model.tap_delay(15)));
+    check_tap_delays("clamped");
+    wait_frame_done();
+    if (core.symbols_received != core.dumps || core.overruns != 0)
+      report_error($sformatf("%0d symbols received from %0d dumps", core.symbols_received, core.dumps));
+    expect_overrun_count(0);
   endtask
 
   // Energy of the non-pen channels in symbol k, DUT against no adaptation
@@ -1261,6 +1368,25 @@ module prx_tb;
     if (core.symbols_received != 12)
       report_error($sformatf("%0d symbols received, expected 12", core.symbols_received));
     expect_overrun_count(0);
+
+    // SWITCH early in a symbol, then STOP in its last sample
+    set_frame(8, 0, 255);
+    reg_write(REG_FRAME, regs.frame_word());
+    start_frame();
+    wait_sample(1, 1);
+    command(CMD_SWITCH);
+    core.plan_switch(1);
+    wait_cmd_idle();
+    wait_sample(1, 7);
+    wait_core(40);
+    command(CMD_STOP);
+    core.plan_stop(1);
+    wait_cmd_idle();
+    wait_frame_done();
+    if (core.symbols_received != 14 || core.segments != 7)
+      report_error($sformatf("%0d symbols in %0d segments, expected 14 in 7", core.symbols_received,
+                             core.segments));
+    expect_status(ST_PROTOCOL, 1'b1, "PROTOCOL");
   endtask
 
   // Minimum resets at time zero from any start state, then a short frame
@@ -1321,7 +1447,8 @@ module prx_tb;
     clocks_on = 1'b1;
 
     $display("test %s, seed %0d, clk_a %.3f ns", test_name, seed, period_a_ns);
-    if (!(test_name inside {"workload", "idle", "switch", "resets", "backpressure", "history", "frame", "linelock", "dc_pen", "commands", "random"})) begin
+    if (!(test_name inside {"workload", "idle", "switch", "resets", "backpressure", "history", "frame", "linelock", "long",
+                            "dc_pen", "commands", "random"})) begin
       report_error($sformatf("unknown test %s", test_name));
       finish_run();
     end
@@ -1389,6 +1516,14 @@ module prx_tb;
     wait (test_go);
     if (test_name == "linelock") begin
       test_linelock();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (test_go);
+    if (test_name == "long") begin
+      test_long();
       finish_run();
     end
   end
