@@ -86,6 +86,24 @@ at the slow corner is 5.25 ns of the 7.512 ns period, so every SRAM output is
 registered by a flop at the macro pins with no logic in front of it. The
 ``A_DLY`` and ``B_DLY`` inputs are tied high and the BIST inputs low.
 
+1.3 Size
+--------
+
+The plan sized the partition at about 17,000 cells and the top at about
+10,000. Synthesis of the RTL at ``TAPS`` = 16 gives the counts in the
+following table (``make cells``, commit e10e72d). ``TAPS`` stays at 16,
+which is the value nearest the planned partition size, since fewer taps only
+shrink it. The planned sizes are corrected to these figures: about 15,600
+cells per partition and 12,600 for the top, 75,100 for the block at
+synthesis, before scan, the clock trees and repair.
+
+=========  ======  ========  =========  ======  =========
+Level      Cells   Logic     Buffers    Ties    Registers
+=========  ======  ========  =========  ======  =========
+prx_part   15,634  15,373    259        2       2,796
+prx_top    12,552  11,535    1,015      2       2,715
+=========  ======  ========  =========  ======  =========
+
 2 Data path
 ===========
 
