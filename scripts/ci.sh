@@ -41,9 +41,9 @@ signoff_step() {
 # -----------------------------------------------------------------------------
 step model_selftest make model-test
 
-signoff_step signoff_part signoff/prx_part.toml --only lock,design,bench,mutants \
+signoff_step signoff_part signoff/prx_part.toml --only lock,design,bench,coverage,mutants \
   --out build/signoff/ci_part -j "$jobs"
-signoff_step signoff_top signoff/prx_top.toml --only lock,design,bench,mutants \
+signoff_step signoff_top signoff/prx_top.toml --only lock,design,bench,coverage,mutants \
   --out build/signoff/ci_top -j "$jobs"
 
 # -----------------------------------------------------------------------------
