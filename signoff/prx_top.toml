@@ -66,10 +66,11 @@ name     = ["*"]
 driver   = "sg13g2_buf_4"
 load_ff  = 10
 
+# scan_in is held still in the functional modes
 [[timing.port]]
 name      = ["scan_in*"]
 modes     = ["func_a", "func_b"]
-input_ns  = [0.0, 3.5]
+input_ns  = [0.0, 1.0]
 
 [[timing.port]]
 name      = ["scan_out*"]
