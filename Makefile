@@ -176,3 +176,4 @@ ci:
 # =============================================================================
 # Read last, so that its rules see the netlists and variables above.
 -include flow/layout.mk
+-include scripts/checks.mk

@@ -1,0 +1,118 @@
+# -----------------------------------------------------------------------------
+# checks.mk  Flat timing, clock tree and layout figures of final layouts
+# -----------------------------------------------------------------------------
+
+CHECK_DIR      ?= build/checks
+CHECK_PART_DIR ?= $(or $(PART_DIR),build/prx_part)
+CHECK_TOP_DIR  ?= $(or $(TOP_DIR),build/prx_top)
+CHECK_MODES    ?= func_a func_b scan_shift
+CHECK_CORNERS  ?= slow typ fast
+CHECK_THREADS  ?= $(or $(NUM_THREADS),4)
+CHECK_STA      ?= sta -no_splash -threads $(CHECK_THREADS) -exit
+CHECK_EXTRACT  ?= openroad -no_splash -threads $(CHECK_THREADS) -exit
+CHECK_PYTHON   ?= python3
+
+.PHONY: check-flat-timing check-clock-tree check-layout check-parasitics
+
+# -----------------------------------------------------------------------------
+# Inputs
+# -----------------------------------------------------------------------------
+CHECK_PART_FINAL = $(CHECK_PART_DIR)/final/prx_part
+CHECK_TOP_FINAL  = $(CHECK_TOP_DIR)/final/prx_top
+CHECK_PART_LEF   = $(CHECK_PART_DIR)/views/prx_part.lef
+
+CHECK_SRAMS    := RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_2P_256x16_c2_bm_bist
+CHECK_KIT_LEF  := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef
+CHECK_SRAM_LEF := $(CHECK_SRAMS:%=$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/%.lef)
+
+# Parasitics are extracted here from each final DEF, as sign-off extracts
+# them. CHECK_SPEF=signoff reads the sign-off runs' own instead, whose files
+# are named by the full corner.
+CHECK_SPEF         ?= own
+CHECK_SIGNOFF_PART ?= build/signoff/prx_part
+CHECK_SIGNOFF_TOP  ?= build/signoff/prx_top
+corner_file = $(word 2,$(subst :, ,$(filter $(1):%,slow:slow_1p08V_125C typ:typ_1p20V_25C fast:fast_1p32V_m40C)))
+
+ifeq ($(CHECK_SPEF),signoff)
+level_spef = $(if $(filter prx_part,$(1)),$(CHECK_SIGNOFF_PART),$(CHECK_SIGNOFF_TOP))/parasitics/$(call corner_file,$(2)).spef
+OWN_SPEFS :=
+else
+level_spef = $(CHECK_DIR)/parasitics/$(1)_$(2).spef
+OWN_SPEFS = $(foreach level,prx_part prx_top,$(CHECK_CORNERS:%=$(CHECK_DIR)/parasitics/$(level)_%.spef))
+endif
+
+# -----------------------------------------------------------------------------
+# Parasitics
+# -----------------------------------------------------------------------------
+$(CHECK_DIR)/parasitics/prx_part_slow.spef $(CHECK_DIR)/parasitics/prx_part_typ.spef \
+$(CHECK_DIR)/parasitics/prx_part_fast.spef &: $(CHECK_PART_FINAL).def scripts/flat_timing.tcl
+	@mkdir -p $(@D)
+	EXTRACT_DEF=$< EXTRACT_OUT=$(@D)/prx_part $(CHECK_EXTRACT) scripts/flat_timing.tcl \
+	  > $(@D)/prx_part.log 2>&1 || { tail -5 $(@D)/prx_part.log; exit 1; }
+
+$(CHECK_DIR)/parasitics/prx_top_slow.spef $(CHECK_DIR)/parasitics/prx_top_typ.spef \
+$(CHECK_DIR)/parasitics/prx_top_fast.spef &: $(CHECK_TOP_FINAL).def $(CHECK_PART_LEF) scripts/flat_timing.tcl
+	@mkdir -p $(@D)
+	EXTRACT_DEF=$< EXTRACT_LEF=$(CHECK_PART_LEF) EXTRACT_OUT=$(@D)/prx_top $(CHECK_EXTRACT) scripts/flat_timing.tcl \
+	  > $(@D)/prx_top.log 2>&1 || { tail -5 $(@D)/prx_top.log; exit 1; }
+
+check-parasitics: $(OWN_SPEFS)
+
+# -----------------------------------------------------------------------------
+# Sessions
+# -----------------------------------------------------------------------------
+# Each mode and corner is a session of its own, which records its exit
+# status, so that every session runs before the summary decides
+CHECK_RUNS   := $(foreach mode,$(CHECK_MODES),$(CHECK_CORNERS:%=$(mode)_%))
+check_corner  = $(lastword $(subst _, ,$(1)))
+check_mode    = $(patsubst %_$(call check_corner,$(1)),%,$(1))
+
+# $(call flat_session,script,run,folder)
+define flat_session
+	@mkdir -p $(3)
+	@MODE=$(call check_mode,$(2)) CORNER=$(call check_corner,$(2)) \
+	  TOP_NETLIST=$(CHECK_TOP_FINAL).v PART_NETLIST=$(CHECK_PART_FINAL).v \
+	  TOP_SPEF=$(call level_spef,prx_top,$(call check_corner,$(2))) \
+	  PART_SPEF=$(call level_spef,prx_part,$(call check_corner,$(2))) \
+	  REPORT=$(3)/$(2).rpt $(CHECK_STA) $(1) > $(3)/$(2).log 2>&1 \
+	  && echo 0 > $(3)/$(2).status || echo $$? > $(3)/$(2).status
+	@grep -E '^(PASS|FAIL)' $(3)/$(2).log || tail -3 $(3)/$(2).log
+endef
+
+# $(call summary,name,folder)
+define summary
+	@passed=0; failed=0; \
+	for run in $(CHECK_RUNS); do \
+	  if [ "$$(cat $(2)/$$run.status 2>/dev/null)" = 0 ]; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); echo "$(1) $$run failed, see $(2)/$$run.log"; fi; \
+	done; \
+	echo "$(1): $$passed passed, $$failed failed"; [ $$failed -eq 0 ]
+endef
+
+check-flat-timing-%: $(OWN_SPEFS)
+	$(call flat_session,scripts/flat_timing.tcl,$*,$(CHECK_DIR)/flat_timing)
+
+check-clock-tree-%: $(OWN_SPEFS)
+	$(call flat_session,scripts/clock_tree_check.tcl,$*,$(CHECK_DIR)/clock_tree)
+
+check-flat-timing: $(CHECK_RUNS:%=check-flat-timing-%)
+	$(call summary,flat timing,$(CHECK_DIR)/flat_timing)
+
+check-clock-tree: $(CHECK_RUNS:%=check-clock-tree-%)
+	$(call summary,clock tree,$(CHECK_DIR)/clock_tree)
+
+# -----------------------------------------------------------------------------
+# Layout figures
+# -----------------------------------------------------------------------------
+CHECK_LEFS = $(CHECK_KIT_LEF) $(CHECK_SRAM_LEF)
+
+check-layout:
+	@mkdir -p $(CHECK_DIR)/layout
+	@status=0; \
+	$(CHECK_PYTHON) scripts/layout_figures.py --level prx_part --placed $(CHECK_PART_DIR)/place/place.def \
+	  --final $(CHECK_PART_FINAL).def --gds $(CHECK_PART_FINAL).gds $(CHECK_LEFS:%=--lef %) \
+	  --report $(CHECK_DIR)/layout/prx_part.rpt || status=1; \
+	$(CHECK_PYTHON) scripts/layout_figures.py --level prx_top --placed $(CHECK_TOP_DIR)/place/place.def \
+	  --final $(CHECK_TOP_FINAL).def --gds $(CHECK_TOP_FINAL).gds $(CHECK_LEFS:%=--lef %) --lef $(CHECK_PART_LEF) \
+	  --report $(CHECK_DIR)/layout/prx_top.rpt || status=1; \
+	exit $$status
