@@ -58,6 +58,14 @@ signoff_step early_top signoff/prx_top.toml --early build/prx_top/place/place.de
   --out build/signoff/ci_early_top -j "$jobs"
 
 # -----------------------------------------------------------------------------
+# The project's own checks, each on its good and bad inputs
+# -----------------------------------------------------------------------------
+for case in tests/cases/*/run.sh; do
+  name=$(basename "$(dirname "$case")")
+  step "case_$name" "$case"
+done
+
+# -----------------------------------------------------------------------------
 # Summary
 # -----------------------------------------------------------------------------
 if [[ $failed -gt 0 ]]; then
