@@ -10,6 +10,9 @@ PNR   = laypnr -threads $(NUM_THREADS) -no_init -no_splash
 SIM   = poppy sim --threads $(NUM_THREADS)
 EQUIV = tools/equiv_job.sh --threads $(NUM_THREADS)
 
+# Options of the router's own that the layout flow's stages take
+PNR_HOOKS = tools/pnr_hooks.tcl
+
 # Versions, for the stamps of the stages that use each tool
 SYNTH_VERSION := $(shell gatesyn --version 2>/dev/null)
 PNR_VERSION   := $(shell laypnr --version 2>/dev/null)
