@@ -2,6 +2,12 @@
 # common/procs.tcl  Loading, saving and queries shared by the stages
 # -----------------------------------------------------------------------------
 
+# Options of the tree builder beyond OpenROAD's, which a hook file from the
+# tool layer may give
+proc cts_options {} {
+  return {}
+}
+
 proc env_or {name default} {
   if {[info exists ::env($name)] && $::env($name) ne ""} {
     return $::env($name)
@@ -24,15 +30,19 @@ proc read_physical {} {
   }
 }
 
-proc read_timing {corner_name} {
+proc read_timing {corner_name {scene ""}} {
   global kit corner design views_dir
   lassign $corner($corner_name) cell_suffix sram_suffix
-  read_liberty $kit(platform)/lib/sg13g2_stdcell_$cell_suffix.lib
+  set scene_option {}
+  if {$scene ne ""} {
+    set scene_option [list -corner $scene]
+  }
+  read_liberty {*}$scene_option $kit(platform)/lib/sg13g2_stdcell_$cell_suffix.lib
   foreach macro $design(macros) {
-    read_liberty $kit(sram)/lib/${macro}_$sram_suffix.lib
+    read_liberty {*}$scene_option $kit(sram)/lib/${macro}_$sram_suffix.lib
   }
   foreach block $design(blocks) {
-    read_liberty $views_dir/${block}_$corner_name.lib
+    read_liberty {*}$scene_option $views_dir/${block}_$corner_name.lib
   }
 }
 
@@ -44,10 +54,27 @@ proc load_netlist {} {
   link_design $design(name)
 }
 
-proc load_stage {odb} {
+# One corner by default, or several as scenes of one session
+proc load_stage {odb {corner_names ""}} {
   global session_corner
   read_db $odb
-  read_timing $session_corner
+  if {[llength $corner_names] > 1} {
+    define_corners {*}$corner_names
+    foreach name $corner_names {
+      read_timing $name $name
+    }
+  } else {
+    read_timing [expr {$corner_names eq "" ? $session_corner : $corner_names}]
+  }
+}
+
+# Parasitics of the routed wires for the timer, kept as SPEF beside the
+# stage's database
+proc extract_wires {spef} {
+  global kit
+  extract_parasitics -ext_model_file $kit(rcx)
+  write_spef $spef
+  read_spef $spef
 }
 
 proc read_constraints {sdc} {
@@ -61,6 +88,7 @@ proc save_stage {dir name} {
   file mkdir $dir
   write_db $dir/$name.odb
   write_def $dir/$name.def
+  write_verilog $dir/$name.v
 }
 
 # -----------------------------------------------------------------------------

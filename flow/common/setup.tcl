@@ -5,12 +5,15 @@
 set flow_dir [file dirname [file dirname [file normalize [info script]]]]
 source $flow_dir/config/common.tcl
 source $flow_dir/config/scan.tcl
-foreach stage {floorplan grid place} {
+foreach stage {floorplan grid place clock route} {
   source $flow_dir/config/${level}_$stage.tcl
 }
 source $flow_dir/common/procs.tcl
+if {[env_or PNR_HOOKS ""] ne ""} {
+  source $::env(PNR_HOOKS)
+}
 
-set_thread_count $run(threads)
+set_thread_count [env_or NUM_THREADS $run(threads)]
 
 # Folders and inputs from make
 set build_dir   [env_or BUILD_DIR  build/$level]

@@ -13,6 +13,7 @@ set kit(site)       CoreSite
 set kit(site_x)     0.48
 set kit(row_y)      3.78
 set kit(rc)         $kit(platform)/setRC.tcl
+set kit(rcx)        $kit(platform)/rcx_patterns.rules
 
 # Liberty suffix of each corner, standard cells then SRAMs
 set corner(slow)    {slow_1p08V_125C  slow_1p08V_125C}

@@ -18,11 +18,13 @@ set fp(halo)            10.0
 set fp(row_min_width)   40.0
 
 # Result memories stand over each partition's SRAM column, the history
-# memory over the result memory nearest the centre, all pins facing south
+# memory over the result memory nearest the centre, all pins facing south.
+# The 40 um slot under each result memory carries the wires of its pins
+# and the strip's signals past the centre, which 20 um left overfull.
 set fp(result_master)   RM_IHPSG13_1P_256x32*
 set fp(history_master)  RM_IHPSG13_2P_256x16*
 set fp(result_x)        12.48
-set fp(result_gap)      20.0
+set fp(result_gap)      40.0
 set fp(history_gap)     40.0
 set fp(orient)          R0
 

@@ -5,12 +5,24 @@
 source [file dirname [file normalize [info script]]]/setup.tcl
 set start [clock milliseconds]
 
-load_stage $place_dir/place.odb
+# Placed views let the top start early, routed ones are handed off
+set view_source [env_or VIEW_SOURCE $place_dir/place.odb]
+set view_dir    [env_or VIEW_DIR $place_dir]
+file mkdir $view_dir
+load_stage $view_source
+
+set routed 0
+foreach net [[block] getNets] {
+  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+    set routed 1
+    break
+  }
+}
 
 # The views are written without set_driving_cell, which would count the
 # clock port's driver into every arc and name the slow library at all corners
 set source_sdc [open $sdc_file r]
-set view_sdc_file $place_dir/view_$session_corner.sdc
+set view_sdc_file $view_dir/view_$session_corner.sdc
 set view_sdc [open $view_sdc_file w]
 foreach line [split [read $source_sdc] "\n"] {
   if {![regexp {^\s*set_driving_cell\M} $line]} {
@@ -19,17 +31,40 @@ foreach line [split [read $source_sdc] "\n"] {
 }
 close $source_sdc
 close $view_sdc
-read_constraints $view_sdc_file
-estimate_parasitics -placement
+
+# A routed partition has its tree, whose latency the top balances against
+if {$routed} {
+  set ::clock_tree_built 1
+  read_constraints $view_sdc_file
+  extract_wires $view_dir/$design(name)_$session_corner.spef
+} else {
+  read_constraints $view_sdc_file
+  estimate_parasitics -placement
+}
+
+# The registers' clock latency, which the top's tree balances its own
+# registers against
+if {$routed} {
+  set latencies {}
+  foreach pin [all_registers -clock_pins] {
+    lappend latencies [get_property $pin arrival_max_rise]
+  }
+  set latencies [lsort -real $latencies]
+  set mean [expr {[tcl::mathop::+ {*}$latencies] / [llength $latencies]}]
+  set clock_file [open $view_dir/$design(name)_clock_$session_corner.tcl w]
+  puts $clock_file [format "set part_clock(%s) {%.4f %.4f %.4f}" $session_corner \
+    $mean [lindex $latencies 0] [lindex $latencies end]]
+  close $clock_file
+}
 
 write_timing_model -library_name $design(name)_$session_corner -cell_name $design(name) \
-  $place_dir/$design(name)_$session_corner.lib
+  $view_dir/$design(name)_$session_corner.lib
 if {$session_corner eq "slow"} {
-  write_abstract_lef -bloat_occupied_layers $place_dir/$design(name).lef
+  write_abstract_lef -bloat_occupied_layers $view_dir/$design(name).lef
 
   # TopMetal1 holds only the supply pins, which the top's straps cover
   # exactly, so its blanket obstruction is taken out of the view
-  set lef [open $place_dir/$design(name).lef r]
+  set lef [open $view_dir/$design(name).lef r]
   set text [read $lef]
   close $lef
   set obs [string first "\n  OBS" $text]
@@ -37,9 +72,9 @@ if {$session_corner eq "slow"} {
   set tail [string range $text $obs end]
   regsub [format {\n\s*LAYER %s ;\n\s*RECT [^\n]*;} $route(grid_top)] $tail "" tail
   set text $head$tail
-  set lef [open $place_dir/$design(name).lef w]
+  set lef [open $view_dir/$design(name).lef w]
   puts -nonewline $lef $text
   close $lef
-  file copy -force $fp_dir/outline.tcl $place_dir/$design(name)_outline.tcl
+  file copy -force $fp_dir/outline.tcl $view_dir/$design(name)_outline.tcl
 }
-stage_timer $build_dir/stage_times.rpt abstract_$session_corner $start
+stage_timer $build_dir/stage_times.rpt [expr {$routed ? "views" : "abstract"}]_$session_corner $start

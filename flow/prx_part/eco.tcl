@@ -1,50 +1,117 @@
 # -----------------------------------------------------------------------------
-# prx_part/eco.tcl  Partition edits on the clock database, others held still
+# prx_part/eco.tcl  Partition repair rounds on the routed database
 # -----------------------------------------------------------------------------
 
 source [file dirname [file normalize [info script]]]/setup.tcl
 source $flow_dir/common/timing.tcl
 set start [clock milliseconds]
-set clock_dir $build_dir/clock
-set eco_dir   $build_dir/eco
 
-load_stage $clock_dir/clock.odb
+load_stage $route_dir/route.odb $clock(corners)
 set ::clock_tree_built 1
 read_constraints $sdc_file
-set_propagated_clock [all_clocks]
-estimate_parasitics -placement
+extract_wires $eco_dir/route.spef
+report_corner_timing $eco_dir/timing_before.rpt func_a
 
 # -----------------------------------------------------------------------------
-# Edits
+# Violations
 # -----------------------------------------------------------------------------
-set before {}
-foreach inst [[block] getInsts] {
-  dict set before [$inst getName] [[$inst getMaster] getName]
-}
-source $::env(ECO_FILE)
-repair_timing -setup
-repair_timing -hold -hold_margin $clock(hold_margin)
-
-# -----------------------------------------------------------------------------
-# Legalize
-# -----------------------------------------------------------------------------
-# Unchanged cells are locked, so that only new and resized cells move
-set locked {}
-foreach inst [[block] getInsts] {
-  set name [$inst getName]
-  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before $name]
-      && [dict get $before $name] eq [[$inst getMaster] getName]} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
+# Scan shift paths that the functional mode times are left out, because no
+# repair in this mode can serve them. Hold ends within a few picoseconds of
+# failing count too, since sign-off extracts the wires anew.
+proc count_violations {} {
+  global clock route
+  set violations [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+  foreach scene $clock(corners) {
+    incr violations [lindex [corner_slack $scene max] 5]
   }
+  foreach path_end [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 \
+                      -slack_max $route(hold_floor)] {
+    if {![scan_path $path_end]} {
+      incr violations
+    }
+  }
+  return $violations
 }
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement
 
+# -----------------------------------------------------------------------------
+# Rounds
+# -----------------------------------------------------------------------------
+# Unchanged cells are locked around legalization, so that only new and
+# resized cells move, and only their nets are routed again
+set edits [env_or ECO_FILE ""]
+set violations [count_violations]
+puts "eco: $violations violations before the first round"
+for {set round 1} {$round <= $route(eco_rounds) && ($violations > 0 || $edits ne "")} {incr round} {
+  remove_fillers
+  set before {}
+  foreach inst [[block] getInsts] {
+    dict set before [$inst getName] [[$inst getMaster] getName]
+  }
+  global_route -start_incremental
+  if {$edits ne ""} {
+    source $edits
+    set edits ""
+  }
+  repair_design
+  repair_timing -setup -setup_margin $clock(setup_margin)
+  repair_timing -hold -hold_margin $clock(hold_margin)
+
+  set locked {}
+  set changed {}
+  foreach inst [[block] getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [dict get $before $name] eq [[$inst getMaster] getName]} {
+      if {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+      }
+    } else {
+      lappend changed $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  if {[llength $changed] == 0 && [dict size $before] == [llength [[block] getInsts]]} {
+    puts "eco: round $round changes nothing, and the rounds end"
+    global_route -end_incremental
+    filler_placement $route(fill)
+    global_connect
+    break
+  }
+
+  # The wires of every net at a new or resized cell are taken up, because
+  # the cell's pins have moved under them
+  set nets {}
+  foreach inst $changed {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+        dict set nets [$net getName] $net
+      }
+    }
+  }
+  foreach net [dict values $nets] {
+    odb::dbWire_destroy [$net getWire]
+  }
+  puts "eco: round $round, [llength $changed] new or resized cells, [dict size $nets] nets routed again"
+  global_route -end_incremental
+
+  repair_antennas $route(diode) -ratio_margin $route(antenna_margin)
+  detailed_placement
+  filler_placement $route(fill)
+  global_connect
+  check_placement
+  detailed_route -bottom_routing_layer $route(signal_min) -top_routing_layer $route(signal_max) \
+    -droute_end_iter $route(end_iterations) -output_drc $eco_dir/drc_$round.rpt -verbose 1
+  check_antennas -report_file $eco_dir/antenna_$round.rpt
+
+  extract_wires $eco_dir/eco_$round.spef
+  set violations [count_violations]
+  puts "eco: $violations violations after round $round"
+}
+
+report_corner_timing $eco_dir/timing_after.rpt func_a
 save_stage $eco_dir eco
-estimate_parasitics -placement
-report_placed_timing $eco_dir func_a
 stage_timer $build_dir/stage_times.rpt eco $start

@@ -30,6 +30,9 @@ scan_build_chains {} $place_dir/scan_chains.rpt
 # Repair and legalize
 # -----------------------------------------------------------------------------
 set step [clock milliseconds]
+# Every port gets a buffer of its own, so that its pin sees one cell of
+# known drive and load
+buffer_ports
 estimate_parasitics -placement
 repair_design -max_wire_length $place(max_wire)
 detailed_placement

@@ -12,6 +12,43 @@ read_constraints $sdc_file
 apply_ocv
 set_routing_layers -signal $route(place_min)-$route(signal_max)
 
+foreach pattern $place(kept) {
+  set_dont_touch [get_cells $pattern]
+}
+
+# Channels between SRAMs stacked in the strip carry its signals across the
+# centre, so no cell is placed in them or at their mouths
+set srams [insts_of_master RM_IHPSG13_*]
+set mouth [dbu $place(mouth)]
+foreach lower $srams {
+  set low [$lower getBBox]
+  foreach upper $srams {
+    set high [$upper getBBox]
+    set x0 [expr {max([$low xMin], [$high xMin])}]
+    set x1 [expr {min([$low xMax], [$high xMax])}]
+    set gap [expr {[$high yMin] - [$low yMax]}]
+    if {$x1 > $x0 && $gap > 0 && $gap < [dbu $place(channel_max)]} {
+      odb::dbBlockage_create [block] [expr {$x0 - $mouth}] [$low yMax] [expr {$x1 + $mouth}] [$high yMin]
+      puts [format "placement: channel of %.1f um kept free above %s" [um $gap] [$lower getName]]
+    }
+  }
+}
+
+# The wires of an SRAM's south pins leave the slot above its partition at
+# both ends, so the ends hold no cells either
+foreach sram $srams {
+  set box [$sram getBBox]
+  foreach part [insts_of_master $fp(part_master)] {
+    set below [$part getBBox]
+    set gap [expr {[$box yMin] - [$below yMax]}]
+    if {[$box xMin] >= [$below xMin] && [$box xMax] <= [$below xMax] && $gap > 0 && $gap < [dbu $place(channel_max)]} {
+      foreach edge [list [$box xMin] [$box xMax]] {
+        odb::dbBlockage_create [block] [expr {$edge - $mouth}] [$below yMax] [expr {$edge + $mouth}] [$box yMin]
+      }
+    }
+  }
+}
+
 # -----------------------------------------------------------------------------
 # Global placement
 # -----------------------------------------------------------------------------
@@ -37,6 +74,36 @@ scan_build_chains $parts_west_to_east $place_dir/scan_chains.rpt
 # -----------------------------------------------------------------------------
 # Repair and legalize
 # -----------------------------------------------------------------------------
+# Short nets from a port straight to partition pins keep their one wire. No
+# row lies beside the partitions' south pins, so a buffer there would stand
+# in the strip and its wires would cross a partition twice.
+set straight 0
+foreach bterm [[block] getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [llength [$net getITerms]] == 0} {
+    continue
+  }
+  set box [$bterm getBBox]
+  set xs [list [$box xMin] [$box xMax]]
+  set ys [list [$box yMin] [$box yMax]]
+  set blocks_only 1
+  foreach iterm [$net getITerms] {
+    if {![[[$iterm getInst] getMaster] isBlock]} {
+      set blocks_only 0
+    }
+    set box [$iterm getBBox]
+    lappend xs [$box xMin] [$box xMax]
+    lappend ys [$box yMin] [$box yMax]
+  }
+  set span [um [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+    + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]]
+  if {$blocks_only && $span <= $place(straight_span)} {
+    $net setDoNotTouch 1
+    incr straight
+  }
+}
+puts "placement: $straight port nets wired straight to partitions"
+
 set step [clock milliseconds]
 estimate_parasitics -placement
 repair_design -max_wire_length $place(max_wire)

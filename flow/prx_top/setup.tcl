@@ -8,4 +8,8 @@ source $views_dir/prx_part_outline.tcl
 
 set fp_dir    $build_dir/floorplan
 set place_dir $build_dir/place
-file mkdir $fp_dir $place_dir
+set clock_dir $build_dir/clock
+set route_dir $build_dir/route
+set eco_dir   $build_dir/eco
+set final_dir $build_dir/final
+file mkdir $fp_dir $place_dir $clock_dir $route_dir $eco_dir $final_dir

@@ -1,0 +1,61 @@
+# -----------------------------------------------------------------------------
+# config/prx_top_clock.tcl  Top clock structure and repair after it
+# -----------------------------------------------------------------------------
+
+# -----------------------------------------------------------------------------
+# Trunk
+# -----------------------------------------------------------------------------
+# Late latency at the slow corner midway between the partitions' earliest
+# and latest register, which keeps the latest of all near 4.9 ns, below
+# the 5.1 ns limit
+set clock(target)           4.60
+set clock(trunk_cell)       sg13g2_dlygate4sd1_1
+set clock(trunk_driver)     sg13g2_buf_16
+set clock(trunk_start)      6
+
+# -----------------------------------------------------------------------------
+# H-tree to the partitions
+# -----------------------------------------------------------------------------
+set clock(part_gates)       u_clock_entry.g_part_gate*.u_gate.u_gate
+set clock(part_pin)         clk
+set clock(htree_cell)       sg13g2_buf_8
+set clock(htree_height)     180.0
+set clock(htree_step)       360.0
+set clock(root_clearance)   40.0
+
+# -----------------------------------------------------------------------------
+# Own registers
+# -----------------------------------------------------------------------------
+# Buffers ahead of the top's own branches bring their registers to the
+# partitions' latency. Delay cells would serve with fewer cells, but they
+# speed up more than the H-tree at the fast corner, and the top's registers
+# then clock early against the partitions.
+set clock(balance_cell)     sg13g2_buf_2
+
+# The top's own registers clock this much after the partitions' middle. The
+# AFE words run from the ports straight into the partitions, and against
+# the 5% derates on a 4.7 ns tree their hold at the partition pins needs
+# it, beside the margin that the partition keeps for them. It costs the
+# same time on paths from the top into the partitions.
+set clock(own_offset)       0.10
+
+set clock(cluster_size)     8
+set clock(cluster_diameter) 60
+set clock(buffers)          {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set clock(root_buffer)      sg13g2_buf_16
+
+# Skew that the tree builder may spend on timing at most, where it can
+set clock(max_skew)         0.15
+
+# -----------------------------------------------------------------------------
+# Repair
+# -----------------------------------------------------------------------------
+set clock(corners)          {slow fast}
+set clock(setup_margin)     0.05
+set clock(hold_margin)      0.10
+
+# Modes whose hold is repaired after the main mode's. In scan_shift the
+# APB registers, ahead of the trunk, launch 3.5 ns before the core
+# registers capture, and the functional paths between them would take
+# thousands of hold buffers, so that mode is not repaired here.
+set clock(hold_modes)       {}

@@ -1,0 +1,13 @@
+run,level,stage,wns_ns,tns_ns,hold_wns_ns,overflow,drc,area_um2,commit
+part_route_1,prx_part,gds,1.105,0.000,0.078,0,0,,7c042dd-dirty
+part_route_2,prx_part,signoff subset,1.215,0.000,0.008,0,0,348503,14cb677-dirty
+part_route_3,prx_part,signoff subset,1.103,0.000,0.082,0,0,351317,2725c8a-dirty
+top_route_1,prx_top,global route,,,,388552,,,7c042dd-dirty
+top_route_2,prx_top,gds,-0.209,-0.398,0.009,2733,0,,879d3e4-dirty
+top_clock_1,prx_top,clock,0.050,0.000,-0.110,,,,879d3e4-dirty
+top_clock_2,prx_top,clock,0.745,0.000,-0.145,,,,879d3e4-dirty
+top_clock_3,prx_top,clock,0.526,0.000,0.100,,,,e10e72d-dirty
+top_route_3,prx_top,global route,,,,4,,,e10e72d-dirty
+top_clock_4,prx_top,gds,0.336,0.000,0.047,5,0,,22aef88-dirty
+top_clock_5,prx_top,gds,0.682,0.000,0.088,0,0,302631,2725c8a-dirty
+top_route_4,prx_top,gds,0.682,0.000,0.088,0,0,302631,2725c8a-dirty
