@@ -44,6 +44,13 @@ set data_clock scan_clk
 set apb_clock  scan_clk
 source constraints/prx_top_common.sdc
 
+# The APB registers clock from scan_clk ahead of the core trunk, about
+# 3.5 ns before the mean arrival that the budgets count from, and the APB is
+# idle while the chains shift. Its outputs' hold window is therefore
+# counted from 4.0 ns before that mean, which the budget's lower bound of
+# 0 ns allows.
+set_output_delay {*}$outside -min -4.0 [get_ports {prdata* pready pslverr irq}]
+
 # =============================================================================
 # Scan chains on scan_clk
 # =============================================================================
