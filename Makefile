@@ -166,10 +166,15 @@ model-test:
 # =============================================================================
 # Landing checks
 # =============================================================================
-.PHONY: test ci
+.PHONY: test ci signoff
 test: ci
 ci:
 	scripts/ci.sh
+
+# Every level from a clean checkout to GDS, then the sign-off command and
+# the project's own checks. Its failures are the next work.
+signoff:
+	scripts/signoff.sh
 
 # =============================================================================
 # Layout

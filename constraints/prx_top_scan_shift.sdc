@@ -45,11 +45,13 @@ set apb_clock  scan_clk
 source constraints/prx_top_common.sdc
 
 # The APB registers clock from scan_clk ahead of the core trunk, about
-# 3.5 ns before the mean arrival that the budgets count from, and the APB is
-# idle while the chains shift. Its outputs' hold window is therefore
-# counted from 4.0 ns before that mean, which the budget's lower bound of
-# 0 ns allows.
-set_output_delay {*}$outside -min -4.0 [get_ports {prdata* pready pslverr irq}]
+# 3.5 ns before the mean arrival of the scan_clk registers, and the APB is
+# idle while the chains shift. Its budgets therefore count from the clock
+# at the port, the pin timing of the configuration, not from that mean.
+set_input_delay  -clock scan_clk -max 20.0 [get_ports {paddr* psel penable pwrite pwdata*}]
+set_input_delay  -clock scan_clk -min 0.0  [get_ports {paddr* psel penable pwrite pwdata*}]
+set_output_delay -clock scan_clk -max 20.0 [get_ports {prdata* pready pslverr irq}]
+set_output_delay -clock scan_clk -min 0.0  [get_ports {prdata* pready pslverr irq}]
 
 # =============================================================================
 # Scan chains on scan_clk

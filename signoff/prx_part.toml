@@ -7,7 +7,8 @@ design  = "designs/prx_part.json"
 
 [files]
 synth = "build/prx_part/synth/prx_part.v"
-def   = "build/prx_part/place/place.def"
+def   = "build/prx_part/final/prx_part.def"
+gds   = "build/prx_part/final/prx_part.gds"
 
 # ------------------------------------------------------------------
 # Modes
@@ -89,3 +90,9 @@ input_ns  = [0.0, 10.0]
 name      = ["scan_out*"]
 modes     = ["scan_shift"]
 output_ns = [0.0, 10.0]
+
+# ------------------------------------------------------------------
+# Decks
+# ------------------------------------------------------------------
+[decks]
+extra_rules = false

@@ -4,10 +4,12 @@
 
 include = "signoff/prx_top.limits.toml"
 design  = "designs/prx_top.json"
+patience = 3
 
 [files]
 synth = "build/prx_top/synth/prx_top.v"
-def   = "build/prx_top/place/place.def"
+def   = "build/prx_top/final/prx_top.def"
+gds   = "build/prx_top/final/prx_top.gds"
 
 # ------------------------------------------------------------------
 # Modes
@@ -30,6 +32,7 @@ sdc  = ["constraints/prx_top_scan_shift.sdc"]
 [[macro]]
 name = "prx_part"
 lef  = "build/prx_part/views/prx_part.lef"
+gds  = "build/prx_part/final/prx_part.gds"
 lib  = { slow = "build/prx_part/views/prx_part_slow.lib", typical = "build/prx_part/views/prx_part_typ.lib", fast = "build/prx_part/views/prx_part_fast.lib" }
 
 [[macro]]
@@ -103,12 +106,30 @@ name      = ["res_ready"]
 modes     = ["scan_shift"]
 input_ns  = [0.0, 3.1]
 
+# The APB registers sit ahead of the core trunk, so their shift-mode
+# budgets count from the clock at the port
 [[timing.port]]
 name      = ["paddr*", "psel", "penable", "pwrite", "pwdata*"]
 modes     = ["scan_shift"]
 input_ns  = [0.0, 20.0]
+against   = "pin"
 
 [[timing.port]]
 name      = ["prdata*", "pready", "pslverr", "irq"]
 modes     = ["scan_shift"]
 output_ns = [0.0, 20.0]
+against   = "pin"
+
+# ------------------------------------------------------------------
+# Decks
+# ------------------------------------------------------------------
+[decks]
+extra_rules = false
+
+# ------------------------------------------------------------------
+# Structure
+# ------------------------------------------------------------------
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain passes from one clock tree to another"

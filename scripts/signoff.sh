@@ -1,0 +1,61 @@
+#!/usr/bin/env bash
+# -----------------------------------------------------------------------------
+# signoff.sh  Full sign-off of every level and the project's own checks
+# -----------------------------------------------------------------------------
+
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+passed=0
+failed=0
+failures=()
+cores=${SIGNOFF_CORES:-8}
+
+step() {
+  local name=$1
+  shift
+  local log=build/signoff_logs/$name.log
+  local start=$SECONDS
+  mkdir -p build/signoff_logs
+  echo "== $name: $*"
+  if "$@" > "$log" 2>&1; then
+    passed=$((passed + 1))
+    echo "   pass ($((SECONDS - start)) s)"
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "   FAIL ($((SECONDS - start)) s)"
+  fi
+  grep -E "^(PASS|FAIL|ERROR|OPEN|N/A) |^SIGNOFF|passed, [0-9]+ failed" "$log" | sed 's/^/   | /'
+}
+
+# A level's verdict counts as passed only when it is SIGNOFF PASS. OPEN is
+# reported as a miss, since its items stand on the pending list.
+signoff_level() {
+  signoff run "$@" | tee /dev/stderr | grep -q "^SIGNOFF PASS"
+}
+
+# -----------------------------------------------------------------------------
+# Layout of both levels from a clean build
+# -----------------------------------------------------------------------------
+step layout make layout
+
+# -----------------------------------------------------------------------------
+# Sign-off, partition first
+# -----------------------------------------------------------------------------
+step signoff_part signoff_level signoff/prx_part.toml -j "$cores" --out build/signoff/prx_part
+step signoff_top signoff_level signoff/prx_top.toml -j "$cores" --out build/signoff/prx_top
+
+# -----------------------------------------------------------------------------
+# The project's own checks on the final layouts
+# -----------------------------------------------------------------------------
+step flat_timing make check-flat-timing CHECK_SPEF=signoff
+step clock_tree make check-clock-tree CHECK_SPEF=signoff
+step layout_figures make check-layout
+step own_simulations make own-simulations
+
+if [[ $failed -gt 0 ]]; then
+  echo "failed steps: ${failures[*]}"
+fi
+echo "signoff: $passed passed, $failed failed"
+[[ $failed -eq 0 ]]
