@@ -170,7 +170,10 @@ proc scan_lockup {net clock_net name x y} {
   return $out
 }
 
-# Drops a net left with a tie cell alone, and the tie cell with it
+# Drops a net left with its driver alone: a tie cell, or a port buffer
+# that the floorplan put between the tie cell and the old scan output. A
+# buffer left in place would drive a net named like the port, which a
+# netlist written from the layout joins to the port's own net.
 proc scan_sweep {net} {
   if {$net eq "NULL" || [llength [$net getBTerms]] > 0} {
     return
@@ -179,10 +182,22 @@ proc scan_sweep {net} {
   if {[llength $iterms] == 0} {
     odb::dbNet_destroy $net
   } elseif {[llength $iterms] == 1} {
-    set inst [[lindex $iterms 0] getInst]
-    if {[string match sg13g2_tie* [[$inst getMaster] getName]]} {
+    set iterm [lindex $iterms 0]
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match sg13g2_tie* $master]} {
       odb::dbInst_destroy $inst
       odb::dbNet_destroy $net
+    } elseif {[regexp {^sg13g2_(buf|inv)_} $master] && [$iterm isOutputSignal]} {
+      set input "NULL"
+      foreach pin [$inst getITerms] {
+        if {[$pin isInputSignal]} {
+          set input [$pin getNet]
+        }
+      }
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $net
+      scan_sweep $input
     }
   }
 }
