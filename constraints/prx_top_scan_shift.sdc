@@ -73,6 +73,7 @@ set_false_path -to [get_pins -hierarchical -quiet *DFF*/D]
 
 # line_sync feeds only a synchronizer's data input, which the cut above
 # leaves with no path while shifting. It is given a delay on scan_clk so
-# that the port stays constrained.
-set_input_delay {*}$outside -max 20.0 [get_ports line_sync]
+# that the port stays constrained, within the bound that the common
+# constraints set on it.
+set_input_delay {*}$outside -max 2.0 [get_ports line_sync]
 set_input_delay {*}$outside -min 0.0  [get_ports line_sync]

@@ -54,8 +54,7 @@ set clock(corners)          {slow fast}
 set clock(setup_margin)     0.05
 set clock(hold_margin)      0.10
 
-# Modes whose hold is repaired after the main mode's. In scan_shift the
-# APB registers, ahead of the trunk, launch 3.5 ns before the core
-# registers capture, and the functional paths between them would take
-# thousands of hold buffers, so that mode is not repaired here.
-set clock(hold_modes)       {}
+# Modes whose hold is repaired after the main mode's. In scan_shift only
+# the chains are timed for hold, since the functional data inputs capture
+# nothing while shifting, so the repair serves the chain ends alone.
+set clock(hold_modes)       {scan_shift}

@@ -361,6 +361,15 @@ set step [clock milliseconds]
 repair_design
 repair_timing -setup -setup_margin $clock(setup_margin)
 repair_timing -hold -hold_margin $clock(hold_margin)
+
+# Hold in the other modes, whose constraints replace this mode's for the
+# repair and are then read again as they stand
+foreach mode $clock(hold_modes) {
+  read_constraints [file dirname $sdc_file]/prx_top_$mode.sdc
+  repair_timing -hold -hold_margin $clock(hold_margin)
+}
+read_constraints $sdc_file
+
 detailed_placement
 check_placement
 stage_timer $build_dir/stage_times.rpt clock_repair $step
