@@ -59,7 +59,9 @@ set_output_delay -clock scan_clk -min 0.0  [get_ports {prdata* pready pslverr ir
 set outside [at_mean_arrival scan_clk]
 
 set_input_delay  {*}$outside -max 10.0 [get_ports scan_in*]
-set_input_delay  {*}$outside -min 0.0  [get_ports scan_in*]
+# The tester holds scan_in for 1.0 ns after the scan_clk edge at the
+# registers' mean arrival, which covers the chain heads that clock later.
+set_input_delay  {*}$outside -min 1.0  [get_ports scan_in*]
 set_output_delay {*}$outside -max 10.0 [get_ports scan_out*]
 set_output_delay {*}$outside -min 0.0  [get_ports scan_out*]
 

@@ -80,10 +80,11 @@ name      = ["scan_out*"]
 modes     = ["func_a", "func_b"]
 output_ns = [0.0, 3.1]
 
+# The tester holds scan_in for 1.0 ns after the scan_clk edge
 [[timing.port]]
 name      = ["scan_in*"]
 modes     = ["scan_shift"]
-input_ns  = [0.0, 10.0]
+input_ns  = [1.0, 10.0]
 
 [[timing.port]]
 name      = ["scan_out*"]

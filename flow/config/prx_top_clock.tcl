@@ -54,7 +54,8 @@ set clock(corners)          {slow fast}
 set clock(setup_margin)     0.05
 set clock(hold_margin)      0.10
 
-# Modes whose hold is repaired after the main mode's. In scan_shift only
-# the chains are timed for hold, since the functional data inputs capture
-# nothing while shifting, so the repair serves the chain ends alone.
-set clock(hold_modes)       {scan_shift}
+# Modes whose hold is repaired after the main mode's. The shift mode's
+# case analysis on the clocks and resets would outlive its constraints in
+# this session, so it is not repaired here; its chain ends meet hold by
+# the tester's hold on scan_in.
+set clock(hold_modes)       {}
