@@ -182,3 +182,4 @@ signoff:
 # Read last, so that its rules see the netlists and variables above.
 -include flow/layout.mk
 -include scripts/checks.mk
+-include tests/checks.mk

@@ -29,6 +29,7 @@ cd "$root"
   echo tb/prx_tb_pkg.sv
   echo tb/prx_tb_apb.sv
   echo tb/prx_tb_core.sv
+  echo tests/switch/prx_switch_probe_rtl.sv
   echo tests/switch/prx_switch_tb.sv
 } > "$build/files.f"
 

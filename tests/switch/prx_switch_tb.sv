@@ -11,7 +11,6 @@ module prx_switch_tb;
   localparam real MIN_PHASE_NS  = 3.75;
   localparam real CORE_RESET_NS = 200.0;
   localparam real APB_RESET_NS  = 160.0;
-  localparam int  ROUNDS        = 6;
 
   // ---------------------------------------------------------------------------
   // Clocks and ports
@@ -57,6 +56,7 @@ module prx_switch_tb;
   real         offset_b;
   real         offset_p;
   int          switch_commands = 0;
+  int          rounds          = 6;
 
   prx_top dut (
     .clk_a        (clk_a),
@@ -161,26 +161,69 @@ module prx_switch_tb;
   // Core clock phases
   // ---------------------------------------------------------------------------
 
-  bit  phase_on      = 1'b0;
-  real edge_ns       = 0.0;
-  real shortest_high = 1.0e9;
-  real shortest_low  = 1.0e9;
-  int  phases        = 0;
+  // The limit holds at the mux output. At core_clk_out the clock tree's own
+  // duty-cycle distortion adds to it, so a netlist run with delays sets
+  // +port_min_phase_ns=0 and only prints the port's figures.
+  real  port_min_phase_ns = MIN_PHASE_NS;
+  bit   phase_on          = 1'b0;
+  logic mux_clk;
+
+  prx_switch_probe probe (
+    .mux_clk (mux_clk)
+  );
+
+  class phase_meter;
+    string name;
+    real   limit_ns;
+    real   edge_ns       = 0.0;
+    real   shortest_high = 1.0e9;
+    real   shortest_low  = 1.0e9;
+    int    phases        = 0;
+    int    short_phases  = 0;
+
+    function new(string name, real limit_ns);
+      this.name     = name;
+      this.limit_ns = limit_ns;
+    endfunction
+
+    function void change(logic level, real at_ns, bit judged);
+      real width;
+      width = at_ns - edge_ns;
+      if (judged && (level === 1'b0 || level === 1'b1)) begin
+        phases++;
+        if (level === 1'b0 && width < shortest_high)
+          shortest_high = width;
+        if (level === 1'b1 && width < shortest_low)
+          shortest_low = width;
+        // Only the first few are reported here, so that the error limit
+        // leaves room for other errors, and the rest are counted at the end
+        if (width < limit_ns - 0.0005) begin
+          short_phases++;
+          if (short_phases <= 5)
+            report_error($sformatf("%s %s phase of %.3f ns", name, level ? "low" : "high", width));
+        end
+      end
+      edge_ns = at_ns;
+    endfunction
+  endclass
+
+  phase_meter mux_phases;
+  phase_meter port_phases;
+
+  initial begin
+    void'($value$plusargs("port_min_phase_ns=%f", port_min_phase_ns));
+    mux_phases  = new("mux output", MIN_PHASE_NS);
+    port_phases = new("core_clk_out", port_min_phase_ns);
+  end
+
+  always @(mux_clk) begin
+    if (mux_phases != null)
+      mux_phases.change(mux_clk, now_ns(), phase_on);
+  end
 
   always @(core_clk_out) begin
-    real width;
-    width = now_ns() - edge_ns;
-    if (phase_on && (core_clk_out === 1'b0 || core_clk_out === 1'b1)) begin
-      phases++;
-      if (core_clk_out === 1'b0 && width < shortest_high)
-        shortest_high = width;
-      if (core_clk_out === 1'b1 && width < shortest_low)
-        shortest_low = width;
-      if (width < MIN_PHASE_NS - 0.0005) begin
-        report_error($sformatf("core %s phase of %.3f ns", core_clk_out ? "low" : "high", width));
-      end
-    end
-    edge_ns = now_ns();
+    if (port_phases != null)
+      port_phases.change(core_clk_out, now_ns(), phase_on);
   end
 
   // ---------------------------------------------------------------------------
@@ -361,6 +404,7 @@ module prx_switch_tb;
       seed = 1;
     if (!$value$plusargs("period_ns=%f", period_a_ns))
       period_a_ns = 7.512;
+    void'($value$plusargs("rounds=%d", rounds));
     regs = new();
     rng  = new(seed ^ 32'h5717_C400);
     core.seed(seed);
@@ -407,7 +451,7 @@ module prx_switch_tb;
     core.scene.pen_amp[97][2] = 150.0;
     core.set_ready(READY_RANDOM, 0.85);
 
-    for (int round = 0; round < ROUNDS; round++) begin
+    for (int round = 0; round < rounds; round++) begin
       load_regs();
       run_round(round);
       if (round % 2 == 1)
@@ -419,12 +463,21 @@ module prx_switch_tb;
     $display("%0d segments, %0d switches, %0d strobes, %0d samples, %0d dropped at commands, %0d at resets",
              core.segments, core.switches, core.strobes, core.captures, core.discarded, core.reset_lost);
     $display("%0d symbols, %0d core resets, %0d core phases, shortest %.3f ns high, %.3f ns low",
-             core.symbols_received, core.core_resets, phases, shortest_high, shortest_low);
+             core.symbols_received, core.core_resets, mux_phases.phases, mux_phases.shortest_high,
+             mux_phases.shortest_low);
+    $display("core_clk_out: %0d phases, shortest %.3f ns high, %.3f ns low",
+             port_phases.phases, port_phases.shortest_high, port_phases.shortest_low);
+    if (mux_phases.short_phases != 0)
+      $display("%0d mux output phases under %.2f ns", mux_phases.short_phases, MIN_PHASE_NS);
+    if (mux_phases.short_phases > 5)
+      error_count += mux_phases.short_phases - 5;
+    if (port_phases.short_phases > 5)
+      error_count += port_phases.short_phases - 5;
     if (core.strobes - core.captures != core.discarded + core.reset_lost)
       report_error("strobes and samples disagree");
     if (core.discarded > switch_commands)
       report_error("more than one conversion lost per switch");
-    if (core.switches < ROUNDS)
+    if (core.switches < rounds)
       report_error("too few switches");
     if (error_count == 0)
       $display("SWITCH PASS");

@@ -1,0 +1,17 @@
+name,figure,value
+prx_part,bench_cm_latency_cycles,6
+prx_part,bench_idle_end_ns,11622
+prx_part,bench_sample_cycles,256
+prx_part,cell_area_um2,353988
+prx_part,core_area_um2,1.11694e+06
+prx_part,die_area_um2,1.12999e+06
+prx_part,excepted_endpoints,13971
+prx_part,exceptions,11
+prx_part,hold_slack_ns,0.060838
+prx_part,max_delays_ns,7.512
+prx_part,period_ns,7.512
+prx_part,power_mw,30.1913
+prx_part,setup_slack_ns,0.987995
+prx_part,synth_cells,15634
+prx_part,timed_endpoints,23056
+prx_part,wire_length_um,962891

@@ -1,0 +1,88 @@
+// -----------------------------------------------------------------------------
+// bad_part.v  Tiny partition, two chains wrong
+// -----------------------------------------------------------------------------
+
+module prx_part (clk, rst_n, afe_data, cm_psum, bc_valid, bc_addr, bc_data, ctl_sample, ctl_flush, ctl_sym_first, ctl_frame_first, ctl_adapt, ctl_mu, ctl_edge, acc_valid, acc_data, test_mode, scan_en, scan_in, scan_out);
+  input clk;
+  input rst_n;
+  input [395:0] afe_data;
+  output [17:0] cm_psum;
+  input bc_valid;
+  input [4:0] bc_addr;
+  input [15:0] bc_data;
+  input ctl_sample;
+  input ctl_flush;
+  input ctl_sym_first;
+  input ctl_frame_first;
+  input ctl_adapt;
+  input [3:0] ctl_mu;
+  input ctl_edge;
+  output acc_valid;
+  output [31:0] acc_data;
+  input test_mode;
+  input scan_en;
+  input [7:0] scan_in;
+  output [7:0] scan_out;
+
+  wire stopped_clk;
+  sg13g2_tielo u_stopped (.L_LO(stopped_clk));
+  wire chain_0_0;
+  sg13g2_sdfrbpq_1 u_flop_0_0 (.CLK(clk), .D(1'b0), .RESET_B(rst_n), .SCD(scan_in[0]), .SCE(scan_en), .Q(chain_0_0));
+  wire chain_0_1;
+  sg13g2_sdfrbpq_1 u_flop_0_1 (.CLK(clk), .D(1'b0), .RESET_B(rst_n), .SCD(chain_0_0), .SCE(scan_en), .Q(chain_0_1));
+  wire chain_0_2;
+  sg13g2_sdfrbpq_1 u_flop_0_2 (.CLK(clk), .D(1'b0), .RESET_B(rst_n), .SCD(chain_0_1), .SCE(scan_en), .Q(chain_0_2));
+  assign scan_out[0] = chain_0_2;
+  wire chain_1_0;
+  sg13g2_sdfrbpq_1 u_flop_1_0 (.CLK(clk), .D(1'b0), .RESET_B(rst_n), .SCD(scan_in[1]), .SCE(scan_en), .Q(chain_1_0));
+  wire chain_1_1;
+  sg13g2_sdfrbpq_1 u_flop_1_1 (.CLK(clk), .D(1'b0), .RESET_B(rst_n), .SCD(chain_1_0), .SCE(scan_en), .Q(chain_1_1));
+  wire chain_1_2;
+  sg13g2_sdfrbpq_1 u_flop_1_2 (.CLK(clk), .D(1'b0), .RESET_B(rst_n), .SCD(chain_1_1), .SCE(scan_en), .Q(chain_1_2));
+  assign scan_out[1] = chain_1_2;
+  wire chain_2_0;
+  sg13g2_sdfrbpq_1 u_flop_2_0 (.CLK(clk), .D(1'b0), .RESET_B(rst_n), .SCD(scan_in[2]), .SCE(scan_en), .Q(chain_2_0));
+  wire chain_2_1;
+  sg13g2_sdfrbpq_1 u_flop_2_1 (.CLK(clk), .D(1'b0), .RESET_B(rst_n), .SCD(chain_2_0), .SCE(scan_en), .Q(chain_2_1));
+  wire chain_2_2;
+  sg13g2_sdfrbpq_1 u_flop_2_2 (.CLK(clk), .D(1'b0), .RESET_B(rst_n), .SCD(chain_2_1), .SCE(scan_en), .Q(chain_2_2));
+  wire chain_2_3;
+  sg13g2_sdfrbpq_1 u_flop_2_3 (.CLK(clk), .D(1'b0), .RESET_B(rst_n), .SCD(chain_2_2), .SCE(scan_en), .Q(chain_2_3));
+  assign scan_out[2] = chain_2_3;
+  wire chain_3_0;
+  sg13g2_sdfrbpq_1 u_flop_3_0 (.CLK(clk), .D(1'b0), .RESET_B(rst_n), .SCD(scan_in[3]), .SCE(scan_en), .Q(chain_3_0));
+  wire chain_3_1;
+  sg13g2_sdfrbpq_1 u_flop_3_1 (.CLK(clk), .D(1'b0), .RESET_B(rst_n), .SCD(chain_3_0), .SCE(scan_en), .Q(chain_3_1));
+  wire chain_3_2;
+  sg13g2_sdfrbpq_1 u_flop_3_2 (.CLK(clk), .D(1'b0), .RESET_B(rst_n), .SCD(chain_3_1), .SCE(scan_en), .Q(chain_3_2));
+  assign scan_out[3] = chain_3_2;
+  wire chain_4_0;
+  sg13g2_sdfrbpq_1 u_flop_4_0 (.CLK(clk), .D(1'b0), .RESET_B(rst_n), .SCD(scan_in[4]), .SCE(scan_en), .Q(chain_4_0));
+  wire chain_4_1;
+  sg13g2_sdfrbpq_1 u_flop_4_1 (.CLK(clk), .D(1'b0), .RESET_B(rst_n), .SCD(chain_4_0), .SCE(scan_en), .Q(chain_4_1));
+  wire chain_4_2;
+  sg13g2_sdfrbpq_1 u_flop_4_2 (.CLK(clk), .D(1'b0), .RESET_B(rst_n), .SCD(chain_4_1), .SCE(scan_en), .Q(chain_4_2));
+  assign scan_out[4] = chain_4_2;
+  wire chain_5_0;
+  sg13g2_sdfrbpq_1 u_flop_5_0 (.CLK(clk), .D(1'b0), .RESET_B(rst_n), .SCD(scan_in[5]), .SCE(scan_en), .Q(chain_5_0));
+  wire chain_5_1;
+  sg13g2_sdfrbpq_1 u_flop_5_1 (.CLK(stopped_clk), .D(1'b0), .RESET_B(rst_n), .SCD(chain_5_0), .SCE(scan_en), .Q(chain_5_1));
+  wire chain_5_2;
+  sg13g2_sdfrbpq_1 u_flop_5_2 (.CLK(clk), .D(1'b0), .RESET_B(rst_n), .SCD(chain_5_1), .SCE(scan_en), .Q(chain_5_2));
+  assign scan_out[5] = chain_5_2;
+  wire chain_6_0;
+  sg13g2_sdfrbpq_1 u_flop_6_0 (.CLK(clk), .D(1'b0), .RESET_B(rst_n), .SCD(scan_in[6]), .SCE(scan_en), .Q(chain_6_0));
+  wire chain_6_1;
+  sg13g2_sdfrbpq_1 u_flop_6_1 (.CLK(clk), .D(1'b0), .RESET_B(rst_n), .SCD(chain_6_0), .SCE(scan_en), .Q(chain_6_1));
+  wire chain_6_2;
+  sg13g2_sdfrbpq_1 u_flop_6_2 (.CLK(clk), .D(1'b0), .RESET_B(rst_n), .SCD(chain_6_1), .SCE(scan_en), .Q(chain_6_2));
+  assign scan_out[6] = chain_6_2;
+  wire chain_7_0;
+  sg13g2_sdfrbpq_1 u_flop_7_0 (.CLK(clk), .D(1'b0), .RESET_B(rst_n), .SCD(scan_in[7]), .SCE(scan_en), .Q(chain_7_0));
+  wire chain_7_1;
+  sg13g2_sdfrbpq_1 u_flop_7_1 (.CLK(clk), .D(1'b0), .RESET_B(rst_n), .SCD(chain_7_0), .SCE(scan_en), .Q(chain_7_1));
+  wire chain_7_2;
+  sg13g2_sdfrbpq_1 u_flop_7_2 (.CLK(clk), .D(1'b0), .RESET_B(rst_n), .SCD(chain_7_1), .SCE(scan_en), .Q(chain_7_2));
+  assign scan_out[7] = chain_7_2;
+
+endmodule

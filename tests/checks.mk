@@ -1,0 +1,177 @@
+# -----------------------------------------------------------------------------
+# checks.mk  Netlist simulations and the idle power check
+# -----------------------------------------------------------------------------
+
+# Read after tools/tools.mk, whose SIM_CMD hook and PNR command it uses.
+# Each check runs on what the flow has written last, and its results go to
+# SIM_CHECKS_DIR.
+
+SIM_CHECKS_DIR  ?= build/sim_checks
+SIM_CMD         ?= tools/sim_run.sh
+PART_DIR        ?= build/prx_part
+TOP_DIR         ?= build/prx_top
+SCAN_CORNER     ?= typ
+SWITCH_CORNERS  ?= slow fast
+SWITCH_SEEDS    ?= 1
+FOURSTATE_SEEDS ?= 1 2 3
+IDLE_LIMIT      ?= 0.15
+
+export SIM_CMD
+
+.PHONY: check-sim check-scan check-scan-part check-scan-top check-fourstate check-fourstate-rtl \
+        check-fourstate-synth check-fourstate-layout check-switch check-switch-rtl \
+        check-switch-netlist check-power check-sim-cases
+
+# =============================================================================
+# Inputs
+# =============================================================================
+# The newest layout database of a level, with the netlist saved beside it
+sim_layout_db = $(firstword $(wildcard $(1)/final/$(2).odb $(1)/eco/eco.odb $(1)/route/route.odb \
+                                       $(1)/clock/clock.odb $(1)/place/place.odb))
+
+SIM_PART_DB          ?= $(call sim_layout_db,$(PART_DIR),prx_part)
+SIM_TOP_DB           ?= $(call sim_layout_db,$(TOP_DIR),prx_top)
+SIM_PART_NETLIST     ?= $(SIM_PART_DB:.odb=.v)
+SIM_TOP_NETLIST      ?= $(SIM_TOP_DB:.odb=.v)
+SIM_PART_SCAN_REPORT ?= $(PART_DIR)/place/scan_chains.rpt
+SIM_TOP_SCAN_REPORT  ?= $(TOP_DIR)/place/scan_chains.rpt
+SIM_PART_VIEW        ?= $(firstword $(wildcard $(PART_DIR)/views/prx_part_typ.lib $(PART_DIR)/place/prx_part_typ.lib))
+SIM_SYNTH_PART       ?= build/prx_part/synth/prx_part.v
+SIM_SYNTH_TOP        ?= build/prx_top/synth/prx_top.v
+
+sim_need = $(if $(wildcard $(1)),,$(error $(2) not found; run the layout flow first))
+
+# =============================================================================
+# Delays and parasitics
+# =============================================================================
+# Liberty of each corner, standard cells and memories
+SIM_KIT         := $(FLOW_HOME)/platforms/ihp-sg13g2
+SIM_SRAM        := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+sim_cells_slow  := slow_1p08V_125C
+sim_cells_typ   := typ_1p20V_25C
+sim_cells_fast  := fast_1p32V_m40C
+sim_memory_slow := slow_1p08V_125C
+sim_memory_typ  := typ_1p20V_25C
+sim_memory_fast := fast_1p32V_m55C
+
+sim_part_liberty = $(SIM_KIT)/lib/sg13g2_stdcell_$(sim_cells_$(1)).lib \
+                   $(SIM_SRAM)/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_$(sim_memory_$(1)).lib
+sim_top_liberty  = $(SIM_KIT)/lib/sg13g2_stdcell_$(sim_cells_$(1)).lib \
+                   $(SIM_SRAM)/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_$(sim_memory_$(1)).lib \
+                   $(SIM_SRAM)/lib/RM_IHPSG13_2P_256x16_c2_bm_bist_$(sim_memory_$(1)).lib \
+                   $(subst _typ.lib,_$(1).lib,$(SIM_PART_VIEW))
+
+# A database from before routing has its wires estimated
+sim_unrouted = $(if $(filter %/place/place.odb %/clock/clock.odb,$(1)),1,0)
+
+# $(call sim_write_sdf,database,liberty)
+# The layout is read as the flow left it, so it is no prerequisite, which
+# would start the flow. The file is written again when the content of the
+# database, the script or the command changes.
+define sim_write_sdf
+	@mkdir -p $(@D)
+	$(if $(PNR),,$(error PNR names the router; include tools/tools.mk first))
+	@key=$$({ echo '$(2) $(PNR)'; sha256sum $(1) tests/switch/write_sdf.tcl; } | sha256sum); \
+	if [ -f $@ ] && [ "$$key" = "$$(cat $@.sha256 2> /dev/null)" ]; then exit 0; fi; \
+	SDF_DB=$(1) SDF_LIBERTY="$(2)" SDF_FILE=$@ SDF_ESTIMATE=$(call sim_unrouted,$(1)) \
+	  SDF_RC_RULES=$(SIM_KIT)/rcx_patterns.rules SDF_LAYER_RC=$(SIM_KIT)/setRC.tcl NUM_THREADS=$(NUM_THREADS) \
+	  $(PNR) -exit tests/switch/write_sdf.tcl > $(@:.sdf=.log) 2>&1 || { tail -20 $(@:.sdf=.log); exit 1; }; \
+	echo "$$key" > $@.sha256; \
+	grep '^sdf:' $(@:.sdf=.log)
+endef
+
+# The SPEF of a corner is written with its SDF
+$(SIM_CHECKS_DIR)/sdf/prx_part_%.sdf: sim-always
+	$(call sim_need,$(SIM_PART_DB),partition layout)
+	$(call sim_write_sdf,$(SIM_PART_DB),$(call sim_part_liberty,$*))
+
+$(SIM_CHECKS_DIR)/sdf/prx_top_%.sdf: sim-always
+	$(call sim_need,$(SIM_TOP_DB),top layout)
+	$(call sim_write_sdf,$(SIM_TOP_DB),$(call sim_top_liberty,$*))
+
+$(SIM_CHECKS_DIR)/sdf/%.spef: $(SIM_CHECKS_DIR)/sdf/%.sdf ;
+
+.PHONY: sim-always
+sim-always:
+
+.PRECIOUS: $(SIM_CHECKS_DIR)/sdf/%.sdf $(SIM_CHECKS_DIR)/sdf/%.spef
+
+# =============================================================================
+# Scan shift
+# =============================================================================
+SCAN_PART_SDF = $(if $(filter none,$(SCAN_CORNER)),,$(SIM_CHECKS_DIR)/sdf/prx_part_$(SCAN_CORNER).sdf)
+SCAN_TOP_SDF  = $(if $(filter none,$(SCAN_CORNER)),,$(SIM_CHECKS_DIR)/sdf/prx_top_$(SCAN_CORNER).sdf)
+
+check-scan: check-scan-part check-scan-top
+
+check-scan-part: $(SCAN_PART_SDF)
+	$(call sim_need,$(SIM_PART_NETLIST),partition netlist)
+	tests/scan/run_scan.sh --level prx_part --part-netlist $(SIM_PART_NETLIST) \
+	  --part-report $(SIM_PART_SCAN_REPORT) $(if $(SCAN_PART_SDF),--part-sdf $(SCAN_PART_SDF)) \
+	  --out $(SIM_CHECKS_DIR)/scan/prx_part
+
+check-scan-top: $(SCAN_PART_SDF) $(SCAN_TOP_SDF)
+	$(call sim_need,$(SIM_TOP_NETLIST),top netlist)
+	tests/scan/run_scan.sh --level prx_top --part-netlist $(SIM_PART_NETLIST) \
+	  --part-report $(SIM_PART_SCAN_REPORT) --top-netlist $(SIM_TOP_NETLIST) --top-report $(SIM_TOP_SCAN_REPORT) \
+	  $(if $(SCAN_TOP_SDF),--part-sdf $(SCAN_PART_SDF) --top-sdf $(SCAN_TOP_SDF)) \
+	  --out $(SIM_CHECKS_DIR)/scan/prx_top
+
+# =============================================================================
+# Four-state power-up
+# =============================================================================
+check-fourstate: check-fourstate-rtl check-fourstate-synth
+
+check-fourstate-rtl:
+	tests/fourstate/run_fourstate.sh --name rtl --seeds "$(FOURSTATE_SEEDS)" --out $(SIM_CHECKS_DIR)/fourstate/rtl
+
+check-fourstate-synth:
+	$(call sim_need,$(SIM_SYNTH_TOP),synthesized top)
+	tests/fourstate/run_fourstate.sh --name synth --seeds "$(FOURSTATE_SEEDS)" \
+	  --part-netlist $(SIM_SYNTH_PART) --top-netlist $(SIM_SYNTH_TOP) --out $(SIM_CHECKS_DIR)/fourstate/synth
+
+check-fourstate-layout:
+	$(call sim_need,$(SIM_TOP_NETLIST),top netlist)
+	tests/fourstate/run_fourstate.sh --name layout --seeds "$(FOURSTATE_SEEDS)" \
+	  --part-netlist $(SIM_PART_NETLIST) --top-netlist $(SIM_TOP_NETLIST) --out $(SIM_CHECKS_DIR)/fourstate/layout
+
+# =============================================================================
+# Clock switch
+# =============================================================================
+check-switch: check-switch-rtl check-switch-netlist
+
+check-switch-rtl:
+	BUILD_DIR=$(SIM_CHECKS_DIR)/switch/rtl tests/run_switch.sh
+
+check-switch-netlist: $(foreach corner,$(SWITCH_CORNERS),$(SIM_CHECKS_DIR)/sdf/prx_part_$(corner).sdf \
+                                                          $(SIM_CHECKS_DIR)/sdf/prx_top_$(corner).sdf)
+	$(call sim_need,$(SIM_TOP_NETLIST),top netlist)
+	@status=0; \
+	for corner in $(SWITCH_CORNERS); do \
+	  tests/switch/run_netlist.sh --corner $$corner --seeds "$(SWITCH_SEEDS)" \
+	    --part-netlist $(SIM_PART_NETLIST) --top-netlist $(SIM_TOP_NETLIST) \
+	    --part-sdf $(SIM_CHECKS_DIR)/sdf/prx_part_$$corner.sdf --top-sdf $(SIM_CHECKS_DIR)/sdf/prx_top_$$corner.sdf \
+	    --out $(SIM_CHECKS_DIR)/switch/$$corner || status=1; \
+	done; \
+	exit $$status
+
+# =============================================================================
+# Idle power
+# =============================================================================
+check-power: $(SIM_CHECKS_DIR)/sdf/prx_part_typ.spef $(SIM_CHECKS_DIR)/sdf/prx_top_typ.spef
+	$(call sim_need,$(SIM_TOP_NETLIST),top netlist)
+	tests/power/run_power.sh --part-netlist $(SIM_PART_NETLIST) --top-netlist $(SIM_TOP_NETLIST) \
+	  --part-spef $(SIM_CHECKS_DIR)/sdf/prx_part_typ.spef --top-spef $(SIM_CHECKS_DIR)/sdf/prx_top_typ.spef \
+	  --limit $(IDLE_LIMIT) --out $(SIM_CHECKS_DIR)/power
+
+# =============================================================================
+# Bad inputs
+# =============================================================================
+check-sim-cases:
+	tests/cases/scan_broken/run.sh
+	tests/cases/fourstate_unknown/run.sh
+	tests/cases/power_idle_high/run.sh
+	SIM_PART_NETLIST=$(SIM_PART_NETLIST) SIM_TOP_NETLIST=$(SIM_TOP_NETLIST) \
+	  tests/cases/switch_duty/run.sh
+
+check-sim: check-sim-cases check-scan check-fourstate check-switch check-power
