@@ -202,6 +202,6 @@ START while running, STOP while idle          no effect
 stream not drained when the next dump begins  the new symbol is dropped, ``OVERRUN`` set, count +1
 ``res_ready`` low for a long time             words wait; no word is lost or repeated
 W1C write and a new overrun in one cycle      the bit stays set
-``core_rst_n`` during a dump or the stream    the symbol is lost, ``res_valid`` falls at once
+``core_rst_n`` during a dump or the stream    the symbol is lost, ``res_valid`` falls within 5 ns
 ``presetn`` during a frame                    the frame continues; registers return to reset values
 ============================================  ==========================================================

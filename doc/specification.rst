@@ -536,9 +536,10 @@ enable stages, and the pclk synchronizer of the core reset status.
 6.2 A reset alone
 -----------------
 
-``core_rst_n`` alone ends a running frame at once, without a flush. The
-stream holds ``res_valid`` low and ignores ``res_ready``, ``afe_convert``
-stays low, and the weights, accumulators and history are invalid until a new
+``core_rst_n`` alone ends a running frame at once, without a flush. Within
+5 ns of its falling edge, the delay of the reset tree, ``res_valid`` and
+``afe_convert`` are low. The stream then holds ``res_valid`` low and ignores
+``res_ready``, ``afe_convert`` stays low, and the weights, accumulators and history are invalid until a new
 segment starts. The APB registers keep their values. While core is in reset
 ``STATUS.CORE_RESET`` is 1 and a write to ``CTRL`` is refused with
 ``PSLVERR``. A command whose handshake was in flight is taken by core after

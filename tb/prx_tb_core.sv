@@ -618,10 +618,12 @@ module prx_tb_core (
     core_resets++;
   end
 
+  // The specification allows 5 ns for the reset tree, which a layout with
+  // delays needs (3.75 ns at the slow corner)
   always @(negedge core_rst_n) begin
-    #1ns;
+    #5ns;
     if (armed && !core_rst_n && (res_valid !== 1'b0 || afe_convert !== 1'b0))
-      report_error("res_valid or afe_convert high 1 ns after core_rst_n fell");
+      report_error("res_valid or afe_convert high 5 ns after core_rst_n fell");
   end
 
   always @(posedge res_valid or posedge afe_convert) begin
