@@ -7,6 +7,13 @@
 # =============================================================================
 create_clock -name scan_clk -period 40.0 [get_ports scan_clk]
 
+# The APB registers take scan_clk through the pclk test mux, ahead of the
+# core trunk, so they form their own branch. Naming it lets the APB port
+# budgets count from the mean arrival at the APB registers, as they do in
+# the functional modes.
+create_generated_clock -name scan_pclk -source [get_ports scan_clk] -combinational \
+  [get_pins u_clock_entry.u_apb_merge/Y]
+
 # core_clk_out forwards scan_clk, which the test mux puts on the core tree.
 create_generated_clock -name core_clk_out -source [get_ports scan_clk] \
   -combinational [get_ports core_clk_out]
@@ -41,17 +48,9 @@ set_load 0.010 [all_outputs]
 # The functional ports keep their budgets on scan_clk, so that their
 # registers are held to the same budgets while the chains shift.
 set data_clock scan_clk
-set apb_clock  scan_clk
+set apb_clock  scan_pclk
 source constraints/prx_top_common.sdc
 
-# The APB registers clock from scan_clk ahead of the core trunk, about
-# 3.5 ns before the mean arrival of the scan_clk registers, and the APB is
-# idle while the chains shift. Its budgets therefore count from the clock
-# at the port, the pin timing of the configuration, not from that mean.
-set_input_delay  -clock scan_clk -max 20.0 [get_ports {paddr* psel penable pwrite pwdata*}]
-set_input_delay  -clock scan_clk -min 0.0  [get_ports {paddr* psel penable pwrite pwdata*}]
-set_output_delay -clock scan_clk -max 20.0 [get_ports {prdata* pready pslverr irq}]
-set_output_delay -clock scan_clk -min 0.0  [get_ports {prdata* pready pslverr irq}]
 
 # =============================================================================
 # Scan chains on scan_clk
@@ -72,6 +71,9 @@ set_output_delay {*}$outside -min 0.0  [get_ports scan_out*]
 # input, so no functional data input captures. The floorplan check confirms
 # that scan_en alone drives every scan enable pin.
 set_false_path -to [get_pins -hierarchical -quiet *DFF*/D]
+# The partitions' AFE inputs reach only their capture registers' data
+# inputs, for the same reason.
+set_false_path -to [get_pins u_part*/afe_data*]
 
 # line_sync feeds only a synchronizer's data input, which the cut above
 # leaves with no path while shifting. It is given a delay on scan_clk so

@@ -48,10 +48,19 @@ name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 # Scan, added in layout
 # ------------------------------------------------------------------
 [[inserted]]
-hold   = { scan_en = 0, test_mode = 0 }
+hold   = { scan_en = 0, test_mode = 0, "u_part*/scan_in*" = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
-reason = "scan flops are swapped after the floorplan and stitched after placement; test_mode is 0 in every functional mode, and the scan modes are tested by the scan shift simulation"
+reason = "scan flops are swapped after the floorplan and stitched after placement, with lockup latches in front of each partition's scan_in; test_mode is 0 in every functional mode; with scan_en at 0 a partition reads its scan_in nowhere, as its own equivalence check shows; the scan modes are tested by the scan shift simulation"
+
+# ------------------------------------------------------------------
+# The APB branch of scan_clk in shift mode
+# ------------------------------------------------------------------
+[[timing.clock]]
+name           = "scan_pclk"
+modes          = ["scan_shift"]
+period_ns      = 40.0
+uncertainty_ns = [0.05, 0.21]
 
 # ------------------------------------------------------------------
 # Asynchronous inputs
@@ -107,19 +116,15 @@ name      = ["res_ready"]
 modes     = ["scan_shift"]
 input_ns  = [0.0, 3.1]
 
-# The APB registers sit ahead of the core trunk, so their shift-mode
-# budgets count from the clock at the port
 [[timing.port]]
 name      = ["paddr*", "psel", "penable", "pwrite", "pwdata*"]
 modes     = ["scan_shift"]
 input_ns  = [0.0, 20.0]
-against   = "pin"
 
 [[timing.port]]
 name      = ["prdata*", "pready", "pslverr", "irq"]
 modes     = ["scan_shift"]
 output_ns = [0.0, 20.0]
-against   = "pin"
 
 # ------------------------------------------------------------------
 # Decks
@@ -134,3 +139,8 @@ extra_rules = false
 what   = "latch"
 names  = ["scan_lockup_*"]
 reason = "lockup latches where a scan chain passes from one clock tree to another"
+
+[[allow]]
+what   = "unread_input"
+names  = ["paddr[0]", "paddr[1]", "pwdata[24]", "pwdata[25]", "pwdata[26]", "pwdata[27]", "pwdata[28]", "pwdata[29]", "pwdata[30]", "pwdata[31]"]
+reason = "registers are word-addressed, so the byte address bits are unused, and no register has a field above bit 23"
