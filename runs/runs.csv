@@ -1,4 +1,8 @@
 run,level,stage,wns_ns,tns_ns,hold_wns_ns,overflow,drc,area_um2,commit
+place_1,prx_part,global placement,1.314,0.000,,,,,497d387
+place_1,prx_top,global placement,0.381,0.000,,,,,497d387
+place_2,prx_part,global placement,1.231,0.000,-0.657,,,,14cb677
+place_2,prx_top,global placement,0.905,0.000,-0.385,,,,14cb677
 part_route_1,prx_part,gds,1.105,0.000,0.078,0,0,,7c042dd-dirty
 part_route_2,prx_part,signoff subset,1.215,0.000,0.008,0,0,348503,14cb677-dirty
 part_route_3,prx_part,signoff subset,1.103,0.000,0.082,0,0,351317,2725c8a-dirty
@@ -11,3 +15,6 @@ top_route_3,prx_top,global route,,,,4,,,e10e72d-dirty
 top_clock_4,prx_top,gds,0.336,0.000,0.047,5,0,,22aef88-dirty
 top_clock_5,prx_top,gds,0.682,0.000,0.088,0,0,302631,2725c8a-dirty
 top_route_4,prx_top,gds,0.682,0.000,0.088,0,0,302631,2725c8a-dirty
+signoff_1,prx_part,signoff FAIL (structure),1.103,0.000,0.082,0,0,351317,71d9413
+signoff_2,prx_part,signoff PASS,0.988,0.000,0.061,0,0,353988,a112668
+signoff_1,prx_top,signoff FAIL (14 checks),0.682,0.000,-0.278,0,0,302631,cdcc126
