@@ -6,6 +6,10 @@ include = "signoff/prx_top.limits.toml"
 design  = "designs/prx_top.json"
 patience = 3
 
+# In scan_shift the APB branch of scan_clk is a clock of its own name,
+# with scan_clk's phase
+related_clocks = [["scan_clk", "scan_pclk"]]
+
 [files]
 synth = "build/prx_top/synth/prx_top.v"
 def   = "build/prx_top/final/prx_top.def"
@@ -69,6 +73,47 @@ uncertainty_ns = [0.05, 0.21]
 scheme = "synchroniser"
 from   = ["line_sync"]
 reason = "display line sync from the panel, asynchronous to every clock"
+
+# ------------------------------------------------------------------
+# Crossings between the clocks
+# ------------------------------------------------------------------
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_apb.request", "u_apb.status_ack", "u_clock_entry.u_mux.enable_a", "u_clock_entry.u_mux.enable_b", "u_cmd_sync.acknowledge", "u_cmd_sync.status_toggle", "u_sequencer.protocol"]
+reason = "command request and acknowledge, status toggle and acknowledge, and the clock mux's select and cross-coupled enables, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from   = ["core_rst_n"]
+to     = ["u_reset.u_clk_a_sync.stage1", "u_reset.u_clk_a_sync.stage2", "u_reset.u_clk_b_sync.stage1", "u_reset.u_clk_b_sync.stage2", "u_reset.u_core_sync.stage1", "u_reset.u_core_sync.stage2"]
+reason = "the core reset port, released through a synchronizer in core, clk_a and clk_b"
+
+[[crossing]]
+scheme = "reset"
+from   = ["presetn"]
+to     = ["u_reset.u_apb_sync.stage1", "u_reset.u_apb_sync.stage2"]
+reason = "the APB reset port, released through a synchronizer in pclk"
+
+[[crossing]]
+scheme = "reset"
+from   = ["u_reset.u_core_sync.stage2"]
+reason = "the synchronized core reset, which each partition synchronizes again and the pclk side reads through a synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_apb.cfg_train", "u_apb.cfg_symbols", "u_apb.cfg_samples", "u_apb.cfg_mu", "u_apb.cfg_nco_a", "u_apb.cfg_nco_b", "u_apb.cfg_line_locked", "u_apb.cfg_delay_a", "u_apb.cfg_delay_b", "u_apb.cfg_cm_shift", "u_apb.cfg_cm_gain"]
+reason = "configuration held still from the START request until its acknowledge, and copied into core on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_cmd_sync.snap_tap_delay", "u_cmd_sync.snap_running", "u_cmd_sync.snap_protocol", "u_cmd_sync.snap_period_valid", "u_cmd_sync.snap_overrun_count", "u_cmd_sync.snap_line_period", "u_cmd_sync.snap_overrun"]
+reason = "status snapshot held still while its toggle is in flight, and copied into pclk on the synchronized toggle"
+
+[[crossing]]
+scheme = "other"
+from   = ["scan_lockup_*_*"]
+to     = ["u_part0.scan_in"]
+reason = "scan path only: a lockup latch into a partition's scan_in, which no partition reads while scan_en is 0"
 
 # ------------------------------------------------------------------
 # Ports the specification leaves without a budget
