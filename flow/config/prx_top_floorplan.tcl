@@ -17,6 +17,10 @@ set fp(core_space)      {3.78 3.78 2.40 2.40}
 set fp(halo)            10.0
 set fp(row_min_width)   40.0
 
+# Clearance from the AFE band rows to the partitions. The TopMetal1 straps end
+# 3.28 um short of a partition, and the last rail must still reach them.
+set fp(afe_band_gap)    4.0
+
 # Result memories stand over each partition's SRAM column, the history
 # memory over the result memory nearest the centre, all pins facing south.
 # The 40 um slot under each result memory carries the wires of its pins
@@ -37,6 +41,13 @@ set pins(afe_word)      12
 set pins(part_words)    32
 set pins(north_pitch)   2.88
 set pins(south_extra)   {afe_convert}
+set pins(afe_buffer)    sg13g2_buf_1
+
+# Buffer of every other signal port, and the ports that keep none: the
+# clocks feed the clock entry, and the AFE inputs have their own. A port
+# that drives a hand-placed cell of the clock entry keeps none either.
+set pins(port_buffer)      sg13g2_buf_4
+set pins(port_buffer_skip) {afe_data* clk_a clk_b pclk scan_clk core_clk_out}
 
 set pins(north_order) {
   scan_in scan_out scan_en test_mode scan_clk

@@ -28,3 +28,27 @@ set place(kept) {
   u_clock_entry.u_core_*
   u_clock_entry.u_apb_*
 }
+
+# -----------------------------------------------------------------------------
+# Clock entry
+# -----------------------------------------------------------------------------
+# The mux gates stand at the row end nearest the clk_a pin, each row below
+# running from that end. A number in a row is a gap in um.
+set place(entry_port)    clk_a
+set place(entry_rows) {
+  {u_clock_entry.u_mux.u_gate_a u_clock_entry.u_mux.u_merge 16.32 u_clock_entry.u_core_func u_clock_entry.u_core_merge}
+  {u_clock_entry.u_mux.u_clk_a_invert u_clock_entry.u_mux.u_gate_b u_clock_entry.u_mux.u_clk_b_invert
+   u_clock_entry.u_core_scan u_clock_entry.u_test_mode_invert}
+}
+
+# The port's rise at u_gate_a is slower than its fall, and a NAND2's output
+# is the other way round, so equal stages on equal loads shorten the high
+# phase by about 20 ps at the slow corner. Both gates of each leg are made
+# the small NAND2, and the gap ahead of u_core_func lengthens u_merge's
+# output wire until its extra load cancels the difference.
+set place(entry_cell)    sg13g2_nand2_1
+set place(entry_resized) {
+  u_clock_entry.u_mux.u_gate_a
+  u_clock_entry.u_mux.u_gate_b
+  u_clock_entry.u_mux.u_merge
+}

@@ -88,6 +88,20 @@ $history setPlacementStatus LOCKED
 # Slivers beside and between the partitions hold no rows
 cut_rows -halo_width_x $fp(halo) -halo_width_y $fp(halo) -row_min_width $fp(row_min_width)
 
+# AFE band rows
+# The halo takes every row under the partitions, so the band between the
+# south edge and the partitions gets its rows back for the AFE port buffers
+set site [[lindex [[block] getRows] 0] getSite]
+set core [[block] getCoreArea]
+set band_sites [expr {int(round([um [expr {[$core xMax] - [$core xMin]}]] / $kit(site_x)))}]
+set band_rows [expr {int(floor(($part_y - $fp(afe_band_gap) - $space_b) / $kit(row_y) + 1e-6))}]
+for {set row 0} {$row < $band_rows} {incr row} {
+  set orient [expr {$row % 2 ? "MX" : "R0"}]
+  odb::dbRow_create [block] AFE_ROW_$row $site [$core xMin] [dbu [expr {$space_b + $row * $kit(row_y)}]] \
+    $orient HORIZONTAL $band_sites [dbu $kit(site_x)]
+}
+puts [format "floorplan: %d rows in the AFE band" $band_rows]
+
 # -----------------------------------------------------------------------------
 # AFE pins
 # -----------------------------------------------------------------------------

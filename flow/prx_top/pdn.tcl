@@ -68,5 +68,36 @@ add_pdn_connect -grid memories -layers [list Metal5 $route(grid_top)]
 
 pdngen
 
+# -----------------------------------------------------------------------------
+# Partition pins joined to the top straps
+# -----------------------------------------------------------------------------
+# A partition blocks TopMetal1, so the core straps stop 3.28 um short of it at
+# both ends and its pins touch nothing. Each pin is drawn again at the top,
+# one halo longer at each end, to reach the strip straps to the north and the
+# AFE band straps to the south.
+set grid_layer [[ord::get_db_tech] findLayer $route(grid_top)]
+set halo [dbu $fp(halo)]
+set bridges 0
+foreach part $parts {
+  set part_box [$part getBBox]
+  set reach_south [expr {[$part_box yMin] - $halo}]
+  set reach_north [expr {[$part_box yMax] + $halo}]
+  lassign [$part getLocation] part_x part_y
+  foreach net_name {VDD VSS} {
+    set swire [lindex [[[block] findNet $net_name] getSWires] 0]
+    foreach mpin [[[$part getMaster] findMTerm $net_name] getMPins] {
+      foreach box [$mpin getGeometry] {
+        if {[$box getTechLayer] ne $grid_layer || [$box yMax] - [$box yMin] < [$part_box dy] / 2} {
+          continue
+        }
+        odb::dbSBox_create $swire $grid_layer [expr {$part_x + [$box xMin]}] $reach_south \
+          [expr {$part_x + [$box xMax]}] $reach_north STRIPE
+        incr bridges
+      }
+    }
+  }
+}
+puts "grid: $bridges partition pins joined on $route(grid_top)"
+
 save_stage $fp_dir pdn
 stage_timer $build_dir/stage_times.rpt pdn $start

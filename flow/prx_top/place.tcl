@@ -12,9 +12,55 @@ read_constraints $sdc_file
 apply_ocv
 set_routing_layers -signal $route(place_min)-$route(signal_max)
 
+foreach name $place(entry_resized) {
+  replace_cell $name $place(entry_cell)
+}
 foreach pattern $place(kept) {
   set_dont_touch [get_cells $pattern]
 }
+
+# -----------------------------------------------------------------------------
+# Clock entry
+# -----------------------------------------------------------------------------
+# The cells are fixed before global placement, so that the rest is placed
+# around them
+set pin_box [[[block] findBTerm $place(entry_port)] getBBox]
+set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+set nearest {}
+foreach row [[block] getRows] {
+  set box [$row getBBox]
+  foreach {edge direction} [list [$box xMin] 1 [$box xMax] -1] {
+    set distance [expr {abs($edge - $pin_x) + abs(([$box yMin] + [$box yMax]) / 2 - $pin_y)}]
+    if {$nearest eq "" || $distance < [lindex $nearest 0]} {
+      set nearest [list $distance $edge $direction [$box yMin] [expr {[$box yMin] < $pin_y ? -1 : 1}]]
+    }
+  }
+}
+lassign $nearest distance entry_x direction entry_y row_step
+set orient_at {}
+foreach row [[block] getRows] {
+  dict set orient_at [[$row getBBox] yMin] [$row getOrient]
+}
+set y $entry_y
+foreach names $place(entry_rows) {
+  set x $entry_x
+  foreach name $names {
+    if {[string is double -strict $name]} {
+      set x [expr {$x + $direction * [dbu $name]}]
+      continue
+    }
+    set inst [[block] findInst $name]
+    set width [[$inst getMaster] getWidth]
+    $inst setOrient [dict get $orient_at $y]
+    $inst setLocation [expr {$direction > 0 ? $x : $x - $width}] $y
+    $inst setPlacementStatus FIRM
+    set x [expr {$x + $direction * $width}]
+  }
+  set y [expr {$y + $row_step * [dbu $kit(row_y)]}]
+}
+puts [format "placement: clock entry at %.2f %.2f um, %.1f um from the %s pin" \
+  [um $entry_x] [um $entry_y] [um $distance] $place(entry_port)]
 
 # Channels between SRAMs stacked in the strip carry its signals across the
 # centre, so no cell is placed in them or at their mouths
@@ -48,6 +94,168 @@ foreach sram $srams {
     }
   }
 }
+
+# -----------------------------------------------------------------------------
+# AFE port buffers
+# -----------------------------------------------------------------------------
+# Each AFE input gets one buffer in the band below the partitions, right above
+# its pin, placed before global placement and held there. Both nets of a
+# buffer are left alone by repair, so that no later buffer lands in the strip
+# and no net crosses a partition.
+set buffer_master [[ord::get_db] findMaster $pins(afe_buffer)]
+set buffer_width [$buffer_master getWidth]
+set site_width [dbu $kit(site_x)]
+set core [[block] getCoreArea]
+set band_rows {}
+foreach row [[block] getRows] {
+  if {[[$row getBBox] yMax] <= [[[lindex [insts_of_master $fp(part_master)] 0] getBBox] yMin]} {
+    lappend band_rows [list [[$row getBBox] yMin] [$row getOrient] [$core xMin]]
+  }
+}
+set band_rows [lsort -integer -index 0 $band_rows]
+
+set afe_ports {}
+foreach bit [port_bits $pins(afe_port)] {
+  set bterm [[block] findBTerm $bit]
+  set box [$bterm getBBox]
+  lappend afe_ports [list [expr {([$box xMin] + [$box xMax]) / 2}] $bterm]
+}
+
+set buffered 0
+set worst_shift 0
+set taken [dict create]
+for {set index 0} {$index < [llength $band_rows]} {incr index} {
+  dict set taken $index {}
+}
+foreach pair [lsort -integer -index 0 $afe_ports] {
+  lassign $pair pin_x bterm
+  set wanted [expr {[$core xMin] + ($pin_x - $buffer_width / 2 - [$core xMin]) / $site_width * $site_width}]
+  set wanted [expr {min(max($wanted, [$core xMin]), [$core xMax] - $buffer_width)}]
+  set best {}
+  set index 0
+  foreach row $band_rows {
+    set x [expr {max($wanted, [lindex $row 2])}]
+    if {$x + $buffer_width <= [$core xMax] && ($best eq "" || $x - $wanted < [lindex $best 0])} {
+      set best [list [expr {$x - $wanted}] $index $x]
+    }
+    incr index
+  }
+  if {$best eq ""} {
+    error "no room in the AFE band for a buffer on [$bterm getName]"
+  }
+  lassign $best shift index x
+  lassign [lindex $band_rows $index] y orient
+
+  set name [string map {[ _ ] {}} [$bterm getName]]
+  set port_net [$bterm getNet]
+  set loads [$port_net getITerms]
+  set buffer [odb::dbInst_create [block] $buffer_master ${name}_buffer]
+  set buffered_net [odb::dbNet_create [block] ${name}_buffered]
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $buffered_net
+  }
+  [$buffer findITerm A] connect $port_net
+  [$buffer findITerm X] connect $buffered_net
+  $buffer setOrient $orient
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus FIRM
+  $port_net setDoNotTouch 1
+  $buffered_net setDoNotTouch 1
+  lset band_rows $index 2 [expr {$x + $buffer_width}]
+  dict lappend taken $index $x
+  set worst_shift [expr {max($worst_shift, $shift)}]
+  incr buffered
+}
+global_connect
+puts [format "placement: %d AFE port buffers, at most %.2f um from their pins" $buffered [um $worst_shift]]
+
+# The rest of the band is blocked. Scan lockups and repair cells placed there
+# would wire the partitions' north pins across the partitions.
+set row_height [dbu $kit(row_y)]
+set gaps 0
+set index 0
+foreach row $band_rows {
+  set y [lindex $row 0]
+  set x [$core xMin]
+  foreach start [lsort -integer [dict get $taken $index]] {
+    if {$start > $x} {
+      odb::dbBlockage_create [block] $x $y $start [expr {$y + $row_height}]
+      incr gaps
+    }
+    set x [expr {$start + $buffer_width}]
+  }
+  if {$x < [$core xMax]} {
+    odb::dbBlockage_create [block] $x $y [$core xMax] [expr {$y + $row_height}]
+    incr gaps
+  }
+  incr index
+}
+puts "placement: $gaps gaps in the AFE band blocked"
+
+# -----------------------------------------------------------------------------
+# North port buffers
+# -----------------------------------------------------------------------------
+# Every other signal port that reaches logic directly gets one buffer, which
+# global placement puts beside its pin. The clock ports feed the
+# hand-placed clock entry and are left as they are.
+proc buffered_already {bterm} {
+  set net [$bterm getNet]
+  set others [$net getITerms]
+  if {[llength $others] != 1} {
+    return 0
+  }
+  set master [[[lindex $others 0] getInst] getMaster]
+  return [expr {[$master isBlock] || [regexp {^sg13g2_buf_} [$master getName]]}]
+}
+
+set north_master [[ord::get_db] findMaster $pins(port_buffer)]
+set north_buffers 0
+foreach bterm [[block] getBTerms] {
+  set name [$bterm getName]
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$bterm getSigType] ne "SIGNAL" || [llength [$net getITerms]] == 0} {
+    continue
+  }
+  set skipped 0
+  foreach pattern $pins(port_buffer_skip) {
+    if {[string match $pattern $name]} {
+      set skipped 1
+    }
+  }
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getInst] isDoNotTouch]} {
+      set skipped 1
+    }
+  }
+  if {$skipped || [buffered_already $bterm]} {
+    continue
+  }
+  set stem [string map {[ _ ] {}} $name]
+  set buffer [odb::dbInst_create [block] $north_master ${stem}_port_buffer]
+  set inner [odb::dbNet_create [block] ${stem}_port_net]
+  if {[$bterm getIoType] eq "INPUT"} {
+    foreach iterm [$net getITerms] {
+      $iterm disconnect
+      $iterm connect $inner
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $inner
+  } else {
+    foreach iterm [$net getITerms] {
+      $iterm disconnect
+      $iterm connect $inner
+    }
+    [$buffer findITerm A] connect $inner
+    [$buffer findITerm X] connect $net
+  }
+  set box [$bterm getBBox]
+  $buffer setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {min([$box yMin], [$core yMax] - [dbu $kit(row_y)])}]
+  $buffer setPlacementStatus PLACED
+  incr north_buffers
+}
+global_connect
+puts "placement: $north_buffers north port buffers"
 
 # -----------------------------------------------------------------------------
 # Global placement
