@@ -171,6 +171,13 @@ test: ci
 ci:
 	scripts/ci.sh
 
+# The README's picture of the routed top, small enough to commit
+.PHONY: picture
+picture: build/prx_top/final/prx_top.def
+	QT_QPA_PLATFORM=offscreen LEVEL=prx_top DEF=$< PNG=runs/prx_top.png WIDTH=900 \
+	  VIEWS_DIR=build/prx_part/views openroad -exit -no_splash flow/common/picture.tcl \
+	  > build/prx_top/final/readme_picture.log 2>&1
+
 # Every level from a clean checkout to GDS, then the sign-off command and
 # the project's own checks. Its failures are the next work.
 signoff:

@@ -67,14 +67,9 @@ set_output_delay {*}$outside -min 0.0 [get_ports scan_out*]
 # alone, which the floorplan check confirms on the stitched netlist. A chain
 # hop may join two clock domains, so it is bounded like any crossing.
 set_max_delay 7.512 -ignore_clock_latency -to [get_pins -hierarchical -quiet */SCD]
-# A chain hop between pclk and core has no hold relation here, as for
-# any crossing. Hops inside one clock keep their hold check, so that the
-# repair in this mode also serves the shift mode, which has the same trees.
-set_false_path -hold -from [get_clocks pclk] -through [get_pins -hierarchical -quiet */SCD] \
-  -to [get_clocks core]
-# Same reason as above, from core into pclk.
-set_false_path -hold -from [get_clocks core] -through [get_pins -hierarchical -quiet */SCD] \
-  -to [get_clocks pclk]
+# Chain hops keep their hold check in this mode, so that its repair also
+# serves the shift mode, which has the same trees. A hop between pclk and
+# core always passes a lockup latch, so no hop joins the two clocks.
 # The chains enter each partition through a lockup latch, which is bounded
 # like a chain hop for the same reason.
 set_max_delay 7.512 -ignore_clock_latency -to [get_pins u_part*/scan_in*]

@@ -480,8 +480,17 @@ new clock is enabled only after the old one is off. The mux never emits a
 high or low phase shorter than 3.75 ns at any corner. ``clk_a``'s half period
 is 3.756 ns, so the path from the ``clk_a`` port to the mux output may
 distort the duty cycle by at most 6 ps. It is built from pairs of like
-inverting stages with matched loads, whose rise and fall differences cancel,
-and each functional SDC sets ``set_min_pulse_width 3.75`` on the mux output.
+inverting stages (two NAND2 cells of one size on each leg), whose rise and
+fall differences cancel, and each functional SDC sets
+``set_min_pulse_width 3.75`` on the mux output.
+
+The cancelling depends on the slews at each stage's input as much as on
+its load. The port wire gives the first stage a slower rise than fall, and
+a NAND2 output gives the second stage the opposite, so equal stages alone
+left 14 ps at the slow corner. The layout therefore fixes the clock entry at
+the row end nearest the ``clk_a`` pin, keeps both stages at the smaller
+NAND2 size, and gives the second stage's output a wire whose load cancels
+the rest. The switch simulation with delays measures the result.
 
 The sequencer drives the select and waits until the enable of the new clock,
 synchronized into core, is seen. Both ``clk_a`` and ``clk_b`` must run while

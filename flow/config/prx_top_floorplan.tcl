@@ -44,10 +44,11 @@ set pins(south_extra)   {afe_convert}
 set pins(afe_buffer)    sg13g2_buf_1
 
 # Buffer of every other signal port, and the ports that keep none: the
-# clocks feed the clock entry, and the AFE inputs have their own. A port
-# that drives a hand-placed cell of the clock entry keeps none either.
+# clocks feed the clock entry, the AFE inputs have their own, and the scan
+# ports are rewired by the chain stitch. A port that drives a hand-placed
+# cell of the clock entry keeps none either.
 set pins(port_buffer)      sg13g2_buf_4
-set pins(port_buffer_skip) {afe_data* clk_a clk_b pclk scan_clk core_clk_out}
+set pins(port_buffer_skip) {afe_data* clk_a clk_b pclk scan_clk core_clk_out scan_in* scan_out*}
 
 set pins(north_order) {
   scan_in scan_out scan_en test_mode scan_clk

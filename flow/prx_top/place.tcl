@@ -197,8 +197,9 @@ puts "placement: $gaps gaps in the AFE band blocked"
 # North port buffers
 # -----------------------------------------------------------------------------
 # Every other signal port that reaches logic directly gets one buffer, which
-# global placement puts beside its pin. The clock ports feed the
-# hand-placed clock entry and are left as they are.
+# global placement puts beside its pin. The buffers are kept from the
+# repairs, which would otherwise take most of them out again. The clock
+# ports feed the hand-placed clock entry and are left as they are.
 proc buffered_already {bterm} {
   set net [$bterm getNet]
   set others [$net getITerms]
@@ -252,6 +253,7 @@ foreach bterm [[block] getBTerms] {
   set box [$bterm getBBox]
   $buffer setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {min([$box yMin], [$core yMax] - [dbu $kit(row_y)])}]
   $buffer setPlacementStatus PLACED
+  $buffer setDoNotTouch 1
   incr north_buffers
 }
 global_connect

@@ -108,6 +108,47 @@ proc scan_group_trees {elements} {
   return $grouped
 }
 
+# A first synchronizer stage is followed on its chain by its own second
+# stage, which shares its clock, so that nothing but that stage ever reads
+# it, not even a lockup latch at the end of a run
+proc scan_pair_stages {elements} {
+  global scan
+  set names {}
+  foreach element $elements {
+    lappend names [[lindex $element 0] getName]
+  }
+  set partner_of {}
+  set deferred {}
+  foreach element $elements name $names {
+    foreach pattern $scan(first_stage) {
+      if {[string match $pattern $name]} {
+        set wanted "[regsub {stage1.*$} $name {}]stage2"
+        set index -1
+        for {set other 0} {$other < [llength $names]} {incr other} {
+          if {[string equal -length [string length $wanted] $wanted [lindex $names $other]]} {
+            set index $other
+          }
+        }
+        if {$index >= 0} {
+          dict set partner_of $name [lindex $elements $index]
+          dict set deferred [lindex $names $index] 1
+        }
+      }
+    }
+  }
+  set paired {}
+  foreach element $elements name $names {
+    if {[dict exists $deferred $name]} {
+      continue
+    }
+    lappend paired $element
+    if {[dict exists $partner_of $name]} {
+      lappend paired [dict get $partner_of $name]
+    }
+  }
+  return $paired
+}
+
 # A first synchronizer stage never ends a segment
 proc scan_fix_end {elements} {
   global scan
@@ -251,7 +292,7 @@ proc scan_build_chains {blocks report_file} {
   for {set chain 0} {$chain < $scan(chains)} {incr chain} {
     set first [expr {$chain * $count / $scan(chains)}]
     set last  [expr {($chain + 1) * $count / $scan(chains) - 1}]
-    set elements [scan_fix_end [scan_group_trees [lrange $flops $first $last]]]
+    set elements [scan_fix_end [scan_pair_stages [scan_group_trees [lrange $flops $first $last]]]]
     foreach inst $blocks {
       lassign [scan_centre $inst] x y
       lappend elements [list $inst $scan(in_port)\[$chain\] $scan(out_port)\[$chain\] \
