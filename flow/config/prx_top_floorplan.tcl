@@ -48,7 +48,12 @@ set pins(afe_buffer)    sg13g2_buf_1
 # ports are rewired by the chain stitch. A port that drives a hand-placed
 # cell of the clock entry keeps none either.
 set pins(port_buffer)      sg13g2_buf_4
-set pins(port_buffer_skip) {afe_data* clk_a clk_b pclk scan_clk core_clk_out scan_in* scan_out*}
+set pins(port_buffer_skip) {afe_data* clk_a clk_b pclk core_clk_out scan_in* scan_out*}
+
+# Ports whose buffer goes in front of a kept cell of the clock entry: the
+# scan clock reaches only the test muxes, so the functional clock paths and
+# their duty cycle stay as they are
+set pins(port_buffer_kept) {scan_clk}
 
 set pins(north_order) {
   scan_in scan_out scan_en test_mode scan_clk

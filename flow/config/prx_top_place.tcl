@@ -4,6 +4,9 @@
 
 set place(density)       0.50
 set place(max_wire)      500
+
+# Gap between a tie cell and its one load
+set place(tie_separation) 1.0
 set place(repair_timing) 1
 
 # Longest net, port to partition pins, that is left unbuffered

@@ -210,6 +210,45 @@ proc buffered_already {bterm} {
   return [expr {[$master isBlock] || [regexp {^sg13g2_buf_} [$master getName]]}]
 }
 
+# One buffer between a port and its logic, beside the pin. Cells of the
+# clock entry are kept as they are, so their pins are moved with their
+# keep lifted for that moment alone.
+proc port_buffer {bterm master core} {
+  global kit
+  set net [$bterm getNet]
+  set stem [string map {[ _ ] {}} [$bterm getName]]
+  set buffer [odb::dbInst_create [block] $master ${stem}_port_buffer]
+  set inner [odb::dbNet_create [block] ${stem}_port_net]
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    set kept [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
+    $iterm disconnect
+    $iterm connect $inner
+    $inst setDoNotTouch $kept
+  }
+  if {[$bterm getIoType] eq "INPUT"} {
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $inner
+  } else {
+    [$buffer findITerm A] connect $inner
+    [$buffer findITerm X] connect $net
+  }
+  set box [$bterm getBBox]
+  $buffer setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {min([$box yMin], [$core yMax] - [dbu $kit(row_y)])}]
+  $buffer setPlacementStatus PLACED
+  $buffer setDoNotTouch 1
+}
+
+proc port_matches {name patterns} {
+  foreach pattern $patterns {
+    if {[string match $pattern $name]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 set north_master [[ord::get_db] findMaster $pins(port_buffer)]
 set north_buffers 0
 foreach bterm [[block] getBTerms] {
@@ -218,42 +257,18 @@ foreach bterm [[block] getBTerms] {
   if {$net eq "NULL" || [$bterm getSigType] ne "SIGNAL" || [llength [$net getITerms]] == 0} {
     continue
   }
-  set skipped 0
-  foreach pattern $pins(port_buffer_skip) {
-    if {[string match $pattern $name]} {
-      set skipped 1
-    }
-  }
-  foreach iterm [$net getITerms] {
-    if {[[$iterm getInst] isDoNotTouch]} {
-      set skipped 1
+  set skipped [port_matches $name $pins(port_buffer_skip)]
+  if {![port_matches $name $pins(port_buffer_kept)]} {
+    foreach iterm [$net getITerms] {
+      if {[[$iterm getInst] isDoNotTouch]} {
+        set skipped 1
+      }
     }
   }
   if {$skipped || [buffered_already $bterm]} {
     continue
   }
-  set stem [string map {[ _ ] {}} $name]
-  set buffer [odb::dbInst_create [block] $north_master ${stem}_port_buffer]
-  set inner [odb::dbNet_create [block] ${stem}_port_net]
-  if {[$bterm getIoType] eq "INPUT"} {
-    foreach iterm [$net getITerms] {
-      $iterm disconnect
-      $iterm connect $inner
-    }
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm X] connect $inner
-  } else {
-    foreach iterm [$net getITerms] {
-      $iterm disconnect
-      $iterm connect $inner
-    }
-    [$buffer findITerm A] connect $inner
-    [$buffer findITerm X] connect $net
-  }
-  set box [$bterm getBBox]
-  $buffer setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {min([$box yMin], [$core yMax] - [dbu $kit(row_y)])}]
-  $buffer setPlacementStatus PLACED
-  $buffer setDoNotTouch 1
+  port_buffer $bterm $north_master $core
   incr north_buffers
 }
 global_connect
@@ -280,6 +295,27 @@ foreach pair [lsort -integer -index 0 $parts] {
   lappend parts_west_to_east [lindex $pair 1]
 }
 scan_build_chains $parts_west_to_east $place_dir/scan_chains.rpt
+
+# The stitch wires each scan_in port to the head of its chain, so these
+# ports get their buffers now
+set scan_buffers 0
+foreach bterm [[block] getBTerms] {
+  if {[string match $scan(in_port)* [$bterm getName]] && ![buffered_already $bterm]} {
+    port_buffer $bterm $north_master $core
+    incr scan_buffers
+  }
+}
+global_connect
+puts "placement: $scan_buffers scan_in port buffers"
+
+# -----------------------------------------------------------------------------
+# Tie cells
+# -----------------------------------------------------------------------------
+# Each constant input gets a tie cell of its own beside it. One tie cell for
+# all the BIST inputs along an SRAM's edge was too slow for their slew limit.
+repair_tie_fanout -separation $place(tie_separation) -dont_touch_loads sg13g2_tielo/L_LO
+repair_tie_fanout -separation $place(tie_separation) -dont_touch_loads sg13g2_tiehi/L_HI
+global_connect
 
 # -----------------------------------------------------------------------------
 # Repair and legalize

@@ -9,6 +9,7 @@ HERE = pathlib.Path(__file__).resolve().parent
 MERGE = r"u_clock_entry\.u_mux\.u_merge"
 
 
+# The cell type is the one that the layout puts at the mux output
 def sdf(rise_ns, fall_ns):
     return f"""\
 (DELAYFILE
@@ -17,7 +18,7 @@ def sdf(rise_ns, fall_ns):
  (DIVIDER .)
  (TIMESCALE 1ns)
  (CELL
-  (CELLTYPE "sg13g2_nand2_2")
+  (CELLTYPE "sg13g2_nand2_1")
   (INSTANCE {MERGE})
   (DELAY
    (ABSOLUTE
