@@ -54,11 +54,11 @@ source constraints/prx_top_crossings.sdc
 # Scan chains on core
 # =============================================================================
 # The chains do not shift in these modes, and scan_in is held still by the
-# tester interface. The inputs get a 1.0 ns budget on core and the outputs
+# tester interface. The inputs get a 0.5 ns budget on core and the outputs
 # the stream's, only so that no port is left unconstrained.
 set outside [at_mean_arrival core]
 
-set_input_delay  {*}$outside -max 1.0 [get_ports scan_in*]
+set_input_delay  {*}$outside -max 0.5 [get_ports scan_in*]
 set_input_delay  {*}$outside -min 0.0 [get_ports scan_in*]
 set_output_delay {*}$outside -max 3.1 [get_ports scan_out*]
 set_output_delay {*}$outside -min 0.0 [get_ports scan_out*]

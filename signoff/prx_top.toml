@@ -127,7 +127,7 @@ load_ff  = 10
 [[timing.port]]
 name      = ["scan_in*"]
 modes     = ["func_a", "func_b"]
-input_ns  = [0.0, 1.0]
+input_ns  = [0.0, 0.5]
 
 [[timing.port]]
 name      = ["scan_out*"]

@@ -313,6 +313,54 @@ puts "placement: $scan_buffers scan_in port buffers"
 # -----------------------------------------------------------------------------
 # Each constant input gets a tie cell of its own beside it. One tie cell for
 # all the BIST inputs along an SRAM's edge was too slow for their slew limit.
+# Synthesis buffers a constant of many loads, so those buffers are taken out
+# first, and their loads joined to the tie cell's net.
+proc constant_buffer {net} {
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [regexp {^sg13g2_buf_} [[$inst getMaster] getName]]
+        && ![$inst isDoNotTouch]} {
+      return $inst
+    }
+  }
+  return ""
+}
+
+set ties {}
+foreach inst [[block] getInsts] {
+  if {[string match sg13g2_tie* [[$inst getMaster] getName]]} {
+    lappend ties $inst
+  }
+}
+set constant_buffers 0
+foreach inst $ties {
+  foreach out [$inst getITerms] {
+    set tie_net [$out getNet]
+    if {![$out isOutputSignal] || $tie_net eq "NULL"} {
+      continue
+    }
+    while {[set buffer [constant_buffer $tie_net]] ne ""} {
+      set buffered_net [[$buffer findITerm X] getNet]
+      if {$buffered_net eq "NULL" || [llength [$buffered_net getBTerms]] > 0} {
+        break
+      }
+      foreach sink [$buffered_net getITerms] {
+        if {[$sink isInputSignal]} {
+          set load [$sink getInst]
+          set kept [$load isDoNotTouch]
+          $load setDoNotTouch 0
+          $sink disconnect
+          $sink connect $tie_net
+          $load setDoNotTouch $kept
+        }
+      }
+      odb::dbInst_destroy $buffer
+      odb::dbNet_destroy $buffered_net
+      incr constant_buffers
+    }
+  }
+}
+puts "placement: $constant_buffers buffers taken off constant nets"
 repair_tie_fanout -separation $place(tie_separation) -dont_touch_loads sg13g2_tielo/L_LO
 repair_tie_fanout -separation $place(tie_separation) -dont_touch_loads sg13g2_tiehi/L_HI
 global_connect
