@@ -106,7 +106,7 @@ the reason in section 3.
        output (specification 5.3).
      - sign-off pulse-width slack in func_a and func_b at every corner;
        switch simulation on the routed netlist with delays
-     - open
+     - closed
    * - DR-9
      - A 4.3 to 5.1 ns insertion window on every flop pushes the mux's
        falling-edge select flops behind the trunk, where a select change cuts
@@ -187,19 +187,21 @@ specification and the reference model.
 3 Open rows
 ===========
 
-The rows that stay open are listed in the following table with their
-figures.
+The row that stays open is listed in the following table with its figures.
 
 =======  ===================================================================
 ID       Reason
 =======  ===================================================================
 DR-6     The switch simulation with random-phase resets passes on the RTL
-         (``tests/run_switch.sh``, three seeds). On the routed netlist with
-         slow-corner delays it stops at the mux's duty cycle (DR-8).
-DR-8     Sign-off times the 3.75 ns pulse width at the mux output. The switch
-         simulation on the routed netlist with SDF delays measures a shortest
-         high phase of 3.735 ns at the slow corner and 3.749 ns at the fast
-         corner, because the two NAND stages' rise and fall differences
-         (27.8 and 14.3 ps at slow) do not cancel. The stages' loads are not
-         yet matched in the layout.
+         (``tests/run_switch.sh``, three seeds) and on the routed netlist
+         with fast-corner delays. With slow-corner delays every mux phase
+         is 3.755 ns or more, but the harness samples the result stream at
+         the falling edge of ``core_clk_out``, where the outputs are still
+         switching, and reports the words shifted by one (run 06).
 =======  ===================================================================
+
+DR-8 is closed by run 06: with slow-corner delays the mux output's
+shortest phases are 3.757 ns high and 3.755 ns low, and the sign-off
+pulse-width check passes in func_a and func_b at every corner (run 05).
+DR-9 is closed by the clock tree check of run 06: 4.845 ns insertion,
+0.538 ns skew across the block and 0.316 ns inside each partition.

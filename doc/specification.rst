@@ -95,7 +95,9 @@ following table (``make cells``, commit e10e72d). ``TAPS`` stays at 16,
 which is the value nearest the planned partition size, since fewer taps only
 shrink it. The planned sizes are corrected to these figures: about 15,600
 cells per partition and 12,600 for the top, 75,100 for the block at
-synthesis, before scan, the clock trees and repair.
+synthesis, before scan, the clock trees and repair. Placed and routed,
+with scan, the trees, tie cells and repair, a partition holds 20,219 cells
+and the top 18,993, 99,869 in all.
 
 =========  ======  ========  =========  ======  =========
 Level      Cells   Logic     Buffers    Ties    Registers

@@ -18,3 +18,7 @@ top_route_4,prx_top,gds,0.682,0.000,0.088,0,0,302631,2725c8a-dirty
 signoff_1,prx_part,signoff FAIL (structure),1.103,0.000,0.082,0,0,351317,71d9413
 signoff_2,prx_part,signoff PASS,0.988,0.000,0.061,0,0,353988,a112668
 signoff_1,prx_top,signoff FAIL (14 checks),0.682,0.000,-0.278,0,0,302631,cdcc126
+signoff_2,prx_top,signoff FAIL (crossings electrical),0.682,0.000,0.088,0,0,302631,7a8ff5b
+signoff_3,prx_top,signoff FAIL (electrical),0.698,0.000,0.109,0,0,,b2cca92
+signoff_4,prx_top,signoff FAIL (electrical slack),-0.112,-0.135,0.100,0,0,,ff18469
+signoff_5,prx_top,signoff PASS,0.927,0.000,0.083,0,0,,465e03c
