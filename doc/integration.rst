@@ -18,8 +18,11 @@ TopMetal1, and TopMetal2 is left to the chip.
 2 Views
 =======
 
-The hand-off views are built by ``make views`` from a clean checkout into
-``build/handoff/``. They are listed in the following table.
+The hand-off views are gathered by ``make handoff`` from a clean checkout
+into ``build/handoff/``. They are listed in the following table. The top's
+own LEF abstract and Liberty models are not written by the flow yet, so
+``make handoff`` gathers the rest and then stops with an error that names
+them.
 
 =====================  ===================================================
 View                   Use

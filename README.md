@@ -43,6 +43,9 @@ Open:
 - The clock-switch simulation with slow-corner delays: every mux phase
   meets 3.75 ns, but the harness samples the result stream where the
   outputs are still switching (run 06).
+- The top's own LEF abstract and Liberty models for chip integration are
+  not written by the flow yet; `make handoff` gathers every other view and
+  stops on these.
 - `make signoff` has run its steps one by one (layout, the sign-off
   command at each level, the own checks), not yet as one command from a
   clean checkout.
@@ -89,6 +92,7 @@ own check on its good and bad inputs.
 | `make layout` | both levels to GDS in `build/prx_*/final/`, with the partition's views in `build/prx_part/views/` |
 | `make signoff` | `make layout`, the sign-off command on the partition and then the top, and the project's own checks |
 | `make cells` | cell counts of both netlists |
+| `make handoff` | GDS, netlists, SPEF, SDC and the partition's LEF and Liberty in `build/handoff/`; stops on the top's LEF and Liberty, which the flow does not write yet |
 
 The project needs these tools on the machine: the sign-off command
 `signoff`, which is the project's sign-off (only SIGNOFF PASS is signed
