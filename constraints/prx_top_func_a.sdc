@@ -74,8 +74,5 @@ set_max_delay 7.512 -ignore_clock_latency -to [get_pins -hierarchical -quiet */S
 # The chains enter each partition through a lockup latch, which is bounded
 # like a chain hop for the same reason.
 set_max_delay 7.512 -ignore_clock_latency -to [get_pins u_part*/scan_in*]
-# Their hold matters only while shifting, which scan_shift times. The cut
-# is named from the latches, clocked by the pclk tree, so that it also holds
-# in flat timing, where the paths go on into the partitions' chain heads.
-set_false_path -hold -from [get_clocks pclk] -through [get_pins scan_lockup_*/Q] \
-  -to [get_clocks core]
+# Their hold matters only while shifting, which scan_shift times.
+set_false_path -hold -to [get_pins u_part*/scan_in*]

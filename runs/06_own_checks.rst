@@ -37,8 +37,11 @@ tree and end at partition 0's chain heads::
                                         -2.796   slack (VIOLATED)
 
 The hierarchical sign-off cut their hold at the partitions' ``scan_in``
-pins, which flat timing passes through. The functional SDCs now name the
-cut from the latches (commit 17d9fa5), which holds in both views.
+pins, which flat timing passes through. A cut named from the latches
+(``-from pclk -through`` their outputs ``-to core``) was tried at commit
+17d9fa5: the top's early check and sign-off then found that it matched no
+path in the hierarchical view, so it was taken back, and the flat misses
+stay open.
 
 The switch simulation with slow-corner delays measures every mux phase
 above 3.75 ns, so the duty-cycle budget of review finding DR-8 holds. Its

@@ -38,8 +38,9 @@ Open:
 
 - Flat timing across both levels found hold misses of up to 2.8 ns on 5
   scan paths from the lockup latches into partition 0 in func_a and func_b
-  (run 06). The constraints now name that cut so that flat timing sees it
-  (commit 17d9fa5).
+  (run 06). The hierarchical run cuts them at the partitions' scan_in pins;
+  a cut named from the latches matched no path in the hierarchical view, so
+  a form that both views see is still to be found.
 - The clock-switch simulation with slow-corner delays: every mux phase
   meets 3.75 ns, but the harness samples the result stream where the
   outputs are still switching (run 06).
