@@ -52,6 +52,11 @@ signoff_step signoff_top signoff/prx_top.toml --only lock,design,bench,coverage,
 step flow make ci-flow
 step equiv_placed make equiv-part-placed
 
+# The flow routes the partition for the top's views, so its supplies are
+# checked for pieces that no supply pin reaches
+signoff_step grid_part signoff/prx_part.toml --only grid \
+  --out build/signoff/ci_grid_part -j "$jobs"
+
 signoff_step early_part signoff/prx_part.toml --early build/prx_part/place/place.def \
   --out build/signoff/ci_early_part -j "$jobs"
 signoff_step early_top signoff/prx_top.toml --early build/prx_top/place/place.def \
