@@ -83,8 +83,9 @@ The test command is `make test`, which CI runs through `.ci/run`. It runs
 the reference model's self-test, the sign-off checks lock, design, bench,
 coverage and mutants at both levels, the flow of both levels through
 placement with the floorplan and scan checks, the equivalence of the placed
-partition with the RTL, the early sign-off checks of both levels, and every
-own check on its good and bad inputs.
+partition with the RTL, the supply grid of the routed partition, the early
+sign-off checks of both levels, and every own check on its good and bad
+inputs.
 
 | Command | Result |
 |---|---|
