@@ -74,5 +74,8 @@ set_max_delay 7.512 -ignore_clock_latency -to [get_pins -hierarchical -quiet */S
 # The chains enter each partition through a lockup latch, which is bounded
 # like a chain hop for the same reason.
 set_max_delay 7.512 -ignore_clock_latency -to [get_pins u_part*/scan_in*]
-# Their hold matters only while shifting, which scan_shift times.
-set_false_path -hold -to [get_pins u_part*/scan_in*]
+# Their hold matters only while shifting, which scan_shift times. The cut
+# is written -through the partition pins, so that it holds both where a
+# partition is a timing view, whose scan_in pins end the path, and in flat
+# timing, where the path runs on to the chain head's scan data pin.
+set_false_path -hold -through [get_pins u_part*/scan_in*]
