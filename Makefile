@@ -171,26 +171,21 @@ test: ci
 ci:
 	scripts/ci.sh
 
-# Hand-off views gathered from the final layouts. The top's own abstract
-# and timing models are not written by the flow yet, so the target stops
-# with an error naming them after gathering the rest.
+# Hand-off views gathered from the final layouts
 HANDOFF_DIR := build/handoff
-HANDOFF_FILES := build/prx_part/final/prx_part.gds build/prx_top/final/prx_top.gds \
-                 build/prx_part/final/prx_part.v build/prx_top/final/prx_top.v \
-                 build/prx_part/views/prx_part.lef \
-                 $(foreach corner,slow typ fast,build/prx_part/views/prx_part_$(corner).lib \
-                   build/prx_part/final/prx_part_$(corner).spef build/prx_top/final/prx_top_$(corner).spef) \
-                 runs/afe_pin_order.csv $(wildcard constraints/*.sdc)
-HANDOFF_MISSING := build/prx_top/views/prx_top.lef \
-                   $(foreach corner,slow typ fast,build/prx_top/views/prx_top_$(corner).lib)
+HANDOFF_FILES = build/prx_part/final/prx_part.gds build/prx_top/final/prx_top.gds \
+                build/prx_part/final/prx_part.v build/prx_top/final/prx_top.v \
+                build/prx_part/views/prx_part.lef build/prx_top/views/prx_top.lef \
+                $(foreach corner,slow typ fast,build/prx_part/views/prx_part_$(corner).lib \
+                  build/prx_part/final/prx_part_$(corner).spef build/prx_top/final/prx_top_$(corner).spef) \
+                $(PART_MODE_VIEWS) $(filter %.lib,$(TOP_VIEWS)) \
+                runs/afe_pin_order.csv $(wildcard constraints/*.sdc)
 
 .PHONY: handoff
 handoff: layout
+	@rm -rf $(HANDOFF_DIR)
 	@mkdir -p $(HANDOFF_DIR)
 	cp $(HANDOFF_FILES) $(HANDOFF_DIR)/
-	@missing=""; for view in $(HANDOFF_MISSING); do [[ -f $$view ]] || missing="$$missing $$view"; done; \
-	  if [[ -n $$missing ]]; then echo "handoff: not built yet:$$missing" >&2; exit 1; fi
-	cp $(HANDOFF_MISSING) $(HANDOFF_DIR)/
 
 # The README's picture of the routed top, small enough to commit
 .PHONY: picture

@@ -19,10 +19,7 @@ TopMetal1, and TopMetal2 is left to the chip.
 =======
 
 The hand-off views are gathered by ``make handoff`` from a clean checkout
-into ``build/handoff/``. They are listed in the following table. The top's
-own LEF abstract and Liberty models are not written by the flow yet, so
-``make handoff`` gathers the rest and then stops with an error that names
-them.
+into ``build/handoff/``. They are listed in the following table.
 
 =====================  ===================================================
 View                   Use
@@ -36,8 +33,14 @@ SDC                    the mode constraints in ``constraints/``
 AFE pin order          ``runs/afe_pin_order.csv`` (electrode, bit, x in um)
 =====================  ===================================================
 
-Each Liberty model is written in a session with one corner loaded, so that
-the fast model carries the fast clock-to-output.
+Each Liberty model is written in a session with one mode and one corner
+loaded, so that the fast model carries the fast clock-to-output, and from the
+mode's SDC without its ``set_driving_cell``, which would otherwise count the
+port driver into every arc. The models of ``func_a`` are named
+``prx_top_CORNER.lib`` and ``prx_part_CORNER.lib``, with CORNER one of
+``slow``, ``typ`` and ``fast``. The block itself is laid out and signed off on
+the partition's ``func_a`` models. The models of ``func_b`` and ``scan_shift``
+are named ``prx_top_MODE_CORNER.lib`` and ``prx_part_MODE_CORNER.lib``.
 
 3 Clocks and resets
 ===================

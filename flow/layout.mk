@@ -14,7 +14,7 @@ MODES        ?= func_a func_b scan_shift
 OPENROAD     ?= openroad
 KLAYOUT      ?= klayout
 
-.PHONY: place-part place-top route-part route-top views-part layout ci-flow
+.PHONY: place-part place-top route-part route-top views-part views-top layout ci-flow
 
 # -----------------------------------------------------------------------------
 # Shared inputs
@@ -71,7 +71,8 @@ TIMING_RUNS := $(foreach mode,$(MODES),$(VIEW_CORNERS:%=$(mode)_%))
 # Stamps made by pattern rules are kept, or make would take them for
 # intermediate files and delete them. Each rule's own pattern is named.
 .PRECIOUS: $(PART_DIR)/stamps/abstract_%.sha256 $(PART_DIR)/stamps/views_%.sha256 \
-           $(PART_DIR)/stamps/timing_%.sha256 $(TOP_DIR)/stamps/timing_%.sha256
+           $(PART_DIR)/stamps/timing_%.sha256 $(TOP_DIR)/stamps/timing_%.sha256 \
+           $(TOP_DIR)/stamps/views_%.sha256
 
 # -----------------------------------------------------------------------------
 # Partition
@@ -181,6 +182,12 @@ $(PART_VIEWS_DIR)/prx_part_%.lib: $(PART_STAMPS)/views_%.sha256
 	$(call run_stage,$(PART_ENV) CORNER=$* VIEW_SOURCE=$(PART_DIR)/final/prx_part.odb \
 	  VIEW_DIR=$(PART_VIEWS_DIR),flow/prx_part/abstract.tcl,$(PART_DIR)/logs/views_$*.log)
 
+# Hand-off views of the other modes, a session for each mode and corner
+$(PART_VIEWS_DIR)/modes/prx_part_%.lib: $(PART_STAMPS)/views_%.sha256
+	$(call run_stage,$(PART_ENV) MODE=$(call mode_of,$*) CORNER=$(call corner_of,$*) \
+	  VIEW_SOURCE=$(PART_DIR)/final/prx_part.odb VIEW_DIR=$(PART_VIEWS_DIR), \
+	  flow/prx_part/abstract.tcl,$(PART_DIR)/logs/views_$*.log)
+
 $(PART_DIR)/place/prx_part.lef $(PART_DIR)/place/prx_part_outline.tcl: $(PART_DIR)/place/prx_part_slow.lib
 $(PART_VIEWS_DIR)/prx_part.lef $(PART_VIEWS_DIR)/prx_part_outline.tcl: $(PART_VIEWS_DIR)/prx_part_slow.lib
 $(PART_VIEWS_DIR)/prx_part_clock_%.tcl: $(PART_VIEWS_DIR)/prx_part_%.lib ;
@@ -202,7 +209,10 @@ place-part: $(PART_PLACED_VIEWS) $(PART_DIR)/place/prx_part.png $(PART_DIR)/plac
 route-part: $(PART_DIR)/final/prx_part.gds $(PART_DIR)/final/prx_part.png \
             $(TIMING_RUNS:%=$(PART_DIR)/final/timing_%.rpt)
 
-views-part: $(PART_VIEWS)
+HANDOFF_MODES     := $(filter-out func_a,$(MODES))
+PART_MODE_VIEWS   := $(foreach mode,$(HANDOFF_MODES),$(VIEW_CORNERS:%=$(PART_VIEWS_DIR)/modes/prx_part_$(mode)_%.lib))
+
+views-part: $(PART_VIEWS) $(PART_MODE_VIEWS)
 
 # -----------------------------------------------------------------------------
 # Top
@@ -317,7 +327,28 @@ place-top: $(TOP_DIR)/place/place.odb $(PIN_ORDER) $(TOP_DIR)/place/prx_top.png 
 route-top: $(TOP_DIR)/final/prx_top.gds $(TOP_DIR)/final/prx_top.png \
            $(TIMING_RUNS:%=$(TOP_DIR)/final/timing_%.rpt)
 
-layout: route-part views-part route-top
+# Hand-off views of the top, a session for each mode and corner
+TOP_VIEWS_DIR = $(TOP_DIR)/views
+TOP_VIEWS_IN  = $(TOP_DIR)/final/prx_top.odb flow/prx_top/views.tcl $(TOP_SDCS) $(PART_VIEWS)
+
+$(TOP_STAMPS)/views_%.sha256: $(TOP_DIR)/final/prx_top.odb FORCE
+	$(call stamp,$(TOP_VIEWS_IN),$(PNR_STAMP))
+
+$(TOP_VIEWS_DIR)/prx_top_%.lib: $(TOP_STAMPS)/views_func_a_%.sha256
+	$(call run_stage,$(TOP_ENV) MODE=func_a CORNER=$*,flow/prx_top/views.tcl,$(TOP_DIR)/logs/views_func_a_$*.log)
+
+$(TOP_VIEWS_DIR)/modes/prx_top_%.lib: $(TOP_STAMPS)/views_%.sha256
+	$(call run_stage,$(TOP_ENV) MODE=$(call mode_of,$*) CORNER=$(call corner_of,$*), \
+	  flow/prx_top/views.tcl,$(TOP_DIR)/logs/views_$*.log)
+
+$(TOP_VIEWS_DIR)/prx_top.lef: $(TOP_VIEWS_DIR)/prx_top_slow.lib
+
+TOP_VIEWS := $(VIEW_CORNERS:%=$(TOP_VIEWS_DIR)/prx_top_%.lib) $(TOP_VIEWS_DIR)/prx_top.lef \
+             $(foreach mode,$(HANDOFF_MODES),$(VIEW_CORNERS:%=$(TOP_VIEWS_DIR)/modes/prx_top_$(mode)_%.lib))
+
+views-top: $(TOP_VIEWS)
+
+layout: route-part views-part route-top views-top
 
 # -----------------------------------------------------------------------------
 # CI

@@ -11,6 +11,18 @@ set view_dir    [env_or VIEW_DIR $place_dir]
 file mkdir $view_dir
 load_stage $view_source
 
+# The func_a view is the one the top is laid out and signed off on. The
+# other modes' views are written for hand-off, in a folder of their own.
+set mode [env_or MODE func_a]
+if {$mode eq "func_a"} {
+  set model_name $design(name)_$session_corner
+  set model_dir  $view_dir
+} else {
+  set model_name $design(name)_${mode}_$session_corner
+  set model_dir  $view_dir/modes
+  file mkdir $model_dir
+}
+
 set routed 0
 foreach net [[block] getNets] {
   if {![$net isSpecial] && [$net getWire] ne "NULL"} {
@@ -21,8 +33,8 @@ foreach net [[block] getNets] {
 
 # The views are written without set_driving_cell, which would count the
 # clock port's driver into every arc and name the slow library at all corners
-set source_sdc [open $sdc_file r]
-set view_sdc_file $view_dir/view_$session_corner.sdc
+set source_sdc [open [file dirname $sdc_file]/$design(name)_$mode.sdc r]
+set view_sdc_file $model_dir/view_${mode}_$session_corner.sdc
 set view_sdc [open $view_sdc_file w]
 foreach line [split [read $source_sdc] "\n"] {
   if {![regexp {^\s*set_driving_cell\M} $line]} {
@@ -36,7 +48,7 @@ close $view_sdc
 if {$routed} {
   set ::clock_tree_built 1
   read_constraints $view_sdc_file
-  extract_wires $view_dir/$design(name)_$session_corner.spef
+  extract_wires $model_dir/$model_name.spef
 } else {
   read_constraints $view_sdc_file
   estimate_parasitics -placement
@@ -44,7 +56,7 @@ if {$routed} {
 
 # The registers' clock latency, which the top's tree balances its own
 # registers against
-if {$routed} {
+if {$routed && $mode eq "func_a"} {
   set latencies {}
   foreach pin [all_registers -clock_pins] {
     lappend latencies [get_property $pin arrival_max_rise]
@@ -57,9 +69,8 @@ if {$routed} {
   close $clock_file
 }
 
-write_timing_model -library_name $design(name)_$session_corner -cell_name $design(name) \
-  $view_dir/$design(name)_$session_corner.lib
-if {$session_corner eq "slow"} {
+write_timing_model -library_name $model_name -cell_name $design(name) $model_dir/$model_name.lib
+if {$session_corner eq "slow" && $mode eq "func_a"} {
   write_abstract_lef -bloat_occupied_layers $view_dir/$design(name).lef
 
   # TopMetal1 holds only the supply pins, which the top's straps cover
@@ -77,4 +88,4 @@ if {$session_corner eq "slow"} {
   close $lef
   file copy -force $fp_dir/outline.tcl $view_dir/$design(name)_outline.tcl
 }
-stage_timer $build_dir/stage_times.rpt [expr {$routed ? "views" : "abstract"}]_$session_corner $start
+stage_timer $build_dir/stage_times.rpt [expr {$routed ? "views" : "abstract"}]_${mode}_$session_corner $start
