@@ -40,8 +40,8 @@ Port                Dir    Width   Edge      Clock     Budget and use
 ``line_sync``       in     1       north     async     display line sync, rising edge
 ``test_mode``       in     1       north     static    1 in scan modes
 ``scan_en``         in     1       north     scan_clk  1 while shifting
-``scan_in``         in     8      north     scan_clk  chain inputs
-``scan_out``        out    8      north     scan_clk  chain outputs
+``scan_in``         in     8       north     scan_clk  chain inputs
+``scan_out``        out    8       north     scan_clk  chain outputs
 ==================  =====  ======  ========  ========  ===================================
 
 1.1 AFE sample bus
@@ -158,16 +158,16 @@ and continuous training.
 The following table lists the values that are refused. A refused write
 returns ``PSLVERR`` and changes nothing.
 
-=======================  ==================================================
-Register                 Refused
-=======================  ==================================================
-``CTRL``                 more than one bit set; a command while
-                         ``CMD_BUSY``; any command while ``CORE_RESET``
-``FRAME``                ``SAMPLES`` below 8
-``DELAY_A``, ``DELAY_B``  a delay of 0
-``CONFIG``, ``FRAME``,   any write while a START is in flight
+=========================  ==================================================
+Register                   Refused
+=========================  ==================================================
+``CTRL``                   more than one bit set; a command while
+                           ``CMD_BUSY``; any command while ``CORE_RESET``
+``FRAME``                  ``SAMPLES`` below 8
+``DELAY_A``, ``DELAY_B``   a delay of 0
+``CONFIG``, ``FRAME``,     any write while a START is in flight
 ``NCO_*``, ``DELAY_*``
-=======================  ==================================================
+=========================  ==================================================
 
 A write of 0 to ``CTRL`` is accepted and does nothing.
 

@@ -2,9 +2,9 @@
 .. 03_partition_signoff.rst  Full sign-off of the partition
 .. ---------------------------------------------------------------------------
 
-=====================================
+======================================
 Run 03: full sign-off of the partition
-=====================================
+======================================
 
 The partition was laid out from a clean build (``make layout``) and the
 sign-off command was run on it with every check. The first run, on the

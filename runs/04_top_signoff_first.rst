@@ -2,9 +2,9 @@
 .. 04_top_signoff_first.rst  First full sign-off of the top
 .. ---------------------------------------------------------------------------
 
-=================================
+======================================
 Run 04: first full sign-off of the top
-=================================
+======================================
 
 The top was laid out on the partition of run 03 (commit cdcc126) and run
 through every check. It passed 16 checks, among them bench, coverage,

@@ -2,9 +2,9 @@
 .. 05_top_signoff.rst  Full sign-off runs of the top to SIGNOFF PASS
 .. ---------------------------------------------------------------------------
 
-====================================
+=======================================
 Run 05: the top's sign-off runs to PASS
-====================================
+=======================================
 
 After run 04, each failure was traced to its cause in the layout or the
 configuration, and the top was laid out and signed off again until the
@@ -21,8 +21,8 @@ Run     Commit       Failed                                           Cause and 
 3       b2cca92      electrical (slew on 26 SRAM pins, 2 ports)       one buffered constant drove all BIST inputs of
                                                                       the history SRAM; scan_clk and one scan_in had
                                                                       no buffer
-4       ff18469      electrical (the same 26 pins), slack            synthesis buffers on constant nets survived the
-                         (-0.112 ns, scan_in to a chain head)             tie repair; a chain head far from its port
+4       ff18469      electrical (the same 26 pins), slack             synthesis buffers on constant nets survived the
+                     (-0.112 ns, scan_in to a chain head)             tie repair; a chain head far from its port
 5       465e03c      none                                             buffers taken off constant nets before the tie
                                                                       cells are spread; 0.5 ns scan_in budget
 ======  ===========  ===============================================  ===============================================

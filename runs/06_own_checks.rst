@@ -2,9 +2,9 @@
 .. 06_own_checks.rst  The project's own checks on the signed-off layout
 .. ---------------------------------------------------------------------------
 
-=========================================
+===========================================
 Run 06: own checks on the signed-off layout
-=========================================
+===========================================
 
 The project's own checks were run on the layout of run 05 (commit
 465e03c), with the parasitics that the sign-off runs extracted
