@@ -2,9 +2,9 @@
 .. specification.rst  Rangiora-PRX block specification
 .. ---------------------------------------------------------------------------
 
-==============================
+================================
 Rangiora-PRX block specification
-==============================
+================================
 
 1 Design
 ========
@@ -194,11 +194,11 @@ The products in ``sum`` use the weights before this sample's update, and the
 update uses the previous sample's error and taps (delayed LMS). Two flags of
 the sample modify this:
 
-=================  ==========================================================
-``ctl_frame_first`` every weight is used as 0 and written as 0, and
-                    ``e`` is taken as 0 (first sample of a segment)
-``ctl_adapt`` = 0   the weights are used and written back unchanged
-=================  ==========================================================
+====================  ==========================================================
+``ctl_frame_first``   every weight is used as 0 and written as 0, and
+                      ``e`` is taken as 0 (first sample of a segment)
+``ctl_adapt`` = 0     the weights are used and written back unchanged
+====================  ==========================================================
 
 ``ctl_adapt`` is 1 during the first ``TRAIN`` symbols of a segment, which the
 pen protocol keeps free of pen signal, and 0 afterwards. The weights then
@@ -389,17 +389,17 @@ The partition registers ``ctl_sample`` and the flags of a period at edge -1.
 ``ctl_sample`` is raised for sample and flush periods only, never for a
 prime period.
 
-=====  ==============================================================
-Edge   Action
-=====  ==============================================================
--1     flags of the period registered (``ctl_*``)
-0      33 AFE words captured
-1      differences registered, first psum stage
-2      second psum stage, ``cm_psum`` driven
-6+j    broadcast word j (j = 0 to 23) registered
-7+R    lane start: lane l begins channel 16l+0, one tap per cycle
-7+R+16k+t   lane l applies tap t of channel 16l+k
-=====  ==============================================================
+===========  ==============================================================
+Edge         Action
+===========  ==============================================================
+-1           flags of the period registered (``ctl_*``)
+0            33 AFE words captured
+1            differences registered, first psum stage
+2            second psum stage, ``cm_psum`` driven
+6+j          broadcast word j (j = 0 to 23) registered
+7+R          lane start: lane l begins channel 16l+0, one tap per cycle
+7+R+16k+t    lane l applies tap t of channel 16l+k
+===========  ==============================================================
 
 Each lane reads the weight from port A of its bank and writes the updated
 weight to port B three cycles later, with 24 of 32 bits written. The last
@@ -648,3 +648,27 @@ segment and then partitions 0 to 3 to ``scan_out[k]``, about 1,700 flops
 each. A chain that passes from one clock tree to another has a lockup latch,
 and no chain ends on a synchronizer's first stage. The clock gates take
 ``test_mode`` on their test enable.
+
+The scan paths carry the timing exceptions inside one clock that are listed
+in the following table. Each rests on ``scan_en``, which drives every scan
+enable pin through buffers alone, as the floorplan check shows on every
+placed and final layout.
+
+==========  ========================================  ================================================
+Mode        Exception                                 Proof
+==========  ========================================  ================================================
+func_a/b    hold cut ``-to */SCD`` (partition)        equivalence of the placed partition with its
+                                                      RTL, ``scan_en`` held at 0 (``make
+                                                      equiv-part-placed``), so no scan data pin is
+                                                      read. The hops' hold is timed in scan_shift.
+func_a/b    hold cut ``-through u_part*/scan_in*``    the same equivalence, by which a partition
+            (top)                                     reads ``scan_in`` nowhere while ``scan_en`` is
+                                                      0. The hops' hold is timed in scan_shift.
+scan_shift  false path ``-to *DFF*/D`` (both)         ``scan_en`` at 1 selects the scan data input
+                                                      of every scan flop (floorplan check, group
+                                                      ``chains``). The shift simulation passes data
+                                                      through every chain.
+scan_shift  false path ``-to u_part*/afe_data*``      the AFE inputs reach only functional data pins
+            (top)                                     of scan flops (floorplan check, group ``afe``),
+                                                      which the line above leaves without a path.
+==========  ========================================  ================================================

@@ -355,3 +355,4 @@ layout: route-part views-part route-top views-top
 # -----------------------------------------------------------------------------
 ci-flow: place-part place-top
 	tests/cases/macro_moved/run.sh
+	tests/cases/afe_reach/run.sh

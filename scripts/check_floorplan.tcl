@@ -565,6 +565,82 @@ if {[run_group chains]} {
 }
 
 # -----------------------------------------------------------------------------
+# AFE inputs in shift
+# -----------------------------------------------------------------------------
+# The scan_shift SDC cuts every path into the AFE inputs, because they may
+# end only on scan flops' D pins, which scan_en deselects while shifting.
+# The walk passes through every cell that is not sequential, so any gate on
+# the way counts as transparent.
+set sequential_masters {
+  sg13g2_dfr* sg13g2_sdf* sg13g2_sdl* sg13g2_dllr* sg13g2_dlh*
+  sg13g2_slgcp* sg13g2_lgcp* RM_IHPSG13_*
+}
+
+proc is_sequential {master} {
+  global sequential_masters
+  if {[$master isBlock]} {
+    return 1
+  }
+  foreach pattern $sequential_masters {
+    if {[string match $pattern [$master getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+if {[run_group afe] && $level eq "prx_part"} {
+  set afe_ports {}
+  foreach bterm [signal_bterms] {
+    if {[string match "$pins(afe_port)*" [$bterm getName]]} {
+      lappend afe_ports $bterm
+    }
+  }
+
+  set captures {}
+  set bad {}
+  set seen {}
+  foreach port $afe_ports {
+    set nets [list [$port getNet]]
+    while {[llength $nets] > 0} {
+      set net [lindex $nets 0]
+      set nets [lrange $nets 1 end]
+      if {$net eq "NULL" || [dict exists $seen [$net getName]]} {
+        continue
+      }
+      dict set seen [$net getName] 1
+      foreach bterm [$net getBTerms] {
+        if {$bterm ne $port} {
+          lappend bad "port [$bterm getName]"
+        }
+      }
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          continue
+        }
+        set inst [$iterm getInst]
+        set master [$inst getMaster]
+        set pin [[$iterm getMTerm] getName]
+        if {[is_scan_master [$master getName]] && $pin eq "D"} {
+          dict set captures [$inst getName] 1
+        } elseif {[is_sequential $master]} {
+          lappend bad "[$inst getName]/$pin"
+        } else {
+          foreach out [$inst getITerms] {
+            if {[$out isOutputSignal]} {
+              lappend nets [$out getNet]
+            }
+          }
+        }
+      }
+    }
+  }
+  set ok [expr {[llength $afe_ports] > 0 && [dict size $captures] > 0 && [llength $bad] == 0}]
+  result afe $ok "[llength $afe_ports] $pins(afe_port) inputs reach [dict size $captures] scan D pins\
+    and [llength $bad] other endpoints [join [lrange $bad 0 3] ", "]"
+}
+
+# -----------------------------------------------------------------------------
 # Layers
 # -----------------------------------------------------------------------------
 if {[run_group layers]} {

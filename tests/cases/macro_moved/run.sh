@@ -14,7 +14,7 @@ git -C "$root" diff --quiet -- "$here"/good.def "$here"/bad.def 2>/dev/null \
 
 check() {
   (cd "$root" && QT_QPA_PLATFORM=offscreen CHECK_LEVEL=prx_part CHECK_DEF="$1" \
-    CHECK_SKIP="utilization supply" openroad -exit -no_splash scripts/check_floorplan.tcl) >"$2" 2>&1
+    CHECK_SKIP="utilization supply afe" openroad -exit -no_splash scripts/check_floorplan.tcl) >"$2" 2>&1
 }
 
 passed=0
