@@ -96,6 +96,7 @@ module prx_tb_core (
   int                 stall_min;
   int                 stall_max;
   int                 stall_left         = 0;
+  bit                 stream_on_rise     = 1'b0;
 
   // line sync
   int                 line_mode;
@@ -158,6 +159,19 @@ module prx_tb_core (
     res_ready        = 1'b1;
     line_sync        = 1'b0;
     afe_data         = '0;
+  end
+
+  // stream sampling edge
+  initial begin
+    string edge_name;
+    if ($value$plusargs("stream_edge=%s", edge_name)) begin
+      if (edge_name == "rise")
+        stream_on_rise = 1'b1;
+      else if (edge_name != "fall")
+        report_error($sformatf("bench: +stream_edge=%s, expected rise or fall", edge_name));
+    end
+    if (stream_on_rise)
+      $display("result stream sampled on the rising edge of core_clk");
   end
 
   function void seed(int unsigned value);
@@ -493,15 +507,15 @@ module prx_tb_core (
     endcase
   endfunction
 
-  function void stream(bit ready);
+  function void stream(bit ready, logic valid, logic [31:0] data, logic last);
     bit [31:0] want;
     if (hold_pending) begin
-      if (!res_valid)
+      if (!valid)
         report_error("res_valid fell before its word was taken");
-      else if (res_data !== held_data || res_last !== held_last)
+      else if (data !== held_data || last !== held_last)
         report_error("res_data or res_last changed while waiting for res_ready");
     end
-    if (res_valid !== 1'b1) begin
+    if (valid !== 1'b1) begin
       hold_pending = 1'b0;
       return;
     end
@@ -512,24 +526,24 @@ module prx_tb_core (
     end
     if (!ready) begin
       hold_pending = 1'b1;
-      held_data    = res_data;
-      held_last    = res_last;
+      held_data    = data;
+      held_last    = last;
       return;
     end
 
-    // word taken on the coming edge
+    // word transferred
     hold_pending = 1'b0;
     want = expected.pop_front();
-    if (res_data !== want) begin
+    if (data !== want) begin
       mismatches++;
       if (mismatches <= 12)
         report_error($sformatf("symbol %0d %s: 0x%08h, model 0x%08h", symbols_received,
-                               describe_word(word_index), res_data, want));
+                               describe_word(word_index), data, want));
       else
         error_count++;
     end
-    if (res_last !== (word_index == 1023))
-      report_error($sformatf("res_last %b at word %0d", res_last, word_index));
+    if (last !== (word_index == 1023))
+      report_error($sformatf("res_last %b at word %0d", last, word_index));
     words_received++;
     if (word_index == 1023) begin
       word_index = 0;
@@ -591,9 +605,28 @@ module prx_tb_core (
     res_ready = ready;
     if (armed && core_rst_n) begin
       track(afe_convert === 1'b1);
-      stream(ready);
+      if (!stream_on_rise)
+        stream(ready, res_valid, res_data, res_last);
       line_step();
     end
+  end
+
+  // With +stream_edge=rise the stream is taken where its receiver takes it,
+  // on the rising edge, as the values stood just before that edge. Reading
+  // them in the preponed region keeps this free of races on a netlist
+  // without delays, whose port registers switch in the same time step as
+  // core_clk.
+  clocking stream_cb @(posedge core_clk);
+    default input #1step;
+    input res_valid;
+    input res_data;
+    input res_last;
+    input res_ready;
+  endclocking
+
+  always @(stream_cb) begin
+    if (stream_on_rise && armed && core_rst_n)
+      stream(stream_cb.res_ready, stream_cb.res_valid, stream_cb.res_data, stream_cb.res_last);
   end
 
   // ---------------------------------------------------------------------------
@@ -619,7 +652,7 @@ module prx_tb_core (
   end
 
   // The specification allows 5 ns for the reset tree, which a layout with
-  // delays needs (3.75 ns at the slow corner)
+  // delays needs
   always @(negedge core_rst_n) begin
     #5ns;
     if (armed && !core_rst_n && (res_valid !== 1'b0 || afe_convert !== 1'b0))

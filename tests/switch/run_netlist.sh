@@ -17,6 +17,7 @@ top_sdf=""
 out=""
 seeds="1"
 extra=""
+stream_edge=rise
 
 while [[ $# -gt 0 ]]; do
   case "$1" in
@@ -28,13 +29,14 @@ while [[ $# -gt 0 ]]; do
     --out)          out=$2; shift 2 ;;
     --seeds)        seeds=$2; shift 2 ;;
     --plusargs)     extra=$2; shift 2 ;;
+    --stream-edge)  stream_edge=$2; shift 2 ;;
     *) echo "run_netlist.sh: unknown word '$1'" >&2; exit 5 ;;
   esac
 done
 
 if [[ -z $corner || -z $part_netlist || -z $top_netlist || -z $top_sdf || -z $out ]]; then
   echo "usage: run_netlist.sh --corner C --part-netlist F --top-netlist F [--part-sdf F] --top-sdf F" >&2
-  echo "       --out DIR [--seeds 'N...'] [--plusargs '+A=B...']" >&2
+  echo "       --out DIR [--seeds 'N...'] [--plusargs '+A=B...'] [--stream-edge rise|fall]" >&2
   exit 5
 fi
 
@@ -82,7 +84,10 @@ fi
 # =============================================================================
 # Runs
 # =============================================================================
-# The limit applies at the mux output, and core_clk_out is only reported
+# The limit applies at the mux output, and core_clk_out is only reported.
+# The stream is taken on the rising edge of core_clk_out, as its receiver
+# takes it, because at the slow corner the outputs switch after the falling
+# edge.
 failures=0
 count=0
 for seed in $seeds; do
@@ -91,7 +96,7 @@ for seed in $seeds; do
   checks=$out/seed$seed.timing.tsv
   # shellcheck disable=SC2086
   if "$sim" "${annotation[@]}" --timing-report "$checks" "$out/files.f" prx_switch_tb \
-       "+seed=$seed" +port_min_phase_ns=0 $extra > "$log" 2>&1 && grep -q '^SWITCH PASS' "$log"; then
+       "+seed=$seed" +port_min_phase_ns=0 "+stream_edge=$stream_edge" $extra > "$log" 2>&1 && grep -q '^SWITCH PASS' "$log"; then
     result=pass
   else
     result=FAIL
