@@ -53,7 +53,10 @@ proc count_violations {} {
 # -----------------------------------------------------------------------------
 # Unchanged cells are locked around legalization, so that only new and
 # resized cells move, and only their nets are routed again
-set edits [env_or ECO_FILE ""]
+set edits [list $flow_dir/prx_top/reset_branch.tcl]
+if {[env_or ECO_FILE ""] ne ""} {
+  lappend edits $::env(ECO_FILE)
+}
 set violations [count_violations]
 puts "eco: $violations violations before the first round"
 for {set round 1} {$round <= $route(eco_rounds) && ($violations > 0 || $edits ne "")} {incr round} {
@@ -63,10 +66,10 @@ for {set round 1} {$round <= $route(eco_rounds) && ($violations > 0 || $edits ne
     dict set before [$inst getName] [[$inst getMaster] getName]
   }
   global_route -start_incremental
-  if {$edits ne ""} {
-    source $edits
-    set edits ""
+  foreach edit $edits {
+    source $edit
   }
+  set edits {}
 
   # Padding taken out of a branch joins two nets, whose wires go too
   set padding_nets {}
