@@ -50,21 +50,22 @@ SYNTH_PART_RUN = $(SYNTH) top prx_part files $(PART_FILES) resets rst_n \
 SYNTH_PART_INPUTS = $(PART_FILES) $(call list_files,$(PART_FILES)) \
                     $(wildcard constraints/prx_part_*.sdc) tools/synth.tcl
 
-# The top holds prx_part as a black box, with its layout views where they
-# exist and else with the ports of its RTL. The clock entry's hand-placed
-# cells stay exactly as written.
+# The top holds prx_part as a black box with the views of its placed
+# layout, so the partition is placed before the top is synthesized, also
+# from a clean build. The clock entry's hand-placed cells stay exactly as
+# written.
 SYNTH_TOP_RUN = $(SYNTH) top prx_top files $(TOP_FILES) extra_files $(PART_FILES) \
                 box prx_part box_lib $(PART_VIEW_LIB) box_lef $(PART_VIEW_LEF) \
                 resets "core_rst_n presetn" hold u_clock_entry \
                 sdc constraints/prx_top_func_a.sdc out $(SYNTH_TOP_DIR)
 SYNTH_TOP_INPUTS = $(TOP_FILES) $(PART_FILES) $(call list_files,$(TOP_FILES) $(PART_FILES)) \
                    $(wildcard constraints/prx_top_*.sdc) tools/synth.tcl \
-                   $(wildcard $(PART_VIEW_LIB) $(PART_VIEW_LEF))
+                   $(PART_VIEW_LIB) $(PART_VIEW_LEF)
 
 $(SYNTH_PART_DIR)/inputs.sha256: FORCE
 	$(call stamp,$(SYNTH_PART_INPUTS),$(SYNTH_PART_RUN) $(SYNTH_VERSION))
 
-$(SYNTH_TOP_DIR)/inputs.sha256: FORCE
+$(SYNTH_TOP_DIR)/inputs.sha256: $(PART_VIEW_LIB) $(PART_VIEW_LEF) FORCE
 	$(call stamp,$(SYNTH_TOP_INPUTS),$(SYNTH_TOP_RUN) $(SYNTH_VERSION))
 
 $(SYNTH_PART_DIR)/prx_part.v: $(SYNTH_PART_DIR)/inputs.sha256

@@ -18,16 +18,16 @@ prx_part,wire_length_um,962891
 prx_top,bench_cm_latency_cycles,6
 prx_top,bench_idle_end_ns,11622
 prx_top,bench_sample_cycles,256
-prx_top,cell_area_um2,322834
+prx_top,cell_area_um2,323101
 prx_top,core_area_um2,6.24381e+06
 prx_top,die_area_um2,6.2834e+06
 prx_top,excepted_endpoints,12432
 prx_top,exceptions,42
-prx_top,hold_slack_ns,0.082374
+prx_top,hold_slack_ns,0.087166
 prx_top,max_delays_ns,7.512
 prx_top,period_ns,7.512
-prx_top,power_mw,143.777
-prx_top,setup_slack_ns,0.926511
-prx_top,synth_cells,12552
+prx_top,power_mw,142.113
+prx_top,setup_slack_ns,0.523402
+prx_top,synth_cells,12512
 prx_top,timed_endpoints,23524
-prx_top,wire_length_um,1.6327e+06
+prx_top,wire_length_um,1.61728e+06
