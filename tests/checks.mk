@@ -120,7 +120,7 @@ check-scan-top: $(SCAN_PART_SDF) $(SCAN_TOP_SDF)
 # =============================================================================
 # Four-state power-up
 # =============================================================================
-check-fourstate: check-fourstate-rtl check-fourstate-synth
+check-fourstate: check-fourstate-rtl check-fourstate-synth check-fourstate-layout
 
 check-fourstate-rtl:
 	tests/fourstate/run_fourstate.sh --name rtl --seeds "$(FOURSTATE_SEEDS)" --out $(SIM_CHECKS_DIR)/fourstate/rtl
