@@ -13,8 +13,8 @@ The plan was reviewed against the requirements by working concrete cases
 through it. Each finding below was fixed in the specification, and each names
 the testbench run or layout run that covers it. The runs are listed in
 ``tb/README.rst``, and every sign-off bench run passes at both levels. A row
-is closed where its test or run exists and passes, and open otherwise, with
-the reason in section 3.
+is closed where its test or run exists and passes, and open otherwise.
+Section 3 gives the layout runs that close the rows covered by a layout.
 
 .. list-table:: Review findings
    :header-rows: 1
@@ -88,7 +88,7 @@ the reason in section 3.
        protocol A after ``core_rst_n`` (specification 5.3, 6.1).
      - switch simulation (``tests/run_switch.sh``): resets at random phases
        of both clocks, every core phase measured
-     - open
+     - closed
    * - DR-7
      - Configuration reached core only while no frame ran, so neither a
        protocol switch nor a stop could reach a running frame.
@@ -184,24 +184,28 @@ specification and the reference model.
      - bench run ``commands``: back-to-back writes and START
      - closed
 
-3 Open rows
-===========
+3 Runs of the layout rows
+=========================
 
-The row that stays open is listed in the following table with its figures.
+No row stays open. The rows that a layout run covers are closed by run 08,
+``make signoff`` from a clean checkout of commit 2d6d5ff.
 
-=======  ===================================================================
-ID       Reason
-=======  ===================================================================
-DR-6     The switch simulation with random-phase resets passes on the RTL
-         (``tests/run_switch.sh``, three seeds) and on the routed netlist
-         with fast-corner delays. With slow-corner delays every mux phase
-         is 3.755 ns or more, but the harness samples the result stream at
-         the falling edge of ``core_clk_out``, where the outputs are still
-         switching, and reports the words shifted by one (run 06).
-=======  ===================================================================
+DR-6 is closed by the switch simulation with random-phase resets, which
+passes on the RTL (``tests/run_switch.sh``, three seeds) and on the routed
+netlist with slow-corner and with fast-corner delays. The stream is read
+on the rising edge of ``core_clk_out``, as its receiver takes it, and
+``res_valid`` falls within the 5 ns of specification 6.2 since the reset
+branch of run 07.
 
-DR-8 is closed by run 06: with slow-corner delays the mux output's
-shortest phases are 3.757 ns high and 3.755 ns low, and the sign-off
-pulse-width check passes in func_a and func_b at every corner (run 05).
-DR-9 is closed by the clock tree check of run 06: 4.845 ns insertion,
-0.538 ns skew across the block and 0.316 ns inside each partition.
+DR-8 is closed by the same simulation, whose shortest mux output phases
+are 3.756 ns high and 3.756 ns low with slow-corner delays, and by the
+sign-off pulse-width check, which passes in func_a and func_b at every
+corner.
+
+DR-9 is closed by the clock tree check on flat timing: 5.072 ns insertion
+at the slow corner, 0.517 ns skew across the block and 0.316 ns at most
+inside a partition, every sink listed by domain.
+
+DR-10 is closed by the floorplan check, which CI runs on every placed top,
+and by the top's routing, which ends with no overflow and no router
+violation.

@@ -54,7 +54,13 @@ and four pclk cycles for ``presetn``.
 ``core_clk_out`` carries core out of the block. The receiver of the result
 stream and the AFE are clocked from it, so that their transfers follow the
 protocol switch. The stream and AFE budgets (3.1 and 3.5 ns) count from the
-mean clock arrival at the block's port registers. The insertion delay from
+mean clock arrival at the block's port registers, which lies behind
+``core_clk_out``. In the Liberty models of run 08, ``core_clk_out`` follows
+``clk_a`` by 2.0 to 2.2 ns at the slow corner and 0.85 to 1.0 ns at the fast
+corner, and the stream outputs by 5.2 to 6.9 ns and 2.2 to 2.7 ns, so a
+receiver clocked from ``core_clk_out`` takes each word on the rising edge
+after the one that launched it. The models give the arcs for timing the
+receiver. The insertion delay from
 ``clk_a`` or ``clk_b`` to every core register and SRAM is at most 5.1 ns, to
 balance with the touch processor.
 

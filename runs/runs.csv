@@ -22,3 +22,11 @@ signoff_2,prx_top,signoff FAIL (crossings electrical),0.682,0.000,0.088,0,0,3026
 signoff_3,prx_top,signoff FAIL (electrical),0.698,0.000,0.109,0,0,,b2cca92
 signoff_4,prx_top,signoff FAIL (electrical slack),-0.112,-0.135,0.100,0,0,,ff18469
 signoff_5,prx_top,signoff PASS,0.927,0.000,0.083,0,0,,465e03c
+eco_reset_1,prx_top,gds,1.095,0.000,0.105,0,0,,fba2fd7
+signoff_3,prx_part,signoff PASS,0.988,0.000,0.061,0,0,353988,fba2fd7
+signoff_6,prx_top,signoff PASS,0.927,0.000,0.082,0,0,322834,fba2fd7
+signoff_7,prx_top,signoff PASS,0.523,0.000,0.087,0,0,323101,2d6d5ff
+clean_1,prx_part,signoff PASS (make signoff),0.988,0.000,0.061,0,0,353988,a504fab
+clean_1,prx_top,signoff FAIL (record),0.266,,,,,,a504fab
+clean_2,prx_part,signoff PASS (make signoff),0.988,0.000,0.061,0,0,353988,2d6d5ff
+clean_2,prx_top,signoff PASS (make signoff),0.523,0.000,0.087,0,0,323101,2d6d5ff
