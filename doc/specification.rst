@@ -91,19 +91,20 @@ registered by a flop at the macro pins with no logic in front of it. The
 
 The plan sized the partition at about 17,000 cells and the top at about
 10,000. Synthesis of the RTL at ``TAPS`` = 16 gives the counts in the
-following table (``make cells``, commit e10e72d). ``TAPS`` stays at 16,
-which is the value nearest the planned partition size, since fewer taps only
-shrink it. The planned sizes are corrected to these figures: about 15,600
-cells per partition and 12,600 for the top, 75,100 for the block at
-synthesis, before scan, the clock trees and repair. Placed and routed,
-with scan, the trees, tie cells and repair, a partition holds 20,219 cells
-and the top 18,993, 99,869 in all.
+following table (``make cells``, commit 2d6d5ff, with the top synthesized
+against the partition's placed views). ``TAPS`` stays at 16, which is the
+value nearest the planned partition size, since fewer taps only shrink it.
+The planned sizes are corrected to these figures: about 15,600 cells per
+partition and 12,500 for the top, 75,000 for the block at synthesis, before
+scan, the clock trees and repair. Placed and routed, with scan, the trees,
+tie cells and repair, a partition holds 20,219 cells and the top 19,386,
+100,262 in all (run 08).
 
 =========  ======  ========  =========  ======  =========
 Level      Cells   Logic     Buffers    Ties    Registers
 =========  ======  ========  =========  ======  =========
 prx_part   15,634  15,373    259        2       2,796
-prx_top    12,552  11,535    1,015      2       2,715
+prx_top    12,512  11,544    966        2       2,715
 =========  ======  ========  =========  ======  =========
 
 2 Data path
