@@ -1,5 +1,5 @@
 # -----------------------------------------------------------------------------
-# checks.mk  Flat timing, clock tree and layout figures of final layouts
+# checks.mk  Flat timing, clock tree, reset and layout checks
 # -----------------------------------------------------------------------------
 
 CHECK_DIR      ?= build/checks
@@ -12,7 +12,7 @@ CHECK_STA      ?= sta -no_splash -threads $(CHECK_THREADS) -exit
 CHECK_EXTRACT  ?= openroad -no_splash -threads $(CHECK_THREADS) -exit
 CHECK_PYTHON   ?= python3
 
-.PHONY: check-flat-timing check-clock-tree check-layout check-parasitics
+.PHONY: check-flat-timing check-clock-tree check-reset check-layout check-parasitics
 
 # -----------------------------------------------------------------------------
 # Inputs
@@ -79,10 +79,10 @@ define flat_session
 	@grep -E '^(PASS|FAIL)' $(3)/$(2).log || tail -3 $(3)/$(2).log
 endef
 
-# $(call summary,name,folder)
+# $(call summary,name,folder[,runs])
 define summary
 	@passed=0; failed=0; \
-	for run in $(CHECK_RUNS); do \
+	for run in $(or $(3),$(CHECK_RUNS)); do \
 	  if [ "$$(cat $(2)/$$run.status 2>/dev/null)" = 0 ]; then passed=$$((passed + 1)); \
 	  else failed=$$((failed + 1)); echo "$(1) $$run failed, see $(2)/$$run.log"; fi; \
 	done; \
@@ -100,6 +100,15 @@ check-flat-timing: $(CHECK_RUNS:%=check-flat-timing-%)
 
 check-clock-tree: $(CHECK_RUNS:%=check-clock-tree-%)
 	$(call summary,clock tree,$(CHECK_DIR)/clock_tree)
+
+# scan_shift holds core_rst_n at 1, so no reset path is left to time there
+CHECK_RESET_RUNS := $(foreach mode,$(filter func_a func_b,$(CHECK_MODES)),$(CHECK_CORNERS:%=$(mode)_%))
+
+check-reset-%: $(OWN_SPEFS)
+	$(call flat_session,scripts/reset_check.tcl,$*,$(CHECK_DIR)/reset)
+
+check-reset: $(CHECK_RESET_RUNS:%=check-reset-%)
+	$(call summary,reset,$(CHECK_DIR)/reset,$(CHECK_RESET_RUNS))
 
 # -----------------------------------------------------------------------------
 # Layout figures
