@@ -79,10 +79,10 @@ clock switch, fast delays     pass, mux phases 3.756 ns high and low
 idle ratio                    5.08% of the workload's standard-cell power
 ============================  ===============================================
 
-The clear arcs of the reset were timed by hand on this layout (slow
+The clear arcs of the reset were also timed by hand on this layout (slow
 corner, nominal wires): ``core_rst_n`` reaches ``res_valid`` in 3.65 ns and
-``afe_convert`` in 2.56 ns, against the 5 ns of specification 6.2, and
-removal at the fast corner keeps 0.76 and 0.49 ns.
+``afe_convert`` in 2.56 ns, and removal at the fast corner keeps 0.76 and
+0.49 ns.
 
 The switch simulations count timing-check violations from the cell
 models without judging them: 226 at slow and 39 at fast after the first
@@ -93,6 +93,20 @@ failed as expected. The four-state start on the layout netlists was not in
 ``check-fourstate`` at this commit, so it was run on the same build
 afterwards (``make check-fourstate-layout``): 3 seeds pass with no unknown control output. It is part of
 ``check-fourstate`` from the next commit.
+
+The reset assertion check (``scripts/reset_check.tcl``, commit db8aa99)
+was added to ``make signoff`` after this run and run on the same build with
+the sign-off parasitics (``make check-reset CHECK_SPEF=signoff``). All 6
+runs pass, func_a and func_b giving the same figures, which are listed in
+the following table (ns from the fall of ``core_rst_n``, at most 5.0).
+
+=======  ==============  ================
+Corner   ``res_valid``   ``afe_convert``
+=======  ==============  ================
+slow     3.786           2.632
+typ      2.313           1.638
+fast     1.494           1.078
+=======  ==============  ================
 
 Not run here
 ------------

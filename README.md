@@ -34,8 +34,9 @@ Closed:
   `make signoff`: flat timing across both levels in every mode and corner,
   clock tree, utilization and channels, no TopMetal2, scan shift through
   every chain, four-state start, idle ratio, and the clock switch on RTL
-  and with slow- and fast-corner delays (run 08; the four-state start of
-  the layout netlists was run on the same build after it).
+  and with slow- and fast-corner delays (run 08). The four-state start of
+  the layout netlists and the reset assertion check joined `make signoff`
+  after it and were run on the same build.
 - Every scan timing exception inside one clock has its proof, listed in
   the specification's test section.
 
@@ -46,14 +47,16 @@ Open:
   10,000). The size check is judged against the locked figure, and the
   item stands in `signoff/pending`.
 - The SDCs set no clock-path slew limit, so no clock slew script runs.
-- The reset assertion time to `res_valid` and `afe_convert` (5 ns,
-  specification 6.2) is measured by the switch simulation and by hand with
-  clear arcs timed (run 07), not by a script of `make signoff`.
+- The hand-off Liberty models of both levels are timed on wires extracted
+  with the kit's nominal rules at every corner, while sign-off and flat
+  timing scale the capacitance by 1.12 at slow and 0.88 at fast.
 
 The targets and the measured results are given in the following table.
 Each figure names the run that gave it. All are from run 08, `make signoff`
 on a clean checkout of commit 2d6d5ff; later commits change only documents,
-run records and the four-state target list.
+run records and the own checks' target lists, whose added runs (four-state
+start of the layout netlists, reset check at db8aa99) were made on the same
+build.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -66,7 +69,7 @@ run records and the four-state target list.
 | Skew inside a partition | at most 0.6 ns | 0.316 ns | run 08, clock tree |
 | Skew across the block | at most 0.8 ns | 0.517 ns | run 08, clock tree |
 | Mux output phases | at least 3.75 ns | 3.756 / 3.756 ns with slow- and fast-corner delays | run 08, switch simulation |
-| Reset to `res_valid` and `afe_convert` low | within 5 ns | switch simulation passes at slow; 3.65 ns timed with clear arcs | runs 07 and 08 |
+| Reset to `res_valid` and `afe_convert` low | within 5 ns | 3.786 ns and 2.632 ns (slow); switch simulation passes at slow | run 08, reset check |
 | Samples | one per 256 core cycles | 256 cycles | testbench, workload run |
 | CM latency | at most 9 cycles | 6 cycles (bound shown by the step test) | testbench, workload run |
 | Idle standard-cell power | at most 15% of full load | 5.08% | run 08, idle ratio |
