@@ -33,3 +33,13 @@ name = "scan_clk"
 modes = ["scan_shift"]
 period_ns = 40.0
 uncertainty_ns = [0.05, 0.21]
+
+# ------------------------------------------------------------------
+# Outline at 53% starting utilization, from the frozen RTL
+# ------------------------------------------------------------------
+# 612,300 um2 of cells and SRAMs placed with scan, before the clock
+# tree and repair, over 0.53, plus the core margins
+[[goal]]
+figure = "die_area_um2"
+min = 1155000
+max = 1185000

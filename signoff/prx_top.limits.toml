@@ -87,3 +87,10 @@ max = 256
 [[goal]]
 figure = "bench_cm_latency_cycles"
 max = 9
+
+# ------------------------------------------------------------------
+# Outline from four partitions at 53%, 40 um channels and the strip
+# ------------------------------------------------------------------
+[[goal]]
+figure = "die_area_um2"
+max = 6700000
