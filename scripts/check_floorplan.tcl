@@ -2,7 +2,7 @@
 # check_floorplan.tcl  Placed layout against floorplan and scan targets
 # -----------------------------------------------------------------------------
 
-set util_tolerance  0.03
+set util_tolerance  0.005
 set clock_window    0.25
 set position_slack  0.01
 
@@ -186,7 +186,7 @@ if {[run_group utilization]} {
   set utilization [expr {([dict get $area cells] + [dict get $area macros]) / $core_area}]
   if {$level eq "prx_part"} {
     result utilization [expr {abs($utilization - $fp(utilization)) <= $util_tolerance}] \
-      [format "%.1f %% against %.1f %% +- %.1f" [expr {100 * $utilization}] \
+      [format "%.2f %% against %.1f %% +- %.1f" [expr {100 * $utilization}] \
         [expr {100 * $fp(utilization)}] [expr {100 * $util_tolerance}]]
   } else {
     result utilization [expr {$utilization < 1.0}] [format "%.1f %% with the partitions as blocks" [expr {100 * $utilization}]]

@@ -10,7 +10,7 @@ import sys
 import xml.etree.ElementTree as ElementTree
 
 START_TARGET = {"prx_part": 0.53}
-START_TOLERANCE = 0.03
+START_TOLERANCE = 0.005
 CHANNEL_LIMIT = 40.0
 PARTITION = "prx_part"
 FORBIDDEN_LAYER = "TopMetal2"
@@ -237,8 +237,8 @@ def main():
     if options.level in START_TARGET:
         target = START_TARGET[options.level]
         result(abs(start - target) <= START_TOLERANCE,
-               f"{options.level} starting utilization {100 * start:.2f} % against {100 * target:.0f} % "
-               f"+- {100 * START_TOLERANCE:.0f}")
+               f"{options.level} starting utilization {100 * start:.2f} % against {100 * target:.1f} % "
+               f"+- {100 * START_TOLERANCE:.1f}")
     print(f"     {options.level} utilization {100 * start:.2f} % placed, {100 * figures['final'][3]:.2f} % final")
 
     # Channels

@@ -19,7 +19,7 @@ foreach inst [scan_candidates] {
   set twin [$db findMaster [dict get $scan(swap) [$master getName]]]
   set scan_growth [expr {$scan_growth + [master_area $twin] - [master_area $master]}]
 }
-set placed_area [expr {[dict get $area cells] + $scan_growth + [dict get $area macros]}]
+set placed_area [expr {[dict get $area cells] + $scan_growth + $fp(place_growth) + [dict get $area macros]}]
 
 lassign $fp(nominal) nominal_w nominal_h
 lassign $fp(core_space) space_b space_t space_l space_r
