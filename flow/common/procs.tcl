@@ -63,18 +63,43 @@ proc load_stage {odb {corner_names ""}} {
     foreach name $corner_names {
       read_timing $name $name
     }
+    set ::loaded_corners $corner_names
   } else {
-    read_timing [expr {$corner_names eq "" ? $session_corner : $corner_names}]
+    set ::loaded_corners [list [expr {$corner_names eq "" ? $session_corner : $corner_names}]]
+    read_timing $::loaded_corners
   }
 }
 
 # Parasitics of the routed wires for the timer, kept as SPEF beside the
-# stage's database
+# stage's database. The kit's extraction rules are nominal, so the wires'
+# capacitance is scaled for each corner as sign-off scales it (rc_scale in
+# config/common.tcl). A session of one corner reads that corner's SPEF,
+# written under the given name; a session of several corners reads each
+# corner's, written with the corner's name added.
 proc extract_wires {spef} {
-  global kit
+  global kit rc_scale
   extract_parasitics -ext_model_file $kit(rcx)
-  write_spef $spef
-  read_spef $spef
+  set nominal [file rootname $spef]_nominal.spef
+  write_spef $nominal
+  set in [open $nominal]
+  set text [read $in]
+  close $in
+  file delete $nominal
+  if {[string first "*C_UNIT 1 PF" $text] < 0} {
+    error "extract_wires: no '*C_UNIT 1 PF' line in the extracted SPEF"
+  }
+  set several [expr {[llength $::loaded_corners] > 1}]
+  foreach name $::loaded_corners {
+    set file [expr {$several ? "[file rootname $spef]_$name.spef" : $spef}]
+    set out [open $file w]
+    puts -nonewline $out [string map [list "*C_UNIT 1 PF" "*C_UNIT $rc_scale($name) PF"] $text]
+    close $out
+    if {$several} {
+      read_spef -corner $name $file
+    } else {
+      read_spef $file
+    }
+  }
 }
 
 proc read_constraints {sdc} {

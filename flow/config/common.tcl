@@ -20,6 +20,12 @@ set corner(slow)    {slow_1p08V_125C  slow_1p08V_125C}
 set corner(typ)     {typ_1p20V_25C    typ_1p20V_25C}
 set corner(fast)    {fast_1p32V_m40C  fast_1p32V_m55C}
 
+# Wire capacitance of each corner against the kit's nominal extraction
+# rules, as sign-off scales it: max RC at slow, min RC at fast
+set rc_scale(slow)  1.12
+set rc_scale(typ)   1.0
+set rc_scale(fast)  0.88
+
 # -----------------------------------------------------------------------------
 # Run
 # -----------------------------------------------------------------------------
