@@ -15,6 +15,12 @@ set_timing_derate -late  1.05 -net_delay
 
 set_max_fanout 8 [current_design]
 
+# Clock-path transition, from the tree as designed (specification, clock
+# tree section): no pin of a clock network, the clock entry's muxes and
+# gates and the clock pins of flops, latches and SRAMs included, sees a
+# slower edge than this at any corner
+set_max_transition 0.25 -clock_path [all_clocks]
+
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
   set_propagated_clock [all_clocks]
 }

@@ -101,6 +101,14 @@ check-flat-timing: $(CHECK_RUNS:%=check-flat-timing-%)
 check-clock-tree: $(CHECK_RUNS:%=check-clock-tree-%)
 	$(call summary,clock tree,$(CHECK_DIR)/clock_tree)
 
+.PHONY: check-clock-slew
+
+check-clock-slew-%: $(OWN_SPEFS)
+	$(call flat_session,scripts/clock_slew_check.tcl,$*,$(CHECK_DIR)/clock_slew)
+
+check-clock-slew: $(CHECK_RUNS:%=check-clock-slew-%)
+	$(call summary,clock slew,$(CHECK_DIR)/clock_slew)
+
 # scan_shift holds core_rst_n at 1, so no reset path is left to time there
 CHECK_RESET_RUNS := $(foreach mode,$(filter func_a func_b,$(CHECK_MODES)),$(CHECK_CORNERS:%=$(mode)_%))
 
@@ -125,3 +133,47 @@ check-layout:
 	  --final $(CHECK_TOP_FINAL).def --gds $(CHECK_TOP_FINAL).gds $(CHECK_LEFS:%=--lef %) --lef $(CHECK_PART_LEF) \
 	  --report $(CHECK_DIR)/layout/prx_top.rpt || status=1; \
 	exit $$status
+
+# -----------------------------------------------------------------------------
+# Boundary slack
+# -----------------------------------------------------------------------------
+# Each run is timed on the partition's timing views and flat, and the two
+# tables are set side by side. The top is signed off on the func_a views,
+# so those are read in every mode.
+BOUNDARY_DIR   ?= $(CHECK_DIR)/boundary
+BOUNDARY_RUNS  ?= func_a_slow func_a_typ func_a_fast func_b_slow func_b_fast
+BOUNDARY_VIEWS ?= $(CHECK_PART_DIR)/views
+
+BOUNDARY_SESSIONS = $(foreach run,$(BOUNDARY_RUNS),hier_$(run) flat_$(run))
+
+.PHONY: boundary-slack
+
+# $(call boundary_session,view,run)
+define boundary_session
+	@mkdir -p $(BOUNDARY_DIR)
+	@rm -f $(BOUNDARY_DIR)/$(1)_$(2).rpt
+	@BOUNDARY_VIEW=$(1) MODE=$(call check_mode,$(2)) CORNER=$(call check_corner,$(2)) \
+	  TOP_NETLIST=$(CHECK_TOP_FINAL).v PART_NETLIST=$(CHECK_PART_FINAL).v \
+	  PART_VIEW=$(BOUNDARY_VIEWS)/prx_part_$(call check_corner,$(2)).lib \
+	  TOP_SPEF=$(call level_spef,prx_top,$(call check_corner,$(2))) \
+	  PART_SPEF=$(call level_spef,prx_part,$(call check_corner,$(2))) \
+	  REPORT=$(BOUNDARY_DIR)/$(1)_$(2).rpt $(CHECK_STA) scripts/boundary_slack.tcl \
+	  > $(BOUNDARY_DIR)/$(1)_$(2).log 2>&1 \
+	  && echo 0 > $(BOUNDARY_DIR)/$(1)_$(2).status || echo $$? > $(BOUNDARY_DIR)/$(1)_$(2).status
+	@grep -E '^(PASS|FAIL|boundary_slack:)' $(BOUNDARY_DIR)/$(1)_$(2).log || tail -3 $(BOUNDARY_DIR)/$(1)_$(2).log
+endef
+
+boundary-slack-hier-%: $(OWN_SPEFS)
+	$(call boundary_session,hier,$*)
+
+boundary-slack-flat-%: $(OWN_SPEFS)
+	$(call boundary_session,flat,$*)
+
+# The comparison runs even when a session failed, and names what it missed
+boundary-slack: $(BOUNDARY_RUNS:%=boundary-slack-hier-%) $(BOUNDARY_RUNS:%=boundary-slack-flat-%)
+	@$(CHECK_PYTHON) scripts/boundary_compare.py --folder $(BOUNDARY_DIR) \
+	  --report $(BOUNDARY_DIR)/compare.rpt $(BOUNDARY_RUNS) \
+	  && echo 0 > $(BOUNDARY_DIR)/compare.status || echo $$? > $(BOUNDARY_DIR)/compare.status
+	$(call summary,boundary slack,$(BOUNDARY_DIR),$(BOUNDARY_SESSIONS))
+	@[ "$$(cat $(BOUNDARY_DIR)/compare.status)" = 0 ] \
+	  || { echo "boundary slack: comparison failed, see $(BOUNDARY_DIR)/compare.rpt"; exit 1; }

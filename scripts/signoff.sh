@@ -51,6 +51,7 @@ step signoff_top signoff_level signoff/prx_top.toml -j "$cores" --out build/sign
 # -----------------------------------------------------------------------------
 step flat_timing make check-flat-timing CHECK_SPEF=signoff
 step clock_tree make check-clock-tree CHECK_SPEF=signoff
+step clock_slew make check-clock-slew CHECK_SPEF=signoff
 step reset make check-reset CHECK_SPEF=signoff
 step layout_figures make check-layout
 step own_simulations make check-sim
