@@ -42,17 +42,43 @@ shift 2
 for sdf in "${sdf_files[@]}"; do
   words+=(-sdf "$value:$sdf")
 done
-
-if [[ -z $timing_report ]]; then
+if [[ -n $timing_report ]]; then
+  raw=$(mktemp)
+  words+=(-tchk_report "$raw")
+fi
+if [[ -z $timing_report && ${#sdf_files[@]} -eq 0 ]]; then
   exec poppy sim "${words[@]}" -f "$files" --top "$top" "$@"
 fi
 
+log=$(mktemp)
+trap 'rm -f "$log" ${raw:+"$raw"}' EXIT
+status=0
+poppy sim "${words[@]}" -f "$files" --top "$top" "$@" 2>&1 | tee "$log" || status=${PIPESTATUS[0]}
+
+# Each SDF must be read whole: an instance that is not found or a line that
+# does not parse leaves its delays and checks out without stopping the run
+for sdf in "${sdf_files[@]}"; do
+  line=$(grep -F "[sdf] ${sdf#*=} (" "$log" || true)
+  if [[ $sdf == *=* ]]; then
+    line=$(grep -F "scope ${sdf%%=*})" <<< "$line" || true)
+  fi
+  if [[ -z $line ]]; then
+    echo "sim_run.sh: no annotation summary for $sdf" >&2
+    [[ $status -ne 0 ]] || status=6
+  elif ! grep -q '(0 not found, 0 CELLTYPE mismatch)' <<< "$line" || ! grep -q 'parse errors 0;' <<< "$line"; then
+    echo "sim_run.sh: $sdf not annotated cleanly: $line" >&2
+    [[ $status -ne 0 ]] || status=6
+  fi
+done
+
 # Timing-check violations go out as time in ps, instance, cell and check,
 # one a line under a header
-raw=$(mktemp)
-trap 'rm -f "$raw"' EXIT
-status=0
-poppy sim "${words[@]}" -tchk_report "$raw" -f "$files" --top "$top" "$@" || status=$?
-awk -F'\t' 'BEGIN { OFS = "\t"; print "time_ps", "instance", "cell", "check" }
-             NR > 1 { print $1, $2, $3, $4 }' "$raw" > "$timing_report"
+if [[ -n $timing_report ]]; then
+  if [[ ! -s $raw ]]; then
+    echo "sim_run.sh: the simulator wrote no timing-check report" >&2
+    [[ $status -ne 0 ]] || status=6
+  fi
+  awk -F'\t' 'BEGIN { OFS = "\t"; print "time_ps", "instance", "cell", "check" }
+               NR > 1 { print $1, $2, $3, $4 }' "$raw" > "$timing_report"
+fi
 exit $status
