@@ -171,6 +171,7 @@ check-sim-cases:
 	tests/cases/scan_broken/run.sh
 	tests/cases/fourstate_unknown/run.sh
 	tests/cases/power_idle_high/run.sh
+	tests/cases/sync_checks/run.sh
 	SIM_PART_NETLIST=$(SIM_PART_NETLIST) SIM_TOP_NETLIST=$(SIM_TOP_NETLIST) \
 	  tests/cases/switch_duty/run.sh
 

@@ -83,18 +83,32 @@ lengths=$(awk -v level="$level" -v partitions="$partitions" '
   echo tests/scan/prx_scan_tb.sv
 } > "$out/files.f"
 
-# Extracted delays where given, otherwise cells without delays
+# Extracted delays where given, otherwise cells without delays. The timing
+# checks of the synchronizers' first stages are taken out of the SDF, as in
+# the switch simulation.
 timing=(--zero-delay)
+cuts=()
+scope=prx_scan_tb.level.dut
 if [[ -n $part_sdf ]]; then
   timing=(--sdf-value max)
+  python3 tests/sync_stages.py --level "$level" --part-netlist "$part_netlist" ${top_netlist:+--top-netlist "$top_netlist"} \
+    --scope "$scope" --out "$out/sync_stages.tsv"
   if [[ $level == prx_top ]]; then
-    python3 tests/switch/sdf_cut.py "$top_sdf" "$out/prx_top_cells.sdf" --drop-celltype prx_part > /dev/null
-    timing+=(--sdf "prx_scan_tb.level.dut=$out/prx_top_cells.sdf")
+    python3 tests/switch/sdf_cut.py "$top_sdf" "$out/prx_top_cells.sdf" --drop-celltype prx_part \
+      --drop-checks "$out/sync_stages.tsv" --scope "$scope" --dropped "$out/cut_top.txt" > /dev/null
+    timing+=(--sdf "$scope=$out/prx_top_cells.sdf")
+    cuts+=("$out/cut_top.txt")
     for part in $(seq 0 $((partitions - 1))); do
-      timing+=(--sdf "prx_scan_tb.level.dut.u_part$part=$part_sdf")
+      python3 tests/switch/sdf_cut.py "$part_sdf" "$out/prx_part$part.sdf" --drop-checks "$out/sync_stages.tsv" \
+        --scope "$scope.u_part$part" --dropped "$out/cut_part$part.txt" > /dev/null
+      timing+=(--sdf "$scope.u_part$part=$out/prx_part$part.sdf")
+      cuts+=("$out/cut_part$part.txt")
     done
   else
-    timing+=(--sdf "prx_scan_tb.level.dut=$part_sdf")
+    python3 tests/switch/sdf_cut.py "$part_sdf" "$out/prx_part.sdf" --drop-checks "$out/sync_stages.tsv" \
+      --scope "$scope" --dropped "$out/cut_part.txt" > /dev/null
+    timing+=(--sdf "$scope=$out/prx_part.sdf")
+    cuts+=("$out/cut_part.txt")
   fi
 fi
 
@@ -112,16 +126,14 @@ fi
 
 grep '^chain ' "$log" | sed "s/^/$level /" || true
 
-# Timing checks of standard cells count from the first scan_clk edge at
-# 40 ns on. Those of the memories, which take no part in the shift, and
-# those of the power-up from X are left out.
-violations=$(awk -F'\t' 'NR > 1 && $1 >= 40000 && $3 ~ /^sg13g2_/ { count++ } END { print count + 0 }' \
-  "$out/timing.tsv" 2> /dev/null || echo 0)
-echo "$level timing-check violations on standard cells: $violations"
-if [[ $violations -ne 0 ]]; then
-  awk -F'\t' 'NR > 1 && $1 >= 40000 && $3 ~ /^sg13g2_/ { print "  " $2, $4 }' "$out/timing.tsv" \
-    | sort | uniq -c | sort -rn | head -10
-  result=FAIL
+# Every violation counts, from time 0: the first scan_clk edge comes at
+# 40 ns, and the port resets are held inactive from the start
+if [[ ${#cuts[@]} -gt 0 ]]; then
+  python3 tests/switch/judge_checks.py "$out/timing.tsv" --list "$out/sync_stages.tsv" --dropped "${cuts[@]}" \
+    --require-cut > "$out/judge.txt" 2>&1 || result=FAIL
+  sed "s/^/$level /" "$out/judge.txt"
+else
+  echo "$level timing checks: none, the run has no delays"
 fi
 
 echo "$level scan shift: $result (log $log)"

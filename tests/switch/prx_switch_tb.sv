@@ -227,6 +227,17 @@ module prx_switch_tb;
   end
 
   // ---------------------------------------------------------------------------
+  // Event log
+  // ---------------------------------------------------------------------------
+
+  // The run script places each timing-check violation against these lines
+  always @(core_rst_n)
+    $display("event %.3f ns: core_rst_n %b", now_ns(), core_rst_n);
+
+  always @(presetn)
+    $display("event %.3f ns: presetn %b", now_ns(), presetn);
+
+  // ---------------------------------------------------------------------------
   // Utility tasks
   // ---------------------------------------------------------------------------
 
@@ -314,6 +325,7 @@ module prx_switch_tb;
       wait_sample(m, rng.range(0, 2));
       wait_core(rng.range(1, 100));
     end
+    $display("event %.3f ns: switch command", now_ns());
     apb.write(REG_CTRL, CMD_SWITCH);
     core.plan_switch(m, late);
     switch_commands++;
@@ -389,6 +401,7 @@ module prx_switch_tb;
   task automatic idle_switches();
     for (int i = 0; i < 3; i++) begin
       wait_ns(rng.uniform() * 500.0);
+      $display("event %.3f ns: switch command", now_ns());
       apb.write(REG_CTRL, CMD_SWITCH);
       core.idle_switch();
       wait_cmd_idle();

@@ -71,13 +71,27 @@ cd "$root"
   echo tests/switch/prx_switch_tb.sv
 } > "$out/files.f"
 
+# =============================================================================
+# Synchronizer first stages
+# =============================================================================
+# Only these may see a timing-check violation, so their checks are taken
+# out of the SDF, and the cells' own limits of zero check nothing
+scope=prx_switch_tb.dut
+python3 tests/sync_stages.py --level prx_top --top-netlist "$top_netlist" --part-netlist "$part_netlist" \
+  --scope "$scope" --out "$out/sync_stages.tsv"
+
 # The top's delays stop at the partition pins, whose insides come from the
 # partition's own file
-python3 tests/switch/sdf_cut.py "$top_sdf" "$out/prx_top_cells.sdf" --drop-celltype prx_part > /dev/null
-annotation=(--sdf-value "$value" --sdf "prx_switch_tb.dut=$out/prx_top_cells.sdf")
+python3 tests/switch/sdf_cut.py "$top_sdf" "$out/prx_top_cells.sdf" --drop-celltype prx_part \
+  --drop-checks "$out/sync_stages.tsv" --scope "$scope" --dropped "$out/cut_top.txt" > /dev/null
+annotation=(--sdf-value "$value" --sdf "$scope=$out/prx_top_cells.sdf")
+cuts=("$out/cut_top.txt")
 if [[ -n $part_sdf ]]; then
   for part in 0 1 2 3; do
-    annotation+=(--sdf "prx_switch_tb.dut.u_part$part=$part_sdf")
+    python3 tests/switch/sdf_cut.py "$part_sdf" "$out/prx_part$part.sdf" --drop-checks "$out/sync_stages.tsv" \
+      --scope "$scope.u_part$part" --dropped "$out/cut_part$part.txt" > /dev/null
+    annotation+=(--sdf "$scope.u_part$part=$out/prx_part$part.sdf")
+    cuts+=("$out/cut_part$part.txt")
   done
 fi
 
@@ -88,6 +102,11 @@ fi
 # The stream is taken on the rising edge of core_clk_out, as its receiver
 # takes it, because at the slow corner the outputs switch after the falling
 # edge.
+#
+# Timing checks are judged from 50 ns, where the bench arms its own checks.
+# Before that every flop starts from X, the resets take up to 6 ns to reach
+# them, and the core clock is X until the first falling edge of each input
+# clock has cleared the mux enables.
 failures=0
 count=0
 for seed in $seeds; do
@@ -97,21 +116,33 @@ for seed in $seeds; do
   # shellcheck disable=SC2086
   if "$sim" "${annotation[@]}" --timing-report "$checks" "$out/files.f" prx_switch_tb \
        "+seed=$seed" +port_min_phase_ns=0 "+stream_edge=$stream_edge" $extra > "$log" 2>&1 && grep -q '^SWITCH PASS' "$log"; then
-    result=pass
+    bench=pass
   else
+    bench=FAIL
+  fi
+  if [[ -z $part_sdf ]]; then
+    judged="not judged"
+    echo "timing checks not judged: without the partition SDF most cells have no delay, and the memory models flag every edge" \
+      > "$out/seed$seed.judge"
+  elif python3 tests/switch/judge_checks.py "$checks" --list "$out/sync_stages.tsv" --dropped "${cuts[@]}" \
+         --require-cut --from-ns 50 --reason "power-up from X" --events "$log" > "$out/seed$seed.judge" 2>&1; then
+    judged=pass
+  else
+    judged=FAIL
+  fi
+  result=pass
+  if [[ $bench == FAIL || $judged == FAIL ]]; then
     result=FAIL
     failures=$((failures + 1))
   fi
 
-  # Timing checks after the power-up from X are reported, not judged
-  late=$(awk -F'\t' 'NR > 1 && $1 > 1000000 { count++ } END { print count + 0 }' "$checks" 2> /dev/null || echo 0)
-  echo "$corner seed $seed: $result"
+  echo "$corner seed $seed: $result (bench $bench, timing checks $judged)"
   grep -m 1 'core phases' "$log" | sed 's/.*phases, /  mux output: /' || true
   grep -m 1 '^core_clk_out:' "$log" | sed 's/^/  /' || true
-  echo "  timing-check violations after 1 us: $late (see $checks)"
-  if [[ $result == FAIL ]]; then
+  sed 's/^/  /' "$out/seed$seed.judge"
+  if [[ $bench == FAIL ]]; then
     grep -m 1 'mux output phases under' "$log" | sed 's/^/  /' || true
-    grep -E '^ERROR|%Error|error:' "$log" | sed -E 's/^ERROR [0-9]+: //' | sort | uniq -c | sort -rn | head -8 || true
+    grep -E '^ERROR|%Error|error:|^sim_run.sh' "$log" | sed -E 's/^ERROR [0-9]+: //' | sort | uniq -c | sort -rn | head -8 || true
   fi
 done
 

@@ -1,0 +1,96 @@
+// -----------------------------------------------------------------------------
+// bad_top.v  Tiny top without the line_sync synchronizer
+// -----------------------------------------------------------------------------
+
+module prx_top (clk, d_first, d_other, rst_first_n, rst_n);
+  input clk;
+  input d_first;
+  input d_other;
+  input rst_first_n;
+  input rst_n;
+
+  wire \u_apb.status_ack ;
+  sg13g2_dfrbpq_1 \u_apb.status_ack$_DFF_PN0_  (.CLK(clk), .D(d_other), .RESET_B(rst_n), .Q(\u_apb.status_ack ));
+  wire \u_cmd_sync.g_request_sync[0].u_sync.stage1 ;
+  wire \u_cmd_sync.g_request_sync[0].u_sync.stage2 ;
+  sg13g2_dfrbpq_1 \u_cmd_sync.g_request_sync[0].u_sync.stage1$_DFF_PN0_  (.CLK(clk), .D(d_first), .RESET_B(rst_first_n), .Q(\u_cmd_sync.g_request_sync[0].u_sync.stage1 ));
+  sg13g2_dfrbpq_1 \u_cmd_sync.g_request_sync[0].u_sync.stage2$_DFF_PN0_  (.CLK(clk), .D(\u_cmd_sync.g_request_sync[0].u_sync.stage1 ), .RESET_B(rst_n), .Q(\u_cmd_sync.g_request_sync[0].u_sync.stage2 ));
+  wire \u_cmd_sync.g_request_sync[1].u_sync.stage1 ;
+  wire \u_cmd_sync.g_request_sync[1].u_sync.stage2 ;
+  sg13g2_dfrbpq_1 \u_cmd_sync.g_request_sync[1].u_sync.stage1$_DFF_PN0_  (.CLK(clk), .D(d_first), .RESET_B(rst_first_n), .Q(\u_cmd_sync.g_request_sync[1].u_sync.stage1 ));
+  sg13g2_dfrbpq_1 \u_cmd_sync.g_request_sync[1].u_sync.stage2$_DFF_PN0_  (.CLK(clk), .D(\u_cmd_sync.g_request_sync[1].u_sync.stage1 ), .RESET_B(rst_n), .Q(\u_cmd_sync.g_request_sync[1].u_sync.stage2 ));
+  wire \u_cmd_sync.g_request_sync[2].u_sync.stage1 ;
+  wire \u_cmd_sync.g_request_sync[2].u_sync.stage2 ;
+  sg13g2_dfrbpq_1 \u_cmd_sync.g_request_sync[2].u_sync.stage1$_DFF_PN0_  (.CLK(clk), .D(d_first), .RESET_B(rst_first_n), .Q(\u_cmd_sync.g_request_sync[2].u_sync.stage1 ));
+  sg13g2_dfrbpq_1 \u_cmd_sync.g_request_sync[2].u_sync.stage2$_DFF_PN0_  (.CLK(clk), .D(\u_cmd_sync.g_request_sync[2].u_sync.stage1 ), .RESET_B(rst_n), .Q(\u_cmd_sync.g_request_sync[2].u_sync.stage2 ));
+  wire \u_apb.g_ack_sync[0].u_sync.stage1 ;
+  wire \u_apb.g_ack_sync[0].u_sync.stage2 ;
+  sg13g2_dfrbpq_1 \u_apb.g_ack_sync[0].u_sync.stage1$_DFF_PN0_  (.CLK(clk), .D(d_first), .RESET_B(rst_first_n), .Q(\u_apb.g_ack_sync[0].u_sync.stage1 ));
+  sg13g2_dfrbpq_1 \u_apb.g_ack_sync[0].u_sync.stage2$_DFF_PN0_  (.CLK(clk), .D(\u_apb.g_ack_sync[0].u_sync.stage1 ), .RESET_B(rst_n), .Q(\u_apb.g_ack_sync[0].u_sync.stage2 ));
+  wire \u_apb.g_ack_sync[1].u_sync.stage1 ;
+  wire \u_apb.g_ack_sync[1].u_sync.stage2 ;
+  sg13g2_dfrbpq_1 \u_apb.g_ack_sync[1].u_sync.stage1$_DFF_PN0_  (.CLK(clk), .D(d_first), .RESET_B(rst_first_n), .Q(\u_apb.g_ack_sync[1].u_sync.stage1 ));
+  sg13g2_dfrbpq_1 \u_apb.g_ack_sync[1].u_sync.stage2$_DFF_PN0_  (.CLK(clk), .D(\u_apb.g_ack_sync[1].u_sync.stage1 ), .RESET_B(rst_n), .Q(\u_apb.g_ack_sync[1].u_sync.stage2 ));
+  wire \u_apb.g_ack_sync[2].u_sync.stage1 ;
+  wire \u_apb.g_ack_sync[2].u_sync.stage2 ;
+  sg13g2_dfrbpq_1 \u_apb.g_ack_sync[2].u_sync.stage1$_DFF_PN0_  (.CLK(clk), .D(d_first), .RESET_B(rst_first_n), .Q(\u_apb.g_ack_sync[2].u_sync.stage1 ));
+  sg13g2_dfrbpq_1 \u_apb.g_ack_sync[2].u_sync.stage2$_DFF_PN0_  (.CLK(clk), .D(\u_apb.g_ack_sync[2].u_sync.stage1 ), .RESET_B(rst_n), .Q(\u_apb.g_ack_sync[2].u_sync.stage2 ));
+  wire \u_apb.u_status_sync.stage1 ;
+  wire \u_apb.u_status_sync.stage2 ;
+  sg13g2_dfrbpq_1 \u_apb.u_status_sync.stage1$_DFF_PN0_  (.CLK(clk), .D(d_first), .RESET_B(rst_first_n), .Q(\u_apb.u_status_sync.stage1 ));
+  sg13g2_dfrbpq_1 \u_apb.u_status_sync.stage2$_DFF_PN0_  (.CLK(clk), .D(\u_apb.u_status_sync.stage1 ), .RESET_B(rst_n), .Q(\u_apb.u_status_sync.stage2 ));
+  wire \u_cmd_sync.u_status_ack_sync.stage1 ;
+  wire \u_cmd_sync.u_status_ack_sync.stage2 ;
+  sg13g2_dfrbpq_1 \u_cmd_sync.u_status_ack_sync.stage1$_DFF_PN0_  (.CLK(clk), .D(d_first), .RESET_B(rst_first_n), .Q(\u_cmd_sync.u_status_ack_sync.stage1 ));
+  sg13g2_dfrbpq_1 \u_cmd_sync.u_status_ack_sync.stage2$_DFF_PN0_  (.CLK(clk), .D(\u_cmd_sync.u_status_ack_sync.stage1 ), .RESET_B(rst_n), .Q(\u_cmd_sync.u_status_ack_sync.stage2 ));
+  wire \u_clock_entry.u_mux.u_select_sync_a.stage1 ;
+  wire \u_clock_entry.u_mux.u_select_sync_a.stage2 ;
+  sg13g2_dfrbpq_1 \u_clock_entry.u_mux.u_select_sync_a.stage1$_DFF_PN0_  (.CLK(clk), .D(d_first), .RESET_B(rst_first_n), .Q(\u_clock_entry.u_mux.u_select_sync_a.stage1 ));
+  sg13g2_dfrbpq_1 \u_clock_entry.u_mux.u_select_sync_a.stage2$_DFF_PN0_  (.CLK(clk), .D(\u_clock_entry.u_mux.u_select_sync_a.stage1 ), .RESET_B(rst_n), .Q(\u_clock_entry.u_mux.u_select_sync_a.stage2 ));
+  wire \u_clock_entry.u_mux.u_select_sync_b.stage1 ;
+  wire \u_clock_entry.u_mux.u_select_sync_b.stage2 ;
+  sg13g2_dfrbpq_1 \u_clock_entry.u_mux.u_select_sync_b.stage1$_DFF_PN0_  (.CLK(clk), .D(d_first), .RESET_B(rst_first_n), .Q(\u_clock_entry.u_mux.u_select_sync_b.stage1 ));
+  sg13g2_dfrbpq_1 \u_clock_entry.u_mux.u_select_sync_b.stage2$_DFF_PN0_  (.CLK(clk), .D(\u_clock_entry.u_mux.u_select_sync_b.stage1 ), .RESET_B(rst_n), .Q(\u_clock_entry.u_mux.u_select_sync_b.stage2 ));
+  wire \u_clock_entry.u_mux.u_enable_b_sync.stage1 ;
+  wire \u_clock_entry.u_mux.u_enable_b_sync.stage2 ;
+  sg13g2_dfrbpq_1 \u_clock_entry.u_mux.u_enable_b_sync.stage1$_DFF_PN0_  (.CLK(clk), .D(d_first), .RESET_B(rst_first_n), .Q(\u_clock_entry.u_mux.u_enable_b_sync.stage1 ));
+  sg13g2_dfrbpq_1 \u_clock_entry.u_mux.u_enable_b_sync.stage2$_DFF_PN0_  (.CLK(clk), .D(\u_clock_entry.u_mux.u_enable_b_sync.stage1 ), .RESET_B(rst_n), .Q(\u_clock_entry.u_mux.u_enable_b_sync.stage2 ));
+  wire \u_clock_entry.u_mux.u_enable_a_sync.stage1 ;
+  wire \u_clock_entry.u_mux.u_enable_a_sync.stage2 ;
+  sg13g2_dfrbpq_1 \u_clock_entry.u_mux.u_enable_a_sync.stage1$_DFF_PN0_  (.CLK(clk), .D(d_first), .RESET_B(rst_first_n), .Q(\u_clock_entry.u_mux.u_enable_a_sync.stage1 ));
+  sg13g2_dfrbpq_1 \u_clock_entry.u_mux.u_enable_a_sync.stage2$_DFF_PN0_  (.CLK(clk), .D(\u_clock_entry.u_mux.u_enable_a_sync.stage1 ), .RESET_B(rst_n), .Q(\u_clock_entry.u_mux.u_enable_a_sync.stage2 ));
+  wire \u_enable_a_core_sync.stage1 ;
+  wire \u_enable_a_core_sync.stage2 ;
+  sg13g2_dfrbpq_1 \u_enable_a_core_sync.stage1$_DFF_PN0_  (.CLK(clk), .D(d_first), .RESET_B(rst_first_n), .Q(\u_enable_a_core_sync.stage1 ));
+  sg13g2_dfrbpq_1 \u_enable_a_core_sync.stage2$_DFF_PN0_  (.CLK(clk), .D(\u_enable_a_core_sync.stage1 ), .RESET_B(rst_n), .Q(\u_enable_a_core_sync.stage2 ));
+  wire \u_enable_b_core_sync.stage1 ;
+  wire \u_enable_b_core_sync.stage2 ;
+  sg13g2_dfrbpq_1 \u_enable_b_core_sync.stage1$_DFF_PN0_  (.CLK(clk), .D(d_first), .RESET_B(rst_first_n), .Q(\u_enable_b_core_sync.stage1 ));
+  sg13g2_dfrbpq_1 \u_enable_b_core_sync.stage2$_DFF_PN0_  (.CLK(clk), .D(\u_enable_b_core_sync.stage1 ), .RESET_B(rst_n), .Q(\u_enable_b_core_sync.stage2 ));
+  wire \u_reset.u_core_status_sync.stage1 ;
+  wire \u_reset.u_core_status_sync.stage2 ;
+  sg13g2_dfrbpq_1 \u_reset.u_core_status_sync.stage1$_DFF_PN0_  (.CLK(clk), .D(d_first), .RESET_B(rst_first_n), .Q(\u_reset.u_core_status_sync.stage1 ));
+  sg13g2_dfrbpq_1 \u_reset.u_core_status_sync.stage2$_DFF_PN0_  (.CLK(clk), .D(\u_reset.u_core_status_sync.stage1 ), .RESET_B(rst_n), .Q(\u_reset.u_core_status_sync.stage2 ));
+  wire \u_reset.u_core_sync.stage1 ;
+  wire \u_reset.u_core_sync.stage2 ;
+  sg13g2_dfrbpq_1 \u_reset.u_core_sync.stage1$_DFF_PN0_  (.CLK(clk), .D(d_first), .RESET_B(rst_first_n), .Q(\u_reset.u_core_sync.stage1 ));
+  sg13g2_dfrbpq_1 \u_reset.u_core_sync.stage2$_DFF_PN0_  (.CLK(clk), .D(\u_reset.u_core_sync.stage1 ), .RESET_B(rst_n), .Q(\u_reset.u_core_sync.stage2 ));
+  wire \u_reset.u_clk_a_sync.stage1 ;
+  wire \u_reset.u_clk_a_sync.stage2 ;
+  sg13g2_dfrbpq_1 \u_reset.u_clk_a_sync.stage1$_DFF_PN0_  (.CLK(clk), .D(d_first), .RESET_B(rst_first_n), .Q(\u_reset.u_clk_a_sync.stage1 ));
+  sg13g2_dfrbpq_1 \u_reset.u_clk_a_sync.stage2$_DFF_PN0_  (.CLK(clk), .D(\u_reset.u_clk_a_sync.stage1 ), .RESET_B(rst_n), .Q(\u_reset.u_clk_a_sync.stage2 ));
+  wire \u_reset.u_clk_b_sync.stage1 ;
+  wire \u_reset.u_clk_b_sync.stage2 ;
+  sg13g2_dfrbpq_1 \u_reset.u_clk_b_sync.stage1$_DFF_PN0_  (.CLK(clk), .D(d_first), .RESET_B(rst_first_n), .Q(\u_reset.u_clk_b_sync.stage1 ));
+  sg13g2_dfrbpq_1 \u_reset.u_clk_b_sync.stage2$_DFF_PN0_  (.CLK(clk), .D(\u_reset.u_clk_b_sync.stage1 ), .RESET_B(rst_n), .Q(\u_reset.u_clk_b_sync.stage2 ));
+  wire \u_reset.u_apb_sync.stage1 ;
+  wire \u_reset.u_apb_sync.stage2 ;
+  sg13g2_dfrbpq_1 \u_reset.u_apb_sync.stage1$_DFF_PN0_  (.CLK(clk), .D(d_first), .RESET_B(rst_first_n), .Q(\u_reset.u_apb_sync.stage1 ));
+  sg13g2_dfrbpq_1 \u_reset.u_apb_sync.stage2$_DFF_PN0_  (.CLK(clk), .D(\u_reset.u_apb_sync.stage1 ), .RESET_B(rst_n), .Q(\u_reset.u_apb_sync.stage2 ));
+
+  prx_part u_part0 (.clk(clk), .d_first(d_first), .rst_first_n(rst_first_n), .rst_n(rst_n));
+  prx_part u_part1 (.clk(clk), .d_first(d_first), .rst_first_n(rst_first_n), .rst_n(rst_n));
+  prx_part u_part2 (.clk(clk), .d_first(d_first), .rst_first_n(rst_first_n), .rst_n(rst_n));
+  prx_part u_part3 (.clk(clk), .d_first(d_first), .rst_first_n(rst_first_n), .rst_n(rst_n));
+
+endmodule
