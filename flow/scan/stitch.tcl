@@ -267,8 +267,14 @@ proc scan_stitch {chain elements report} {
   foreach element $elements {
     lassign $element inst in out clock tree x y
     if {$previous ne "" && [lindex $previous 4] ne $tree} {
+      # The latch is clocked by the launching element's tree and goes beside
+      # that element, so that the tree builder takes it into a cluster of
+      # its own branch. Beside the capturing element it was a lone sink up
+      # to 1 mm from its branch, whose wire missed the clock-path
+      # transition limit. The long wire is then the shift data's.
       set launch_clock [[[lindex $previous 0] findITerm [lindex $previous 3]] getNet]
-      set net [scan_lockup $net $launch_clock scan_lockup_${chain}_$index $x $y]
+      set net [scan_lockup $net $launch_clock scan_lockup_${chain}_$index \
+        [lindex $previous 5] [lindex $previous 6]]
       incr latches
     }
     scan_drive $net $inst $in
