@@ -537,6 +537,15 @@ synchronizer with two stages of its own, so that the reset tree of a
 partition starts inside it. A partition leaves reset two cycles after the
 top, long before a START can raise its first ``ctl_sample``.
 
+The pclk side's synchronizers of the command acknowledge follow the core
+reset rather than ``presetn``, so that ``CMD_BUSY`` stays true across an APB
+reset while core still acknowledges. They take the core reset as it is
+synchronized into pclk for ``STATUS.CORE_RESET``, so that their release
+falls on a pclk edge like every other reset of the domain. Taken straight
+from core, it was released at a random pclk phase, and the second stage of
+an acknowledge synchronizer missed its recovery check in the switch
+simulation with slow-corner delays.
+
 No reset acts asynchronously on the mux enables, because that would cut the
 running clock's phase short. They are reset synchronously on their own
 clock's falling edge, from a synchronized copy of ``core_rst_n``. After
@@ -586,6 +595,14 @@ mux enable, new clock    clk_a/b to core  two-flop synchronizer
 ``line_sync``            port to core     two-flop synchronizer
 ``core_rst_n`` status    core to pclk     two-flop synchronizer
 =======================  ===============  =====================================
+
+The words of the status snapshot have no reset, so that a core reset never
+changes them while the pclk side copies them. The reset of the toggle
+starts such a copy two pclk edges later at the earliest. During a reset the
+snapshot is free, so the words take the reset values of their sources at
+the next core edge, long before that copy. Cleared by the core reset, a
+word had changed 0.10 ns before the pclk edge that copied it, in the switch
+simulation with fast-corner delays.
 
 Each crossing is bounded in the SDC with ``set_max_delay
 -ignore_clock_latency`` and ``set_false_path -hold``.

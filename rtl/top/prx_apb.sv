@@ -7,7 +7,6 @@ module prx_apb
 (
   input  logic                                clk,
   input  logic                                rst_n,
-  input  logic                                core_rst_n,
   input  logic                                core_up,
 
   // APB slave
@@ -103,10 +102,12 @@ module prx_apb
 
   // These synchronizers follow the core reset rather than presetn, so that
   // CMD_BUSY stays true across an APB reset while core still acknowledges.
+  // They take it as core_up, the core reset synchronized into pclk, whose
+  // release falls on a pclk edge like every other reset of the domain.
   for (genvar k = 0; k < 3; k++) begin : g_ack_sync
     prx_sync u_sync (
       .clk   (clk),
-      .rst_n (core_rst_n),
+      .rst_n (core_up),
       .d     (acknowledge[k]),
       .q     (acknowledge_seen[k])
     );

@@ -95,16 +95,22 @@ module prx_cmd_sync
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       status_toggle      <= 1'b0;
-      snap_running       <= 1'b0;
-      snap_protocol      <= PROTOCOL_A;
-      snap_period_valid  <= 1'b0;
-      snap_line_period   <= '0;
-      snap_tap_delay     <= '0;
-      snap_overrun_count <= '0;
-      snap_overrun       <= 1'b0;
       overrun_pending    <= 1'b0;
     end else if (snapshot_free) begin
       status_toggle      <= !status_toggle;
+      overrun_pending    <= 1'b0;
+    end else if (overrun_event) begin
+      overrun_pending    <= 1'b1;
+    end
+  end
+
+  // The snapshot's words have no reset, so that a core reset never changes
+  // them while the APB side copies them. The toggle's reset starts such a
+  // copy, at least two pclk edges later. During a reset the snapshot is
+  // free, so the words take the reset values of their sources at the next
+  // core edge, long before that copy.
+  always_ff @(posedge clk) begin
+    if (snapshot_free) begin
       snap_running       <= running;
       snap_protocol      <= protocol;
       snap_period_valid  <= period_valid;
@@ -112,9 +118,6 @@ module prx_cmd_sync
       snap_tap_delay     <= tap_delay;
       snap_overrun_count <= overrun_count;
       snap_overrun       <= overrun_pending || overrun_event;
-      overrun_pending    <= 1'b0;
-    end else if (overrun_event) begin
-      overrun_pending    <= 1'b1;
     end
   end
 

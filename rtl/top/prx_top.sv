@@ -199,7 +199,6 @@ module prx_top
   prx_apb u_apb (
     .clk                (apb_clk),
     .rst_n              (apb_rst_n),
-    .core_rst_n         (core_rst_sync_n),
     .core_up            (core_up_apb),
     .paddr              (paddr),
     .psel               (psel),
