@@ -514,6 +514,40 @@ column. The mux synchronizers and the APB flops are not behind the trunk and
 have a shorter latency, because the mux select must change while its clock
 is low and pclk has no balancing requirement.
 
+No pin of a clock network sees a transition slower than 0.25 ns, at any
+corner and in any mode: the ports, the clock entry's muxes and gates, the
+trunk, the partition gates, the H-tree and the buffers, and the clock pins
+of flops, latches and SRAMs. Each level's common SDC sets it with
+``set_max_transition 0.25 -clock_path [all_clocks]``. The limit follows
+from the tree as designed. Its stages, with the slowest transition that
+each gives at the slow corner in run 10, are listed in the following table.
+
+=====================  ==============================================  ==========
+Stage                  Design                                          Slow, ns
+=====================  ==============================================  ==========
+Clock entry            NAND2 pairs of the mux; inverters and gates     0.185
+                       that drive the 16x root buffer of a branch
+Trunk                  delay cells and 16x buffers after the mux       0.133
+Gates                  ``sg13g2_slgcp_1``, each into a 16x root        0.192
+Buffers                16x roots, 8x H-tree, 4x leaves of at most 8    0.197
+                       sinks within 60 um (the kit's fanout limit)
+SRAM clock pins        a leaf of their own branch                      0.099
+Flops and latches      at most 8 on a leaf                             0.119
+=====================  ==============================================  ==========
+
+The slowest designed stage, a 1x gate or inverter of the clock entry
+driving a 16x root buffer, gives about 0.19 ns. The limit leaves about 30%
+above it for the differences of placement and wiring between layouts, and
+so holds every clock edge below the cells' table points of 0.33 ns
+(standard cells) and 0.35 ns (SRAMs), well inside the SRAMs' own
+clock-pin limit of 0.595 ns. A slower edge at the clock entry would also
+eat into the 6 ps of duty-cycle margin of section 5.3. The tree is built
+to meet the limit at the slow corner. A scan lockup latch stands beside
+the element that launches into it, in a cluster of its own clock branch:
+placed at the capturing element it was a lone sink up to 1 mm from its
+branch, whose wire gave 0.29 ns. ``make check-clock-slew`` measures every
+clock pin in every mode and corner.
+
 6 Resets
 ========
 
@@ -613,7 +647,7 @@ Each crossing is bounded in the SDC with ``set_max_delay
 8.1 Partition
 -------------
 
-A partition is about 1,060 by 1,100 um. From south to north it holds the
+A partition is 1,060.32 by 1,103.76 um (1,170,338 um2). From south to north it holds the
 capture band (capture, diff and psum, about 170 um), bank ``w0`` mirrored
 about X with its pins facing north, the lane band, bank ``w1`` with its pins
 facing south, the demod band, and bank ``acc`` with its pins facing south at
@@ -624,12 +658,20 @@ All north pins lie above that column. No SRAM is rotated, and none lies
 within 150 um of the AFE edge. The AFE pins are on the south edge, word 0 at
 the west end.
 
+.. figure:: ../runs/prx_part.png
+   :width: 60%
+
+   The routed partition (``make pictures``): the three banks against the
+   west edge, the standard cells of the bands and the free column, and the
+   pins on the south and north edges.
+
 8.2 Block
 ---------
 
-The die is about 4,400 by 1,440 um, 3.06 to 1. The four partitions stand in
-a row, unmirrored, 20 um above the south edge with 40 um channels between
-them. The top strip, about 300 um tall, holds each result memory above its
+The die is 4,398.24 by 1,474.20 um (6,483,800 um2), 2.98 to 1. The four
+partitions stand in a row, unmirrored, 20 um above the south edge with
+38.88 um channels between them, the widest channel up to 40 um at which
+the partition and one channel repeat in whole TopMetal1 pitches (73.28 um). The top strip, about 300 um tall, holds each result memory above its
 partition's SRAM column with its pins facing south, so that the partition's
 pins above the free column stay clear. The CM unit, history memory, NCO,
 sequencer, APB and clock entry are near the centre, and the north pins above
@@ -637,9 +679,16 @@ them. Electrode 32p (p = 1 to 3) has its 12 pins in the channel between
 partitions p-1 and p, wired to both. The other AFE pins lie directly below
 their partition's pins, in electrode order from west to east.
 
-The sizes are rescaled to 53% starting utilization after the first
-synthesis. Utilization is standard-cell and macro area over core area, with
-the scan netlist placed, before the clock tree and repair.
+The partition's outline is sized for 53% starting utilization, the
+standard-cell and macro area over the core area with the scan netlist
+placed, before the clock tree and repair. The floorplan takes the
+synthesized cell area, the growth of the scan swap, the SRAMs and the
+21,410 um2 that placement adds (a buffer at every port, tie cells and slew
+repair, measured in run 08), keeps the nominal aspect of 1,060 to 1,100,
+and holds the least core that the banks, the column and the bands need.
+Run 10 starts at 52.96% and ends at 55.22% with the clock tree, repair and
+hold buffers. Run 08, sized without the placement's cells, started at
+54.82%.
 
 9 Power
 =======
