@@ -10,9 +10,9 @@ Rangiora-PRX integration notes
 =======
 
 Rangiora-PRX is delivered as one hard block, ``prx_top``, with four copies of
-the hardened partition ``prx_part`` inside it. The block is about 4,400 by
-1,440 um with the AFE bus on the south edge and every other port on the north
-edge. Signals use Metal1 to Metal5, the block's grid uses Metal5 and
+the hardened partition ``prx_part`` inside it. The block is 4,398.24 by
+1,474.20 um with the AFE bus on the south edge and every other port on the
+north edge. Signals use Metal1 to Metal5, the block's grid uses Metal5 and
 TopMetal1, and TopMetal2 is left to the chip.
 
 2 Views
@@ -36,7 +36,13 @@ AFE pin order          ``runs/afe_pin_order.csv`` (electrode, bit, x in um)
 Each Liberty model is written in a session with one mode and one corner
 loaded, so that the fast model carries the fast clock-to-output, and from the
 mode's SDC without its ``set_driving_cell``, which would otherwise count the
-port driver into every arc. The models of ``func_a`` are named
+port driver into every arc. The wires are extracted with the kit's nominal
+rules and their capacitance is scaled for the corner, by 1.12 at slow and
+0.88 at fast, as the sign-off command scales it. The SPEF files of the
+hand-off carry the same scale in their ``*C_UNIT`` line. With the nominal
+wires at every corner, the top's timing through the partitions' models was
+up to 0.18 ns optimistic against flat timing at the slow corner, on
+``cm_psum``; with each corner's wires it is within 0.07 ns (run record 09). The models of ``func_a`` are named
 ``prx_top_CORNER.lib`` and ``prx_part_CORNER.lib``, with CORNER one of
 ``slow``, ``typ`` and ``fast``. The block itself is laid out and signed off on
 the partition's ``func_a`` models. The models of ``func_b`` and ``scan_shift``
@@ -55,11 +61,12 @@ and four pclk cycles for ``presetn``.
 stream and the AFE are clocked from it, so that their transfers follow the
 protocol switch. The stream and AFE budgets (3.1 and 3.5 ns) count from the
 mean clock arrival at the block's port registers, which lies behind
-``core_clk_out``. In the Liberty models of run 08, ``core_clk_out`` follows
-``clk_a`` by 2.0 to 2.2 ns at the slow corner and 0.85 to 1.0 ns at the fast
-corner, and the stream outputs by 5.2 to 6.9 ns and 2.2 to 2.7 ns, so a
-receiver clocked from ``core_clk_out`` takes each word on the rising edge
-after the one that launched it. The models give the arcs for timing the
+``core_clk_out``. In the Liberty models of run 10, at the tables' smallest
+load, ``core_clk_out`` follows ``clk_a`` by 1.84 to 2.33 ns at the slow
+corner and 0.76 to 0.98 ns at the fast corner, and the stream outputs by
+5.44 to 7.92 ns and 2.21 to 2.90 ns, so a receiver clocked from
+``core_clk_out`` takes each word on the rising edge after the one that
+launched it. The models give the arcs for timing the
 receiver. The insertion delay from
 ``clk_a`` or ``clk_b`` to every core register and SRAM is at most 5.1 ns, to
 balance with the touch processor.

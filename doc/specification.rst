@@ -89,22 +89,40 @@ registered by a flop at the macro pins with no logic in front of it. The
 1.3 Size
 --------
 
-The plan sized the partition at about 17,000 cells and the top at about
-10,000. Synthesis of the RTL at ``TAPS`` = 16 gives the counts in the
-following table (``make cells``, commit 2d6d5ff, with the top synthesized
-against the partition's placed views). ``TAPS`` stays at 16, which is the
-value nearest the planned partition size, since fewer taps only shrink it.
-The planned sizes are corrected to these figures: about 15,600 cells per
-partition and 12,500 for the top, 75,000 for the block at synthesis, before
-scan, the clock trees and repair. Placed and routed, with scan, the trees,
-tie cells and repair, a partition holds 20,219 cells and the top 19,386,
-100,262 in all (run 08).
+The plan sizes the partition at about 17,000 cells, the top at about
+10,000 and the block at about 78,000 placed cells. ``TAPS`` stays at 16,
+the value nearest the planned partition size, since fewer taps only shrink
+it. The cell limits of the sign-off configuration (34,000 and 20,000) are
+ceilings on growth, not the plan. The following table compares the counts
+of each level with the plan: at synthesis (``make cells``, commit a9a1891,
+the top synthesized against the partition's placed views, before scan, the
+trees and repair) and placed and routed (run 10, sign-off's
+``placed_cells``, without fill and decap cells).
+
+=========  =======  ==========  ==========  ========  ==========
+Level      Plan     Synthesis   Difference  Placed    Difference
+=========  =======  ==========  ==========  ========  ==========
+prx_part   17,000   15,634      -8%         19,850    +17%
+prx_top    10,000   12,528      +25%        19,314    +93%
+block      78,000   75,064      -4%         98,714    +27%
+=========  =======  ==========  ==========  ========  ==========
+
+At synthesis the block is within 4% of the plan; the top is larger and the
+partition smaller than planned. Placed, the block is 27% over the plan's
+placed count, and this stands as a miss in ``signoff/pending``. The
+placement adds, in a partition, 1,879 repair buffers, 902 hold delay cells,
+779 tie cells, 710 clock-tree cells and 104 port buffers; in the top, 3,145
+repair and port buffers (the strip's wires run up to 2.2 mm), 825 tie
+cells, 803 clock-tree cells, 503 hold delay cells, 419 antenna diodes at
+the partitions' pins and 39 lockup latches (final layouts of run 10).
+
+The synthesized netlists are made up as follows.
 
 =========  ======  ========  =========  ======  =========
 Level      Cells   Logic     Buffers    Ties    Registers
 =========  ======  ========  =========  ======  =========
 prx_part   15,634  15,373    259        2       2,796
-prx_top    12,512  11,544    966        2       2,715
+prx_top    12,528  11,538    988        2       2,715
 =========  ======  ========  =========  ======  =========
 
 2 Data path
@@ -739,3 +757,55 @@ scan_shift  false path ``-to u_part*/afe_data*``      the AFE inputs reach only 
             (top)                                     of scan flops (floorplan check, group ``afe``),
                                                       which the line above leaves without a path.
 ==========  ========================================  ================================================
+
+10.1 Timing checks in netlist simulations
+-----------------------------------------
+
+The simulations of the routed netlists with extracted delays (the clock
+switch at the slow and fast corners, the scan shift at the typical corner)
+run with the timing checks of the cell models. A violation is accepted only
+at the first stage of a synchronizer that the table of section 7 or section
+6.1 names. These are 24 flops: 20 in the top (command, acknowledge, status
+and ``line_sync`` synchronizers, the mux synchronizers and the reset
+synchronizers) and the first stage of each partition's reset synchronizer.
+``tests/sync_stages.py`` lists them from the layout netlists by exact
+instance name, and refuses a netlist or an RTL whose synchronizers and the
+table do not match one to one. Their checks are removed from the SDF; every
+other violation fails the run. The switch simulation is judged from 50 ns,
+because every flop starts from X and the resets reach all of them within
+6 ns. The scan simulation is judged from time 0. Each remaining violation
+is reported with the bench's reset or switch event before it.
+
+On the layout of run 08 the switch simulation left 154 violations at slow
+and 14 at fast beyond the listed stages, all within 10 ns of a
+``core_rst_n`` edge. Their diagnosis, by a monitor on the reset, clock and
+data pins of each flop, is as follows.
+
+- Setup of core-domain flops when ``core_rst_n`` falls (153 at slow). The
+  reset reaches the flops over several nanoseconds while core still runs,
+  so a flop's data can change near its clock edge as the flops before it
+  are cleared. 142 of them were already held in reset at that edge, since
+  the cell models (as the Liberty) check setup while the reset is low; the
+  other 11 were cleared by the same reset 0.26 to 1.5 ns later. None is a
+  synchronizer's stage. Section 6.1 allows the assertion at any phase.
+- Recovery at ``u_apb.g_ack_sync[1]``'s second stage when ``core_rst_n`` is
+  released: a design fault, fixed in section 6.1 (the acknowledge
+  synchronizers now take the core reset as synchronized into pclk).
+- Setup at ``u_apb.st_tap_delay[116]``: the core reset cleared the status
+  snapshot while the pclk side copied it, a design fault, fixed in section
+  7 (the snapshot words have no reset).
+- Setup at the clock gate of ``u_line_sync`` (fast): its enable, cleared by
+  the reset, fell 36 ps before the gate's clock edge. The ``u_line_sync``
+  flops behind it are cleared by the same reset 0.5 to 1 ns later.
+
+On the layout of run 10, with both faults fixed, 101 violations remain at
+slow and 48 at fast, and the switch simulation fails. At slow, 93 are
+setup checks at a ``core_rst_n`` assertion, and 8 are setup checks on the
+scan data pin of ``u_apb.cfg_delay_b[46]``, the head of a chain segment
+behind a lockup latch of another clock, while ``scan_en`` is 0 and the pin
+is not selected. At fast, 46 are setup checks at an assertion, one is a
+hold check at a result memory 0.99 ns after an assertion, and one is on a
+scan data pin again. The cell models check the scan data input
+whatever the scan enable, and check data while the reset is low, so
+neither class can be told from a real miss by the models. These stand open
+in ``signoff/pending`` (``netlist_timing_checks``).
