@@ -36,10 +36,41 @@ proc own_root {} {
   error "the clock structure has no own root"
 }
 
-# Load pins of the own root's net, each with the registers behind it
+# The own root's net and the nets of the buffers that the slew repair puts
+# on it, which together carry the root to the branch heads. A clock gate,
+# a buffer of the clock structure (clock_*) or of the tree builder
+# (clkbuf_*) starts a branch.
+proc distribution_nets {root_net} {
+  set found [dict create [$root_net getName] 1]
+  set pending [list $root_net]
+  while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      set name [$inst getName]
+      if {[string match clock_* $name] || [string match clkbuf_* $name] || ![string match sg13g2_buf_* $master]} {
+        continue
+      }
+      set out [[$inst findITerm X] getNet]
+      if {$out ne "NULL" && ![dict exists $found [$out getName]]} {
+        dict set found [$out getName] 1
+        lappend pending $out
+      }
+    }
+  }
+  return $found
+}
+
+# Load pins of the own root's distribution nets, each with the registers
+# behind it
 proc branch_heads {} {
   global fp
-  set own_net [output_net [own_root]]
+  set own_nets [distribution_nets [output_net [own_root]]]
   set heads {}
   foreach pin [all_registers -clock core -edge_triggered -clock_pins] {
     set inst [get_cells -of_objects $pin]
@@ -49,7 +80,7 @@ proc branch_heads {} {
     set iterm [[[block] findInst [get_full_name $inst]] findITerm [get_property [get_property $pin liberty_port] name]]
     for {set depth 0} {$depth < 32} {incr depth} {
       set net [$iterm getNet]
-      if {$net eq $own_net} {
+      if {[dict exists $own_nets [$net getName]]} {
         dict lappend heads "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" $pin
         break
       }

@@ -315,6 +315,19 @@ if {$change != 0} {
 set_dont_touch [concat $trunk $htree [lmap gate [dict values $gate_of] {$gate getName}]]
 
 # -----------------------------------------------------------------------------
+# Clock-path transition
+# -----------------------------------------------------------------------------
+# The clock-path transition limit of the SDC binds the own root's wires to
+# the branch heads across the strip. Their repair buffers go in before the
+# branches are balanced, so that the balancing counts them. Put in after
+# it, three of them delayed the CM branch by 0.67 ns (insertion 5.2 ns).
+set ::clock_tree_built 1
+read_constraints $sdc_file
+estimate_parasitics -placement
+repair_design
+update_timing
+
+# -----------------------------------------------------------------------------
 # Balance
 # -----------------------------------------------------------------------------
 # Each branch of the own root is brought to the partitions' middle latency
