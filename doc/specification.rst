@@ -563,8 +563,11 @@ eat into the 6 ps of duty-cycle margin of section 5.3. The tree is built
 to meet the limit at the slow corner. A scan lockup latch stands beside
 the element that launches into it, in a cluster of its own clock branch:
 placed at the capturing element it was a lone sink up to 1 mm from its
-branch, whose wire gave 0.29 ns. ``make check-clock-slew`` measures every
-clock pin in every mode and corner.
+branch, whose wire gave 0.29 ns. The top repairs the slew on its own
+root's wires to the clock gates before it balances its branches, so that
+the balancing counts the repair's buffers: put in afterwards, they made
+the CM branch 0.67 ns late. ``make check-clock-slew`` measures every clock
+pin in every mode and corner.
 
 6 Resets
 ========

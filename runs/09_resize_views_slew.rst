@@ -111,3 +111,23 @@ core, and setup at a status copy whose source the core reset cleared in
 flight. On the build of a9a1891, 101 violations remain at slow and 48 at
 fast (specification 10.1), and the run fails. The scan simulations have
 none.
+
+09e Clock-path slew of the top's own root (b9b3323, then 5cfff69)
+=================================================================
+
+A first ``make signoff`` on a clean checkout of b9b3323 passed sign-off at
+both levels, flat timing and the clock slew check, and failed the clock
+tree check: 5.199 ns insertion and 1.076 ns of skew across the block at
+slow, at the CM branch. With the clock-path limit in the SDC, the repair
+after the top's balancing had put three buffers (0.67 ns) on the own
+root's wire to the CM branch. The run was stopped there; its layout was
+identical to the working build's.
+
+Moving that repair before the balancing alone made the balancing see one
+branch behind the repair's buffers for several clock gates, and the top's
+registers spread from 4.02 to 5.21 ns. With the repair's buffers counted as
+part of the own root, each clock gate heads a branch again: the flat clock
+tree check gives 4.714 ns insertion and 0.628 ns of skew across the block
+at slow, the clock slew check 0.210 ns at worst, and flat timing +0.712 ns
+setup (func_b, slow) and +0.081 ns hold (func_a, fast) on the working build
+of 5cfff69. Run 10 is the clean ``make signoff`` of that flow.
