@@ -400,8 +400,8 @@ proc is_scan_master {name} {
   return 0
 }
 
-# Chain elements fed by a net, looking through buffers, inverters and
-# hold delay cells
+# Chain elements fed by a net, looking through buffers, inverters, hold
+# delay cells and the gate in front of a scan output port
 proc chain_loads {net chain} {
   global scan
   set found {}
@@ -432,7 +432,8 @@ proc chain_loads {net chain} {
         lappend found [list latch $inst]
       } elseif {[[$inst getMaster] isBlock] && $pin eq "$scan(in_port)\[$chain\]"} {
         lappend found [list block $inst]
-      } elseif {[regexp {^sg13g2_(buf|inv|dlygate\w*)_} $master]} {
+      } elseif {[regexp {^sg13g2_(buf|inv|dlygate\w*)_} $master]
+                || ([string match scan_out_gate_* [$inst getName]] && $pin eq "A")} {
         foreach out [$inst getITerms] {
           if {[$out isOutputSignal]} {
             lappend nets [$out getNet]

@@ -55,3 +55,8 @@ set place(entry_resized) {
   u_clock_entry.u_mux.u_gate_b
   u_clock_entry.u_mux.u_merge
 }
+
+# The scan outputs leave the block, so each goes out through an AND with
+# test_mode: 0 in the functional modes, as the RTL ties them, whatever the
+# chain's last register holds
+set scan(out_gate)       {sg13g2_and2_2 test_mode}

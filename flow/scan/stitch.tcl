@@ -282,11 +282,35 @@ proc scan_stitch {chain elements report} {
     set previous $element
     incr index
   }
+  if {$scan(out_gate) ne ""} {
+    set net [scan_out_gate $net $out_port $chain]
+  }
   $out_port connect $net
   scan_sweep $old_out
   puts $report [format "chain %d  %5d elements  %2d lockup latches  first %s  last %s" \
     $chain [llength $elements] $latches \
     [[lindex $elements 0 0] getName] [[lindex $elements end 0] getName]]
+}
+
+# A chain's end reaches its output port through an AND with the test mode,
+# so that the port is 0 outside test, as the RTL ties it, and never shows
+# the state of the chain's last register
+proc scan_out_gate {net out_port chain} {
+  global db scan
+  lassign $scan(out_gate) master port_name
+  set port [[block] findBTerm $port_name]
+  if {$port eq "NULL" || [$port getNet] eq "NULL"} {
+    error "scan output gate: no net on port $port_name"
+  }
+  set gate [odb::dbInst_create [block] [$db findMaster $master] scan_out_gate_$chain]
+  set out  [odb::dbNet_create [block] scan_out_gate_${chain}_x]
+  [$gate findITerm A] connect $net
+  [$gate findITerm B] connect [$port getNet]
+  [$gate findITerm X] connect $out
+  set box [$out_port getBBox]
+  $gate setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+  $gate setPlacementStatus PLACED
+  return $out
 }
 
 # Own flops split into equal runs, then the blocks in the order given
