@@ -131,3 +131,19 @@ tree check gives 4.714 ns insertion and 0.628 ns of skew across the block
 at slow, the clock slew check 0.210 ns at worst, and flat timing +0.712 ns
 setup (func_b, slow) and +0.081 ns hold (func_a, fast) on the working build
 of 5cfff69. Run 10 is the clean ``make signoff`` of that flow.
+
+09f Scan outputs in the four-state start (d7f5455, then bf61676)
+================================================================
+
+A clean ``make signoff`` of d7f5455 passed sign-off at both levels (record
+included), flat timing, the clock tree, clock slew, reset and layout
+checks, and failed the four-state start of the layout netlists:
+``scan_out[2]`` was unknown from 1.2 us on, in all three seeds. The
+partition's chain 2 now ends on ``g_lane[0].u_lane.weight_q[20]``, which
+registers the read of a weight bank that no segment has written yet; the
+datapath does not use such a read, but the chain showed it at the port.
+Each scan output of the top now leaves through an AND with ``test_mode``.
+On the working build of bf61676 the four-state start of the layout
+netlists passes, and flat timing (+0.444 ns setup, +0.081 ns hold), the
+clock tree (4.983 ns insertion, 0.599 ns skew across the block) and the
+clock slew (0.213 ns) pass at the corners run.

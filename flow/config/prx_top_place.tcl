@@ -58,5 +58,5 @@ set place(entry_resized) {
 
 # The scan outputs leave the block, so each goes out through an AND with
 # test_mode: 0 in the functional modes, as the RTL ties them, whatever the
-# chain's last register holds
-set scan(out_gate)       {sg13g2_and2_2 test_mode}
+# chain's last register holds. A port buffer follows the gate.
+set scan(out_gate)       {sg13g2_and2_1 test_mode sg13g2_buf_4}

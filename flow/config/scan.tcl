@@ -39,6 +39,7 @@ set scan(band)        40.0
 # Clock pin of a hardened block, which clocks the lockup latch behind it
 set scan(block_clock)   clk
 
-# Cell and port of the gate in front of each scan output port, or none. The
-# top sets it, whose scan outputs leave the block.
+# Cell and port of the gate in front of each scan output port, and the
+# buffer after it that drives the port, or none. The top sets it, whose
+# scan outputs leave the block.
 set scan(out_gate)      {}

@@ -294,10 +294,11 @@ proc scan_stitch {chain elements report} {
 
 # A chain's end reaches its output port through an AND with the test mode,
 # so that the port is 0 outside test, as the RTL ties it, and never shows
-# the state of the chain's last register
+# the state of the chain's last register. A buffer drives the port, as at
+# every other port.
 proc scan_out_gate {net out_port chain} {
   global db scan
-  lassign $scan(out_gate) master port_name
+  lassign $scan(out_gate) master port_name buffer_master
   set port [[block] findBTerm $port_name]
   if {$port eq "NULL" || [$port getNet] eq "NULL"} {
     error "scan output gate: no net on port $port_name"
@@ -307,10 +308,16 @@ proc scan_out_gate {net out_port chain} {
   [$gate findITerm A] connect $net
   [$gate findITerm B] connect [$port getNet]
   [$gate findITerm X] connect $out
+  set buffer [odb::dbInst_create [block] [$db findMaster $buffer_master] scan_out_buffer_$chain]
+  set port_net [odb::dbNet_create [block] scan_out_buffer_${chain}_x]
+  [$buffer findITerm A] connect $out
+  [$buffer findITerm X] connect $port_net
   set box [$out_port getBBox]
-  $gate setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
-  $gate setPlacementStatus PLACED
-  return $out
+  foreach inst [list $gate $buffer] {
+    $inst setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+    $inst setPlacementStatus PLACED
+  }
+  return $port_net
 }
 
 # Own flops split into equal runs, then the blocks in the order given
