@@ -62,9 +62,9 @@ stream and the AFE are clocked from it, so that their transfers follow the
 protocol switch. The stream and AFE budgets (3.1 and 3.5 ns) count from the
 mean clock arrival at the block's port registers, which lies behind
 ``core_clk_out``. In the Liberty models of run 10, at the tables' smallest
-load, ``core_clk_out`` follows ``clk_a`` by 1.84 to 2.33 ns at the slow
-corner and 0.76 to 0.98 ns at the fast corner, and the stream outputs by
-5.44 to 7.92 ns and 2.21 to 2.90 ns, so a receiver clocked from
+load, ``core_clk_out`` follows ``clk_a`` by 2.05 to 2.56 ns at the slow
+corner and 0.84 to 1.06 ns at the fast corner, and the stream outputs by
+5.18 to 7.63 ns and 2.08 to 2.85 ns, so a receiver clocked from
 ``core_clk_out`` takes each word on the rising edge after the one that
 launched it. The models give the arcs for timing the
 receiver. The insertion delay from

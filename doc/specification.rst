@@ -103,17 +103,17 @@ trees and repair) and placed and routed (run 10, sign-off's
 Level      Plan     Synthesis   Difference  Placed    Difference
 =========  =======  ==========  ==========  ========  ==========
 prx_part   17,000   15,634      -8%         19,850    +17%
-prx_top    10,000   12,528      +25%        19,314    +93%
-block      78,000   75,064      -4%         98,714    +27%
+prx_top    10,000   12,528      +25%        19,062    +91%
+block      78,000   75,064      -4%         98,462    +26%
 =========  =======  ==========  ==========  ========  ==========
 
 At synthesis the block is within 4% of the plan; the top is larger and the
-partition smaller than planned. Placed, the block is 27% over the plan's
+partition smaller than planned. Placed, the block is 26% over the plan's
 placed count, and this stands as a miss in ``signoff/pending``. The
-placement adds, in a partition, 1,879 repair buffers, 902 hold delay cells,
-779 tie cells, 710 clock-tree cells and 104 port buffers; in the top, 3,145
+placement adds, in a partition, 1,964 repair buffers, 902 hold delay cells,
+779 tie cells, 710 clock-tree cells and 104 port buffers; in the top, 3,185
 repair and port buffers (the strip's wires run up to 2.2 mm), 825 tie
-cells, 803 clock-tree cells, 503 hold delay cells, 419 antenna diodes at
+cells, 805 clock-tree cells, 376 hold delay cells, 414 antenna diodes at
 the partitions' pins and 39 lockup latches (final layouts of run 10).
 
 The synthesized netlists are made up as follows.
@@ -543,19 +543,20 @@ each gives at the slow corner in run 10, are listed in the following table.
 =====================  ==============================================  ==========
 Stage                  Design                                          Slow, ns
 =====================  ==============================================  ==========
-Clock entry            NAND2 pairs of the mux; inverters and gates     0.185
+Clock entry            NAND2 pairs of the mux; inverters and gates     0.191
                        that drive the 16x root buffer of a branch
-Trunk                  delay cells and 16x buffers after the mux       0.133
-Gates                  ``sg13g2_slgcp_1``, each into a 16x root        0.192
-Buffers                16x roots, 8x H-tree, 4x leaves of at most 8    0.197
+Trunk                  delay cells and 16x buffers after the mux       0.131
+Gates                  ``sg13g2_slgcp_1``, each into a 16x root        0.179
+Buffers                16x roots, 8x H-tree, 4x leaves of at most 8    0.226
                        sinks within 60 um (the kit's fanout limit)
-SRAM clock pins        a leaf of their own branch                      0.099
-Flops and latches      at most 8 on a leaf                             0.119
+SRAM clock pins        a leaf of their own branch                      0.100
+Flops and latches      at most 8 on a leaf                             0.129
 =====================  ==============================================  ==========
 
-The slowest designed stage, a 1x gate or inverter of the clock entry
-driving a 16x root buffer, gives about 0.19 ns. The limit leaves about 30%
-above it for the differences of placement and wiring between layouts, and
+The slowest designed stages, a 1x gate or inverter of the clock entry
+driving a 16x root buffer and a 16x buffer driving the far end of a
+branch in the strip, give about 0.19 to 0.23 ns. The limit leaves 10 to
+30% above them for the differences of placement and wiring between layouts, and
 so holds every clock edge below the cells' table points of 0.33 ns
 (standard cells) and 0.35 ns (SRAMs), well inside the SRAMs' own
 clock-pin limit of 0.595 ns. A slower edge at the clock entry would also
@@ -689,7 +690,7 @@ the west end.
 8.2 Block
 ---------
 
-The die is 4,398.24 by 1,474.20 um (6,483,800 um2), 2.98 to 1. The four
+The die is 4,398.24 by 1,474.20 um (6,483,885 um2), 2.98 to 1. The four
 partitions stand in a row, unmirrored, 20 um above the south edge with
 38.88 um channels between them, the widest channel up to 40 um at which
 the partition and one channel repeat in whole TopMetal1 pitches (73.28 um). The top strip, about 300 um tall, holds each result memory above its
@@ -735,7 +736,12 @@ a scan flop. There are eight chains, each from ``scan_in[k]`` through a top
 segment and then partitions 0 to 3 to ``scan_out[k]``, about 1,700 flops
 each. A chain that passes from one clock tree to another has a lockup latch,
 and no chain ends on a synchronizer's first stage. The clock gates take
-``test_mode`` on their test enable.
+``test_mode`` on their test enable. Each ``scan_out[k]`` of the block
+leaves through an AND with ``test_mode``, so that it is 0 in the functional
+modes, as the RTL ties it, whatever the chain's last register holds: a
+chain that ended on a weight register, which holds the unknown read of an
+unwritten bank until a segment's weights replace it, made ``scan_out``
+unknown in the four-state start simulation of the layout netlists.
 
 The scan paths carry the timing exceptions inside one clock that are listed
 in the following table. Each rests on ``scan_en``, which drives every scan
@@ -801,14 +807,16 @@ data pins of each flop, is as follows.
   the reset, fell 36 ps before the gate's clock edge. The ``u_line_sync``
   flops behind it are cleared by the same reset 0.5 to 1 ns later.
 
-On the layout of run 10, with both faults fixed, 101 violations remain at
-slow and 48 at fast, and the switch simulation fails. At slow, 93 are
-setup checks at a ``core_rst_n`` assertion, and 8 are setup checks on the
-scan data pin of ``u_apb.cfg_delay_b[46]``, the head of a chain segment
-behind a lockup latch of another clock, while ``scan_en`` is 0 and the pin
-is not selected. At fast, 46 are setup checks at an assertion, one is a
-hold check at a result memory 0.99 ns after an assertion, and one is on a
-scan data pin again. The cell models check the scan data input
-whatever the scan enable, and check data while the reset is low, so
-neither class can be told from a real miss by the models. These stand open
-in ``signoff/pending`` (``netlist_timing_checks``).
+On the layout of run 10, with both faults fixed, 132 violations remain at
+slow and 43 at fast, and the switch simulation fails. At slow, 118 are
+setup checks within 10 ns of a ``core_rst_n`` assertion, and 14 are setup
+checks on the scan data pin of ``u_apb.cfg_delay_b[46]``: that pclk flop
+heads a chain segment behind a lockup latch on the results branch of core,
+so its scan data input changes with core while ``scan_en`` is 0 and the
+input is not selected. At fast, 41 are setup checks at an assertion and 2
+are on the same scan data pin. The counts move from layout to layout with
+the phase at which the bench's resets meet the clocks (79 and 27 on the
+layout of 5cfff69). The cell models check the scan data input whatever
+the scan enable, and check data while the reset is low, so neither class
+can be told from a real miss by the models. These stand open in
+``signoff/pending`` (``netlist_timing_checks``).

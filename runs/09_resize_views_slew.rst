@@ -29,7 +29,7 @@ Partition die area     1,129,990 um2                   1,170,338 um2 (goal 1,155
 Starting utilization   54.82%                          52.96%
 Final utilization      57.55%                          55.22%
 Top die                4,317.60 x 1,455.30 um          4,398.24 x 1,474.20 um
-Top die area           6,283,403 um2                   6,483,800 um2 (goal at most
+Top die area           6,283,403 um2                   6,483,885 um2 (goal at most
                                                        6,700,000)
 Channels               36.96 um                        38.88 um
 TopMetal1 pitch        77.04 um                        73.28 um

@@ -30,3 +30,16 @@ clean_1,prx_part,signoff PASS (make signoff),0.988,0.000,0.061,0,0,353988,a504fa
 clean_1,prx_top,signoff FAIL (record),0.266,,,,,,a504fab
 clean_2,prx_part,signoff PASS (make signoff),0.988,0.000,0.061,0,0,353988,2d6d5ff
 clean_2,prx_top,signoff PASS (make signoff),0.523,0.000,0.087,0,0,323101,2d6d5ff
+signoff_9a,prx_part,signoff FAIL (record only),1.129,0.000,0.060,0,0,350148,042897e
+signoff_9a,prx_top,signoff FAIL (record and levels only),0.499,0.000,0.078,0,0,320700,042897e
+signoff_9c,prx_part,signoff PASS (--record),1.129,0.000,0.060,0,0,350148,a9a1891
+signoff_9c,prx_top,signoff PASS (--record),0.258,0.000,0.100,0,0,323110,a9a1891
+clean_3,prx_part,signoff PASS (make signoff; stopped at clock tree check),1.129,0.000,0.060,0,0,350148,b9b3323
+clean_3,prx_top,signoff PASS (make signoff; stopped at clock tree check),0.258,0.000,0.100,0,0,323110,b9b3323
+signoff_9e,prx_top,signoff PASS (--record),0.833,0.000,0.093,0,0,323239,5cfff69
+clean_4,prx_part,signoff PASS (make signoff; four-state layout failed),1.129,0.000,0.060,0,0,350148,d7f5455
+clean_4,prx_top,signoff PASS (make signoff; four-state layout failed),0.833,0.000,0.093,0,0,323239,d7f5455
+signoff_9f,prx_top,signoff FAIL (electrical: scan_out port buffers),0.554,0.000,0.103,0,0,321650,bf61676
+signoff_9f2,prx_top,signoff PASS (--record),0.562,0.000,0.108,0,0,319721,47be1a4
+clean_5,prx_part,signoff PASS (make signoff; switch netlist checks fail),1.129,0.000,0.060,0,0,350148,af05b84
+clean_5,prx_top,signoff PASS (make signoff; switch netlist checks fail),0.562,0.000,0.108,0,0,319721,af05b84
