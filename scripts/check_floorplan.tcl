@@ -401,7 +401,8 @@ proc is_scan_master {name} {
 }
 
 # Chain elements fed by a net, looking through buffers, inverters, hold
-# delay cells and the gate in front of a scan output port
+# delay cells, the gates behind lockup latches and the gate in front of a
+# scan output port
 proc chain_loads {net chain} {
   global scan
   set found {}
@@ -433,7 +434,8 @@ proc chain_loads {net chain} {
       } elseif {[[$inst getMaster] isBlock] && $pin eq "$scan(in_port)\[$chain\]"} {
         lappend found [list block $inst]
       } elseif {[regexp {^sg13g2_(buf|inv|dlygate\w*)_} $master]
-                || ([string match scan_out_gate_* [$inst getName]] && $pin eq "A")} {
+                || ([string match scan_out_gate_* [$inst getName]] && $pin eq "A")
+                || ([string match scan_lockup_*_gate [$inst getName]] && $pin eq "A")} {
         foreach out [$inst getITerms] {
           if {[$out isOutputSignal]} {
             lappend nets [$out getNet]

@@ -60,3 +60,7 @@ set place(entry_resized) {
 # test_mode: 0 in the functional modes, as the RTL ties them, whatever the
 # chain's last register holds. A port buffer follows the gate.
 set scan(out_gate)       {sg13g2_and2_1 test_mode sg13g2_buf_4}
+
+# Chain hops between pclk and core trees are gated with test_mode after
+# their lockup latch, so that no scan data pin follows the other clock
+set scan(lockup_gate)    {sg13g2_and2_1 test_mode {*apb_clk}}

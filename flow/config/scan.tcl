@@ -43,3 +43,8 @@ set scan(block_clock)   clk
 # buffer after it that drives the port, or none. The top sets it, whose
 # scan outputs leave the block.
 set scan(out_gate)      {}
+
+# Cell and port of the gate after a lockup latch whose hop joins a tree of
+# another functional clock, and the root patterns of such trees. None by
+# default. The top sets it, whose pclk trees meet core trees on the chains.
+set scan(lockup_gate)   {}

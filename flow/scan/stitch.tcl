@@ -211,6 +211,38 @@ proc scan_lockup {net clock_net name x y} {
   return $out
 }
 
+# A hop into or out of a tree of another functional clock passes an AND
+# with the test mode after its lockup latch. Outside test the scan data pin
+# behind it then holds still, where it would otherwise follow the other
+# clock and trip the capturing flop's setup check on that pin, which the
+# cell checks whatever the scan enable.
+proc scan_own_clock {tree} {
+  global scan
+  foreach pattern [lindex $scan(lockup_gate) 2] {
+    if {[string match $pattern $tree]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc scan_lockup_gate {net name x y} {
+  global db scan
+  lassign $scan(lockup_gate) master port_name
+  set port [[block] findBTerm $port_name]
+  if {$port eq "NULL" || [$port getNet] eq "NULL"} {
+    error "scan lockup gate: no net on port $port_name"
+  }
+  set gate [odb::dbInst_create [block] [$db findMaster $master] $name]
+  set out  [odb::dbNet_create [block] ${name}_x]
+  [$gate findITerm A] connect $net
+  [$gate findITerm B] connect [$port getNet]
+  [$gate findITerm X] connect $out
+  $gate setLocation [dbu $x] [dbu $y]
+  $gate setPlacementStatus PLACED
+  return $out
+}
+
 # Drops a net left with its driver alone: a tie cell, or a port buffer
 # that the floorplan put between the tie cell and the old scan output. A
 # buffer left in place would drive a net named like the port, which a
@@ -276,6 +308,10 @@ proc scan_stitch {chain elements report} {
       set net [scan_lockup $net $launch_clock scan_lockup_${chain}_$index \
         [lindex $previous 5] [lindex $previous 6]]
       incr latches
+      if {[scan_own_clock [lindex $previous 4]] || [scan_own_clock $tree]} {
+        set net [scan_lockup_gate $net scan_lockup_${chain}_${index}_gate \
+          [lindex $previous 5] [lindex $previous 6]]
+      }
     }
     scan_drive $net $inst $in
     set net [scan_output_net $inst $out scan_chain_${chain}_$index]
