@@ -83,6 +83,8 @@ def compare(folder, run):
     for key in ("mode", "corner"):
         if hier[key] != flat[key]:
             raise Unreadable(f"{run}: the view session has {key} {hier[key]}, the flat one {flat[key]}")
+    if f"{hier['mode']}_{hier['corner']}" != run:
+        raise Unreadable(f"{run}: the reports are of {hier['mode']} {hier['corner']}, not of the run {run}")
     if set(hier["rows"]) != set(flat["rows"]):
         only = sorted(set(hier["rows"]) ^ set(flat["rows"]))
         raise Unreadable(f"{run}: the sessions list different rows, {only}")

@@ -135,6 +135,19 @@ check-layout:
 	exit $$status
 
 # -----------------------------------------------------------------------------
+# AFE pin order
+# -----------------------------------------------------------------------------
+# Written from the final layout, where the pins are as built, and compared
+# with the committed runs/afe_pin_order.csv by sign-off
+.PHONY: pin-order
+
+$(CHECK_TOP_DIR)/final/afe_pin_order.csv: $(CHECK_TOP_FINAL).def scripts/afe_pin_order.py
+	$(CHECK_PYTHON) scripts/afe_pin_order.py --def $< --out $@
+
+pin-order: $(CHECK_TOP_DIR)/final/afe_pin_order.csv
+layout: pin-order
+
+# -----------------------------------------------------------------------------
 # Boundary slack
 # -----------------------------------------------------------------------------
 # Each run is timed on the partition's timing views and flat, and the two
@@ -177,3 +190,49 @@ boundary-slack: $(BOUNDARY_RUNS:%=boundary-slack-hier-%) $(BOUNDARY_RUNS:%=bound
 	$(call summary,boundary slack,$(BOUNDARY_DIR),$(BOUNDARY_SESSIONS))
 	@[ "$$(cat $(BOUNDARY_DIR)/compare.status)" = 0 ] \
 	  || { echo "boundary slack: comparison failed, see $(BOUNDARY_DIR)/compare.rpt"; exit 1; }
+
+# -----------------------------------------------------------------------------
+# Block model at the ports
+# -----------------------------------------------------------------------------
+# The block's Liberty model of each run is timed in a one-instance wrapper
+# and set against flat timing of the same mode and corner. Both read the
+# hand-off parasitics that the model was written from, so that the figure
+# is the model's own error and not that of another extraction.
+PORT_MODEL_DIR   ?= $(CHECK_DIR)/port_model
+PORT_MODEL_RUNS  ?= func_a_slow func_a_fast func_b_slow func_b_fast
+PORT_MODEL_VIEWS ?= $(CHECK_TOP_DIR)/views
+
+PORT_MODEL_SESSIONS = $(foreach run,$(PORT_MODEL_RUNS),model_$(run) flat_$(run))
+port_model_file = $(PORT_MODEL_VIEWS)/$(if $(filter func_a,$(call check_mode,$(1))),,modes/)prx_top_$(if $(filter func_a,$(call check_mode,$(1))),,$(call check_mode,$(1))_)$(call check_corner,$(1)).lib
+
+.PHONY: check-port-model
+
+# $(call port_model_session,view,run)
+define port_model_session
+	@mkdir -p $(PORT_MODEL_DIR)
+	@rm -f $(PORT_MODEL_DIR)/$(1)_$(2).rpt
+	@PORT_VIEW=$(1) MODE=$(call check_mode,$(2)) CORNER=$(call check_corner,$(2)) \
+	  MODEL=$(call port_model_file,$(2)) \
+	  TOP_NETLIST=$(CHECK_TOP_FINAL).v PART_NETLIST=$(CHECK_PART_FINAL).v \
+	  TOP_SPEF=$(CHECK_TOP_FINAL)_$(call check_corner,$(2)).spef \
+	  PART_SPEF=$(CHECK_PART_FINAL)_$(call check_corner,$(2)).spef \
+	  REPORT=$(PORT_MODEL_DIR)/$(1)_$(2).rpt $(CHECK_STA) scripts/port_model.tcl \
+	  > $(PORT_MODEL_DIR)/$(1)_$(2).log 2>&1 \
+	  && echo 0 > $(PORT_MODEL_DIR)/$(1)_$(2).status || echo $$? > $(PORT_MODEL_DIR)/$(1)_$(2).status
+	@grep -E '^(PASS|FAIL|port_model:)' $(PORT_MODEL_DIR)/$(1)_$(2).log || tail -3 $(PORT_MODEL_DIR)/$(1)_$(2).log
+endef
+
+port-model-model-%:
+	$(call port_model_session,model,$*)
+
+port-model-flat-%:
+	$(call port_model_session,flat,$*)
+
+# The comparison runs even when a session failed, and names what it missed
+check-port-model: $(PORT_MODEL_RUNS:%=port-model-model-%) $(PORT_MODEL_RUNS:%=port-model-flat-%)
+	@$(CHECK_PYTHON) scripts/port_model_compare.py --folder $(PORT_MODEL_DIR) \
+	  --report $(PORT_MODEL_DIR)/compare.rpt $(PORT_MODEL_RUNS) \
+	  && echo 0 > $(PORT_MODEL_DIR)/compare.status || echo $$? > $(PORT_MODEL_DIR)/compare.status
+	$(call summary,port model,$(PORT_MODEL_DIR),$(PORT_MODEL_SESSIONS))
+	@[ "$$(cat $(PORT_MODEL_DIR)/compare.status)" = 0 ] \
+	  || { echo "port model: comparison failed, see $(PORT_MODEL_DIR)/compare.rpt"; exit 1; }

@@ -1,0 +1,66 @@
+#!/bin/bash
+# -----------------------------------------------------------------------------
+# run.sh  Block model check of the tiny block, good and bad
+# -----------------------------------------------------------------------------
+
+here=$(cd "$(dirname "$0")" && pwd)
+root=$(cd "$here/../../.." && pwd)
+work=$(mktemp -d)
+trap 'rm -rf "$work"' EXIT
+
+python3 "$here/generate.py" || exit 1
+git -C "$root" diff --quiet -- "$here" 2>/dev/null \
+  || echo "note: generated files differ from the committed ones"
+
+flat=$here/flat
+
+# session VIEW FOLDER MODEL
+session() {
+  mkdir -p "$work/$2"
+  (cd "$root" && PORT_VIEW=$1 MODE=func_a CORNER=slow MODEL=$3 \
+    TOP_NETLIST=$flat/prx_top.v PART_NETLIST=$flat/prx_part.v \
+    TOP_SPEF=$flat/prx_top.spef PART_SPEF=$flat/prx_part.spef SDC_FILE=$flat/block.sdc \
+    REPORT=$work/$2/$1_func_a_slow.rpt ${STA:-sta} -no_splash -threads 4 -exit scripts/port_model.tcl) \
+    >"$work/$2/$1.log" 2>&1
+}
+
+# One flat session serves every case
+if ! session flat flat ""; then
+  echo "flat session failed"
+  tail -5 "$work/flat/flat.log"
+  exit 1
+fi
+
+passed=0
+failed=0
+
+# expect CASE MODEL STATUS PATTERN TEXT
+expect() {
+  local folder=$work/$1
+  mkdir -p "$folder"
+  cp "$work/flat/flat_func_a_slow.rpt" "$folder/"
+  if [ "$1" = no_section ]; then
+    sed -i '/^== ports/,/^$/d' "$folder/flat_func_a_slow.rpt"
+  fi
+  session model "$1" "$here/$2/prx_top_slow.lib"
+  python3 "$root/scripts/port_model_compare.py" --folder "$folder" --report "$folder/compare.rpt" \
+    func_a_slow >"$folder/compare.log" 2>&1
+  local status=$?
+  if [ $status -eq "$3" ] && grep -q "$4" "$folder/compare.log"; then
+    passed=$((passed + 1))
+    echo "$1: $5"
+    grep 'FAIL' "$folder/compare.log"
+  else
+    failed=$((failed + 1))
+    echo "$1: exit $status without the expected result"
+    tail -n 5 "$folder/compare.log" "$folder/model.log"
+  fi
+}
+
+expect good good 0 '^port_model_check: 16 interfaces, 0 over tolerance' "passes"
+expect fast_arc fast_arc 1 '^res_valid .* setup .* FAIL' "fails on the res_valid arc made faster"
+expect no_irq no_irq 1 '^irq .* setup .* none .* FAIL' "fails on the interface whose arcs are gone"
+expect no_section good 2 'has no ports section' "stops on the flat report without its ports section"
+
+echo "$passed passed, $failed failed"
+[ $failed -eq 0 ]
