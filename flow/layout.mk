@@ -8,7 +8,6 @@ PART_NETLIST ?= $(PART_DIR)/synth/prx_part.v
 TOP_NETLIST  ?= $(TOP_DIR)/synth/prx_top.v
 PART_SDC     ?= constraints/prx_part_func_a.sdc
 TOP_SDC      ?= constraints/prx_top_func_a.sdc
-PIN_ORDER    ?= runs/afe_pin_order.csv
 VIEW_CORNERS ?= slow typ fast
 MODES        ?= func_a func_b scan_shift
 OPENROAD     ?= openroad
@@ -220,7 +219,7 @@ views-part: $(PART_VIEWS) $(PART_MODE_VIEWS)
 # The top is laid out on the partition's hand-off views, whose clock
 # latency its tree is balanced against
 TOP_ENV     := BUILD_DIR=$(TOP_DIR) VIEWS_DIR=$(PART_VIEWS_DIR) NETLIST=$(TOP_NETLIST) \
-               SDC_FILE=$(TOP_SDC) PIN_ORDER=$(PIN_ORDER)
+               SDC_FILE=$(TOP_SDC)
 TOP_SDCS    := $(sort $(TOP_SDC) $(wildcard constraints/prx_top_*.sdc))
 TOP_MACROS  := RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_2P_256x16_c2_bm_bist
 TOP_STAMPS  := $(TOP_DIR)/stamps
@@ -265,8 +264,6 @@ $(TOP_STAMPS)/final.sha256: $(TOP_DIR)/eco/eco.odb FORCE
 
 $(TOP_DIR)/floorplan/floorplan.odb: $(TOP_STAMPS)/floorplan.sha256
 	$(call run_stage,$(TOP_ENV),flow/prx_top/floorplan.tcl,$(TOP_DIR)/logs/floorplan.log)
-
-$(PIN_ORDER): $(TOP_DIR)/floorplan/floorplan.odb
 
 $(TOP_DIR)/floorplan/pdn.odb: $(TOP_STAMPS)/pdn.sha256
 	$(call run_stage,$(TOP_ENV),flow/prx_top/pdn.tcl,$(TOP_DIR)/logs/pdn.log)
@@ -322,7 +319,7 @@ $(TOP_DIR)/place/prx_top.png: $(TOP_DIR)/place/place.def flow/common/picture.tcl
 $(TOP_DIR)/place/check_floorplan.rpt: $(TOP_DIR)/place/place.def scripts/check_floorplan.tcl
 	$(call check,prx_top,$<,$@)
 
-place-top: $(TOP_DIR)/place/place.odb $(PIN_ORDER) $(TOP_DIR)/place/prx_top.png \
+place-top: $(TOP_DIR)/place/place.odb $(TOP_DIR)/place/prx_top.png \
            $(TOP_DIR)/place/check_floorplan.rpt
 
 route-top: $(TOP_DIR)/final/prx_top.gds $(TOP_DIR)/final/prx_top.png \

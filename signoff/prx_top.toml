@@ -172,6 +172,14 @@ modes     = ["scan_shift"]
 output_ns = [0.0, 20.0]
 
 # ------------------------------------------------------------------
+# Committed views
+# ------------------------------------------------------------------
+# The AFE pin order written from the final DEF by make pin-order
+[[rebuilt]]
+committed = "runs/afe_pin_order.csv"
+built     = "build/prx_top/final/afe_pin_order.csv"
+
+# ------------------------------------------------------------------
 # Decks
 # ------------------------------------------------------------------
 [decks]

@@ -119,8 +119,6 @@ proc part_pin_x {part_index bit} {
 set afe_pitch [expr {[part_pin_x 0 1] - [part_pin_x 0 0]}]
 set last_part [expr {[llength $parts] - 1}]
 set electrodes [expr {[llength $parts] * $pins(part_words) + 1}]
-set order [open [env_or PIN_ORDER runs/afe_pin_order.csv] w]
-puts $order "electrode,bit,x_um"
 for {set electrode 0} {$electrode < $electrodes} {incr electrode} {
   set part_index [expr {min($electrode / $pins(part_words), $last_part)}]
   set word [expr {$electrode - $part_index * $pins(part_words)}]
@@ -134,12 +132,8 @@ for {set electrode 0} {$electrode < $electrodes} {incr electrode} {
     }
     place_pin -pin_name "$pins(afe_port)\[$port_bit\]" -layer $pins(layer) \
       -location [list $x 0.4] -pin_size $pin_size
-    set bterm [[block] findBTerm "$pins(afe_port)\[$port_bit\]"]
-    set box [$bterm getBBox]
-    puts $order [format "%d,%d,%.3f" $electrode $bit [um [expr {([$box xMin] + [$box xMax]) / 2}]]]
   }
 }
-close $order
 
 # Other south pins beside the electrode pins of the channel nearest the
 # centre, whose neighbours run the sequencer
