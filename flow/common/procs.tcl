@@ -76,9 +76,47 @@ proc load_stage {odb {corner_names ""}} {
 # config/common.tcl). A session of one corner reads that corner's SPEF,
 # written under the given name; a session of several corners reads each
 # corner's, written with the corner's name added.
+proc lef_cut_resistance {} {
+  global kit
+  set in [open $kit(tech_lef)]
+  set values {}
+  set layer ""
+  set cut 0
+  while {[gets $in line] >= 0} {
+    if {[regexp {^LAYER\s+(\S+)} $line -> layer]} {
+      set cut 0
+    } elseif {[regexp {^END\s} $line]} {
+      set layer ""
+    } elseif {$layer ne "" && [regexp {^\s*TYPE\s+CUT\s*;} $line]} {
+      set cut 1
+    } elseif {$layer ne "" && $cut && [regexp {^\s*RESISTANCE\s+([0-9.eE+-]+)\s*;} $line -> ohms]} {
+      dict set values $layer $ohms
+    }
+  }
+  close $in
+  if {[dict size $values] == 0} {
+    error "extract_wires: no cut resistance in $kit(tech_lef)"
+  }
+  return $values
+}
+
+# The kit's RC settings cut every via's resistance to a tenth of the
+# technology LEF's, for the placement estimates, and the database keeps
+# them. The extraction takes the LEF's, as sign-off's does, and the kit's
+# are put back after it.
 proc extract_wires {spef} {
   global kit rc_scale
+  set tech [[ord::get_db] getTech]
+  set kept {}
+  dict for {name ohms} [lef_cut_resistance] {
+    set layer [$tech findLayer $name]
+    dict set kept $name [$layer getResistance]
+    $layer setResistance $ohms
+  }
   extract_parasitics -ext_model_file $kit(rcx)
+  dict for {name ohms} $kept {
+    [$tech findLayer $name] setResistance $ohms
+  }
   set nominal [file rootname $spef]_nominal.spef
   write_spef $nominal
   set in [open $nominal]
