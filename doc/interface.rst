@@ -69,8 +69,8 @@ e = 32p, p = 1 to 3            channel between partitions p-1 and p, bit order w
 e = 128                        under partition 3, east of electrode 127
 =============================  ==================================================
 
-The exact pin coordinates are written by the floorplan script to
-``runs/afe_pin_order.csv`` (electrode, bit, x in um).
+The exact pin coordinates are written from the final DEF by ``make
+pin-order`` to ``runs/afe_pin_order.csv`` (electrode, bit, x in um, layer).
 
 1.2 Result stream
 -----------------

@@ -54,7 +54,14 @@ step clock_tree make check-clock-tree CHECK_SPEF=signoff
 step clock_slew make check-clock-slew CHECK_SPEF=signoff
 step reset make check-reset CHECK_SPEF=signoff
 step layout_figures make check-layout
-step own_simulations make check-sim
+step port_model make check-port-model
+# Every simulation runs even when one fails, so that each gives its figures
+step own_simulations make -k check-sim
+
+# -----------------------------------------------------------------------------
+# Hand-off set, read back against the sign-off figures
+# -----------------------------------------------------------------------------
+step handoff make handoff
 
 if [[ $failed -gt 0 ]]; then
   echo "failed steps: ${failures[*]}"
