@@ -25,7 +25,7 @@ def arguments():
     parser.add_argument("--signoff", action="append", default=[], metavar="LEVEL=REPORT_JSON", required=True)
     parser.add_argument("--modes", default="func_a func_b scan_shift")
     parser.add_argument("--corners", default="slow typ fast")
-    parser.add_argument("--sta", default="sta -no_splash -threads 4 -exit")
+    parser.add_argument("--timer", default="sta -no_splash -threads 4 -exit", help="timing tool command, the script follows it")
     parser.add_argument("--jobs", type=int, default=2)
     parser.add_argument("--timeout", type=int, default=1800)
     parser.add_argument("--tolerance", type=float, default=0.02, help="fraction of the mode's shortest period")
@@ -37,7 +37,7 @@ def arguments():
 def session(args, work, level, mode, corner):
     log = work / f"{level}_{mode}_{corner}.log"
     environment = dict(os.environ, LEVEL=level, MODE=mode, CORNER=corner, HANDOFF_DIR=str(args.handoff.resolve()))
-    command = shlex.split(args.sta) + [str(SESSION)]
+    command = shlex.split(args.timer) + [str(SESSION)]
     try:
         with open(log, "w") as out:
             status = subprocess.run(command, stdout=out, stderr=subprocess.STDOUT, env=environment,

@@ -99,7 +99,12 @@ set referenced 0
 set number {-?[0-9]+(\.[0-9]+)?([eE][-+]?[0-9]+)?}
 # A file name is a path or ends in a file type, which no pin name does
 set file_name {(^|[\s\[\{"])(/[^\s\]\}]*|[^\s\]\}/]+\.(sdc|tcl|lib|spef|v|json|csv))($|[\s\]\}"])}
+# The writer's own header comments name the libraries it read, which a
+# reader never opens, so comments are left out of the file check
 foreach line [split $text "\n"] {
+  if {[regexp {^\s*#} $line]} {
+    continue
+  }
   set command [lindex [regexp -inline {^\s*(\S+)} $line] 1]
   if {$command in {source read_sdc include}} {
     puts "FAIL file: $command left in: $line"

@@ -36,7 +36,7 @@ check_only() {
 # readback FOLDER [FIGURES]
 readback() {
   python3 "$root/scripts/handoff_readback.py" --handoff "$work/$1" --modes func_a \
-    --signoff "prx_part=${2:-$work/report.json}" --sta "$sta -no_splash -threads 2 -exit" \
+    --signoff "prx_part=${2:-$work/report.json}" --timer "$sta -no_splash -threads 2 -exit" \
     --jobs 3 --work "$work/$1_sessions" >"$work/$1.log" 2>&1
 }
 
