@@ -109,12 +109,6 @@ scheme = "qualified"
 from   = ["u_cmd_sync.snap_tap_delay", "u_cmd_sync.snap_running", "u_cmd_sync.snap_protocol", "u_cmd_sync.snap_period_valid", "u_cmd_sync.snap_overrun_count", "u_cmd_sync.snap_line_period", "u_cmd_sync.snap_overrun"]
 reason = "status snapshot held still while its toggle is in flight, and copied into pclk on the synchronized toggle"
 
-[[crossing]]
-scheme = "other"
-from   = ["scan_lockup_*_*"]
-to     = ["u_part0.scan_in"]
-reason = "scan path only: a lockup latch into a partition's scan_in, which no partition reads while scan_en is 0"
-
 # ------------------------------------------------------------------
 # Ports the specification leaves without a budget
 # ------------------------------------------------------------------
