@@ -155,6 +155,15 @@ check-switch-netlist: $(foreach corner,$(SWITCH_CORNERS),$(SIM_CHECKS_DIR)/sdf/p
 	done; \
 	exit $$status
 
+# Reset arrival at the flops that trip at a core_rst_n assertion, a report
+# for the diagnosis of the judged switch runs
+switch-reset-reach-%:
+	MODE=func_a CORNER=$* RUN_DIR=$(SIM_CHECKS_DIR)/switch/$* \
+	  TOP_SPEF=$(call level_spef,prx_top,$*) PART_SPEF=$(call level_spef,prx_part,$*) \
+	  $(CHECK_STA) tests/switch/reset_reach.tcl > $(SIM_CHECKS_DIR)/switch/$*/reset_reach.log 2>&1 \
+	  || { tail -5 $(SIM_CHECKS_DIR)/switch/$*/reset_reach.log; exit 1; }
+	@tail -1 $(SIM_CHECKS_DIR)/switch/$*/reset_reach.log
+
 # =============================================================================
 # Idle power
 # =============================================================================
