@@ -189,7 +189,8 @@ specification and the reference model.
 
 No row stays open. The rows that a layout run covers were closed by run
 08, ``make signoff`` from a clean checkout of commit 2d6d5ff, and run again
-in run 10 on the resized outline (commit af05b84).
+in run 10 on the resized outline and in run 11, the release run on commit
+8150e61.
 
 DR-6 is closed by the switch simulation with random-phase resets, whose
 bench passes on the RTL (``tests/run_switch.sh``, three seeds) and on the
@@ -197,16 +198,18 @@ routed netlist with slow-corner and with fast-corner delays: every core
 phase is measured and the stream is checked. The stream is read on the
 rising edge of ``core_clk_out``, as its receiver takes it, and
 ``res_valid`` falls within the 5 ns of specification 6.2 since the reset
-branch of run 07. The same netlist runs now also judge the cells' timing
-checks and fail on them (specification 10.1).
+branch of run 07. The same netlist runs also judge the cells' timing
+checks and fail on them at ``core_rst_n`` assertions, which stays open
+(specification 10.1).
 
 DR-8 is closed by the same simulation, whose shortest mux output phases
-are 3.761 ns high and 3.751 ns low with slow-corner delays in run 10, and by the sign-off
+are 3.761 ns high and 3.751 ns low with slow-corner delays in run 11, and by the sign-off
 pulse-width check, which passes in func_a and func_b at every corner.
 
-DR-9 is closed by the clock tree check on flat timing: 5.005 ns insertion
-at the slow corner, 0.644 ns skew across the block and 0.430 ns at most
-inside a partition, every sink listed by domain (run 10).
+DR-9 is closed by the clock tree check on flat timing: 4.996 ns
+insertion at the slow corner, 0.654 ns skew across the block and
+0.430 ns at most inside a partition, every sink listed by domain (run
+11).
 
 DR-10 is closed by the floorplan check, which CI runs on every placed top,
 and by the top's routing, which ends with no overflow and no router

@@ -96,25 +96,27 @@ it. The cell limits of the sign-off configuration (34,000 and 20,000) are
 ceilings on growth, not the plan. The following table compares the counts
 of each level with the plan: at synthesis (``make cells``, commit a9a1891,
 the top synthesized against the partition's placed views, before scan, the
-trees and repair) and placed and routed (run 10, sign-off's
+trees and repair) and placed and routed (run 11, sign-off's
 ``placed_cells``, without fill and decap cells).
 
 =========  =======  ==========  ==========  ========  ==========
 Level      Plan     Synthesis   Difference  Placed    Difference
 =========  =======  ==========  ==========  ========  ==========
 prx_part   17,000   15,634      -8%         19,850    +17%
-prx_top    10,000   12,528      +25%        19,062    +91%
-block      78,000   75,064      -4%         98,462    +26%
+prx_top    10,000   12,528      +25%        19,426    +94%
+block      78,000   75,064      -4%         98,826    +27%
 =========  =======  ==========  ==========  ========  ==========
 
 At synthesis the block is within 4% of the plan; the top is larger and the
-partition smaller than planned. Placed, the block is 26% over the plan's
-placed count, and this stands as a miss in ``signoff/pending``. The
-placement adds, in a partition, 1,964 repair buffers, 902 hold delay cells,
+partition smaller than planned. Placed, the block is 27% over the plan's
+placed count, and this stands as a miss in ``signoff/pending``. On the
+final layouts of run 10 the placement added, in a partition, 1,964 repair buffers, 902 hold delay cells,
 779 tie cells, 710 clock-tree cells and 104 port buffers; in the top, 3,185
 repair and port buffers (the strip's wires run up to 2.2 mm), 825 tie
 cells, 805 clock-tree cells, 376 hold delay cells, 414 antenna diodes at
-the partitions' pins and 39 lockup latches (final layouts of run 10).
+the partitions' pins and 39 lockup latches. Run 11 places 364 more cells in
+the top, 13 of them the lockup gates of section 10. The other 351 were not
+broken down by kind.
 
 The synthesized netlists are made up as follows.
 
@@ -568,7 +570,11 @@ branch, whose wire gave 0.29 ns. The top repairs the slew on its own
 root's wires to the clock gates before it balances its branches, so that
 the balancing counts the repair's buffers: put in afterwards, they made
 the CM branch 0.67 ns late. ``make check-clock-slew`` measures every clock
-pin in every mode and corner.
+pin in every mode and corner. In run 11 the worst is 0.243 ns at slow, at
+the input of the results branch's 16x root buffer
+(``clkbuf_0_u_clock_entry_results_clk/A``), 7 ps under the limit. That
+edge moves with the layout by tens of picoseconds (0.226 ns in run 10),
+and is the first to watch after a change of the strip.
 
 6 Resets
 ========
@@ -708,8 +714,8 @@ synthesized cell area, the growth of the scan swap, the SRAMs and the
 21,410 um2 that placement adds (a buffer at every port, tie cells and slew
 repair, measured in run 08), keeps the nominal aspect of 1,060 to 1,100,
 and holds the least core that the banks, the column and the bands need.
-Run 10 starts at 52.96% and ends at 55.22% with the clock tree, repair and
-hold buffers. Run 08, sized without the placement's cells, started at
+Runs 10 and 11 start at 52.96% and end at 55.22% with the clock tree,
+repair and hold buffers. Run 08, sized without the placement's cells, started at
 54.82%.
 
 9 Power
@@ -741,7 +747,12 @@ leaves through an AND with ``test_mode``, so that it is 0 in the functional
 modes, as the RTL ties it, whatever the chain's last register holds: a
 chain that ended on a weight register, which holds the unknown read of an
 unwritten bank until a segment's weights replace it, made ``scan_out``
-unknown in the four-state start simulation of the layout netlists.
+unknown in the four-state start simulation of the layout netlists. In the
+same way, a lockup latch whose hop joins a pclk tree and a core tree is
+followed by an AND with ``test_mode`` (13 in the top). Outside test the scan
+data pin behind it then holds still, where it would otherwise follow the
+other clock and trip the capturing flop's setup check on that pin, which
+the cell checks whatever the scan enable.
 
 The scan paths carry the timing exceptions inside one clock that are listed
 in the following table. Each rests on ``scan_en``, which drives every scan
@@ -807,16 +818,35 @@ data pins of each flop, is as follows.
   the reset, fell 36 ps before the gate's clock edge. The ``u_line_sync``
   flops behind it are cleared by the same reset 0.5 to 1 ns later.
 
-On the layout of run 10, with both faults fixed, 132 violations remain at
-slow and 43 at fast, and the switch simulation fails. At slow, 118 are
-setup checks within 10 ns of a ``core_rst_n`` assertion, and 14 are setup
-checks on the scan data pin of ``u_apb.cfg_delay_b[46]``: that pclk flop
-heads a chain segment behind a lockup latch on the results branch of core,
-so its scan data input changes with core while ``scan_en`` is 0 and the
-input is not selected. At fast, 41 are setup checks at an assertion and 2
-are on the same scan data pin. The counts move from layout to layout with
-the phase at which the bench's resets meet the clocks (79 and 27 on the
-layout of 5cfff69). The cell models check the scan data input whatever
-the scan enable, and check data while the reset is low, so neither class
-can be told from a real miss by the models. These stand open in
-``signoff/pending`` (``netlist_timing_checks``).
+On the layout of run 10, with both faults fixed, 132 violations remained
+at slow and 43 at fast. 14 and 2 of them were setup checks on the scan data
+pin of ``u_apb.cfg_delay_b[46]``, a pclk flop behind a lockup latch on the
+results branch of core, whose scan data input followed core while
+``scan_en`` was 0. The gates behind the lockup latches (section 10) hold
+those pins still, and on the layout of run 11 none remains.
+
+On the layout of run 11, 96 violations remain at slow and 42 at fast, and
+the switch simulation fails. Every one is a setup check within 10 ns of a
+``core_rst_n`` assertion, and none is at a synchronizer's first stage.
+``make switch-reset-reach-CORNER`` gives, for each, the latest fall of the
+flop's own reset pin in flat timing with the clear arcs enabled. The
+assertion reaches the flops of the block over a spread of about 2 ns at
+slow, through the top's and the partitions' reset synchronizers and
+trees. A flop cleared early changes the data of a flop cleared later, and
+the latter sees it within its setup window. Of the 96 at slow, 31 are at
+flops already held in reset, which the cell models, as the Liberty, check
+all the same, and 65 at flops that the same assertion clears up to 1.99 ns
+later. At fast the counts are 19 and 23, up to 0.50 ns later. No flop
+keeps the captured value, since the reset clears it within the same
+assertion. The second stages of the mux and ``line_sync`` synchronizers
+are among them, tripped by their own first stages as these are cleared.
+
+Synchronous assertion inside the partitions was weighed against this
+class. On the layout of run 10 the path from a partition's reset
+synchronizer through its reset tree and the flops' clear arcs to the next
+data pins misses the following edge by 2.415 ns at slow, so the data would
+still change within a later edge's setup window; it was not adopted. A
+reset that removes the class (synchronous assertion with those paths
+closed in timing, and the outputs forced low by the port reset) changes the
+reset scheme of section 6.1 at both levels and was not made. The class
+stands open in ``signoff/pending`` (``netlist_timing_checks``).

@@ -43,3 +43,10 @@ signoff_9f,prx_top,signoff FAIL (electrical: scan_out port buffers),0.554,0.000,
 signoff_9f2,prx_top,signoff PASS (--record),0.562,0.000,0.108,0,0,319721,47be1a4
 clean_5,prx_part,signoff PASS (make signoff; switch netlist checks fail),1.129,0.000,0.060,0,0,350148,af05b84
 clean_5,prx_top,signoff PASS (make signoff; switch netlist checks fail),0.562,0.000,0.108,0,0,319721,af05b84
+signoff_11,prx_part,signoff PASS (--record),1.129,0.000,0.060,0,0,350148,74a9f2c
+signoff_11,prx_top,signoff FAIL (crossings: lockup entry matched nothing),0.652,0.000,0.102,0,0,323043,8a3887f
+signoff_11b,prx_top,signoff PASS (--record),0.652,0.000,0.102,0,0,323043,74a9f2c
+clean_6,prx_part,signoff PASS (make signoff; switch netlist checks fail),1.129,0.000,0.060,0,0,350148,8150e61
+clean_6,prx_top,signoff PASS (make signoff; switch netlist checks fail),0.652,0.000,0.102,0,0,323043,8150e61
+release_1,prx_part,signoff PASS (--release),1.129,0.000,0.060,0,0,350148,8150e61
+release_1,prx_top,signoff PASS (--release),0.652,0.000,0.102,0,0,323043,8150e61
