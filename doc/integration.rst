@@ -445,6 +445,7 @@ assertion reaches the block's flops over about 2 ns at slow, so a flop
 cleared early changes the data of one that the same assertion clears up
 to 1.99 ns later (65 at slow, 23 at fast) or already holds in reset (31
 and 19). No flop keeps the value it captured, and the switch bench itself
-passes at both corners. The chip may assert ``core_rst_n`` at any phase
+passes at both corners. A reset asserted on the clock removes the class
+where it is made (specification 10.1); it is not part of this release. The chip may assert ``core_rst_n`` at any phase
 of the clocks, as specified, and should not rely on any register state
 during the assertion.

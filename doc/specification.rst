@@ -841,12 +841,17 @@ keeps the captured value, since the reset clears it within the same
 assertion. The second stages of the mux and ``line_sync`` synchronizers
 are among them, tripped by their own first stages as these are cleared.
 
-Synchronous assertion inside the partitions was weighed against this
-class. On the layout of run 10 the path from a partition's reset
+Synchronous assertion removes the class where it is made. On the layout
+of run 10, with the clear arcs untimed, the path from a partition's reset
 synchronizer through its reset tree and the flops' clear arcs to the next
-data pins misses the following edge by 2.415 ns at slow, so the data would
-still change within a later edge's setup window; it was not adopted. A
-reset that removes the class (synchronous assertion with those paths
-closed in timing, and the outputs forced low by the port reset) changes the
-reset scheme of section 6.1 at both levels and was not made. The class
-stands open in ``signoff/pending`` (``netlist_timing_checks``).
+data pins missed the following edge by 2.415 ns at slow. A trial on
+branch ``sync-assert-partition`` (commit 15bec29) asserts each partition's
+reset on its clock and times the clear arcs in the partition's layout
+sessions: the partition then closes at +0.368 ns setup at slow with those
+paths, and the switch simulation leaves 7 violations at slow and 7 at
+fast, all in the top, against 96 and 42. The same in the top needs its
+core-domain synchronizers asserted on the clock and ``res_valid`` and
+``afe_convert`` forced low by the port reset, to keep the 5 ns of section
+6.2. Both change the reset scheme of section 6.1 and need a whole
+sign-off run, so release 1.0 keeps the asynchronous assertion, and the
+class stands open in ``signoff/pending`` (``netlist_timing_checks``).

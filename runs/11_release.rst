@@ -66,7 +66,38 @@ layout: its path from the synchronizer through the reset tree and the
 clear arcs to the next data pins misses the following edge by 2.415 ns
 at slow (``u_demod.nco_q[2]`` to ``u_demod.product_low_q[21]``), so the
 data would still change within a later edge's setup window. It was not
-made. The class stays open.
+made as such. The class stays open in release 1.0.
+
+11e Trial: partition reset asserted on the clock (15bec29)
+==========================================================
+
+A trial on branch ``sync-assert-partition`` replaces each partition's
+reset synchronizer by one that samples the port reset on the clock for
+assertion as well as release, and times the paths through the flops'
+clear arcs in the partition's layout sessions. It ran as ``make layout``
+and ``make check-switch-netlist`` in a working build of its own, with the
+top laid out again on the new partition views. The results are given in
+the following table.
+
+================================  ======================  ======================
+Figure                            Run 11                  Trial
+================================  ======================  ======================
+Partition setup, func_a slow      +1.129 ns               +0.368 ns (clear arcs
+                                                          timed)
+Switch violations, slow           96 (83 in partitions)   7 (all in the top)
+Switch violations, fast           42 (38 in partitions)   7 (all in the top)
+Mux phases, slow (high / low)     3.761 / 3.751 ns        3.759 / 3.753 ns
+Switch bench                      passes                  passes
+================================  ======================  ======================
+
+The remaining violations are at ``u_cm``, ``u_line_sync``, ``u_cmd_sync``
+and two synchronizer second stages of the top, whose reset is still
+asserted asynchronously. The same change
+in the top needs ``res_valid`` and ``afe_convert`` forced low by the port
+reset to keep their 5 ns. The trial was not run through sign-off, the
+reset check or the own cases, and an earlier form that also clocked the
+top's synchronizers failed the switch bench (``STATUS.CMD_BUSY`` stayed
+1), so it is a direction for the next work, not a result.
 
 11d Hand-off, port model and the record tolerance
 =================================================
@@ -178,3 +209,17 @@ Not run
 ``make boundary-slack`` and ``make switch-reset-reach-CORNER`` are not
 steps of ``make signoff``. The reset reach figures of section 11c come
 from the working build of 74a9f2c, whose layout is the same.
+
+Weak points
+-----------
+
+- The clock slew at slow is 7 ps under its limit, and the mux low phase
+  1 ps over its limit; both move with the layout.
+- The switch simulations' SDF is extracted at the kit's nominal
+  capacitance at every corner, where sign-off and the views scale it by
+  1.12 at slow and 0.88 at fast. The slow run is therefore somewhat
+  optimistic, the mux phases included; this was found by reading
+  ``tests/switch/write_sdf.tcl`` and was not run otherwise.
+- The port model's allowance, 2% of the period (0.150 ns), is loose
+  against the 27 ps seen, so it catches a lost or grossly wrong arc, not
+  a small drift.

@@ -50,3 +50,4 @@ clean_6,prx_part,signoff PASS (make signoff; switch netlist checks fail),1.129,0
 clean_6,prx_top,signoff PASS (make signoff; switch netlist checks fail),0.652,0.000,0.102,0,0,323043,8150e61
 release_1,prx_part,signoff PASS (--release),1.129,0.000,0.060,0,0,350148,8150e61
 release_1,prx_top,signoff PASS (--release),0.652,0.000,0.102,0,0,323043,8150e61
+trial_11e,prx_part,layout and switch runs (reset asserted on the clock; 7 and 7 violations),0.368,0.000,0.079,0,0,,15bec29

@@ -67,10 +67,12 @@ Open (in `signoff/pending`):
   setup check within 10 ns of a `core_rst_n` assertion. The assertion
   reaches the block's flops over about 2 ns at slow, so a flop cleared
   early changes the data of one cleared up to 1.99 ns later (65 and 23)
-  or already held in reset (31 and 19). A synchronous assertion was weighed
-  and not adopted; removing the class needs a change of the reset scheme
-  (specification 10.1). `make signoff` therefore ends with its
-  `own_simulations` step failed.
+  or already held in reset (31 and 19). A trial that asserts the
+  partitions' reset on the clock and times their clear arcs leaves 7 at
+  slow and 7 at fast, all in the top (branch `sync-assert-partition`); it
+  changes the reset scheme and has not been signed off, so release 1.0
+  keeps the asynchronous assertion (specification 10.1). `make signoff`
+  therefore ends with its `own_simulations` step failed.
 - The placed block holds 98,826 cells against the requirement's about
   78,000 placed cells (+27%); at synthesis it holds 75,064 (-4%).
   Placement adds scan, the clock trees, hold and slew buffers, tie cells
