@@ -133,6 +133,7 @@ inputs.
 | `make pictures` | `runs/prx_top.png` and `runs/prx_part.png` from the final layouts |
 | `make check-clock-slew` | the clock-path slew at every clock pin, every mode and corner |
 | `make boundary-slack` | worst slack through each group of partition pins, views against flat timing |
+| `make switch-reset-reach-CORNER` | reset arrival at each flop that trips a check at a `core_rst_n` assertion in a judged switch run |
 
 The project needs these tools on the machine: the sign-off command
 `signoff`, which is the project's sign-off (only SIGNOFF PASS is signed
