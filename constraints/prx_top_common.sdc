@@ -61,9 +61,11 @@ set_max_delay 7.512 -ignore_clock_latency -from [get_ports line_sync]
 # Same reason as above.
 set_false_path -hold -from [get_ports line_sync]
 
-# The resets are asserted asynchronously and released through a
-# synchronizer in each domain, so their paths to the synchronizers get the
-# same bound as line_sync.
+# The resets have no clock. core_rst_n enters the mux domains through their
+# reset stages and holds res_valid and afe_convert low through a gate,
+# presetn is asserted asynchronously, and each is released through a
+# synchronizer in its domains, so their paths get the same bound as
+# line_sync.
 set_max_delay 7.512 -ignore_clock_latency -from [get_ports {core_rst_n presetn}]
 # Same reason as above.
 set_false_path -hold -from [get_ports {core_rst_n presetn}]

@@ -40,14 +40,13 @@ set_max_delay 7.512 -ignore_clock_latency -from [get_cells u_cmd_sync.snap_*] -t
 # Same reason as above.
 set_false_path -hold -from [get_cells u_cmd_sync.snap_*] -to [get_clocks pclk]
 
-# The synchronized core reset clears the acknowledge synchronizers and the
-# core reset status synchronizer in pclk. Its release is synchronized there
-# again, so it is an asynchronous input to those flops.
+# The synchronized core reset enters pclk through the core reset status
+# synchronizer, whose first stage takes it as data.
 set_max_delay 7.512 -ignore_clock_latency -from [get_clocks core] \
-  -to [get_pins {u_apb.g_ack_sync*.u_sync.stage*/RESET_B u_reset.u_core_status_sync.stage*/RESET_B}]
+  -to [get_pins u_reset.u_core_status_sync.stage1*/D]
 # Same reason as above.
 set_false_path -hold -from [get_clocks core] \
-  -to [get_pins {u_apb.g_ack_sync*.u_sync.stage*/RESET_B u_reset.u_core_status_sync.stage*/RESET_B}]
+  -to [get_pins u_reset.u_core_status_sync.stage1*/D]
 
 # =============================================================================
 # core into the enable domains of the clock mux
@@ -83,6 +82,15 @@ set_false_path -hold -from [get_clocks clk_a] \
 # =============================================================================
 # clk_a and clk_b to core
 # =============================================================================
+# The mux's stopped flags assert the core reset once both enables are off,
+# while core has no edge, and core_rst_n releases it. They reach the clears
+# of the core reset synchronizer as an asynchronous input.
+set_max_delay 7.512 -ignore_clock_latency -from [get_cells u_clock_entry.u_mux.stopped_*] \
+  -to [get_pins u_reset.u_core_sync.stage*/RESET_B]
+# Same reason as above.
+set_false_path -hold -from [get_cells u_clock_entry.u_mux.stopped_*] \
+  -to [get_pins u_reset.u_core_sync.stage*/RESET_B]
+
 # The sequencer sees the enable of the new clock through two-flop
 # synchronizers in core.
 set_max_delay 7.512 -ignore_clock_latency -from [get_clocks {clk_a clk_b}] \

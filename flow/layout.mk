@@ -236,7 +236,7 @@ TOP_CLOCK_IN     = $(TOP_DIR)/place/place.odb flow/config/prx_top_clock.tcl flow
 TOP_ROUTE_IN     = $(TOP_DIR)/clock/clock.odb flow/config/prx_top_clock.tcl \
                    flow/config/prx_top_route.tcl flow/prx_top/route.tcl
 TOP_ECO_IN       = $(TOP_DIR)/route/route.odb flow/config/prx_top_clock.tcl \
-                   flow/config/prx_top_route.tcl flow/prx_top/eco.tcl flow/prx_top/reset_branch.tcl \
+                   flow/config/prx_top_route.tcl flow/prx_top/eco.tcl \
                    flow/prx_top/balance.tcl \
                    $(PART_VIEWS)
 TOP_FINAL_IN     = $(TOP_DIR)/eco/eco.odb flow/prx_top/final.tcl

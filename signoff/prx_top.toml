@@ -85,8 +85,14 @@ reason = "command request and acknowledge, status toggle and acknowledge, and th
 [[crossing]]
 scheme = "reset"
 from   = ["core_rst_n"]
-to     = ["u_reset.u_clk_a_sync.stage1", "u_reset.u_clk_a_sync.stage2", "u_reset.u_clk_b_sync.stage1", "u_reset.u_clk_b_sync.stage2", "u_reset.u_core_sync.stage1", "u_reset.u_core_sync.stage2"]
-reason = "the core reset port, released through a synchronizer in core, clk_a and clk_b"
+to     = ["u_reset.u_clk_a_sync.stage1", "u_reset.u_clk_b_sync.stage1", "u_reset.u_core_sync.stage1", "u_reset.u_core_sync.stage2"]
+reason = "the core reset port, taken by a rising-edge and then a falling-edge stage of clk_a and of clk_b for the mux enables, and released through a synchronizer in core"
+
+[[crossing]]
+scheme = "reset"
+from   = ["u_clock_entry.u_mux.stopped_a", "u_clock_entry.u_mux.stopped_b"]
+to     = ["u_reset.u_core_sync.stage1", "u_reset.u_core_sync.stage2"]
+reason = "the mux's stopped flags assert the core reset once both enables are off, while core has no edge; the port releases it through the core synchronizer"
 
 [[crossing]]
 scheme = "reset"

@@ -37,7 +37,12 @@ SYNCHRONIZERS = [
 ]
 
 # Synchronizer modules and their first and second stage registers
-STAGES = {"prx_sync": ("stage1", "stage2"), "prx_reset_sync": ("stage1", "stage2")}
+STAGES = {
+    "prx_sync": ("stage1", "stage2"),
+    "prx_reset_sync": ("stage1", "stage2"),
+    "prx_reset_sync_clocked": ("stage1", "stage2"),
+    "prx_reset_sync_mux": ("stage1", "stage2"),
+}
 
 PARTITIONS = 4
 FLOP_CELL = re.compile(r"^sg13g2_s?df")

@@ -17,13 +17,15 @@ set scan(out_port)    scan_out
 set scan(enable_port) scan_en
 
 # Clock-mux and reset synchronizers keep their plain flops, and so do the
-# mux's enable flops, which run on clk_a and clk_b even in shift. The mux's
-# select synchronizers end in _a and _b, so the pattern leaves room for it.
+# mux's enable and stopped flags, which run on clk_a and clk_b even in
+# shift. The mux's select synchronizers end in _a and _b, so the pattern
+# leaves room for it.
 set scan(keep_plain) {
   *u_mux.u_*sync*.stage*
   *u_reset.u_*sync.stage*
   *u_reset_sync.stage*
   *u_mux.enable_*
+  *u_mux.stopped_*
 }
 
 # First stages of the other synchronizers, which must not end a chain

@@ -271,8 +271,14 @@ update_timing
 # Own trees
 # -----------------------------------------------------------------------------
 set own_nets [list [[output_net $core_root] getName]]
-foreach name {apb_clk clk_a_fall clk_b_fall sequencer_clk cm_clk broadcast_clk nco_clk line_clk results_clk} {
+foreach name {apb_clk sequencer_clk cm_clk broadcast_clk nco_clk line_clk results_clk} {
   lappend own_nets u_clock_entry.$name
+}
+
+# The falling-edge clocks of the mux stay inside it, so synthesis leaves
+# their nets unnamed: they are found from the inverters that drive them
+foreach name {u_clk_a_invert u_clk_b_invert} {
+  lappend own_nets [[[[[block] findInst u_clock_entry.u_mux.$name] findITerm Y] getNet] getName]
 }
 set step [clock milliseconds]
 clock_tree_synthesis -clk_nets $own_nets -root_buf $clock(root_buffer) -buf_list $clock(buffers) \

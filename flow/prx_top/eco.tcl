@@ -53,7 +53,7 @@ proc count_violations {} {
 # -----------------------------------------------------------------------------
 # Unchanged cells are locked around legalization, so that only new and
 # resized cells move, and only their nets are routed again
-set edits [list $flow_dir/prx_top/reset_branch.tcl]
+set edits {}
 if {[env_or ECO_FILE ""] ne ""} {
   lappend edits $::env(ECO_FILE)
 }

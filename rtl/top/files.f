@@ -9,6 +9,8 @@ rtl/top/prx_top_pkg.sv
 rtl/top/prx_nco_rom.sv
 rtl/top/prx_clock_mux.sv
 rtl/top/prx_clock_entry.sv
+rtl/top/prx_reset_sync_mux.sv
+rtl/top/prx_reset_sync_clocked.sv
 rtl/top/prx_reset.sv
 rtl/top/prx_cmd_sync.sv
 rtl/top/prx_apb.sv

@@ -19,6 +19,7 @@ module prx_clock_entry
   output logic                  clk_b_fall,
   output logic                  enable_a,
   output logic                  enable_b,
+  output logic                  core_stopped,
   output logic                  core_clk,
   output logic                  apb_clk,
   output logic [PARTITIONS-1:0] part_clk,
@@ -42,16 +43,17 @@ module prx_clock_entry
   // ---------------------------------------------------------------------------
 
   prx_clock_mux u_mux (
-    .clk_a      (clk_a),
-    .clk_b      (clk_b),
-    .rst_a_n    (rst_a_n),
-    .rst_b_n    (rst_b_n),
-    .select_b   (select_b),
-    .clk_a_fall (clk_a_fall),
-    .clk_b_fall (clk_b_fall),
-    .enable_a   (enable_a),
-    .enable_b   (enable_b),
-    .clk_out    (mux_clk)
+    .clk_a        (clk_a),
+    .clk_b        (clk_b),
+    .rst_a_n      (rst_a_n),
+    .rst_b_n      (rst_b_n),
+    .select_b     (select_b),
+    .clk_a_fall   (clk_a_fall),
+    .clk_b_fall   (clk_b_fall),
+    .enable_a     (enable_a),
+    .enable_b     (enable_b),
+    .core_stopped (core_stopped),
+    .clk_out      (mux_clk)
   );
 
   // ---------------------------------------------------------------------------

@@ -12,6 +12,7 @@ module prx_clock_mux (
   output logic clk_b_fall,
   output logic enable_a,
   output logic enable_b,
+  output logic core_stopped,
   output logic clk_out
 );
 
@@ -19,6 +20,8 @@ module prx_clock_mux (
   logic select_b_seen_b;
   logic enable_b_seen;
   logic enable_a_seen;
+  logic stopped_a;
+  logic stopped_b;
   logic gated_a_n;
   logic gated_b_n;
 
@@ -56,9 +59,9 @@ module prx_clock_mux (
     .q     (enable_b_seen)
   );
 
-  // Reset is synchronous here, because an asynchronous clear would cut short
-  // the high phase of clk_a passing through the mux.
-  always_ff @(posedge clk_a_fall) begin
+  // rst_a_n changes only just after a falling edge of clk_a, which is then
+  // low for half a period, so its clear never cuts a phase of clk_a short
+  always_ff @(posedge clk_a_fall or negedge rst_a_n) begin
     if (!rst_a_n) begin
       enable_a <= 1'b0;
     end else begin
@@ -84,13 +87,32 @@ module prx_clock_mux (
     .q     (enable_a_seen)
   );
 
-  always_ff @(posedge clk_b_fall) begin
+  always_ff @(posedge clk_b_fall or negedge rst_b_n) begin
     if (!rst_b_n) begin
       enable_b <= 1'b0;
     end else begin
       enable_b <= select_b_seen_b && !enable_a_seen;
     end
   end
+
+  // ---------------------------------------------------------------------------
+  // Core stopped by the reset
+  // ---------------------------------------------------------------------------
+
+  // Each flag rises a full period after its enable was cleared, so that the
+  // last edge through the mux has crossed the core tree (about 5 ns) before
+  // the core reset, asserted on the flags, reaches any flop. The flags need
+  // no reset of their own, because the reset spans many edges of both
+  // clocks.
+  always_ff @(posedge clk_a_fall) begin
+    stopped_a <= !rst_a_n;
+  end
+
+  always_ff @(posedge clk_b_fall) begin
+    stopped_b <= !rst_b_n;
+  end
+
+  assign core_stopped = stopped_a && stopped_b;
 
   // ---------------------------------------------------------------------------
   // Output stage

@@ -54,6 +54,7 @@ module prx_top
   logic                                 nco_clk;
   logic                                 line_clk;
   logic                                 results_clk;
+  logic                                 core_stopped;
   logic                                 core_rst_sync_n;
   logic                                 clk_a_rst_n;
   logic                                 clk_b_rst_n;
@@ -95,6 +96,7 @@ module prx_top
   logic                                 line_enable;
   logic                                 running;
   logic                                 line_convert;
+  logic                                 convert;
   logic [7:0]                           cycle;
   logic                                 sample_period;
   logic                                 sample_first;
@@ -123,6 +125,7 @@ module prx_top
   logic [TAPS-1:1][7:0]                 tap_delay;
   logic [PARTITIONS-1:0]                acc_valid;
   logic [PARTITIONS-1:0][31:0]          acc_data;
+  logic                                 stream_valid;
   logic                                 dump_active;
   logic                                 dump_check;
   logic                                 stream_busy;
@@ -149,6 +152,7 @@ module prx_top
     .clk_b_fall    (clk_b_fall),
     .enable_a      (enable_a),
     .enable_b      (enable_b),
+    .core_stopped  (core_stopped),
     .core_clk      (core_clk),
     .apb_clk       (apb_clk),
     .part_clk      (part_clk),
@@ -162,14 +166,22 @@ module prx_top
 
   assign core_clk_out = core_clk;
 
+  // core_rst_n clears core only once the mux has stopped it, up to three
+  // periods later, so the port reset holds the two outputs low meanwhile
+  assign res_valid   = stream_valid && core_rst_n;
+  assign afe_convert = convert && core_rst_n;
+
   prx_reset u_reset (
     .core_clk        (core_clk),
+    .clk_a           (clk_a),
     .clk_a_fall      (clk_a_fall),
+    .clk_b           (clk_b),
     .clk_b_fall      (clk_b_fall),
     .apb_clk         (apb_clk),
     .test_mode       (test_mode),
     .core_rst_n      (core_rst_n),
     .presetn         (presetn),
+    .core_stopped    (core_stopped),
     .core_rst_sync_n (core_rst_sync_n),
     .clk_a_rst_n     (clk_a_rst_n),
     .clk_b_rst_n     (clk_b_rst_n),
@@ -290,7 +302,7 @@ module prx_top
     .samples_before  (samples_before),
     .segment_start   (segment_start),
     .period_start    (period_start),
-    .afe_convert     (afe_convert),
+    .afe_convert     (convert),
     .ctl_sample      (ctl_sample),
     .ctl_flush       (ctl_flush),
     .ctl_sym_first   (ctl_sym_first),
@@ -382,7 +394,7 @@ module prx_top
     .acc_valid     (acc_valid),
     .acc_data      (acc_data),
     .res_data      (res_data),
-    .res_valid     (res_valid),
+    .res_valid     (stream_valid),
     .res_last      (res_last),
     .res_ready     (res_ready),
     .dump_active   (dump_active),
