@@ -7,9 +7,11 @@ module prx_tb;
   import prx_model_pkg::*;
   import prx_tb_pkg::*;
 
-  localparam real WATCHDOG_NS = 2.0e6;
-  localparam real CORE_RESET_NS = 200.0;
-  localparam real APB_RESET_NS  = 160.0;
+  localparam real WATCHDOG_NS    = 2.0e6;
+  localparam real CORE_RESET_NS  = 200.0;
+  localparam real APB_RESET_NS   = 160.0;
+  localparam real NEAR_EDGE_NS   = 0.05;
+  localparam real CLEAR_QUIET_NS = 7.5;
 
   // ---------------------------------------------------------------------------
   // Clocks and ports
@@ -53,6 +55,21 @@ module prx_tb;
   prx_rng      rng;
   bit          armed          = 1'b0;
   real         first_valid_ns = -1.0;
+
+  // core edges in a core reset
+  real         rise_a_ns       = -1.0e9;
+  real         rise_b_ns       = -1.0e9;
+  real         core_rise_ns    = -1.0e9;
+  real         reset_fall_ns   = -1.0e9;
+  bit          reset_open      = 1'b0;
+  bit          reset_near_edge = 1'b0;
+  bit          reset_cleared   = 1'b0;
+  int          reset_edges     = 0;
+  int          resets_checked  = 0;
+  int          resets_running  = 0;
+  int          resets_skipped  = 0;
+  int          resets_cleared  = 0;
+  logic [31:0] res_data_seen;
 
   prx_top dut (
     .clk_a        (clk_a),
@@ -172,10 +189,68 @@ module prx_tb;
   // input clock has always changed before core_clk_out rises, so its level
   // is read on that edge.
   always @(posedge core_clk_out) begin
+    core_rise_ns = now_ns();
+    if (reset_open)
+      reset_edges++;
     if (armed && clk_a !== 1'b1 && clk_b !== 1'b1)
       report_error("core_clk_out rose while clk_a and clk_b are low");
     else if (armed && core.state == SEGMENT && (core.protocol == 0 ? clk_a !== 1'b1 : clk_b !== 1'b1))
       report_error($sformatf("core_clk_out rose while clk_%s is low", core.protocol ? "b" : "a"));
+  end
+
+  // A fall this close to an input clock edge may be sampled one edge later
+  always @(posedge clk_a) begin
+    rise_a_ns = now_ns();
+    if (reset_open && rise_a_ns - reset_fall_ns < NEAR_EDGE_NS)
+      reset_near_edge = 1'b1;
+  end
+
+  always @(posedge clk_b) begin
+    rise_b_ns = now_ns();
+    if (reset_open && rise_b_ns - reset_fall_ns < NEAR_EDGE_NS)
+      reset_near_edge = 1'b1;
+  end
+
+  always @(negedge core_rst_n) begin
+    if (armed) begin
+      reset_open      = 1'b1;
+      reset_fall_ns   = now_ns();
+      reset_edges     = 0;
+      reset_cleared   = 1'b0;
+      reset_near_edge = now_ns() - rise_a_ns < NEAR_EDGE_NS || now_ns() - rise_b_ns < NEAR_EDGE_NS;
+    end
+  end
+
+  always @(posedge core_rst_n) begin
+    if (reset_open) begin
+      reset_open = 1'b0;
+      if (reset_near_edge)
+        resets_skipped++;
+      else begin
+        resets_checked++;
+        if (reset_edges == 1)
+          resets_running++;
+        if (reset_edges > 1)
+          report_error($sformatf("core_clk_out rose %0d times in the core reset from %.3f ns", reset_edges,
+                                 reset_fall_ns));
+      end
+      if (reset_cleared)
+        resets_cleared++;
+    end
+  end
+
+  // Without delays the port registers switch in the time step of the core
+  // edge, after it has been recorded above. A clear in reset must instead
+  // wait for core to have been quiet for 7.5 ns.
+  always @(res_data or res_last) begin
+    if (armed && now_ns() != core_rise_ns) begin
+      if (core_rst_n !== 1'b0 || now_ns() - core_rise_ns < CLEAR_QUIET_NS)
+        report_error($sformatf("res_data or res_last changed %.3f ns after a core_clk_out edge, core_rst_n %b",
+                               now_ns() - core_rise_ns, core_rst_n));
+      else if (reset_open && res_data_seen != 32'd0)
+        reset_cleared = 1'b1;
+    end
+    res_data_seen = res_data;
   end
 
   initial begin
@@ -1418,6 +1493,9 @@ module prx_tb;
     $display("%0d frames, %0d ended, %0d segments, %0d strobes, %0d samples, %0d symbols, %0d words, %0d dropped",
              core.frames_started, core.frames_done, core.segments, core.strobes, core.captures,
              core.symbols_received, core.words_received, core.overruns);
+    if (resets_checked + resets_skipped > 0)
+      $display("core resets: %0d edge counts checked (%0d with one edge), %0d skipped near a clock edge, %0d cleared a nonzero res_data",
+               resets_checked, resets_running, resets_skipped, resets_cleared);
     if (error_count == 0)
       $display("BENCH PASS");
     else
