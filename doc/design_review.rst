@@ -83,9 +83,10 @@ Section 3 gives the layout runs that close the rows covered by a layout.
      - In func_b, ``core_rst_n`` asserted 1.0 ns after a clk_b rising edge
        clears the mux enable and ends core's high phase after 1.0 ns.
      - high
-     - No reset acts asynchronously on the mux enables. They are reset
-       synchronously on their own clock's falling edge. Core starts on
-       protocol A after ``core_rst_n`` (specification 5.3, 6.1).
+     - No reset acts on the mux enables at any phase but just after their
+       own clock's falling edge, through a reset synchronizer whose second
+       stage runs on that edge. Core starts on protocol A after
+       ``core_rst_n`` (specification 5.3, 6.1).
      - switch simulation (``tests/run_switch.sh``): resets at random phases
        of both clocks, every core phase measured
      - closed
@@ -214,3 +215,40 @@ insertion at the slow corner, 0.654 ns skew across the block and
 DR-10 is closed by the floorplan check, which CI runs on every placed top,
 and by the top's routing, which ends with no overflow and no router
 violation.
+
+4 Change of the reset assertion
+===============================
+
+The netlist simulations with delays found the case below after the plan,
+and the reset order of specification 6.1 changed with it. The new order
+was worked through the same cases as DR-6 (a reset at any phase of either
+clock, during a switch and in shift mode) before it was laid out.
+
+.. list-table:: Reset assertion
+   :header-rows: 1
+   :widths: 6 30 8 30 20 6
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - State
+   * - DR-11
+     - ``core_rst_n`` falls while core runs. It reaches the flops of core
+       and the partitions over about 2 ns at slow, so a flop cleared early
+       changes the data of one cleared later within its setup window: 96
+       timing-check violations at slow and 42 at fast in the switch
+       simulation of run 11, none at a synchronizer's first stage.
+     - medium
+     - The mux enable domains take ``core_rst_n`` in a rising-edge and a
+       falling-edge stage and clear the enables just after a falling edge.
+       Stopped flags a full period later assert the core reset, so core and
+       the partitions are cleared while no clock edge is in flight.
+       ``res_valid`` and ``afe_convert`` are held low by the port
+       (specification 6.1, 6.2).
+     - switch simulation of the routed netlists at slow and fast, with
+       judged timing checks; bench checks of the core edges and the stream
+       outputs in a core reset
+     - closed
+

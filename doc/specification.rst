@@ -582,10 +582,12 @@ and is the first to watch after a change of the strip.
 6.1 Reset domains
 -----------------
 
-The resets are listed in the following table. Each is asserted
-asynchronously and released through a synchronizer in each domain it
-serves. In ``test_mode`` the synchronizers are bypassed and the port drives
-the domain.
+The resets are listed in the following table. ``presetn`` is asserted
+asynchronously. ``core_rst_n`` is taken on the clocks, so that core is
+stopped first and cleared only while it is stopped. Each reset is released
+through a synchronizer in each domain it serves. In ``test_mode`` the
+synchronizers are bypassed and the port drives the domain, except for the
+pclk synchronizer of ``STATUS.CORE_RESET``, which keeps its two stages.
 
 ================  ====================  ===========================  =================
 Reset             Domains               Minimum length               State after it
@@ -594,35 +596,59 @@ Reset             Domains               Minimum length               State after
 ``presetn``       pclk                  4 pclk cycles (160 ns)       registers at reset value
 ================  ====================  ===========================  =================
 
-Each partition re-synchronizes the ``rst_n`` it receives from the top's core
-synchronizer with two stages of its own, so that the reset tree of a
-partition starts inside it. A partition leaves reset two cycles after the
-top, long before a START can raise its first ``ctl_sample``.
+``core_rst_n`` acts in the following order.
 
-The pclk side's synchronizers of the command acknowledge follow the core
-reset rather than ``presetn``, so that ``CMD_BUSY`` stays true across an APB
-reset while core still acknowledges. They take the core reset as it is
-synchronized into pclk for ``STATUS.CORE_RESET``, so that their release
-falls on a pclk edge like every other reset of the domain. Taken straight
-from core, it was released at a random pclk phase, and the second stage of
-an acknowledge synchronizer missed its recovery check in the switch
-simulation with slow-corner delays.
+1. The enable domains of the clock mux take it in two stages, the first on
+   the next rising edge of ``clk_a`` and of ``clk_b`` and the second on the
+   falling edge after it, which leaves the first stage half a period to
+   resolve. The second stage clears the mux enables and the mux
+   synchronizers just after that falling edge. The clock is then low for
+   half a period, so no phase is cut short, and no reset acts on the mux
+   enables at any other phase.
+2. After the fall of ``core_rst_n``, ``core_clk_out`` therefore gives at
+   most one more rising edge, and then stays low until the reset ends.
+3. A full period after its enable was cleared, a stopped flag rises on each
+   side. Once both are up, the core reset synchronizer is cleared, and with
+   it core and the partitions. The last edge of core has crossed the core
+   tree (about 5 ns) long before, so no flop of core or of a partition is
+   cleared while a clock edge is on its way to it. The clear comes at most
+   2.5 periods of the slower clock and the delay of the reset tree after
+   the fall of ``core_rst_n`` (about 30 ns).
+   ``res_valid`` and ``afe_convert`` are held low by the port meanwhile
+   (section 6.2).
 
-No reset acts asynchronously on the mux enables, because that would cut the
-running clock's phase short. They are reset synchronously on their own
-clock's falling edge, from a synchronized copy of ``core_rst_n``. After
-``core_rst_n`` core is held stopped until both enables are off, and then
-starts on ``clk_a`` through the normal mux handshake. The minimum length
-covers two falling edges of ``clk_b`` through its reset synchronizer, the two
-enable stages, and the pclk synchronizer of the core reset status.
+On release, the enable domains take ``core_rst_n`` through the same two
+stages, the flags fall, and core starts on ``clk_a`` through the normal mux
+handshake. Core leaves reset two of its own edges later. Each partition
+re-synchronizes the ``rst_n`` it receives from the top's core synchronizer
+with two stages of its own, so that the reset tree of a partition starts
+inside it. A partition leaves reset two cycles after the top, long before a
+START can raise its first ``ctl_sample``.
+
+``STATUS.CORE_RESET`` follows the core reset through a two-flop
+synchronizer in pclk, which is asserted and released on pclk edges. The
+pclk side's synchronizers of the command acknowledge follow the core reset
+rather than ``presetn``, so that ``CMD_BUSY`` stays true across an APB
+reset while core still acknowledges. They are cleared by the output of that
+synchronizer, so that they change between pclk edges like every other
+flop of the domain.
+
+The minimum length of ``core_rst_n`` covers the two stages and the
+stopped flag on ``clk_b`` with the reset tree (about 30 ns), and the two
+pclk stages of the core reset status (80 ns).
 
 6.2 A reset alone
 -----------------
 
-``core_rst_n`` alone ends a running frame at once, without a flush. Within
-5 ns of its falling edge, the delay of the reset tree, ``res_valid`` and
-``afe_convert`` are low. The stream then holds ``res_valid`` low and ignores
-``res_ready``, ``afe_convert`` stays low, and the weights, accumulators and history are invalid until a new
+``core_rst_n`` alone ends a running frame within about 30 ns, without a
+flush.
+Within 5 ns of its falling edge, the delay of a gate and the output
+buffers, ``res_valid`` and ``afe_convert`` are low, because the port holds
+them low. ``res_data`` and ``res_last`` change only at rising edges of
+``core_clk_out``, and a core reset clears them only once ``core_clk_out``
+has had no rising edge for at least 7.5 ns (section 6.1). The stream then
+holds ``res_valid`` low and ignores ``res_ready``, ``afe_convert`` stays
+low, and the weights, accumulators and history are invalid until a new
 segment starts. The APB registers keep their values. While core is in reset
 ``STATUS.CORE_RESET`` is 1 and a write to ``CTRL`` is refused with
 ``PSLVERR``. A command whose handshake was in flight is taken by core after
@@ -656,6 +682,7 @@ mux enables              clk_a, clk_b     cross-coupled synchronizers
 mux enable, new clock    clk_a/b to core  two-flop synchronizer
 ``line_sync``            port to core     two-flop synchronizer
 ``core_rst_n`` status    core to pclk     two-flop synchronizer
+core stopped             clk_a/b to core  flags that only assert the core reset
 =======================  ===============  =====================================
 
 The words of the status snapshot have no reset, so that a core reset never
@@ -793,7 +820,7 @@ instance name, and refuses a netlist or an RTL whose synchronizers and the
 table do not match one to one. Their checks are removed from the SDF; every
 other violation fails the run. The switch simulation is judged from 50 ns,
 because every flop starts from X and the resets reach all of them within
-6 ns. The scan simulation is judged from time 0. Each remaining violation
+about 30 ns (section 6.1). The scan simulation is judged from time 0. Each remaining violation
 is reported with the bench's reset or switch event before it.
 
 On the layout of run 08 the switch simulation left 154 violations at slow
@@ -841,17 +868,24 @@ keeps the captured value, since the reset clears it within the same
 assertion. The second stages of the mux and ``line_sync`` synchronizers
 are among them, tripped by their own first stages as these are cleared.
 
-Synchronous assertion removes the class where it is made. On the layout
-of run 10, with the clear arcs untimed, the path from a partition's reset
-synchronizer through its reset tree and the flops' clear arcs to the next
-data pins missed the following edge by 2.415 ns at slow. A trial on
-branch ``sync-assert-partition`` (commit 15bec29) asserts each partition's
-reset on its clock and times the clear arcs in the partition's layout
-sessions: the partition then closes at +0.368 ns setup at slow with those
-paths, and the switch simulation leaves 7 violations at slow and 7 at
-fast, all in the top, against 96 and 42. The same in the top needs its
-core-domain synchronizers asserted on the clock and ``res_valid`` and
-``afe_convert`` forced low by the port reset, to keep the 5 ns of section
-6.2. Both change the reset scheme of section 6.1 and need a whole
-sign-off run, so release 1.0 keeps the asynchronous assertion, and the
-class stands open in ``signoff/pending`` (``netlist_timing_checks``).
+The class is removed at its cause in run 12 by the order of section 6.1:
+the clock mux stops core first, and core and the partitions are cleared a
+full period later, while no clock edge is on its way to any of their
+flops. The mux enable domains take the port in a rising-edge and a
+falling-edge stage, so that their own flops are cleared only just after a
+falling edge. On the layout of run 12 the switch simulation leaves no
+violation beyond the listed stages, at slow and at fast, and passes. It
+asserts ``core_rst_n`` seven times at each corner.
+
+``presetn`` is still asserted at any phase of pclk, and pclk runs on
+during it, so the same class can occur among the APB registers. The
+switch simulation asserts ``presetn`` three times at each corner after
+power-up and sees no violation there, which does not exclude the class.
+
+Two earlier ways were tried and left. Asserting each partition's reset on
+its clock and timing the clear arcs in its layout (branch
+``sync-assert-partition``, commit 15bec29) closed the partition at
++0.368 ns but left 7 violations at slow and 7 at fast in the top. A
+single rising-edge stage in the mux domains, one edge faster, left none in
+the switch simulation either, but the sign-off's crossing check wants two
+stages ahead of any other load.
