@@ -24,13 +24,14 @@ foreach output $outputs {
 # -----------------------------------------------------------------------------
 # Assertion paths
 # -----------------------------------------------------------------------------
-# The timer leaves out the RESET_B to Q arcs of the flops unless told, and
-# without them no path joins the reset port to either output. The SDC
-# bounds the port with a max delay against the output delays, so the paths
-# are taken unconstrained as well and judged on arrival alone. A few paths
-# per port are read, because the order is by slack, not by arrival.
-set ::sta_preset_clear_arcs_enabled 1
-
+# The port reset holds both outputs low through a gate ahead of their port
+# buffers (specification 6.2), and that path alone is timed. The flops'
+# clear arcs stay out, as the timer leaves them by default, because the
+# core reset clears the output registers only once core has stopped, long
+# after the gate. The SDC bounds the port with a max delay against the
+# output delays, so the paths are taken unconstrained as well and judged on
+# arrival alone. A few paths per port are read, because the order is by
+# slack, not by arrival.
 proc assertion_paths {output} {
   global reset_port
   with_output_to_variable text [list report_checks -fall_from [get_ports $reset_port] \
@@ -98,8 +99,9 @@ set out [open $report w]
 puts $out "Reset assertion of prx_top from $reset_port, mode $mode, corner $corner_name"
 puts $out ""
 puts $out "Times are in ns from the fall of $reset_port to the fall of each output,"
-puts $out "through the clear arcs of the flops. The rise releases the reset through"
-puts $out "the synchronizers and reaches neither output, so it is not timed."
+puts $out "through the gate that holds it low, with the flops' clear arcs left out."
+puts $out "The rise of $reset_port only lets the registers through again, so it is"
+puts $out "not timed."
 puts $out ""
 puts $out "== summary"
 puts $out [format "%-12s %9s %9s %6s" output arrival limit paths]

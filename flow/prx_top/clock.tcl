@@ -327,10 +327,15 @@ set_dont_touch [concat $trunk $htree [lmap gate [dict values $gate_of] {$gate ge
 # the branch heads across the strip. Their repair buffers go in before the
 # branches are balanced, so that the balancing counts them. Put in after
 # it, three of them delayed the CM branch by 0.67 ns (insertion 5.2 ns).
+# The placement estimate passed a root net of the results branch that runs
+# 1 mm each way from its buffer, and extraction read 0.275 ns at its far
+# end at slow. Long clock wires are therefore cut by length as well.
 set ::clock_tree_built 1
 read_constraints $sdc_file
 estimate_parasitics -placement
 repair_design
+repair_clock_nets -max_wire_length $clock(max_wire)
+estimate_parasitics -placement
 update_timing
 
 # -----------------------------------------------------------------------------

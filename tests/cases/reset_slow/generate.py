@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 # -----------------------------------------------------------------------------
-# generate.py  Tiny block with a quick, a slow and a missing reset
+# generate.py  Tiny block with a quick, a slow and a missing reset gate
 # -----------------------------------------------------------------------------
 
 import importlib.util
@@ -19,28 +19,30 @@ spec.loader.exec_module(tiny_block)
 # -----------------------------------------------------------------------------
 # Block
 # -----------------------------------------------------------------------------
-def block(reset_delay=0, valid_reset=True):
+def block(gate_delay=0, valid_gate=True):
     part, _ = tiny_block.block()
 
     top = tiny_block.Module("prx_top", [
         ("clk_a", "input"), ("core_rst_n", "input"), ("d_in", "input"),
         ("res_valid", "output"), ("afe_convert", "output"),
     ])
-    top.add("tie", "sg13g2_tiehi", {"L_HI": "one"})
     top.add("u_merge", "sg13g2_buf_4", {"A": "clk_a", "X": "core_tree"})
     top.add("reset_buffer", "sg13g2_buf_4", {"A": "core_rst_n", "X": "reset_tree"})
-    late_reset = top.chain("reset_delay", tiny_block.DELAY_CELL, "reset_tree", reset_delay)
+    late_reset = top.chain("reset_delay", tiny_block.DELAY_CELL, "reset_tree", gate_delay)
     top.add("u_part0", "prx_part", {"clk": "core_tree", "d_in": "d_in", "q_out": "part_q"})
 
     top.add("valid_flop", "sg13g2_dfrbpq_1", {
-        "D": "part_q", "CLK": "core_tree", "RESET_B": late_reset if valid_reset else "one", "Q": "valid_q"})
-    top.add("valid_buffer", "sg13g2_buf_2", {"A": "valid_q", "X": "valid_buffered"})
-    top.add("valid_port_buffer", "sg13g2_buf_4", {"A": "valid_buffered", "X": "res_valid"})
+        "D": "part_q", "CLK": "core_tree", "RESET_B": "reset_tree", "Q": "valid_q"})
+    valid = "valid_q"
+    if valid_gate:
+        top.add("valid_gate", "sg13g2_and2_1", {"A": "valid_q", "B": late_reset, "X": "valid_gated"})
+        valid = "valid_gated"
+    top.add("valid_port_buffer", "sg13g2_buf_4", {"A": valid, "X": "res_valid"})
 
     top.add("convert_flop", "sg13g2_dfrbpq_1", {
         "D": "d_in", "CLK": "core_tree", "RESET_B": "reset_tree", "Q": "convert_q"})
-    top.add("convert_buffer", "sg13g2_buf_2", {"A": "convert_q", "X": "convert_buffered"})
-    top.add("convert_port_buffer", "sg13g2_buf_4", {"A": "convert_buffered", "X": "afe_convert"})
+    top.add("convert_gate", "sg13g2_and2_1", {"A": "convert_q", "B": "reset_tree", "X": "convert_gated"})
+    top.add("convert_port_buffer", "sg13g2_buf_4", {"A": "convert_gated", "X": "afe_convert"})
     return part, top
 
 
@@ -70,12 +72,12 @@ def write(folder, part, top):
 
 
 def main():
-    # Ten delay cells on the reset of the res_valid flop take it past 5 ns
-    # at the slow corner. The unreset block ties that reset high, so no path
-    # reaches res_valid at all.
+    # Ten delay cells ahead of the gate that holds res_valid low take it
+    # past 5 ns at the slow corner. The unreset block has no gate on
+    # res_valid, so with the clear arcs left out no path reaches it.
     write(HERE / "good", *block())
-    write(HERE / "slow", *block(reset_delay=10))
-    write(HERE / "unreset", *block(valid_reset=False))
+    write(HERE / "slow", *block(gate_delay=10))
+    write(HERE / "unreset", *block(valid_gate=False))
 
 
 if __name__ == "__main__":
