@@ -820,7 +820,11 @@ instance name, and refuses a netlist or an RTL whose synchronizers and the
 table do not match one to one. Their checks are removed from the SDF; every
 other violation fails the run. The switch simulation is judged from 50 ns,
 because every flop starts from X and the resets reach all of them within
-about 30 ns (section 6.1). The scan simulation is judged from time 0. Each remaining violation
+about 30 ns (section 6.1). The scan simulation is judged from 10 ns, ahead
+of its first ``scan_clk`` edge at 40 ns, because the tie cells and the
+clock inverters leave X only after their own delay. Two such first
+transitions at 0.108 ns met in a recovery window at flops of the mux
+enable domain that have no reset, in the scan run of run 12c. Each remaining violation
 is reported with the bench's reset or switch event before it.
 
 On the layout of run 08 the switch simulation left 154 violations at slow

@@ -126,11 +126,13 @@ fi
 
 grep '^chain ' "$log" | sed "s/^/$level /" || true
 
-# Every violation counts, from time 0: the first scan_clk edge comes at
-# 40 ns, and the port resets are held inactive from the start
+# Every violation counts from 10 ns. The first scan_clk edge comes at 40 ns
+# and the port resets are held inactive from the start, but the tie cells
+# and clock inverters leave X only after their own delay, and two such
+# first transitions can meet in a recovery window at a flop without reset.
 if [[ ${#cuts[@]} -gt 0 ]]; then
   python3 tests/switch/judge_checks.py "$out/timing.tsv" --list "$out/sync_stages.tsv" --dropped "${cuts[@]}" \
-    --require-cut > "$out/judge.txt" 2>&1 || result=FAIL
+    --require-cut --from-ns 10 --reason "power-up from X" > "$out/judge.txt" 2>&1 || result=FAIL
   sed "s/^/$level /" "$out/judge.txt"
 else
   echo "$level timing checks: none, the run has no delays"
