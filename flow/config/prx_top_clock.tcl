@@ -46,7 +46,7 @@ set clock(root_buffer)      sg13g2_buf_16
 
 # Skew that the tree builder may spend on timing at most, where it can
 set clock(max_skew)         0.15
-set clock(max_wire)         500.0
+set clock(long_net)         800.0
 
 # -----------------------------------------------------------------------------
 # Repair

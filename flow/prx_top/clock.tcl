@@ -327,15 +327,36 @@ set_dont_touch [concat $trunk $htree [lmap gate [dict values $gate_of] {$gate ge
 # the branch heads across the strip. Their repair buffers go in before the
 # branches are balanced, so that the balancing counts them. Put in after
 # it, three of them delayed the CM branch by 0.67 ns (insertion 5.2 ns).
-# The placement estimate passed a root net of the results branch that runs
-# 1 mm each way from its buffer, and extraction read 0.275 ns at its far
-# end at slow. Long clock wires are therefore cut by length as well.
 set ::clock_tree_built 1
 read_constraints $sdc_file
 estimate_parasitics -placement
 repair_design
-repair_clock_nets -max_wire_length $clock(max_wire)
-estimate_parasitics -placement
+
+# The placement estimate passed a results-branch net of 2 mm on a buf_8,
+# which extraction read at 0.275 ns at slow. Cut by length instead, the
+# branch gained a stage and 0.4 ns of insertion, so the tree's own buffers
+# on long nets take the largest size.
+set largest [[ord::get_db] findMaster [lindex $clock(buffers) end]]
+foreach inst [[block] getInsts] {
+  if {![string match clkbuf_* [$inst getName]] || [$inst getMaster] eq $largest} {
+    continue
+  }
+  set net [[$inst findITerm X] getNet]
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    lassign [[$iterm getInst] getLocation] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set span [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+    + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / 1000.0}]
+  if {$span > $clock(long_net)} {
+    puts [format "clock: %s drives %.0f um, %s to %s" [$inst getName] $span \
+      [[$inst getMaster] getName] [$largest getName]]
+    $inst swapMaster $largest
+  }
+}
 update_timing
 
 # -----------------------------------------------------------------------------
