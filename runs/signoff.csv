@@ -18,16 +18,16 @@ prx_part,wire_length_um,931743
 prx_top,bench_cm_latency_cycles,6
 prx_top,bench_idle_end_ns,11622
 prx_top,bench_sample_cycles,256
-prx_top,cell_area_um2,324897
+prx_top,cell_area_um2,318226
 prx_top,core_area_um2,6.44359e+06
 prx_top,die_area_um2,6.48389e+06
 prx_top,excepted_endpoints,12372
 prx_top,exceptions,44
-prx_top,hold_slack_ns,0.063964
+prx_top,hold_slack_ns,0.05038
 prx_top,max_delays_ns,7.512
 prx_top,period_ns,7.512
-prx_top,power_mw,141.044
-prx_top,setup_slack_ns,0.712675
+prx_top,power_mw,140.92
+prx_top,setup_slack_ns,0.853162
 prx_top,synth_cells,12542
 prx_top,timed_endpoints,23176
-prx_top,wire_length_um,1.58761e+06
+prx_top,wire_length_um,1.57559e+06
