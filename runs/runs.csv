@@ -51,3 +51,13 @@ clean_6,prx_top,signoff PASS (make signoff; switch netlist checks fail),0.652,0.
 release_1,prx_part,signoff PASS (--release),1.129,0.000,0.060,0,0,350148,8150e61
 release_1,prx_top,signoff PASS (--release),0.652,0.000,0.102,0,0,323043,8150e61
 trial_11e,prx_part,layout and switch runs (reset asserted on the clock; 7 and 7 violations),0.368,0.000,0.079,0,0,,15bec29
+trial_12a,prx_top,layout and switch runs (single rising-edge mux reset stage; 0 and 0 violations; crossings fail),0.661,0.000,0.101,0,,,070bad5 and an uncommitted change
+signoff_12b,prx_top,signoff PASS (--record; stopped-core reset),0.830,0.000,0.110,0,0,319797,6f973bf
+clean_7,prx_part,signoff PASS (make signoff; clock slew and reset and top scan checks fail),1.129,0.000,0.060,0,0,350148,6f973bf
+clean_7,prx_top,signoff PASS (make signoff; clock slew and reset and top scan checks fail),0.830,0.000,0.110,0,0,319797,6f973bf
+clean_8,both,stopped in the top's sign-off,,,,,,,350cbed
+clean_9,prx_part,signoff PASS (make signoff; clock tree check fails),1.129,0.000,0.060,0,0,350148,e0cc613
+clean_9,prx_top,signoff PASS (make signoff; clock tree check fails),0.713,0.000,0.064,0,0,324897,e0cc613
+release_2,prx_part,signoff PASS (--release; not released: own clock tree check fails),1.129,0.000,0.060,0,0,350148,e0cc613
+release_2,prx_top,signoff PASS (--release; not released: own clock tree check fails),0.713,0.000,0.064,0,0,324897,e0cc613
+signoff_12d,prx_top,signoff PASS (--record; upsized long clock nets),0.853,0.000,0.050,0,0,318226,2df9b6a

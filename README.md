@@ -12,29 +12,31 @@ partition, `prx_part`, with 17 SRAMs. It runs at 133.12 MHz (protocol A) or
 
 ![prx_top layout](runs/prx_top.png)
 
-The picture is drawn by `make pictures` from the final layout of run 11;
+The picture is drawn by `make pictures` from the final layout of run 12;
 `runs/prx_part.png` shows the partition.
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 stands on commit 8150e61. Run 11 is `make signoff` on a fresh
+Release 1.1 stands on commit 2df9b6a. Run 12 is `make signoff` on a fresh
 clone of that commit with an empty build folder, followed by `signoff run
 --release` on both levels. The sign-off command gives SIGNOFF PASS for
 `prx_part` and for `prx_top`, in func_a, func_b and scan_shift at the slow,
 typical and fast corners, within the locked die-area goals, in the run and
-in both release runs. Every own check of `make signoff` passes except the
-judged timing checks of the clock-switch netlist simulation (below). The
+in both release runs. Every own check of `make signoff` passes, the
+netlist simulations with their judged timing checks included. The
 hand-off set of both levels is gathered by `make handoff` and read back in
 a fresh timing session within sign-off's record tolerance
-([doc/integration.rst](doc/integration.rst)). The RTL was frozen at commit
-e10e72d; commit a9a1891 changes it for two crossing faults that the judged
-timing checks found. Commits after 8150e61 change only documents, run
-records, the pending text and the pictures, which `make pictures` drew
-from run 11's build.
+([doc/integration.rst](doc/integration.rst)). Against release 1.0
+(commit 8150e61, run 11) the top's reset order changed: the clock mux
+stops core first and core is cleared only once it has stopped
+(specification 6.1, [runs/12_reset_order.rst](runs/12_reset_order.rst)).
+The partition's layout is unchanged. Commits after 2df9b6a change only
+documents, run records, the pending text and the pictures, which `make
+pictures` drew from run 12's build.
 
 Closed:
 
-- Full-size RTL (75,064 cells at synthesis, `TAPS` = 16), a testbench of
+- Full-size RTL (75,078 cells at synthesis, `TAPS` = 16), a testbench of
   12 runs with a bit-exact reference model, mutants and coverage.
 - Both levels placed, routed and streamed to GDS, DRC and LVS clean.
 - The hand-off set of both levels: GDS, LEF, Liberty for every mode at
@@ -44,71 +46,76 @@ Closed:
   DEF. The read-back of the hand-off files alone gives every worst slack of
   sign-off within 2% of the period (36 of 36), and the block's Liberty
   model is within the same tolerance of flat timing at every group of
-  ports (16 of 16, at most 27 ps).
+  ports (16 of 16, at most 6 ps optimistic).
 - The partition's outline is sized from the area that placement gives and
   starts at 52.96% utilization; the top follows with 38.88 um channels.
 - A clock-path transition limit of 0.25 ns in every mode's SDC at both
   levels, derived in the specification (section 5.4) and met at every
   clock pin in every mode and corner.
 - The project's own checks, each run by `make signoff` and passing in run
-  11: flat timing across both levels, clock tree, clock slew, reset
+  12: flat timing across both levels, clock tree, clock slew, reset
   assertion, utilization and channels, no TopMetal2, the port model, scan
   shift through every chain, four-state start, idle power and the clock
   switch bench on RTL and with slow- and fast-corner delays.
 - The netlist simulations with delays judge every timing-check violation:
   only the first stages of the 24 synchronizers that the specification
-  names are exempt (specification 10.1). The scan-data violations of run
-  10 are removed by gating the chain hops between pclk and core.
+  names are exempt (specification 10.1). In run 12 none remains at either
+  corner. The scan-data violations of run 10 were removed by gating the
+  chain hops between pclk and core, and the reset-assertion violations of
+  run 11 (96 at slow, 42 at fast) by the new reset order.
 
 Open (in `signoff/pending`):
 
-- The clock-switch simulation of the routed netlists fails its judged
-  timing checks: 96 violations remain at slow and 42 at fast, every one a
-  setup check within 10 ns of a `core_rst_n` assertion. The assertion
-  reaches the block's flops over about 2 ns at slow, so a flop cleared
-  early changes the data of one cleared up to 1.99 ns later (65 and 23)
-  or already held in reset (31 and 19). A trial that asserts the
-  partitions' reset on the clock and times their clear arcs leaves 7 at
-  slow and 7 at fast, all in the top (branch `sync-assert-partition`); it
-  changes the reset scheme and has not been signed off, so release 1.0
-  keeps the asynchronous assertion (specification 10.1). `make signoff`
-  therefore ends with its `own_simulations` step failed.
-- The placed block holds 98,826 cells against the requirement's about
-  78,000 placed cells (+27%); at synthesis it holds 75,064 (-4%).
-  Placement adds scan, the clock trees, hold and slew buffers, tie cells
-  and antenna diodes (specification 1.3).
+- The placed block holds 98,282 cells (4 x 19,850 and 18,882) against the
+  requirement's about 78,000 placed cells (+26%); at synthesis it holds
+  75,078 (-4%). Placement adds scan, the clock trees, hold and slew
+  buffers, tie cells and antenna diodes (specification 1.3).
+- The locked `cells` limits (34,000 and 20,000) are twice the plan's
+  sizes and are kept as ceilings on growth (specification 1.3).
+
+Weak points, found by reasoning or by the runs:
+
+- `presetn` is still asserted at any phase of pclk, so the class of
+  timing-check violation that the new core reset order removes can occur
+  among the APB registers; the switch runs assert `presetn` three times at
+  each corner and see none (specification 10.1).
+- The switch simulation's SDF is extracted at nominal capacitance at every
+  corner, not scaled by 1.12 and 0.88 as sign-off's parasitics are.
+- The bench's checks of the stream outputs in a core reset see a non-zero
+  `res_data` cleared at 3 of the 40 resets of its `resets` run.
+- `make boundary-slack` was last run on run 10's layout.
 
 The targets and the measured results are given in the following table.
-Each figure names the run that gave it; run 11 is `make signoff` on a
-clean checkout of commit 8150e61.
+Each figure names the run that gave it; run 12 is `make signoff` on a
+clean checkout of commit 2df9b6a.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Setup, func_a (133.12 MHz), slow corner, 5% OCV | slack at least 0 | partition +1.129 ns, top +0.674 ns | run 11, sign-off |
-| Setup, func_b (96 MHz), slow corner | slack at least 0 | partition +1.666 ns, top +0.652 ns | run 11, sign-off |
-| Hold, all modes, slow, typical and fast | slack at least 0 | partition +0.060 ns, top +0.102 ns | run 11, sign-off |
-| Setup and hold, flat across both levels, every mode and corner | slack at least 0 | setup +0.566 ns, hold +0.081 ns | run 11, flat timing |
-| Clock uncertainty, OCV | 0.21 / 0.05 ns, 5% | in every SDC; sign-off sdc check passes | run 11, sign-off |
-| Insertion delay, func_a and func_b | at most 5.1 ns | 4.996 ns (func_b, slow) | run 11, clock tree |
-| Skew inside a partition | at most 0.6 ns | 0.430 ns | run 11, clock tree |
-| Skew across the block | at most 0.8 ns | 0.654 ns | run 11, clock tree |
-| Clock-path transition, every mode and corner | at most 0.25 ns | 0.243 ns at slow, 0.179 ns at typical, 0.146 ns at fast | run 11, clock slew |
-| Mux output phases | at least 3.75 ns | 3.761 / 3.751 ns (slow), 3.758 / 3.754 ns (fast), high / low | run 11, switch simulation |
-| Reset to `res_valid` and `afe_convert` low | within 5 ns | `res_valid` 4.194 ns, `afe_convert` 3.118 ns (slow) | run 11, reset check |
-| Timing checks in netlist simulations | only at listed synchronizer first stages | 96 (slow) and 42 (fast) others in the switch run, all at `core_rst_n` assertions (open); scan run none | run 11, switch and scan simulations |
+| Setup, func_a (133.12 MHz), slow corner, 5% OCV | slack at least 0 | partition +1.129 ns, top +0.853 ns | run 12, sign-off |
+| Setup, func_b (96 MHz), slow corner | slack at least 0 | partition +1.666 ns, top +1.201 ns | run 12, sign-off |
+| Hold, all modes, slow, typical and fast | slack at least 0 | partition +0.060 ns, top +0.050 ns | run 12, sign-off |
+| Setup and hold, flat across both levels, every mode and corner | slack at least 0 | setup +0.882 ns, hold +0.050 ns | run 12, flat timing |
+| Clock uncertainty, OCV | 0.21 / 0.05 ns, 5% | in every SDC; sign-off sdc check passes | run 12, sign-off |
+| Insertion delay, func_a and func_b | at most 5.1 ns | 4.775 ns (func_b, slow) | run 12, clock tree |
+| Skew inside a partition | at most 0.6 ns | 0.430 ns | run 12, clock tree |
+| Skew across the block | at most 0.8 ns | 0.642 ns | run 12, clock tree |
+| Clock-path transition, every mode and corner | at most 0.25 ns | 0.230 ns at slow, 0.176 ns at typical, 0.147 ns at fast | run 12, clock slew |
+| Mux output phases | at least 3.75 ns | 3.755 / 3.757 ns (slow), 3.756 / 3.756 ns (fast), high / low | run 12, switch simulation |
+| Reset to `res_valid` and `afe_convert` low | within 5 ns | `res_valid` 0.649 ns, `afe_convert` 1.049 ns (slow) | run 12, reset check |
+| Timing checks in netlist simulations | only at listed synchronizer first stages | none other in the switch runs at slow and fast (from 50 ns), nor in the scan runs (from 10 ns) | run 12, switch and scan simulations |
 | Samples | one per 256 core cycles | 256 cycles | testbench, workload run |
 | CM latency | at most 9 cycles | 6 cycles (bound shown by the step test) | testbench, workload run |
-| Idle standard-cell power | at most 15% of full load | 5.24% | run 11, idle ratio |
-| Starting utilization, partition | 53% within 0.5 points | 52.96% placed, 55.22% final | run 11 |
-| Outline, partition | 1,155,000 to 1,185,000 um2 | 1,060.32 x 1,103.76 um, 1,170,338 um2 | run 11 |
-| Outline, top | at most 6,700,000 um2, about 3:1 | 4,398.24 x 1,474.20 um, 6,483,885 um2, 2.98:1 | run 11 |
-| Channels between partitions | at most 40 um | 38.88 um | run 11 |
-| Layers | signals Metal1 to Metal5, no TopMetal2 | no TopMetal2 shape in either GDS | run 11 |
-| Static IR drop | 1.0% partition, 1.5% top | 0.065%, 0.129% | run 11, sign-off |
-| DRC, LVS | clean | clean at both levels | run 11, sign-off |
-| Size | about 78,000 placed cells | 75,064 at synthesis; 98,826 placed (open) | run 11 |
-| Hand-off read-back | sign-off's worst slacks within 2% of the period | 36 of 36, largest difference 0.109 ns (scan_shift, 0.800 ns allowed) | run 11, hand-off |
-| Block model at the ports | no more optimistic than 2% of the period | 16 of 16 interfaces, at most 27 ps optimistic | run 11, port model |
+| Idle standard-cell power | at most 15% of full load | 5.08% | run 12, idle ratio |
+| Starting utilization, partition | 53% within 0.5 points | 52.96% placed, 55.22% final | run 12 |
+| Outline, partition | 1,155,000 to 1,185,000 um2 | 1,060.32 x 1,103.76 um, 1,170,338 um2 | run 12 |
+| Outline, top | at most 6,700,000 um2, about 3:1 | 4,398.24 x 1,474.20 um, 6,483,885 um2, 2.98:1 | run 12 |
+| Channels between partitions | at most 40 um | 38.88 um | run 12 |
+| Layers | signals Metal1 to Metal5, no TopMetal2 | no TopMetal2 shape in either GDS | run 12 |
+| Static IR drop | 1.0% partition, 1.5% top | 0.065%, 0.141% | run 12, sign-off |
+| DRC, LVS | clean | clean at both levels | run 12, sign-off |
+| Size | about 78,000 placed cells | 75,078 at synthesis; 98,282 placed (open) | run 12 |
+| Hand-off read-back | sign-off's worst slacks within 2% of the period | 36 of 36, largest difference 0.109 ns (partition scan_shift, 0.800 ns allowed) | run 12, hand-off |
+| Block model at the ports | no more optimistic than 2% of the period | 16 of 16 interfaces, at most 6 ps optimistic | run 12, port model |
 
 ## Use
 
