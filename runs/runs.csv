@@ -61,3 +61,7 @@ clean_9,prx_top,signoff PASS (make signoff; clock tree check fails),0.713,0.000,
 release_2,prx_part,signoff PASS (--release; not released: own clock tree check fails),1.129,0.000,0.060,0,0,350148,e0cc613
 release_2,prx_top,signoff PASS (--release; not released: own clock tree check fails),0.713,0.000,0.064,0,0,324897,e0cc613
 signoff_12d,prx_top,signoff PASS (--record; upsized long clock nets),0.853,0.000,0.050,0,0,318226,2df9b6a
+clean_10,prx_part,signoff PASS (make signoff; every step passes),1.129,0.000,0.060,0,0,350148,2df9b6a
+clean_10,prx_top,signoff PASS (make signoff; every step passes),0.853,0.000,0.050,0,0,318226,2df9b6a
+release_3,prx_part,signoff PASS (--release),1.129,0.000,0.060,0,0,350148,2df9b6a
+release_3,prx_top,signoff PASS (--release),0.853,0.000,0.050,0,0,318226,2df9b6a

@@ -70,8 +70,9 @@ Open (in `signoff/pending`):
   requirement's about 78,000 placed cells (+26%); at synthesis it holds
   75,078 (-4%). Placement adds scan, the clock trees, hold and slew
   buffers, tie cells and antenna diodes (specification 1.3).
-- The locked `cells` limits (34,000 and 20,000) are twice the plan's
-  sizes and are kept as ceilings on growth (specification 1.3).
+
+The locked `cells` limits (34,000 and 20,000) are ceilings on growth, twice
+the plan's sizes; specification 1.3 compares the counts with the plan.
 
 Weak points, found by reasoning or by the runs:
 
@@ -83,7 +84,16 @@ Weak points, found by reasoning or by the runs:
   corner, not scaled by 1.12 and 0.88 as sign-off's parasitics are.
 - The bench's checks of the stream outputs in a core reset see a non-zero
   `res_data` cleared at 3 of the 40 resets of its `resets` run.
-- `make boundary-slack` was last run on run 10's layout.
+- The top's hold at fast is +0.050 ns, the thinnest margin of the block.
+- `make boundary-slack`, run on a working build with run 12's layout,
+  puts the partition views within 0.083 ns of flat timing at every group
+  of partition pins in func_a at slow, except `scan_in`, which the views
+  read 1.225 ns optimistic; only the shift uses it, and sign-off times
+  scan_shift flat.
+- In func_b the port model's flat side takes the path from `core_rst_n`
+  through the output gate as the worst one at `afe_convert` and
+  `res_valid`, so those two rows read 5.8 and 6.4 ns pessimistic; the
+  script does not leave the reset port out yet.
 
 The targets and the measured results are given in the following table.
 Each figure names the run that gave it; run 12 is `make signoff` on a
