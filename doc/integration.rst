@@ -12,14 +12,14 @@ Rangiora-PRX integration notes
 Rangiora-PRX is delivered as one hard block, ``prx_top``, on IHP SG13G2,
 with four copies of the hardened partition ``prx_part`` and five SRAMs of
 its own. It runs in three modes on one layout: ``func_a`` (core at
-133.12 MHz), ``func_b`` (96 MHz) and ``scan_shift``. This is release 1.0.
-Run 11 is ``make signoff`` on a clean checkout of commit 8150e61, with
-``signoff run --release`` on both levels after it.
+133.12 MHz), ``func_b`` (96 MHz) and ``scan_shift``. This is release 1.1.
+Run 12 is ``make signoff`` on a fresh clone of commit 2df9b6a, with
+``signoff run --release`` on both levels in the same build.
 
 1.1 Outlines
 ------------
 
-The outlines are read from the final DEF and the LEF of each level (run 11)
+The outlines are read from the final DEF and the LEF of each level (run 12)
 and are listed in the following table. Both have their origin at the lower
 left corner, and neither LEF has an ``ORIGIN`` offset.
 
@@ -39,7 +39,7 @@ partitions.
 
 Every signal pin is a 0.20 by 0.80 um rectangle on Metal4 that touches the
 outline. No pin lies on the east or west edge. The pins of each edge are
-given in the following table, with x the pin centre (run 11).
+given in the following table, with x the pin centre (run 12).
 
 =========  ======  =====  ===================================  =========  ======================
 Level      Edge    Pins   Ports                                Pitch, um  x, um
@@ -59,7 +59,7 @@ Signals are routed on Metal1 to Metal5. The LEF of the top obstructs
 Metal1 to Metal5 and TopMetal1 over the whole outline, apart from its
 pins. The LEF of the partition obstructs Metal1 to Metal5 and leaves
 TopMetal1 to its supply pins. TopMetal2 is left to the chip. Neither LEF
-obstructs it, and neither GDS holds a TopMetal2 shape (run 11, layout
+obstructs it, and neither GDS holds a TopMetal2 shape (run 12, layout
 figures). The chip may route signals and its own straps over the block on
 TopMetal2.
 
@@ -69,7 +69,7 @@ TopMetal2.
 The block has one supply pair, ``VDD`` and ``VSS``. Their pins are the
 vertical TopMetal1 straps of the grid, 2.20 um wide at a pitch of 73.28 um,
 with VDD and VSS alternating 36.64 um apart. They are listed in the
-following table from the LEF of each level (run 11), with k counting from
+following table from the LEF of each level (run 12), with k counting from
 0.
 
 =========  =====  ======  ==================  =====================================
@@ -96,16 +96,16 @@ draws the partitions' current through the whole height of TopMetal1, which
 those figures do not cover.
 
 The static IR-drop limit is 2.5% per rail for the block, shared as 1.0% in
-a partition and 1.5% in the top. The figures of run 11's sign-off at 1.2 V
+a partition and 1.5% in the top. The figures of run 12's sign-off at 1.2 V
 are given in the following table. The figure of the top counts the
 partitions' current as well. On the workload run at the typical corner the
-block draws 141.2 mW, of which each partition draws 29.98 mW.
+block draws 140.9 mW, of which each partition draws 29.98 mW.
 
 =========  ======  ===================  ===================
 Level      Limit   VDD                  VSS
 =========  ======  ===================  ===================
 prx_part   1.0%    0.065% (0.78 mV)     0.058% (0.69 mV)
-prx_top    1.5%    0.091% (1.09 mV)     0.129% (1.55 mV)
+prx_top    1.5%    0.095% (1.14 mV)     0.141% (1.69 mV)
 =========  ======  ===================  ===================
 
 3 Clocks
@@ -144,13 +144,13 @@ protocol switch is in progress. The mux must never pass a phase shorter
 than 3.75 ns (``set_min_pulse_width`` on its output). The half period of
 ``clk_a``, 3.756 ns, leaves 6 ps for duty-cycle distortion from the port to
 the mux output. The switch simulation drives ``clk_a`` with exact half
-periods and measures 3.761 ns high and 3.751 ns low at slow, and 3.758 and
-3.754 ns at fast (run 11). At slow 1 ps is left for any duty-cycle error
-of ``clk_a`` at the port.
+periods and measures 3.755 ns high and 3.757 ns low at slow, and 3.756 ns
+high and low at fast (run 12). At slow 5 ps are left for any duty-cycle
+error of ``clk_a`` at the port.
 
 The insertion delay from ``clk_a`` or ``clk_b`` to every core register and
-SRAM is at most 5.1 ns, to balance with the touch processor. Run 11
-measures 4.996 ns (func_b, slow), with 0.654 ns of skew across the block
+SRAM is at most 5.1 ns, to balance with the touch processor. Run 12
+measures 4.775 ns (func_b, slow), with 0.642 ns of skew across the block
 and 0.430 ns inside a partition. The mux synchronizers and the APB
 registers are ahead of the core trunk and have a shorter latency.
 
@@ -158,8 +158,8 @@ No pin of a clock network may see a transition slower than 0.25 ns, and
 the clock ports count as such pins. The chip must deliver ``clk_a``,
 ``clk_b``, ``pclk`` and ``scan_clk`` within that limit. With a
 ``sg13g2_buf_4`` driving each clock port, as the SDCs assume, the worst
-clock-path transition is 0.243 ns at slow, 0.179 ns at typical and
-0.146 ns at fast (run 11, ``make check-clock-slew``).
+clock-path transition is 0.230 ns at slow, 0.176 ns at typical and
+0.147 ns at fast (run 12, ``make check-clock-slew``).
 
 3.3 Forwarded clock
 -------------------
@@ -171,23 +171,27 @@ the mean clock arrival at the port registers, which lies behind
 ``core_clk_out``. A receiver clocked from ``core_clk_out`` therefore takes
 each word on the rising edge after the one that launched it.
 
-The Liberty models give the arcs for timing the receiver and the AFE. The
-arcs of the func_a models are given in the following table (run 11). Every
-range spans the tables' transitions and both edges, and the output arcs are
-taken at the tables' smallest load. In func_b the same arcs, from
-``clk_b``, lie within 0.03 ns of these.
+The Liberty models give the arcs for timing the receiver and the AFE.
+Since release 1.1 they also carry the combinational arc from
+``core_rst_n`` to ``res_valid`` and ``afe_convert`` through the port gate
+(section 4). The arcs of the func_a models are given in the following
+table (run 12). Every range spans the tables' transitions and both edges,
+and the output arcs are taken at the tables' smallest load. In func_b the
+same arcs, from ``clk_b``, lie within 0.03 ns of these, and the arc from
+``core_rst_n`` is the same.
 
-==========================================  =============  ================  ================
-Arc from ``clk_a``                          Type           Slow, ns          Fast, ns
-==========================================  =============  ================  ================
-``core_clk_out``                            combinational  2.02 to 2.53      0.83 to 1.06
-``res_data``, ``res_valid``, ``res_last``   output         5.23 to 7.30      2.18 to 2.98
-``afe_convert``                             output         5.73 to 7.07      2.35 to 2.91
-``res_ready``                               setup          -1.76 to -0.87    -0.83 to -0.34
-``res_ready``                               hold           3.72 to 4.65      1.46 to 1.95
-``afe_data``                                setup          -3.31 to -1.84    -1.47 to -0.78
-``afe_data``                                hold           3.79 to 5.22      1.62 to 2.33
-==========================================  =============  ================  ================
+================================================  =============  ================  ================
+Arc, from ``clk_a`` unless named                  Type           Slow, ns          Fast, ns
+================================================  =============  ================  ================
+``core_clk_out``                                  combinational  1.83 to 2.32      0.76 to 0.98
+``res_data``, ``res_valid``, ``res_last``         output         4.95 to 7.43      2.08 to 3.16
+``afe_convert``                                   output         5.43 to 6.92      2.21 to 2.98
+``res_ready``                                     setup          -1.85 to -1.10    -0.87 to -0.50
+``res_ready``                                     hold           4.20 to 5.00      1.85 to 2.26
+``afe_data``                                      setup          -3.10 to -1.72    -1.39 to -0.73
+``afe_data``                                      hold           3.37 to 4.76      1.48 to 2.17
+``core_rst_n`` to ``res_valid``, ``afe_convert``  combinational  0.52 to 1.66      0.20 to 0.76
+================================================  =============  ================  ================
 
 The setup and hold figures are referred to ``clk_a`` at the port, whose
 edge reaches the port registers several nanoseconds later, so the setup
@@ -196,9 +200,12 @@ figures are negative and the hold figures large.
 4 Resets
 ========
 
-Both resets are low active, asserted asynchronously and released through
-a synchronizer in each domain they serve. They are listed in the following
-table (specification 6.1).
+Both resets are low active and are released through a synchronizer in
+each domain they serve. ``presetn`` is asserted asynchronously.
+``core_rst_n`` is taken on the clocks: the clock mux stops core after at
+most one more rising edge of ``core_clk_out``, and core and the partitions
+are cleared a full period later, about 30 ns after the fall at most
+(specification 6.1). They are listed in the following table.
 
 ================  ===================  ======================  ==============  ========================
 Reset             Domains              Minimum length          Clocks running  State after it
@@ -207,39 +214,42 @@ Reset             Domains              Minimum length          Clocks running  S
 ``presetn``       pclk                 4 pclk cycles (160 ns)  pclk            registers at reset value
 ================  ===================  ======================  ==============  ========================
 
-The 200 ns of ``core_rst_n`` cover two falling edges of ``clk_b`` through
-its reset synchronizer, the two stages of the mux enables and the pclk
-synchronizer of ``STATUS.CORE_RESET``. After the release core starts on
-``clk_a`` once both mux enables are off. While ``presetn`` is low the APB
-holds ``pready`` low. The SDCs bound each reset port by 7.512 ns without
-clock latency and check no hold on it, and a reset may change at any phase.
-In test mode the synchronizers are bypassed, and both resets must stay high
+The 200 ns of ``core_rst_n`` cover the two reset stages and the stopped
+flag on ``clk_b`` with the reset tree (about 30 ns) and the two pclk
+stages of ``STATUS.CORE_RESET`` (80 ns). After the release core starts on
+``clk_a`` through the mux handshake. While ``presetn`` is low the APB holds
+``pready`` low. The SDCs bound each reset port by 7.512 ns without clock
+latency and check no hold on it, and a reset may change at any phase. In
+test mode the synchronizers are bypassed, and both resets must stay high
 while the chains shift.
 
 Within 5 ns of the fall of ``core_rst_n``, ``res_valid`` and
-``afe_convert`` are low (specification 6.2). ``make check-reset`` measures
-this in flat timing with the flops' clear arcs enabled, which the timer
-otherwise leaves out. Run 11 gives 4.194 ns for ``res_valid`` and
-3.118 ns for ``afe_convert`` at slow (1.662 and 1.262 ns at fast). Chip timing cannot check this path,
-because the Liberty models carry no arc from ``core_rst_n`` to either
-output.
+``afe_convert`` are low (specification 6.2), held low by the port through
+a gate ahead of the output buffers. ``make check-reset`` times the fall of
+each output from the fall of ``core_rst_n`` through that gate in flat
+timing. It leaves out the flops' clear arcs, because the core clear comes
+only after the stop, long after the gate. Run 12 gives 0.649 ns for
+``res_valid`` and 1.049 ns for ``afe_convert`` at slow (0.244 and 0.396 ns
+at fast). The Liberty models carry the arc from ``core_rst_n`` to both
+outputs, so chip timing can check it against the port's own bound.
 
 5 Test
 ======
 
-Every flop except the clock-mux and reset synchronizers is a scan flop.
+Every flop except the clock-mux synchronizers, enables and stopped flags
+and the reset synchronizers is a scan flop.
 Eight chains run from ``scan_in[k]`` through a segment of the top and then
 through partitions 0, 1, 2 and 3 to ``scan_out[k]``. A chain takes 349 or
 350 shift cycles in a partition and 1,732 to 1,737 through the block, as
-the scan simulations of run 11 counted them.
+the scan simulations of run 12 counted them.
 
 A chain passes a lockup latch wherever it changes clock tree and where
-it enters a partition, 39 latches in the top (run 11). No chain ends on
+it enters a partition, 40 latches in the top (run 12). No chain ends on
 the first stage of a synchronizer. The clock gates take ``test_mode`` on
 their test enable, and ``scan_en`` reaches every scan enable pin through
 buffers alone. Each ``scan_out[k]`` leaves through an AND with
 ``test_mode`` and a port buffer, so it is 0 in the functional modes. The
-13 lockup latches whose hop joins a pclk tree and a core tree are each
+15 lockup latches whose hop joins a pclk tree and a core tree are each
 followed by an AND with ``test_mode``, so that outside test no scan data
 pin follows the other clock.
 
@@ -249,11 +259,14 @@ low. This stops the mux-enable and reset synchronizers, the only flops
 outside the chains. The ``scan_shift`` SDC budgets ``scan_in`` and
 ``scan_out`` at 10 ns against the mean arrival of ``scan_clk`` at the
 registers, and the tester must hold ``scan_in`` for 1.0 ns after that
-arrival. In run 11 the shift simulation with typical-corner delays passes
-through every chain at both levels with no timing-check violation. In
-func_a and func_b, ``test_mode`` and ``scan_en`` must be 0 and ``scan_in``
-must be held still. Capture, with ``test_mode`` at 1 and ``scan_en`` at 0,
-is not a constrained mode, and the hand-off holds no test patterns.
+arrival. In run 12 the shift simulation with typical-corner delays passes
+through every chain at both levels. It is judged from 10 ns, and its only
+timing-check violations, two recovery checks at 0.107 ns in the top, come
+before that, while the tie cells and clock inverters leave X
+(specification 10.1). In func_a and func_b, ``test_mode`` and ``scan_en``
+must be 0 and ``scan_in`` must be held still. Capture, with ``test_mode``
+at 1 and ``scan_en`` at 0, is not a constrained mode, and the hand-off
+holds no test patterns.
 
 6 Modes and views
 =================
@@ -304,10 +317,12 @@ as sign-off scales it, and the SPEF files carry the scale in their
 ``*C_UNIT`` line.
 
 The top is laid out and signed off on the partition's func_a models in
-every mode. Through them its timing is within 0.084 ns of flat timing at
-every group of partition pins, in func_a at slow (run 10's layout, ``make
-boundary-slack``). With nominal wires the models had been up to 0.18 ns
-optimistic (run record 09).
+every mode. Through them its timing is within 0.083 ns of flat timing at
+every group of partition pins, in func_a at slow (run 12's layout in a
+working build, ``make boundary-slack``), except ``scan_in``, whose setup
+the models read 1.225 ns optimistic; only the shift uses that pin, and
+sign-off times scan_shift flat. With nominal wires the models had been up
+to 0.18 ns optimistic (run record 09).
 
 6.2 Resolved constraints
 ------------------------
@@ -334,7 +349,7 @@ level, mode and corner that loads only the hand-off netlist, the corner's
 SPEF, the resolved SDC and the kit's Liberty of the corner. The top's
 session reads the partition's func_a models in every mode, as sign-off
 does. The worst slacks are given in the following table as read-back /
-sign-off (run 11). Each must lie within sign-off's record tolerance, 2% of
+sign-off (run 12). Each must lie within sign-off's record tolerance, 2% of
 the mode's shortest clock period (0.150 ns in func_a and func_b, 0.800 ns
 in scan_shift), and all 36 do.
 
@@ -350,15 +365,15 @@ prx_part   func_b      fast    3.037 / 3.035 (+1 ps)       0.085 / 0.081 (+4 ps)
 prx_part   scan_shift  slow    28.203 / 28.312 (-109 ps)   0.141 / 0.128 (+13 ps)
 prx_part   scan_shift  typ     28.875 / 28.945 (-70 ps)    0.156 / 0.154 (+2 ps)
 prx_part   scan_shift  fast    29.245 / 29.290 (-44 ps)    0.060 / 0.060 (0 ps)
-prx_top    func_a      slow    0.645 / 0.673 (-29 ps)      0.319 / 0.309 (+10 ps)
-prx_top    func_a      typ     1.951 / 1.954 (-3 ps)       0.172 / 0.167 (+5 ps)
-prx_top    func_a      fast    2.526 / 2.528 (-1 ps)       0.105 / 0.102 (+3 ps)
-prx_top    func_b      slow    0.623 / 0.652 (-29 ps)      0.319 / 0.309 (+10 ps)
-prx_top    func_b      typ     3.026 / 3.044 (-18 ps)      0.172 / 0.167 (+5 ps)
-prx_top    func_b      fast    3.977 / 3.979 (-3 ps)       0.105 / 0.102 (+3 ps)
-prx_top    scan_shift  slow    13.875 / 13.869 (+6 ps)     0.319 / 0.309 (+10 ps)
-prx_top    scan_shift  typ     16.168 / 16.169 (-2 ps)     0.172 / 0.166 (+5 ps)
-prx_top    scan_shift  fast    17.467 / 17.468 (-1 ps)     0.105 / 0.102 (+3 ps)
+prx_top    func_a      slow    0.845 / 0.853 (-8 ps)       0.232 / 0.222 (+10 ps)
+prx_top    func_a      typ     1.921 / 1.925 (-5 ps)       0.124 / 0.121 (+3 ps)
+prx_top    func_a      fast    2.509 / 2.512 (-2 ps)       0.052 / 0.050 (+1 ps)
+prx_top    func_b      slow    1.168 / 1.200 (-32 ps)      0.232 / 0.222 (+10 ps)
+prx_top    func_b      typ     3.347 / 3.369 (-22 ps)      0.124 / 0.121 (+3 ps)
+prx_top    func_b      fast    3.522 / 3.522 (+1 ps)       0.052 / 0.050 (+1 ps)
+prx_top    scan_shift  slow    13.596 / 13.634 (-38 ps)    0.232 / 0.222 (+10 ps)
+prx_top    scan_shift  typ     15.980 / 16.000 (-20 ps)    0.124 / 0.121 (+3 ps)
+prx_top    scan_shift  fast    17.328 / 17.339 (-11 ps)    0.051 / 0.050 (+1 ps)
 =========  ==========  ======  ==========================  ========================
 
 The hand-off SPEFs come from the layout tool's extraction, and sign-off
@@ -380,72 +395,76 @@ slow; they are now extracted with the technology LEF's.
 Liberty model and the flat block (top and partition netlists) under the
 same mode SDC and hand-off SPEFs, and compares the slack at each group of
 ports. The differences, model less flat in picoseconds, are given in the
-following table (run 11). A positive figure means the model is
+following table (run 12). A positive figure means the model is
 optimistic. For ``core_clk_out`` the figures are the delay of its rising
 edge from the clock port.
 
 ==========================  ======  =================  =================  =================  =================
 Interface                   Side    func_a slow        func_a fast        func_b slow        func_b fast
 ==========================  ======  =================  =================  =================  =================
-``afe_data`` (input)        setup   -22                -9                 -27                -9
-``afe_data`` (input)        hold    -1128              -517               -1135              -518
-``afe_convert`` (output)    setup   -930               -333               -930               -335
-``afe_convert`` (output)    hold    -7                 -3                 -6                 -2
-stream outputs              setup   -930 to -927       -334 to -332       -931 to -927       -336 to -334
-stream outputs              hold    -6 to -5           -2                 -4 to -3           -2
-``res_ready`` (input)       setup   -42                -22                -48                -22
-``res_ready`` (input)       hold    -926               -327               -932               -329
-APB inputs                  setup   -3 to +1           -4 to +0           -3 to +1           -4 to +0
-APB inputs                  hold    -14 to +17         -9 to +4           -14 to +17         -9 to +4
-APB outputs                 setup   +13 to +27         +5 to +7           +13 to +27         +5 to +7
-APB outputs                 hold    +1 to +2           +0                 +1 to +2           +0
-``core_clk_out``            late    -15                -3                 -15                -2
-``core_clk_out``            early   -1                 +0                 +1                 +1
+``afe_data`` (input)        setup   -25                -8                 -30                -10
+``afe_data`` (input)        hold    -926               -450               -930               -451
+``afe_convert`` (output)    setup   -1003              -521               -5772              -2487
+``afe_convert`` (output)    hold    -4                 -2                 -8                 -1
+stream outputs              setup   -1004 to -1000     -521 to -520       -6373 to -1000     -2712 to -519
+stream outputs              hold    -3                 -2 to -1           -7 to -6           -2 to -1
+``res_ready`` (input)       setup   -33                -13                -37                -14
+``res_ready`` (input)       hold    -1023              -524               -1027              -525
+APB inputs                  setup   -6 to +0           -4 to +0           -6 to +0           -4 to +0
+APB inputs                  hold    -11 to +3          -3 to +2           -11 to +3          -3 to +2
+APB outputs                 setup   +1 to +6           +1 to +3           +1 to +6           +1 to +3
+APB outputs                 hold    +0 to +1           +0 to +1           +0 to +1           +0 to +1
+``core_clk_out``            late    +0                 +1                 -1                 +1
+``core_clk_out``            early   +2                 +2                 +2                 +1
 ==========================  ======  =================  =================  =================  =================
 
 The check passes an interface whose model is no more optimistic than the
 model's table interpolation error or sign-off's record tolerance of 2% of
 the mode's shortest period (0.150 ns), whichever is larger, and all pass.
-The APB outputs are up to 27 ps optimistic at slow with equal port slews.
+The APB outputs are up to 6 ps optimistic at slow with equal port slews.
 On the core interfaces the model's late clock to the port registers is
-about 0.93 ns longer at slow (0.33 ns at fast) than flat timing gives, so
-the model is pessimistic on output setup and input hold by that much. Its
-cause inside the model writer was not found. The model carries no OCV
+0.93 to 1.03 ns longer at slow (0.45 to 0.53 ns at fast) than flat timing
+gives, so the model is pessimistic on output setup and input hold by that
+much. Its cause inside the model writer was not found. In func_b the
+setup figures of ``afe_convert`` and ``res_valid`` compare different
+paths. There the flat session's worst path to either port is the one from
+``core_rst_n`` through the port gate (arrival 1.19 and 0.86 ns at slow),
+while the model's is the one from ``clk_b``. The model carries no OCV
 derate of its own; the derates of chip timing apply to its delay arcs
 but not to its setup and hold arcs.
 
 7 Limitations and open items
 ============================
 
-The sign-off of run 11 and both release runs pass at both levels in every
-mode and corner, with DRC and LVS clean. The two open items of
-``signoff/pending`` and the thinnest margins are listed in the following
-table.
+The sign-off of run 12 and both release runs pass at both levels in every
+mode and corner, with DRC and LVS clean. The open item of
+``signoff/pending``, the netlist timing checks that this release closes and
+the thinnest margins are listed in the following table.
 
 ==============================  =================================  ======================  ==========================
 Item                            Figure                             Limit                   Run
 ==============================  =================================  ======================  ==========================
-Placed size (open)              98,826 cells, +27%                 about 78,000 cells      run 11, sign-off
-Netlist timing checks (open)    96 at slow, 42 at fast             only listed stages      run 11, switch simulation
-Mux low phase                   3.751 ns (slow)                    at least 3.75 ns        run 11, switch simulation
-Insertion delay                 4.996 ns (func_b, slow)            at most 5.1 ns          run 11, clock tree
-Clock-path transition           0.243 ns (slow)                    at most 0.25 ns         run 11, clock slew
-Reset to ``res_valid`` low      4.194 ns (slow)                    at most 5 ns            run 11, reset check
-Partition hold                  +0.060 ns (scan_shift, fast)       at least 0              run 11, sign-off
+Placed size (open)              98,282 cells, +26%                 about 78,000 cells      run 12, sign-off
+Netlist timing checks           0 at slow, 0 at fast               only listed stages      run 12, switch simulation
+Mux phase                       3.755 ns (high, slow)              at least 3.75 ns        run 12, switch simulation
+Insertion delay                 4.775 ns (func_b, slow)            at most 5.1 ns          run 12, clock tree
+Clock-path transition           0.230 ns (slow)                    at most 0.25 ns         run 12, clock slew
+Reset to ``afe_convert`` low    1.049 ns (slow)                    at most 5 ns            run 12, reset check
+Partition hold                  +0.060 ns (scan_shift, fast)       at least 0              run 12, sign-off
+Top hold                        +0.050 ns (scan_shift, fast)       at least 0              run 12, sign-off
 ==============================  =================================  ======================  ==========================
 
-At synthesis the block holds 75,064 cells (``make cells``, commit
-a9a1891), and placement adds scan, the clock trees, hold and slew buffers,
+At synthesis the block holds 75,078 cells (sign-off's ``synth_cells`` in
+run 12), and placement adds scan, the clock trees, hold and slew buffers,
 tie cells and antenna diodes (specification 1.3).
 
-The clock-switch simulation of the routed netlists fails its judged timing
-checks, and ``make signoff`` ends with ``own_simulations`` failed. Every
-violation is a setup check within 10 ns of a ``core_rst_n`` assertion. The
-assertion reaches the block's flops over about 2 ns at slow, so a flop
-cleared early changes the data of one that the same assertion clears up
-to 1.99 ns later (65 at slow, 23 at fast) or already holds in reset (31
-and 19). No flop keeps the value it captured, and the switch bench itself
-passes at both corners. A reset asserted on the clock removes the class
-where it is made (specification 10.1); it is not part of this release. The chip may assert ``core_rst_n`` at any phase
-of the clocks, as specified, and should not rely on any register state
-during the assertion.
+The clock-switch simulation of the routed netlists passes its judged timing
+checks at slow and at fast in run 12. Every violation that it reports (270
+at slow, 35 at fast) comes before 50 ns, while the flops leave X at
+power-up, and none remains beyond the listed first stages. The violations
+of run 11, setup checks within 10 ns of a ``core_rst_n`` assertion (96 at
+slow, 42 at fast), are removed by the reset order of specification 6.1,
+which clears core and the partitions only once the clock mux has stopped
+core. ``presetn`` is still asserted at any phase of pclk, so the same class
+can occur among the APB registers. The switch simulation asserts it three
+times at each corner and sees no violation there (specification 10.1).

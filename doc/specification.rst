@@ -94,37 +94,39 @@ The plan sizes the partition at about 17,000 cells, the top at about
 the value nearest the planned partition size, since fewer taps only shrink
 it. The cell limits of the sign-off configuration (34,000 and 20,000) are
 ceilings on growth, not the plan. The following table compares the counts
-of each level with the plan: at synthesis (``make cells``, commit a9a1891,
-the top synthesized against the partition's placed views, before scan, the
-trees and repair) and placed and routed (run 11, sign-off's
+of each level with the plan: at synthesis (sign-off's ``synth_cells`` in
+run 12, the top synthesized against the partition's placed views, before
+scan, the trees and repair) and placed and routed (run 12, sign-off's
 ``placed_cells``, without fill and decap cells).
 
 =========  =======  ==========  ==========  ========  ==========
 Level      Plan     Synthesis   Difference  Placed    Difference
 =========  =======  ==========  ==========  ========  ==========
 prx_part   17,000   15,634      -8%         19,850    +17%
-prx_top    10,000   12,528      +25%        19,426    +94%
-block      78,000   75,064      -4%         98,826    +27%
+prx_top    10,000   12,542      +25%        18,882    +89%
+block      78,000   75,078      -4%         98,282    +26%
 =========  =======  ==========  ==========  ========  ==========
 
 At synthesis the block is within 4% of the plan; the top is larger and the
-partition smaller than planned. Placed, the block is 27% over the plan's
+partition smaller than planned. Placed, the block is 26% over the plan's
 placed count, and this stands as a miss in ``signoff/pending``. On the
 final layouts of run 10 the placement added, in a partition, 1,964 repair buffers, 902 hold delay cells,
 779 tie cells, 710 clock-tree cells and 104 port buffers; in the top, 3,185
 repair and port buffers (the strip's wires run up to 2.2 mm), 825 tie
 cells, 805 clock-tree cells, 376 hold delay cells, 414 antenna diodes at
-the partitions' pins and 39 lockup latches. Run 11 places 364 more cells in
-the top, 13 of them the lockup gates of section 10. The other 351 were not
-broken down by kind.
+the partitions' pins and 39 lockup latches. Run 12 places 544 fewer cells in
+the top than run 11 (18,882 against 19,426), with the reset order of
+section 6.1 and the largest buffer on the long clock nets of section 5.4.
+The difference was not broken down by kind.
 
-The synthesized netlists are made up as follows.
+The synthesized netlists of run 12 are made up as follows (logic counts
+every cell but buffers and ties, registers included).
 
 =========  ======  ========  =========  ======  =========
 Level      Cells   Logic     Buffers    Ties    Registers
 =========  ======  ========  =========  ======  =========
 prx_part   15,634  15,373    259        2       2,796
-prx_top    12,528  11,538    988        2       2,715
+prx_top    12,542  11,506    1,034      2       2,717
 =========  ======  ========  =========  ======  =========
 
 2 Data path
@@ -570,11 +572,21 @@ branch, whose wire gave 0.29 ns. The top repairs the slew on its own
 root's wires to the clock gates before it balances its branches, so that
 the balancing counts the repair's buffers: put in afterwards, they made
 the CM branch 0.67 ns late. ``make check-clock-slew`` measures every clock
-pin in every mode and corner. In run 11 the worst is 0.243 ns at slow, at
-the input of the results branch's 16x root buffer
-(``clkbuf_0_u_clock_entry_results_clk/A``), 7 ps under the limit. That
-edge moves with the layout by tens of picoseconds (0.226 ns in run 10),
-and is the first to watch after a change of the strip.
+pin in every mode and corner. The results branch gives the worst edge. In
+run 11 it was 0.243 ns at slow, at the input of the branch's 16x root
+buffer (``clkbuf_0_u_clock_entry_results_clk/A``), and in run 12c 0.275 ns
+at ``clkbuf_2_1_0_u_clock_entry_results_clk/A``, at the far end of a
+branch net driven by a ``sg13g2_buf_8``, which the placement estimate of
+the repair had passed. The clock wires were first cut at 500 um, which
+put a stage into the branch (insertion 5.176 ns at slow, in a clean run of
+e0cc613). The top's clock stage therefore gives the largest size,
+``sg13g2_buf_16``, to every tree buffer whose net spans more than 800 um
+(``flow/prx_top/clock.tcl``). In run 12 these are the two buffers of the
+results branch whose nets span 2,049 and 881 um, and the worst edge is
+0.230 ns at slow, again at ``clkbuf_0_u_clock_entry_results_clk/A``, 20 ps
+under the limit. That edge moves with the layout by tens of picoseconds
+(0.226 ns in run 10), and is the first to watch after a change of the
+strip.
 
 6 Resets
 ========
@@ -764,10 +776,10 @@ sustained frame.
 10 Test
 =======
 
-Every flop except the clock-mux synchronizers and the reset synchronizers is
-a scan flop. There are eight chains, each from ``scan_in[k]`` through a top
-segment and then partitions 0 to 3 to ``scan_out[k]``, about 1,700 flops
-each. A chain that passes from one clock tree to another has a lockup latch,
+Every flop except the clock-mux synchronizers, enables and stopped flags
+and the reset synchronizers is a scan flop. There are eight chains, each
+from ``scan_in[k]`` through a top segment and then partitions 0 to 3 to
+``scan_out[k]``, about 1,700 flops each. A chain that passes from one clock tree to another has a lockup latch,
 and no chain ends on a synchronizer's first stage. The clock gates take
 ``test_mode`` on their test enable. Each ``scan_out[k]`` of the block
 leaves through an AND with ``test_mode``, so that it is 0 in the functional
@@ -776,7 +788,7 @@ chain that ended on a weight register, which holds the unknown read of an
 unwritten bank until a segment's weights replace it, made ``scan_out``
 unknown in the four-state start simulation of the layout netlists. In the
 same way, a lockup latch whose hop joins a pclk tree and a core tree is
-followed by an AND with ``test_mode`` (13 in the top). Outside test the scan
+followed by an AND with ``test_mode`` (15 in the top in run 12). Outside test the scan
 data pin behind it then holds still, where it would otherwise follow the
 other clock and trip the capturing flop's setup check on that pin, which
 the cell checks whatever the scan enable.

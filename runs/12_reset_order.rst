@@ -2,9 +2,9 @@
 .. 12_reset_order.rst  Core reset after the stop, release 1.1
 .. ---------------------------------------------------------------------------
 
-=============================================
+==============================================
 Run 12: core reset after the stop, release 1.1
-=============================================
+==============================================
 
 Run 12 is ``make signoff`` on a fresh clone of commit 2df9b6a with an
 empty build folder, followed by ``signoff run --release`` on both levels
@@ -65,12 +65,12 @@ The working build of 4e517b9 gave SIGNOFF PASS at the top after the
 record (6f973bf), and the switch runs leave no violation beyond the listed
 first stages, as given in the following table.
 
-=======  ===========================  ====================  ============
-Corner   Reported                     Before 50 ns          Remaining
-=======  ===========================  ====================  ============
-slow     596                          596 (power-up from X) 0
-fast     29                           29                    0
-=======  ===========================  ====================  ============
+=======  ==========  ===========================  ==========
+Corner   Reported    Before 50 ns                 Remaining
+=======  ==========  ===========================  ==========
+slow     596         596 (power-up from X)        0
+fast     29          29                           0
+=======  ==========  ===========================  ==========
 
 12c First clean run (6f973bf)
 =============================
@@ -84,9 +84,10 @@ listed stages, and the mux phases at slow were 3.756 ns high and low.
 - Clock slew: 0.275 ns at slow at ``clkbuf_2_1_0_u_clock_entry_results_clk/A``
   (limit 0.25 ns). A root net of the results branch runs about 1 mm each
   way from a ``sg13g2_buf_8``, and the placement estimate of the clock
-  stage's repair had passed it. Run 11 had 0.243 ns at the same pin. The
-  clock stage now also cuts clock wires longer than 500 um
-  (``repair_clock_nets``), and the working build reads 0.228 ns there.
+  stage's repair had passed it. Run 11 had 0.243 ns at the same branch's
+  root buffer. The clock stage then cut clock wires longer than 500 um
+  (``repair_clock_nets``, fb6512e), and the working build read 0.228 ns at
+  worst.
   A slew margin of 20% on the repair was tried first, and left 0.267 ns.
 - Reset: 5.846 ns from ``core_rst_n`` to ``res_valid`` at slow. The check
   took the latest fall through the flops' clear arcs, and that path now
