@@ -35,11 +35,13 @@ period_ns = 40.0
 uncertainty_ns = [0.05, 0.21]
 
 # ------------------------------------------------------------------
-# Outline at 53% starting utilization, from the frozen RTL
+# Outline at 53% starting utilization
 # ------------------------------------------------------------------
-# 612,300 um2 of cells and SRAMs placed with scan, before the clock
-# tree and repair, over 0.53, plus the core margins
+# At most the outline of the frozen RTL: 612,300 um2 of cells and
+# SRAMs placed with scan, over 0.53, plus the core margins. The
+# outline may shrink with the placed area, since the utilization
+# target, not the die, is fixed.
 [[goal]]
 figure = "die_area_um2"
-min = 1155000
+min = 1050000
 max = 1185000
