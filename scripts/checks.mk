@@ -236,3 +236,42 @@ check-port-model: $(PORT_MODEL_RUNS:%=port-model-model-%) $(PORT_MODEL_RUNS:%=po
 	$(call summary,port model,$(PORT_MODEL_DIR),$(PORT_MODEL_SESSIONS))
 	@[ "$$(cat $(PORT_MODEL_DIR)/compare.status)" = 0 ] \
 	  || { echo "port model: comparison failed, see $(PORT_MODEL_DIR)/compare.rpt"; exit 1; }
+
+# -----------------------------------------------------------------------------
+# Cell census and power groups
+# -----------------------------------------------------------------------------
+# Reports, not checks: the placed cells of each level by kind, with the hold
+# cells by the endpoints that needed them, and sign-off's workload power by
+# group, register bank and SRAM port. Each fails only on an input that it
+# cannot read or a cell that it cannot classify.
+CENSUS_DIR ?= $(CHECK_DIR)/census
+POWER_DIR  ?= $(CHECK_DIR)/power_groups
+
+.PHONY: census census-prx_part census-prx_top power-groups power-groups-prx_part power-groups-prx_top
+
+# $(call census_level,level,folder,extra LEFs)
+define census_level
+	@mkdir -p $(CENSUS_DIR)
+	@$(CHECK_PYTHON) scripts/cell_census.py --level $(1) --level-dir $(2) --stages \
+	  $(CHECK_LEFS:%=--lef %) $(3:%=--lef %) --report $(CENSUS_DIR)/$(1).txt --tsv $(CENSUS_DIR)/$(1).tsv
+endef
+
+census-prx_part:
+	$(call census_level,prx_part,$(CHECK_PART_DIR))
+
+census-prx_top:
+	$(call census_level,prx_top,$(CHECK_TOP_DIR),$(CHECK_PART_LEF))
+
+census: census-prx_part census-prx_top
+
+power-groups-prx_part:
+	@mkdir -p $(POWER_DIR)
+	@$(CHECK_PYTHON) scripts/power_groups.py --level prx_part --signoff $(CHECK_SIGNOFF_PART) \
+	  --report $(POWER_DIR)/prx_part.txt --tsv $(POWER_DIR)/prx_part.tsv
+
+power-groups-prx_top:
+	@mkdir -p $(POWER_DIR)
+	@$(CHECK_PYTHON) scripts/power_groups.py --level prx_top --signoff $(CHECK_SIGNOFF_TOP) \
+	  --partition $(CHECK_SIGNOFF_PART) --report $(POWER_DIR)/prx_top.txt --tsv $(POWER_DIR)/prx_top.tsv
+
+power-groups: power-groups-prx_part power-groups-prx_top
