@@ -238,6 +238,53 @@ check-port-model: $(PORT_MODEL_RUNS:%=port-model-model-%) $(PORT_MODEL_RUNS:%=po
 	  || { echo "port model: comparison failed, see $(PORT_MODEL_DIR)/compare.rpt"; exit 1; }
 
 # -----------------------------------------------------------------------------
+# Worst paths
+# -----------------------------------------------------------------------------
+# Excerpts of the worst paths of each level and flat, for the run records:
+# setup at slow, functional and scan data apart, and hold at fast in every
+# mode. A report, not a check, but a session that cannot run or finds no
+# path of a class fails the target.
+WORST_DIR        ?= $(CHECK_DIR)/worst_paths
+WORST_LEVELS     ?= prx_part prx_top flat
+WORST_SETUP_RUNS ?= func_a_slow func_b_slow
+WORST_HOLD_RUNS  ?= func_a_fast func_b_fast scan_shift_fast
+WORST_VIEWS      ?= $(CHECK_PART_DIR)/views
+
+WORST_RUNS     = $(WORST_SETUP_RUNS) $(WORST_HOLD_RUNS)
+WORST_SESSIONS = $(foreach level,$(WORST_LEVELS),$(WORST_RUNS:%=$(level)_%))
+
+.PHONY: worst-paths
+
+# $(call worst_session,level,run)
+define worst_session
+	@mkdir -p $(WORST_DIR)
+	@rm -f $(WORST_DIR)/$(1)_$(2).rpt
+	@LEVEL=$(1) MODE=$(call check_mode,$(2)) CORNER=$(call check_corner,$(2)) \
+	  TOP_NETLIST=$(CHECK_TOP_FINAL).v PART_NETLIST=$(CHECK_PART_FINAL).v \
+	  PART_VIEW=$(WORST_VIEWS)/prx_part_$(call check_corner,$(2)).lib \
+	  TOP_SPEF=$(call level_spef,prx_top,$(call check_corner,$(2))) \
+	  PART_SPEF=$(call level_spef,prx_part,$(call check_corner,$(2))) \
+	  REPORT=$(WORST_DIR)/$(1)_$(2).rpt $(CHECK_STA) scripts/worst_paths.tcl \
+	  > $(WORST_DIR)/$(1)_$(2).log 2>&1 \
+	  && echo 0 > $(WORST_DIR)/$(1)_$(2).status || echo $$? > $(WORST_DIR)/$(1)_$(2).status
+	@grep -E '^(PASS|FAIL|worst_paths:)' $(WORST_DIR)/$(1)_$(2).log || tail -3 $(WORST_DIR)/$(1)_$(2).log
+endef
+
+worst-paths-%: $(OWN_SPEFS)
+	$(call worst_session,$(firstword $(subst -, ,$*)),$(lastword $(subst -, ,$*)))
+
+# Each level's summary is written even when a session failed, and names it
+worst-paths: $(foreach level,$(WORST_LEVELS),$(WORST_RUNS:%=worst-paths-$(level)-%))
+	@for level in $(WORST_LEVELS); do \
+	  LEVEL=$$level SUMMARY=$(WORST_DIR)/$$level.txt \
+	  SESSION_REPORTS="$(foreach run,$(WORST_RUNS),$(WORST_DIR)/$${level}_$(run).rpt)" \
+	  $(CHECK_STA) scripts/worst_paths.tcl > $(WORST_DIR)/$$level.log 2>&1 \
+	  && echo 0 > $(WORST_DIR)/$$level.status || echo $$? > $(WORST_DIR)/$$level.status; \
+	  grep -E '^(FAIL|worst_paths:)' $(WORST_DIR)/$$level.log || tail -3 $(WORST_DIR)/$$level.log; \
+	done
+	$(call summary,worst paths,$(WORST_DIR),$(WORST_SESSIONS) $(WORST_LEVELS))
+
+# -----------------------------------------------------------------------------
 # Cell census and power groups
 # -----------------------------------------------------------------------------
 # Reports, not checks: the placed cells of each level by kind, with the hold

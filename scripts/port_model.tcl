@@ -271,6 +271,21 @@ if {![info exists report]} {
 }
 
 # -----------------------------------------------------------------------------
+# Reset ports
+# -----------------------------------------------------------------------------
+# Paths that start at an asynchronous reset port are false in both sessions.
+# Flat timing holds them to the SDC's bound and the reset check times the
+# gate from core_rst_n, while the model's arcs from these ports are no
+# clocked budget. Left in, the flat side takes the gate path at afe_convert
+# and res_valid in func_b and sets it against the model's clocked arc.
+set reset_ports {core_rst_n presetn}
+set reset_left_out [lsort [lmap port [get_ports -quiet $reset_ports] {get_full_name $port}]]
+if {[llength $reset_left_out]} {
+  set_false_path -from [get_ports $reset_left_out]
+}
+lappend inputs "reset ports left out" [expr {[llength $reset_left_out] ? [join $reset_left_out ,] : "none"}]
+
+# -----------------------------------------------------------------------------
 # Port figures
 # -----------------------------------------------------------------------------
 # Every figure counts from the clock edge at the clock port. An input gives
@@ -298,6 +313,12 @@ proc port_figure {side direction ports} {
   set slack [get_property $path_end slack]
   set clock [get_name [get_property $path_end endpoint_clock]]
   set points [get_property $path_end points]
+  set start [get_full_name [get_property [lindex $points 0] pin]]
+  if {$start in $::reset_left_out} {
+    puts "FAIL report: the worst $side path at [get_full_name [lindex $ports 0]] starts at reset port $start"
+    puts "$::check_name: report unreadable"
+    exit 2
+  }
   if {$direction eq "input"} {
     set arrival [get_property [lindex $points 0] arrival]
     set figure [expr {$side eq "max" ? $arrival + $slack : $arrival - $slack}]

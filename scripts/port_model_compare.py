@@ -18,7 +18,7 @@ INTERFACES = (
 VIEWS = ("model", "flat")
 
 TITLE = re.compile(r"^Port timing of prx_top on .+, mode (\S+), corner (\S+)$")
-INPUT = re.compile(r"^(session|block model|constraints)\s{2,}(\S+)$")
+INPUT = re.compile(r"^(session|block model|constraints|reset ports left out)\s{2,}(\S+)$")
 HEADER = re.compile(r"^interface\s+direction\s+clock\s+late_ns\s+early_ns\s+setup_ns\s+hold_ns\s+"
                     r"port_slew\s+clk_slew\s+pin_slew\s+load_pf\s+worst_pin$")
 NUMBER = r"-?\d+\.\d+"
@@ -112,8 +112,11 @@ def read_report(path, view):
         raise Unreadable(f"{path} has no row for {', '.join(missing)}")
     if verdict is None:
         raise Unreadable(f"{path} has no verdict")
+    if "reset ports left out" not in settings:
+        raise Unreadable(f"{path} does not say which reset ports it left out")
     return {"mode": title.group(1), "corner": title.group(2), "rows": rows,
             "verdict": verdict, "model": settings.get("block model"),
+            "resets": settings["reset ports left out"],
             "period": shortest_period(settings, path) if view == "flat" else None}
 
 
@@ -265,7 +268,7 @@ def optimism(direction, side, model, flat):
 def compare(folder, run, models):
     tables = {view: read_report(folder / f"{view}_{run}.rpt", view) for view in VIEWS}
     model, flat = tables["model"], tables["flat"]
-    for key in ("mode", "corner"):
+    for key in ("mode", "corner", "resets"):
         if model[key] != flat[key]:
             raise Unreadable(f"{run}: the model session has {key} {model[key]}, the flat one {flat[key]}")
     if not model["model"]:
@@ -341,6 +344,11 @@ def main():
         "an output gives, so a positive difference means the model is optimistic.",
         "For core_clk_out the figures are the latest and earliest delay of the rising",
         "edge from the clock port, and the difference counts either way.",
+        "",
+        "Paths that start at an asynchronous reset port (core_rst_n, presetn) are",
+        "left out on both sides. Flat timing holds them to the SDC's bound, the",
+        "reset check times the gate from core_rst_n, and the model's arcs from",
+        "these ports are no clocked budget.",
         "",
         "The tolerance of an interface is the error of linear interpolation in the",
         "model's tables at its operating point (clock slew, pin slew and load), the",

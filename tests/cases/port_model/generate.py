@@ -17,6 +17,7 @@ WIRE_CAP = 0.002
 WIRE_RES = 40.0
 FLOP = "sg13g2_dfrbpq_1"
 BUFFER = "sg13g2_buf_4"
+GATE = "sg13g2_and2_1"
 OUTPUT_PINS = {"X", "Q", "L_HI"}
 FASTER = 0.3
 
@@ -24,6 +25,7 @@ CORE_INPUTS = ["afe_data[0]", "afe_data[1]", "res_ready"]
 CORE_OUTPUTS = ["afe_convert", "res_data[0]", "res_data[1]", "res_valid", "res_last"]
 APB_INPUTS = ["paddr[0]", "paddr[1]", "psel", "penable", "pwrite", "pwdata[0]", "pwdata[1]"]
 APB_OUTPUTS = ["prdata[0]", "prdata[1]", "pready", "pslverr", "irq"]
+GATED_OUTPUTS = ["afe_convert", "res_valid"]
 
 
 class Module:
@@ -96,7 +98,7 @@ def block():
     part.add("capture_0", FLOP, {"D": "afe_data[0]", "CLK": "clock_0", "RESET_B": "one", "Q": "q_out"})
     part.add("capture_1", FLOP, {"D": "afe_data[1]", "CLK": "clock_0", "RESET_B": "one", "Q": "unused_q"})
 
-    ports = [("clk_a", "input"), ("pclk", "input"), ("core_clk_out", "output")]
+    ports = [("clk_a", "input"), ("pclk", "input"), ("core_rst_n", "input"), ("core_clk_out", "output")]
     ports += [(name, "input") for name in CORE_INPUTS + APB_INPUTS]
     ports += [(name, "output") for name in CORE_OUTPUTS + APB_OUTPUTS]
     top = Module("prx_top", ports)
@@ -114,7 +116,11 @@ def block():
         data = "part_q" if port == "res_data[0]" else "ready_q"
         top.add(f"{net_name(port)}_flop", FLOP,
                 {"D": data, "CLK": "core_tree", "RESET_B": "one", "Q": f"{net_name(port)}_q"})
-        top.add(f"{net_name(port)}_port_buffer", BUFFER, {"A": f"{net_name(port)}_q", "X": port})
+        driver = f"{net_name(port)}_q"
+        if port in GATED_OUTPUTS:
+            top.add(f"{net_name(port)}_gate", GATE, {"A": driver, "B": "core_rst_n", "X": f"{net_name(port)}_held"})
+            driver = f"{net_name(port)}_held"
+        top.add(f"{net_name(port)}_port_buffer", BUFFER, {"A": driver, "X": port})
     for port in APB_INPUTS:
         top.add(f"{net_name(port)}_flop", FLOP,
                 {"D": port, "CLK": "apb_tree", "RESET_B": "one", "Q": f"{net_name(port)}_q"})
@@ -129,6 +135,9 @@ def block():
 # The timer's model relates arcs only to clocks defined on ports, so the
 # core ports are timed on clk_a itself rather than on a clock at the mux.
 # Its arcs have no input slew axis either, so the ports are left ideal.
+# The reset bound is set below the clocked budget of the gated outputs, so
+# that the gate path from core_rst_n is the worst one at res_valid, as it
+# is in func_b.
 def constraints():
     lines = [
         f"# {STAMP}",
@@ -143,6 +152,8 @@ def constraints():
         "set_output_delay 1.0 -clock clk_a [get_ports {afe_convert res_data* res_valid res_last}]",
         "set_input_delay  5.0 -clock pclk [get_ports {paddr* psel penable pwrite pwdata*}]",
         "set_output_delay 5.0 -clock pclk [get_ports {prdata* pready pslverr irq}]",
+        "set_max_delay 3.0 -ignore_clock_latency -from [get_ports core_rst_n]",
+        "set_false_path -hold -from [get_ports core_rst_n]",
     ]
     return "\n".join(lines) + "\n"
 

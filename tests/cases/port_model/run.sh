@@ -39,9 +39,10 @@ expect() {
   local folder=$work/$1
   mkdir -p "$folder"
   cp "$work/flat/flat_func_a_slow.rpt" "$folder/"
-  if [ "$1" = no_section ]; then
-    sed -i '/^== ports/,/^$/d' "$folder/flat_func_a_slow.rpt"
-  fi
+  case $1 in
+    no_section) sed -i '/^== ports/,/^$/d' "$folder/flat_func_a_slow.rpt" ;;
+    no_reset_rule) sed -i '/^reset ports left out/d' "$folder/flat_func_a_slow.rpt" ;;
+  esac
   session model "$1" "$here/$2/prx_top_slow.lib"
   python3 "$root/scripts/port_model_compare.py" --folder "$folder" --report "$folder/compare.rpt" \
     func_a_slow >"$folder/compare.log" 2>&1
@@ -61,6 +62,7 @@ expect good good 0 '^port_model_check: 16 interfaces, 0 over tolerance' "passes"
 expect fast_arc fast_arc 1 '^res_valid .* setup .* FAIL' "fails on the res_valid arc made faster"
 expect no_irq no_irq 1 '^irq .* setup .* none .* FAIL' "fails on the interface whose arcs are gone"
 expect no_section good 2 'has no ports section' "stops on the flat report without its ports section"
+expect no_reset_rule good 2 'does not say which reset ports' "stops on the flat report that names no reset ports"
 
 echo "$passed passed, $failed failed"
 [ $failed -eq 0 ]
