@@ -171,6 +171,39 @@ the mean clock arrival at the port registers, which lies behind
 ``core_clk_out``. A receiver clocked from ``core_clk_out`` therefore takes
 each word on the rising edge after the one that launched it.
 
+Both interfaces are timed on the rising edge of ``core_clk_out`` alone.
+The receiver takes ``res_data``, ``res_valid`` and ``res_last`` and drives
+``res_ready`` on it (interface 1.2). The AFE takes ``afe_convert`` on it too,
+since the specification counts the conversion and the capture in core
+cycles from the rising edge (specification 3.1 and 4.1). The falling edge
+must not be used, because the outputs can change after it at the slow
+corner, as the arcs below show.
+
+The clock tree from the mux to the port adds its own duty-cycle distortion
+to the mux output phases of section 3.2, so the phases at ``core_clk_out``
+are specified separately. The receiver and the AFE must accept them at
+their clock pins, together with whatever the chip's wiring adds. The
+shortest phases at the port are measured by the switch simulation of the
+routed netlists with each corner's extracted delays, the wire capacitance
+scaled as sign-off scales it and the port loaded with the 10 fF of the
+SDCs (run 12's layout). They are given in the following table with the
+specified minimum, which is the measured phase less 10 ps, rounded down to
+10 ps. ``make check-switch-netlist`` fails when a phase at the port is
+shorter than the minimum. It runs at slow and fast, and at typical with
+``SWITCH_CORNERS=typ``.
+
+======  =================  ================  =================  ================
+Corner  Measured high, ns  Measured low, ns  Minimum high, ns   Minimum low, ns
+======  =================  ================  =================  ================
+slow    3.900              3.612             3.89               3.60
+typ     3.846              3.666             3.83               3.65
+fast    3.813              3.699             3.80               3.68
+======  =================  ================  =================  ================
+
+The figures cover every phase of the run, on either input clock and across
+each switch. The low phase is the shorter one at every corner, 0.144 ns
+under the half period of ``clk_a`` at slow.
+
 The Liberty models give the arcs for timing the receiver and the AFE.
 Since release 1.1 they also carry the combinational arc from
 ``core_rst_n`` to ``res_valid`` and ``afe_convert`` through the port gate
@@ -394,7 +427,11 @@ slow; they are now extracted with the technology LEF's.
 ``make check-port-model`` times a one-instance wrapper of the block's
 Liberty model and the flat block (top and partition netlists) under the
 same mode SDC and hand-off SPEFs, and compares the slack at each group of
-ports. The differences, model less flat in picoseconds, are given in the
+ports. Paths that start at an asynchronous reset port (``core_rst_n`` and
+``presetn``) are left out on both sides. Flat timing holds them to the
+SDC's bound, the reset check of section 4 times the gate from
+``core_rst_n``, and the model's arcs from these ports are not a clocked
+budget. The differences, model less flat in picoseconds, are given in the
 following table (run 12). A positive figure means the model is
 optimistic. For ``core_clk_out`` the figures are the delay of its rising
 edge from the clock port.

@@ -19,7 +19,7 @@ Port                Dir    Width   Edge      Clock     Budget and use
 ``clk_b``           in     1       north     (clock)   96 MHz, protocol B
 ``pclk``            in     1       north     (clock)   25 MHz APB clock
 ``scan_clk``        in     1       north     (clock)   25 MHz, shift only
-``core_clk_out``    out    1       north     core      forwarded core clock
+``core_clk_out``    out    1       north     core      forwarded core clock, rising edge
 ``core_rst_n``      in     1       north     async     core, clk_a and clk_b reset, low active
 ``presetn``         in     1       north     async     APB reset, low active
 ``afe_data``        in     1548    south     core      input 3.5 ns
@@ -81,6 +81,26 @@ A word is transferred on a rising edge of core at which ``res_valid`` and
 A symbol is 1,024 words, and ``res_last`` is 1 on the last. ``res_ready`` may
 change in any cycle, and the stream waits for it without limit until the
 next dump, which then overruns (specification, section 3.4).
+
+1.3 Forwarded clock
+-------------------
+
+``core_clk_out`` is core as it leaves the block, and the receiver of the
+result stream and the AFE are clocked from it. Both use only its rising
+edge, on which the receiver takes each word and the AFE takes
+``afe_convert``. The clock tree between the mux and the port distorts the
+duty cycle, so the phases at the port differ from the 3.75 ns minimum of
+the mux output. The minimum high and low phases at the port are given in
+the following table. They are derived from the switch simulation in the
+integration notes (section 3.3).
+
+======  ================  ===============
+Corner  Minimum high, ns  Minimum low, ns
+======  ================  ===============
+slow    3.89              3.60
+typ     3.83              3.65
+fast    3.80              3.68
+======  ================  ===============
 
 2 Partition ports
 =================

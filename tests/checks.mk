@@ -64,18 +64,21 @@ sim_top_liberty  = $(SIM_KIT)/lib/sg13g2_stdcell_$(sim_cells_$(1)).lib \
 # A database from before routing has its wires estimated
 sim_unrouted = $(if $(filter %/place/place.odb %/clock/clock.odb,$(1)),1,0)
 
-# $(call sim_write_sdf,database,liberty)
+# $(call sim_write_sdf,database,liberty,corner)
 # The layout is read as the flow left it, so it is no prerequisite, which
 # would start the flow. The file is written again when the content of the
-# database, the script or the command changes.
+# database, the script, the flow settings it reads or the command changes.
+# The wire capacitance of each corner is scaled by the flow's rc_scale.
+SIM_SDF_SOURCES := tests/switch/write_sdf.tcl flow/config/common.tcl flow/common/procs.tcl
+
 define sim_write_sdf
 	@mkdir -p $(@D)
 	$(if $(PNR),,$(error PNR names the router; include tools/tools.mk first))
-	@key=$$({ echo '$(2) $(PNR)'; sha256sum $(1) tests/switch/write_sdf.tcl; } | sha256sum); \
+	@key=$$({ echo '$(3) $(2) $(PNR)'; sha256sum $(1) $(SIM_SDF_SOURCES); } | sha256sum); \
 	if [ -f $@ ] && [ "$$key" = "$$(cat $@.sha256 2> /dev/null)" ]; then exit 0; fi; \
-	SDF_DB=$(1) SDF_LIBERTY="$(2)" SDF_FILE=$@ SDF_ESTIMATE=$(call sim_unrouted,$(1)) \
-	  SDF_RC_RULES=$(SIM_KIT)/rcx_patterns.rules SDF_LAYER_RC=$(SIM_KIT)/setRC.tcl NUM_THREADS=$(NUM_THREADS) \
-	  $(PNR) -exit tests/switch/write_sdf.tcl > $(@:.sdf=.log) 2>&1 || { tail -20 $(@:.sdf=.log); exit 1; }; \
+	SDF_DB=$(1) SDF_LIBERTY="$(2)" SDF_CORNER=$(3) SDF_FILE=$@ SDF_ESTIMATE=$(call sim_unrouted,$(1)) \
+	  NUM_THREADS=$(NUM_THREADS) $(PNR) -exit tests/switch/write_sdf.tcl > $(@:.sdf=.log) 2>&1 \
+	  || { tail -20 $(@:.sdf=.log); exit 1; }; \
 	echo "$$key" > $@.sha256; \
 	grep '^sdf:' $(@:.sdf=.log)
 endef
@@ -83,11 +86,11 @@ endef
 # The SPEF of a corner is written with its SDF
 $(SIM_CHECKS_DIR)/sdf/prx_part_%.sdf: sim-always
 	$(call sim_need,$(SIM_PART_DB),partition layout)
-	$(call sim_write_sdf,$(SIM_PART_DB),$(call sim_part_liberty,$*))
+	$(call sim_write_sdf,$(SIM_PART_DB),$(call sim_part_liberty,$*),$*)
 
 $(SIM_CHECKS_DIR)/sdf/prx_top_%.sdf: sim-always
 	$(call sim_need,$(SIM_TOP_DB),top layout)
-	$(call sim_write_sdf,$(SIM_TOP_DB),$(call sim_top_liberty,$*))
+	$(call sim_write_sdf,$(SIM_TOP_DB),$(call sim_top_liberty,$*),$*)
 
 $(SIM_CHECKS_DIR)/sdf/%.spef: $(SIM_CHECKS_DIR)/sdf/%.sdf ;
 
@@ -143,16 +146,23 @@ check-switch: check-switch-rtl check-switch-netlist
 check-switch-rtl:
 	BUILD_DIR=$(SIM_CHECKS_DIR)/switch/rtl tests/run_switch.sh
 
+# Minimum high and low phase of core_clk_out at each corner in ns, the
+# figures stated in the integration notes (section 3.3)
+switch_port_phases_slow := 3.89 3.60
+switch_port_phases_typ  := 3.83 3.65
+switch_port_phases_fast := 3.80 3.68
+
+switch_port_figures = $(or $(switch_port_phases_$(1)),$(error no stated core_clk_out phases for corner $(1)))
+
 check-switch-netlist: $(foreach corner,$(SWITCH_CORNERS),$(SIM_CHECKS_DIR)/sdf/prx_part_$(corner).sdf \
                                                           $(SIM_CHECKS_DIR)/sdf/prx_top_$(corner).sdf)
 	$(call sim_need,$(SIM_TOP_NETLIST),top netlist)
 	@status=0; \
-	for corner in $(SWITCH_CORNERS); do \
-	  tests/switch/run_netlist.sh --corner $$corner --seeds "$(SWITCH_SEEDS)" \
+	$(foreach corner,$(SWITCH_CORNERS), \
+	  tests/switch/run_netlist.sh --corner $(corner) --seeds "$(SWITCH_SEEDS)" \
 	    --part-netlist $(SIM_PART_NETLIST) --top-netlist $(SIM_TOP_NETLIST) \
-	    --part-sdf $(SIM_CHECKS_DIR)/sdf/prx_part_$$corner.sdf --top-sdf $(SIM_CHECKS_DIR)/sdf/prx_top_$$corner.sdf \
-	    --out $(SIM_CHECKS_DIR)/switch/$$corner || status=1; \
-	done; \
+	    --part-sdf $(SIM_CHECKS_DIR)/sdf/prx_part_$(corner).sdf --top-sdf $(SIM_CHECKS_DIR)/sdf/prx_top_$(corner).sdf \
+	    --port-phases "$(call switch_port_figures,$(corner))" --out $(SIM_CHECKS_DIR)/switch/$(corner) || status=1;) \
 	exit $$status
 
 # Reset arrival at the flops that trip at a core_rst_n assertion, a report
@@ -183,5 +193,7 @@ check-sim-cases:
 	tests/cases/sync_checks/run.sh
 	SIM_PART_NETLIST=$(SIM_PART_NETLIST) SIM_TOP_NETLIST=$(SIM_TOP_NETLIST) \
 	  tests/cases/switch_duty/run.sh
+	SIM_PART_NETLIST=$(SIM_PART_NETLIST) SIM_TOP_NETLIST=$(SIM_TOP_NETLIST) \
+	  tests/cases/switch_port_phase/run.sh
 
 check-sim: check-sim-cases check-scan check-fourstate check-switch check-power

@@ -18,6 +18,7 @@ out=""
 seeds="1"
 extra=""
 stream_edge=rise
+port_phases=""
 
 while [[ $# -gt 0 ]]; do
   case "$1" in
@@ -30,6 +31,7 @@ while [[ $# -gt 0 ]]; do
     --seeds)        seeds=$2; shift 2 ;;
     --plusargs)     extra=$2; shift 2 ;;
     --stream-edge)  stream_edge=$2; shift 2 ;;
+    --port-phases)  port_phases=$2; shift 2 ;;
     *) echo "run_netlist.sh: unknown word '$1'" >&2; exit 5 ;;
   esac
 done
@@ -37,7 +39,22 @@ done
 if [[ -z $corner || -z $part_netlist || -z $top_netlist || -z $top_sdf || -z $out ]]; then
   echo "usage: run_netlist.sh --corner C --part-netlist F --top-netlist F [--part-sdf F] --top-sdf F" >&2
   echo "       --out DIR [--seeds 'N...'] [--plusargs '+A=B...'] [--stream-edge rise|fall]" >&2
+  echo "       [--port-phases 'HIGH LOW']" >&2
   exit 5
+fi
+
+# Stated minimum phases of core_clk_out. The bench takes one limit for both
+# kinds, so it gets the lower figure, and each kind is compared below with
+# its own.
+port_limit=0
+if [[ -n $port_phases ]]; then
+  read -r port_high port_low port_rest <<< "$port_phases"
+  number='^[0-9]+(\.[0-9]+)?$'
+  if ! [[ ${port_high:-} =~ $number && ${port_low:-} =~ $number && -z ${port_rest:-} ]]; then
+    echo "run_netlist.sh: --port-phases needs two figures in ns, high and low, not '$port_phases'" >&2
+    exit 5
+  fi
+  port_limit=$(awk -v high="$port_high" -v low="$port_low" 'BEGIN { print (high < low ? high : low) }')
 fi
 
 # The slow corner is simulated with the late delays and the fast corner
@@ -98,10 +115,10 @@ fi
 # =============================================================================
 # Runs
 # =============================================================================
-# The limit applies at the mux output, and core_clk_out is only reported.
-# The stream is taken on the rising edge of core_clk_out, as its receiver
-# takes it, because at the slow corner the outputs switch after the falling
-# edge.
+# The bench holds the mux output to its 3.75 ns, and core_clk_out to the
+# stated phases when they are given. The stream is taken on the rising edge
+# of core_clk_out, as its receiver takes it, because at the slow corner the
+# outputs switch after the falling edge.
 #
 # Timing checks are judged from 50 ns, where the bench arms its own checks.
 # Before that every flop starts from X, the resets take up to 6 ns to reach
@@ -115,7 +132,7 @@ for seed in $seeds; do
   checks=$out/seed$seed.timing.tsv
   # shellcheck disable=SC2086
   if "$sim" "${annotation[@]}" --timing-report "$checks" "$out/files.f" prx_switch_tb \
-       "+seed=$seed" +port_min_phase_ns=0 "+stream_edge=$stream_edge" $extra > "$log" 2>&1 && grep -q '^SWITCH PASS' "$log"; then
+       "+seed=$seed" "+port_min_phase_ns=$port_limit" "+stream_edge=$stream_edge" $extra > "$log" 2>&1 && grep -q '^SWITCH PASS' "$log"; then
     bench=pass
   else
     bench=FAIL
@@ -130,15 +147,38 @@ for seed in $seeds; do
   else
     judged=FAIL
   fi
+
+  port_line=$(grep -m 1 '^core_clk_out:' "$log" || true)
+  if [[ -z $port_phases ]]; then
+    port="not judged"
+    port_note="no stated phases given"
+  elif [[ $port_line =~ shortest\ ([0-9.]+)\ ns\ high,\ ([0-9.]+)\ ns\ low ]]; then
+    port_note="stated minimum ${port_high} ns high, ${port_low} ns low"
+    if awk -v high="${BASH_REMATCH[1]}" -v low="${BASH_REMATCH[2]}" -v high_min="$port_high" -v low_min="$port_low" \
+         'BEGIN { exit !(high + 0.0005 >= high_min && low + 0.0005 >= low_min) }'; then
+      port=pass
+    else
+      port=FAIL
+      port_note="under the $port_note"
+    fi
+  else
+    port=FAIL
+    port_note="no core_clk_out line in $log"
+  fi
+
   result=pass
-  if [[ $bench == FAIL || $judged == FAIL ]]; then
+  if [[ $bench == FAIL || $judged == FAIL || $port == FAIL ]]; then
     result=FAIL
     failures=$((failures + 1))
   fi
 
-  echo "$corner seed $seed: $result (bench $bench, timing checks $judged)"
+  echo "$corner seed $seed: $result (bench $bench, timing checks $judged, core_clk_out $port)"
   grep -m 1 'core phases' "$log" | sed 's/.*phases, /  mux output: /' || true
-  grep -m 1 '^core_clk_out:' "$log" | sed 's/^/  /' || true
+  if [[ -n $port_line ]]; then
+    echo "  $port_line, $port_note"
+  elif [[ $port == FAIL ]]; then
+    echo "  core_clk_out: $port_note"
+  fi
   sed 's/^/  /' "$out/seed$seed.judge"
   if [[ $bench == FAIL ]]; then
     grep -m 1 'mux output phases under' "$log" | sed 's/^/  /' || true
