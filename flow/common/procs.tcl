@@ -350,3 +350,125 @@ proc free_macro_registers {held} {
     $inst setPlacementStatus PLACED
   }
 }
+
+# -----------------------------------------------------------------------------
+# Shared tie cells
+# -----------------------------------------------------------------------------
+# Joins the loads of the tie cells of one master into groups of at most
+# max_loads pins within max_span um (Manhattan) of the group's first pin,
+# and keeps one tie cell for each group, moved to the group's middle. The
+# other tie cells and their nets are removed. Returns the count removed.
+proc share_ties {master_name output max_loads max_span} {
+  set loads {}
+  set ties {}
+  foreach inst [insts_of_master $master_name] {
+    set net [[$inst findITerm $output] getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    lappend ties $inst
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lassign [$iterm getAvgXY] found x y
+        if {!$found} {
+          lassign [[$iterm getInst] getLocation] x y
+        }
+        lappend loads [list $iterm $x $y $inst]
+      }
+    }
+  }
+  set loads [lsort -integer -index 1 [lsort -integer -index 2 $loads]]
+
+  set span [dbu $max_span]
+  set count [llength $loads]
+  array set used {}
+  array set kept_tie {}
+  set removed 0
+  for {set i 0} {$i < $count} {incr i} {
+    if {[info exists used($i)]} {
+      continue
+    }
+    lassign [lindex $loads $i] seed_iterm seed_x seed_y
+    set near {}
+    for {set j [expr {$i + 1}]} {$j < $count} {incr j} {
+      if {[info exists used($j)]} {
+        continue
+      }
+      lassign [lindex $loads $j] iterm x y
+      if {$x - $seed_x > $span} {
+        break
+      }
+      set distance [expr {abs($x - $seed_x) + abs($y - $seed_y)}]
+      if {$distance <= $span} {
+        lappend near [list $j $distance]
+      }
+    }
+    set group [list $i]
+    foreach entry [lsort -integer -index 1 $near] {
+      if {[llength $group] >= $max_loads} {
+        break
+      }
+      lappend group [lindex $entry 0]
+    }
+
+    # Join the group to one of its tie cells that no other group holds,
+    # placed at the group's middle
+    set keep ""
+    foreach k $group {
+      set candidate [lindex $loads $k 3]
+      if {![info exists kept_tie([$candidate getName])]} {
+        set keep $candidate
+        break
+      }
+    }
+    if {$keep eq ""} {
+      set keep [odb::dbInst_create [block] [[lindex $ties 0] getMaster] tie_shared_$i]
+      set keep_net [odb::dbNet_create [block] tie_shared_net_$i]
+      [$keep findITerm $output] connect $keep_net
+      lappend ties $keep
+    }
+    set kept_tie([$keep getName]) 1
+    set keep_net [[$keep findITerm $output] getNet]
+    set sum_x 0
+    set sum_y 0
+    foreach k $group {
+      set used($k) 1
+      lassign [lindex $loads $k] iterm x y
+      incr sum_x $x
+      incr sum_y $y
+      if {[$iterm getNet] ne $keep_net} {
+        set load [$iterm getInst]
+        set kept [$load isDoNotTouch]
+        $load setDoNotTouch 0
+        $iterm disconnect
+        $iterm connect $keep_net
+        $load setDoNotTouch $kept
+      }
+    }
+    set size [llength $group]
+    $keep setLocation [expr {$sum_x / $size}] [expr {$sum_y / $size}]
+    $keep setPlacementStatus PLACED
+
+    # Repair would give each pin its own tie cell again
+    if {$size > 1} {
+      $keep_net setDoNotTouch 1
+    }
+  }
+
+  # Tie cells left without a load
+  foreach inst $ties {
+    set net [[$inst findITerm $output] getNet]
+    set sinks 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        incr sinks
+      }
+    }
+    if {$sinks == 0} {
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $net
+      incr removed
+    }
+  }
+  return $removed
+}

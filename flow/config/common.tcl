@@ -39,13 +39,25 @@ set route(place_min)    Metal2
 set route(grid_top)     TopMetal1
 set route(forbidden)    TopMetal2
 
-# Cells that no step may add
+# Cells that no step may add. Hold repair takes the longest delay cell
+# alone, since the short ones needed up to twice as many cells for the
+# same margin.
 set run(dont_use) {
   sg13g2_lgcp_1
   sg13g2_sighold
   sg13g2_dfrbp_2
   sg13g2_antennanp
+  sg13g2_dlygate4sd1_1
+  sg13g2_dlygate4sd2_1
 }
+
+# -----------------------------------------------------------------------------
+# Tie cells
+# -----------------------------------------------------------------------------
+# One tie cell serves up to the kit's fanout limit of constant pins within
+# the span, measured from the group's first pin
+set tie(loads)      8
+set tie(span)       60.0
 
 # -----------------------------------------------------------------------------
 # Placed timing

@@ -21,8 +21,11 @@ set clock(corners)          {slow fast}
 set clock(setup_margin)     0.05
 set clock(hold_margin)      0.10
 
-# Ports whose hold gets more margin than their budget, in ns
-set clock(input_hold_margin) {afe_data* 0.30}
+# Ports whose hold gets more margin than their budget, in ns. With 0.30
+# the AFE inputs met flat hold at the fast corner by 0.209 ns at worst
+# (release 1.1 layout). With 0.15 the top's timing through the partition
+# views missed it by 7 ps at fast, so 0.20 leaves about 0.04 ns there.
+set clock(input_hold_margin) {afe_data* 0.20}
 
 # Modes whose hold is repaired after the main mode's
 set clock(hold_modes)       {scan_shift}

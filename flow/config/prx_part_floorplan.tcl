@@ -12,11 +12,12 @@ set design(blocks)      {}
 set fp(utilization)     0.53
 
 # Cells that placement adds before the starting utilization is measured:
-# a buffer at every port, tie cells and the repair of slew and wire length.
-# Measured on the placed scan netlist as the placed cell and SRAM area less
-# this script's estimate from synthesis and the scan swap (run 08: 612,277 um2
-# against 590,867 um2 on the outline of 1,041.60 x 1,084.86 um).
-set fp(place_growth)    21410.0
+# a buffer at every port, shared tie cells and the repair of slew and wire
+# length. Measured on the placed scan netlist as the placed cell and SRAM
+# area less this script's estimate from synthesis and the scan swap (607,245
+# um2 against 590,899 um2 on the outline of 1,060.32 x 1,103.76 um, with
+# shared tie cells).
+set fp(place_growth)    16346.0
 set fp(nominal)         {1060.0 1100.0}
 set fp(core_space)      {3.78 3.78 2.40 2.40}
 

@@ -35,6 +35,9 @@ set step [clock milliseconds]
 buffer_ports
 estimate_parasitics -placement
 repair_design -max_wire_length $place(max_wire)
+foreach {master output} {sg13g2_tielo L_LO sg13g2_tiehi L_HI} {
+  puts "placement: [share_ties $master $output $tie(loads) $tie(span)] $master cells removed by sharing"
+}
 detailed_placement
 stage_timer $build_dir/stage_times.rpt repair_design $step
 

@@ -363,6 +363,9 @@ foreach inst $ties {
 puts "placement: $constant_buffers buffers taken off constant nets"
 repair_tie_fanout -separation $place(tie_separation) -dont_touch_loads sg13g2_tielo/L_LO
 repair_tie_fanout -separation $place(tie_separation) -dont_touch_loads sg13g2_tiehi/L_HI
+foreach {master output} {sg13g2_tielo L_LO sg13g2_tiehi L_HI} {
+  puts "placement: [share_ties $master $output $tie(loads) $tie(span)] $master cells removed by sharing"
+}
 global_connect
 
 # -----------------------------------------------------------------------------
