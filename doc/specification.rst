@@ -220,7 +220,7 @@ the sample modify this:
 ====================  ==========================================================
 ``ctl_frame_first``   every weight is used as 0 and written as 0, and
                       ``e`` is taken as 0 (first sample of a segment)
-``ctl_adapt`` = 0     the weights are used and written back unchanged
+``ctl_adapt`` = 0     the weights are used and keep their stored values
 ====================  ==========================================================
 
 ``ctl_adapt`` is 1 during the first ``TRAIN`` symbols of a segment, which the
@@ -228,6 +228,13 @@ pen protocol keeps free of pen signal, and 0 afterwards. The weights then
 hold, so that the filter cannot learn to cancel the pen tones. ``TRAIN`` =
 255 adapts for the whole segment, however long, and ``TRAIN`` = 0 never
 adapts.
+
+A weight is written back only where its update is not 0, or as 0 in the
+first sample of a segment. A zero update leaves the stored word as it is,
+so the write is left out. In the release 1.1 workload 71% of the samples
+did not adapt, and a write of the weight bank takes 33.4 pJ against 26.0
+pJ for a read (typical corner), so most of the weight banks' write energy went on words that did not
+change.
 
 With ``ctl_mu`` from 0 to 15 the step shift is 8 to 23. For a reference of
 about 4,096 on all 16 taps the update stays stable for shifts of 8 and more.

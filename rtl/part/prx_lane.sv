@@ -67,6 +67,7 @@ module prx_lane
 
   // Stage 3, weight write and sum product halves
   logic                             s3_valid;
+  logic                             wr_en_q;
   logic [INDEX_BITS-1:0]            wr_addr_q;
   logic signed [WEIGHT_WIDTH-1:0]   wr_data_q;
   logic                             s3_first;
@@ -180,9 +181,13 @@ module prx_lane
       weight_next = {weight_sum[WEIGHT_WIDTH], {(WEIGHT_WIDTH - 1){~weight_sum[WEIGHT_WIDTH]}}};
   end
 
+  // A weight whose update is 0 keeps its stored value, so it is not
+  // written back: most samples do not adapt, and a write takes more energy
+  // than the read
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       s3_valid       <= 1'b0;
+      wr_en_q        <= 1'b0;
       wr_addr_q      <= '0;
       wr_data_q      <= '0;
       s3_first       <= 1'b0;
@@ -191,6 +196,7 @@ module prx_lane
       product_high_q <= '0;
     end else begin
       s3_valid       <= s2_valid;
+      wr_en_q        <= s2_valid && (s2_frame_first || delta_q != '0);
       wr_addr_q      <= s2_index;
       wr_data_q      <= weight_next;
       s3_first       <= s2_index[TAP_BITS-1:0] == '0;
@@ -211,7 +217,7 @@ module prx_lane
     .rd_en   (s0_valid),
     .rd_addr (s0_index),
     .rd_data (rd_data),
-    .wr_en   (s3_valid),
+    .wr_en   (wr_en_q),
     .wr_addr (wr_addr_q),
     .wr_data ({{(SRAM_WIDTH - WEIGHT_WIDTH){1'b0}}, wr_data_q}),
     .wr_mask (WEIGHT_MASK)
