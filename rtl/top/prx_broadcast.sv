@@ -7,6 +7,7 @@ module prx_broadcast
 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_mode,
 
   // Period timing
   input  logic [7:0]  cycle,
@@ -26,6 +27,7 @@ module prx_broadcast
 
   logic       window;
   logic [4:0] word;
+  logic       data_clk;
 
   // Word j leaves the register at edge 5 + j
   assign window = sample_period && cycle >= CYCLE_BC_FIRST && cycle <= CYCLE_BC_LAST;
@@ -34,19 +36,32 @@ module prx_broadcast
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       bc_valid <= 1'b0;
-      bc_addr  <= '0;
-      bc_data  <= '0;
     end else begin
       bc_valid <= window;
-      if (window) begin
-        bc_addr <= word;
-        if (word == 5'd0) begin
-          bc_data <= cm_value;
-        end else if (word < 5'(TAPS)) begin
-          bc_data <= tap_valid ? tap_value : 16'd0;
-        end else begin
-          bc_data <= {{4{nco_value[11]}}, nco_value};
-        end
+    end
+  end
+
+  // Open in reset as well, so that a two-state simulation that starts with
+  // the reset already low clears the word on a clock edge
+  prx_clock_gate u_bc_data_gate (
+    .clk         (clk),
+    .enable      (window || !rst_n),
+    .test_enable (test_mode),
+    .gated_clk   (data_clk)
+  );
+
+  always_ff @(posedge data_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      bc_addr <= '0;
+      bc_data <= '0;
+    end else begin
+      bc_addr <= word;
+      if (word == 5'd0) begin
+        bc_data <= cm_value;
+      end else if (word < 5'(TAPS)) begin
+        bc_data <= tap_valid ? tap_value : 16'd0;
+      end else begin
+        bc_data <= {{4{nco_value[11]}}, nco_value};
       end
     end
   end

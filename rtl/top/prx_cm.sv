@@ -7,6 +7,7 @@ module prx_cm
 (
   input  logic                                clk,
   input  logic                                rst_n,
+  input  logic                                test_mode,
 
   // Configuration
   input  logic                                config_load,
@@ -36,13 +37,20 @@ module prx_cm
 
   logic [3:0]                           cm_shift;
   logic [2:0]                           cm_gain;
+  logic                                 psum_clk;
   logic [PARTITIONS-1:0][PSUM_BITS-1:0] psum_q;
   logic signed [HIGH_BITS-1:0]          high;
   logic signed [HIGH_BITS-1:0]          high_scaled;
   logic signed [15:0]                   cm_next;
+  logic                                 cm_value_clk;
   logic signed [HIGH_BITS-1:0]          high_q;
   logic                                 first_q;
   logic signed [MEAN_BITS-1:0]          mean;
+  logic signed [MEAN_BITS-1:0]          mean_start;
+  logic                                 mean_low_clk;
+  logic                                 mean_high_clk;
+  logic [MEAN_LOW-1:0]                  mean_low;
+  logic [MEAN_BITS-MEAN_LOW-1:0]        mean_high;
   logic                                 mean_carry;
   logic signed [HIGH_BITS-1:0]          mean_term;
 
@@ -75,10 +83,20 @@ module prx_cm
   // Input register, edge 3
   // ---------------------------------------------------------------------------
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Each gate of this unit is also open in reset, so that a two-state
+  // simulation that starts with the reset already low clears its registers
+  // on a clock edge.
+  prx_clock_gate u_psum_gate (
+    .clk         (clk),
+    .enable      ((sample_period && cycle == CYCLE_PSUM) || !rst_n),
+    .test_enable (test_mode),
+    .gated_clk   (psum_clk)
+  );
+
+  always_ff @(posedge psum_clk or negedge rst_n) begin
     if (!rst_n) begin
       psum_q <= '0;
-    end else if (sample_period && cycle == CYCLE_PSUM) begin
+    end else begin
       psum_q <= psum;
     end
   end
@@ -121,11 +139,18 @@ module prx_cm
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  prx_clock_gate u_cm_value_gate (
+    .clk         (clk),
+    .enable      ((sample_period && cycle == CYCLE_CM) || !rst_n),
+    .test_enable (test_mode),
+    .gated_clk   (cm_value_clk)
+  );
+
+  always_ff @(posedge cm_value_clk or negedge rst_n) begin
     if (!rst_n) begin
       cm_value <= '0;
       high_q   <= '0;
-    end else if (sample_period && cycle == CYCLE_CM) begin
+    end else begin
       cm_value <= cm_next;
       high_q   <= high;
     end
@@ -137,21 +162,44 @@ module prx_cm
 
   // The 36-bit add is split over two cycles, low half first. A segment's
   // first sample loads the whole mean at edge 5 and skips the high half.
-  always_ff @(posedge clk or negedge rst_n) begin
+  assign mean_start = MEAN_BITS'(high_q) <<< cm_shift;
+  assign mean       = {mean_high, mean_low};
+
+  prx_clock_gate u_mean_low_gate (
+    .clk         (clk),
+    .enable      ((sample_period && cycle == CYCLE_MEAN) || !rst_n),
+    .test_enable (test_mode),
+    .gated_clk   (mean_low_clk)
+  );
+
+  always_ff @(posedge mean_low_clk or negedge rst_n) begin
     if (!rst_n) begin
-      mean       <= '0;
+      mean_low   <= '0;
       mean_carry <= 1'b0;
-    end else if (sample_period && cycle == CYCLE_MEAN) begin
-      if (first_q) begin
-        mean       <= MEAN_BITS'(high_q) <<< cm_shift;
-        mean_carry <= 1'b0;
-      end else begin
-        {mean_carry, mean[MEAN_LOW-1:0]} <= {1'b0, mean[MEAN_LOW-1:0]} + {1'b0, high_q[MEAN_LOW-1:0]};
-      end
-    end else if (sample_period && cycle == CYCLE_MEAN_HIGH && !first_q) begin
-      mean[MEAN_BITS-1:MEAN_LOW] <= mean[MEAN_BITS-1:MEAN_LOW]
-                                  + {{(MEAN_BITS-HIGH_BITS){high_q[HIGH_BITS-1]}}, high_q[HIGH_BITS-1:MEAN_LOW]}
-                                  + (MEAN_BITS-MEAN_LOW)'(mean_carry);
+    end else if (first_q) begin
+      mean_low   <= mean_start[MEAN_LOW-1:0];
+      mean_carry <= 1'b0;
+    end else begin
+      {mean_carry, mean_low} <= {1'b0, mean_low} + {1'b0, high_q[MEAN_LOW-1:0]};
+    end
+  end
+
+  prx_clock_gate u_mean_high_gate (
+    .clk         (clk),
+    .enable      ((sample_period && (first_q ? cycle == CYCLE_MEAN : cycle == CYCLE_MEAN_HIGH)) || !rst_n),
+    .test_enable (test_mode),
+    .gated_clk   (mean_high_clk)
+  );
+
+  always_ff @(posedge mean_high_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      mean_high <= '0;
+    end else if (first_q) begin
+      mean_high <= mean_start[MEAN_BITS-1:MEAN_LOW];
+    end else begin
+      mean_high <= mean_high
+                 + {{(MEAN_BITS-HIGH_BITS){high_q[HIGH_BITS-1]}}, high_q[HIGH_BITS-1:MEAN_LOW]}
+                 + (MEAN_BITS-MEAN_LOW)'(mean_carry);
     end
   end
 

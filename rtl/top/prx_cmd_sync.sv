@@ -7,6 +7,7 @@ module prx_cmd_sync
 (
   input  logic                    clk,
   input  logic                    rst_n,
+  input  logic                    test_mode,
 
   // Commands
   input  logic [2:0]              request,
@@ -39,6 +40,7 @@ module prx_cmd_sync
   logic [2:0] take;
   logic       status_ack_seen;
   logic       snapshot_free;
+  logic       snapshot_clk;
   logic       overrun_pending;
 
   // ---------------------------------------------------------------------------
@@ -109,16 +111,21 @@ module prx_cmd_sync
   // copy, at least two pclk edges later. During a reset the snapshot is
   // free, so the words take the reset values of their sources at the next
   // core edge, long before that copy.
-  always_ff @(posedge clk) begin
-    if (snapshot_free) begin
-      snap_running       <= running;
-      snap_protocol      <= protocol;
-      snap_period_valid  <= period_valid;
-      snap_line_period   <= line_period;
-      snap_tap_delay     <= tap_delay;
-      snap_overrun_count <= overrun_count;
-      snap_overrun       <= overrun_pending || overrun_event;
-    end
+  prx_clock_gate u_snapshot_gate (
+    .clk         (clk),
+    .enable      (snapshot_free),
+    .test_enable (test_mode),
+    .gated_clk   (snapshot_clk)
+  );
+
+  always_ff @(posedge snapshot_clk) begin
+    snap_running       <= running;
+    snap_protocol      <= protocol;
+    snap_period_valid  <= period_valid;
+    snap_line_period   <= line_period;
+    snap_tap_delay     <= tap_delay;
+    snap_overrun_count <= overrun_count;
+    snap_overrun       <= overrun_pending || overrun_event;
   end
 
 endmodule

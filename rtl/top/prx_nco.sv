@@ -7,6 +7,7 @@ module prx_nco
 (
   input  logic                             clk,
   input  logic                             rst_n,
+  input  logic                             test_mode,
 
   // Configuration
   input  logic                             config_load,
@@ -25,11 +26,16 @@ module prx_nco
 
   localparam int HALF_BITS = PHASE_BITS / 2;
 
+  logic                             config_clk;
   logic [TONES-1:0][PHASE_BITS-1:0] increment_a;
   logic [TONES-1:0][PHASE_BITS-1:0] increment_b;
   logic [TONES-1:0][PHASE_BITS-1:0] phase;
   logic [TONES-1:0][PHASE_BITS-1:0] increment;
   logic                             protocol_q;
+  logic                             phase_low_clk;
+  logic                             phase_high_clk;
+  logic [TONES-1:0][HALF_BITS-1:0]  phase_low;
+  logic [TONES-1:0][HALF_BITS-1:0]  phase_high;
   logic [TONES-1:0]                 phase_carry;
   logic                             window;
   logic [2:0]                       word;
@@ -43,11 +49,21 @@ module prx_nco
   // Configuration copy
   // ---------------------------------------------------------------------------
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Each gate of this unit is also open in reset, so that a two-state
+  // simulation that starts with the reset already low clears its registers
+  // on a clock edge.
+  prx_clock_gate u_config_gate (
+    .clk         (clk),
+    .enable      (config_load || !rst_n),
+    .test_enable (test_mode),
+    .gated_clk   (config_clk)
+  );
+
+  always_ff @(posedge config_clk or negedge rst_n) begin
     if (!rst_n) begin
       increment_a <= '0;
       increment_b <= '0;
-    end else if (config_load) begin
+    end else begin
       increment_a <= cfg_nco_a;
       increment_b <= cfg_nco_b;
     end
@@ -71,22 +87,51 @@ module prx_nco
 
   assign increment = (protocol_q == PROTOCOL_B) ? increment_b : increment_a;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Low halves with their carries
+  prx_clock_gate u_phase_low_gate (
+    .clk         (clk),
+    .enable      (segment_start || (sample_period && cycle == CYCLE_NCO_ADVANCE) || !rst_n),
+    .test_enable (test_mode),
+    .gated_clk   (phase_low_clk)
+  );
+
+  always_ff @(posedge phase_low_clk or negedge rst_n) begin
     if (!rst_n) begin
-      phase       <= '0;
+      phase_low   <= '0;
       phase_carry <= '0;
     end else if (segment_start) begin
-      phase       <= '0;
+      phase_low   <= '0;
       phase_carry <= '0;
-    end else if (sample_period && cycle == CYCLE_NCO_ADVANCE) begin
+    end else begin
       for (int i = 0; i < TONES; i++) begin
-        {phase_carry[i], phase[i][HALF_BITS-1:0]} <= {1'b0, phase[i][HALF_BITS-1:0]} + {1'b0, increment[i][HALF_BITS-1:0]};
+        {phase_carry[i], phase_low[i]} <= {1'b0, phase_low[i]} + {1'b0, increment[i][HALF_BITS-1:0]};
       end
-    end else if (sample_period && cycle == CYCLE_NCO_ADVANCE + 8'd1) begin
+    end
+  end
+
+  // High halves
+  prx_clock_gate u_phase_high_gate (
+    .clk         (clk),
+    .enable      (segment_start || (sample_period && cycle == CYCLE_NCO_ADVANCE + 8'd1) || !rst_n),
+    .test_enable (test_mode),
+    .gated_clk   (phase_high_clk)
+  );
+
+  always_ff @(posedge phase_high_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      phase_high <= '0;
+    end else if (segment_start) begin
+      phase_high <= '0;
+    end else begin
       for (int i = 0; i < TONES; i++) begin
-        phase[i][PHASE_BITS-1:HALF_BITS] <= phase[i][PHASE_BITS-1:HALF_BITS] + increment[i][PHASE_BITS-1:HALF_BITS]
-                                          + HALF_BITS'(phase_carry[i]);
+        phase_high[i] <= phase_high[i] + increment[i][PHASE_BITS-1:HALF_BITS] + HALF_BITS'(phase_carry[i]);
       end
+    end
+  end
+
+  always_comb begin
+    for (int i = 0; i < TONES; i++) begin
+      phase[i] = {phase_high[i], phase_low[i]};
     end
   end
 

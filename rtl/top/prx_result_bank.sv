@@ -5,6 +5,7 @@
 module prx_result_bank (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_mode,
 
   // Partition dump
   input  logic        acc_valid,
@@ -19,8 +20,10 @@ module prx_result_bank (
 );
 
   logic        dump_valid;
+  logic        dump_data_clk;
   logic [31:0] dump_data;
   logic        keep_q;
+  logic        dump_word_clk;
   logic [7:0]  dump_word;
   logic        write_enable;
   logic        read_enable_q;
@@ -36,7 +39,6 @@ module prx_result_bank (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       dump_valid     <= 1'b0;
-      dump_data      <= '0;
       keep_q         <= 1'b0;
       read_enable_q  <= 1'b0;
       read_address_q <= '0;
@@ -45,9 +47,25 @@ module prx_result_bank (
       keep_q         <= keep;
       read_enable_q  <= read_enable;
       read_address_q <= read_address;
-      if (acc_valid) begin
-        dump_data <= acc_data;
-      end
+    end
+  end
+
+  // acc_valid comes from a partition's output register across the strip.
+  // Both gates are also open in reset, so that a two-state simulation that
+  // starts with the reset already low clears their registers on a clock
+  // edge.
+  prx_clock_gate u_dump_data_gate (
+    .clk         (clk),
+    .enable      (acc_valid || !rst_n),
+    .test_enable (test_mode),
+    .gated_clk   (dump_data_clk)
+  );
+
+  always_ff @(posedge dump_data_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      dump_data <= '0;
+    end else begin
+      dump_data <= acc_data;
     end
   end
 
@@ -56,10 +74,17 @@ module prx_result_bank (
   // ---------------------------------------------------------------------------
 
   // A dump is exactly 256 words, so the count is back at 0 for the next one
-  always_ff @(posedge clk or negedge rst_n) begin
+  prx_clock_gate u_dump_word_gate (
+    .clk         (clk),
+    .enable      (dump_valid || !rst_n),
+    .test_enable (test_mode),
+    .gated_clk   (dump_word_clk)
+  );
+
+  always_ff @(posedge dump_word_clk or negedge rst_n) begin
     if (!rst_n) begin
       dump_word <= '0;
-    end else if (dump_valid) begin
+    end else begin
       dump_word <= dump_word + 8'd1;
     end
   end

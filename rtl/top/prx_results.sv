@@ -7,6 +7,7 @@ module prx_results
 (
   input  logic                            clk,
   input  logic                            rst_n,
+  input  logic                            test_mode,
 
   // Keep decision point of a dumping period
   input  logic                            dump_check,
@@ -37,6 +38,7 @@ module prx_results
   logic                                   keep;
   logic [PARTITIONS-1:0]                  bank_last;
   logic                                   dump_end;
+  logic                                   overrun_clk;
 
   logic [9:0]                             read_pointer;
   logic                                   read_all_sent;
@@ -55,6 +57,7 @@ module prx_results
   logic [FIFO_BITS:0]                     fifo_count;
   logic                                   pop;
   logic                                   sent_last;
+  logic                                   res_data_clk;
 
   // ---------------------------------------------------------------------------
   // Keep decision and overrun
@@ -69,7 +72,6 @@ module prx_results
       keep          <= 1'b0;
       dump_end      <= 1'b0;
       overrun_event <= 1'b0;
-      overrun_count <= '0;
     end else begin
       overrun_event <= 1'b0;
       dump_end      <= bank_last[0];
@@ -78,13 +80,28 @@ module prx_results
         keep        <= !stream_busy;
         if (stream_busy) begin
           overrun_event <= 1'b1;
-          if (overrun_count != 16'hFFFF) begin
-            overrun_count <= overrun_count + 16'd1;
-          end
         end
       end else if (dump_end) begin
         dump_active <= 1'b0;
       end
+    end
+  end
+
+  // The count stops at 65,535. Its gate, like each gate of this unit, is
+  // also open in reset, so that a two-state simulation that starts with the
+  // reset already low clears its registers on a clock edge.
+  prx_clock_gate u_overrun_count_gate (
+    .clk         (clk),
+    .enable      ((dump_check && stream_busy && overrun_count != 16'hFFFF) || !rst_n),
+    .test_enable (test_mode),
+    .gated_clk   (overrun_clk)
+  );
+
+  always_ff @(posedge overrun_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      overrun_count <= '0;
+    end else begin
+      overrun_count <= overrun_count + 16'd1;
     end
   end
 
@@ -96,6 +113,7 @@ module prx_results
     prx_result_bank u_bank (
       .clk          (clk),
       .rst_n        (rst_n),
+      .test_mode    (test_mode),
       .acc_valid    (acc_valid[p]),
       .acc_data     (acc_data[p]),
       .keep         (keep),
@@ -172,14 +190,12 @@ module prx_results
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      fifo       <= '0;
       fifo_write <= '0;
       fifo_read  <= '0;
       fifo_count <= '0;
     end else begin
       if (pipe_valid[READ_STAGES-1]) begin
-        fifo[fifo_write] <= {pipe_last[READ_STAGES-1], bank_data[pipe_memory[READ_STAGES-1]]};
-        fifo_write       <= fifo_write + 1'b1;
+        fifo_write <= fifo_write + 1'b1;
       end
       if (pop) begin
         fifo_read <= fifo_read + 1'b1;
@@ -188,17 +204,57 @@ module prx_results
     end
   end
 
+  // One gate for each place
+  for (genvar k = 0; k < FIFO_DEPTH; k++) begin : g_fifo
+    logic        entry_clk;
+    logic [32:0] entry;
+
+    prx_clock_gate u_fifo_gate (
+      .clk         (clk),
+      .enable      ((pipe_valid[READ_STAGES-1] && fifo_write == FIFO_BITS'(k)) || !rst_n),
+      .test_enable (test_mode),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        entry <= '0;
+      end else begin
+        entry <= {pipe_last[READ_STAGES-1], bank_data[pipe_memory[READ_STAGES-1]]};
+      end
+    end
+
+    assign fifo[k] = entry;
+  end
+
+  // Output register
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       res_valid <= 1'b0;
-      res_data  <= '0;
-      res_last  <= 1'b0;
     end else if (pop) begin
       res_valid <= 1'b1;
-      res_data  <= fifo[fifo_read][31:0];
-      res_last  <= fifo[fifo_read][32];
     end else if (res_ready) begin
       res_valid <= 1'b0;
+    end
+  end
+
+  // res_ready reaches this enable straight from the port. The gate clocks
+  // ahead of the registers it drives, so its setup is the tighter check on
+  // that input.
+  prx_clock_gate u_res_data_gate (
+    .clk         (clk),
+    .enable      (pop || !rst_n),
+    .test_enable (test_mode),
+    .gated_clk   (res_data_clk)
+  );
+
+  always_ff @(posedge res_data_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      res_data <= '0;
+      res_last <= 1'b0;
+    end else begin
+      res_data <= fifo[fifo_read][31:0];
+      res_last <= fifo[fifo_read][32];
     end
   end
 

@@ -248,6 +248,7 @@ module prx_top
   prx_cmd_sync u_cmd_sync (
     .clk                (core_clk),
     .rst_n              (core_rst_sync_n),
+    .test_mode          (test_mode),
     .request            (cmd_request),
     .acknowledge        (cmd_acknowledge),
     .accept             (cmd_accept),
@@ -318,6 +319,7 @@ module prx_top
   prx_cm u_cm (
     .clk            (cm_clk),
     .rst_n          (core_rst_sync_n),
+    .test_mode      (test_mode),
     .config_load    (config_load),
     .cfg_cm_shift   (cfg_cm_shift),
     .cfg_cm_gain    (cfg_cm_gain),
@@ -336,6 +338,7 @@ module prx_top
   prx_nco u_nco (
     .clk           (nco_clk),
     .rst_n         (core_rst_sync_n),
+    .test_mode     (test_mode),
     .config_load   (config_load),
     .cfg_nco_a     (cfg_nco_a),
     .cfg_nco_b     (cfg_nco_b),
@@ -349,6 +352,7 @@ module prx_top
   prx_broadcast u_broadcast (
     .clk           (broadcast_clk),
     .rst_n         (core_rst_sync_n),
+    .test_mode     (test_mode),
     .cycle         (cycle),
     .sample_period (sample_period),
     .cm_value      (cm_value),
@@ -367,6 +371,7 @@ module prx_top
   prx_line_sync u_line_sync (
     .clk             (line_clk),
     .rst_n           (core_rst_sync_n),
+    .test_mode       (test_mode),
     .line_sync       (line_sync),
     .config_load     (config_load),
     .cfg_line_locked (cfg_line_locked),
@@ -390,6 +395,7 @@ module prx_top
   prx_results u_results (
     .clk           (results_clk),
     .rst_n         (core_rst_sync_n),
+    .test_mode     (test_mode),
     .dump_check    (dump_check),
     .acc_valid     (acc_valid),
     .acc_data      (acc_data),
