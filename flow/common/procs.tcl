@@ -472,3 +472,22 @@ proc share_ties {master_name output max_loads max_span} {
   }
   return $removed
 }
+
+# -----------------------------------------------------------------------------
+# Hold repair with port margins
+# -----------------------------------------------------------------------------
+# Repairs hold to the margin, but ports of the list {pattern margin ...}
+# to their own margin: their minimum input delay, 0 in the SDC, is moved by
+# the difference for the repair, and the constraints are read again after it.
+proc repair_hold {sdc margin port_margins clock_name} {
+  if {[llength $port_margins] > 0} {
+    set outside [at_mean_arrival $clock_name]
+    foreach {pattern port_margin} $port_margins {
+      set_input_delay {*}$outside -min [expr {$margin - $port_margin}] [get_ports $pattern]
+    }
+  }
+  repair_timing -hold -hold_margin $margin
+  if {[llength $port_margins] > 0} {
+    read_constraints $sdc
+  }
+}

@@ -39,6 +39,12 @@ set clock(balance_cell)     sg13g2_buf_2
 # same time on paths from the top into the partitions.
 set clock(own_offset)       0.10
 
+# Gate cell of the register banks inside the units, and the buffer that
+# stands in its place ahead of the other registers of a branch
+set clock(gate_master)      sg13g2_slgcp_1
+set clock(split_cell)       sg13g2_buf_8
+set clock(split_span)       500.0
+
 set clock(cluster_size)     8
 set clock(cluster_diameter) 60
 set clock(buffers)          {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
@@ -54,6 +60,12 @@ set clock(long_net)         800.0
 set clock(corners)          {slow fast}
 set clock(setup_margin)     0.05
 set clock(hold_margin)      0.10
+
+# The AFE words run from the ports straight into the partitions, which
+# give them 0.20 ns of hold beyond their budget. The top has no row beside
+# those pins to delay them, so its repairs keep 0.03 ns in hand there: with
+# the full margin, one repair after routing padded them with 1,219 cells.
+set clock(port_hold_margin) {afe_data* 0.03}
 
 # Modes whose hold is repaired after the main mode's. The shift mode's
 # case analysis on the clocks and resets would outlive its constraints in

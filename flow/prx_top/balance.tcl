@@ -66,7 +66,35 @@ proc distribution_nets {root_net} {
   return $found
 }
 
-# Load pins of the own root's distribution nets, each with the registers
+# Driver cell of a net, or an empty string
+proc net_driver {net} {
+  foreach candidate [$net getITerms] {
+    if {[$candidate isOutputSignal]} {
+      return [$candidate getInst]
+    }
+  }
+  return ""
+}
+
+# Clock input of a cell of the tree
+proc clock_input {inst} {
+  return [$inst findITerm [expr {[$inst findITerm CLK] ne "NULL" ? "CLK" : "A"}]]
+}
+
+# A bank gate inside a unit, or the buffer that stands in its place ahead
+# of the other registers of a branch, heads a branch of its own: the tree
+# builder balances neither against the other
+proc inner_head {inst} {
+  global clock
+  if {[string match clock_split* [$inst getName]]} {
+    return 1
+  }
+  return [expr {[[$inst getMaster] getName] eq $clock(gate_master)
+    && ![string match u_clock_entry.* [$inst getName]]}]
+}
+
+# Load pins of the own root's distribution nets, or inputs of the inner
+# heads with the balance cells ahead of them, each with the registers
 # behind it
 proc branch_heads {} {
   global fp
@@ -78,22 +106,27 @@ proc branch_heads {} {
       continue
     }
     set iterm [[[block] findInst [get_full_name $inst]] findITerm [get_property [get_property $pin liberty_port] name]]
-    for {set depth 0} {$depth < 32} {incr depth} {
+    set found 0
+    for {set depth 0} {$depth < 32 && !$found} {incr depth} {
       set net [$iterm getNet]
       if {[dict exists $own_nets [$net getName]]} {
-        dict lappend heads "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" $pin
+        set found 1
         break
       }
-      set driver ""
-      foreach candidate [$net getITerms] {
-        if {[$candidate isOutputSignal]} {
-          set driver [$candidate getInst]
-        }
-      }
+      set driver [net_driver $net]
       if {$driver eq ""} {
         break
       }
-      set iterm [$driver findITerm [expr {[$driver findITerm CLK] ne "NULL" ? "CLK" : "A"}]]
+      set iterm [clock_input $driver]
+      if {[inner_head $driver]} {
+        while {[set ahead [net_driver [$iterm getNet]]] ne "" && [string match clock_branch* [$ahead getName]]} {
+          set iterm [clock_input $ahead]
+        }
+        set found 1
+      }
+    }
+    if {$found} {
+      dict lappend heads "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" $pin
     }
   }
   return $heads

@@ -280,6 +280,61 @@ foreach name {apb_clk sequencer_clk cm_clk broadcast_clk nco_clk line_clk result
 foreach name {u_clk_a_invert u_clk_b_invert} {
   lappend own_nets [[[[[block] findInst u_clock_entry.u_mux.$name] findITerm Y] getNet] getName]
 }
+
+# The register banks' own gates inside the units, whose clocks are named
+# by synthesis alone, are found from their gate cells
+foreach inst [insts_of_master $clock(gate_master)] {
+  if {![string match u_clock_entry.* [$inst getName]]} {
+    lappend own_nets [[[$inst findITerm GCLK] getNet] getName]
+  }
+}
+
+# The tree builder does not balance a bank gate's tree against the
+# registers beside it, which came out 0.45 ns early. Those registers go
+# behind buffers of their own in place of a gate, so that both kinds of
+# sink sit one cell and one tree below the branch. The results branch
+# spans the die, so its registers are taken in groups of the split span
+# from west to east, each behind a buffer at its middle: one group of a
+# partition's width came out 0.5 ns late.
+foreach name {sequencer_clk cm_clk broadcast_clk nco_clk line_clk results_clk} {
+  set net [[block] findNet u_clock_entry.$name]
+  set gates 0
+  set plain {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] getName] eq $clock(gate_master)} {
+      incr gates
+    } else {
+      lassign [$inst getLocation] x y
+      lappend plain [list [get_pins [$inst getName]/[[$iterm getMTerm] getName]] $x $y]
+    }
+  }
+  if {$gates == 0 || [llength $plain] == 0} {
+    continue
+  }
+  set groups [dict create]
+  set west [tcl::mathfunc::min {*}[lmap entry $plain {lindex $entry 1}]]
+  foreach entry $plain {
+    dict lappend groups [expr {int(([lindex $entry 1] - $west) / [dbu $clock(split_span)])}] $entry
+  }
+  dict for {index members} $groups {
+    set sum_x 0
+    set sum_y 0
+    foreach entry $members {
+      incr sum_x [lindex $entry 1]
+      incr sum_y [lindex $entry 2]
+    }
+    set count [llength $members]
+    set split [insert_buffer -load_pins [lmap entry $members {lindex $entry 0}] -buffer_cell $clock(split_cell) \
+      -location [list [um [expr {$sum_x / $count}]] [um [expr {$sum_y / $count}]]] \
+      -buffer_name clock_split -net_name clock_split]
+    lappend own_nets [[[[[block] findInst [get_full_name $split]] findITerm X] getNet] getName]
+    puts "clock: $name feeds $gates bank gates, $count other sinks behind [get_full_name $split]"
+  }
+}
 set step [clock milliseconds]
 clock_tree_synthesis -clk_nets $own_nets -root_buf $clock(root_buffer) -buf_list $clock(buffers) \
   -sink_clustering_size $clock(cluster_size) -sink_clustering_max_diameter $clock(cluster_diameter) \
@@ -405,13 +460,13 @@ report_corner_timing $clock_dir/timing_tree.rpt func_a
 set step [clock milliseconds]
 repair_design
 repair_timing -setup -setup_margin $clock(setup_margin)
-repair_timing -hold -hold_margin $clock(hold_margin)
+repair_hold $sdc_file $clock(hold_margin) $clock(port_hold_margin) $data_clock
 
 # Hold in the other modes, whose constraints replace this mode's for the
 # repair and are then read again as they stand
 foreach mode $clock(hold_modes) {
   read_constraints [file dirname $sdc_file]/prx_top_$mode.sdc
-  repair_timing -hold -hold_margin $clock(hold_margin)
+  repair_hold $sdc_file $clock(hold_margin) $clock(port_hold_margin) $data_clock
 }
 read_constraints $sdc_file
 

@@ -82,7 +82,9 @@ for {set round 1} {$round <= $route(eco_rounds) && ($violations > 0 || $edits ne
   balance_round [expr {[part_latency] + $clock(own_offset)}] $balance_step
   repair_design
   repair_timing -setup -setup_margin $clock(setup_margin)
-  repair_timing -hold -hold_margin $clock(hold_margin)
+  # Only the ends under the floor are mended, and up to it: with the full
+  # margin one round padded 1,467 ends that met hold
+  repair_hold $sdc_file $route(hold_floor) {} $data_clock
 
   set locked {}
   set changed {}

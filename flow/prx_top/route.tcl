@@ -71,7 +71,7 @@ if {$route(repair_timing)} {
   global_route -start_incremental
   repair_design
   repair_timing -setup -setup_margin $clock(setup_margin)
-  repair_timing -hold -hold_margin $clock(hold_margin)
+  repair_hold $sdc_file $clock(hold_margin) $clock(port_hold_margin) $data_clock
   detailed_placement
   global_route -end_incremental -congestion_report_file $route_dir/congestion_repair.rpt
   estimate_parasitics -global_routing
