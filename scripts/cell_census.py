@@ -47,6 +47,7 @@ TOOL_NAMES = [
     (re.compile(r"^clock_htree\d*$"), "clock", "H-tree"),
     (re.compile(r"^clock_(own|core)\d*$"), "clock", "branch roots"),
     (re.compile(r"^clock_branch\d*$"), "clock", "branch delay"),
+    (re.compile(r"^clock_split\d*$"), "clock", "branch splits"),
     (re.compile(r"^clock_balance\d*$"), "clock", "balance"),
     (re.compile(r"^scan_lockup_"), "lockup", None),
     (re.compile(r"^hold\d+$"), "hold", None),
