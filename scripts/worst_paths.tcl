@@ -31,7 +31,9 @@ proc readable {path what} {
 }
 
 set scan_rule "A path is scan data when it ends at an SCD pin or a scan lockup latch's D
-pin, or passes a scan_in or scan_out port or partition pin. Times in ns."
+pin, or passes a scan_in or scan_out port or partition pin. Paths from the
+asynchronous reset ports (core_rst_n, presetn) are not functional paths.
+Times in ns."
 
 # Sections of a report, by their "== name" titles
 proc report_sections {path} {
@@ -322,6 +324,13 @@ proc scan_data {path_end} {
   return 0
 }
 
+# Paths from the asynchronous reset ports are bounded by the SDC and timed
+# by the reset check, not clocked
+proc reset_start {path_end} {
+  set start [get_full_name [get_property $path_end startpoint]]
+  return [expr {$start in {core_rst_n presetn}}]
+}
+
 # The worst path of a kind, read through the path ends in slack order with
 # one path an endpoint, in ever longer lists until one is found or every
 # endpoint has been seen
@@ -331,6 +340,9 @@ proc worst_of {side kind} {
                      -endpoint_path_count 1 -sort_by_slack]
     foreach path_end $path_ends {
       set scan_path [scan_data $path_end]
+      if {$kind eq "functional" && [reset_start $path_end]} {
+        continue
+      }
       if {$kind eq "all" || ($kind eq "scan") == $scan_path} {
         return $path_end
       }
