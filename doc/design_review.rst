@@ -252,3 +252,52 @@ clock, during a switch and in shift mode) before it was laid out.
        outputs in a core reset
      - closed
 
+
+5 Changes for area and power
+============================
+
+Release 1.2 changes the RTL at two places, each motivated by the power
+report of release 1.1 (run 13). Neither changes a port, a register's
+value at any edge or the schedule, and each is covered by the runs named
+in its row.
+
+.. list-table:: Area and power
+   :header-rows: 1
+   :widths: 6 30 8 30 20 6
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - State
+   * - DR-12
+     - A lane writes every weight back in every sample, also where its
+       update is 0. In the release 1.1 workload 71% of the samples do not
+       adapt, so writes that change nothing draw 18.3 mW of the block's
+       140.9 mW (run 13f).
+     - low
+     - A weight is written only where its update is not 0, or as 0 in the
+       first sample of a segment (specification 2.4). A skipped write
+       leaves the stored word, which equals the one that would have been
+       written.
+     - every bench run (the weights reach ``y`` and the results);
+       equivalence of each netlist with the new RTL; sign-off power
+     - closed
+   * - DR-13
+     - The top's load-enable registers are clocked on every core edge of
+       a frame while their value rarely changes: 1,369 registers draw 7.1
+       of the top's 11.2 mW of register power, and their feedback
+       multiplexers take about 2,800 cells (run 13e).
+     - low
+     - Each bank of the top's units that loads on a condition has a clock
+       gate of its own, and its registers load on every edge of the gated
+       clock (specification 5.5). Each gate's enable is formed from
+       registers or from a port register's valid signal, is also true in
+       reset, and each gate takes
+       ``test_mode``. The clock tree balances the gated banks against
+       the other registers of their branch.
+     - every bench run, the clock-switch and four-state simulations, the
+       scan shift through every chain, equivalence, sign-off power and
+       the clock tree check
+     - closed

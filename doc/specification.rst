@@ -94,40 +94,54 @@ The plan sizes the partition at about 17,000 cells, the top at about
 the value nearest the planned partition size, since fewer taps only shrink
 it. The cell limits of the sign-off configuration (34,000 and 20,000) are
 ceilings on growth, not the plan. The following table compares the counts
-of each level with the plan: at synthesis (sign-off's ``synth_cells`` in
-run 12, the top synthesized against the partition's placed views, before
-scan, the trees and repair) and placed and routed (run 12, sign-off's
-``placed_cells``, without fill and decap cells).
+of each level with the plan: at synthesis (sign-off's ``synth_cells``, the
+top synthesized against the partition's placed views, before scan, the
+trees and repair) and placed and routed (sign-off's ``placed_cells``,
+without fill and decap cells), in release 1.2 (run 15).
 
 =========  =======  ==========  ==========  ========  ==========
 Level      Plan     Synthesis   Difference  Placed    Difference
 =========  =======  ==========  ==========  ========  ==========
-prx_part   17,000   15,634      -8%         19,850    +17%
-prx_top    10,000   12,542      +25%        18,882    +89%
-block      78,000   75,078      -4%         98,282    +26%
+prx_part   17,000   15,617      -8%         19,284    +13%
+prx_top    10,000   9,683       -3%         16,148    +61%
+block      78,000   72,151      -7%         93,284    +20%
 =========  =======  ==========  ==========  ========  ==========
 
-At synthesis the block is within 4% of the plan; the top is larger and the
-partition smaller than planned. Placed, the block is 26% over the plan's
-placed count, and this stands as a miss in ``signoff/pending``. On the
-final layouts of run 10 the placement added, in a partition, 1,964 repair buffers, 902 hold delay cells,
-779 tie cells, 710 clock-tree cells and 104 port buffers; in the top, 3,185
-repair and port buffers (the strip's wires run up to 2.2 mm), 825 tie
-cells, 805 clock-tree cells, 376 hold delay cells, 414 antenna diodes at
-the partitions' pins and 39 lockup latches. Run 12 places 544 fewer cells in
-the top than run 11 (18,882 against 19,426), with the reset order of
-section 6.1 and the largest buffer on the long clock nets of section 5.4.
-The difference was not broken down by kind.
+Placed, the block is 20% over the plan's placed count and over the
+release's limit of 86,000, and this stands as a miss in
+``signoff/pending``. Release 1.1 placed 98,282 cells (4 x 19,850 and
+18,882). The placed cells of each level are given by kind in the
+following table, release 1.1 (run 13) against release 1.2 (run 15),
+counted by ``make census``.
 
-The synthesized netlists of run 12 are made up as follows (logic counts
-every cell but buffers and ties, registers included).
+==========  ==========  ==========  ==========  ==========
+Kind        Partition   Partition   Top         Top
+            1.1         1.2         1.1         1.2
+==========  ==========  ==========  ==========  ==========
+Logic       12,151      12,116      8,554       6,151
+Registers   2,796       2,798       2,717       2,717
+Repair      2,099       2,231       3,319       2,778
+Hold        1,178       1,150       444         845
+Tie         779         114         829         144
+Clock tree  743         752         853         1,356
+Ports       104         120         1,685       1,685
+Antenna     0           3           426         417
+Lockup      0           0           55          55
+Placed      19,850      19,284      18,882      16,148
+==========  ==========  ==========  ==========  ==========
 
-=========  ======  ========  =========  ======  =========
-Level      Cells   Logic     Buffers    Ties    Registers
-=========  ======  ========  =========  ======  =========
-prx_part   15,634  15,373    259        2       2,796
-prx_top    12,542  11,506    1,034      2       2,717
-=========  ======  ========  =========  ======  =========
+Sharing tie cells, the longest delay cell for hold and the derived AFE
+hold margin took the partition down. The register gates of section 5.5
+took 2,403 cells of enable multiplexers out of the top's logic, for 503
+more clock-tree cells and 401 more hold cells. The rest follows from the
+kit and the interfaces. The fanout limit of 8 (section 5.6) puts trees on
+the partition's reset and scan enable (2,794 loads each) and on every net
+of more than 8 loads, about 1,700 repair buffers in a partition. Every
+port of both levels has a buffer: 1,548 AFE buffers in the top and 490 in
+each partition, 373 of these resized to delay cells by hold repair and
+counted as hold cells. The AFE inputs keep 0.20 ns of hold beyond their
+budget, since the top cannot delay them. Run record 14 gives the trials
+that did not pay.
 
 2 Data path
 ===========
@@ -594,6 +608,73 @@ results branch whose nets span 2,049 and 881 um, and the worst edge is
 under the limit. That edge moves with the layout by tens of picoseconds
 (0.226 ns in run 10), and is the first to watch after a change of the
 strip.
+
+5.5 Register gates
+------------------
+
+Inside the top's units, each bank of registers that loads on a condition
+has a clock gate of its own (``prx_clock_gate``), and its registers load
+on every edge of the gated clock. The gate's latch samples the bank's
+load condition while the clock is low, so every enable is formed within
+the cycle before the edge, from registers or from the ``res_ready`` port
+and the partitions' ``acc_valid``. Each enable is also true while core is
+in reset, so that a two-state simulation that starts in reset clears the
+bank on a clock edge. Each gate takes ``test_mode`` on its test enable, so
+that scan shift clocks every bank. The gates stand below the datapath
+gates of the clock entry, except the status snapshot's gate, which is on
+core itself. The 33 gates hold 1,541 registers and are listed in the
+following table.
+
+===================================  =================  ===============================================  ==============================================
+Gate                                 Clock              Registers                                        Enable
+===================================  =================  ===============================================  ==============================================
+``u_line_sync.u_config_gate``        ``line_clk``       ``line_locked``, ``delay_a``, ``delay_b`` (241)  ``config_load``
+``u_line_sync.u_sum_gate``           ``line_clk``       ``sum``, ``lines`` (20)                          segment start, or a line edge once armed
+``u_line_sync.u_line_period_gate``   ``line_clk``       ``line_period`` (16)                             end of a 16-line sum or of a conversion
+``u_line_sync.u_convert_gate``       ``line_clk``       ``product``, ``rate_bits`` (36)                  conversion load or step
+``u_line_sync.u_delay_sum_gate``     ``line_clk``       ``delay_sum`` (20)                               delay load, and each of its steps
+``u_line_sync.u_tap_delay_gate``     ``line_clk``       ``tap_delay`` (120)                              tap delay load or shift
+``u_nco.u_config_gate``              ``nco_clk``        ``increment_a``, ``increment_b`` (192)           ``config_load``
+``u_nco.u_phase_low_gate``           ``nco_clk``        ``phase_low``, ``phase_carry`` (52)              segment start, or cycle 28 of a sample period
+``u_nco.u_phase_high_gate``          ``nco_clk``        ``phase_high`` (48)                              segment start, or cycle 29 of a sample period
+``u_cm.u_psum_gate``                 ``cm_clk``         ``psum_q`` (72)                                  cycle 2 of a sample period
+``u_cm.u_cm_value_gate``             ``cm_clk``         ``cm_value``, ``high_q`` (37)                    cycle 3 of a sample period
+``u_cm.u_mean_low_gate``             ``cm_clk``         ``mean_low``, ``mean_carry`` (19)                cycle 4 of a sample period
+``u_cm.u_mean_high_gate``            ``cm_clk``         ``mean_high`` (18)                               cycle 4 (first sample) or 5 of a sample period
+``u_cmd_sync.u_snapshot_gate``       core               every ``snap_*`` register (156)                  the status snapshot is free
+``u_broadcast.u_bc_data_gate``       ``broadcast_clk``  ``bc_data``, ``bc_addr`` (21)                    broadcast window
+``u_results.u_overrun_count_gate``   ``results_clk``    ``overrun_count`` (16)                           an overrun is counted
+``u_results.g_fifo[k].u_fifo_gate``  ``results_clk``    FIFO entry k (33 each, 8 gates)                  write of entry k
+``u_results.u_res_data_gate``        ``results_clk``    ``res_data``, ``res_last`` (33)                  a word is taken from the FIFO
+``g_bank[k].u_dump_data_gate``       ``results_clk``    ``dump_data`` (32 each, 4 gates)                 ``acc_valid`` of partition k
+``g_bank[k].u_dump_word_gate``       ``results_clk``    ``dump_word`` (8 each, 4 gates)                  ``dump_valid`` of bank k
+===================================  =================  ===============================================  ==============================================
+
+Banks of fewer than about eight registers, the counters that change every
+period and the sequencer's configuration copy (28 registers) keep their
+load enables. The APB registers run on their own gated ``apb_clk``. The
+clock tree takes each bank gate as the head of a branch and balances it
+against the other registers of its unit, which stand behind a buffer of
+their own in place of a gate (section 5.4).
+
+5.6 Electrical limits
+---------------------
+
+The limits that the layout repairs to are set once, from the kit's tables
+and the timing that they serve. The fanout limit is the kit's own (8 loads
+on every output, clock nets included), which sign-off holds, and the SDCs
+of both levels state it (``set_max_fanout 8``) so that every repair meets
+it. The capacitance limit of each output is its Liberty limit (0.3 pF on
+the smallest cells). The data transition limit is the last index of the
+delay tables, 2.507 ns, beyond which they extrapolate, and the clock-path
+limit of 0.25 ns is derived in section 5.4.
+
+Placement also cuts wires longer than 500 um. That much Metal3 is about
+0.09 pF, on which the smallest buffer gives 0.6 ns of transition at slow.
+Without the cut the slew repair buffered the same nets and the partition
+came out larger (run 14c). Tie cells are shared by up to 8 pins within
+60 um of the group's first pin. A tie cell has no timing arc, and such a
+group loads it with about 0.05 pF.
 
 6 Resets
 ========
