@@ -191,7 +191,8 @@ specification and the reference model.
 No row stays open. The rows that a layout run covers were closed by run
 08, ``make signoff`` from a clean checkout of commit 2d6d5ff, and run again
 in run 10 on the resized outline, in run 11, the release run on commit
-8150e61, and in run 12 on commit 2df9b6a with the reset order of DR-11.
+8150e61, in run 12 on commit 2df9b6a with the reset order of DR-11, and in
+run 15 on commit 661ee98, release 1.2, with the changes of section 5.
 
 DR-6 is closed by the switch simulation with random-phase resets, whose
 bench passes on the RTL (``tests/run_switch.sh``, three seeds) and on the
@@ -200,17 +201,18 @@ phase is measured and the stream is checked. The stream is read on the
 rising edge of ``core_clk_out``, as its receiver takes it, and
 ``res_valid`` falls within the 5 ns of specification 6.2, held low by the
 port since run 12. The same netlist runs also judge the cells' timing
-checks, and in run 12 leave no violation beyond the listed synchronizer
-first stages at either corner (DR-11, specification 10.1).
+checks, and in runs 12 and 15 leave no violation beyond the listed
+synchronizer first stages at either corner (DR-11, specification 10.1).
 
 DR-8 is closed by the same simulation, whose shortest mux output phases
-are 3.755 ns high and 3.757 ns low with slow-corner delays in run 12, and by the sign-off
-pulse-width check, which passes in func_a and func_b at every corner.
+are 3.751 ns high and 3.761 ns low with the slow corner's extracted delays
+in run 15 (3.755 and 3.757 ns in run 12), and by the sign-off pulse-width
+check, which passes in func_a and func_b at every corner.
 
-DR-9 is closed by the clock tree check on flat timing: 4.775 ns
-insertion at the slow corner, 0.642 ns skew across the block and
-0.430 ns at most inside a partition, every sink listed by domain (run
-12).
+DR-9 is closed by the clock tree check on flat timing: 4.918 ns
+insertion at the slow corner, 0.598 ns skew across the block and
+0.392 ns at most inside a partition, every sink listed by domain (run
+15; run 12 gave 4.775, 0.642 and 0.430 ns).
 
 DR-10 is closed by the floorplan check, which CI runs on every placed top,
 and by the top's routing, which ends with no overflow and no router

@@ -65,3 +65,13 @@ clean_10,prx_part,signoff PASS (make signoff; every step passes),1.129,0.000,0.0
 clean_10,prx_top,signoff PASS (make signoff; every step passes),0.853,0.000,0.050,0,0,318226,2df9b6a
 release_3,prx_part,signoff PASS (--release),1.129,0.000,0.060,0,0,350148,2df9b6a
 release_3,prx_top,signoff PASS (--release),0.853,0.000,0.050,0,0,318226,2df9b6a
+trial_14a,prx_part,clock stage (placement leaves the netlist alone; not kept),,,,,,,4643afe
+trial_14b,prx_part,final (slack given back for area; not kept),0.222,0.000,,,,,4643afe
+trial_14c,prx_part,clock stage (no wire length limit; not kept),,,,,,,4643afe
+trial_14d,prx_part,final (AFE hold margin 0.15 ns; refused at the top),0.931,0.000,0.068,,,,4643afe
+signoff_14e,prx_part,signoff PASS (--record; tie sharing, delay cell, AFE margin 0.20 ns, weight writes),1.075,0.000,0.030,0,0,343172,3e2822f
+signoff_14f,prx_top,signoff PASS (--record; register gates, balanced gated branches),0.717,0.000,0.070,0,0,301737,3e2822f
+clean_11,prx_part,signoff PASS (make signoff),1.075,0.000,0.030,0,0,343172,661ee98
+clean_11,prx_top,signoff PASS (make signoff),0.717,0.000,0.070,0,0,301737,661ee98
+release_4,prx_part,signoff PASS (--release),1.075,0.000,0.030,0,0,343172,661ee98
+release_4,prx_top,signoff PASS (--release),0.717,0.000,0.070,0,0,301737,661ee98

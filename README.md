@@ -12,120 +12,173 @@ partition, `prx_part`, with 17 SRAMs. It runs at 133.12 MHz (protocol A) or
 
 ![prx_top layout](runs/prx_top.png)
 
-The picture is drawn by `make pictures` from the final layout of run 12;
+The picture is drawn by `make pictures` from the final layout of run 15;
 `runs/prx_part.png` shows the partition.
 
-## Release 1.1
+## Release 1.2
 
-Release 1.1 stands on commit 2df9b6a. Run 12 is `make signoff` on a fresh
+Release 1.2 stands on commit 661ee98. Run 15 is `make signoff` on a fresh
 clone of that commit with an empty build folder, followed by `signoff run
 --release` on both levels. The sign-off command gives SIGNOFF PASS for
 `prx_part` and for `prx_top`, in func_a, func_b and scan_shift at the slow,
-typical and fast corners, within the locked die-area goals, in the run and
-in both release runs. Every own check of `make signoff` passes, the
-netlist simulations with their judged timing checks included. The
-hand-off set of both levels is gathered by `make handoff` and read back in
-a fresh timing session within sign-off's record tolerance
-([doc/integration.rst](doc/integration.rst)). Against release 1.0
-(commit 8150e61, run 11) the top's reset order changed: the clock mux
-stops core first and core is cleared only once it has stopped
-(specification 6.1, [runs/12_reset_order.rst](runs/12_reset_order.rst)).
-The partition's layout is unchanged. Commits after 2df9b6a change only
-documents, run records, the pending text and the pictures, which `make
-pictures` drew from run 12's build.
+typical and fast corners, in the run and in both release runs, and every
+own check of `make signoff` passes (11 of 11 steps, in 81 minutes). Commits after 661ee98 change
+only documents, run records, the pending text and the pictures, which
+`make pictures` drew from run 15's layout ([runs/15_release.rst](runs/15_release.rst)).
 
-Closed:
+Release 1.2 recovers power and area with the function and every released
+target unchanged:
 
-- Full-size RTL (75,078 cells at synthesis, `TAPS` = 16), a testbench of
-  12 runs with a bit-exact reference model, mutants and coverage.
-- Both levels placed, routed and streamed to GDS, DRC and LVS clean.
-- The hand-off set of both levels: GDS, LEF, Liberty for every mode at
-  every corner written from that corner's parasitics, netlists, SPEF per
-  corner, a resolved SDC per mode and level with every budget a number,
-  and the AFE pin order (electrode, bit, x, layer) written from the final
-  DEF. The read-back of the hand-off files alone gives every worst slack of
-  sign-off within 2% of the period (36 of 36), and the block's Liberty
-  model is within the same tolerance of flat timing at every group of
-  ports (16 of 16, at most 6 ps optimistic).
-- The partition's outline is sized from the area that placement gives and
-  starts at 52.96% utilization; the top follows with 38.88 um channels.
-- A clock-path transition limit of 0.25 ns in every mode's SDC at both
-  levels, derived in the specification (section 5.4) and met at every
-  clock pin in every mode and corner.
-- The project's own checks, each run by `make signoff` and passing in run
-  12: flat timing across both levels, clock tree, clock slew, reset
-  assertion, utilization and channels, no TopMetal2, the port model, scan
-  shift through every chain, four-state start, idle power and the clock
-  switch bench on RTL and with slow- and fast-corner delays.
-- The netlist simulations with delays judge every timing-check violation:
-  only the first stages of the 24 synchronizers that the specification
-  names are exempt (specification 10.1). In run 12 none remains at either
-  corner. The scan-data violations of run 10 were removed by gating the
-  chain hops between pclk and core, and the reset-assertion violations of
-  run 11 (96 at slow, 42 at fast) by the new reset order.
+- A lane writes a weight back only where its update is not 0, so the
+  samples that do not adapt no longer write the weight banks
+  (specification 2.4). The partition's workload power falls from 29.98 mW
+  to 23.69 mW.
+- The top's 1,541 rarely loaded enable registers sit behind 33 clock gates
+  of their own (specification 5.5), and the clock tree balances each
+  gated branch. The top's own cells fall from 21.01 mW to 11.57 mW, and its
+  synthesized netlist from 12,542 to 9,683 cells.
+- Tie cells are shared by up to 8 pins within 60 um, hold repair takes the
+  longest delay cell, and the AFE inputs' hold margin is derived from flat
+  timing (specification 5.6, [runs/14_area_power.rst](runs/14_area_power.rst)).
+- The partition's outline follows the smaller placed area at 53% starting
+  utilization: 1,056.00 x 1,099.98 um, and the top 4,382.40 x 1,470.42 um.
+
+The workload power of the block is 106.31 mW, 24.6% below release 1.1's
+140.92 mW. The placed block holds 93,284 cells, 5.1% fewer than release
+1.1's 98,282, and still over the release's limit of 86,000 (below). Run
+13 ([runs/13_baseline.rst](runs/13_baseline.rst)) measured release 1.1 by
+kind of cell and group of power before any change.
+
+Release 1.1 stays buildable: `git checkout 2df9b6a`, then `make signoff`
+in a clean build folder. That commit carries the die-area goal of the
+partition that release 1.1 was signed off against (at least 1,155,000
+um2), so `signoff lock` reports the newer goal as changed there.
+
+The releases are compared in the following table. Release 1.1's figures
+are those of run 12 and 13, release 1.2's those of run 15.
+
+| Figure | Release 1.1 | Release 1.2 |
+|---|---|---|
+| Placed cells, partition / top / block | 19,850 / 18,882 / 98,282 | 19,284 / 16,148 / 93,284 |
+| Cells at synthesis, partition / top / block | 15,634 / 12,542 / 75,078 | 15,617 / 9,683 / 72,151 |
+| Logic and registers, partition / top | 14,947 / 11,271 | 14,914 / 8,868 |
+| Repair buffers, partition / top | 2,099 / 3,319 | 2,231 / 2,778 |
+| Hold cells, partition / top | 1,178 / 444 | 1,150 / 845 |
+| Tie cells, partition / top | 779 / 829 | 114 / 144 |
+| Clock-tree cells, partition / top | 743 / 853 | 752 / 1,356 |
+| Port buffers, partition / top | 104 / 1,685 | 120 / 1,685 |
+| Antenna diodes and lockup latches, top | 426 / 55 | 417 / 55 |
+| Workload power, block (sign-off `power_mw`) | 140.92 mW | 106.31 mW (-24.6%) |
+| Partition: SRAMs / registers / clock network / combinational | 17.78 / 6.01 / 2.53 / 3.66 mW (29.98) | 11.61 / 6.02 / 2.37 / 3.69 mW (23.69) |
+| Top's own cells: SRAMs / registers / clock network / combinational | 1.59 / 11.22 / 7.64 / 0.55 mW (21.01) | 1.59 / 3.86 / 5.65 / 0.47 mW (11.57) |
+| Idle ratio | 5.08% | 3.66% |
+| Outline, partition | 1,060.32 x 1,103.76 um, 1,170,338 um2 | 1,056.00 x 1,099.98 um, 1,161,579 um2 |
+| Outline, top | 4,398.24 x 1,474.20 um, 6,483,885 um2, 2.98:1 | 4,382.40 x 1,470.42 um, 6,443,969 um2, 2.98:1 |
+| Starting utilization, partition; channels | 52.96%; 38.88 um | 52.93%; 39.36 um |
+| Setup, func_a, slow: functional (partition / top / flat) | +1.129 / +1.074 / +1.074 ns | +1.075 / +0.720 / +0.649 ns |
+| Setup, func_a, slow: scan data (partition / top / flat) | +1.667 / +0.853 / +0.882 ns | +1.639 / +0.742 / +0.671 ns |
+| Setup, func_b, slow: functional (partition / top / flat) | +4.033 / +3.475 / +3.475 ns | +3.979 / +3.432 / +3.432 ns |
+| Setup, func_b, slow: scan data (partition / top / flat) | +1.667 / +1.203 / +1.134 ns | +1.639 / +0.733 / +0.661 ns |
+| Hold, fast (partition / top / flat) | +0.060 / +0.050 / +0.050 ns | +0.030 / +0.070 / +0.070 ns |
+| Insertion; skew across the block / in a partition (slow) | 4.775 ns; 0.642 / 0.430 ns | 4.918 ns; 0.598 / 0.392 ns |
+| Clock-path transition, slow / typical / fast | 0.230 / 0.176 / 0.147 ns | 0.239 / 0.156 / 0.132 ns |
+| Mux phases, slow (high / low) | 3.755 / 3.757 ns (nominal-capacitance SDF) | 3.751 / 3.761 ns |
+| `core_clk_out` shortest phases, slow (high / low) | 3.902 / 3.610 ns (nominal-capacitance SDF) | 3.899 / 3.613 ns (stated minimum 3.89 / 3.60) |
+| Static IR drop, partition / top | 0.065% / 0.141% | 0.083% / 0.104% |
+
+Closed in this release:
+
+- The clock-switch and scan simulations take each corner's SDF from the
+  flow's own extraction with that corner's capacitance scale, as sign-off
+  extracts it. The mux phases are 3.751 / 3.761 ns at slow and 3.755 / 3.757 ns at fast
+  (high / low).
+- The port-model check leaves the paths of the asynchronous reset ports
+  out of both sides, and still fails on its bad case.
+- The run records give the worst functional and scan-data setup paths at
+  slow and the worst hold path at fast of each level and flat, with their
+  largest stages (`make worst-paths`, run record 15).
+- The integration notes and the interface state the shortest high and low
+  phase of `core_clk_out` at each corner, and the switch run fails below
+  them (slow 3.89 / 3.60 ns; run 15 measures 3.899 / 3.613 ns).
 
 Open (in `signoff/pending`):
 
-- The placed block holds 98,282 cells (4 x 19,850 and 18,882) against the
-  requirement's about 78,000 placed cells (+26%); at synthesis it holds
-  75,078 (-4%). Placement adds scan, the clock trees, hold and slew
-  buffers, tie cells and antenna diodes (specification 1.3).
+- The placed block holds 93,284 cells (4 x 19,284 and 16,148) against the
+  requirement's about 78,000 placed cells (+20%) and the release limit of
+  86,000. What remains is set by the kit's fanout limit of 8, a buffer at
+  every port of both levels, the clock trees and the AFE inputs' hold
+  cells (specification 1.3). Three kept changes and three trials that
+  did not pay are recorded in run 14.
 
 The locked `cells` limits (34,000 and 20,000) are ceilings on growth, twice
-the plan's sizes; specification 1.3 compares the counts with the plan.
+the plan's sizes.
 
 Weak points, found by reasoning or by the runs:
 
+- The mux output's high phase is 3.751 ns at slow, 1 ps over the
+  specification's 3.75 ns (run 15, switch simulation with the slow
+  corner's extracted delays). Release 1.1 left 5 ps. The hand-placed mux
+  cells are as they were; the load behind them changed with the top's
+  gated tree.
+- The worst clock-path transition is 0.239 ns at slow, 11 ps under the
+  limit, at the root buffer of a dump register bank's tree behind its gate
+  cell (release 1.1: 0.230 ns).
+- The hand-off read-back differs from sign-off by 0.104 ns in func_a at
+  slow (partition setup), against 0.150 ns allowed (release 1.1: 74 ps).
+- The partition's hold is +0.030 ns at fast, at a `scan_in` port into its
+  first register in scan_shift (release 1.1: +0.060 ns). The top's is
+  +0.070 ns.
+- The top's control mutant 95 survives: `tap_shift` stuck at 1 in
+  `prx_line_sync.sv` shifts the tap delays once more, at step 0 of a
+  delay load. By reasoning the extra shift pushes out only the value of
+  step 0, so the delays end as before, and the sequencer waits while the
+  unit is busy; no run shows a difference, and none was written to prove
+  it, since the bench is held as released.
 - `presetn` is still asserted at any phase of pclk, so the class of
-  timing-check violation that the new core reset order removes can occur
+  timing-check violation that the core reset order removes can occur
   among the APB registers; the switch runs assert `presetn` three times at
   each corner and see none (specification 10.1).
-- The switch simulation's SDF is extracted at nominal capacitance at every
-  corner, not scaled by 1.12 and 0.88 as sign-off's parasitics are.
+- The stated `core_clk_out` minima at the typical corner come from release
+  1.1's layout; the switch run was not repeated at typical on release 1.2.
 - The bench's checks of the stream outputs in a core reset see a non-zero
   `res_data` cleared at 3 of the 40 resets of its `resets` run.
-- The top's hold at fast is +0.050 ns, the thinnest margin of the block.
-- `make boundary-slack`, run on a working build with run 12's layout,
-  puts the partition views within 0.083 ns of flat timing at every group
-  of partition pins in func_a at slow, except `scan_in`, which the views
-  read 1.225 ns optimistic; only the shift uses it, and sign-off times
-  scan_shift flat.
-- In func_b the port model's flat side takes the path from `core_rst_n`
-  through the output gate as the worst one at `afe_convert` and
-  `res_valid`, so those two rows read 5.8 and 6.4 ns pessimistic; the
-  script does not leave the reset port out yet.
+- `make boundary-slack` was not run on release 1.2.
+- Power comes from sign-off's single workload at the typical corner, from
+  a simulation without cell delays, so glitch power is left out.
 
 The targets and the measured results are given in the following table.
-Each figure names the run that gave it; run 12 is `make signoff` on a
-clean checkout of commit 2df9b6a.
+Each figure names the run that gave it; run 15 is `make signoff` on a
+clean checkout of commit 661ee98.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Setup, func_a (133.12 MHz), slow corner, 5% OCV | slack at least 0 | partition +1.129 ns, top +0.853 ns | run 12, sign-off |
-| Setup, func_b (96 MHz), slow corner | slack at least 0 | partition +1.666 ns, top +1.201 ns | run 12, sign-off |
-| Hold, all modes, slow, typical and fast | slack at least 0 | partition +0.060 ns, top +0.050 ns | run 12, sign-off |
-| Setup and hold, flat across both levels, every mode and corner | slack at least 0 | setup +0.882 ns, hold +0.050 ns | run 12, flat timing |
-| Clock uncertainty, OCV | 0.21 / 0.05 ns, 5% | in every SDC; sign-off sdc check passes | run 12, sign-off |
-| Insertion delay, func_a and func_b | at most 5.1 ns | 4.775 ns (func_b, slow) | run 12, clock tree |
-| Skew inside a partition | at most 0.6 ns | 0.430 ns | run 12, clock tree |
-| Skew across the block | at most 0.8 ns | 0.642 ns | run 12, clock tree |
-| Clock-path transition, every mode and corner | at most 0.25 ns | 0.230 ns at slow, 0.176 ns at typical, 0.147 ns at fast | run 12, clock slew |
-| Mux output phases | at least 3.75 ns | 3.755 / 3.757 ns (slow), 3.756 / 3.756 ns (fast), high / low | run 12, switch simulation |
-| Reset to `res_valid` and `afe_convert` low | within 5 ns | `res_valid` 0.649 ns, `afe_convert` 1.049 ns (slow) | run 12, reset check |
-| Timing checks in netlist simulations | only at listed synchronizer first stages | none other in the switch runs at slow and fast (from 50 ns), nor in the scan runs (from 10 ns) | run 12, switch and scan simulations |
+| Setup, func_a (133.12 MHz), slow corner, 5% OCV | slack at least 0 | partition +1.075 ns, top +0.717 ns | run 15, sign-off |
+| Setup, func_b (96 MHz), slow corner | slack at least 0 | partition +1.638 ns, top +0.730 ns | run 15, sign-off |
+| Hold, all modes, slow, typical and fast | slack at least 0 | partition +0.030 ns, top +0.070 ns | run 15, sign-off |
+| Setup and hold, flat across both levels, every mode and corner | slack at least 0 | setup +0.649 ns, hold +0.070 ns | run 15, flat timing |
+| Clock uncertainty, OCV | 0.21 / 0.05 ns, 5% | in every SDC; sign-off sdc check passes | run 15, sign-off |
+| Insertion delay, func_a and func_b | at most 5.1 ns | 4.918 ns (func_b, slow) | run 15, clock tree |
+| Skew inside a partition | at most 0.6 ns | 0.392 ns | run 15, clock tree |
+| Skew across the block | at most 0.8 ns | 0.598 ns | run 15, clock tree |
+| Clock-path transition, every mode and corner | at most 0.25 ns | 0.239 ns at slow, 0.156 ns at typical, 0.132 ns at fast | run 15, clock slew |
+| Mux output phases | at least 3.75 ns | 3.751 / 3.761 ns (slow), 3.755 / 3.757 ns (fast), high / low | run 15, switch simulation |
+| `core_clk_out` phases | at least the stated minima (slow 3.89 / 3.60 ns, fast 3.80 / 3.68 ns) | 3.899 / 3.613 ns (slow), 3.813 / 3.699 ns (fast) | run 15, switch simulation |
+| Reset to `res_valid` and `afe_convert` low | within 5 ns | `res_valid` 0.612 ns, `afe_convert` 0.644 ns (slow) | run 15, reset check |
+| Timing checks in netlist simulations | only at listed synchronizer first stages | none other in the switch runs at slow and fast (from 50 ns), nor in the scan runs (from 10 ns) | run 15, switch and scan simulations |
 | Samples | one per 256 core cycles | 256 cycles | testbench, workload run |
 | CM latency | at most 9 cycles | 6 cycles (bound shown by the step test) | testbench, workload run |
-| Idle standard-cell power | at most 15% of full load | 5.08% | run 12, idle ratio |
-| Starting utilization, partition | 53% within 0.5 points | 52.96% placed, 55.22% final | run 12 |
-| Outline, partition | 1,155,000 to 1,185,000 um2 | 1,060.32 x 1,103.76 um, 1,170,338 um2 | run 12 |
-| Outline, top | at most 6,700,000 um2, about 3:1 | 4,398.24 x 1,474.20 um, 6,483,885 um2, 2.98:1 | run 12 |
-| Channels between partitions | at most 40 um | 38.88 um | run 12 |
-| Layers | signals Metal1 to Metal5, no TopMetal2 | no TopMetal2 shape in either GDS | run 12 |
-| Static IR drop | 1.0% partition, 1.5% top | 0.065%, 0.141% | run 12, sign-off |
-| DRC, LVS | clean | clean at both levels | run 12, sign-off |
-| Size | about 78,000 placed cells | 75,078 at synthesis; 98,282 placed (open) | run 12 |
-| Hand-off read-back | sign-off's worst slacks within 2% of the period | 36 of 36, largest difference 0.109 ns (partition scan_shift, 0.800 ns allowed) | run 12, hand-off |
-| Block model at the ports | no more optimistic than 2% of the period | 16 of 16 interfaces, at most 6 ps optimistic | run 12, port model |
+| Workload power of the block | at least 10% below release 1.1's 140.92 mW | 106.31 mW (-24.6%) | run 15, sign-off |
+| Idle standard-cell power | at most 15% of full load | 3.66% | run 15, idle ratio |
+| Starting utilization, partition | 53% within 0.5 points | 52.93% placed, 55.03% final | run 15 |
+| Outline, partition | 1,050,000 to 1,185,000 um2 | 1,056.00 x 1,099.98 um, 1,161,579 um2 | run 15 |
+| Outline, top | at most 6,700,000 um2, about 3:1 | 4,382.40 x 1,470.42 um, 6,443,969 um2, 2.98:1 | run 15 |
+| Channels between partitions | at most 40 um | 39.36 um | run 15 |
+| Layers | signals Metal1 to Metal5, no TopMetal2 | no TopMetal2 shape in either GDS | run 15 |
+| Static IR drop | 1.0% partition, 1.5% top | 0.083%, 0.104% | run 15, sign-off |
+| DRC, LVS | clean | clean at both levels | run 15, sign-off |
+| Size | about 78,000 placed cells; release limit 86,000 | 72,151 at synthesis; 93,284 placed (open) | run 15 |
+| Hand-off read-back | sign-off's worst slacks within 2% of the period | 36 of 36, largest difference 0.119 ns (partition scan_shift, 0.800 ns allowed), 0.104 ns in func_a (0.150 ns allowed) | run 15, hand-off |
+| Block model at the ports | no more optimistic than 2% of the period | 16 of 16 interfaces, at most 21 ps optimistic | run 15, port model |
 
 ## Use
 
@@ -151,6 +204,9 @@ inputs.
 | `make check-clock-slew` | the clock-path slew at every clock pin, every mode and corner |
 | `make boundary-slack` | worst slack through each group of partition pins, views against flat timing |
 | `make switch-reset-reach-CORNER` | reset arrival at each flop that trips a check at a `core_rst_n` assertion in a judged switch run |
+| `make census` | placed cells of each level by kind and repair rule, and hold cells by the endpoints that needed them |
+| `make power-groups` | sign-off's workload power by group, register bank, clock-tree part and SRAM port |
+| `make worst-paths` | the worst functional and scan-data setup paths and the worst hold path of each level and flat, with their largest stages |
 
 The project needs these tools on the machine: the sign-off command
 `signoff`, which is the project's sign-off (only SIGNOFF PASS is signed
