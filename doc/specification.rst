@@ -557,6 +557,19 @@ column. The mux synchronizers and the APB flops are not behind the trunk and
 have a shorter latency, because the mux select must change while its clock
 is low and pclk has no balancing requirement.
 
+The top's own registers hang on branches of a root at the trunk's end, one
+branch for each gate of the clock entry and one for the registers on core
+itself. Inside a branch, each bank gate of section 5.5 heads a branch of
+its own, and the other registers of that unit go behind buffers
+(``sg13g2_buf_8``) that stand in place of a gate, in groups 500 um wide
+along the strip. The tree builder then builds like trees behind the gates
+and behind the buffers, and delay buffers ahead of each such branch bring
+its middle latency to that of the partitions' registers plus 0.1 ns. Left
+to the tree builder, which does not balance a gated tree against the
+registers beside it, the bank gates' registers came out up to 0.86 ns
+after the others. Run 15 gives 4.918 ns of insertion and 0.598 ns of skew
+across the block at slow.
+
 No pin of a clock network sees a transition slower than 0.25 ns, at any
 corner and in any mode: the ports, the clock entry's muxes and gates, the
 trunk, the partition gates, the H-tree and the buffers, and the clock pins
@@ -607,7 +620,9 @@ results branch whose nets span 2,049 and 881 um, and the worst edge is
 0.230 ns at slow, again at ``clkbuf_0_u_clock_entry_results_clk/A``, 20 ps
 under the limit. That edge moves with the layout by tens of picoseconds
 (0.226 ns in run 10), and is the first to watch after a change of the
-strip.
+strip. In run 15 the worst edge is 0.239 ns at slow, at the root buffer
+behind the gate of a dump register bank (``clkbuf_0__00496_/A``), where a
+1x gate drives a 16x root.
 
 5.5 Register gates
 ------------------
@@ -802,7 +817,7 @@ Each crossing is bounded in the SDC with ``set_max_delay
 8.1 Partition
 -------------
 
-A partition is 1,060.32 by 1,103.76 um (1,170,338 um2). From south to north it holds the
+A partition is 1,056.00 by 1,099.98 um (1,161,579 um2). From south to north it holds the
 capture band (capture, diff and psum, about 170 um), bank ``w0`` mirrored
 about X with its pins facing north, the lane band, bank ``w1`` with its pins
 facing south, the demod band, and bank ``acc`` with its pins facing south at
@@ -823,10 +838,10 @@ the west end.
 8.2 Block
 ---------
 
-The die is 4,398.24 by 1,474.20 um (6,483,885 um2), 2.98 to 1. The four
+The die is 4,382.40 by 1,470.42 um (6,443,969 um2), 2.98 to 1. The four
 partitions stand in a row, unmirrored, 20 um above the south edge with
-38.88 um channels between them, the widest channel up to 40 um at which
-the partition and one channel repeat in whole TopMetal1 pitches (73.28 um). The top strip, about 300 um tall, holds each result memory above its
+39.36 um channels between them, the widest channel up to 40 um at which
+the partition and one channel repeat in whole TopMetal1 pitches (78.24 um). The top strip, about 350 um tall, holds each result memory above its
 partition's SRAM column with its pins facing south, so that the partition's
 pins above the free column stay clear. The CM unit, history memory, NCO,
 sequencer, APB and clock entry are near the centre, and the north pins above
@@ -838,12 +853,13 @@ The partition's outline is sized for 53% starting utilization, the
 standard-cell and macro area over the core area with the scan netlist
 placed, before the clock tree and repair. The floorplan takes the
 synthesized cell area, the growth of the scan swap, the SRAMs and the
-21,410 um2 that placement adds (a buffer at every port, tie cells and slew
-repair, measured in run 08), keeps the nominal aspect of 1,060 to 1,100,
-and holds the least core that the banks, the column and the bands need.
-Runs 10 and 11 start at 52.96% and end at 55.22% with the clock tree,
-repair and hold buffers. Run 08, sized without the placement's cells, started at
-54.82%.
+16,346 um2 that placement adds (a buffer at every port, shared tie cells
+and slew repair, measured on the placed partition of run 14), keeps the
+nominal aspect of 1,060 to 1,100, and holds the least core that the banks,
+the column and the bands need. Run 15 starts at 52.93% and ends at 55.03%
+with the clock tree, repair and hold buffers. Release 1.1 took 21,410 um2
+of growth, measured in run 08 with a tie cell for every constant pin, and
+started at 52.96% on a 1,060.32 by 1,103.76 um outline.
 
 9 Power
 =======
@@ -861,6 +877,11 @@ are off, and only the APB logic, the mux, the trunk and leakage draw power.
 The idle standard-cell power must be at most 15% of the power in a
 sustained frame.
 
+On the bench's sustained workload the block draws 106.31 mW at the typical
+corner (sign-off, run 15), 46.4 mW of it in the partitions' SRAMs, against
+140.92 mW in release 1.1. The weight writes of section 2.4 and the register
+gates of section 5.5 make the difference. The idle ratio is 3.66% (run 15).
+
 10 Test
 =======
 
@@ -876,7 +897,7 @@ chain that ended on a weight register, which holds the unknown read of an
 unwritten bank until a segment's weights replace it, made ``scan_out``
 unknown in the four-state start simulation of the layout netlists. In the
 same way, a lockup latch whose hop joins a pclk tree and a core tree is
-followed by an AND with ``test_mode`` (15 in the top in run 12). Outside test the scan
+followed by an AND with ``test_mode`` (15 in the top in runs 12 and 15). Outside test the scan
 data pin behind it then holds still, where it would otherwise follow the
 other clock and trip the capturing flop's setup check on that pin, which
 the cell checks whatever the scan enable.
