@@ -90,8 +90,8 @@ Closed in this release:
 
 - The clock-switch and scan simulations take each corner's SDF from the
   flow's own extraction with that corner's capacitance scale, as sign-off
-  extracts it. The mux phases are 3.751 / 3.761 ns at slow and 3.755 / 3.757 ns at fast
-  (high / low).
+  extracts it. The mux phases are 3.751 / 3.761 ns at slow and 3.755 /
+  3.757 ns at fast (high / low).
 - The port-model check leaves the paths of the asynchronous reset ports
   out of both sides, and still fails on its bad case.
 - The run records give the worst functional and scan-data setup paths at
@@ -107,7 +107,7 @@ Open (in `signoff/pending`):
   requirement's about 78,000 placed cells (+20%) and the release limit of
   86,000. What remains is set by the kit's fanout limit of 8, a buffer at
   every port of both levels, the clock trees and the AFE inputs' hold
-  cells (specification 1.3). Three kept changes and three trials that
+  cells (specification 1.3). The kept changes and the three trials that
   did not pay are recorded in run 14.
 
 The locked `cells` limits (34,000 and 20,000) are ceilings on growth, twice
