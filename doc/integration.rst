@@ -12,25 +12,25 @@ Rangiora-PRX integration notes
 Rangiora-PRX is delivered as one hard block, ``prx_top``, on IHP SG13G2,
 with four copies of the hardened partition ``prx_part`` and five SRAMs of
 its own. It runs in three modes on one layout: ``func_a`` (core at
-133.12 MHz), ``func_b`` (96 MHz) and ``scan_shift``. This is release 1.1.
-Run 12 is ``make signoff`` on a fresh clone of commit 2df9b6a, with
-``signoff run --release`` on both levels in the same build.
+133.12 MHz), ``func_b`` (96 MHz) and ``scan_shift``. This is release 1.2.
+Run 15 is ``make signoff`` on a fresh clone of commit 661ee98 with an
+empty build folder.
 
 1.1 Outlines
 ------------
 
-The outlines are read from the final DEF and the LEF of each level (run 12)
+The outlines are read from the final DEF and the LEF of each level (run 15)
 and are listed in the following table. Both have their origin at the lower
 left corner, and neither LEF has an ``ORIGIN`` offset.
 
 =========  ======================  ============  ===============================
 Level      Size, um                Area, um2     Origin in the top, um
 =========  ======================  ============  ===============================
-prx_top    4,398.24 x 1,474.20     6,483,885     \-
-prx_part   1,060.32 x 1,103.76     1,170,338     (20.16 + 1,099.20p, 20.16)
+prx_top    4,382.40 x 1,470.42     6,443,969     \-
+prx_part   1,056.00 x 1,099.98     1,161,579     (20.16 + 1,095.36p, 20.16)
 =========  ======================  ============  ===============================
 
-Partition p (0 to 3) is placed unmirrored, with 38.88 um channels between
+Partition p (0 to 3) is placed unmirrored, with 39.36 um channels between
 neighbours. The logic and SRAMs of the top stand in the strip above the
 partitions.
 
@@ -39,27 +39,27 @@ partitions.
 
 Every signal pin is a 0.20 by 0.80 um rectangle on Metal4 that touches the
 outline. No pin lies on the east or west edge. The pins of each edge are
-given in the following table, with x the pin centre (run 12).
+given in the following table, with x the pin centre (run 15).
 
 =========  ======  =====  ===================================  =========  ======================
 Level      Edge    Pins   Ports                                Pitch, um  x, um
 =========  ======  =====  ===================================  =========  ======================
-prx_top    south   1,549  ``afe_data``, ``afe_convert``        2.40       76.32 to 4,321.92
-prx_top    north   143    all others                           2.88       1,992.96 to 2,401.92
-prx_part   south   396    ``afe_data``                         2.40       56.16 to 1,004.16
-prx_part   north   103    all others                           2.88       752.16 to 1,045.92
+prx_top    south   1,549  ``afe_data``, ``afe_convert``        2.40       73.92 to 4,308.00
+prx_top    north   143    all others                           2.88       1,985.28 to 2,394.24
+prx_part   south   396    ``afe_data``                         2.40       53.76 to 1,001.76
+prx_part   north   103    all others                           2.88       747.84 to 1,041.60
 =========  ======  =====  ===================================  =========  ======================
 
 The AFE pins stand in groups under each partition and in each channel, in
 electrode order from west to east (interface 1.1). The position and layer
 of every bit are in ``runs/afe_pin_order.csv``, which is written from the
-final DEF. ``afe_convert`` is at x = 2,214.72 um.
+final DEF. ``afe_convert`` is at x = 2,206.56 um.
 
 Signals are routed on Metal1 to Metal5. The LEF of the top obstructs
 Metal1 to Metal5 and TopMetal1 over the whole outline, apart from its
 pins. The LEF of the partition obstructs Metal1 to Metal5 and leaves
 TopMetal1 to its supply pins. TopMetal2 is left to the chip. Neither LEF
-obstructs it, and neither GDS holds a TopMetal2 shape (run 12, layout
+obstructs it, and neither GDS holds a TopMetal2 shape (run 15, layout
 figures). The chip may route signals and its own straps over the block on
 TopMetal2.
 
@@ -67,28 +67,29 @@ TopMetal2.
 ========
 
 The block has one supply pair, ``VDD`` and ``VSS``. Their pins are the
-vertical TopMetal1 straps of the grid, 2.20 um wide at a pitch of 73.28 um,
-with VDD and VSS alternating 36.64 um apart. They are listed in the
-following table from the LEF of each level (run 12), with k counting from
+vertical TopMetal1 straps of the grid, 2.20 um wide at a pitch of 78.24 um,
+with VDD and VSS alternating 39.12 um apart. They are listed in the
+following table from the LEF of each level (run 15), with k counting from
 0.
 
 =========  =====  ======  ==================  =====================================
 Level      Net    Straps  Centre x, um        Pin extent y, um
 =========  =====  ======  ==================  =====================================
-prx_top    VDD    59      72.80 + 73.28k      0 to 16.88 and 1,127.20 to 1,474.20
-prx_top    VSS    60      36.16 + 73.28k      0 to 16.88 and 1,127.20 to 1,474.20
-prx_part   VDD    14      52.64 + 73.28k      0 to 1,103.76
-prx_part   VSS    15      16.00 + 73.28k      0 to 1,103.76
+prx_top    VDD    56      75.28 + 78.24k      0 to 16.88 and 1,123.42 to 1,470.42
+prx_top    VSS    56      36.16 + 78.24k      0 to 16.88 and 1,123.42 to 1,470.42
+prx_part   VDD    13      55.12 + 78.24k      0 to 1,099.98
+prx_part   VSS    14      16.00 + 78.24k      0 to 1,099.98
 =========  =====  ======  ==================  =====================================
 
-Three VDD straps of the top stand in the channels (x = 1,098.72, 2,197.92
-and 3,297.12 um) and are pins over their whole height. The other straps
-of the top continue the partitions' straps at the same x. Over each
-partition the top joins the two with TopMetal1 bridges, which are in the
-DEF but are not pins in the LEF.
+Four VDD straps of the top stand outside the partitions, three in the
+channels (x = 1,092.40, 2,187.76 and 3,283.12 um) and one east of
+partition 3 (x = 4,378.48 um), and are pins over their whole height. The
+other straps of the top continue the partitions' straps at the same x.
+Over each partition the top joins the two with TopMetal1 bridges, which
+are in the DEF but are not pins in the LEF.
 
 Horizontal TopMetal2 straps of the chip must cross the block both in the
-strip (y = 1,127.20 to 1,474.20 um) and in the band along the south edge
+strip (y = 1,123.42 to 1,470.42 um) and in the band along the south edge
 (y = 0 to 16.88 um), with a via on every VDD and VSS strap that they cross.
 The sign-off figures below hold every pin shape at the rail, which feeds
 each partition's straps from both ends. A block fed from the strip alone
@@ -96,16 +97,16 @@ draws the partitions' current through the whole height of TopMetal1, which
 those figures do not cover.
 
 The static IR-drop limit is 2.5% per rail for the block, shared as 1.0% in
-a partition and 1.5% in the top. The figures of run 12's sign-off at 1.2 V
+a partition and 1.5% in the top. The figures of run 15's sign-off at 1.2 V
 are given in the following table. The figure of the top counts the
 partitions' current as well. On the workload run at the typical corner the
-block draws 140.9 mW, of which each partition draws 29.98 mW.
+block draws 106.3 mW, of which each partition draws 23.69 mW.
 
 =========  ======  ===================  ===================
 Level      Limit   VDD                  VSS
 =========  ======  ===================  ===================
-prx_part   1.0%    0.065% (0.78 mV)     0.058% (0.69 mV)
-prx_top    1.5%    0.095% (1.14 mV)     0.141% (1.69 mV)
+prx_part   1.0%    0.083% (0.99 mV)     0.071% (0.85 mV)
+prx_top    1.5%    0.086% (1.04 mV)     0.104% (1.25 mV)
 =========  ======  ===================  ===================
 
 3 Clocks
@@ -144,22 +145,25 @@ protocol switch is in progress. The mux must never pass a phase shorter
 than 3.75 ns (``set_min_pulse_width`` on its output). The half period of
 ``clk_a``, 3.756 ns, leaves 6 ps for duty-cycle distortion from the port to
 the mux output. The switch simulation drives ``clk_a`` with exact half
-periods and measures 3.755 ns high and 3.757 ns low at slow, and 3.756 ns
-high and low at fast (run 12). At slow 5 ps are left for any duty-cycle
-error of ``clk_a`` at the port.
+periods and measures 3.751 ns high and 3.761 ns low at slow, and 3.755 ns
+high and 3.757 ns low at fast (run 15). At slow 1 ps is left for any
+duty-cycle error of ``clk_a`` at the port.
 
 The insertion delay from ``clk_a`` or ``clk_b`` to every core register and
-SRAM is at most 5.1 ns, to balance with the touch processor. Run 12
-measures 4.775 ns (func_b, slow), with 0.642 ns of skew across the block
-and 0.430 ns inside a partition. The mux synchronizers and the APB
-registers are ahead of the core trunk and have a shorter latency.
+SRAM is at most 5.1 ns, to balance with the touch processor. Run 15
+measures 4.918 ns (func_b, slow), with 0.598 ns of skew across the block
+and 0.392 ns inside a partition. In the top, each of the 33 register-bank
+clock gates (specification 5.5) heads a branch of the tree, which is
+balanced against the other registers of its unit. The mux synchronizers
+and the APB registers are ahead of the core trunk and have a shorter
+latency.
 
 No pin of a clock network may see a transition slower than 0.25 ns, and
 the clock ports count as such pins. The chip must deliver ``clk_a``,
 ``clk_b``, ``pclk`` and ``scan_clk`` within that limit. With a
 ``sg13g2_buf_4`` driving each clock port, as the SDCs assume, the worst
-clock-path transition is 0.230 ns at slow, 0.176 ns at typical and
-0.147 ns at fast (run 12, ``make check-clock-slew``).
+clock-path transition is 0.239 ns at slow, 0.156 ns at typical and
+0.132 ns at fast (run 15, ``make check-clock-slew``).
 
 3.3 Forwarded clock
 -------------------
@@ -186,29 +190,32 @@ their clock pins, together with whatever the chip's wiring adds. The
 shortest phases at the port are measured by the switch simulation of the
 routed netlists with each corner's extracted delays, the wire capacitance
 scaled as sign-off scales it and the port loaded with the 10 fF of the
-SDCs (run 12's layout). They are given in the following table with the
-specified minimum, which is the measured phase less 10 ps, rounded down to
-10 ps. ``make check-switch-netlist`` fails when a phase at the port is
-shorter than the minimum. It runs at slow and fast, and at typical with
-``SWITCH_CORNERS=typ``.
+SDCs. The specified minimum is the phase measured on release 1.1 (run 12's
+layout) less 10 ps, rounded down to 10 ps, and it stands for release 1.2.
+``make check-switch-netlist`` fails when a phase at the port is shorter
+than the minimum. It runs at slow and fast, and at typical with
+``SWITCH_CORNERS=typ``. The phases of release 1.2 are given in the
+following table with the minimum: slow and fast from run 15, typical from
+a run with ``SWITCH_CORNERS=typ`` on run 15's layout.
 
 ======  =================  ================  =================  ================
 Corner  Measured high, ns  Measured low, ns  Minimum high, ns   Minimum low, ns
 ======  =================  ================  =================  ================
-slow    3.900              3.612             3.89               3.60
+slow    3.899              3.613             3.89               3.60
 typ     3.846              3.666             3.83               3.65
 fast    3.813              3.699             3.80               3.68
 ======  =================  ================  =================  ================
 
 The figures cover every phase of the run, on either input clock and across
-each switch. The low phase is the shorter one at every corner, 0.144 ns
-under the half period of ``clk_a`` at slow.
+each switch. The low phase is the shorter one at every corner, 0.143 ns
+under the half period of ``clk_a`` at slow. The high phase at slow lies
+9 ps above its minimum.
 
 The Liberty models give the arcs for timing the receiver and the AFE.
 Since release 1.1 they also carry the combinational arc from
 ``core_rst_n`` to ``res_valid`` and ``afe_convert`` through the port gate
 (section 4). The arcs of the func_a models are given in the following
-table (run 12). Every range spans the tables' transitions and both edges,
+table (run 15). Every range spans the tables' transitions and both edges,
 and the output arcs are taken at the tables' smallest load. In func_b the
 same arcs, from ``clk_b``, lie within 0.03 ns of these, and the arc from
 ``core_rst_n`` is the same.
@@ -216,14 +223,14 @@ same arcs, from ``clk_b``, lie within 0.03 ns of these, and the arc from
 ================================================  =============  ================  ================
 Arc, from ``clk_a`` unless named                  Type           Slow, ns          Fast, ns
 ================================================  =============  ================  ================
-``core_clk_out``                                  combinational  1.83 to 2.32      0.76 to 0.98
-``res_data``, ``res_valid``, ``res_last``         output         4.95 to 7.43      2.08 to 3.16
-``afe_convert``                                   output         5.43 to 6.92      2.21 to 2.98
-``res_ready``                                     setup          -1.85 to -1.10    -0.87 to -0.50
-``res_ready``                                     hold           4.20 to 5.00      1.85 to 2.26
-``afe_data``                                      setup          -3.10 to -1.72    -1.39 to -0.73
-``afe_data``                                      hold           3.37 to 4.76      1.48 to 2.17
-``core_rst_n`` to ``res_valid``, ``afe_convert``  combinational  0.52 to 1.66      0.20 to 0.76
+``core_clk_out``                                  combinational  1.86 to 2.35      0.77 to 0.99
+``res_data``, ``res_valid``, ``res_last``         output         5.01 to 7.48      2.09 to 3.16
+``afe_convert``                                   output         5.52 to 6.98      2.23 to 2.98
+``res_ready``                                     setup          -1.50 to -0.48    -0.71 to -0.12
+``res_ready``                                     hold           3.62 to 4.64      1.51 to 2.10
+``afe_data``                                      setup          -3.36 to -1.79    -1.48 to -0.74
+``afe_data``                                      hold           3.86 to 5.44      1.83 to 2.59
+``core_rst_n`` to ``res_valid``, ``afe_convert``  combinational  0.52 to 1.29      0.20 to 0.63
 ================================================  =============  ================  ================
 
 The setup and hold figures are referred to ``clk_a`` at the port, whose
@@ -261,8 +268,8 @@ Within 5 ns of the fall of ``core_rst_n``, ``res_valid`` and
 a gate ahead of the output buffers. ``make check-reset`` times the fall of
 each output from the fall of ``core_rst_n`` through that gate in flat
 timing. It leaves out the flops' clear arcs, because the core clear comes
-only after the stop, long after the gate. Run 12 gives 0.649 ns for
-``res_valid`` and 1.049 ns for ``afe_convert`` at slow (0.244 and 0.396 ns
+only after the stop, long after the gate. Run 15 gives 0.612 ns for
+``res_valid`` and 0.644 ns for ``afe_convert`` at slow (0.231 and 0.254 ns
 at fast). The Liberty models carry the arc from ``core_rst_n`` to both
 outputs, so chip timing can check it against the port's own bound.
 
@@ -274,17 +281,18 @@ and the reset synchronizers is a scan flop.
 Eight chains run from ``scan_in[k]`` through a segment of the top and then
 through partitions 0, 1, 2 and 3 to ``scan_out[k]``. A chain takes 349 or
 350 shift cycles in a partition and 1,732 to 1,737 through the block, as
-the scan simulations of run 12 counted them.
+the scan simulations of run 15 counted them.
 
 A chain passes a lockup latch wherever it changes clock tree and where
-it enters a partition, 40 latches in the top (run 12). No chain ends on
-the first stage of a synchronizer. The clock gates take ``test_mode`` on
-their test enable, and ``scan_en`` reaches every scan enable pin through
-buffers alone. Each ``scan_out[k]`` leaves through an AND with
-``test_mode`` and a port buffer, so it is 0 in the functional modes. The
-15 lockup latches whose hop joins a pclk tree and a core tree are each
-followed by an AND with ``test_mode``, so that outside test no scan data
-pin follows the other clock.
+it enters a partition, 40 latches in the top (run 15). No chain ends on
+the first stage of a synchronizer. The clock gates, the top's 33 bank
+gates among them, take ``test_mode`` on their test enable, and
+``scan_en`` reaches every scan enable pin through buffers alone. Each
+``scan_out[k]`` leaves through an AND with ``test_mode`` and a port
+buffer, so it is 0 in the functional modes. The 15 lockup latches whose
+hop joins a pclk tree and a core tree are each followed by an AND with
+``test_mode``, so that outside test no scan data pin follows the other
+clock.
 
 The chains shift on ``scan_clk`` (40 ns) with ``test_mode``, ``scan_en``,
 ``core_rst_n`` and ``presetn`` at 1, and with ``clk_a`` and ``clk_b`` held
@@ -292,12 +300,12 @@ low. This stops the mux-enable and reset synchronizers, the only flops
 outside the chains. The ``scan_shift`` SDC budgets ``scan_in`` and
 ``scan_out`` at 10 ns against the mean arrival of ``scan_clk`` at the
 registers, and the tester must hold ``scan_in`` for 1.0 ns after that
-arrival. In run 12 the shift simulation with typical-corner delays passes
-through every chain at both levels. It is judged from 10 ns, and its only
-timing-check violations, two recovery checks at 0.107 ns in the top, come
-before that, while the tie cells and clock inverters leave X
-(specification 10.1). In func_a and func_b, ``test_mode`` and ``scan_en``
-must be 0 and ``scan_in`` must be held still. Capture, with ``test_mode``
+arrival. In run 15 the shift simulation with typical-corner delays passes
+through every chain at both levels. It is judged from 10 ns, while the tie
+cells and clock inverters leave X before that (specification 10.1), and
+it reports no timing-check violation at either level. In func_a and
+func_b, ``test_mode`` and ``scan_en`` must be 0 and ``scan_in`` must be
+held still. Capture, with ``test_mode``
 at 1 and ``scan_en`` at 0, is not a constrained mode, and the hand-off
 holds no test patterns.
 
@@ -350,12 +358,13 @@ as sign-off scales it, and the SPEF files carry the scale in their
 ``*C_UNIT`` line.
 
 The top is laid out and signed off on the partition's func_a models in
-every mode. Through them its timing is within 0.083 ns of flat timing at
-every group of partition pins, in func_a at slow (run 12's layout in a
-working build, ``make boundary-slack``), except ``scan_in``, whose setup
-the models read 1.225 ns optimistic; only the shift uses that pin, and
-sign-off times scan_shift flat. With nominal wires the models had been up
-to 0.18 ns optimistic (run record 09).
+every mode. On release 1.1 its timing through them was within 0.083 ns of
+flat timing at every group of partition pins, in func_a at slow (run 12's
+layout in a working build, ``make boundary-slack``), except ``scan_in``,
+whose setup the models read 1.225 ns optimistic. Only the shift uses that
+pin, and sign-off times scan_shift flat. This comparison was not rerun on
+release 1.2. With nominal wires the models had been up to 0.18 ns
+optimistic (run record 09).
 
 6.2 Resolved constraints
 ------------------------
@@ -382,38 +391,39 @@ level, mode and corner that loads only the hand-off netlist, the corner's
 SPEF, the resolved SDC and the kit's Liberty of the corner. The top's
 session reads the partition's func_a models in every mode, as sign-off
 does. The worst slacks are given in the following table as read-back /
-sign-off (run 12). Each must lie within sign-off's record tolerance, 2% of
-the mode's shortest clock period (0.150 ns in func_a and func_b, 0.800 ns
-in scan_shift), and all 36 do.
+sign-off (run 15). Each must lie within sign-off's record tolerance, 2% of
+the mode's shortest clock period (0.150 ns in func_a and in the top's
+func_b, 0.208 ns in the partition's func_b and 0.800 ns in scan_shift),
+and all 36 do.
 
 =========  ==========  ======  ==========================  ========================
 Level      Mode        Corner  Setup, ns                   Hold, ns
 =========  ==========  ======  ==========================  ========================
-prx_part   func_a      slow    1.055 / 1.129 (-74 ps)      0.141 / 0.128 (+13 ps)
-prx_part   func_a      typ     2.268 / 2.273 (-6 ps)       0.168 / 0.160 (+8 ps)
-prx_part   func_a      fast    2.656 / 2.658 (-2 ps)       0.085 / 0.081 (+4 ps)
-prx_part   func_b      slow    1.661 / 1.666 (-5 ps)       0.141 / 0.128 (+13 ps)
-prx_part   func_b      typ     2.559 / 2.561 (-1 ps)       0.168 / 0.160 (+8 ps)
-prx_part   func_b      fast    3.037 / 3.035 (+1 ps)       0.085 / 0.081 (+4 ps)
-prx_part   scan_shift  slow    28.203 / 28.312 (-109 ps)   0.141 / 0.128 (+13 ps)
-prx_part   scan_shift  typ     28.875 / 28.945 (-70 ps)    0.156 / 0.154 (+2 ps)
-prx_part   scan_shift  fast    29.245 / 29.290 (-44 ps)    0.060 / 0.060 (0 ps)
-prx_top    func_a      slow    0.845 / 0.853 (-8 ps)       0.232 / 0.222 (+10 ps)
-prx_top    func_a      typ     1.921 / 1.925 (-5 ps)       0.124 / 0.121 (+3 ps)
-prx_top    func_a      fast    2.509 / 2.512 (-2 ps)       0.052 / 0.050 (+1 ps)
-prx_top    func_b      slow    1.168 / 1.200 (-32 ps)      0.232 / 0.222 (+10 ps)
-prx_top    func_b      typ     3.347 / 3.369 (-22 ps)      0.124 / 0.121 (+3 ps)
-prx_top    func_b      fast    3.522 / 3.522 (+1 ps)       0.052 / 0.050 (+1 ps)
-prx_top    scan_shift  slow    13.596 / 13.634 (-38 ps)    0.232 / 0.222 (+10 ps)
-prx_top    scan_shift  typ     15.980 / 16.000 (-20 ps)    0.124 / 0.121 (+3 ps)
-prx_top    scan_shift  fast    17.328 / 17.339 (-11 ps)    0.051 / 0.050 (+1 ps)
+prx_part   func_a      slow    0.971 / 1.075 (-104 ps)     0.219 / 0.206 (+13 ps)
+prx_part   func_a      typ     2.276 / 2.273 (+3 ps)       0.159 / 0.153 (+6 ps)
+prx_part   func_a      fast    2.658 / 2.654 (+5 ps)       0.079 / 0.081 (-2 ps)
+prx_part   func_b      slow    1.633 / 1.638 (-6 ps)       0.219 / 0.206 (+13 ps)
+prx_part   func_b      typ     2.546 / 2.547 (-1 ps)       0.159 / 0.153 (+6 ps)
+prx_part   func_b      fast    3.050 / 3.048 (+2 ps)       0.079 / 0.081 (-2 ps)
+prx_part   scan_shift  slow    28.174 / 28.293 (-119 ps)   0.219 / 0.206 (+13 ps)
+prx_part   scan_shift  typ     28.843 / 28.919 (-76 ps)    0.099 / 0.099 (0 ps)
+prx_part   scan_shift  fast    29.217 / 29.269 (-52 ps)    0.028 / 0.030 (-2 ps)
+prx_top    func_a      slow    0.687 / 0.718 (-30 ps)      0.253 / 0.247 (+6 ps)
+prx_top    func_a      typ     1.845 / 1.847 (-3 ps)       0.137 / 0.134 (+3 ps)
+prx_top    func_a      fast    2.462 / 2.464 (-1 ps)       0.073 / 0.070 (+3 ps)
+prx_top    func_b      slow    0.701 / 0.730 (-29 ps)      0.253 / 0.247 (+6 ps)
+prx_top    func_b      typ     3.070 / 3.092 (-22 ps)      0.137 / 0.134 (+3 ps)
+prx_top    func_b      fast    3.506 / 3.506 (0 ps)        0.073 / 0.070 (+3 ps)
+prx_top    scan_shift  slow    0.776 / 0.770 (+6 ps)       0.253 / 0.247 (+6 ps)
+prx_top    scan_shift  typ     2.552 / 2.553 (-1 ps)       0.137 / 0.134 (+3 ps)
+prx_top    scan_shift  fast    3.550 / 3.550 (0 ps)        0.073 / 0.070 (+3 ps)
 =========  ==========  ======  ==========================  ========================
 
 The hand-off SPEFs come from the layout tool's extraction, and sign-off
 extracts the same layout again with its own. The two differ by about 1%
 in wire capacitance and in how resistance is spread along a net, which
 gives most of the difference on the partition's register paths (up to
-74 ps in func_a at slow, where the constraints play no part). The
+104 ps in func_a at slow, where the constraints play no part). The
 resolved SDC places every budget against one reference pin for all
 corners, while sign-off picks the pin of each corner, which moves the
 port paths by a few tens of picoseconds. Before run 11 the hand-off SPEFs
@@ -432,72 +442,79 @@ ports. Paths that start at an asynchronous reset port (``core_rst_n`` and
 SDC's bound, the reset check of section 4 times the gate from
 ``core_rst_n``, and the model's arcs from these ports are not a clocked
 budget. The differences, model less flat in picoseconds, are given in the
-following table (run 12). A positive figure means the model is
+following table (run 15). A positive figure means the model is
 optimistic. For ``core_clk_out`` the figures are the delay of its rising
 edge from the clock port.
 
 ==========================  ======  =================  =================  =================  =================
 Interface                   Side    func_a slow        func_a fast        func_b slow        func_b fast
 ==========================  ======  =================  =================  =================  =================
-``afe_data`` (input)        setup   -25                -8                 -30                -10
-``afe_data`` (input)        hold    -926               -450               -930               -451
-``afe_convert`` (output)    setup   -1003              -521               -5772              -2487
-``afe_convert`` (output)    hold    -4                 -2                 -8                 -1
-stream outputs              setup   -1004 to -1000     -521 to -520       -6373 to -1000     -2712 to -519
-stream outputs              hold    -3                 -2 to -1           -7 to -6           -2 to -1
-``res_ready`` (input)       setup   -33                -13                -37                -14
-``res_ready`` (input)       hold    -1023              -524               -1027              -525
+``afe_data`` (input)        setup   -23                -9                 -23                -9
+``afe_data`` (input)        hold    -1327              -787               -1329              -788
+``afe_convert`` (output)    setup   -946               -495               -946               -495
+``afe_convert`` (output)    hold    -6                 -2                 -4                 -2
+stream outputs              setup   -949 to -944       -497 to -494       -951 to -945       -499 to -495
+stream outputs              hold    -4 to -3           -2                 -4 to -3           -2 to -1
+``res_ready`` (input)       setup   -29                -11                -29                -11
+``res_ready`` (input)       hold    -962               -500               -962               -500
 APB inputs                  setup   -6 to +0           -4 to +0           -6 to +0           -4 to +0
-APB inputs                  hold    -11 to +3          -3 to +2           -11 to +3          -3 to +2
-APB outputs                 setup   +1 to +6           +1 to +3           +1 to +6           +1 to +3
-APB outputs                 hold    +0 to +1           +0 to +1           +0 to +1           +0 to +1
-``core_clk_out``            late    +0                 +1                 -1                 +1
-``core_clk_out``            early   +2                 +2                 +2                 +1
+APB inputs                  hold    -1 to +17          -2 to +5           -1 to +17          -2 to +5
+APB outputs                 setup   +15 to +21         +5 to +7           +15 to +21         +5 to +7
+APB outputs                 hold    +1 to +2           +0 to +1           +1 to +2           +0 to +1
+``core_clk_out``            late    -14                -1                 -15                -2
+``core_clk_out``            early   +1                 +1                 +1                 +1
 ==========================  ======  =================  =================  =================  =================
 
 The check passes an interface whose model is no more optimistic than the
 model's table interpolation error or sign-off's record tolerance of 2% of
 the mode's shortest period (0.150 ns), whichever is larger, and all pass.
-The APB outputs are up to 6 ps optimistic at slow with equal port slews.
-On the core interfaces the model's late clock to the port registers is
-0.93 to 1.03 ns longer at slow (0.45 to 0.53 ns at fast) than flat timing
-gives, so the model is pessimistic on output setup and input hold by that
-much. Its cause inside the model writer was not found. In func_b the
-setup figures of ``afe_convert`` and ``res_valid`` compare different
-paths. There the flat session's worst path to either port is the one from
-``core_rst_n`` through the port gate (arrival 1.19 and 0.86 ns at slow),
-while the model's is the one from ``clk_b``. The model carries no OCV
-derate of its own; the derates of chip timing apply to its delay arcs
-but not to its setup and hold arcs.
+The APB interface is at most 21 ps optimistic, on the setup of the outputs
+at slow. On the core interfaces the model is pessimistic on output setup
+and input hold, by 0.94 to 0.96 ns at slow (0.49 to 0.50 ns at fast) and
+by 1.33 ns at slow (0.79 ns at fast) on the hold of ``afe_data``. In
+release 1.1 the common part was traced to the model's late clock to the
+port registers, which is longer than flat timing gives. Its cause inside
+the model writer, and the further 0.38 ns on ``afe_data``, were not found.
+Note that through the model the hold of ``afe_data`` and ``res_ready``
+reads negative under the SDC budgets (-0.863 and -0.012 ns in func_a at
+slow), where flat timing meets it (+0.464 and +0.950 ns). The model
+carries no OCV derate of its own; the derates of chip timing apply to its
+delay arcs but not to its setup and hold arcs.
 
 7 Limitations and open items
 ============================
 
-The sign-off of run 12 and both release runs pass at both levels in every
-mode and corner, with DRC and LVS clean. The open item of
-``signoff/pending``, the netlist timing checks that this release closes and
-the thinnest margins are listed in the following table.
+The sign-off of run 15 passes at both levels in every mode and corner,
+with DRC and LVS clean. The open item of ``signoff/pending``, the netlist
+timing checks of the switch simulation and the thinnest margins are
+listed in the following table.
 
-==============================  =================================  ======================  ==========================
-Item                            Figure                             Limit                   Run
-==============================  =================================  ======================  ==========================
-Placed size (open)              98,282 cells, +26%                 about 78,000 cells      run 12, sign-off
-Netlist timing checks           0 at slow, 0 at fast               only listed stages      run 12, switch simulation
-Mux phase                       3.755 ns (high, slow)              at least 3.75 ns        run 12, switch simulation
-Insertion delay                 4.775 ns (func_b, slow)            at most 5.1 ns          run 12, clock tree
-Clock-path transition           0.230 ns (slow)                    at most 0.25 ns         run 12, clock slew
-Reset to ``afe_convert`` low    1.049 ns (slow)                    at most 5 ns            run 12, reset check
-Partition hold                  +0.060 ns (scan_shift, fast)       at least 0              run 12, sign-off
-Top hold                        +0.050 ns (scan_shift, fast)       at least 0              run 12, sign-off
-==============================  =================================  ======================  ==========================
+==============================  =================================  =============================  ==========================
+Item                            Figure                             Limit                          Run
+==============================  =================================  =============================  ==========================
+Placed size (open)              93,284 cells, +20%                 about 78,000, at most 86,000   run 15, sign-off
+Netlist timing checks           0 at slow, 0 at fast               only listed stages             run 15, switch simulation
+Mux phase                       3.751 ns (high, slow)              at least 3.75 ns               run 15, switch simulation
+``core_clk_out`` phase          3.899 ns (high, slow)              at least 3.89 ns               run 15, switch simulation
+Insertion delay                 4.918 ns (func_b, slow)            at most 5.1 ns                 run 15, clock tree
+Clock-path transition           0.239 ns (slow)                    at most 0.25 ns                run 15, clock slew
+Reset to ``afe_convert`` low    0.644 ns (slow)                    at most 5 ns                   run 15, reset check
+Partition hold                  +0.030 ns (scan_shift, fast)       at least 0                     run 15, sign-off
+Top hold                        +0.070 ns (func_a, fast)           at least 0                     run 15, sign-off
+==============================  =================================  =============================  ==========================
 
-At synthesis the block holds 75,078 cells (sign-off's ``synth_cells`` in
-run 12), and placement adds scan, the clock trees, hold and slew buffers,
-tie cells and antenna diodes (specification 1.3).
+The block places 93,284 cells (4 x 19,284 in the partitions and 16,148 in
+the top), 20% over the plan's about 78,000 placed cells and over the
+release limit of 86,000. At synthesis it holds 72,151 cells (sign-off's
+``synth_cells`` in run 15), and placement adds scan, the clock trees, hold
+and slew buffers, tie cells and antenna diodes (specification 1.3).
+Shared tie cells, the longest delay cell for hold repair, the smaller AFE
+hold margin and the top's register gates took 4,998 cells off the 98,282
+of release 1.1 (run record 14).
 
 The clock-switch simulation of the routed netlists passes its judged timing
-checks at slow and at fast in run 12. Every violation that it reports (270
-at slow, 35 at fast) comes before 50 ns, while the flops leave X at
+checks at slow and at fast in run 15. Every violation that it reports (226
+at slow, 47 at fast) comes before 50 ns, while the flops leave X at
 power-up, and none remains beyond the listed first stages. The violations
 of run 11, setup checks within 10 ns of a ``core_rst_n`` assertion (96 at
 slow, 42 at fast), are removed by the reset order of specification 6.1,

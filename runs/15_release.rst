@@ -313,9 +313,10 @@ scan-data figure is +0.671 ns.
 =========================
 
 - ``make boundary-slack`` was not run on release 1.2.
-- The switch simulation was not run at the typical corner on release 1.2,
-  so the stated typical minima of ``core_clk_out`` rest on release 1.1's
-  layout.
+- The switch simulation at the typical corner is not a step of ``make
+  signoff``. Run with ``SWITCH_CORNERS=typ`` on run 15's layout, it passes
+  with ``core_clk_out`` at 3.846 / 3.666 ns and the mux output at 3.752 /
+  3.760 ns.
 - ``make census``, ``make power-groups`` and ``make worst-paths`` ran on the
   working build, whose final DEFs equal run 15's.
 - The top's control mutant 95 survives (``tap_shift`` stuck at 1 at step

@@ -138,8 +138,6 @@ Weak points, found by reasoning or by the runs:
   timing-check violation that the core reset order removes can occur
   among the APB registers; the switch runs assert `presetn` three times at
   each corner and see none (specification 10.1).
-- The stated `core_clk_out` minima at the typical corner come from release
-  1.1's layout; the switch run was not repeated at typical on release 1.2.
 - The bench's checks of the stream outputs in a core reset see a non-zero
   `res_data` cleared at 3 of the 40 resets of its `resets` run.
 - `make boundary-slack` was not run on release 1.2.
