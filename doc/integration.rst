@@ -358,13 +358,16 @@ as sign-off scales it, and the SPEF files carry the scale in their
 ``*C_UNIT`` line.
 
 The top is laid out and signed off on the partition's func_a models in
-every mode. On release 1.1 its timing through them was within 0.083 ns of
-flat timing at every group of partition pins, in func_a at slow (run 12's
-layout in a working build, ``make boundary-slack``), except ``scan_in``,
-whose setup the models read 1.225 ns optimistic. Only the shift uses that
-pin, and sign-off times scan_shift flat. This comparison was not rerun on
-release 1.2. With nominal wires the models had been up to 0.18 ns
-optimistic (run record 09).
+every mode. On release 1.2 its timing through them is within 0.079 ns of
+flat timing at every group of partition pins, in func_a and func_b at
+every corner that ``make boundary-slack`` runs (run 15's layout in a
+working build), except ``scan_in``, whose setup the models read up to
+1.269 ns optimistic. Only the shift uses that pin, and sign-off times
+scan_shift flat. The largest other difference is at the AFE inputs: the
+models read their setup 0.079 ns optimistic and their hold 0.076 ns
+pessimistic at slow. Release 1.1 gave 0.083 ns and 1.225 ns (run 12).
+With nominal wires the models had been up to 0.18 ns optimistic (run
+record 09).
 
 6.2 Resolved constraints
 ------------------------

@@ -312,7 +312,14 @@ scan-data figure is +0.671 ns.
 15e Not run or not judged
 =========================
 
-- ``make boundary-slack`` was not run on release 1.2.
+- ``make boundary-slack`` is not a step of ``make signoff``. Run on run
+  15's layout, it puts the partition views within 0.079 ns of flat timing
+  at every group of partition pins, except ``scan_in`` (setup up to 1.269
+  ns optimistic).
+- The top's worst setup in scan_shift at sign-off is the bound of the
+  ``line_sync`` port at its antenna diode (+0.770 ns at slow, against
+  +13.634 ns in run 12), a ``set_max_delay`` without clock latency
+  from a port whose budget counts from the mean clock arrival.
 - The switch simulation at the typical corner is not a step of ``make
   signoff``. Run with ``SWITCH_CORNERS=typ`` on run 15's layout, it passes
   with ``core_clk_out`` at 3.846 / 3.666 ns and the mux output at 3.752 /

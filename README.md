@@ -140,7 +140,14 @@ Weak points, found by reasoning or by the runs:
   each corner and see none (specification 10.1).
 - The bench's checks of the stream outputs in a core reset see a non-zero
   `res_data` cleared at 3 of the 40 resets of its `resets` run.
-- `make boundary-slack` was not run on release 1.2.
+- Through the block's Liberty model, `afe_data` hold reads -0.863 ns at
+  slow where flat timing gives +0.464 ns (release 1.1: -0.320 and +0.606
+  ns). The model is pessimistic there, which the port-model check allows,
+  but an integrator timing with it sees a hold miss at those ports
+  (integration notes 6.4).
+- Through the partition views, `scan_in` setup reads up to 1.269 ns
+  optimistic against flat timing (`make boundary-slack` on run 15's
+  layout); only the shift uses it, and sign-off times scan_shift flat.
 - Power comes from sign-off's single workload at the typical corner, from
   a simulation without cell delays, so glitch power is left out.
 
