@@ -89,7 +89,10 @@ The top cannot delay these words, since no row lies beside the
 partitions' south pins. In one top layout its repair after routing kept
 its full 0.10 ns margin there too and padded the AFE nets with 1,219
 cells. The top's hold repairs now keep 0.03 ns in hand at the AFE ports
-and the full margin elsewhere.
+and the full margin elsewhere. The next layout's repair of the routed
+database, started by 20 ends under its 0.03 ns floor, padded 1,467 ends
+that met hold to the full margin. That repair now mends only the ends
+under the floor, and up to it: 275 cells in the kept layout.
 
 14e Outline
 ===========
@@ -130,5 +133,30 @@ followed:
   width of registers left that group at 5.13 ns. The groups are now 500
   um wide.
 
-The clock tree check then gives 4.915 ns of insertion and 0.612 ns of
-skew across the block at slow.
+The clock tree check with the layout's own extraction then gives 4.915 ns
+of insertion and 0.612 ns of skew across the block at slow (4.918 and
+0.598 ns with sign-off's parasitics in run 15).
+
+14h Result
+==========
+
+The kept changes give the figures in the following table (sign-off on the
+working build of 3e2822f, whose final DEFs run 15 reproduces).
+
+=========================  ==================  ==================
+Figure                     Release 1.1         Kept changes
+=========================  ==================  ==================
+Placed cells, partition    19,850              19,284
+Placed cells, top          18,882              16,148
+Placed cells, block        98,282              93,284
+Power, partition           29.98 mW            23.69 mW
+Power, block               140.92 mW           106.31 mW
+Setup, func_a, slow        +1.129 / +0.853 ns  +1.075 / +0.717 ns
+Hold, fast                 +0.060 / +0.050 ns  +0.030 / +0.070 ns
+=========================  ==================  ==================
+
+Setup and hold are given for the partition and the top. The power target
+(at least 10% below 140.92 mW) is met by 24.6%. The cell target of at most
+86,000 is missed by 7,284 cells after three kept changes on the cells
+(14a, 14d, 14g) and three trials that did not pay (14b twice, 14c), and
+stands in ``signoff/pending``.
