@@ -267,3 +267,4 @@ signoff:
 -include scripts/checks.mk
 -include tests/checks.mk
 -include eco/eco1.mk
+-include eco/eco1_bench.mk
