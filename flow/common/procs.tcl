@@ -491,3 +491,95 @@ proc repair_hold {sdc margin port_margins clock_name} {
     read_constraints $sdc
   }
 }
+
+# -----------------------------------------------------------------------------
+# Spare cells
+# -----------------------------------------------------------------------------
+# Each unit gets one group of the mix per started share of its registers,
+# at the middle of that share's registers taken west to east. Every input
+# gets its own tie cell, which tie sharing later joins. Gates are kept from
+# repair, and registers are left free, since a kept register stops the tree
+# builder; their clock pin is tied like every other input.
+proc place_spares {groups mix share} {
+  global kit
+  set tie_master [[ord::get_db] findMaster sg13g2_tielo]
+  set row [dbu $kit(row_y)]
+  set pitch [dbu [expr {18 * $kit(site_x)}]]
+  set created 0
+  foreach group $groups {
+    lassign $group name patterns
+    set points {}
+    foreach inst [[block] getInsts] {
+      if {![regexp {dfrbp} [[$inst getMaster] getName]]} {
+        continue
+      }
+      foreach pattern $patterns {
+        if {[string match $pattern [$inst getName]]} {
+          lappend points [$inst getLocation]
+          break
+        }
+      }
+    }
+    if {[llength $points] == 0} {
+      error "spares: no register matches the group $name"
+    }
+    set points [lsort -integer -index 0 $points]
+    set shares [expr {int(ceil(double([llength $points]) / $share))}]
+    set size [expr {int(ceil(double([llength $points]) / $shares))}]
+
+    for {set part 0} {$part < $shares} {incr part} {
+      set members [lrange $points [expr {$part * $size}] [expr {($part + 1) * $size - 1}]]
+      set middle [expr {[llength $members] / 2}]
+      set x0 [lindex [lsort -integer -index 0 $members] $middle 0]
+      set y0 [lindex [lsort -integer -index 1 $members] $middle 1]
+      set index 0
+      foreach {master_name count} $mix {
+        set master [[ord::get_db] findMaster $master_name]
+        if {$master eq "NULL"} {
+          error "spares: no cell $master_name"
+        }
+        regsub {^sg13g2_} $master_name {} kind
+        for {set k 0} {$k < $count} {incr k} {
+          set inst [odb::dbInst_create [block] $master spare_${name}${part}_${kind}_$k]
+          set x [expr {$x0 + ($index % 5 - 2) * $pitch}]
+          set y [expr {$y0 + ($index / 5 - 2) * $row}]
+          $inst setLocation $x $y
+          $inst setPlacementStatus PLACED
+          foreach iterm [$inst getITerms] {
+            if {![$iterm isInputSignal]} {
+              continue
+            }
+            set stem spare_tie_${name}${part}_${index}_[[$iterm getMTerm] getName]
+            set tie [odb::dbInst_create [block] $tie_master $stem]
+            set net [odb::dbNet_create [block] ${stem}_net]
+            [$tie findITerm L_LO] connect $net
+            $iterm connect $net
+            $tie setLocation $x $y
+            $tie setPlacementStatus PLACED
+          }
+          if {![regexp {dfrbp} $master_name]} {
+            $inst setDoNotTouch 1
+          }
+          incr index
+          incr created
+        }
+      }
+      puts [format "spares: group %s%d of %d cells at %.1f %.1f um, for %d registers" \
+        $name $part $index [um $x0] [um $y0] [llength $members]]
+    }
+  }
+  return $created
+}
+
+# Spares, and the tie cells that repair names after them, keep the place
+# that the first legalization gave them
+proc fix_spares {} {
+  set fixed 0
+  foreach inst [[block] getInsts] {
+    if {[string match spare_* [$inst getName]]} {
+      $inst setPlacementStatus FIRM
+      incr fixed
+    }
+  }
+  return $fixed
+}

@@ -67,3 +67,27 @@ set timing(derate_early)  0.95
 set timing(wns_target)   -0.38
 set timing(path_count)    20
 set timing(report_slack)  0.5
+
+# -----------------------------------------------------------------------------
+# Spare cells
+# -----------------------------------------------------------------------------
+# One group carries a likely fix: a status or enable bit (two registers
+# with reset and their set, clear, enable and read-back gates), a buffer
+# and a delay cell for a drive or hold repair, and a clock gate for a new
+# register bank. A unit gets a group for each started share of registers.
+set spare(mix) {
+  sg13g2_dfrbpq_1      2
+  sg13g2_nand2_1       2
+  sg13g2_nand3_1       2
+  sg13g2_nor2_1        2
+  sg13g2_a21oi_1       1
+  sg13g2_a22oi_1       1
+  sg13g2_o21ai_1       1
+  sg13g2_mux2_1        1
+  sg13g2_xor2_1        1
+  sg13g2_inv_1         2
+  sg13g2_buf_2         1
+  sg13g2_dlygate4sd3_1 1
+  sg13g2_slgcp_1       1
+}
+set spare(share)    600

@@ -52,7 +52,17 @@ set clock(root_buffer)      sg13g2_buf_16
 
 # Skew that the tree builder may spend on timing at most, where it can
 set clock(max_skew)         0.15
-set clock(long_net)         800.0
+
+# A tree buffer whose loads span more than this takes the largest size. A
+# span of 783 um routed as 1.13 mm and gave 0.313 ns at slow on a buf_4.
+set clock(long_net)         500.0
+
+# Tree nets that reach farther than this from their driver get a relay for
+# their far half
+set clock(relay_span)       900.0
+
+# Root buffer of a bank gate's tree
+set clock(gated_root)       sg13g2_buf_8
 
 # -----------------------------------------------------------------------------
 # Repair

@@ -64,3 +64,16 @@ set scan(out_gate)       {sg13g2_and2_1 test_mode sg13g2_buf_4}
 # Chain hops between pclk and core trees are gated with test_mode after
 # their lockup latch, so that no scan data pin follows the other clock
 set scan(lockup_gate)    {sg13g2_and2_1 test_mode {*apb_clk}}
+
+# -----------------------------------------------------------------------------
+# Spare cells
+# -----------------------------------------------------------------------------
+set spare(groups) {
+  {apb       {u_apb.*}}
+  {cmd_sync  {u_cmd_sync.*}}
+  {sequencer {u_sequencer.*}}
+  {line_sync {u_line_sync.*}}
+  {cm        {u_cm.*}}
+  {nco       {u_nco.*}}
+  {results   {u_results.*}}
+}

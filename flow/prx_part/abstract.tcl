@@ -55,10 +55,10 @@ if {$routed} {
 }
 
 # The registers' clock latency, which the top's tree balances its own
-# registers against
+# registers against. Spare registers have no clock and are left out.
 if {$routed && $mode eq "func_a"} {
   set latencies {}
-  foreach pin [all_registers -clock_pins] {
+  foreach pin [all_registers -clock [all_clocks] -clock_pins] {
     lappend latencies [get_property $pin arrival_max_rise]
   }
   set latencies [lsort -real $latencies]

@@ -27,6 +27,12 @@ stage_timer $build_dir/stage_times.rpt global_place $step
 scan_build_chains {} $place_dir/scan_chains.rpt
 
 # -----------------------------------------------------------------------------
+# Spare cells
+# -----------------------------------------------------------------------------
+puts "placement: [place_spares $spare(groups) $spare(mix) $spare(share)] spare cells"
+global_connect
+
+# -----------------------------------------------------------------------------
 # Repair and legalize
 # -----------------------------------------------------------------------------
 set step [clock milliseconds]
@@ -39,6 +45,7 @@ foreach {master output} {sg13g2_tielo L_LO sg13g2_tiehi L_HI} {
   puts "placement: [share_ties $master $output $tie(loads) $tie(span)] $master cells removed by sharing"
 }
 detailed_placement
+puts "placement: [fix_spares] spare cells fixed"
 stage_timer $build_dir/stage_times.rpt repair_design $step
 
 # Timing as the netlist and floorplan give it, before any timing repair

@@ -282,9 +282,10 @@ foreach name {u_clk_a_invert u_clk_b_invert} {
 }
 
 # The register banks' own gates inside the units, whose clocks are named
-# by synthesis alone, are found from their gate cells
+# by synthesis alone, are found from their gate cells. Spare gates drive
+# nothing.
 foreach inst [insts_of_master $clock(gate_master)] {
-  if {![string match u_clock_entry.* [$inst getName]]} {
+  if {![string match u_clock_entry.* [$inst getName]] && ![string match spare_* [$inst getName]]} {
     lappend own_nets [[[$inst findITerm GCLK] getNet] getName]
   }
 }
@@ -393,7 +394,19 @@ repair_design
 # on long nets take the largest size.
 set largest [[ord::get_db] findMaster [lindex $clock(buffers) end]]
 foreach inst [[block] getInsts] {
-  if {![string match clkbuf_* [$inst getName]] || [$inst getMaster] eq $largest} {
+  if {![string match clkbuf_* [$inst getName]]} {
+    continue
+  }
+
+  # A bank gate has one drive strength, and the root of its tree takes a
+  # smaller input than the tree builder gives it. On a buf_16 150 um away
+  # the gate's output read 0.250 ns at slow.
+  set feed [[[$inst findITerm A] getNet] getFirstOutput]
+  if {$feed ne "NULL" && [[[$feed getInst] getMaster] getName] eq $clock(gate_master)} {
+    $inst swapMaster [[ord::get_db] findMaster $clock(gated_root)]
+    continue
+  }
+  if {[$inst getMaster] eq $largest} {
     continue
   }
   set net [[$inst findITerm X] getNet]
@@ -411,6 +424,47 @@ foreach inst [[block] getInsts] {
       [[$inst getMaster] getName] [$largest getName]]
     $inst swapMaster $largest
   }
+}
+
+# A tree net whose far sinks lie beyond the relay span from its driver gives
+# them a relay of the largest size, halfway between the driver and their
+# middle. One of 1.74 mm on a buf_16 read 0.288 ns at slow.
+foreach inst [[block] getInsts] {
+  if {![string match clkbuf_* [$inst getName]]} {
+    continue
+  }
+  lassign [$inst getLocation] driver_x driver_y
+  set loads {}
+  set farthest 0
+  foreach iterm [[[$inst findITerm X] getNet] getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    lassign [[$iterm getInst] getLocation] x y
+    set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+    lappend loads [list $iterm $x $y $distance]
+    set farthest [expr {max($farthest, $distance)}]
+  }
+  if {$farthest < [dbu $clock(relay_span)]} {
+    continue
+  }
+  set far {}
+  set sum_x 0
+  set sum_y 0
+  foreach load $loads {
+    lassign $load iterm x y distance
+    if {$distance > $farthest / 2} {
+      lappend far [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+      incr sum_x $x
+      incr sum_y $y
+    }
+  }
+  set count [llength $far]
+  set relay [insert_buffer -load_pins $far -buffer_cell [$largest getName] \
+    -location [list [um [expr {($driver_x + $sum_x / $count) / 2}]] [um [expr {($driver_y + $sum_y / $count) / 2}]]] \
+    -buffer_name clock_relay -net_name clock_relay]
+  puts [format "clock: %s reaches %.0f um, %d far sinks behind %s" [$inst getName] [um $farthest] \
+    $count [get_full_name $relay]]
 }
 update_timing
 

@@ -309,6 +309,12 @@ global_connect
 puts "placement: $scan_buffers scan_in port buffers"
 
 # -----------------------------------------------------------------------------
+# Spare cells
+# -----------------------------------------------------------------------------
+puts "placement: [place_spares $spare(groups) $spare(mix) $spare(share)] spare cells"
+global_connect
+
+# -----------------------------------------------------------------------------
 # Tie cells
 # -----------------------------------------------------------------------------
 # Each constant input gets a tie cell of its own beside it. One tie cell for
@@ -405,6 +411,7 @@ set step [clock milliseconds]
 estimate_parasitics -placement
 repair_design -max_wire_length $place(max_wire)
 detailed_placement
+puts "placement: [fix_spares] spare cells fixed"
 stage_timer $build_dir/stage_times.rpt repair_design $step
 
 # Timing as the netlist and floorplan give it, before any timing repair
