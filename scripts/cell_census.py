@@ -35,6 +35,7 @@ KINDS = [
     ("ports", ["input", "output", "port buffers", "AFE buffers", "scan out"]),
     ("antenna", ["partition diodes", "router diodes"]),
     ("lockup", ["latches", "gates"]),
+    ("spare", ["registers", "clock gates", "delay cells", "gates", "ties"]),
 ]
 MACRO_KINDS = ("sram", "partition")
 EXCLUDED = ("fill", "decap", "tap")
@@ -48,6 +49,7 @@ TOOL_NAMES = [
     (re.compile(r"^clock_(own|core)\d*$"), "clock", "branch roots"),
     (re.compile(r"^clock_branch\d*$"), "clock", "branch delay"),
     (re.compile(r"^clock_split\d*$"), "clock", "branch splits"),
+    (re.compile(r"^clock_relay\d*$"), "clock", "relays"),
     (re.compile(r"^clock_balance\d*$"), "clock", "balance"),
     (re.compile(r"^scan_lockup_"), "lockup", None),
     (re.compile(r"^hold\d+$"), "hold", None),
@@ -274,6 +276,17 @@ def classify(name, master, masters):
         if name.startswith("ANTENNA"):
             return "antenna", "router diodes"
         raise Unclassified(f"{name}: diode {master} with an unknown name")
+    # Spares, and the ties named after them, go by the master
+    if name.startswith("spare_"):
+        if TIE.match(master):
+            return "spare", "ties"
+        if REGISTER.match(master):
+            return "spare", "registers"
+        if CLOCK_GATE.match(master):
+            return "spare", "clock gates"
+        if DELAY.match(master):
+            return "spare", "delay cells"
+        return "spare", "gates"
     if TIE.match(master):
         return "tie", "tie cells"
 
