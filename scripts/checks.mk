@@ -21,6 +21,10 @@ CHECK_PART_FINAL = $(CHECK_PART_DIR)/final/prx_part
 CHECK_TOP_FINAL  = $(CHECK_TOP_DIR)/final/prx_top
 CHECK_PART_LEF   = $(CHECK_PART_DIR)/views/prx_part.lef
 
+# Placed before the clock tree, for the starting utilization
+CHECK_PART_PLACED ?= $(CHECK_PART_DIR)/place/place.def
+CHECK_TOP_PLACED  ?= $(CHECK_TOP_DIR)/place/place.def
+
 CHECK_SRAMS    := RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_2P_256x16_c2_bm_bist
 CHECK_KIT_LEF  := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef
 CHECK_SRAM_LEF := $(CHECK_SRAMS:%=$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/%.lef)
@@ -126,10 +130,10 @@ CHECK_LEFS = $(CHECK_KIT_LEF) $(CHECK_SRAM_LEF)
 check-layout:
 	@mkdir -p $(CHECK_DIR)/layout
 	@status=0; \
-	$(CHECK_PYTHON) scripts/layout_figures.py --level prx_part --placed $(CHECK_PART_DIR)/place/place.def \
+	$(CHECK_PYTHON) scripts/layout_figures.py --level prx_part --placed $(CHECK_PART_PLACED) \
 	  --final $(CHECK_PART_FINAL).def --gds $(CHECK_PART_FINAL).gds $(CHECK_LEFS:%=--lef %) \
 	  --report $(CHECK_DIR)/layout/prx_part.rpt || status=1; \
-	$(CHECK_PYTHON) scripts/layout_figures.py --level prx_top --placed $(CHECK_TOP_DIR)/place/place.def \
+	$(CHECK_PYTHON) scripts/layout_figures.py --level prx_top --placed $(CHECK_TOP_PLACED) \
 	  --final $(CHECK_TOP_FINAL).def --gds $(CHECK_TOP_FINAL).gds $(CHECK_LEFS:%=--lef %) --lef $(CHECK_PART_LEF) \
 	  --report $(CHECK_DIR)/layout/prx_top.rpt || status=1; \
 	exit $$status

@@ -4,10 +4,13 @@
 
 # Read after tools/tools.mk, whose SIM_CMD hook and PNR command it uses.
 # Each check runs on what the flow has written last, and its results go to
-# SIM_CHECKS_DIR.
+# SIM_CHECKS_DIR. The scripts are taken from SIM_TESTS and read the RTL,
+# bench and model two folders above it, so a patched copy of the sources
+# brings its own.
 
 SIM_CHECKS_DIR  ?= build/sim_checks
 SIM_CMD         ?= tools/sim_run.sh
+SIM_TESTS       ?= tests
 PART_DIR        ?= build/prx_part
 TOP_DIR         ?= build/prx_top
 SCAN_CORNER     ?= typ
@@ -109,13 +112,13 @@ check-scan: check-scan-part check-scan-top
 
 check-scan-part: $(SCAN_PART_SDF)
 	$(call sim_need,$(SIM_PART_NETLIST),partition netlist)
-	tests/scan/run_scan.sh --level prx_part --part-netlist $(SIM_PART_NETLIST) \
+	$(SIM_TESTS)/scan/run_scan.sh --level prx_part --part-netlist $(SIM_PART_NETLIST) \
 	  --part-report $(SIM_PART_SCAN_REPORT) $(if $(SCAN_PART_SDF),--part-sdf $(SCAN_PART_SDF)) \
 	  --out $(SIM_CHECKS_DIR)/scan/prx_part
 
 check-scan-top: $(SCAN_PART_SDF) $(SCAN_TOP_SDF)
 	$(call sim_need,$(SIM_TOP_NETLIST),top netlist)
-	tests/scan/run_scan.sh --level prx_top --part-netlist $(SIM_PART_NETLIST) \
+	$(SIM_TESTS)/scan/run_scan.sh --level prx_top --part-netlist $(SIM_PART_NETLIST) \
 	  --part-report $(SIM_PART_SCAN_REPORT) --top-netlist $(SIM_TOP_NETLIST) --top-report $(SIM_TOP_SCAN_REPORT) \
 	  $(if $(SCAN_TOP_SDF),--part-sdf $(SCAN_PART_SDF) --top-sdf $(SCAN_TOP_SDF)) \
 	  --out $(SIM_CHECKS_DIR)/scan/prx_top
@@ -126,16 +129,16 @@ check-scan-top: $(SCAN_PART_SDF) $(SCAN_TOP_SDF)
 check-fourstate: check-fourstate-rtl check-fourstate-synth check-fourstate-layout
 
 check-fourstate-rtl:
-	tests/fourstate/run_fourstate.sh --name rtl --seeds "$(FOURSTATE_SEEDS)" --out $(SIM_CHECKS_DIR)/fourstate/rtl
+	$(SIM_TESTS)/fourstate/run_fourstate.sh --name rtl --seeds "$(FOURSTATE_SEEDS)" --out $(SIM_CHECKS_DIR)/fourstate/rtl
 
 check-fourstate-synth:
 	$(call sim_need,$(SIM_SYNTH_TOP),synthesized top)
-	tests/fourstate/run_fourstate.sh --name synth --seeds "$(FOURSTATE_SEEDS)" \
+	$(SIM_TESTS)/fourstate/run_fourstate.sh --name synth --seeds "$(FOURSTATE_SEEDS)" \
 	  --part-netlist $(SIM_SYNTH_PART) --top-netlist $(SIM_SYNTH_TOP) --out $(SIM_CHECKS_DIR)/fourstate/synth
 
 check-fourstate-layout:
 	$(call sim_need,$(SIM_TOP_NETLIST),top netlist)
-	tests/fourstate/run_fourstate.sh --name layout --seeds "$(FOURSTATE_SEEDS)" \
+	$(SIM_TESTS)/fourstate/run_fourstate.sh --name layout --seeds "$(FOURSTATE_SEEDS)" \
 	  --part-netlist $(SIM_PART_NETLIST) --top-netlist $(SIM_TOP_NETLIST) --out $(SIM_CHECKS_DIR)/fourstate/layout
 
 # =============================================================================
@@ -144,7 +147,7 @@ check-fourstate-layout:
 check-switch: check-switch-rtl check-switch-netlist
 
 check-switch-rtl:
-	BUILD_DIR=$(SIM_CHECKS_DIR)/switch/rtl tests/run_switch.sh
+	BUILD_DIR=$(SIM_CHECKS_DIR)/switch/rtl $(SIM_TESTS)/run_switch.sh
 
 # Minimum high and low phase of core_clk_out at each corner in ns, the
 # figures stated in the integration notes (section 3.3)
@@ -159,7 +162,7 @@ check-switch-netlist: $(foreach corner,$(SWITCH_CORNERS),$(SIM_CHECKS_DIR)/sdf/p
 	$(call sim_need,$(SIM_TOP_NETLIST),top netlist)
 	@status=0; \
 	$(foreach corner,$(SWITCH_CORNERS), \
-	  tests/switch/run_netlist.sh --corner $(corner) --seeds "$(SWITCH_SEEDS)" \
+	  $(SIM_TESTS)/switch/run_netlist.sh --corner $(corner) --seeds "$(SWITCH_SEEDS)" \
 	    --part-netlist $(SIM_PART_NETLIST) --top-netlist $(SIM_TOP_NETLIST) \
 	    --part-sdf $(SIM_CHECKS_DIR)/sdf/prx_part_$(corner).sdf --top-sdf $(SIM_CHECKS_DIR)/sdf/prx_top_$(corner).sdf \
 	    --port-phases "$(call switch_port_figures,$(corner))" --out $(SIM_CHECKS_DIR)/switch/$(corner) || status=1;) \
@@ -179,7 +182,7 @@ switch-reset-reach-%:
 # =============================================================================
 check-power: $(SIM_CHECKS_DIR)/sdf/prx_part_typ.spef $(SIM_CHECKS_DIR)/sdf/prx_top_typ.spef
 	$(call sim_need,$(SIM_TOP_NETLIST),top netlist)
-	tests/power/run_power.sh --part-netlist $(SIM_PART_NETLIST) --top-netlist $(SIM_TOP_NETLIST) \
+	$(SIM_TESTS)/power/run_power.sh --part-netlist $(SIM_PART_NETLIST) --top-netlist $(SIM_TOP_NETLIST) \
 	  --part-spef $(SIM_CHECKS_DIR)/sdf/prx_part_typ.spef --top-spef $(SIM_CHECKS_DIR)/sdf/prx_top_typ.spef \
 	  --limit $(IDLE_LIMIT) --out $(SIM_CHECKS_DIR)/power
 
