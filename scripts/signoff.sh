@@ -63,6 +63,22 @@ step own_simulations make -k check-sim
 # -----------------------------------------------------------------------------
 step handoff make handoff
 
+# -----------------------------------------------------------------------------
+# ECO 1 on the released top
+# -----------------------------------------------------------------------------
+step eco1_layout make eco1
+step signoff_eco1 signoff_level signoff/prx_top_eco1.toml -j "$cores" --out build/signoff/prx_top_eco1
+
+step eco1_flat_timing make eco1-checks-flat-timing
+step eco1_clock_tree make eco1-checks-clock-tree
+step eco1_clock_slew make eco1-checks-clock-slew
+step eco1_reset make eco1-checks-reset
+step eco1_layout_figures make eco1-checks-layout
+step eco1_port_model make eco1-checks-port-model
+step eco1_simulations make eco1-checks-sim
+
+step eco1_handoff make eco1-handoff
+
 if [[ $failed -gt 0 ]]; then
   echo "failed steps: ${failures[*]}"
 fi

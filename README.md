@@ -212,6 +212,11 @@ inputs.
 | `make census` | placed cells of each level by kind and repair rule, and hold cells by the endpoints that needed them |
 | `make power-groups` | sign-off's workload power by group, register bank, clock-tree part and SRAM port |
 | `make worst-paths` | the worst functional and scan-data setup paths and the worst hold path of each level and flat, with their largest stages |
+| `make eco1-src` | the sources with ECO 1's patches applied, in `build/eco1/src` |
+| `make eco1` | ECO 1's synthesized top and its metal-only layout in `build/prx_top_eco1`, with GDS, timing reports, views, AFE pin order and picture |
+| `make eco1-equiv` | equivalence of ECO 1's synthesized top with the patched RTL |
+| `make eco1-checks` | the project's own checks on ECO 1's top, in `build/checks_eco1` and `build/sim_checks_eco1` |
+| `make eco1-handoff` | ECO 1's hand-off set in `build/handoff_eco1`, read back against `signoff/prx_top_eco1.toml`'s run |
 
 The project needs these tools on the machine: the sign-off command
 `signoff`, which is the project's sign-off (only SIGNOFF PASS is signed
@@ -234,4 +239,5 @@ link to a folder outside the checkout.
 | `scripts/` | floorplan, timing and layout checks, CI and sign-off steps |
 | `signoff/` | sign-off configurations, locked limits and the pending list |
 | `tools/` | everything specific to the synthesis, layout, simulation and equivalence tools |
+| `eco/` | patches and make rules of each engineering change on the released layout |
 | `runs/` | the table of runs and a record of each run that decided something |
