@@ -18,6 +18,9 @@ gds   = "build/prx_top_eco1/final/prx_top.gds"
 # ------------------------------------------------------------------
 # Metal-only change against release 1.2
 # ------------------------------------------------------------------
+# Signal wiring on the listed layers is compared with the release, and
+# a changed net passes only where except names it. Supply stripes are
+# not compared there.
 [frozen]
 start  = "build/prx_top/final/prx_top.def"
 keep   = ["base_layers", "placement", "clock_tree", "ports", "pins", "pin_order", "outline"]
