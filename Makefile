@@ -268,3 +268,4 @@ signoff:
 -include tests/checks.mk
 -include eco/eco1.mk
 -include eco/eco1_bench.mk
+-include tests/proofs/proofs.mk
