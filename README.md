@@ -130,10 +130,13 @@ Weak points, found by reasoning or by the runs:
   +0.070 ns.
 - The top's control mutant 95 survives: `tap_shift` stuck at 1 in
   `prx_line_sync.sv` shifts the tap delays once more, at step 0 of a
-  delay load. By reasoning the extra shift pushes out only the value of
-  step 0, so the delays end as before, and the sequencer waits while the
-  unit is busy; no run shows a difference, and none was written to prove
-  it, since the bench is held as released.
+  delay load. A proof (`make proof-line-sync`, run record 16) shows that
+  the mutant gives the same `busy`, L and valid bit in every cycle and the
+  same delays whenever the unit is idle, but the status snapshot also
+  copies the delays during a load, where the mutant shows a delay of 1
+  that is in use neither before nor after it. `TAP_DELAY` can therefore
+  show the mutant, and the bench test that kills it waits in a bench
+  patch, since the bench is held as released.
 - `presetn` is still asserted at any phase of pclk, so the class of
   timing-check violation that the core reset order removes can occur
   among the APB registers; the switch runs assert `presetn` three times at
@@ -217,12 +220,15 @@ inputs.
 | `make eco1-equiv` | equivalence of ECO 1's synthesized top with the patched RTL |
 | `make eco1-checks` | the project's own checks on ECO 1's top, in `build/checks_eco1` and `build/sim_checks_eco1` |
 | `make eco1-handoff` | ECO 1's hand-off set in `build/handoff_eco1`, read back against `signoff/prx_top_eco1.toml`'s run |
+| `make proof-line-sync` | proof that the line unit and its control mutant 95 give the same outputs wherever the block reads them while the unit is idle |
+| `make proof-line-sync-status` | the counterexample of mutant 95 at the status snapshot, which copies the delays during a load |
 
 The project needs these tools on the machine: the sign-off command
 `signoff`, which is the project's sign-off (only SIGNOFF PASS is signed
 off); the synthesis, layout, simulation and equivalence tools described in
 [tools/README.rst](tools/README.rst); and Verilator, OpenROAD, OpenSTA,
-KLayout and, for the pictures, ImageMagick. The IHP SG13G2 kit is read from `$PDK_ROOT`. `build/` may be a
+KLayout, SymbiYosys with Yosys, its slang front end and Yices for the
+proofs, and, for the pictures, ImageMagick. The IHP SG13G2 kit is read from `$PDK_ROOT`. `build/` may be a
 link to a folder outside the checkout.
 
 ## Contents
@@ -233,7 +239,7 @@ link to a folder outside the checkout.
 | `rtl/` | SystemVerilog RTL: `part/`, `top/` and the wrappers in `common/` |
 | `model/` | bit-exact reference model and its self-test |
 | `tb/` | self-checking top-level testbench and its test plan |
-| `tests/` | clock-switch, scan, four-state and power simulations, and the cases of the own checks |
+| `tests/` | clock-switch, scan, four-state and power simulations, formal proofs, and the cases of the own checks |
 | `constraints/` | SDC of each level and mode |
 | `flow/` | floorplan, grid, placement, clock, route and ECO scripts of each level |
 | `scripts/` | floorplan, timing and layout checks, CI and sign-off steps |
