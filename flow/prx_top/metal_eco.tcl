@@ -10,7 +10,7 @@ set base_dir [env_or BASE_DIR build/prx_top]
 set eco_file $::env(ECO_FILE)
 
 set eco(endpoints)    {}
-set eco(held_layer)   [env_or ECO_HELD_LAYER Metal5]
+set eco(guide_top)    [env_or ECO_GUIDE_TOP Metal4]
 set eco(top_layer)    [env_or ECO_TOP_LAYER $route(signal_max)]
 
 load_stage $base_dir/final/$design(name).odb $clock(corners)
@@ -208,12 +208,12 @@ proc eco_endpoint_slacks {} {
 # -----------------------------------------------------------------------------
 set timing_fanout 8
 source $eco_file
-set_routing_layers -signal $route(place_min)-$route(signal_max)
+set_routing_layers -signal $route(place_min)-$eco(guide_top)
 foreach {layer share} $route(adjustment) {
-  set_global_routing_layer_adjustment $layer $share
+  if {$layer ne $route(signal_max)} {
+    set_global_routing_layer_adjustment $layer $share
+  }
 }
-# The ECO's nets keep off the top's Metal5 straps' layer
-set_global_routing_layer_adjustment $eco(held_layer) 1.0
 extract_wires $eco_dir/base.spef
 set before [eco_endpoint_slacks]
 
@@ -235,7 +235,7 @@ puts "eco: [llength $eco(used)] spares used, [llength $eco(touched)] nets touche
 global_route -end_incremental
 set step [clock milliseconds]
 detailed_route -bottom_routing_layer $route(signal_min) -top_routing_layer $eco(top_layer) \
-  -first_nets $eco(touched) -droute_end_iter $route(end_iterations) -output_drc $eco_dir/drc.rpt -verbose 1
+  -first_nets $eco(touched) -no_timing -droute_end_iter $route(end_iterations) -output_drc $eco_dir/drc.rpt -verbose 1
 stage_timer $build_dir/stage_times.rpt eco_route $step
 
 # -----------------------------------------------------------------------------
