@@ -16,17 +16,18 @@ def   = "build/prx_top_eco1/final/prx_top.def"
 gds   = "build/prx_top_eco1/final/prx_top.gds"
 
 # ------------------------------------------------------------------
-# Metal-only change against release 1.2
+# Metal-only change on the base of release 1.3
 # ------------------------------------------------------------------
-# Signal wiring on the listed layers is compared with the release, and
-# a changed net passes only where except names it. Supply stripes are
-# not compared there.
+# The start is the base's final layout. The listed layers, which carry
+# only the supply grid, must not change; signal wiring on them would fail
+# unless except named its net. The reroute needs Metal1 to Metal5 and
+# their vias (runs/18_eco1.rst).
 [frozen]
 start  = "build/prx_top/final/prx_top.def"
 keep   = ["base_layers", "placement", "clock_tree", "ports", "pins", "pin_order", "outline"]
-layers = ["Metal2", "Metal3", "Metal4", "Via1", "Via2", "Via3"]
-except = ["spare_*"]
-reason = "ECO 1 maps the REFUSED interrupt onto spare cells already placed in the top; its two registers join the pclk tree, so the tree's sinks change there and nowhere else"
+layers = ["TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
+except = ["spare_*_dfrbpq_*"]
+reason = "ECO 1 maps the REFUSED interrupt onto spare cells placed in the base; its two registers are spares that join a leaf of the pclk tree, so the tree's sinks change there and nowhere else"
 
 [[goal]]
 figure = "cells_added"
@@ -44,10 +45,11 @@ max = 0
 figure = "cells_resized"
 max = 0
 
-# Provisional bound, to be taken from the first run of the layout stage
+# The plan: 13 new nets and 23 of the base whose pins change, and up to
+# a third as many again that the router moves aside
 [[goal]]
 figure = "nets_rerouted"
-max = 40
+max = 48
 
 # ------------------------------------------------------------------
 # Modes
@@ -210,7 +212,7 @@ output_ns = [0.0, 20.0]
 # ------------------------------------------------------------------
 # The ECO keeps the released AFE pin order
 [[rebuilt]]
-committed = "runs/afe_pin_order.csv"
+committed = "runs/afe_pin_order_eco1.csv"
 built     = "build/prx_top_eco1/final/afe_pin_order.csv"
 
 # ------------------------------------------------------------------
