@@ -49,6 +49,12 @@ signoff_step signoff_top signoff/prx_top.toml --only lock,design,bench,coverage,
 # -----------------------------------------------------------------------------
 # Flow through global placement, floorplan targets, equivalence
 # -----------------------------------------------------------------------------
+# ECO 1's patched sources, bench and mutants
+step eco1_src make eco1-src
+signoff_step signoff_eco1 signoff/prx_top_eco1.toml --only lock,design,bench,coverage,mutants \
+  --out build/signoff/ci_eco1 -j "$jobs"
+step proof_line_sync make proof-line-sync
+
 step flow make ci-flow
 step equiv_placed make equiv-part-placed
 

@@ -11,6 +11,9 @@ failed=0
 failures=()
 cores=${SIGNOFF_CORES:-8}
 
+# Timing checks run three sessions of four threads side by side
+jobs=${SIGNOFF_JOBS:-3}
+
 step() {
   local name=$1
   shift
@@ -49,12 +52,12 @@ step signoff_top signoff_level signoff/prx_top.toml -j "$cores" --out build/sign
 # -----------------------------------------------------------------------------
 # The project's own checks on the final layouts
 # -----------------------------------------------------------------------------
-step flat_timing make check-flat-timing CHECK_SPEF=signoff
-step clock_tree make check-clock-tree CHECK_SPEF=signoff
-step clock_slew make check-clock-slew CHECK_SPEF=signoff
-step reset make check-reset CHECK_SPEF=signoff
+step flat_timing make -j "$jobs" check-flat-timing CHECK_SPEF=signoff
+step clock_tree make -j "$jobs" check-clock-tree CHECK_SPEF=signoff
+step clock_slew make -j "$jobs" check-clock-slew CHECK_SPEF=signoff
+step reset make -j "$jobs" check-reset CHECK_SPEF=signoff
 step layout_figures make check-layout
-step port_model make check-port-model
+step port_model make -j "$jobs" check-port-model
 # Every simulation runs even when one fails, so that each gives its figures
 step own_simulations make -k check-sim
 
@@ -69,12 +72,12 @@ step handoff make handoff
 step eco1_layout make eco1
 step signoff_eco1 signoff_level signoff/prx_top_eco1.toml -j "$cores" --out build/signoff/prx_top_eco1
 
-step eco1_flat_timing make eco1-checks-flat-timing
-step eco1_clock_tree make eco1-checks-clock-tree
-step eco1_clock_slew make eco1-checks-clock-slew
-step eco1_reset make eco1-checks-reset
+step eco1_flat_timing make -j "$jobs" eco1-checks-flat-timing
+step eco1_clock_tree make -j "$jobs" eco1-checks-clock-tree
+step eco1_clock_slew make -j "$jobs" eco1-checks-clock-slew
+step eco1_reset make -j "$jobs" eco1-checks-reset
 step eco1_layout_figures make eco1-checks-layout
-step eco1_port_model make eco1-checks-port-model
+step eco1_port_model make -j "$jobs" eco1-checks-port-model
 step eco1_simulations make eco1-checks-sim
 
 step eco1_handoff make eco1-handoff
