@@ -303,3 +303,73 @@ in its row.
        scan shift through every chain, equivalence, sign-off power and
        the clock tree check
      - closed
+
+6 Release 1.3
+=============
+
+Release 1.3 adds spare cells to both levels and makes ECO 1 on them in
+metal alone (specification 11). The findings on release 1.2 and on ECO 1
+are listed below with the runs that cover them.
+
+.. list-table:: Release 1.3
+   :header-rows: 1
+   :widths: 6 30 8 30 20 6
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - State
+   * - DR-14
+     - The mux output's high phase is 3.751 ns at slow in release 1.2, 1 ps
+       over the specification's 3.75 ns. A small change of load behind the
+       output stage can break the switch simulation's criterion.
+     - medium
+     - The layout restores the margin without an RTL change (run 17).
+     - clock-switch netlist simulation at slow, typical and fast
+     - see run 17
+   * - DR-15
+     - Control mutant 95 (``tap_shift`` without its step term) survives the
+       mutation run. The status snapshot copies the tap delays while a
+       delay load runs, so the mutant can be read at ``TAP_DELAY`` (run 16).
+     - low
+     - The ECO 1 bench reads ``TAP_DELAY`` back to back over line-locked
+       delay loads, which only the mutant can make read 1.
+     - ``make proof-line-sync`` (equal wherever the unit is idle),
+       ``make proof-line-sync-status`` (the counterexample), the ECO 1
+       bench's ``linelock`` run
+     - closed
+   * - DR-16
+     - Spare cells change the placement, so the partition's hold at
+       ``scan_in`` and the worst clock-path transition, both thin in
+       release 1.2, can get worse.
+     - medium
+     - Each is kept at least where release 1.2 has it, by layout settings
+       alone (specification 5.4, run 17).
+     - sign-off slack, clock slew check
+     - see run 17
+   * - DR-17
+     - Firmware does not see a refused write where the bus bridge drops
+       ``PSLVERR``.
+     - medium
+     - ECO 1 adds ``IRQ_STATUS.REFUSED`` and its enable in metal alone on
+       spare cells (specification 11.3).
+     - the ECO 1 bench's refusal checks in the ``commands`` run, its
+       register image in every run, the ECO's equivalence and sign-off
+     - see run 18
+   * - DR-18
+     - A write whose setup phase falls on the first rising pclk edge after
+       ``presetn`` is released meets ``PREADY`` low from the reset
+       synchronizer, so it takes a wait state, loses ``PSLVERR`` in it and
+       is stored even where the field rules refuse it. An APB master that
+       leaves reset on the same ``presetn`` drives ``PSEL`` one edge later,
+       so this needs a master that starts the setup inside the cycle of
+       the release. Seen in a bench probe on the released RTL, with and
+       without ECO 1.
+     - low
+     - None in release 1.3, whose RTL is held. Integration notes 4 state
+       the rule that a master leaves reset with ``presetn``.
+     - not covered by a passing test; the bench starts its first access
+       one edge after the release
+     - open

@@ -263,6 +263,12 @@ latency and check no hold on it, and a reset may change at any phase. In
 test mode the synchronizers are bypassed, and both resets must stay high
 while the chains shift.
 
+The APB master must leave reset with ``presetn``, so that the setup phase
+of its first transfer is taken no earlier than the second rising pclk edge
+after the release. A setup phase taken by the first edge meets ``PREADY``
+low from the synchronizer, and a write in it is stored without the field
+rules' refusal (design review DR-18).
+
 Within 5 ns of the fall of ``core_rst_n``, ``res_valid`` and
 ``afe_convert`` are low (specification 6.2), held low by the port through
 a gate ahead of the output buffers. ``make check-reset`` times the fall of

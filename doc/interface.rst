@@ -153,8 +153,8 @@ Address     Name                 Access  Reset        Fields
 0x000       ``CTRL``             W       0            [0] START, [1] STOP, [2] SWITCH; reads 0
 0x004       ``STATUS``           R       see below    [0] RUNNING, [1] PROTOCOL, [2] CMD_BUSY,
                                                       [3] CORE_RESET, [4] PERIOD_VALID
-0x008       ``IRQ_STATUS``       R/W1C   0            [0] OVERRUN
-0x00C       ``IRQ_ENABLE``       RW      0            [0] OVERRUN
+0x008       ``IRQ_STATUS``       R/W1C   0            [0] OVERRUN, [1] REFUSED (ECO 1)
+0x00C       ``IRQ_ENABLE``       RW      0            [0] OVERRUN, [1] REFUSED (ECO 1)
 0x010       ``CONFIG``           RW      0x0000_4420  [0] LINE_LOCKED, [7:4] MU, [10:8] CM_GAIN,
                                                       [15:12] CM_SHIFT
 0x014       ``FRAME``            RW      0x00FF_0408  [7:0] SAMPLES, [15:8] SYMBOLS, [23:16] TRAIN
@@ -191,6 +191,14 @@ Register                   Refused
 
 A write of 0 to ``CTRL`` is accepted and does nothing.
 
+Every access that ends with ``PSLVERR`` sets ``IRQ_STATUS.REFUSED``, for
+systems whose bus bridge does not pass ``PSLVERR`` on. A W1C write of bit 1
+clears it, and a refusal in the same cycle as the clear leaves it set.
+``REFUSED`` and its enable come with ECO 1 (specification 11.3). In the
+base layout of release 1.3 without ECO 1, and in releases up to 1.2, bit 1
+of both registers reads 0, writes to it are ignored, and a refusal sets
+nothing.
+
 3.2 Status transfer
 -------------------
 
@@ -198,7 +206,8 @@ A write of 0 to ``CTRL`` is accepted and does nothing.
 ``LINE_PERIOD`` and ``TAP_DELAY`` are copied from core under a toggle
 handshake, one snapshot at a time. A snapshot is at most about 10 pclk
 cycles old. An overrun in core sets ``IRQ_STATUS.OVERRUN`` through the same
-handshake. ``irq`` is ``IRQ_STATUS & IRQ_ENABLE``.
+handshake. ``irq`` is high while any bit of ``IRQ_STATUS & IRQ_ENABLE``
+is set.
 
 4 Requests that meet
 ====================
@@ -222,6 +231,8 @@ START while running, STOP while idle          no effect
 stream not drained when the next dump begins  the new symbol is dropped, ``OVERRUN`` set, count +1
 ``res_ready`` low for a long time             words wait; no word is lost or repeated
 W1C write and a new overrun in one cycle      the bit stays set
+W1C write and a new refusal in one cycle      the bit stays set (ECO 1); cannot occur at the ports,
+                                              since a write to ``IRQ_STATUS`` is never refused
 ``core_rst_n`` during a dump or the stream    the symbol is lost, ``res_valid`` falls within 5 ns
 ``presetn`` during a frame                    the frame continues; registers return to reset values
 ============================================  ==========================================================

@@ -1014,3 +1014,90 @@ its clock and timing the clear arcs in its layout (branch
 single rising-edge stage in the mux domains, one edge faster, left none in
 the switch simulation either, but the sign-off's crossing check wants two
 stages ahead of any other load.
+
+11 Engineering changes
+======================
+
+11.1 Spare cells
+----------------
+
+Both levels carry spare cells, so that a change of function after tape-out
+can be made in metal alone. Each copy of the partition holds its own. The
+mix of one group follows from what a likely fix needs: a status or enable
+bit takes two registers with reset, their set, clear and enable gates and
+a read-back merge, a drive or hold repair takes a buffer and a delay cell,
+and a new register bank takes a clock gate. The following table gives one
+group.
+
+====================  ======  ==============================================
+Cell                  Count   Use
+====================  ======  ==============================================
+``dfrbpq_1``          2       register with asynchronous reset
+``nand2_1``           2       set and clear terms
+``nand3_1``           2       decodes with a write strobe
+``nor2_1``            2       gating
+``a21oi_1``           1       AND-OR merge
+``a22oi_1``           1       two-way select
+``o21ai_1``           1       OR-AND
+``mux2_1``            1       load enable
+``xor2_1``            1       compare or toggle
+``inv_1``             2       polarity
+``buf_2``             1       drive
+``dlygate4sd3_1``     1       hold
+``slgcp_1``           1       clock gate with test enable
+====================  ======  ==============================================
+
+A unit gets one group for each started share of 600 of its registers, at
+the middle of that share's registers taken from west to east, so that the
+groups stand over the unit's logic and not in empty corners. The groups
+are listed in the following table, 9 at each level and 162 spare cells in
+each.
+
+==========  ====================================================================
+Level       Groups (registers of the unit)
+==========  ====================================================================
+prx_part    lanes (2 groups), references (2), differences, capture, demodulator,
+            partial sums, control
+prx_top     APB registers (2), command and status transfer, sequencer, line
+            unit, common-mode unit, NCO, result banks (2)
+==========  ====================================================================
+
+The spares are placed after global placement and the scan stitch, before
+repair, and are fixed after the first legalization. Every input is tied
+low. Each input first gets a tie cell of its own, which tie sharing then
+joins by the rule of section 5.6, so that a group takes about 6 tie cells.
+The gates are kept from repair. The registers are left free, because a
+kept register stops the tree builder. Their clock pins are tied like every
+other input, so that they load no clock tree and draw no clock power. An
+ECO joins a spare register's clock pin to the nearest leaf net of its
+domain's tree that has a free load under the fanout limit of 8, and the
+ECO's timing checks the new sink.
+
+11.2 Metal-only changes
+-----------------------
+
+A frozen design keeps its RTL, scripts, constraints and settings, so that
+make rebuilds its database. A change is made on a copy of the sources,
+with its patches in ``eco/`` (RTL, bench and tests), and as a stage of the
+top's flow (``flow/prx_top/metal_eco.tcl``) that runs the ECO's edit file
+on the base's final database. The stage finds the base's signals by their
+function in the base netlist (``scripts/eco_signals.py``), so that the
+edit file names no net of one synthesis, maps the new logic onto the
+nearest spares, joins their pins, takes up the wires of every net whose
+pins change and routes those nets again, first and on guides up to
+Metal4, and writes the final database, DEF and netlist. No cell is added,
+removed, moved or resized, and fill stays in place. The ECO has its own
+sign-off configuration with the locked limits and a ``[frozen]`` table
+whose start is the base's final layout.
+
+11.3 ECO 1
+----------
+
+ECO 1 adds ``IRQ_STATUS.REFUSED`` and its enable (interface 3 and 3.1).
+``REFUSED`` is set by every access that ends with ``PSLVERR``, that is
+``psel``, ``penable`` and the registered ``pslverr`` together, and cleared
+by an accepted write to ``IRQ_STATUS`` with bit 1 set. The set wins. Its
+enable is written with ``IRQ_ENABLE``. ``irq`` is the OR of both bits'
+products. Bit 1 of both registers reads back through the same setup-phase
+register as every read. The base layout of release 1.3 does not hold the
+change.
