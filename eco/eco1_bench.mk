@@ -19,6 +19,8 @@ eco1-bench: $(ECO1_SRC)/applied
 eco1-bench-verilator: $(ECO1_SRC)/applied
 	SIM_CMD= NUM_THREADS=$(NUM_THREADS) eco/eco1_bench.sh --src $(ECO1_SRC) --out $(ECO1_BENCH_DIR)/verilator
 
-# The refused run must fail on the released RTL
+# The commands run, which holds the REFUSED steps, must fail on the released
+# RTL, and linelock, which holds the delay loads, on mutant 95 of the top
 eco1-bench-cases:
 	SIM_CMD=$(SIM_CMD) NUM_THREADS=$(NUM_THREADS) tests/cases/eco1_refused/run.sh
+	SIM_CMD=$(SIM_CMD) NUM_THREADS=$(NUM_THREADS) tests/cases/eco1_mutant_95/run.sh

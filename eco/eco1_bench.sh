@@ -5,6 +5,8 @@
 #
 # SIM_CMD is called as SIM_CMD FILE_LIST TOP PLUSARGS, as in
 # tests/run_switch.sh. Without it the bench is built and run with Verilator.
+# --test takes one run of runs.txt by its test name, and --plusargs runs one
+# set of plusargs in its place, also one that runs.txt does not list.
 
 set -uo pipefail
 
@@ -13,15 +15,17 @@ src=build/eco1/src
 rtl=""
 out=build/eco1/bench
 only=""
+plusargs=""
 limit=300
 
 while [[ $# -gt 0 ]]; do
   case "$1" in
-    --src)   src=$2; shift 2 ;;
-    --rtl)   rtl=$2; shift 2 ;;
-    --out)   out=$2; shift 2 ;;
-    --test)  only=$2; shift 2 ;;
-    --limit) limit=$2; shift 2 ;;
+    --src)      src=$2; shift 2 ;;
+    --rtl)      rtl=$2; shift 2 ;;
+    --out)      out=$2; shift 2 ;;
+    --test)     only=$2; shift 2 ;;
+    --plusargs) plusargs=$2; shift 2 ;;
+    --limit)    limit=$2; shift 2 ;;
     *) echo "eco1_bench.sh: unknown argument '$1'" >&2; exit 5 ;;
   esac
 done
@@ -61,11 +65,15 @@ done < "$out/files.f"
 # Runs
 # =============================================================================
 runs=()
-while read -r line; do
-  [[ -z $line ]] && continue
-  [[ -n $only && $line != *"+test=$only "* && $line != *"+test=$only" ]] && continue
-  runs+=("$line")
-done < "$src/tb/runs.txt"
+if [[ -n $plusargs ]]; then
+  runs=("$plusargs")
+else
+  while read -r line; do
+    [[ -z $line ]] && continue
+    [[ -n $only && $line != *"+test=$only "* && $line != *"+test=$only" ]] && continue
+    runs+=("$line")
+  done < "$src/tb/runs.txt"
+fi
 if [[ ${#runs[@]} -eq 0 ]]; then
   echo "eco1_bench.sh: no run in $src/tb/runs.txt${only:+ for +test=$only}"
   echo "0 passed, 1 failed"
@@ -86,14 +94,17 @@ fi
 
 passed=0
 failed=0
+total=0
 for line in "${runs[@]}"; do
   name=$(sed -n 's/.*+test=\([^ ]*\).*/\1/p' <<< "$line")
+  name=${name:-workload}
   log=$out/$name.log
   start=$(date +%s.%N)
   # shellcheck disable=SC2086
   timeout "$limit" "${sim[@]}" $line > "$log" 2>&1
   status=$?
   seconds=$(awk -v start="$start" -v end="$(date +%s.%N)" 'BEGIN { printf "%.1f", end - start }')
+  total=$(awk -v total="$total" -v seconds="$seconds" 'BEGIN { printf "%.1f", total + seconds }')
   errors=$(grep -c '^ERROR' "$log")
   if [[ $status -eq 0 && $errors -eq 0 ]] && grep -q '^BENCH PASS' "$log"; then
     passed=$((passed + 1))
@@ -105,5 +116,5 @@ for line in "${runs[@]}"; do
   fi
 done
 
-echo "$passed passed, $failed failed"
+echo "$passed passed, $failed failed, $total s of runs"
 [[ $failed -eq 0 ]]
