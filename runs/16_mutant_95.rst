@@ -14,8 +14,8 @@ mutant copy made from it. The mutant gives the same ``busy``, L and valid
 bit in every cycle and the same delays whenever the unit is idle, with or
 without the sequencer's rules. The status snapshot also copies the delays
 while a load runs, and there the mutant differs, so mutant 95 can be seen at
-``TAP_DELAY``. A bench test that kills it is given as a patch to a copy of
-the bench, which stays as released.
+``TAP_DELAY``. A bench test that kills it is part of ECO 1's bench patch,
+and the released bench stays as it is.
 
 16a What the mutant changes
 ===========================
@@ -139,11 +139,11 @@ valid and at each in-frame switch, and tap 15 - k holds the 1 after step k.
 16e Bench test
 ==============
 
-``tests/proofs/line_sync_mutant/tb_tapload.patch`` applies to a copy of the
-bench with ``patch -p1`` and adds the run ``tapload`` (``+seed=13``). It
-starts a line-locked frame on register delays of 101 to 135, waits for L,
-and then writes 60 in-frame SWITCH commands, one early in each segment's
-first symbol. From each command to 1 us after the next prime it reads
+The bench test was first written as a patch of its own to a copy of the
+bench, which added the run ``tapload`` (``+seed=13``). It starts a
+line-locked frame on register delays of 101 to 135, waits for L, and then
+writes 60 in-frame SWITCH commands, one early in each segment's first
+symbol. From each command to 1 us after the next prime it reads
 ``TAP_DELAY[1]`` to ``TAP_DELAY[15]`` in turn, back to back, and every value
 read must be a delay that the model had in use before or after that load.
 The released unit moves only delays in use between taps, and the new
@@ -163,6 +163,26 @@ mutant 95   1 to 13     BENCH FAIL on every    1 to 8 a run, 48 in 780 loads
 About 6% of loads show the 1, because a snapshot must fall in the cycle in
 which the tap being read holds it. A seed would miss it in about 3% of runs
 of 60 loads.
+
+The sign-off allows a bench twelve runs that take under 40 s together in
+Verilator, and the released bench already has twelve. ECO 1's bench patch
+(``eco/eco1/tb.patch``) therefore takes the test into the ``linelock`` run
+(``+seed=8``), with 8 loads after that run's own switch. Each read there
+picks its tap from the step that the previous read shows, as section 2.2 of
+the patched ``tb/README.rst`` describes. The two versions are compared in
+the following table. The times are those of Verilator on the ECO 1 copy.
+
+==========================  ============================  ============================
+Figure                      ``tapload``, taps in turn     ``linelock``, taps by step
+==========================  ============================  ============================
+Loads in a run              60                            8
+Loads that show the 1       48 of 780 (seeds 1 to 13)     217 of 320 (seeds 1 to 40)
+Seeds that miss the mutant  none of 13                    none of 40
+Run time in Verilator       11.3 s (seed 13)              3.0 s, 1.3 s without loads
+==========================  ============================  ============================
+
+``make eco1-bench-cases`` shows the ``linelock`` run failing on a copy of
+the ECO 1 RTL with mutant 95 (``tests/cases/eco1_mutant_95``).
 
 16f Bad cases
 =============
@@ -194,5 +214,5 @@ prover tools not on the path            idle                refused
   delays moved between taps for up to 15 cycles after a line-locked segment
   start. The bench test checks only that every value is a delay in use
   before or after the load.
-- The mutation run of sign-off was not repeated, since the bench is held
-  as released. Mutant 95 is killed only once the patch is taken into it.
+- The mutation run of sign-off was not repeated. The released bench still
+  lets mutant 95 survive, and only ECO 1's bench kills it.

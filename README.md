@@ -135,8 +135,8 @@ Weak points, found by reasoning or by the runs:
   same delays whenever the unit is idle, but the status snapshot also
   copies the delays during a load, where the mutant shows a delay of 1
   that is in use neither before nor after it. `TAP_DELAY` can therefore
-  show the mutant, and the bench test that kills it waits in a bench
-  patch, since the bench is held as released.
+  show the mutant. The released bench is kept as it is, and ECO 1's bench
+  kills the mutant in its `linelock` run.
 - `presetn` is still asserted at any phase of pclk, so the class of
   timing-check violation that the core reset order removes can occur
   among the APB registers; the switch runs assert `presetn` three times at
@@ -220,6 +220,9 @@ inputs.
 | `make eco1-equiv` | equivalence of ECO 1's synthesized top with the patched RTL |
 | `make eco1-checks` | the project's own checks on ECO 1's top, in `build/checks_eco1` and `build/sim_checks_eco1` |
 | `make eco1-handoff` | ECO 1's hand-off set in `build/handoff_eco1`, read back against `signoff/prx_top_eco1.toml`'s run |
+| `make eco1-bench` | every run of ECO 1's bench on the patched copy, in the simulator |
+| `make eco1-bench-verilator` | the same runs in Verilator, with the time of each and of all |
+| `make eco1-bench-cases` | ECO 1's bench on bad inputs: `commands` must fail on the released RTL and `linelock` on mutant 95 |
 | `make proof-line-sync` | proof that the line unit and its control mutant 95 give the same outputs wherever the block reads them while the unit is idle |
 | `make proof-line-sync-status` | the counterexample of mutant 95 at the status snapshot, which copies the delays during a load |
 
