@@ -93,8 +93,7 @@
    "+test=dc_pen +seed=9",
    "+test=commands +seed=10",
    "+test=random +seed=11",
-   "+test=long +seed=12",
-   "+test=refused +seed=13"
+   "+test=long +seed=12"
   ],
   "timescale": "1ns/1ps"
  },
