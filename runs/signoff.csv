@@ -2,19 +2,19 @@ name,figure,value
 prx_part,bench_cm_latency_cycles,6
 prx_part,bench_idle_end_ns,11622
 prx_part,bench_sample_cycles,256
-prx_part,cell_area_um2,343172
+prx_part,cell_area_um2,349840
 prx_part,core_area_um2,1.14835e+06
 prx_part,die_area_um2,1.16158e+06
 prx_part,excepted_endpoints,13981
 prx_part,exceptions,11
-prx_part,hold_slack_ns,0.029788
+prx_part,hold_slack_ns,0.068278
 prx_part,max_delays_ns,7.512
 prx_part,period_ns,7.512
-prx_part,power_mw,23.6861
-prx_part,setup_slack_ns,1.07453
+prx_part,power_mw,24.1134
+prx_part,setup_slack_ns,1.02831
 prx_part,synth_cells,15617
 prx_part,timed_endpoints,23072
-prx_part,wire_length_um,923780
+prx_part,wire_length_um,930397
 prx_top,bench_cm_latency_cycles,6
 prx_top,bench_idle_end_ns,11622
 prx_top,bench_sample_cycles,256
