@@ -18,16 +18,16 @@ prx_part,wire_length_um,930397
 prx_top,bench_cm_latency_cycles,6
 prx_top,bench_idle_end_ns,11622
 prx_top,bench_sample_cycles,256
-prx_top,cell_area_um2,301737
+prx_top,cell_area_um2,305821
 prx_top,core_area_um2,6.40382e+06
 prx_top,die_area_um2,6.44397e+06
-prx_top,excepted_endpoints,12377
+prx_top,excepted_endpoints,12367
 prx_top,exceptions,44
-prx_top,hold_slack_ns,0.069803
+prx_top,hold_slack_ns,0.098166
 prx_top,max_delays_ns,7.512
 prx_top,period_ns,7.512
-prx_top,power_mw,106.313
-prx_top,setup_slack_ns,0.717452
-prx_top,synth_cells,9683
-prx_top,timed_endpoints,23276
-prx_top,wire_length_um,1.47632e+06
+prx_top,power_mw,108.562
+prx_top,setup_slack_ns,0.616959
+prx_top,synth_cells,9694
+prx_top,timed_endpoints,23271
+prx_top,wire_length_um,1.4833e+06
