@@ -75,3 +75,12 @@ clean_11,prx_part,signoff PASS (make signoff),1.075,0.000,0.030,0,0,343172,661ee
 clean_11,prx_top,signoff PASS (make signoff),0.717,0.000,0.070,0,0,301737,661ee98
 release_4,prx_part,signoff PASS (--release),1.075,0.000,0.030,0,0,343172,661ee98
 release_4,prx_top,signoff PASS (--release),0.717,0.000,0.070,0,0,301737,661ee98
+trial_17a,prx_top,signoff slack and electrical PASS; own clock slew 0.313 ns FAIL (spares placed),0.612,0.000,0.082,0,0,,30e25cb
+trial_17b,prx_top,layout; clock slew 0.250 ns at slow (buf_16 roots behind bank gates),,,,0,0,,30e25cb
+trial_17c,prx_top,layout; clock slew 0.204 ns (gated roots buf_8; relays),0.617,0.000,0.098,0,0,305821,30e25cb
+trial_17d,prx_top,layout; clk_a synchronizer held at the mux: flow's routed repair left hold -0.082 ns,,,,0,0,,c683da9
+trial_17e,prx_top,layout; synchronizer in the entry rows: mux 3.754 ns at typical; core_clk_out under minimum,0.641,0.000,0.038,0,0,,c683da9
+trial_17f,prx_top,layout; mux gap 21.12 um: clock slew 0.248 ns,,,,0,0,,c683da9
+signoff_17,prx_part,signoff PASS (--record; spares),1.028,0.000,0.068,0,0,349840,c683da9
+signoff_17,prx_top,signoff PASS (--record; spares),0.617,0.000,0.098,0,0,305821,c683da9
+signoff_18,prx_top_eco1,signoff PASS (--record; ECO 1 on spares; 41 nets rerouted),0.616,0.000,0.098,0,0,305821,c683da9
