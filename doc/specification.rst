@@ -97,41 +97,45 @@ ceilings on growth, not the plan. The following table compares the counts
 of each level with the plan: at synthesis (sign-off's ``synth_cells``, the
 top synthesized against the partition's placed views, before scan, the
 trees and repair) and placed and routed (sign-off's ``placed_cells``,
-without fill and decap cells), in release 1.2 (run 15).
+without fill and decap cells), in the base of release 1.3 (run 17), with
+and without the spare cells of section 11.1 and their tie cells.
 
-=========  =======  ==========  ==========  ========  ==========
-Level      Plan     Synthesis   Difference  Placed    Difference
-=========  =======  ==========  ==========  ========  ==========
-prx_part   17,000   15,617      -8%         19,284    +13%
-prx_top    10,000   9,683       -3%         16,148    +61%
-block      78,000   72,151      -7%         93,284    +20%
-=========  =======  ==========  ==========  ========  ==========
+=========  =======  ==========  ==========  ========  ==========  ===============
+Level      Plan     Synthesis   Difference  Placed    Difference  Without spares
+=========  =======  ==========  ==========  ========  ==========  ===============
+prx_part   17,000   15,617      -8%         19,925    +17%        19,711
+prx_top    10,000   9,694       -3%         16,543    +65%        16,327
+block      78,000   72,162      -7%         96,243    +23%        95,171
+=========  =======  ==========  ==========  ========  ==========  ===============
 
-Placed, the block is 20% over the plan's placed count and over the
+Placed, the block is 23% over the plan's placed count and over the
 release's limit of 86,000, and this stands as a miss in
-``signoff/pending``. Release 1.1 placed 98,282 cells (4 x 19,850 and
-18,882). The placed cells of each level are given by kind in the
-following table, release 1.1 (run 13) against release 1.2 (run 15),
-counted by ``make census``.
+``signoff/pending``. Release 1.2 placed 93,284 cells (4 x 19,284 and
+16,148), release 1.1 98,282 (4 x 19,850 and 18,882). The placed cells of each level are given by kind in the following table,
+release 1.2 (run 15) against the base of release 1.3 (run 17), counted by
+``make census``.
 
 ==========  ==========  ==========  ==========  ==========
 Kind        Partition   Partition   Top         Top
-            1.1         1.2         1.1         1.2
+            1.2         1.3         1.2         1.3
 ==========  ==========  ==========  ==========  ==========
-Logic       12,151      12,116      8,554       6,151
-Registers   2,796       2,798       2,717       2,717
-Repair      2,099       2,231       3,319       2,778
-Hold        1,178       1,150       444         845
-Tie         779         114         829         144
-Clock tree  743         752         853         1,356
-Ports       104         120         1,685       1,685
-Antenna     0           3           426         417
-Lockup      0           0           55          55
-Placed      19,850      19,284      18,882      16,148
+Logic       12,116      12,304      6,151       6,197
+Registers   2,798       2,798       2,717       2,717
+Repair      2,231       2,353       2,778       2,788
+Hold        1,150       1,249       845         860
+Tie         114         114         144         144
+Clock tree  752         759         1,356       1,464
+Ports       120         132         1,685       1,685
+Antenna     3           2           417         416
+Lockup      0           0           55          56
+Spare       0           214         0           216
+Placed      19,284      19,925      16,148      16,543
 ==========  ==========  ==========  ==========  ==========
 
-Sharing tie cells, the longest delay cell for hold and the derived AFE
-hold margin took the partition down. The register gates of section 5.5
+The spares add 214 cells to a partition and 216 to the top, and the
+placement around them 427 and 179 more (run record 17). Against release
+1.1, sharing tie cells, the longest delay cell for hold and the derived
+AFE hold margin took the partition down. The register gates of section 5.5
 took 2,403 cells of enable multiplexers out of the top's logic, for 503
 more clock-tree cells and 401 more hold cells. The rest follows from the
 kit and the interfaces. The fanout limit of 8 (section 5.6) puts trees on
@@ -624,6 +628,15 @@ strip. In run 15 the worst edge is 0.239 ns at slow, at the root buffer
 behind the gate of a dump register bank (``clkbuf_0__00496_/A``), where a
 1x gate drives a 16x root.
 
+The spare cells of release 1.3 moved the placement, and the first layout
+gave 0.313 ns at a ``buf_4`` whose 783 um span routed as 1.13 mm. The
+clock stage now gives ``sg13g2_buf_16`` to tree buffers that span more
+than 500 um, puts the far half of a tree net that reaches beyond 900 um
+from its driver behind a ``buf_16`` relay halfway to it, and gives the
+root behind a bank gate ``sg13g2_buf_8``, whose input the 1x gate drives
+faster than a 16x one. The worst edge is then 0.204 ns at slow, again at
+``clkbuf_0__00496_/A`` (run 17).
+
 5.5 Register gates
 ------------------
 
@@ -877,10 +890,12 @@ are off, and only the APB logic, the mux, the trunk and leakage draw power.
 The idle standard-cell power must be at most 15% of the power in a
 sustained frame.
 
-On the bench's sustained workload the block draws 106.31 mW at the typical
-corner (sign-off, run 15), 46.4 mW of it in the partitions' SRAMs, against
-140.92 mW in release 1.1. The weight writes of section 2.4 and the register
-gates of section 5.5 make the difference. The idle ratio is 3.66% (run 15).
+On the bench's sustained workload the block draws 108.56 mW at the typical
+corner (sign-off, run 17), 46.4 mW of it in the partitions' SRAMs, against
+106.31 mW in release 1.2 and 140.92 mW in release 1.1. The weight writes of
+section 2.4 and the register gates of section 5.5 make the difference to
+release 1.1. The 2.1% over release 1.2 are clock power of the larger tree
+buffers of section 5.4, and the spares draw leakage alone.
 
 10 Test
 =======
