@@ -12,9 +12,12 @@ Rangiora-PRX integration notes
 Rangiora-PRX is delivered as one hard block, ``prx_top``, on IHP SG13G2,
 with four copies of the hardened partition ``prx_part`` and five SRAMs of
 its own. It runs in three modes on one layout: ``func_a`` (core at
-133.12 MHz), ``func_b`` (96 MHz) and ``scan_shift``. This is release 1.2.
-Run 15 is ``make signoff`` on a fresh clone of commit 661ee98 with an
-empty build folder.
+133.12 MHz), ``func_b`` (96 MHz) and ``scan_shift``. This is release 1.3,
+which has two layouts of the top on one partition: the base, release 1.2
+with spare cells, and the base with ECO 1 (section 8). Run 19 is ``make
+signoff`` on a fresh clone of commit 981ce54 with an empty build folder.
+Figures that name run 15 are release 1.2's and hold for the base where no
+newer figure is given.
 
 1.1 Outlines
 ------------
@@ -531,3 +534,32 @@ which clears core and the partitions only once the clock mux has stopped
 core. ``presetn`` is still asserted at any phase of pclk, so the same class
 can occur among the APB registers. The switch simulation asserts it three
 times at each corner and sees no violation there (specification 10.1).
+
+8 Release 1.3 and ECO 1
+=======================
+
+The base of release 1.3 keeps release 1.2's outlines, pins, pin order,
+supply straps, clocks, resets, modes and constraints. It adds 162 spare
+cells to each level (specification 11.1), each partition copy its own,
+and its layout differs from release 1.2's around them. A chip that takes
+the base takes it as a new hard block with the same views.
+
+ECO 1 changes the top only, in metal. ``IRQ_STATUS[1]`` and
+``IRQ_ENABLE[1]`` are new (interface 3), and ``irq`` also rises on a
+refused access where its enable is set. Every port, pin shape, the pin
+order, the outline, the cells and their places and the fill are the
+base's, as the ECO's frozen sign-off shows. The masks that change are
+Metal1 to Metal5 and Via1 to Via4 in the top, on signal wires only.
+TopVia1, TopMetal1 and TopMetal2 and every supply shape are unchanged,
+and the partitions' GDS is the base's.
+
+The ECO's hand-off set is made by ``make eco1-handoff`` into
+``build/handoff_eco1``, with the top's GDS, LEF, netlist, SPEF, Liberty
+models and resolved constraints taken from the ECO's layout and the
+partition's views from the base. A chip that takes ECO 1 replaces the
+top's views, and its own timing then sees the two new registers on the
+pclk tree and the changed ``irq`` and ``PRDATA[1]`` paths, which keep
+more than 11 ns of setup at slow (run record 18). Firmware that enables
+``REFUSED`` must clear it with a W1C of bit 1, since it stays set
+otherwise.
+
