@@ -13,6 +13,9 @@ EQUIV = tools/equiv_job.sh --threads $(NUM_THREADS)
 # Options of the router's own that the layout flow's stages take
 PNR_HOOKS = tools/pnr_hooks.tcl
 
+# The same, with the options of the metal-only ECO stage
+ECO_PNR_HOOKS = tools/eco_hooks.tcl
+
 # Versions, for the stamps of the stages that use each tool
 SYNTH_VERSION := $(shell gatesyn --version 2>/dev/null)
 PNR_VERSION   := $(shell laypnr --version 2>/dev/null)
