@@ -101,7 +101,8 @@ ECO1_ENV := BUILD_DIR=$(ECO1_TOP_DIR) BASE_DIR=$(TOP_DIR) VIEWS_DIR=$(PART_VIEWS
             NETLIST=$(ECO1_NETLIST) SDC_FILE=$(TOP_SDC) ECO_FILE=$(ECO1_EDITS)
 
 ECO1_LAYOUT_IN = $(TOP_DIR)/final/prx_top.odb flow/prx_top/metal_eco.tcl flow/prx_top/setup.tcl \
-                 flow/config/prx_top_route.tcl $(ECO1_NETLIST) $(ECO1_EDITS) $(TOP_SDCS) $(PART_VIEWS)
+                 flow/config/prx_top_route.tcl $(ECO1_NETLIST) $(ECO1_EDITS) $(TOP_SDCS) $(PART_VIEWS) \
+                 $(FLOW_SETUP) scripts/eco_signals.py $(ECO_PNR_HOOKS) $(PNR_HOOKS)
 ECO1_TIMING    = $(TIMING_RUNS:%=$(ECO1_TOP_DIR)/final/timing_%.rpt)
 ECO1_VIEWS     = $(VIEW_CORNERS:%=$(ECO1_VIEWS_DIR)/prx_top_%.lib) $(ECO1_VIEWS_DIR)/prx_top.lef \
                  $(foreach mode,$(HANDOFF_MODES),$(VIEW_CORNERS:%=$(ECO1_VIEWS_DIR)/modes/prx_top_$(mode)_%.lib))
@@ -117,6 +118,7 @@ ifeq ($(filter $(ECO1_TOP_DIR),$(TOP_DIR) $(CHECK_TOP_DIR)),)
 $(ECO1_STAMPS)/layout.sha256: $(ECO1_NETLIST) FORCE
 	$(call stamp,$(ECO1_LAYOUT_IN),$(ECO1_ENV) $(PNR_STAMP))
 
+$(ECO1_FINAL).odb: PNR_HOOKS = $(ECO_PNR_HOOKS)
 $(ECO1_FINAL).odb: $(ECO1_STAMPS)/layout.sha256
 	$(call run_stage,$(ECO1_ENV),flow/prx_top/metal_eco.tcl,$(ECO1_TOP_DIR)/logs/metal_eco.log)
 

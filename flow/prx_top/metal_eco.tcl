@@ -6,6 +6,14 @@ source [file dirname [file normalize [info script]]]/setup.tcl
 source $flow_dir/common/timing.tcl
 set start [clock milliseconds]
 
+# Options of the detailed route that make the ECO's nets go first and keep
+# to their guides, which a hook file from the tool layer may give
+if {[info commands eco_route_options] eq ""} {
+  proc eco_route_options {nets} {
+    return {}
+  }
+}
+
 set base_dir [env_or BASE_DIR build/prx_top]
 set eco_file $::env(ECO_FILE)
 
@@ -235,7 +243,7 @@ puts "eco: [llength $eco(used)] spares used, [llength $eco(touched)] nets touche
 global_route -end_incremental
 set step [clock milliseconds]
 detailed_route -bottom_routing_layer $route(signal_min) -top_routing_layer $eco(top_layer) \
-  -first_nets $eco(touched) -no_timing -droute_end_iter $route(end_iterations) -output_drc $eco_dir/drc.rpt -verbose 1
+  {*}[eco_route_options $eco(touched)] -droute_end_iter $route(end_iterations) -output_drc $eco_dir/drc.rpt -verbose 1
 stage_timer $build_dir/stage_times.rpt eco_route $step
 
 # -----------------------------------------------------------------------------
