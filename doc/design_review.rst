@@ -326,9 +326,13 @@ are listed below with the runs that cover them.
        over the specification's 3.75 ns. A small change of load behind the
        output stage can break the switch simulation's criterion.
      - medium
-     - The layout restores the margin without an RTL change (run 17).
+     - The layout gives 3.754 / 3.758 ns at every corner, 4 ps of margin.
+       The timing arcs leave 0.4 ps between the edges at slow, and the
+       simulation's rounding of each SDF arc to whole picoseconds 2 ps
+       (run 17c). Three layouts aimed at the last picosecond each broke
+       another margin.
      - clock-switch netlist simulation at slow, typical and fast
-     - see run 17
+     - open (``signoff/pending``)
    * - DR-15
      - Control mutant 95 (``tap_shift`` without its step term) survives the
        mutation run. The status snapshot copies the tap delays while a
@@ -345,10 +349,11 @@ are listed below with the runs that cover them.
        ``scan_in`` and the worst clock-path transition, both thin in
        release 1.2, can get worse.
      - medium
-     - Each is kept at least where release 1.2 has it, by layout settings
-       alone (specification 5.4, run 17).
+     - Partition hold +0.068 ns and clock-path transition 0.204 ns at
+       slow, by three settings of the top's clock stage (specification
+       5.4, run 17b).
      - sign-off slack, clock slew check
-     - see run 17
+     - closed
    * - DR-17
      - Firmware does not see a refused write where the bus bridge drops
        ``PSLVERR``.
@@ -357,7 +362,8 @@ are listed below with the runs that cover them.
        spare cells (specification 11.3).
      - the ECO 1 bench's refusal checks in the ``commands`` run, its
        register image in every run, the ECO's equivalence and sign-off
-     - see run 18
+       (run 18)
+     - closed
    * - DR-18
      - A write whose setup phase falls on the first rising pclk edge after
        ``presetn`` is released meets ``PREADY`` low from the reset
