@@ -84,16 +84,22 @@ PART_STAMPS   := $(PART_DIR)/stamps
 
 PART_FLOORPLAN_IN = $(PART_NETLIST) $(PART_SDCS) $(FLOW_SETUP) flow/prx_part/setup.tcl \
                     flow/config/prx_part_floorplan.tcl flow/prx_part/floorplan.tcl flow/scan/swap.tcl
-PART_PDN_IN       = $(PART_DIR)/floorplan/floorplan.odb flow/config/prx_part_grid.tcl flow/prx_part/pdn.tcl
+PART_PDN_IN       = $(PART_DIR)/floorplan/floorplan.odb flow/config/prx_part_grid.tcl flow/prx_part/pdn.tcl \
+                    $(FLOW_SETUP) flow/prx_part/setup.tcl
 PART_PLACE_IN     = $(PART_DIR)/floorplan/pdn.odb flow/config/prx_part_place.tcl flow/prx_part/place.tcl \
-                    flow/scan/stitch.tcl flow/common/timing.tcl
+                    flow/scan/stitch.tcl flow/common/timing.tcl \
+                    $(FLOW_SETUP) flow/prx_part/setup.tcl
 PART_CLOCK_IN     = $(PART_DIR)/place/place.odb flow/config/prx_part_clock.tcl flow/prx_part/clock.tcl \
-                    flow/common/timing.tcl $(PART_SDCS) $(PNR_HOOKS)
+                    flow/common/timing.tcl $(PART_SDCS) $(PNR_HOOKS) \
+                    $(FLOW_SETUP) flow/prx_part/setup.tcl
 PART_ROUTE_IN     = $(PART_DIR)/clock/clock.odb flow/config/prx_part_clock.tcl \
-                    flow/config/prx_part_route.tcl flow/prx_part/route.tcl
+                    flow/config/prx_part_route.tcl flow/prx_part/route.tcl \
+                    $(FLOW_SETUP) flow/prx_part/setup.tcl
 PART_ECO_IN       = $(PART_DIR)/route/route.odb flow/config/prx_part_clock.tcl \
-                    flow/config/prx_part_route.tcl flow/prx_part/eco.tcl
-PART_FINAL_IN     = $(PART_DIR)/eco/eco.odb flow/prx_part/final.tcl
+                    flow/config/prx_part_route.tcl flow/prx_part/eco.tcl \
+                    $(FLOW_SETUP) flow/prx_part/setup.tcl
+PART_FINAL_IN     = $(PART_DIR)/eco/eco.odb flow/prx_part/final.tcl \
+                    $(FLOW_SETUP) flow/prx_part/setup.tcl
 
 $(PART_STAMPS)/floorplan.sha256: $(PART_NETLIST) FORCE
 	$(call stamp,$(PART_FLOORPLAN_IN),$(PART_ENV) $(PNR_STAMP))
@@ -142,7 +148,7 @@ $(PART_DIR)/final/prx_part.def $(PART_DIR)/final/prx_part.v: $(PART_DIR)/final/p
 
 # Timing of each mode at each corner on the final database, a session each
 $(PART_STAMPS)/timing_%.sha256: $(PART_DIR)/final/prx_part.odb FORCE
-	$(call stamp,$< flow/common/final_timing.tcl flow/common/timing.tcl \
+	$(call stamp,$< flow/common/final_timing.tcl flow/common/timing.tcl $(FLOW_SETUP) flow/prx_part/setup.tcl \
 	  constraints/prx_part_$(call mode_of,$*).sdc constraints/prx_part_common.sdc,$(PNR_STAMP))
 
 $(PART_DIR)/final/timing_%.rpt: $(PART_STAMPS)/timing_%.sha256
@@ -169,13 +175,13 @@ $(PART_DIR)/final/prx_part.png: $(PART_STAMPS)/picture.sha256
 # Views from placement, for the top's synthesis, and hand-off views from
 # the final database. Each corner is written in a session of its own.
 $(PART_STAMPS)/abstract_%.sha256: $(PART_DIR)/place/place.odb FORCE
-	$(call stamp,$< flow/prx_part/abstract.tcl $(PART_SDCS),$(PNR_STAMP))
+	$(call stamp,$< flow/prx_part/abstract.tcl $(PART_SDCS) $(FLOW_SETUP) flow/prx_part/setup.tcl,$(PNR_STAMP))
 
 $(PART_DIR)/place/prx_part_%.lib: $(PART_STAMPS)/abstract_%.sha256
 	$(call run_stage,$(PART_ENV) CORNER=$*,flow/prx_part/abstract.tcl,$(PART_DIR)/logs/abstract_$*.log)
 
 $(PART_STAMPS)/views_%.sha256: $(PART_DIR)/final/prx_part.odb FORCE
-	$(call stamp,$< flow/prx_part/abstract.tcl $(PART_SDCS),$(PNR_STAMP))
+	$(call stamp,$< flow/prx_part/abstract.tcl $(PART_SDCS) $(FLOW_SETUP) flow/prx_part/setup.tcl,$(PNR_STAMP))
 
 $(PART_VIEWS_DIR)/prx_part_%.lib: $(PART_STAMPS)/views_%.sha256
 	$(call run_stage,$(PART_ENV) CORNER=$* VIEW_SOURCE=$(PART_DIR)/final/prx_part.odb \
@@ -227,19 +233,25 @@ TOP_STAMPS  := $(TOP_DIR)/stamps
 TOP_FLOORPLAN_IN = $(TOP_NETLIST) $(TOP_SDCS) $(FLOW_SETUP) flow/prx_top/setup.tcl \
                    flow/config/prx_top_floorplan.tcl flow/prx_top/floorplan.tcl flow/scan/swap.tcl \
                    $(PART_VIEWS_DIR)/prx_part.lef $(PART_VIEWS_DIR)/prx_part_outline.tcl
-TOP_PDN_IN       = $(TOP_DIR)/floorplan/floorplan.odb flow/config/prx_top_grid.tcl flow/prx_top/pdn.tcl
+TOP_PDN_IN       = $(TOP_DIR)/floorplan/floorplan.odb flow/config/prx_top_grid.tcl flow/prx_top/pdn.tcl \
+                   $(FLOW_SETUP) flow/prx_top/setup.tcl
 TOP_PLACE_IN     = $(TOP_DIR)/floorplan/pdn.odb flow/config/prx_top_place.tcl flow/prx_top/place.tcl \
-                   flow/scan/stitch.tcl flow/common/timing.tcl $(PART_VIEWS)
+                   flow/scan/stitch.tcl flow/common/timing.tcl $(PART_VIEWS) \
+                   $(FLOW_SETUP) flow/prx_top/setup.tcl
 TOP_CLOCK_IN     = $(TOP_DIR)/place/place.odb flow/config/prx_top_clock.tcl flow/config/prx_top_route.tcl \
                    flow/prx_top/clock.tcl flow/prx_top/balance.tcl \
-                   flow/common/timing.tcl $(TOP_SDCS) $(PART_VIEWS) $(PNR_HOOKS)
+                   flow/common/timing.tcl $(TOP_SDCS) $(PART_VIEWS) $(PNR_HOOKS) \
+                   $(FLOW_SETUP) flow/prx_top/setup.tcl
 TOP_ROUTE_IN     = $(TOP_DIR)/clock/clock.odb flow/config/prx_top_clock.tcl \
-                   flow/config/prx_top_route.tcl flow/prx_top/route.tcl
+                   flow/config/prx_top_route.tcl flow/prx_top/route.tcl \
+                   $(FLOW_SETUP) flow/prx_top/setup.tcl
 TOP_ECO_IN       = $(TOP_DIR)/route/route.odb flow/config/prx_top_clock.tcl \
                    flow/config/prx_top_route.tcl flow/prx_top/eco.tcl \
                    flow/prx_top/balance.tcl \
-                   $(PART_VIEWS)
-TOP_FINAL_IN     = $(TOP_DIR)/eco/eco.odb flow/prx_top/final.tcl
+                   $(PART_VIEWS) \
+                   $(FLOW_SETUP) flow/prx_top/setup.tcl
+TOP_FINAL_IN     = $(TOP_DIR)/eco/eco.odb flow/prx_top/final.tcl \
+                   $(FLOW_SETUP) flow/prx_top/setup.tcl
 
 $(TOP_STAMPS)/floorplan.sha256: $(TOP_NETLIST) $(PART_VIEWS) FORCE
 	$(call stamp,$(TOP_FLOORPLAN_IN),$(TOP_ENV) $(PNR_STAMP))
@@ -287,7 +299,7 @@ $(TOP_DIR)/place/place.def: $(TOP_DIR)/place/place.odb
 $(TOP_DIR)/final/prx_top.def $(TOP_DIR)/final/prx_top.v: $(TOP_DIR)/final/prx_top.odb
 
 $(TOP_STAMPS)/timing_%.sha256: $(TOP_DIR)/final/prx_top.odb FORCE
-	$(call stamp,$< flow/common/final_timing.tcl flow/common/timing.tcl \
+	$(call stamp,$< flow/common/final_timing.tcl flow/common/timing.tcl $(FLOW_SETUP) flow/prx_top/setup.tcl \
 	  constraints/prx_top_$(call mode_of,$*).sdc $(TOP_SDCS) $(PART_VIEWS),$(PNR_STAMP))
 
 $(TOP_DIR)/final/timing_%.rpt: $(TOP_STAMPS)/timing_%.sha256
@@ -327,7 +339,8 @@ route-top: $(TOP_DIR)/final/prx_top.gds $(TOP_DIR)/final/prx_top.png \
 
 # Hand-off views of the top, a session for each mode and corner
 TOP_VIEWS_DIR = $(TOP_DIR)/views
-TOP_VIEWS_IN  = $(TOP_DIR)/final/prx_top.odb flow/prx_top/views.tcl $(TOP_SDCS) $(PART_VIEWS)
+TOP_VIEWS_IN  = $(TOP_DIR)/final/prx_top.odb flow/prx_top/views.tcl $(TOP_SDCS) $(PART_VIEWS) \
+                   $(FLOW_SETUP) flow/prx_top/setup.tcl
 
 $(TOP_STAMPS)/views_%.sha256: $(TOP_DIR)/final/prx_top.odb FORCE
 	$(call stamp,$(TOP_VIEWS_IN),$(PNR_STAMP))

@@ -572,11 +572,12 @@ proc place_spares {groups mix share} {
 }
 
 # Spares, and the tie cells that repair names after them, keep the place
-# that the first legalization gave them
+# that the first legalization gave them. The tie cells that sharing keeps
+# (spare_tie_*) stay free.
 proc fix_spares {} {
   set fixed 0
   foreach inst [[block] getInsts] {
-    if {[string match spare_* [$inst getName]]} {
+    if {[string match spare_* [$inst getName]] && ![string match spare_tie_* [$inst getName]]} {
       $inst setPlacementStatus FIRM
       incr fixed
     }
