@@ -15,7 +15,7 @@ its own. It runs in three modes on one layout: ``func_a`` (core at
 133.12 MHz), ``func_b`` (96 MHz) and ``scan_shift``. This is release 1.3,
 which has two layouts of the top on one partition: the base, release 1.2
 with spare cells, and the base with ECO 1 (section 8). Run 19 is ``make
-signoff`` on a fresh clone of commit 981ce54 with an empty build folder.
+signoff`` on a fresh clone of commit b760cc9 with an empty build folder.
 Figures that name run 15 are release 1.2's and hold for the base where no
 newer figure is given.
 

@@ -9,9 +9,9 @@ Run 17: release 1.3 base, spare cells
 The base of release 1.3 is release 1.2 with spare cells at both levels
 (specification 11.1) and the layout settings that the new placement
 needed. RTL, bench and constraints are those of release 1.2. The figures
-below are from the working build of commit 981ce54, whose layouts equal
-those of run 19 (``make signoff`` on a fresh clone of that commit), and
-release 1.2's from run 15.
+below are from the working build, whose final layouts are byte-identical
+to those of run 19 (``make signoff`` on a fresh clone of commit b760cc9),
+and release 1.2's from run 15.
 
 17a Spare cells
 ===============

@@ -11,8 +11,8 @@ the base of release 1.3 (run 17) without a new cell. The patched RTL and
 bench are copies made by ``make eco1-src`` from the patches in
 ``eco/eco1``, and ``make eco1`` runs the top's metal ECO stage with the
 edit file ``eco/eco1/eco.tcl`` on the base's final database. The figures
-are those of the working build of commit 981ce54, whose ECO layout equals
-run 19's.
+are those of the working build, whose ECO layout is byte-identical to run
+19's (commit b760cc9).
 
 18a Plan
 ========
