@@ -900,8 +900,9 @@ buffers of section 5.4, and the spares draw leakage alone.
 10 Test
 =======
 
-Every flop except the clock-mux synchronizers, enables and stopped flags
-and the reset synchronizers is a scan flop. There are eight chains, each
+Every flop except the clock-mux synchronizers, enables and stopped flags,
+the reset synchronizers and the spare registers of section 11.1 is a scan
+flop. There are eight chains, each
 from ``scan_in[k]`` through a top segment and then partitions 0 to 3 to
 ``scan_out[k]``, about 1,700 flops each. A chain that passes from one clock tree to another has a lockup latch,
 and no chain ends on a synchronizer's first stage. The clock gates take

@@ -512,7 +512,8 @@ if {[run_group chains]} {
     set master [[$inst getMaster] getName]
     if {[is_scan_master $master]} {
       incr scan_flops
-    } elseif {[dict exists $scan(swap) $master]} {
+    } elseif {[dict exists $scan(swap) $master] && ![string match spare_* [$inst getName]]} {
+      # Spare registers stay outside the chains until an ECO uses them
       set kept 0
       foreach pattern $scan(keep_plain) {
         if {[string match $pattern [$inst getName]]} {
