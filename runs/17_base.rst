@@ -71,8 +71,10 @@ Difference of the sums       4.1                 0.4
 Exact high / low phase       3.7519 / 3.7601 ns  3.7558 / 3.7562 ns
 ===========================  ==================  ==================
 
-The port's rise is the slower edge and each NAND2 output is slower to fall
-than to rise. The merge output carries the gap wire ahead of
+The port's rise is the slower edge because the clk_a port net also feeds
+the clk_a reset synchronizer's first flop, which global placement puts
+about 100 um from the entry (95 um of the net's 172 um in release 1.2),
+and each NAND2 output is slower to fall than to rise. The merge output carries the gap wire ahead of
 ``u_core_func``, which was set to cancel the difference, and on the 1.3
 base it carries more load, so the merge's fall grows more than its rise
 and the difference falls from 4.1 to 0.4 ps. The switch simulation rounds
@@ -98,7 +100,18 @@ Three layouts were tried to close the last picosecond. None was kept:
   rose to 0.248 ns at slow, over release 1.2's 0.239 ns, and the layout
   was left there; its slow and typical switch runs did not complete.
 
-The item stands in ``signoff/pending``.
+On release 1.2's layout the first of these gives 3.756 / 3.756 ns at slow,
+3.755 / 3.757 ns at typical and 3.756 / 3.756 ns at fast, with the port net
+cut to 91 um, at 20 ps less top setup; on the 1.3 base it broke hold as
+above. Across nine placements of that trial the top's worst setup moved
+from -0.367 to +0.716 ns against release 1.2, its hold from +0.055 to
++0.102 ns and the clock-path transition from 0.228 to 0.268 ns, even where
+the trees came out the same, which is the scale of the flow's run-to-run
+noise at the top. The switch SDF is written without case analysis
+(``tests/switch/write_sdf.tcl``, held as released), so ``u_merge``'s delays
+take the slower of its two input slews; with ``enable_a`` held at 1 as in
+func_a, the timing arcs give a high phase up to 2 ps shorter. The item
+stands in ``signoff/pending``.
 
 17d Comparison with release 1.2
 ===============================
