@@ -496,37 +496,40 @@ delay arcs but not to its setup and hold arcs.
 7 Limitations and open items
 ============================
 
-The sign-off of run 15 passes at both levels in every mode and corner,
-with DRC and LVS clean. The open item of ``signoff/pending``, the netlist
-timing checks of the switch simulation and the thinnest margins are
-listed in the following table.
+The sign-off of run 19 passes for the partition, the base top and the top
+with ECO 1 in every mode and corner, with DRC and LVS clean. The open
+items of ``signoff/pending``, the netlist timing checks of the switch
+simulation and the thinnest margins of the base are listed in the
+following table.
 
 ==============================  =================================  =============================  ==========================
 Item                            Figure                             Limit                          Run
 ==============================  =================================  =============================  ==========================
-Placed size (open)              93,284 cells, +20%                 about 78,000, at most 86,000   run 15, sign-off
-Netlist timing checks           0 at slow, 0 at fast               only listed stages             run 15, switch simulation
-Mux phase                       3.751 ns (high, slow)              at least 3.75 ns               run 15, switch simulation
-``core_clk_out`` phase          3.899 ns (high, slow)              at least 3.89 ns               run 15, switch simulation
-Insertion delay                 4.918 ns (func_b, slow)            at most 5.1 ns                 run 15, clock tree
-Clock-path transition           0.239 ns (slow)                    at most 0.25 ns                run 15, clock slew
-Reset to ``afe_convert`` low    0.644 ns (slow)                    at most 5 ns                   run 15, reset check
-Partition hold                  +0.030 ns (scan_shift, fast)       at least 0                     run 15, sign-off
-Top hold                        +0.070 ns (func_a, fast)           at least 0                     run 15, sign-off
+Placed size (open)              96,243 cells, 95,171 without       about 78,000, at most 86,000   run 19, sign-off
+                                spares
+Mux phase margin (open)         3.754 ns (high, slow, typ, fast)   at least 3.75 ns, 5 ps kept    run 19, switch simulation
+Netlist timing checks           0 at slow, 0 at fast               only listed stages             run 19, switch simulation
+``core_clk_out`` phase          3.894 ns (high, slow)              at least 3.89 ns               run 19, switch simulation
+Insertion delay                 4.750 ns (func_b, slow)            at most 5.1 ns                 run 19, clock tree
+Clock-path transition           0.204 ns (slow)                    at most 0.25 ns                run 19, clock slew
+Reset to ``afe_convert`` low    0.818 ns (slow)                    at most 5 ns                   run 19, reset check
+Partition hold                  +0.068 ns (scan_shift, fast)       at least 0                     run 19, sign-off
+Top hold                        +0.098 ns (func_a, fast)           at least 0                     run 19, sign-off
 ==============================  =================================  =============================  ==========================
 
-The block places 93,284 cells (4 x 19,284 in the partitions and 16,148 in
-the top), 20% over the plan's about 78,000 placed cells and over the
-release limit of 86,000. At synthesis it holds 72,151 cells (sign-off's
-``synth_cells`` in run 15), and placement adds scan, the clock trees, hold
+The block places 96,243 cells in the base of release 1.3 (4 x 19,925 in
+the partitions and 16,543 in the top), 1,072 of them spare cells and their
+ties, 23% over the plan's about 78,000 placed cells and over the release
+limit of 86,000. Release 1.2 placed 93,284. At synthesis it holds 72,162
+cells (sign-off's ``synth_cells`` in run 19), and placement adds scan, the clock trees, hold
 and slew buffers, tie cells and antenna diodes (specification 1.3).
 Shared tie cells, the longest delay cell for hold repair, the smaller AFE
 hold margin and the top's register gates took 4,998 cells off the 98,282
 of release 1.1 (run record 14).
 
 The clock-switch simulation of the routed netlists passes its judged timing
-checks at slow and at fast in run 15. Every violation that it reports (226
-at slow, 47 at fast) comes before 50 ns, while the flops leave X at
+checks at slow and at fast in run 19. Every violation that it reports (276
+at slow, 4 at fast) comes before 50 ns, while the flops leave X at
 power-up, and none remains beyond the listed first stages. The violations
 of run 11, setup checks within 10 ns of a ``core_rst_n`` assertion (96 at
 slow, 42 at fast), are removed by the reset order of specification 6.1,
