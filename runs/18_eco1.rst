@@ -2,9 +2,9 @@
 .. 18_eco1.rst  ECO 1, the REFUSED interrupt in metal only
 .. ---------------------------------------------------------------------------
 
-==================================
+===================================
 Run 18: ECO 1, metal only on spares
-==================================
+===================================
 
 ECO 1 adds ``IRQ_STATUS.REFUSED`` and its enable (specification 11.3) to
 the base of release 1.3 (run 17) without a new cell. The patched RTL and
@@ -57,23 +57,23 @@ since a group holds one. The distance of a spare to the logic it joins is
 the distance to the nearest base pin on each of its nets, the largest of
 those (``build/prx_top_eco1/eco/eco_report.tsv``).
 
-==================================  ==============  ===========
-Spare                               Place (um)      Distance
-==================================  ==============  ===========
-``spare_cmd_sync0_dfrbpq_1_1``      1,941.1 1,319.2  60.3 um
-``spare_cmd_sync0_dfrbpq_1_0``      1,928.2 1,319.2  50.9 um
-``spare_cmd_sync0_nand3_1_0``       1,966.6 1,315.4  261.6 um
-``spare_cmd_sync0_nand3_1_1``       1,929.1 1,323.0  206.5 um
-``spare_cmd_sync0_nand2_1_1``       1,957.4 1,319.2  new nets only
-``spare_cmd_sync0_nand2_1_0``       1,954.1 1,319.2  new nets only
-``spare_cmd_sync0_mux2_1_0``        1,942.6 1,323.0  224.7 um
-``spare_cmd_sync0_a21oi_1_0``       1,959.4 1,323.0  218.3 um
-``spare_cmd_sync0_inv_1_1``         1,965.1 1,323.0  269.6 um
-``spare_cmd_sync0_a22oi_1_0``       1,966.6 1,323.0  171.0 um
-``spare_cmd_sync0_nor2_1_1``        1,948.8 1,323.0  250.4 um
-``spare_results1_a21oi_1_0``        2,178.2 1,160.5  320.9 um
-``spare_cmd_sync0_inv_1_0``         1,957.9 1,323.0  253.9 um
-==================================  ==============  ===========
+==================================  ================  ==============
+Spare                               Place (um)        Distance
+==================================  ================  ==============
+``spare_cmd_sync0_dfrbpq_1_1``      1,941.1 1,319.2   60.3 um
+``spare_cmd_sync0_dfrbpq_1_0``      1,928.2 1,319.2   50.9 um
+``spare_cmd_sync0_nand3_1_0``       1,966.6 1,315.4   261.6 um
+``spare_cmd_sync0_nand3_1_1``       1,929.1 1,323.0   206.5 um
+``spare_cmd_sync0_nand2_1_1``       1,957.4 1,319.2   new nets only
+``spare_cmd_sync0_nand2_1_0``       1,954.1 1,319.2   new nets only
+``spare_cmd_sync0_mux2_1_0``        1,942.6 1,323.0   224.7 um
+``spare_cmd_sync0_a21oi_1_0``       1,959.4 1,323.0   218.3 um
+``spare_cmd_sync0_inv_1_1``         1,965.1 1,323.0   269.6 um
+``spare_cmd_sync0_a22oi_1_0``       1,966.6 1,323.0   171.0 um
+``spare_cmd_sync0_nor2_1_1``        1,948.8 1,323.0   250.4 um
+``spare_results1_a21oi_1_0``        2,178.2 1,160.5   320.9 um
+``spare_cmd_sync0_inv_1_0``         1,957.9 1,323.0   253.9 um
+==================================  ================  ==============
 
 18c Reroute and masks
 =====================

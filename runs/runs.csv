@@ -84,3 +84,9 @@ trial_17f,prx_top,layout; mux gap 21.12 um: clock slew 0.248 ns,,,,0,0,,c683da9
 signoff_17,prx_part,signoff PASS (--record; spares),1.028,0.000,0.068,0,0,349840,c683da9
 signoff_17,prx_top,signoff PASS (--record; spares),0.617,0.000,0.098,0,0,305821,c683da9
 signoff_18,prx_top_eco1,signoff PASS (--record; ECO 1 on spares; 41 nets rerouted),0.616,0.000,0.098,0,0,305821,c683da9
+clean_12,prx_part,signoff PASS (make signoff),1.028,0.000,0.068,0,0,349840,b760cc9
+clean_12,prx_top,signoff PASS (make signoff),0.617,0.000,0.098,0,0,305821,b760cc9
+clean_12,prx_top_eco1,signoff PASS (make signoff; frozen on the base),0.616,0.000,0.098,0,0,305821,b760cc9
+release_5,prx_part,signoff PASS (--release),1.028,0.000,0.068,0,0,349840,b760cc9
+release_5,prx_top,signoff PASS (--release),0.617,0.000,0.098,0,0,305821,b760cc9
+release_5,prx_top_eco1,signoff PASS (--release),0.616,0.000,0.098,0,0,305821,b760cc9

@@ -19,9 +19,14 @@ release 1.3 base in run 19; `runs/prx_part.png` shows the partition.
 
 Release 1.3 stands on commit b760cc9. Run 19 is `make signoff` on a fresh
 clone of that commit with an empty build folder, followed by `signoff run
---release` on `prx_part`, `prx_top` and `prx_top_eco1`. {{RUN19_SUMMARY}}
-Commits after b760cc9 change only documents, run records, the pending text
-and the pictures ([runs/19_release.rst](runs/19_release.rst)).
+--release` on `prx_part`, `prx_top` and `prx_top_eco1`. The sign-off command gives SIGNOFF PASS for all three, in func_a, func_b
+and scan_shift at the slow, typical and fast corners, in the run and in
+the release runs, and every step of `make signoff` passes (21 of 21, in 106
+minutes).
+Commits after b760cc9 change only documents, run records, the pending text,
+the pictures (drawn from run 19's base layout) and the floorplan check's
+rule for spare registers, which CI runs on placed layouts and `make
+signoff` does not ([runs/19_release.rst](runs/19_release.rst)).
 
 The release has two layouts of the top on one partition:
 
