@@ -12,6 +12,7 @@ module prx_tb;
   localparam real APB_RESET_NS   = 160.0;
   localparam real NEAR_EDGE_NS   = 0.05;
   localparam real CLEAR_QUIET_NS = 7.5;
+  localparam int  TAP_LOADS      = 8;
 
   // ---------------------------------------------------------------------------
   // Clocks and ports
@@ -180,6 +181,38 @@ module prx_tb;
       report_error("PREADY high while presetn is low");
   end
 
+  // irq follows the image of IRQ_ENABLE and REFUSED. OVERRUN is set by core
+  // at times the bench does not follow, so irq is known low only while its
+  // enable is clear. The image must have held for three falling pclk edges,
+  // which gives the port two rising edges to follow a change.
+  logic [1:0] irq_expect [3] = '{2'b00, 2'b00, 2'b00};
+  bit         irq_wrong      = 1'b0;
+
+  // Known and value of irq
+  function automatic logic [1:0] irq_image();
+    if (regs == null || presetn !== 1'b1)
+      return 2'b00;
+    if (apb.refused && regs.irq_enable[IRQ_REFUSED])
+      return 2'b11;
+    if (!regs.irq_enable[IRQ_OVERRUN])
+      return 2'b10;
+    return 2'b00;
+  endfunction
+
+  always @(negedge pclk) begin
+    logic [1:0] latest;
+    latest     = irq_image();
+    irq_expect = '{latest, irq_expect[0], irq_expect[1]};
+    if (armed && irq_expect[0][1] && irq_expect[1] == irq_expect[0] && irq_expect[2] == irq_expect[0]
+        && irq !== irq_expect[0][0]) begin
+      if (!irq_wrong)
+        report_error($sformatf("irq %b with IRQ_ENABLE 0x%0h and REFUSED %b", irq, regs.irq_enable,
+                               apb.refused));
+      irq_wrong = 1'b1;
+    end else
+      irq_wrong = 1'b0;
+  end
+
   always @(posedge res_valid) begin
     if (armed && first_valid_ns < 0.0)
       first_valid_ns = now_ns();
@@ -343,6 +376,18 @@ module prx_tb;
     report_error($sformatf("OVERRUN_COUNT reads %0d, expected %0d", data[15:0], count));
   endtask
 
+  // OVERRUN as given, REFUSED from the image
+  task automatic expect_irq_status(bit overrun, string what);
+    apb.expect_read(REG_IRQ_STATUS, {30'd0, apb.refused, overrun}, 32'hFFFF_FFFF, what);
+  endtask
+
+  task automatic expect_irq(bit value, string what);
+    wait_pclk(2);
+    @(negedge pclk);
+    if (irq !== value)
+      report_error($sformatf("irq %b %s, expected %b", irq, what, value));
+  endtask
+
   task automatic reg_write(logic [11:0] addr, logic [31:0] data, bit chain = 1'b0);
     apb.write(addr, data, 1'b0, chain);
     regs.store(addr, data);
@@ -352,7 +397,7 @@ module prx_tb;
   task automatic load_regs(bit chain_last = 1'b0);
     reg_write(REG_CONFIG, regs.config_word(), 1'b1);
     reg_write(REG_FRAME, regs.frame_word(), 1'b1);
-    reg_write(REG_IRQ_ENABLE, {31'd0, regs.irq_enable}, 1'b1);
+    reg_write(REG_IRQ_ENABLE, {30'd0, regs.irq_enable}, 1'b1);
     for (int p = 0; p < 2; p++)
       for (int i = 0; i < 4; i++)
         reg_write((p == 0 ? REG_NCO_A : REG_NCO_B) + 12'(4 * i), {8'd0, regs.nco[p][i]}, 1'b1);
@@ -365,7 +410,8 @@ module prx_tb;
   task automatic check_regs(string when);
     apb.expect_read(REG_CONFIG, regs.config_word(), CONFIG_MASK, when);
     apb.expect_read(REG_FRAME, regs.frame_word(), FRAME_MASK, when);
-    apb.expect_read(REG_IRQ_ENABLE, {31'd0, regs.irq_enable}, 32'h1, when);
+    apb.expect_read(REG_IRQ_ENABLE, {30'd0, regs.irq_enable}, IRQ_MASK, when);
+    apb.expect_read(REG_IRQ_STATUS, {30'd0, apb.refused, 1'b0}, 32'd1 << IRQ_REFUSED, when);
     for (int p = 0; p < 2; p++)
       for (int i = 0; i < 4; i++)
         apb.expect_read((p == 0 ? REG_NCO_A : REG_NCO_B) + 12'(4 * i), {8'd0, regs.nco[p][i]},
@@ -546,7 +592,7 @@ module prx_tb;
     set_frame(16, 6, 2);
     tones_for(16);
     spread_delays();
-    regs.irq_enable = 1'b1;
+    regs.irq_enable[IRQ_OVERRUN] = 1'b1;
     load_regs();
 
     panel_scene(seed, 400.0, 250.0, 2);
@@ -575,7 +621,7 @@ module prx_tb;
     if (core.scene.clipped != 0)
       report_error($sformatf("scene clipped %0d words", core.scene.clipped));
     expect_overrun_count(0);
-    apb.expect_read(REG_IRQ_STATUS, 32'd0, 32'h1, "after the frame");
+    expect_irq_status(1'b0, "after the frame");
     if (irq !== 1'b0)
       report_error("irq high with no overrun");
 
@@ -646,7 +692,7 @@ module prx_tb;
     reg_write(REG_FRAME, 32'hFFFF_FFFF);
     apb.expect_read(REG_FRAME, FRAME_MASK, 32'hFFFF_FFFF, "all ones");
     reg_write(REG_IRQ_ENABLE, 32'hFFFF_FFFF);
-    apb.expect_read(REG_IRQ_ENABLE, 32'd1, 32'hFFFF_FFFF, "all ones");
+    apb.expect_read(REG_IRQ_ENABLE, IRQ_MASK, 32'hFFFF_FFFF, "all ones");
     reg_write(REG_CONFIG, 32'h0000_0000);
     apb.expect_read(REG_CONFIG, 32'd0, 32'hFFFF_FFFF, "zero");
 
@@ -674,11 +720,16 @@ module prx_tb;
     command(32'd0);
     apb.expect_read(REG_CTRL, 32'd0, 32'hFFFF_FFFF, "read back");
 
-    // STOP while idle, W1C with nothing pending, read-only registers
+    // STOP while idle, W1C of REFUSED and with nothing pending, read-only registers
     command(CMD_STOP);
     wait_cmd_idle();
+    expect_irq_status(1'b0, "after refused writes");
+    if (irq !== 1'b1)
+      report_error("irq low with REFUSED and IRQ_ENABLE set");
     apb.write(REG_IRQ_STATUS, 32'hFFFF_FFFF);
-    apb.expect_read(REG_IRQ_STATUS, 32'd0, 32'hFFFF_FFFF, "W1C while clear");
+    expect_irq_status(1'b0, "after W1C");
+    apb.write(REG_IRQ_STATUS, 32'hFFFF_FFFF);
+    expect_irq_status(1'b0, "W1C while clear");
     apb.write(REG_STATUS, 32'hFFFF_FFFF);
     apb.write(REG_OVERRUN_COUNT, 32'hFFFF_FFFF);
     apb.write(REG_LINE_PERIOD, 32'hFFFF_FFFF);
@@ -722,7 +773,7 @@ module prx_tb;
     set_frame(8, 6, 3);
     tones_for(8);
     spread_delays();
-    regs.irq_enable = 1'b1;
+    regs.irq_enable[IRQ_OVERRUN] = 1'b1;
     load_regs();
     panel_scene(seed, 350.0, 200.0, 0);
     core.set_ready(READY_RANDOM, 0.8);
@@ -765,7 +816,7 @@ module prx_tb;
     if (core.strobes - core.captures != 1)
       report_error($sformatf("%0d strobes for %0d captures", core.strobes, core.captures));
     expect_overrun_count(0);
-    apb.expect_read(REG_IRQ_STATUS, 32'd0, 32'h1, "after switches");
+    expect_irq_status(1'b0, "after switches");
     if (irq !== 1'b0)
       report_error("irq after switches");
 
@@ -862,7 +913,7 @@ module prx_tb;
 
     // APB reset during a frame that has overrun once
     set_frame(8, 3, 255);
-    regs.irq_enable = 1'b1;
+    regs.irq_enable[IRQ_OVERRUN] = 1'b1;
     load_regs();
     start_frame();
     wait_sample(1, 1);
@@ -870,7 +921,7 @@ module prx_tb;
     wait_sample(2, 1);
     core.set_ready(READY_HIGH);
     expect_overrun_count(1);
-    apb.expect_read(REG_IRQ_STATUS, 32'd1, 32'h1, "after an overrun");
+    expect_irq_status(1'b1, "after an overrun");
     wait_pclk(2);
     if (irq !== 1'b1)
       report_error("irq low with OVERRUN and IRQ_ENABLE set");
@@ -885,7 +936,7 @@ module prx_tb;
     presetn = 1'b1;
     regs.set_reset();
     apb.expect_read(REG_CONFIG, CONFIG_RESET, 32'hFFFF_FFFF, "first access after presetn");
-    apb.expect_read(REG_IRQ_STATUS, 32'd0, 32'hFFFF_FFFF, "after presetn");
+    expect_irq_status(1'b0, "after presetn");
     if (irq !== 1'b0)
       report_error("irq high after presetn");
     check_regs("after presetn");
@@ -982,7 +1033,7 @@ module prx_tb;
     wait_sample(4, 1);
     core.set_ready(READY_HIGH);
     expect_overrun_count(1);
-    apb.expect_read(REG_IRQ_STATUS, 32'd1, 32'hFFFF_FFFF, "first overrun");
+    expect_irq_status(1'b1, "first overrun");
     if (irq !== 1'b0)
       report_error("irq with IRQ_ENABLE clear");
     reg_write(REG_IRQ_ENABLE, 32'd1);
@@ -990,9 +1041,9 @@ module prx_tb;
     if (irq !== 1'b1)
       report_error("irq low after IRQ_ENABLE");
     apb.write(REG_IRQ_STATUS, 32'd0);
-    apb.expect_read(REG_IRQ_STATUS, 32'd1, 32'hFFFF_FFFF, "after writing 0");
+    expect_irq_status(1'b1, "after writing 0");
     apb.write(REG_IRQ_STATUS, 32'd1);
-    apb.expect_read(REG_IRQ_STATUS, 32'd0, 32'hFFFF_FFFF, "after W1C");
+    expect_irq_status(1'b0, "after W1C");
     wait_pclk(2);
     if (irq !== 1'b0)
       report_error("irq high after W1C");
@@ -1005,7 +1056,7 @@ module prx_tb;
     wait_core(300);
     core.set_ready(READY_RANDOM, 0.7);
     expect_overrun_count(2);
-    apb.expect_read(REG_IRQ_STATUS, 32'd1, 32'hFFFF_FFFF, "second overrun");
+    expect_irq_status(1'b1, "second overrun");
     wait_pclk(2);
     if (irq !== 1'b1)
       report_error("irq low after the second overrun");
@@ -1115,10 +1166,8 @@ module prx_tb;
       report_error($sformatf("%0d symbols received, expected 7", core.symbols_received));
   endtask
 
-  // Line-locked delays from a measured line period across a switch
-  task automatic test_linelock();
-    real limit;
-
+  // Line-locked frame of unlimited length on lines of 3.7 samples
+  task automatic start_line_locked();
     power_up(400.0, 300.0);
     regs.line_locked = 1'b1;
     set_lms(1, 3, 4);
@@ -1131,18 +1180,118 @@ module prx_tb;
     core.line_period_ns = 3.70 * 256.0 * period_a_ns;
     core.line_jitter_ns = 20.0 * period_a_ns;
     core.line_next_ns   = now_ns() + 2000.0;
-
     start_frame();
-    wait_sample(0, 3);
-    check_tap_delays("before L is valid");
-    check_line_period("before L is valid");
+  endtask
 
-    // wait for a valid L
+  task automatic wait_line_period();
+    real limit;
     limit = now_ns() + 300000.0;
     while (!core.model.period_valid() && now_ns() < limit)
       @(negedge core_clk_out);
     if (!core.model.period_valid())
       report_error("bench: no line period measured");
+  endtask
+
+  // Delay of tap t after step s of a line-locked load, with the new delays
+  // entering at tap 15
+  function automatic bit [7:0] load_delay(bit [7:0] old_delays [16], bit [7:0] new_delays [16], int t, int s);
+    return (t + s <= 15) ? old_delays[t + s] : new_delays[t + s - 15];
+  endfunction
+
+  // Tap that would hold a delay of 1 in the same snapshot if the taps had
+  // also shifted at step 0, or 0 where the value shows no step of the load
+  function automatic int shifted_tap(bit [7:0] old_delays [16], bit [7:0] new_delays [16], int t, bit [7:0] value);
+    for (int s = 1; s < 15; s++)
+      if (load_delay(old_delays, new_delays, t, s) == value)
+        return (t + s <= 15) ? 16 - s : 15 - s;
+    return 0;
+  endfunction
+
+  // TAP_DELAY read back to back over in-frame delay loads
+  task automatic tap_loads(int loads);
+    bit [7:0]    old_delays [16];
+    bit [7:0]    new_delays [16];
+    logic [31:0] data;
+    bit          error;
+    bit          more;
+    bit          found;
+    bit [7:0]    reads [$];
+    int          taps [$];
+    int          segments;
+    int          tap;
+    int          rotation;
+    real         limit;
+    real         prime_ns;
+
+    // each SWITCH is written early in a segment's first symbol
+    wait_sample(core.cur_symbol + 1, 0);
+    rotation = 1;
+    for (int load = 0; load < loads; load++) begin
+      for (int t = 1; t < 16; t++)
+        old_delays[t] = core.model.tap_delay(t);
+      new_delays = old_delays;
+      wait_segments(core.segments);
+      wait_core(20);
+      segments = core.segments;
+      command(CMD_SWITCH);
+      core.plan_switch(core.cur_symbol);
+
+      // The APB side copies a status snapshot every three pclk cycles, so
+      // back-to-back reads see every other snapshot twice. Once the new delays
+      // are known, the step that a read shows picks the next tap, the one that
+      // would hold a delay of 1 in that snapshot had the taps also shifted at
+      // step 0.
+      reads.delete();
+      taps.delete();
+      prime_ns = 0.0;
+      limit    = now_ns() + 400000.0;
+      tap      = rotation;
+      do begin
+        if (prime_ns == 0.0 && core.segments != segments) begin
+          prime_ns = now_ns();
+          limit    = prime_ns + 1000.0;
+          for (int t = 1; t < 16; t++)
+            new_delays[t] = core.model.tap_delay(t);
+        end
+        more = now_ns() < limit;
+        apb.access(1'b0, REG_TAP_DELAY + 12'(4 * tap), 32'd0, data, error, more);
+        if (error)
+          report_error($sformatf("APB: read of TAP_DELAY[%0d] gave PSLVERR", tap));
+        reads.push_back(data[7:0]);
+        taps.push_back(tap);
+        tap = (prime_ns == 0.0) ? 0 : shifted_tap(old_delays, new_delays, tap, data[7:0]);
+        if (tap == 0) begin
+          rotation = (rotation == 15) ? 1 : rotation + 1;
+          tap      = rotation;
+        end
+      end while (more);
+      if (prime_ns == 0.0)
+        report_error($sformatf("no segment after SWITCH %0d", load));
+
+      // each read is a delay that its tap holds at some step of the load
+      foreach (reads[i]) begin
+        found = 1'b0;
+        for (int s = 0; s < 16; s++)
+          found |= (load_delay(old_delays, new_delays, taps[i], s) == reads[i]);
+        if (!found)
+          report_error($sformatf("TAP_DELAY[%0d] reads %0d in delay load %0d, a delay that tap never holds in it",
+                                 taps[i], reads[i], load));
+      end
+    end
+    wait_segments(core.segments);
+    wait_core(3 * 256);
+    check_tap_delays("after the last load");
+  endtask
+
+  // Line-locked delays from a measured line period across switches
+  task automatic test_linelock();
+    start_line_locked();
+    wait_sample(0, 3);
+    check_tap_delays("before L is valid");
+    check_line_period("before L is valid");
+
+    // wait for a valid L
+    wait_line_period();
     check_line_period("after 16 lines");
 
     // switch in the next symbol, delays from the converted L
@@ -1153,6 +1302,9 @@ module prx_tb;
     wait_core(3 * 256);
     check_tap_delays("after the switch");
     check_line_period("after the switch");
+
+    // an even number of loads keeps protocol B
+    tap_loads(TAP_LOADS);
     wait_sample(core.cur_symbol + 2, 0);
     command(CMD_STOP);
     core.plan_stop(core.cur_symbol);
@@ -1174,6 +1326,17 @@ module prx_tb;
     wait_cmd_idle();
     expect_status(ST_PROTOCOL, 1'b0, "PROTOCOL");
     check_line_period("after the idle switch");
+  endtask
+
+  // Delay loads alone, without the rest of linelock
+  task automatic test_tapload();
+    start_line_locked();
+    wait_line_period();
+    tap_loads(TAP_LOADS);
+    wait_sample(core.cur_symbol + 1, 0);
+    command(CMD_STOP);
+    core.plan_stop(core.cur_symbol);
+    wait_frame_done();
   endtask
 
   // A segment longer than the history, then line-locked delays at their limit
@@ -1481,7 +1644,229 @@ module prx_tb;
     if (core.symbols_received != 2)
       report_error($sformatf("%0d symbols received, expected 2", core.symbols_received));
     expect_overrun_count(0);
-    apb.expect_read(REG_IRQ_STATUS, 32'd0, 32'hFFFF_FFFF, "after the frame");
+    expect_irq_status(1'b0, "after the frame");
+  endtask
+
+  int refusals = 0;
+
+  // The write just refused must have set REFUSED, which is then cleared
+  task automatic expect_refused(string what);
+    refusals++;
+    expect_irq_status(1'b0, what);
+    apb.write(REG_IRQ_STATUS, 32'd1 << IRQ_REFUSED);
+    expect_irq_status(1'b0, {what, ", then W1C"});
+  endtask
+
+  // One frame of one symbol with a configuration write refused behind its START
+  task automatic refuse_in_flight(logic [11:0] addr, logic [31:0] data, string what);
+    start_refusing(addr, data);
+    expect_refused(what);
+    wait_frame_done();
+  endtask
+
+  // A symbol dropped at the flush dump, with res_ready low until the frame ends
+  task automatic overrun_frame(int count);
+    set_frame(8, 2, 255);
+    reg_write(REG_FRAME, regs.frame_word());
+    core.set_ready(READY_LOW);
+    start_frame();
+    while (core.state != IDLE)
+      @(negedge core_clk_out);
+    wait_core(300);
+    core.set_ready(READY_HIGH);
+    expect_overrun_count(count);
+    wait_frame_done();
+  endtask
+
+  // REFUSED from each refused write, its W1C, both enables and presetn
+  task automatic test_refused();
+    logic [31:0] data;
+    bit          error;
+    logic [31:0] multiple [4] = '{CMD_START | CMD_STOP, CMD_START | CMD_SWITCH, CMD_STOP | CMD_SWITCH,
+                                  CMD_START | CMD_STOP | CMD_SWITCH};
+    logic [31:0] single   [3] = '{CMD_START, CMD_STOP, CMD_SWITCH};
+
+    // Random stalls left by the commands run could set OVERRUN, so res_ready
+    // is held high.
+    power_up(400.0, 300.0);
+    core.set_ready(READY_HIGH);
+    apb.expect_read(REG_IRQ_STATUS, 32'd0, 32'hFFFF_FFFF, "reset");
+    apb.expect_read(REG_IRQ_ENABLE, 32'd0, 32'hFFFF_FFFF, "reset");
+    set_lms(1, 3, 4);
+    set_frame(8, 1, 255);
+    tones_for(8);
+    spread_delays();
+    regs.irq_enable = 2'b10;
+    load_regs();
+    panel_scene(seed, 300.0, 150.0, 0);
+
+    // CTRL with more than one command
+    foreach (multiple[i]) begin
+      command(multiple[i], 1'b1);
+      expect_refused($sformatf("CTRL 0x%0h", multiple[i]));
+    end
+
+    // a command while CMD_BUSY, after STOP while idle and after START
+    apb.write(REG_CTRL, CMD_STOP, 1'b0, 1'b1);
+    apb.write(REG_CTRL, CMD_STOP, 1'b1);
+    expect_refused("STOP while CMD_BUSY");
+    wait_cmd_idle();
+    core.expect_start(regs.cfg());
+    apb.write(REG_CTRL, CMD_START, 1'b0, 1'b1);
+    apb.write(REG_CTRL, CMD_SWITCH, 1'b1);
+    expect_refused("SWITCH while CMD_BUSY");
+    wait_cmd_idle();
+    wait_frame_done();
+
+    // each command while CORE_RESET
+    core_rst_n = 1'b0;
+    expect_status(ST_CORE_RESET, 1'b1, "CORE_RESET");
+    foreach (single[i]) begin
+      command(single[i], 1'b1);
+      expect_refused($sformatf("CTRL 0x%0h while CORE_RESET", single[i]));
+    end
+    core_rst_n = 1'b1;
+    wait_core_ready();
+
+    // values out of range
+    apb.write(REG_FRAME, 32'h0004_0207, 1'b1);
+    expect_refused("SAMPLES 7");
+    apb.write(REG_FRAME, 32'h00FF_FF00, 1'b1);
+    expect_refused("SAMPLES 0");
+    apb.write(REG_DELAY_A + 12'd4, 32'd0, 1'b1);
+    expect_refused("DELAY_A[1] 0");
+    apb.write(REG_DELAY_B + 12'd60, 32'hFFFF_FF00, 1'b1);
+    expect_refused("DELAY_B[15] 0");
+    check_regs("after refused values");
+
+    // configuration writes while a START is in flight
+    refuse_in_flight(REG_CONFIG, 32'h0000_3351, "CONFIG while START in flight");
+    refuse_in_flight(REG_FRAME, 32'h0002_0209, "FRAME while START in flight");
+    refuse_in_flight(REG_NCO_A + 12'd4, 32'h0055_AA55, "NCO_A[1] while START in flight");
+    refuse_in_flight(REG_NCO_B + 12'd12, 32'h00AA_55AA, "NCO_B[3] while START in flight");
+    refuse_in_flight(REG_DELAY_A + 12'd20, 32'h0000_0011, "DELAY_A[5] while START in flight");
+    refuse_in_flight(REG_DELAY_B + 12'd60, 32'h0000_00F0, "DELAY_B[15] while START in flight");
+    $display("refused cases: %0d, each setting REFUSED", refusals);
+
+    // accepted writes and reads leave REFUSED clear
+    core.expect_start(regs.cfg());
+    apb.write(REG_CTRL, CMD_START, 1'b0, 1'b1);
+    reg_write(REG_IRQ_ENABLE, IRQ_MASK);
+    wait_cmd_idle();
+    wait_frame_done();
+    reg_write(REG_FRAME, 32'h0001_0108);
+    reg_write(REG_DELAY_A + 12'd4, 32'd1);
+    reg_write(REG_CONFIG, 32'h0000_2231);
+    reg_write(REG_NCO_B, 32'h0012_3456);
+    command(32'd0);
+    apb.write(REG_DELAY_A, 32'd0);
+    apb.write(REG_DELAY_B, 32'd0);
+    apb.write(12'h020, 32'd0);
+    apb.write(REG_STATUS, 32'hFFFF_FFFF);
+    apb.write(REG_TAP_DELAY, 32'd0);
+    apb.write(REG_IRQ_STATUS, 32'd0);
+    for (int a = 0; a < 80; a++)
+      apb.read(12'(4 * a), data);
+    apb.read(12'hFFC, data);
+    expect_irq_status(1'b0, "after accepted writes and reads");
+    check_regs("after accepted writes");
+
+    // W1C clears REFUSED only with bit 1 set, and a read is no W1C
+    apb.write(REG_FRAME, 32'h0001_0105, 1'b1);
+    apb.access(1'b0, REG_IRQ_STATUS, 32'hFFFF_FFFF, data, error);
+    if (error || data !== 32'd1 << IRQ_REFUSED)
+      report_error($sformatf("APB: read of 0x008 with pwdata all ones gives 0x%08h, PSLVERR %b", data, error));
+    expect_irq_status(1'b0, "after a read with pwdata all ones");
+    apb.write(REG_IRQ_STATUS, 32'd0);
+    expect_irq_status(1'b0, "after writing 0");
+    apb.write(REG_IRQ_STATUS, 32'd1 << IRQ_OVERRUN);
+    expect_irq_status(1'b0, "after W1C of OVERRUN");
+    apb.write(REG_IRQ_STATUS, 32'hFFFF_FFFC);
+    expect_irq_status(1'b0, "after W1C of bits 31 to 2");
+    apb.write(REG_IRQ_STATUS, 32'd1 << IRQ_REFUSED);
+    expect_irq_status(1'b0, "after W1C of REFUSED");
+
+    // back to back: refusal then W1C, W1C then refusal, refusal then read
+    apb.write(REG_DELAY_B + 12'd8, 32'd0, 1'b1, 1'b1);
+    apb.write(REG_IRQ_STATUS, 32'd1 << IRQ_REFUSED);
+    expect_irq_status(1'b0, "refusal then W1C");
+    command(CMD_STOP | CMD_SWITCH, 1'b1);
+    apb.write(REG_IRQ_STATUS, 32'd1 << IRQ_REFUSED, 1'b0, 1'b1);
+    apb.write(REG_FRAME, 32'h0001_0106, 1'b1, 1'b1);
+    expect_irq_status(1'b0, "W1C then refusal");
+    apb.write(REG_IRQ_STATUS, 32'd1 << IRQ_REFUSED, 1'b0, 1'b1);
+    apb.write(REG_DELAY_A + 12'd60, 32'd0, 1'b1, 1'b1);
+    expect_irq_status(1'b0, "read right after a refusal");
+    expect_irq(1'b1, "with REFUSED enabled");
+
+    // irq from each bit and its enable
+    reg_write(REG_IRQ_ENABLE, 32'd0);
+    apb.write(REG_IRQ_STATUS, 32'd1 << IRQ_REFUSED);
+    overrun_frame(1);
+    expect_irq_status(1'b1, "overrun alone");
+    expect_irq(1'b0, "with OVERRUN and no enable");
+    apb.write(REG_FRAME, 32'h0001_0103, 1'b1);
+    expect_irq_status(1'b1, "overrun and refusal");
+    expect_irq(1'b0, "with both bits and no enable");
+    reg_write(REG_IRQ_ENABLE, 32'd1 << IRQ_OVERRUN);
+    expect_irq(1'b1, "with both bits and OVERRUN enabled");
+    apb.write(REG_IRQ_STATUS, 32'd1 << IRQ_REFUSED);
+    expect_irq_status(1'b1, "W1C of REFUSED alone");
+    expect_irq(1'b1, "with OVERRUN enabled");
+    reg_write(REG_IRQ_ENABLE, IRQ_MASK);
+    expect_irq(1'b1, "with OVERRUN and both enables");
+    reg_write(REG_IRQ_ENABLE, 32'd1 << IRQ_REFUSED);
+    expect_irq(1'b0, "with OVERRUN and REFUSED enabled");
+    apb.write(REG_FRAME, 32'h0001_0101, 1'b1);
+    expect_irq(1'b1, "with both bits and REFUSED enabled");
+    reg_write(REG_IRQ_ENABLE, IRQ_MASK);
+    expect_irq(1'b1, "with both bits and both enables");
+    apb.write(REG_IRQ_STATUS, 32'd1 << IRQ_OVERRUN);
+    expect_irq_status(1'b0, "W1C of OVERRUN alone");
+    expect_irq(1'b1, "with REFUSED and both enables");
+    reg_write(REG_IRQ_ENABLE, 32'd1 << IRQ_OVERRUN);
+    expect_irq(1'b0, "with REFUSED and OVERRUN enabled");
+    reg_write(REG_IRQ_ENABLE, IRQ_MASK);
+    apb.write(REG_IRQ_STATUS, 32'd1 << IRQ_REFUSED);
+    expect_irq_status(1'b0, "after both W1C");
+    expect_irq(1'b0, "with both enables and no bit");
+
+    // presetn clears both bits and both enables, irq at once
+    overrun_frame(2);
+    apb.write(REG_CTRL, CMD_STOP | CMD_START, 1'b1);
+    expect_irq_status(1'b1, "before presetn");
+    check_regs("before presetn");
+    expect_irq(1'b1, "before presetn");
+    @(posedge pclk);
+    #(rng.uniform() * period_p_ns * 1ns);
+    presetn = 1'b0;
+    wait_ns(APB_RESET_NS);
+    if (irq !== 1'b0)
+      report_error("irq high in presetn");
+    presetn = 1'b1;
+    regs.set_reset();
+    apb.expect_read(REG_IRQ_STATUS, 32'd0, 32'hFFFF_FFFF, "after presetn");
+    apb.expect_read(REG_IRQ_ENABLE, 32'd0, 32'hFFFF_FFFF, "after presetn");
+    expect_irq(1'b0, "after presetn");
+
+    // a refusal as the first access after presetn, released just after an
+    // edge and just before one
+    @(posedge pclk);
+    #(5ns);
+    pulse_apb_reset(APB_RESET_NS);
+    apb.write(REG_FRAME, 32'h0001_0107, 1'b1);
+    expect_refused("refusal first after presetn");
+    @(posedge pclk);
+    #(5ns);
+    presetn = 1'b0;
+    wait_ns(APB_RESET_NS);
+    @(posedge pclk);
+    #(period_p_ns * 1ns - 3ns);
+    presetn = 1'b1;
+    regs.set_reset();
+    command(CMD_START | CMD_SWITCH, 1'b1);
+    expect_refused("refusal first after a late presetn release");
+    check_regs("at the end");
   endtask
 
   // ---------------------------------------------------------------------------
@@ -1526,7 +1911,7 @@ module prx_tb;
 
     $display("test %s, seed %0d, clk_a %.3f ns", test_name, seed, period_a_ns);
     if (!(test_name inside {"workload", "idle", "switch", "resets", "backpressure", "history", "frame", "linelock", "long",
-                            "dc_pen", "commands", "random"})) begin
+                            "dc_pen", "commands", "random", "refused", "tapload"})) begin
       report_error($sformatf("unknown test %s", test_name));
       finish_run();
     end
@@ -1618,6 +2003,7 @@ module prx_tb;
     wait (test_go);
     if (test_name == "commands") begin
       test_commands();
+      test_refused();
       finish_run();
     end
   end
@@ -1626,6 +2012,22 @@ module prx_tb;
     wait (test_go);
     if (test_name == "random") begin
       test_random();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (test_go);
+    if (test_name == "refused") begin
+      test_refused();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (test_go);
+    if (test_name == "tapload") begin
+      test_tapload();
       finish_run();
     end
   end

@@ -21,6 +21,12 @@ module prx_tb_apb (
 
   bit chained = 1'b0;
 
+  // IRQ_STATUS.REFUSED as the checked writes leave it
+  bit refused = 1'b0;
+
+  always @(negedge presetn)
+    refused = 1'b0;
+
   initial begin
     paddr   = '0;
     psel    = 1'b0;
@@ -35,6 +41,7 @@ module prx_tb_apb (
 
   // With chain set the task returns on the completion edge with psel high,
   // and the next call must follow at once to make a back-to-back transfer.
+  // A read drives pwdata with a filler, and with the bits of wdata set on top.
   task automatic access(input bit write, input logic [11:0] addr, input logic [31:0] wdata,
                         output logic [31:0] rdata, output bit err, input bit chain = 1'b0);
     int waits;
@@ -46,7 +53,7 @@ module prx_tb_apb (
     penable = 1'b0;
     paddr   = addr;
     pwrite  = write;
-    pwdata  = write ? wdata : 32'hDEAD_0000 | 32'(addr);
+    pwdata  = write ? wdata : 32'hDEAD_0000 | 32'(addr) | wdata;
     @(posedge pclk);
     #1ns;
     penable    = 1'b1;
@@ -89,6 +96,10 @@ module prx_tb_apb (
     if (err != refuse)
       report_error($sformatf("APB: write 0x%08h to 0x%03h %s", data, addr,
                              refuse ? "accepted, expected PSLVERR" : "refused with PSLVERR"));
+    if (refuse)
+      refused = 1'b1;
+    else if (addr == REG_IRQ_STATUS && data[IRQ_REFUSED])
+      refused = 1'b0;
   endtask
 
   task automatic read(input logic [11:0] addr, output logic [31:0] data);

@@ -34,10 +34,14 @@ package prx_tb_pkg;
   localparam int ST_CORE_RESET   = 3;
   localparam int ST_PERIOD_VALID = 4;
 
+  localparam int IRQ_OVERRUN = 0;
+  localparam int IRQ_REFUSED = 1;
+
   localparam logic [31:0] CONFIG_RESET = 32'h0000_4420;
   localparam logic [31:0] FRAME_RESET  = 32'h00FF_0408;
   localparam logic [31:0] CONFIG_MASK  = 32'h0000_F7F1;
   localparam logic [31:0] FRAME_MASK   = 32'h00FF_FFFF;
+  localparam logic [31:0] IRQ_MASK     = 32'h0000_0003;
 
   localparam real PI = 3.14159265358979;
 
@@ -112,7 +116,7 @@ package prx_tb_pkg;
     bit [7:0]  train;
     bit [23:0] nco   [2][4];
     bit [7:0]  delay [2][16];
-    bit        irq_enable;
+    bit [1:0]  irq_enable;
 
     function new();
       set_reset();
@@ -126,7 +130,7 @@ package prx_tb_pkg;
       samples     = 8'd8;
       symbols     = 8'd4;
       train       = 8'd255;
-      irq_enable  = 1'b0;
+      irq_enable  = 2'b00;
       for (int p = 0; p < 2; p++) begin
         for (int i = 0; i < 4; i++)
           nco[p][i] = '0;
@@ -183,7 +187,7 @@ package prx_tb_pkg;
       if (addr == REG_FRAME)
         return frame_word();
       if (addr == REG_IRQ_ENABLE)
-        return {31'd0, irq_enable};
+        return {30'd0, irq_enable};
       if (addr >= REG_NCO_A && addr < REG_NCO_A + 16)
         return {8'd0, nco[0][index]};
       if (addr >= REG_NCO_B && addr < REG_NCO_B + 16)
@@ -204,7 +208,7 @@ package prx_tb_pkg;
       else if (addr == REG_FRAME)
         set_frame(value);
       else if (addr == REG_IRQ_ENABLE)
-        irq_enable = value[0];
+        irq_enable = value[1:0];
       else if (addr >= REG_NCO_A && addr < REG_NCO_A + 16)
         nco[0][index] = value[23:0];
       else if (addr >= REG_NCO_B && addr < REG_NCO_B + 16)
