@@ -246,9 +246,12 @@ module prx_apb
   // in the access phase. A write takes effect at the end of the access.
   // These two have no reset, so that they still take the setup phase of the
   // first access after presetn, which can fall on the edge that releases the
-  // synchronizer. The access phase allows no wait state.
+  // synchronizer. PREADY is low only while the logic behind the port is in
+  // reset; an access phase held by it registers both again, so that the
+  // transfer completes by the field rules of the state it completes in, with
+  // PSLVERR where they refuse it and nothing stored then (DR-18).
   always_ff @(posedge clk) begin
-    if (setup) begin
+    if (setup || (access && !pready)) begin
       prdata  <= pwrite ? 32'd0 : read_value;
       pslverr <= pwrite && refused;
     end else begin
@@ -257,7 +260,7 @@ module prx_apb
   end
 
   assign pready   = rst_n;
-  assign write_ok = access && pwrite && !pslverr;
+  assign write_ok = access && pready && pwrite && !pslverr;
 
   // ---------------------------------------------------------------------------
   // Command requests
@@ -330,7 +333,7 @@ module prx_apb
   // ---------------------------------------------------------------------------
 
   // A new overrun or refusal wins over a clear in the same cycle
-  assign refused_set = access && pslverr;
+  assign refused_set = access && pready && pslverr;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
