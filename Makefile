@@ -46,9 +46,9 @@ SYNTH_PART_DIR := build/prx_part/synth
 SYNTH_TOP_DIR  := build/prx_top/synth
 
 SYNTH_PART_RUN = $(SYNTH) top prx_part files $(PART_FILES) resets rst_n \
-                 sdc constraints/prx_part_func_a.sdc out $(SYNTH_PART_DIR)
+                 sdc constraints/prx_part_func_a_a147.sdc out $(SYNTH_PART_DIR)
 SYNTH_PART_INPUTS = $(PART_FILES) $(call list_files,$(PART_FILES)) \
-                    $(wildcard constraints/prx_part_*.sdc) tools/synth.tcl
+                    $(wildcard constraints/prx_part_*.sdc constraints/prx_grade_*.sdc) tools/synth.tcl
 
 # The top holds prx_part as a black box with the views of its placed
 # layout, so the partition is placed before the top is synthesized, also
@@ -57,9 +57,9 @@ SYNTH_PART_INPUTS = $(PART_FILES) $(call list_files,$(PART_FILES)) \
 SYNTH_TOP_RUN = $(SYNTH) top prx_top files $(TOP_FILES) extra_files $(PART_FILES) \
                 box prx_part box_lib $(PART_VIEW_LIB) box_lef $(PART_VIEW_LEF) \
                 resets "core_rst_n presetn" hold u_clock_entry \
-                sdc constraints/prx_top_func_a.sdc out $(SYNTH_TOP_DIR)
+                sdc constraints/prx_top_func_a_a147.sdc out $(SYNTH_TOP_DIR)
 SYNTH_TOP_INPUTS = $(TOP_FILES) $(PART_FILES) $(call list_files,$(TOP_FILES) $(PART_FILES)) \
-                   $(wildcard constraints/prx_top_*.sdc) tools/synth.tcl \
+                   $(wildcard constraints/prx_top_*.sdc constraints/prx_grade_*.sdc) tools/synth.tcl \
                    $(PART_VIEW_LIB) $(PART_VIEW_LEF)
 
 $(SYNTH_PART_DIR)/inputs.sha256: FORCE

@@ -2,10 +2,17 @@
 # prx_part_func_a.sdc  Partition constraints, protocol A
 # -----------------------------------------------------------------------------
 
+# The speed grade sets clk_a's period and the values derived from it. The
+# grade's own SDC sources its grade file first; read alone, this file
+# takes the 133.12 MHz grade.
+if {![info exists clk_a_period]} {
+  source constraints/prx_grade_a133.sdc
+}
+
 # =============================================================================
 # Clock
 # =============================================================================
-create_clock -name core -period 7.512 [get_ports clk]
+create_clock -name core -period $clk_a_period [get_ports clk]
 
 # =============================================================================
 # Test controls
@@ -44,7 +51,7 @@ set_output_delay {*}$outside -min 0.0 [get_ports scan_out*]
 # data pin is ever selected. Every scan enable pin is driven from scan_en
 # alone, which the floorplan check confirms on the stitched netlist. A chain
 # hop may join two clock domains, so it is bounded like any crossing.
-set_max_delay 7.512 -ignore_clock_latency -to [get_pins -hierarchical -quiet */SCD]
+set_max_delay $clk_a_period -ignore_clock_latency -to [get_pins -hierarchical -quiet */SCD]
 # The hold check of a chain hop matters only while shifting, and the
 # scan_shift mode times it there.
 set_false_path -hold -to [get_pins -hierarchical -quiet */SCD]

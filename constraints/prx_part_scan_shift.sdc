@@ -2,6 +2,13 @@
 # prx_part_scan_shift.sdc  Partition constraints, scan shift
 # -----------------------------------------------------------------------------
 
+# The speed grade sets clk_a's period and the values derived from it. The
+# grade's own SDC sources its grade file first; read alone, this file
+# takes the 133.12 MHz grade.
+if {![info exists clk_a_period]} {
+  source constraints/prx_grade_a133.sdc
+}
+
 # =============================================================================
 # Clock
 # =============================================================================

@@ -57,7 +57,7 @@ set_output_delay {*}$outside -min 0.0  [get_ports {prdata* pready pslverr irq}]
 # line_sync has no clock and enters core through a two-flop synchronizer.
 # It is bounded by one clk_a period, the shortest period of any mode, and
 # has no hold check.
-set_max_delay 7.512 -ignore_clock_latency -from [get_ports line_sync]
+set_max_delay $clk_a_period -ignore_clock_latency -from [get_ports line_sync]
 # Same reason as above.
 set_false_path -hold -from [get_ports line_sync]
 
@@ -66,6 +66,6 @@ set_false_path -hold -from [get_ports line_sync]
 # presetn is asserted asynchronously, and each is released through a
 # synchronizer in its domains, so their paths get the same bound as
 # line_sync.
-set_max_delay 7.512 -ignore_clock_latency -from [get_ports {core_rst_n presetn}]
+set_max_delay $clk_a_period -ignore_clock_latency -from [get_ports {core_rst_n presetn}]
 # Same reason as above.
 set_false_path -hold -from [get_ports {core_rst_n presetn}]

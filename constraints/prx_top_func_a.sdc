@@ -2,10 +2,17 @@
 # prx_top_func_a.sdc  Top constraints, protocol A
 # -----------------------------------------------------------------------------
 
+# The speed grade sets clk_a's period and the values derived from it. The
+# grade's own SDC sources its grade file first; read alone, this file
+# takes the 133.12 MHz grade.
+if {![info exists clk_a_period]} {
+  source constraints/prx_grade_a133.sdc
+}
+
 # =============================================================================
 # Clocks
 # =============================================================================
-create_clock -name clk_a -period 7.512  [get_ports clk_a]
+create_clock -name clk_a -period $clk_a_period [get_ports clk_a]
 create_clock -name clk_b -period 10.416 [get_ports clk_b]
 create_clock -name pclk  -period 40.0   [get_ports pclk]
 
@@ -17,9 +24,10 @@ create_generated_clock -name core -source [get_ports clk_a] -combinational \
 # is cut, and only core leaves the mux.
 set_disable_timing -from B -to Y [get_cells u_clock_entry.u_mux.u_merge]
 
-# The mux must never pass a phase under 3.75 ns, and clk_a's half period
-# leaves it only 6 ps of duty-cycle distortion.
-set_min_pulse_width 3.75 [get_pins u_clock_entry.u_mux.u_merge/Y]
+# The mux must never pass a phase under the grade's shortest phase (3.75 ns
+# at 133.12 MHz), which leaves it only 6 ps of duty-cycle distortion of
+# clk_a's half period.
+set_min_pulse_width $mux_min_phase [get_pins u_clock_entry.u_mux.u_merge/Y]
 
 # core_clk_out forwards core to the AFE and the stream receiver.
 create_generated_clock -name core_clk_out -source [get_pins u_clock_entry.u_mux.u_merge/Y] \
@@ -67,13 +75,13 @@ set_output_delay {*}$outside -min 0.0 [get_ports scan_out*]
 # data pin is ever selected. Every scan enable pin is driven from scan_en
 # alone, which the floorplan check confirms on the stitched netlist. A chain
 # hop may join two clock domains, so it is bounded like any crossing.
-set_max_delay 7.512 -ignore_clock_latency -to [get_pins -hierarchical -quiet */SCD]
+set_max_delay $clk_a_period -ignore_clock_latency -to [get_pins -hierarchical -quiet */SCD]
 # Chain hops keep their hold check in this mode, so that its repair also
 # serves the shift mode, which has the same trees. A hop between pclk and
 # core always passes a lockup latch, so no hop joins the two clocks.
 # The chains enter each partition through a lockup latch, which is bounded
 # like a chain hop for the same reason.
-set_max_delay 7.512 -ignore_clock_latency -to [get_pins u_part*/scan_in*]
+set_max_delay $clk_a_period -ignore_clock_latency -to [get_pins u_part*/scan_in*]
 # Their hold matters only while shifting, which scan_shift times. The cut
 # is written -through the partition pins, so that it holds both where a
 # partition is a timing view, whose scan_in pins end the path, and in flat

@@ -6,8 +6,10 @@ PART_DIR     ?= build/prx_part
 TOP_DIR      ?= build/prx_top
 PART_NETLIST ?= $(PART_DIR)/synth/prx_part.v
 TOP_NETLIST  ?= $(TOP_DIR)/synth/prx_top.v
-PART_SDC     ?= constraints/prx_part_func_a.sdc
-TOP_SDC      ?= constraints/prx_top_func_a.sdc
+# The layout is made at the 147.456 MHz grade, the faster of the two
+# (flow/config/common.tcl), and serves both
+PART_SDC     ?= constraints/prx_part_func_a_a147.sdc
+TOP_SDC      ?= constraints/prx_top_func_a_a147.sdc
 VIEW_CORNERS ?= slow typ fast
 MODES        ?= func_a func_b scan_shift
 OPENROAD     ?= openroad
@@ -77,7 +79,7 @@ TIMING_RUNS := $(foreach mode,$(MODES),$(VIEW_CORNERS:%=$(mode)_%))
 # Partition
 # -----------------------------------------------------------------------------
 PART_ENV      := BUILD_DIR=$(PART_DIR) NETLIST=$(PART_NETLIST) SDC_FILE=$(PART_SDC)
-PART_SDCS     := $(sort $(PART_SDC) $(wildcard constraints/prx_part_*.sdc))
+PART_SDCS     := $(sort $(PART_SDC) $(wildcard constraints/prx_part_*.sdc constraints/prx_grade_*.sdc))
 PART_VIEWS_DIR = $(PART_DIR)/views
 PART_MACROS   := RM_IHPSG13_2P_256x32_c2_bm_bist
 PART_STAMPS   := $(PART_DIR)/stamps
@@ -149,7 +151,7 @@ $(PART_DIR)/final/prx_part.def $(PART_DIR)/final/prx_part.v: $(PART_DIR)/final/p
 # Timing of each mode at each corner on the final database, a session each
 $(PART_STAMPS)/timing_%.sha256: $(PART_DIR)/final/prx_part.odb FORCE
 	$(call stamp,$< flow/common/final_timing.tcl flow/common/timing.tcl $(FLOW_SETUP) flow/prx_part/setup.tcl \
-	  constraints/prx_part_$(call mode_of,$*).sdc constraints/prx_part_common.sdc,$(PNR_STAMP))
+	  $(PART_SDCS),$(PNR_STAMP))
 
 $(PART_DIR)/final/timing_%.rpt: $(PART_STAMPS)/timing_%.sha256
 	@rm -f $@
@@ -226,7 +228,7 @@ views-part: $(PART_VIEWS) $(PART_MODE_VIEWS)
 # latency its tree is balanced against
 TOP_ENV     := BUILD_DIR=$(TOP_DIR) VIEWS_DIR=$(PART_VIEWS_DIR) NETLIST=$(TOP_NETLIST) \
                SDC_FILE=$(TOP_SDC)
-TOP_SDCS    := $(sort $(TOP_SDC) $(wildcard constraints/prx_top_*.sdc))
+TOP_SDCS    := $(sort $(TOP_SDC) $(wildcard constraints/prx_top_*.sdc constraints/prx_grade_*.sdc))
 TOP_MACROS  := RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_2P_256x16_c2_bm_bist
 TOP_STAMPS  := $(TOP_DIR)/stamps
 

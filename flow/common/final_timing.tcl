@@ -11,7 +11,7 @@ if {$design(blocks) ne ""} {
 
 load_stage $final_dir/$design(name).odb
 set ::clock_tree_built 1
-read_constraints [file dirname $sdc_file]/${level}_$mode.sdc
+read_constraints [mode_sdc $level $mode]
 extract_wires $final_dir/$design(name)_$session_corner.spef
 
 set report $final_dir/timing_${mode}_$session_corner.rpt

@@ -140,6 +140,34 @@ proc extract_wires {spef} {
   }
 }
 
+# The constraints of one mode at the session's speed grade. The 133.12 MHz
+# grade's files carry no suffix, every other grade's files its name.
+proc mode_sdc {level mode} {
+  global grade
+  set suffix [expr {$grade eq "a133" ? "" : "_$grade"}]
+  return constraints/${level}_${mode}${suffix}.sdc
+}
+
+# An SDC's text with each line 'source FILE' replaced by that file's text,
+# in turn, so that a filter by lines sees every line that the SDC runs
+proc sdc_text {path} {
+  set handle [open $path r]
+  set lines [split [read $handle] "\n"]
+  close $handle
+  set text {}
+  foreach line $lines {
+    if {[regexp {^\s*source\s+(\S+)\s*$} $line -> file]} {
+      if {![file exists $file]} {
+        error "sdc_text: $path sources $file, which does not exist"
+      }
+      append text [sdc_text $file] "\n"
+    } else {
+      append text $line "\n"
+    }
+  }
+  return $text
+}
+
 proc read_constraints {sdc} {
   global kit run
   read_sdc $sdc

@@ -18,6 +18,7 @@ set_thread_count [env_or NUM_THREADS $run(threads)]
 # Folders and inputs from make
 set build_dir   [env_or BUILD_DIR  build/$level]
 set views_dir   [env_or VIEWS_DIR  build/prx_part/place]
-set sdc_file    [env_or SDC_FILE   constraints/${level}_func_a.sdc]
+set grade       [env_or GRADE      $run(grade)]
+set sdc_file    [env_or SDC_FILE   [mode_sdc $level func_a]]
 set netlist     [env_or NETLIST    build/$level/synth/$level.v]
 set session_corner [env_or CORNER slow]

@@ -32,6 +32,11 @@ set rc_scale(fast)  0.88
 set run(threads)    4
 set run(seed)       1
 
+# One layout serves both speed grades of clk_a, so it is laid out and
+# repaired at the faster, 147.456 MHz (a147); timing and views of the
+# 133.12 MHz grade (a133) are taken on the same layout with GRADE=a133
+set run(grade)      a147
+
 # Signals stay on Metal1 to Metal5, and the grid ends on TopMetal1
 set route(signal_min)   Metal1
 set route(signal_max)   Metal5

@@ -33,15 +33,13 @@ foreach net [[block] getNets] {
 
 # The views are written without set_driving_cell, which would count the
 # clock port's driver into every arc and name the slow library at all corners
-set source_sdc [open [file dirname $sdc_file]/$design(name)_$mode.sdc r]
 set view_sdc_file $model_dir/view_${mode}_$session_corner.sdc
 set view_sdc [open $view_sdc_file w]
-foreach line [split [read $source_sdc] "\n"] {
+foreach line [split [sdc_text [mode_sdc $design(name) $mode]] "\n"] {
   if {![regexp {^\s*set_driving_cell\M} $line]} {
     puts $view_sdc $line
   }
 }
-close $source_sdc
 close $view_sdc
 
 # A routed partition has its tree, whose latency the top balances against

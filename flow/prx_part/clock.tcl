@@ -49,7 +49,7 @@ read_constraints $sdc_file
 # Hold in the other modes, whose constraints replace this mode's for the
 # repair and are then read again as they stand
 foreach mode $clock(hold_modes) {
-  read_constraints [file dirname $sdc_file]/${level}_$mode.sdc
+  read_constraints [mode_sdc $level $mode]
   repair_timing -hold -hold_margin $clock(hold_margin)
 }
 read_constraints $sdc_file

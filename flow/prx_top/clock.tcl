@@ -519,7 +519,7 @@ repair_hold $sdc_file $clock(hold_margin) $clock(port_hold_margin) $data_clock
 # Hold in the other modes, whose constraints replace this mode's for the
 # repair and are then read again as they stand
 foreach mode $clock(hold_modes) {
-  read_constraints [file dirname $sdc_file]/prx_top_$mode.sdc
+  read_constraints [mode_sdc prx_top $mode]
   repair_hold $sdc_file $clock(hold_margin) $clock(port_hold_margin) $data_clock
 }
 read_constraints $sdc_file

@@ -19,15 +19,13 @@ file mkdir $model_dir
 load_stage $final_dir/$design(name).odb
 
 # Mode constraints without set_driving_cell
-set source_sdc [open [file dirname $sdc_file]/$design(name)_$mode.sdc r]
 set view_sdc_file $model_dir/view_${mode}_$session_corner.sdc
 set view_sdc [open $view_sdc_file w]
-foreach line [split [read $source_sdc] "\n"] {
+foreach line [split [sdc_text [mode_sdc $design(name) $mode]] "\n"] {
   if {![regexp {^\s*set_driving_cell\M} $line]} {
     puts $view_sdc $line
   }
 }
-close $source_sdc
 close $view_sdc
 
 set ::clock_tree_built 1

@@ -1,0 +1,8 @@
+# -----------------------------------------------------------------------------
+# prx_part_func_b_a147.sdc  Partition constraints, protocol B, 147.456 MHz grade
+# -----------------------------------------------------------------------------
+
+# The grade's clk_a period and derived values, then the mode's constraints,
+# which are the same at both grades in every other respect.
+source constraints/prx_grade_a147.sdc
+source constraints/prx_part_func_b.sdc
