@@ -148,15 +148,16 @@ proc mode_sdc {level mode} {
   return constraints/${level}_${mode}${suffix}.sdc
 }
 
-# An SDC's text with each line 'source FILE' replaced by that file's text,
-# in turn, so that a filter by lines sees every line that the SDC runs
+# An SDC's text with each line that sources one of the project's
+# constraint files replaced by that file's text, in turn, so that a filter
+# by lines sees every constraint. Helpers from elsewhere stay sourced.
 proc sdc_text {path} {
   set handle [open $path r]
   set lines [split [read $handle] "\n"]
   close $handle
   set text {}
   foreach line $lines {
-    if {[regexp {^\s*source\s+(\S+)\s*$} $line -> file]} {
+    if {[regexp {^\s*source\s+(constraints/\S+)\s*$} $line -> file]} {
       if {![file exists $file]} {
         error "sdc_text: $path sources $file, which does not exist"
       }
@@ -465,12 +466,18 @@ proc share_ties {master_name output max_loads max_span} {
       incr sum_x $x
       incr sum_y $y
       if {[$iterm getNet] ne $keep_net} {
+        # A tie net can hold two loads, and an earlier group may have kept
+        # it already, so the old net is released for the move as well
         set load [$iterm getInst]
+        set old_net [$iterm getNet]
         set kept [$load isDoNotTouch]
+        set net_kept [$old_net isDoNotTouch]
         $load setDoNotTouch 0
+        $old_net setDoNotTouch 0
         $iterm disconnect
         $iterm connect $keep_net
         $load setDoNotTouch $kept
+        $old_net setDoNotTouch $net_kept
       }
     }
     set size [llength $group]
