@@ -147,14 +147,23 @@ The APB slave decodes ``paddr[11:2]``. Accesses take two cycles with
 and a write to it is ignored, both without error. All registers reset to the
 values in the table on ``presetn``.
 
+``presetn`` is released to the registers through a two-stage synchronizer
+in ``pclk``, and ``PREADY`` is low until its second stage is high. An access
+whose setup phase falls on the first rising ``pclk`` edge after the release
+therefore waits one cycle in its access phase, and then completes by the
+field rules of section 3.1 as they stand at its end: a refused write ends
+with ``PSLVERR`` and stores nothing, an accepted one is stored, and a read
+returns the reset value. Release 1.3 and earlier lost ``PSLVERR`` in that
+wait state and stored the write.
+
 ==========  ===================  ======  ===========  ==============================================
 Address     Name                 Access  Reset        Fields
 ==========  ===================  ======  ===========  ==============================================
 0x000       ``CTRL``             W       0            [0] START, [1] STOP, [2] SWITCH; reads 0
 0x004       ``STATUS``           R       see below    [0] RUNNING, [1] PROTOCOL, [2] CMD_BUSY,
                                                       [3] CORE_RESET, [4] PERIOD_VALID
-0x008       ``IRQ_STATUS``       R/W1C   0            [0] OVERRUN, [1] REFUSED (ECO 1)
-0x00C       ``IRQ_ENABLE``       RW      0            [0] OVERRUN, [1] REFUSED (ECO 1)
+0x008       ``IRQ_STATUS``       R/W1C   0            [0] OVERRUN, [1] REFUSED
+0x00C       ``IRQ_ENABLE``       RW      0            [0] OVERRUN, [1] REFUSED
 0x010       ``CONFIG``           RW      0x0000_4420  [0] LINE_LOCKED, [7:4] MU, [10:8] CM_GAIN,
                                                       [15:12] CM_SHIFT
 0x014       ``FRAME``            RW      0x00FF_0408  [7:0] SAMPLES, [15:8] SYMBOLS, [23:16] TRAIN
@@ -194,10 +203,11 @@ A write of 0 to ``CTRL`` is accepted and does nothing.
 Every access that ends with ``PSLVERR`` sets ``IRQ_STATUS.REFUSED``, for
 systems whose bus bridge does not pass ``PSLVERR`` on. A W1C write of bit 1
 clears it, and a refusal in the same cycle as the clear leaves it set.
-``REFUSED`` and its enable come with ECO 1 (specification 11.3). In the
-base layout of release 1.3 without ECO 1, and in releases up to 1.2, bit 1
-of both registers reads 0, writes to it are ignored, and a refusal sets
-nothing.
+``REFUSED`` and its enable are in the RTL from release 2.0, in every
+layout. Release 1.3 carries them only in its ECO 1 layout, in spare cells
+(specification 11.3). In release 1.3's base layout, and in releases up to
+1.2, bit 1 of both registers reads 0, writes to it are ignored, and a
+refusal sets nothing.
 
 3.2 Status transfer
 -------------------
@@ -231,8 +241,10 @@ START while running, STOP while idle          no effect
 stream not drained when the next dump begins  the new symbol is dropped, ``OVERRUN`` set, count +1
 ``res_ready`` low for a long time             words wait; no word is lost or repeated
 W1C write and a new overrun in one cycle      the bit stays set
-W1C write and a new refusal in one cycle      the bit stays set (ECO 1); cannot occur at the ports,
+W1C write and a new refusal in one cycle      the bit stays set; cannot occur at the ports,
                                               since a write to ``IRQ_STATUS`` is never refused
 ``core_rst_n`` during a dump or the stream    the symbol is lost, ``res_valid`` falls within 5 ns
 ``presetn`` during a frame                    the frame continues; registers return to reset values
+setup phase on the first ``pclk`` edge after  one wait state, then the field rules apply (section 3)
+``presetn`` is released
 ============================================  ==========================================================
