@@ -266,6 +266,4 @@ signoff:
 -include flow/layout.mk
 -include scripts/checks.mk
 -include tests/checks.mk
--include eco/eco1.mk
--include eco/eco1_bench.mk
 -include tests/proofs/proofs.mk
