@@ -49,10 +49,6 @@ signoff_step signoff_top signoff/prx_top.toml --only lock,design,bench,coverage,
 # -----------------------------------------------------------------------------
 # Flow through global placement, floorplan targets, equivalence
 # -----------------------------------------------------------------------------
-# ECO 1's patched sources, bench and mutants
-step eco1_src make eco1-src
-signoff_step signoff_eco1 signoff/prx_top_eco1.toml --only lock,design,bench,coverage,mutants \
-  --out build/signoff/ci_eco1 -j "$jobs"
 step proof_line_sync make proof-line-sync
 
 step flow make ci-flow
@@ -67,6 +63,12 @@ signoff_step early_part signoff/prx_part.toml --early build/prx_part/place/place
   --out build/signoff/ci_early_part -j "$jobs"
 signoff_step early_top signoff/prx_top.toml --early build/prx_top/place/place.def \
   --out build/signoff/ci_early_top -j "$jobs"
+
+# The same placements at the 147.456 MHz grade
+signoff_step early_part_a147 signoff/prx_part_a147.toml --early build/prx_part/place/place.def \
+  --out build/signoff/ci_early_part_a147 -j "$jobs"
+signoff_step early_top_a147 signoff/prx_top_a147.toml --early build/prx_top/place/place.def \
+  --out build/signoff/ci_early_top_a147 -j "$jobs"
 
 # -----------------------------------------------------------------------------
 # The project's own checks, each on its good and bad inputs

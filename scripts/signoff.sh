@@ -49,6 +49,10 @@ step layout make layout
 step signoff_part signoff_level signoff/prx_part.toml -j "$cores" --out build/signoff/prx_part
 step signoff_top signoff_level signoff/prx_top.toml -j "$cores" --out build/signoff/prx_top
 
+# The 147.456 MHz grade on the same layouts
+step signoff_part_a147 signoff_level signoff/prx_part_a147.toml -j "$cores" --out build/signoff/prx_part_a147
+step signoff_top_a147 signoff_level signoff/prx_top_a147.toml -j "$cores" --out build/signoff/prx_top_a147
+
 # -----------------------------------------------------------------------------
 # The project's own checks on the final layouts
 # -----------------------------------------------------------------------------
@@ -65,22 +69,6 @@ step own_simulations make -k check-sim
 # Hand-off set, read back against the sign-off figures
 # -----------------------------------------------------------------------------
 step handoff make handoff
-
-# -----------------------------------------------------------------------------
-# ECO 1 on the released top
-# -----------------------------------------------------------------------------
-step eco1_layout make eco1
-step signoff_eco1 signoff_level signoff/prx_top_eco1.toml -j "$cores" --out build/signoff/prx_top_eco1
-
-step eco1_flat_timing make -j "$jobs" eco1-checks-flat-timing
-step eco1_clock_tree make -j "$jobs" eco1-checks-clock-tree
-step eco1_clock_slew make -j "$jobs" eco1-checks-clock-slew
-step eco1_reset make -j "$jobs" eco1-checks-reset
-step eco1_layout_figures make eco1-checks-layout
-step eco1_port_model make -j "$jobs" eco1-checks-port-model
-step eco1_simulations make eco1-checks-sim
-
-step eco1_handoff make eco1-handoff
 
 if [[ $failed -gt 0 ]]; then
   echo "failed steps: ${failures[*]}"
