@@ -21,7 +21,9 @@ leave on a 32-bit valid/ready stream.
 The block is built on IHP SG13G2 as a top level (``prx_top``) that holds four
 copies of one hardened partition (``prx_part``). Every channel is processed
 once per 256 core cycles. This is 520 kS/s with core at 133.12 MHz
-(protocol A) and 375 kS/s at 96 MHz (protocol B).
+(protocol A) and 375 kS/s at 96 MHz (protocol B). A faster speed grade runs
+protocol A at 576 kS/s with core at 147.456 MHz on the same layout
+(section 5.7).
 
 The sizing parameter ``TAPS`` is the number of reference taps per channel.
 It is 16, and 8 to 16 are accepted. The number of LMS lanes and weight banks
@@ -82,9 +84,10 @@ Macro                                  Count   Use
 =====================================  ======  ==========================================
 
 Port A of a two-port macro reads and port B writes. The SRAM clock-to-output
-at the slow corner is 5.25 ns of the 7.512 ns period, so every SRAM output is
-registered by a flop at the macro pins with no logic in front of it. The
-``A_DLY`` and ``B_DLY`` inputs are tied high and the BIST inputs low.
+at the slow corner is 5.25 ns of the 7.512 ns period (6.781 ns in the faster
+grade), so every SRAM output is registered by a flop at the macro pins with
+no logic in front of it. The ``A_DLY`` and ``B_DLY`` inputs are tied high
+and the BIST inputs low.
 
 1.3 Size
 --------
@@ -500,7 +503,8 @@ other.
 ============  ======================  ==========  ==================================
 Clock         Source                  Period      Domain
 ============  ======================  ==========  ==================================
-``clk_a``     port                    7.512 ns    mux synchronizers
+``clk_a``     port                    7.512 ns,   mux synchronizers
+                                      6.781 ns
 ``clk_b``     port                    10.416 ns   mux synchronizers
 ``core``      glitch-free mux output  A or B      datapath, SRAMs, partitions
 ``pclk``      port                    40 ns       APB registers
@@ -527,12 +531,13 @@ Each input clock has an enable flop pair that samples the select and the
 other side's enable on its own clock's falling edge, through a two-flop
 synchronizer. An enable therefore changes only while its clock is low, and a
 new clock is enabled only after the old one is off. The mux never emits a
-high or low phase shorter than 3.75 ns at any corner. ``clk_a``'s half period
-is 3.756 ns, so the path from the ``clk_a`` port to the mux output may
-distort the duty cycle by at most 6 ps. It is built from pairs of like
+high or low phase shorter than half a ``clk_a`` period less 6 ps at any
+corner, which is 3.75 ns at 133.12 MHz and 3.385 ns at 147.456 MHz
+(section 5.7). The path from the ``clk_a`` port to the mux output may
+therefore distort the duty cycle by at most 6 ps. It is built from pairs of like
 inverting stages (two NAND2 cells of one size on each leg), whose rise and
-fall differences cancel, and each functional SDC sets
-``set_min_pulse_width 3.75`` on the mux output.
+fall differences cancel, and each functional SDC sets the grade's shortest
+phase with ``set_min_pulse_width`` on the mux output.
 
 The cancelling depends on the slews at each stage's input as much as on
 its load. The port wire gives the first stage a slower rise than fall, and
@@ -703,6 +708,44 @@ Without the cut the slew repair buffered the same nets and the partition
 came out larger (run 14c). Tie cells are shared by up to 8 pins within
 60 um of the group's first pin. A tie cell has no timing arc, and such a
 group loads it with about 0.05 pF.
+
+5.7 Speed grades
+----------------
+
+The block is sold in two speed grades of protocol A, which differ only in
+the ``clk_a`` period. Both come from the chip's clock generator at 256
+times the sample rate. One layout of each level serves both grades, and
+sign-off times it at each (``signoff/prx_part.toml`` and ``prx_top.toml``
+at 133.12 MHz, ``prx_part_a147.toml`` and ``prx_top_a147.toml`` at
+147.456 MHz). Protocol B, ``pclk`` and ``scan_clk`` are the same in both.
+The grades are given in the following table.
+
+=========  =============  ===========  ===========  ====================
+Grade      ``clk_a``      Period       Sample rate  Shortest mux phase
+=========  =============  ===========  ===========  ====================
+``a133``   133.12 MHz     7.512 ns     520 kS/s     3.75 ns
+``a147``   147.456 MHz    6.781 ns     576 kS/s     3.385 ns
+=========  =============  ===========  ===========  ====================
+
+A grade's SDCs differ from the other's only in the values that follow from
+the period. Each grade file (``constraints/prx_grade_a133.sdc``,
+``prx_grade_a147.sdc``) sets them once, and every mode SDC reads them:
+
+- the ``clk_a`` period, and ``core``'s in ``func_a``;
+- the shortest mux phase, half a period less the 6 ps of section 5.3,
+  rounded up to whole picoseconds (3.3845 ns gives 3.385 ns);
+- the bound of every crossing, of ``line_sync`` and of the reset ports,
+  one ``clk_a`` period, the shortest period of any mode (section 7);
+- the bound of a scan chain hop in the functional modes, one ``clk_a``
+  period, as for a crossing.
+
+The port budgets of the interface count from the clock edge in absolute
+time and are the same in both grades. So are the partition's port budgets,
+which are derived from the top's wires and logic outside the partition.
+The layout is made and repaired at 147.456 MHz, where each path has the
+least time, and its hold repair does not depend on the period. The
+``core_clk_out`` phases at each grade are given in the integration notes,
+section 3.3.
 
 6 Resets
 ========
@@ -1111,9 +1154,10 @@ whose start is the base's final layout.
 
 ECO 1 adds ``IRQ_STATUS.REFUSED`` and its enable (interface 3 and 3.1).
 ``REFUSED`` is set by every access that ends with ``PSLVERR``, that is
-``psel``, ``penable`` and the registered ``pslverr`` together, and cleared
+``psel``, ``penable``, ``pready`` and the registered ``pslverr`` together, and cleared
 by an accepted write to ``IRQ_STATUS`` with bit 1 set. The set wins. Its
 enable is written with ``IRQ_ENABLE``. ``irq`` is the OR of both bits'
 products. Bit 1 of both registers reads back through the same setup-phase
-register as every read. The base layout of release 1.3 does not hold the
-change.
+register as every read. Release 1.3 carries the change in spare cells, in
+its ECO 1 layout only. From release 2.0 it is part of the RTL, and its two
+registers are ordinary scan registers on the chains.
