@@ -371,11 +371,32 @@ are listed below with the runs that cover them.
        is stored even where the field rules refuse it. An APB master that
        leaves reset on the same ``presetn`` drives ``PSEL`` one edge later,
        so this needs a master that starts the setup inside the cycle of
-       the release. Seen in a bench probe on the released RTL, with and
+       the release. Seen in a bench probe on release 1.3's RTL, with and
        without ECO 1.
      - low
-     - None in release 1.3, whose RTL is held. Integration notes 4 state
-       the rule that a master leaves reset with ``presetn``.
-     - not covered by a passing test; the bench starts its first access
-       one edge after the release
+     - Release 2.0: an access phase held by ``PREADY`` registers the read
+       data and the refusal again, and a transfer stores or sets
+       ``REFUSED`` only as it completes (interface 3).
+     - ``tests/apb_reset``: a refused and an accepted write and a read with
+       the setup phase on that edge, on the RTL and the final netlists;
+       its case fails on release 1.3's port
+     - closed
+   * - DR-19
+     - ECO 1's two registers (``REFUSED`` and its enable) are on no scan
+       chain in release 1.3, so their logic is not tested in production.
+     - low
+     - Release 2.0 holds them in the RTL, so synthesis maps them to scan
+       flops and the stitch puts them on a chain of the APB branch like
+       every other register.
+     - scan shift simulation and the floorplan check of the chains on the
+       2.0 layout
+     - closed
+   * - DR-20
+     - ECO 1's reroute changed Metal5, which also carries the straps,
+       although its guides ended at Metal4, so a metal-only change can
+       touch one more mask than planned.
+     - low
+     - None yet. The metal ECO stage keeps it as a listed weakness until
+       the next change restricts the router's layers.
+     - not covered; release 1.3's ECO record (run 18) gives the masks
      - open
