@@ -19,6 +19,10 @@ set fp(utilization)     0.53
 # shared tie cells).
 set fp(place_growth)    16346.0
 set fp(nominal)         {1060.0 1100.0}
+
+# Release 1.3's die, which every later layout keeps, so that the chip's
+# floorplan, the top's channels and the AFE pin order stay as released
+set fp(outline)         {1056.00 1099.98}
 set fp(core_space)      {3.78 3.78 2.40 2.40}
 
 # Bands from south to north, in um

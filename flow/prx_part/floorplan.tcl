@@ -46,6 +46,18 @@ set die_h [expr {$core_h + $space_b + $space_t}]
 puts [format "floorplan: %.2f x %.2f um die for %.0f um2 at %.0f %%" \
   $die_w $die_h $placed_area [expr {100 * $fp(utilization)}]]
 
+# A released outline is held, since the chip's floorplan takes the block
+# as it stands, and the starting utilization then follows the cells
+if {$fp(outline) ne ""} {
+  lassign $fp(outline) die_w die_h
+  set held_core [expr {($die_w - $space_l - $space_r) * ($die_h - $space_b - $space_t)}]
+  if {$held_core < $least_w * $least_h} {
+    error "the held outline $fp(outline) is smaller than the banks allow"
+  }
+  puts [format "floorplan: outline held at %.2f x %.2f um, %.1f %% of its core" \
+    $die_w $die_h [expr {100 * $placed_area / $held_core}]]
+}
+
 # Partition spacing at the top in whole TopMetal1 pitches
 set tm1_pitch 0
 for {set channel [snap_down $fp(channel_max) $kit(site_x)]} {$channel >= $fp(channel_min)} \
