@@ -198,5 +198,8 @@ check-sim-cases:
 	  tests/cases/switch_duty/run.sh
 	SIM_PART_NETLIST=$(SIM_PART_NETLIST) SIM_TOP_NETLIST=$(SIM_TOP_NETLIST) \
 	  tests/cases/switch_port_phase/run.sh
+	tests/cases/apb_first_transfer/run.sh
 
-check-sim: check-sim-cases check-scan check-fourstate check-switch check-power
+include tests/apb_reset/apb_reset.mk
+
+check-sim: check-sim-cases check-scan check-fourstate check-switch check-power check-apb-reset
