@@ -50,6 +50,7 @@ signoff_step signoff_top signoff/prx_top.toml --only lock,design,bench,coverage,
 # Flow through global placement, floorplan targets, equivalence
 # -----------------------------------------------------------------------------
 step proof_line_sync make proof-line-sync
+step apb_reset_rtl make check-apb-reset-rtl
 
 step flow make ci-flow
 step equiv_placed make equiv-part-placed
