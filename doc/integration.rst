@@ -261,16 +261,43 @@ The 200 ns of ``core_rst_n`` cover the two reset stages and the stopped
 flag on ``clk_b`` with the reset tree (about 30 ns) and the two pclk
 stages of ``STATUS.CORE_RESET`` (80 ns). After the release core starts on
 ``clk_a`` through the mux handshake. While ``presetn`` is low the APB holds
-``pready`` low. The SDCs bound each reset port by 7.512 ns without clock
-latency and check no hold on it, and a reset may change at any phase. In
-test mode the synchronizers are bypassed, and both resets must stay high
-while the chains shift.
+``pready`` low. The SDCs bound each reset port by one ``clk_a`` period of
+the grade (7.512 or 6.781 ns) without clock latency and check no hold on
+it, and a reset may change at any phase. In test mode the synchronizers
+are bypassed, and both resets must stay high while the chains shift.
 
-The APB master must leave reset with ``presetn``, so that the setup phase
-of its first transfer is taken no earlier than the second rising pclk edge
-after the release. A setup phase taken by the first edge meets ``PREADY``
-low from the synchronizer, and a write in it is stored without the field
-rules' refusal (design review DR-18).
+From release 2.0 an APB transfer may start at any time after ``presetn``
+is released. A setup phase taken by the first rising ``pclk`` edge after
+the release meets ``PREADY`` low from the synchronizer, waits one cycle
+and then completes by the field rules (interface 3). In release 1.3 and
+earlier such a write was stored without the field rules' refusal, so a
+master there must leave reset with ``presetn`` (design review DR-18).
+
+``make check-apb-reset-rtl`` and ``make check-apb-reset-netlist``
+(``tests/apb_reset``) simulate that case on the RTL and on the final
+netlists, the latter without delays and with ``test_mode`` and ``scan_en``
+low. ``presetn`` is held low for five pclk cycles and released 25 ns after
+a rising edge, and the setup phase is driven 1 ns later, so that the first
+edge takes it. Each transfer follows its own ``presetn`` pulse and must
+take exactly one wait state, as given in the following table.
+
+==============  =======================  ==============================================
+Transfer        Data                     Checked at completion and afterwards
+==============  =======================  ==============================================
+refused write   ``FRAME`` = 0x00FF_0404  ``PSLVERR`` 1, ``FRAME`` unchanged,
+                                         ``REFUSED`` set, ``irq`` with its enable
+accepted write  ``FRAME`` = 0x0010_0820  ``PSLVERR`` 0, value read back,
+                                         ``REFUSED`` clear
+read            ``FRAME``                ``PSLVERR`` 0, ``PRDATA`` 0x00FF_0408,
+                                         ``REFUSED`` clear
+==============  =======================  ==============================================
+
+The RTL and the final netlists of release 2.0 pass. Release 1.3's port
+with ECO 1, in RTL and in run 19's netlists, stores the refused write with
+``PSLVERR`` low and sets no ``REFUSED`` (4 errors), and the case
+``tests/cases/apb_first_transfer`` passes only if it fails there. With the
+setup phase one edge later, release 1.3's port shows no fault, so a master
+that leaves reset with ``presetn`` never met DR-18.
 
 Within 5 ns of the fall of ``core_rst_n``, ``res_valid`` and
 ``afe_convert`` are low (specification 6.2), held low by the port through
