@@ -6,8 +6,8 @@
 # Trunk
 # -----------------------------------------------------------------------------
 # Late latency at the slow corner midway between the partitions' earliest
-# and latest register, which keeps the latest of all near 4.9 ns, below
-# the 5.1 ns limit
+# and latest register, at most, which keeps the latest of all below 4.9 ns
+# and the 5.1 ns limit
 set clock(target)           4.60
 set clock(trunk_cell)       sg13g2_dlygate4sd1_1
 set clock(trunk_driver)     sg13g2_buf_16

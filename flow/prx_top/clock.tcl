@@ -348,12 +348,14 @@ stage_timer $build_dir/stage_times.rpt clock_tree $step
 # Trunk length
 # -----------------------------------------------------------------------------
 # The partitions' registers lie their own latency behind their pins. The
-# trunk takes whole cells until the middle of their latencies comes nearest
-# the target.
+# trunk takes whole cells while the middle of their latencies stays at or
+# below the target. A delay cell driving the next one falls about 30 ps
+# slower than it rises at slow, so each cell shortens core_clk_out's low
+# phase by that much, and a cell more than the target needs is left out.
 set cell_delay [expr {([get_property [get_pins [lindex $trunk end]/A] arrival_max_rise]
   - [get_property [get_pins u_clock_entry.u_core_merge/Y] arrival_max_rise]) / $clock(trunk_start)}]
 set latency [part_latency]
-set change [expr {int(round(($clock(target) - $latency) / $cell_delay))}]
+set change [expr {int(floor(($clock(target) - $latency) / $cell_delay))}]
 set change [expr {max($change, -$clock(trunk_start))}]
 puts [format "clock: partitions at %.3f ns with %d trunk cells of %.3f ns, %+d needed" \
   $latency $clock(trunk_start) $cell_delay $change]
