@@ -27,6 +27,12 @@ name = "scan_shift"
 sdc  = ["constraints/prx_part_scan_shift_a147.sdc"]
 
 # ------------------------------------------------------------------
+# Power, from the bench's workload with clk_a at this grade's period
+# ------------------------------------------------------------------
+[power]
+workload = "+test=workload +seed=1 +period_ns=6.781"
+
+# ------------------------------------------------------------------
 # Macros
 # ------------------------------------------------------------------
 [[macro]]
