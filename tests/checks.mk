@@ -4,13 +4,16 @@
 
 # Read after tools/tools.mk, whose SIM_CMD hook and PNR command it uses.
 # Each check runs on what the flow has written last, and its results go to
-# SIM_CHECKS_DIR. The scripts are taken from SIM_TESTS and read the RTL,
-# bench and model two folders above it, so a patched copy of the sources
-# brings its own.
+# SIM_CHECKS_DIR, under a folder of each speed grade in SIM_GRADES. The
+# scripts are taken from SIM_TESTS and read the RTL, bench, model and grade
+# constraints two folders above it, so a patched copy of the sources brings
+# its own.
 
 SIM_CHECKS_DIR  ?= build/sim_checks
 SIM_CMD         ?= tools/sim_run.sh
 SIM_TESTS       ?= tests
+SIM_GRADES      ?= a133 a147
+SIM_JOBS        ?= 4
 PART_DIR        ?= build/prx_part
 TOP_DIR         ?= build/prx_top
 SCAN_CORNER     ?= typ
@@ -21,8 +24,8 @@ IDLE_LIMIT      ?= 0.15
 
 export SIM_CMD
 
-.PHONY: check-sim check-scan check-scan-part check-scan-top check-fourstate check-fourstate-rtl \
-        check-fourstate-synth check-fourstate-layout check-switch check-switch-rtl \
+.PHONY: check-sim check-sim-runs check-scan check-scan-part check-scan-top check-fourstate \
+        check-fourstate-rtl check-fourstate-synth check-fourstate-layout check-switch check-switch-rtl \
         check-switch-netlist check-power check-sim-cases
 
 # =============================================================================
@@ -86,7 +89,8 @@ define sim_write_sdf
 	grep '^sdf:' $(@:.sdf=.log)
 endef
 
-# The SPEF of a corner is written with its SDF
+# The SPEF of a corner is written with its SDF. Both serve every grade,
+# since no constraint of a grade changes a delay.
 $(SIM_CHECKS_DIR)/sdf/prx_part_%.sdf: sim-always
 	$(call sim_need,$(SIM_PART_DB),partition layout)
 	$(call sim_write_sdf,$(SIM_PART_DB),$(call sim_part_liberty,$*),$*)
@@ -105,6 +109,7 @@ sim-always:
 # =============================================================================
 # Scan shift
 # =============================================================================
+# The chains shift on scan_clk alone, so one run serves every grade
 SCAN_PART_SDF = $(if $(filter none,$(SCAN_CORNER)),,$(SIM_CHECKS_DIR)/sdf/prx_part_$(SCAN_CORNER).sdf)
 SCAN_TOP_SDF  = $(if $(filter none,$(SCAN_CORNER)),,$(SIM_CHECKS_DIR)/sdf/prx_top_$(SCAN_CORNER).sdf)
 
@@ -112,12 +117,14 @@ check-scan: check-scan-part check-scan-top
 
 check-scan-part: $(SCAN_PART_SDF)
 	$(call sim_need,$(SIM_PART_NETLIST),partition netlist)
+	@echo "scan shift on scan_clk, one run for grades $(SIM_GRADES)"
 	$(SIM_TESTS)/scan/run_scan.sh --level prx_part --part-netlist $(SIM_PART_NETLIST) \
 	  --part-report $(SIM_PART_SCAN_REPORT) $(if $(SCAN_PART_SDF),--part-sdf $(SCAN_PART_SDF)) \
 	  --out $(SIM_CHECKS_DIR)/scan/prx_part
 
 check-scan-top: $(SCAN_PART_SDF) $(SCAN_TOP_SDF)
 	$(call sim_need,$(SIM_TOP_NETLIST),top netlist)
+	@echo "scan shift on scan_clk, one run for grades $(SIM_GRADES)"
 	$(SIM_TESTS)/scan/run_scan.sh --level prx_top --part-netlist $(SIM_PART_NETLIST) \
 	  --part-report $(SIM_PART_SCAN_REPORT) --top-netlist $(SIM_TOP_NETLIST) --top-report $(SIM_TOP_SCAN_REPORT) \
 	  $(if $(SCAN_TOP_SDF),--part-sdf $(SCAN_PART_SDF) --top-sdf $(SCAN_TOP_SDF)) \
@@ -127,79 +134,106 @@ check-scan-top: $(SCAN_PART_SDF) $(SCAN_TOP_SDF)
 # Four-state power-up
 # =============================================================================
 check-fourstate: check-fourstate-rtl check-fourstate-synth check-fourstate-layout
+check-fourstate-rtl: $(SIM_GRADES:%=check-fourstate-rtl-%)
+check-fourstate-synth: $(SIM_GRADES:%=check-fourstate-synth-%)
+check-fourstate-layout: $(SIM_GRADES:%=check-fourstate-layout-%)
 
-check-fourstate-rtl:
-	$(SIM_TESTS)/fourstate/run_fourstate.sh --name rtl --seeds "$(FOURSTATE_SEEDS)" --out $(SIM_CHECKS_DIR)/fourstate/rtl
+check-fourstate-rtl-%:
+	$(SIM_TESTS)/fourstate/run_fourstate.sh --name rtl --grade $* --seeds "$(FOURSTATE_SEEDS)" \
+	  --out $(SIM_CHECKS_DIR)/$*/fourstate/rtl
 
-check-fourstate-synth:
+check-fourstate-synth-%:
 	$(call sim_need,$(SIM_SYNTH_TOP),synthesized top)
-	$(SIM_TESTS)/fourstate/run_fourstate.sh --name synth --seeds "$(FOURSTATE_SEEDS)" \
-	  --part-netlist $(SIM_SYNTH_PART) --top-netlist $(SIM_SYNTH_TOP) --out $(SIM_CHECKS_DIR)/fourstate/synth
+	$(SIM_TESTS)/fourstate/run_fourstate.sh --name synth --grade $* --seeds "$(FOURSTATE_SEEDS)" \
+	  --part-netlist $(SIM_SYNTH_PART) --top-netlist $(SIM_SYNTH_TOP) --out $(SIM_CHECKS_DIR)/$*/fourstate/synth
 
-check-fourstate-layout:
+check-fourstate-layout-%:
 	$(call sim_need,$(SIM_TOP_NETLIST),top netlist)
-	$(SIM_TESTS)/fourstate/run_fourstate.sh --name layout --seeds "$(FOURSTATE_SEEDS)" \
-	  --part-netlist $(SIM_PART_NETLIST) --top-netlist $(SIM_TOP_NETLIST) --out $(SIM_CHECKS_DIR)/fourstate/layout
+	$(SIM_TESTS)/fourstate/run_fourstate.sh --name layout --grade $* --seeds "$(FOURSTATE_SEEDS)" \
+	  --part-netlist $(SIM_PART_NETLIST) --top-netlist $(SIM_TOP_NETLIST) --out $(SIM_CHECKS_DIR)/$*/fourstate/layout
 
 # =============================================================================
 # Clock switch
 # =============================================================================
 check-switch: check-switch-rtl check-switch-netlist
+check-switch-rtl: $(SIM_GRADES:%=check-switch-rtl-%)
+check-switch-netlist: $(foreach grade,$(SIM_GRADES),$(SWITCH_CORNERS:%=check-switch-%-$(grade)))
 
-check-switch-rtl:
-	BUILD_DIR=$(SIM_CHECKS_DIR)/switch/rtl $(SIM_TESTS)/run_switch.sh
+check-switch-rtl-%:
+	GRADE=$* BUILD_DIR=$(SIM_CHECKS_DIR)/$*/switch/rtl $(SIM_TESTS)/run_switch.sh
 
-# Minimum high and low phase of core_clk_out at each corner in ns, the
-# figures stated in the integration notes (section 3.3)
-switch_port_phases_slow := 3.89 3.60
-switch_port_phases_typ  := 3.83 3.65
-switch_port_phases_fast := 3.80 3.68
+# Minimum high and low phase of core_clk_out at each grade and corner in
+# ns, the figures stated in the integration notes (section 3.3)
+switch_port_phases_a133_slow := 3.89 3.60
+switch_port_phases_a133_typ  := 3.83 3.65
+switch_port_phases_a133_fast := 3.80 3.68
 
-switch_port_figures = $(or $(switch_port_phases_$(1)),$(error no stated core_clk_out phases for corner $(1)))
+switch_port_figures = $(or $(switch_port_phases_$(1)_$(2)),$(error no stated core_clk_out phases for grade $(1) at corner $(2)))
 
-check-switch-netlist: $(foreach corner,$(SWITCH_CORNERS),$(SIM_CHECKS_DIR)/sdf/prx_part_$(corner).sdf \
-                                                          $(SIM_CHECKS_DIR)/sdf/prx_top_$(corner).sdf)
+# $(call switch_netlist,corner,grade)
+define switch_netlist
 	$(call sim_need,$(SIM_TOP_NETLIST),top netlist)
-	@status=0; \
-	$(foreach corner,$(SWITCH_CORNERS), \
-	  $(SIM_TESTS)/switch/run_netlist.sh --corner $(corner) --seeds "$(SWITCH_SEEDS)" \
-	    --part-netlist $(SIM_PART_NETLIST) --top-netlist $(SIM_TOP_NETLIST) \
-	    --part-sdf $(SIM_CHECKS_DIR)/sdf/prx_part_$(corner).sdf --top-sdf $(SIM_CHECKS_DIR)/sdf/prx_top_$(corner).sdf \
-	    --port-phases "$(call switch_port_figures,$(corner))" --out $(SIM_CHECKS_DIR)/switch/$(corner) || status=1;) \
-	exit $$status
+	$(SIM_TESTS)/switch/run_netlist.sh --corner $(1) --grade $(2) --seeds "$(SWITCH_SEEDS)" \
+	  --part-netlist $(SIM_PART_NETLIST) --top-netlist $(SIM_TOP_NETLIST) \
+	  --part-sdf $(SIM_CHECKS_DIR)/sdf/prx_part_$(1).sdf --top-sdf $(SIM_CHECKS_DIR)/sdf/prx_top_$(1).sdf \
+	  --port-phases "$(call switch_port_figures,$(2),$(1))" --out $(SIM_CHECKS_DIR)/$(2)/switch/$(1)
+endef
+
+switch_sdf = $(SIM_CHECKS_DIR)/sdf/prx_part_$(1).sdf $(SIM_CHECKS_DIR)/sdf/prx_top_$(1).sdf
+
+check-switch-slow-%: $(call switch_sdf,slow) ; $(call switch_netlist,slow,$*)
+check-switch-typ-%:  $(call switch_sdf,typ)  ; $(call switch_netlist,typ,$*)
+check-switch-fast-%: $(call switch_sdf,fast) ; $(call switch_netlist,fast,$*)
 
 # Reset arrival at the flops that trip at a core_rst_n assertion, a report
-# for the diagnosis of the judged switch runs
+# for the diagnosis of the judged switch runs of REACH_GRADE
+REACH_GRADE ?= a147
+reach_sdc    = constraints/prx_top_func_a$(if $(filter a133,$(REACH_GRADE)),,_$(REACH_GRADE)).sdc
+
 switch-reset-reach-%:
-	MODE=func_a CORNER=$* RUN_DIR=$(SIM_CHECKS_DIR)/switch/$* \
+	MODE=func_a CORNER=$* RUN_DIR=$(SIM_CHECKS_DIR)/$(REACH_GRADE)/switch/$* SDC_FILE=$(reach_sdc) \
 	  TOP_SPEF=$(call level_spef,prx_top,$*) PART_SPEF=$(call level_spef,prx_part,$*) \
-	  $(CHECK_STA) tests/switch/reset_reach.tcl > $(SIM_CHECKS_DIR)/switch/$*/reset_reach.log 2>&1 \
-	  || { tail -5 $(SIM_CHECKS_DIR)/switch/$*/reset_reach.log; exit 1; }
-	@tail -1 $(SIM_CHECKS_DIR)/switch/$*/reset_reach.log
+	  $(CHECK_STA) tests/switch/reset_reach.tcl > $(SIM_CHECKS_DIR)/$(REACH_GRADE)/switch/$*/reset_reach.log 2>&1 \
+	  || { tail -5 $(SIM_CHECKS_DIR)/$(REACH_GRADE)/switch/$*/reset_reach.log; exit 1; }
+	@tail -1 $(SIM_CHECKS_DIR)/$(REACH_GRADE)/switch/$*/reset_reach.log
 
 # =============================================================================
 # Idle power
 # =============================================================================
-check-power: $(SIM_CHECKS_DIR)/sdf/prx_part_typ.spef $(SIM_CHECKS_DIR)/sdf/prx_top_typ.spef
+check-power: $(SIM_GRADES:%=check-power-%)
+
+check-power-%: $(SIM_CHECKS_DIR)/sdf/prx_part_typ.spef $(SIM_CHECKS_DIR)/sdf/prx_top_typ.spef
 	$(call sim_need,$(SIM_TOP_NETLIST),top netlist)
-	$(SIM_TESTS)/power/run_power.sh --part-netlist $(SIM_PART_NETLIST) --top-netlist $(SIM_TOP_NETLIST) \
+	$(SIM_TESTS)/power/run_power.sh --grade $* --part-netlist $(SIM_PART_NETLIST) --top-netlist $(SIM_TOP_NETLIST) \
 	  --part-spef $(SIM_CHECKS_DIR)/sdf/prx_part_typ.spef --top-spef $(SIM_CHECKS_DIR)/sdf/prx_top_typ.spef \
-	  --limit $(IDLE_LIMIT) --out $(SIM_CHECKS_DIR)/power
+	  --limit $(IDLE_LIMIT) --out $(SIM_CHECKS_DIR)/$*/power
 
 # =============================================================================
 # Bad inputs
 # =============================================================================
-check-sim-cases:
-	tests/cases/scan_broken/run.sh
-	tests/cases/fourstate_unknown/run.sh
-	tests/cases/power_idle_high/run.sh
-	tests/cases/sync_checks/run.sh
-	SIM_PART_NETLIST=$(SIM_PART_NETLIST) SIM_TOP_NETLIST=$(SIM_TOP_NETLIST) \
-	  tests/cases/switch_duty/run.sh
-	SIM_PART_NETLIST=$(SIM_PART_NETLIST) SIM_TOP_NETLIST=$(SIM_TOP_NETLIST) \
-	  tests/cases/switch_port_phase/run.sh
-	tests/cases/apb_first_transfer/run.sh
+SIM_CASES := switch_duty switch_port_phase scan_broken fourstate_unknown power_idle_high sync_checks \
+             apb_first_transfer
 
 include tests/apb_reset/apb_reset.mk
 
-check-sim: check-sim-cases check-scan check-fourstate check-switch check-power check-apb-reset
+check-sim-cases: $(SIM_CASES:%=sim-case-%)
+
+sim-case-%:
+	SIM_PART_NETLIST=$(SIM_PART_NETLIST) SIM_TOP_NETLIST=$(SIM_TOP_NETLIST) tests/cases/$*/run.sh
+
+# =============================================================================
+# Every grade
+# =============================================================================
+# One grade's runs, as make check-sim-grade-a147
+check-sim-grade-%: $(addprefix check-switch-,$(addsuffix -%,$(SWITCH_CORNERS))) check-switch-rtl-% \
+                   check-fourstate-rtl-% check-fourstate-synth-% check-fourstate-layout-% check-power-%
+	@echo "grade $*: every simulation passed"
+
+# The simulator runs a bench on one core, so the runs go side by side,
+# SIM_JOBS at a time with one thread each, and each run's output is printed
+# whole when it ends. They are listed longest first.
+check-sim:
+	@$(MAKE) --no-print-directory -j$(SIM_JOBS) --output-sync=target NUM_THREADS=1 check-sim-runs
+
+check-sim-runs: check-switch-netlist $(filter sim-case-switch_%,$(SIM_CASES:%=sim-case-%)) check-power \
+                check-sim-cases check-scan check-apb-reset $(SIM_GRADES:%=check-sim-grade-%)

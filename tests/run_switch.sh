@@ -6,14 +6,29 @@
 # SIM_CMD is called as SIM_CMD FILE_LIST TOP PLUSARGS.
 # It builds if needed, runs the bench with the plusargs and exits non-zero
 # on failure. Without it the bench is built and run with Verilator.
+# GRADE names the speed grade whose clk_a period is run (a133 unless set).
 
 set -euo pipefail
 
 root=$(cd "$(dirname "$0")/.." && pwd)
 build=${BUILD_DIR:-$root/build/tb/switch}
 cells=${PDK_ROOT:?PDK_ROOT is not set}/ihp-sg13g2/libs.ref
+grade=${GRADE:-a133}
 mkdir -p "$build"
 cd "$root"
+
+# clk_a period of the grade, and the mux phase its constraints state
+grade_file=constraints/prx_grade_$grade.sdc
+if [ ! -f "$grade_file" ]; then
+  echo "run_switch.sh: no $grade_file for grade '$grade'" >&2
+  exit 5
+fi
+period=$(awk '$1 == "set" && $2 == "clk_a_period" { print $3 }' "$grade_file")
+stated=$(awk '$1 == "set" && $2 == "mux_min_phase" { print $3 }' "$grade_file")
+if ! [[ $period =~ ^[0-9]+\.[0-9]+$ && $stated =~ ^[0-9]+\.[0-9]+$ ]]; then
+  echo "run_switch.sh: $grade_file gives no clk_a_period and mux_min_phase" >&2
+  exit 5
+fi
 
 # Flat file list, sources relative to the project root
 {
@@ -45,14 +60,25 @@ verilator_sim() {
   "$build/obj/$top" "$@"
 }
 
+# The bench derives its limit from the period, and that limit must be the
+# constraints' figure
+limit_agrees() {
+  local limit
+  limit=$(sed -n 's/^clk_a period .* mux output phases at least \([0-9.]*\) ns$/\1/p' "$1" | head -1)
+  [[ -n $limit ]] && awk -v limit="$limit" -v stated="$stated" 'BEGIN { exit !(limit - stated < 0.0005 && stated - limit < 0.0005) }'
+}
+
 sim=${SIM_CMD:-verilator_sim}
+echo "grade $grade: clk_a $period ns, mux output phases at least $stated ns"
 failures=0
 for seed in 1 2 3; do
   log=$build/seed$seed.log
-  if $sim "$build/files.f" prx_switch_tb "+seed=$seed" > "$log" 2>&1 && grep -q '^SWITCH PASS' "$log"; then
+  if $sim "$build/files.f" prx_switch_tb "+seed=$seed" "+period_ns=$period" > "$log" 2>&1 \
+     && grep -q '^SWITCH PASS' "$log" && limit_agrees "$log"; then
     echo "seed $seed: pass ($(grep -m 1 'core phases' "$log" | sed 's/.*shortest/shortest/'))"
   else
     echo "seed $seed: FAIL, see $log"
+    grep -m 1 '^clk_a period' "$log" || true
     grep -m 5 -E 'ERROR|%Error' "$log" || true
     failures=$((failures + 1))
   fi

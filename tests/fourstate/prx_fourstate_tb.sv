@@ -98,14 +98,19 @@ module prx_fourstate_tb;
     return $realtime / 1ns;
   endfunction
 
+  // An odd period in ps keeps its length, with the high phase rounded down
+  // to the simulator's 1 ps
+  real high_a_ns;
+
   initial begin
     wait (clocks_on);
+    high_a_ns = $floor(period_a_ns * 500.0 + 1.0e-6) / 1000.0;
     #(offset_a * 1ns);
     forever begin
       clk_a = 1'b1;
-      #(period_a_ns / 2.0 * 1ns);
+      #(high_a_ns * 1ns);
       clk_a = 1'b0;
-      #(period_a_ns / 2.0 * 1ns);
+      #((period_a_ns - high_a_ns) * 1ns);
     end
   end
 
@@ -231,6 +236,9 @@ module prx_fourstate_tb;
     #1ps;
     if (!$value$plusargs("seed=%d", seed))
       seed = 1;
+    if (!$value$plusargs("period_ns=%f", period_a_ns))
+      period_a_ns = 7.512;
+    $display("clk_a period %.3f ns", period_a_ns);
     rng      = new(seed ^ 32'h4F57_A7E0);
     offset_a = rng.uniform() * period_a_ns;
     offset_b = rng.uniform() * period_b_ns;

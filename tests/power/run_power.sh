@@ -11,6 +11,7 @@ kit=${FLOW_HOME:?FLOW_HOME is not set}/platforms/ihp-sg13g2
 sim=${SIM_CMD:-$root/tools/sim_run.sh}
 openroad=${OPENROAD:-openroad}
 
+grade=""
 part_netlist=""
 top_netlist=""
 part_spef=""
@@ -20,6 +21,7 @@ limit=0.15
 
 while [[ $# -gt 0 ]]; do
   case "$1" in
+    --grade)        grade=$2; shift 2 ;;
     --part-netlist) part_netlist=$2; shift 2 ;;
     --top-netlist)  top_netlist=$2; shift 2 ;;
     --part-spef)    part_spef=$2; shift 2 ;;
@@ -30,13 +32,28 @@ while [[ $# -gt 0 ]]; do
   esac
 done
 
-if [[ -z $part_netlist || -z $top_netlist || -z $part_spef || -z $top_spef || -z $out ]]; then
-  echo "usage: run_power.sh --part-netlist F --top-netlist F --part-spef F --top-spef F --out DIR [--limit R]" >&2
+if [[ -z $grade || -z $part_netlist || -z $top_netlist || -z $part_spef || -z $top_spef || -z $out ]]; then
+  echo "usage: run_power.sh --grade G --part-netlist F --top-netlist F --part-spef F --top-spef F --out DIR" >&2
+  echo "       [--limit R]" >&2
   exit 5
 fi
 
 mkdir -p "$out"
 cd "$root"
+
+# clk_a period of the grade, and its protocol A constraints, which carry
+# no suffix at 133.12 MHz
+grade_file=constraints/prx_grade_$grade.sdc
+period=$(awk '$1 == "set" && $2 == "clk_a_period" { print $3 }' "$grade_file" 2> /dev/null || true)
+if ! [[ $period =~ ^[0-9]+\.[0-9]+$ ]]; then
+  echo "run_power.sh: no clk_a_period in $grade_file for grade '$grade'" >&2
+  exit 5
+fi
+sdc=constraints/prx_top_func_a$([[ $grade == a133 ]] || echo "_$grade").sdc
+if [[ ! -f $sdc ]]; then
+  echo "run_power.sh: no $sdc for grade '$grade'" >&2
+  exit 5
+fi
 macros=(RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_2P_256x16_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist)
 
 # =============================================================================
@@ -71,9 +88,9 @@ bench() {
   bench
 } > "$out/netlist.f"
 
-# The runs and seeds of the sign-off bench
-workload_args=$(grep -m 1 -- '+test=workload' tb/runs.txt)
-idle_args=$(grep -m 1 -- '+test=idle' tb/runs.txt)
+# The runs and seeds of the sign-off bench, at the grade's period
+workload_args="$(grep -m 1 -- '+test=workload' tb/runs.txt) +period_ns=$period"
+idle_args="$(grep -m 1 -- '+test=idle' tb/runs.txt) +period_ns=$period"
 
 # =============================================================================
 # Activity
@@ -85,6 +102,10 @@ idle_args=$(grep -m 1 -- '+test=idle' tb/runs.txt)
   echo "RTL workload run failed, see $out/workload_rtl.log"
   exit 1
 }
+if ! grep -q ", clk_a $period ns\$" "$out/workload_rtl.log"; then
+  echo "the RTL workload run did not take clk_a at $period ns, see $out/workload_rtl.log"
+  exit 1
+fi
 workload_from_ns=$(awk '/^FIGURE idle_end_ns/ { print $3; exit }' "$out/workload_rtl.log")
 if [[ -z $workload_from_ns ]]; then
   echo "no idle_end_ns in $out/workload_rtl.log"
@@ -98,8 +119,8 @@ simulate() {
   shift 2
   if "$sim" --zero-delay --activity "$out/$name.saif" --activity-scope prx_tb.dut \
        --activity-from "$from_ns" "$out/netlist.f" prx_tb "$@" > "$out/$name.log" 2>&1 \
-     && grep -q '^BENCH PASS' "$out/$name.log"; then
-    echo "$name run on the netlist: pass, window from $from_ns ns"
+     && grep -q '^BENCH PASS' "$out/$name.log" && grep -q ", clk_a $period ns\$" "$out/$name.log"; then
+    echo "$name run on the netlist: pass at clk_a $period ns, window from $from_ns ns"
   else
     echo "$name run on the netlist: FAIL, see $out/$name.log"
     failures=$((failures + 1))
@@ -137,7 +158,7 @@ for name in workload idle; do
     --block u_part0=prx_part --block u_part1=prx_part --block u_part2=prx_part --block u_part3=prx_part \
     > "$out/${name}_pins.log"
   POWER_LEF=$lef POWER_LIBERTY=$liberty POWER_NETLISTS="$part_netlist $top_netlist" \
-  POWER_SDC=constraints/prx_top_func_a.sdc POWER_TOP_SPEF=$top_spef POWER_PART_SPEF=$part_spef \
+  POWER_SDC=$sdc POWER_TOP_SPEF=$top_spef POWER_PART_SPEF=$part_spef \
   POWER_SCOPE=prx_tb/dut POWER_SAIF=$out/${name}_pins.saif POWER_REPORT=$out/${name}_power.rpt \
     "$openroad" -no_splash -exit -threads "${NUM_THREADS:-4}" tests/power/power.tcl > "$out/${name}_power.log" 2>&1 || {
     echo "power of the $name run failed, see $out/${name}_power.log"

@@ -8,7 +8,7 @@ module prx_switch_tb;
   import prx_tb_pkg::*;
 
   localparam real WATCHDOG_NS   = 5.0e6;
-  localparam real MIN_PHASE_NS  = 3.75;
+  localparam real DUTY_LOSS_NS  = 0.006;
   localparam real CORE_RESET_NS = 200.0;
   localparam real APB_RESET_NS  = 160.0;
 
@@ -118,14 +118,20 @@ module prx_switch_tb;
     return $realtime / 1ns;
   endfunction
 
+  // The simulator resolves 1 ps, so a period of an odd number of ps is
+  // split into a high phase rounded down and a low phase rounded up. The
+  // period stays exact and no phase is longer than the real clock's.
+  real high_a_ns;
+
   initial begin
     wait (clocks_on);
+    high_a_ns = $floor(period_a_ns * 500.0 + 1.0e-6) / 1000.0;
     #(offset_a * 1ns);
     forever begin
       clk_a = 1'b1;
-      #(period_a_ns / 2.0 * 1ns);
+      #(high_a_ns * 1ns);
       clk_a = 1'b0;
-      #(period_a_ns / 2.0 * 1ns);
+      #((period_a_ns - high_a_ns) * 1ns);
     end
   end
 
@@ -161,11 +167,14 @@ module prx_switch_tb;
   // Core clock phases
   // ---------------------------------------------------------------------------
 
-  // The limit holds at the mux output. At core_clk_out the clock tree's own
-  // duty-cycle distortion adds to it, so a netlist run with delays sets
-  // +port_min_phase_ns=0 and only prints the port's figures.
-  real  port_min_phase_ns = MIN_PHASE_NS;
-  bit   phase_on          = 1'b0;
+  // The mux output must keep half a clk_a period less 6 ps of duty-cycle
+  // distortion, rounded up to whole ps (3.750 ns at 7.512 ns, 3.385 ns at
+  // 6.781 ns). At core_clk_out the clock tree's own distortion adds to it,
+  // so a netlist run with delays sets +port_min_phase_ns to the stated
+  // port figure, or to 0 to only print the port's phases.
+  real  min_phase_ns;
+  real  port_min_phase_ns;
+  bit   phase_on = 1'b0;
   logic mux_clk;
 
   prx_switch_probe probe (
@@ -211,8 +220,13 @@ module prx_switch_tb;
   phase_meter port_phases;
 
   initial begin
-    void'($value$plusargs("port_min_phase_ns=%f", port_min_phase_ns));
-    mux_phases  = new("mux output", MIN_PHASE_NS);
+    if (!$value$plusargs("period_ns=%f", period_a_ns))
+      period_a_ns = 7.512;
+    min_phase_ns = $ceil((period_a_ns / 2.0 - DUTY_LOSS_NS) * 1000.0 - 1.0e-6) / 1000.0;
+    if (!$value$plusargs("port_min_phase_ns=%f", port_min_phase_ns))
+      port_min_phase_ns = min_phase_ns;
+    $display("clk_a period %.3f ns, mux output phases at least %.3f ns", period_a_ns, min_phase_ns);
+    mux_phases  = new("mux output", min_phase_ns);
     port_phases = new("core_clk_out", port_min_phase_ns);
   end
 
@@ -415,8 +429,6 @@ module prx_switch_tb;
     #1ps;
     if (!$value$plusargs("seed=%d", seed))
       seed = 1;
-    if (!$value$plusargs("period_ns=%f", period_a_ns))
-      period_a_ns = 7.512;
     void'($value$plusargs("rounds=%d", rounds));
     regs = new();
     rng  = new(seed ^ 32'h5717_C400);
@@ -481,7 +493,7 @@ module prx_switch_tb;
     $display("core_clk_out: %0d phases, shortest %.3f ns high, %.3f ns low",
              port_phases.phases, port_phases.shortest_high, port_phases.shortest_low);
     if (mux_phases.short_phases != 0)
-      $display("%0d mux output phases under %.2f ns", mux_phases.short_phases, MIN_PHASE_NS);
+      $display("%0d mux output phases under %.3f ns", mux_phases.short_phases, min_phase_ns);
     if (mux_phases.short_phases > 5)
       error_count += mux_phases.short_phases - 5;
     if (port_phases.short_phases > 5)

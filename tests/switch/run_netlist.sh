@@ -10,6 +10,7 @@ cells=${PDK_ROOT:?PDK_ROOT is not set}/ihp-sg13g2/libs.ref
 sim=${SIM_CMD:-$root/tools/sim_run.sh}
 
 corner=""
+grade=""
 part_netlist=""
 top_netlist=""
 part_sdf=""
@@ -23,6 +24,7 @@ port_phases=""
 while [[ $# -gt 0 ]]; do
   case "$1" in
     --corner)       corner=$2; shift 2 ;;
+    --grade)        grade=$2; shift 2 ;;
     --part-netlist) part_netlist=$2; shift 2 ;;
     --top-netlist)  top_netlist=$2; shift 2 ;;
     --part-sdf)     part_sdf=$2; shift 2 ;;
@@ -36,10 +38,24 @@ while [[ $# -gt 0 ]]; do
   esac
 done
 
-if [[ -z $corner || -z $part_netlist || -z $top_netlist || -z $top_sdf || -z $out ]]; then
-  echo "usage: run_netlist.sh --corner C --part-netlist F --top-netlist F [--part-sdf F] --top-sdf F" >&2
+if [[ -z $corner || -z $grade || -z $part_netlist || -z $top_netlist || -z $top_sdf || -z $out ]]; then
+  echo "usage: run_netlist.sh --corner C --grade G --part-netlist F --top-netlist F [--part-sdf F] --top-sdf F" >&2
   echo "       --out DIR [--seeds 'N...'] [--plusargs '+A=B...'] [--stream-edge rise|fall]" >&2
   echo "       [--port-phases 'HIGH LOW']" >&2
+  exit 5
+fi
+
+# clk_a period of the grade, and the mux phase its constraints state. The
+# bench derives its own limit from the period, which must agree.
+grade_file=$root/constraints/prx_grade_$grade.sdc
+if [[ ! -f $grade_file ]]; then
+  echo "run_netlist.sh: no constraints/prx_grade_$grade.sdc for grade '$grade'" >&2
+  exit 5
+fi
+period=$(awk '$1 == "set" && $2 == "clk_a_period" { print $3 }' "$grade_file")
+stated=$(awk '$1 == "set" && $2 == "mux_min_phase" { print $3 }' "$grade_file")
+if ! [[ $period =~ ^[0-9]+\.[0-9]+$ && $stated =~ ^[0-9]+\.[0-9]+$ ]]; then
+  echo "run_netlist.sh: $grade_file gives no clk_a_period and mux_min_phase" >&2
   exit 5
 fi
 
@@ -115,10 +131,10 @@ fi
 # =============================================================================
 # Runs
 # =============================================================================
-# The bench holds the mux output to its 3.75 ns, and core_clk_out to the
-# stated phases when they are given. The stream is taken on the rising edge
-# of core_clk_out, as its receiver takes it, because at the slow corner the
-# outputs switch after the falling edge.
+# The bench holds the mux output to the grade's shortest phase, and
+# core_clk_out to the stated phases when they are given. The stream is
+# taken on the rising edge of core_clk_out, as its receiver takes it,
+# because at the slow corner the outputs switch after the falling edge.
 #
 # Timing checks are judged from 50 ns, where the bench arms its own checks.
 # Before that every flop starts from X, the resets take up to 6 ns to reach
@@ -132,10 +148,21 @@ for seed in $seeds; do
   checks=$out/seed$seed.timing.tsv
   # shellcheck disable=SC2086
   if "$sim" "${annotation[@]}" --timing-report "$checks" "$out/files.f" prx_switch_tb \
-       "+seed=$seed" "+port_min_phase_ns=$port_limit" "+stream_edge=$stream_edge" $extra > "$log" 2>&1 && grep -q '^SWITCH PASS' "$log"; then
+       "+seed=$seed" "+period_ns=$period" "+port_min_phase_ns=$port_limit" "+stream_edge=$stream_edge" $extra \
+       > "$log" 2>&1 && grep -q '^SWITCH PASS' "$log"; then
     bench=pass
   else
     bench=FAIL
+  fi
+  limit=$(sed -n 's/^clk_a period .* mux output phases at least \([0-9.]*\) ns$/\1/p' "$log" | head -1)
+  if [[ -z $limit ]]; then
+    bench=FAIL
+    limit_note="no limit line in $log"
+  elif awk -v limit="$limit" -v stated="$stated" 'BEGIN { exit !(limit - stated < 0.0005 && stated - limit < 0.0005) }'; then
+    limit_note="at least $limit ns at clk_a $period ns"
+  else
+    bench=FAIL
+    limit_note="bench limit $limit ns, but $stated ns in constraints/prx_grade_$grade.sdc"
   fi
   if [[ -z $part_sdf ]]; then
     judged="not judged"
@@ -172,8 +199,9 @@ for seed in $seeds; do
     failures=$((failures + 1))
   fi
 
-  echo "$corner seed $seed: $result (bench $bench, timing checks $judged, core_clk_out $port)"
-  grep -m 1 'core phases' "$log" | sed 's/.*phases, /  mux output: /' || true
+  echo "$corner $grade seed $seed: $result (bench $bench, timing checks $judged, core_clk_out $port)"
+  mux_line=$(grep -m 1 'core phases' "$log" | sed 's/.*phases, /mux output: /' || true)
+  echo "  ${mux_line:-mux output: no figures}, $limit_note"
   if [[ -n $port_line ]]; then
     echo "  $port_line, $port_note"
   elif [[ $port == FAIL ]]; then

@@ -13,7 +13,7 @@ git -C "$root" diff --quiet -- "$here" 2>/dev/null \
   || echo "note: generated files differ from the committed ones"
 
 check() {
-  "$root/tests/fourstate/run_fourstate.sh" --name "$(basename "$1")" --top-netlist "$1" \
+  "$root/tests/fourstate/run_fourstate.sh" --name "$(basename "$1")" --grade a147 --top-netlist "$1" \
     --seeds 1 --out "$2" > "$2.log" 2>&1
 }
 

@@ -33,7 +33,7 @@ git -C "$root" diff --quiet -- "$here" 2>/dev/null \
   || echo "note: generated files differ from the committed ones"
 
 check() {
-  "$root/tests/switch/run_netlist.sh" --corner slow --part-netlist "$part_netlist" \
+  "$root/tests/switch/run_netlist.sh" --corner slow --grade a133 --part-netlist "$part_netlist" \
     --top-netlist "$top_netlist" --top-sdf "$1" --plusargs +rounds=1 --out "$2" > "$2.log" 2>&1
 }
 

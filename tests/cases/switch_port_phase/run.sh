@@ -49,7 +49,7 @@ cat > "$work/mux.sdf" <<'SDF'
 SDF
 
 check() {
-  "$root/tests/switch/run_netlist.sh" --corner slow --part-netlist "$part_netlist" \
+  "$root/tests/switch/run_netlist.sh" --corner slow --grade a133 --part-netlist "$part_netlist" \
     --top-netlist "$top_netlist" --top-sdf "$work/mux.sdf" --plusargs +rounds=1 \
     --port-phases "$2" --out "$work/$1" > "$work/$1.log" 2>&1
 }
