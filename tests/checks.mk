@@ -211,7 +211,7 @@ check-power-%: $(SIM_CHECKS_DIR)/sdf/prx_part_typ.spef $(SIM_CHECKS_DIR)/sdf/prx
 # =============================================================================
 # Bad inputs
 # =============================================================================
-SIM_CASES := switch_duty switch_port_phase scan_broken fourstate_unknown power_idle_high sync_checks \
+SIM_CASES := switch_grade switch_duty switch_port_phase scan_broken fourstate_unknown power_idle_high sync_checks \
              apb_first_transfer
 
 include tests/apb_reset/apb_reset.mk
