@@ -167,6 +167,9 @@ check-switch-rtl-%:
 switch_port_phases_a133_slow := 3.89 3.60
 switch_port_phases_a133_typ  := 3.83 3.65
 switch_port_phases_a133_fast := 3.80 3.68
+switch_port_phases_a147_slow := 3.52 3.23
+switch_port_phases_a147_typ  := 3.47 3.28
+switch_port_phases_a147_fast := 3.43 3.32
 
 switch_port_figures = $(or $(switch_port_phases_$(1)_$(2)),$(error no stated core_clk_out phases for grade $(1) at corner $(2)))
 
