@@ -214,6 +214,26 @@ each switch. The low phase is the shorter one at every corner, 0.143 ns
 under the half period of ``clk_a`` at slow. The high phase at slow lies
 9 ps above its minimum.
 
+At 147.456 MHz the minima are derived by the same rule from the phases of
+the release 2.0 layout at that grade, measured by the switch simulation
+in the working build of run 20, and ``make check-switch-netlist`` judges
+each grade against its own. They are given in the following table.
+
+======  =================  ================  =================  ================
+Corner  Measured high, ns  Measured low, ns  Minimum high, ns   Minimum low, ns
+======  =================  ================  =================  ================
+slow    3.539              3.242             3.52               3.23
+typ     3.482              3.299             3.47               3.28
+fast    3.448              3.333             3.43               3.32
+======  =================  ================  =================  ================
+
+The margins are thin at both grades. Each delay cell of the trunk between
+the mux and the port falls about 30 ps slower than it rises at slow, so
+one trunk cell more shortens the low phase by that much. A layout with
+seven trunk cells gave 3.587 ns low at slow at 133.12 MHz, under its
+minimum, which is why the trunk takes no cell beyond its latency target
+(specification 5.4).
+
 The Liberty models give the arcs for timing the receiver and the AFE.
 Since release 1.1 they also carry the combinational arc from
 ``core_rst_n`` to ``res_valid`` and ``afe_convert`` through the port gate
