@@ -560,7 +560,10 @@ balanced close to 5.1 ns at the slow corner, to match the touch processor,
 within the skew limits of 0.6 ns inside a partition and 0.8 ns across the
 block. Most of the core latency is spent in a common trunk after the mux and
 before the partition gates, so that the 5% OCV acts only on the part below
-the gates (about 2.5 ns). The gates feed an H-tree in the top strip to the
+the gates (about 2.5 ns). The trunk is built of whole delay cells, and
+takes a cell only while the partitions' middle latency stays at or below
+4.60 ns at slow, since each cell also shortens the low phase at
+``core_clk_out`` by about 30 ps (integration notes 3.3). The gates feed an H-tree in the top strip to the
 four partition clock pins, each at the north edge of the partition's free
 column. The mux synchronizers and the APB flops are not behind the trunk and
 have a shorter latency, because the mux select must change while its clock
