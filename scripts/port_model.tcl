@@ -179,48 +179,24 @@ if {$view eq "model"} {
   # The model has no inner pin, cell or net, so every command that names
   # one is left out, together with the port budgets, which count from an
   # inner clock pin. Clocks, drivers, loads, case values and margins are
-  # read from the mode SDC as written.
+  # taken from the mode SDC, evaluated so that a period or margin given by
+  # a variable of the grade file comes with its value.
   set port_words {
     create_clock set_clock_uncertainty set_timing_derate set_driving_cell
     set_load set_case_analysis set_input_transition
   }
-  proc port_commands {file} {
-    global port_words
-    set in [open $file]
-    set text [read $in]
-    close $in
-    set kept {}
-    set command ""
-    foreach line [split $text \n] {
-      append command $line \n
-      if {![info complete $command]} {
-        continue
-      }
-      set body [string trim $command]
-      set command ""
-      if {$body eq "" || [string index $body 0] eq "#"} {
-        continue
-      }
-      set word [lindex [split $body] 0]
-      if {$word eq "source"} {
-        set path [lindex [split $body] 1]
-        if {[file pathtype $path] eq "relative" && [file isfile $path]} {
-          lappend kept {*}[port_commands $path]
-        }
-        continue
-      }
-      if {$word ni $port_words || [regexp {get_pins|get_cells|get_nets|\$} $body]} {
-        continue
-      }
-      lappend kept $body
-    }
-    return $kept
+  source $root/scripts/sdc_eval.tcl
+  if {[catch {sdc_eval::commands $sdc_file} commands]} {
+    stop_input $commands
   }
 
   set model_sdc [file rootname $report].sdc
   set out [open $model_sdc w]
-  foreach command [port_commands $sdc_file] {
-    puts $out $command
+  foreach command $commands {
+    set line [sdc_eval::line $command]
+    if {[lindex $command 0] in $port_words && ![regexp {\[get_(pins|cells|nets)\M} $line]} {
+      puts $out $line
+    }
   }
   close $out
   if {[catch {read_sdc $model_sdc} message]} {

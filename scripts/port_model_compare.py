@@ -8,6 +8,8 @@ import pathlib
 import re
 import sys
 
+import clock_periods
+
 ROOT = pathlib.Path(__file__).resolve().parents[1]
 
 INTERFACES = (
@@ -35,7 +37,6 @@ ROUNDING = 0.002
 # it reads up to 27 ps optimistic at slow with equal port slews, more than
 # the interpolation error accounts for.
 RECORD = 0.02
-PERIOD = re.compile(r"^\s*create_clock\b.*\s-period\s+([0-9.]+)")
 
 
 def shortest_period(settings, path):
@@ -46,12 +47,9 @@ def shortest_period(settings, path):
     if not sdc.is_absolute():
         sdc = ROOT / sdc
     try:
-        periods = [float(match.group(1)) for match in map(PERIOD.match, sdc.read_text().splitlines()) if match]
-    except OSError as error:
-        raise Unreadable(f"{path}: constraints {sdc} unreadable: {error}")
-    if not periods:
-        raise Unreadable(f"{path}: constraints {sdc} define no clock period")
-    return min(periods)
+        return clock_periods.shortest_period(sdc)
+    except clock_periods.PeriodError as error:
+        raise Unreadable(f"{path}: {error}")
 
 
 class Unreadable(Exception):
