@@ -69,6 +69,15 @@ corner_of = $(lastword $(subst _, ,$(1)))
 mode_of   = $(patsubst %_$(call corner_of,$(1)),%,$(1))
 TIMING_RUNS := $(foreach mode,$(MODES),$(VIEW_CORNERS:%=$(mode)_%))
 
+# Hand-off models are written for every speed grade, mode and corner and
+# named LEVEL_GRADE_MODE_CORNER, prx_top_a147_func_b_slow for example. The
+# layout's own grade is run(grade) in flow/config/common.tcl.
+VIEW_GRADES  ?= a133 a147
+LAYOUT_GRADE := $(shell sed -n 's/^set run(grade) *\([[:alnum:]]*\).*/\1/p' flow/config/common.tcl)
+grade_of      = $(firstword $(subst _, ,$(1)))
+graded_run    = $(patsubst $(call grade_of,$(1))_%,%,$(1))
+GRADED_RUNS  := $(foreach grade,$(VIEW_GRADES),$(TIMING_RUNS:%=$(grade)_%))
+
 # Stamps made by pattern rules are kept, or make would take them for
 # intermediate files and delete them. Each rule's own pattern is named.
 .PRECIOUS: $(PART_DIR)/stamps/abstract_%.sha256 $(PART_DIR)/stamps/views_%.sha256 \
@@ -189,11 +198,11 @@ $(PART_VIEWS_DIR)/prx_part_%.lib: $(PART_STAMPS)/views_%.sha256
 	$(call run_stage,$(PART_ENV) CORNER=$* VIEW_SOURCE=$(PART_DIR)/final/prx_part.odb \
 	  VIEW_DIR=$(PART_VIEWS_DIR),flow/prx_part/abstract.tcl,$(PART_DIR)/logs/views_$*.log)
 
-# Hand-off views of the other modes, a session for each mode and corner
-$(PART_VIEWS_DIR)/modes/prx_part_%.lib: $(PART_STAMPS)/views_%.sha256
-	$(call run_stage,$(PART_ENV) MODE=$(call mode_of,$*) CORNER=$(call corner_of,$*) \
-	  VIEW_SOURCE=$(PART_DIR)/final/prx_part.odb VIEW_DIR=$(PART_VIEWS_DIR), \
-	  flow/prx_part/abstract.tcl,$(PART_DIR)/logs/views_$*.log)
+# Hand-off models of every grade, mode and corner, a session each
+$(PART_VIEWS_DIR)/grades/prx_part_%.lib: $(PART_STAMPS)/views_%.sha256
+	$(call run_stage,$(PART_ENV) GRADE=$(call grade_of,$*) MODE=$(call mode_of,$(call graded_run,$*)) \
+	  CORNER=$(call corner_of,$*) VIEW_NAME=prx_part_$* VIEW_SOURCE=$(PART_DIR)/final/prx_part.odb \
+	  VIEW_DIR=$(PART_VIEWS_DIR)/grades,flow/prx_part/abstract.tcl,$(PART_DIR)/logs/views_$*.log)
 
 $(PART_DIR)/place/prx_part.lef $(PART_DIR)/place/prx_part_outline.tcl: $(PART_DIR)/place/prx_part_slow.lib
 $(PART_VIEWS_DIR)/prx_part.lef $(PART_VIEWS_DIR)/prx_part_outline.tcl: $(PART_VIEWS_DIR)/prx_part_slow.lib
@@ -217,9 +226,9 @@ route-part: $(PART_DIR)/final/prx_part.gds $(PART_DIR)/final/prx_part.png \
             $(TIMING_RUNS:%=$(PART_DIR)/final/timing_%.rpt)
 
 HANDOFF_MODES     := $(filter-out func_a,$(MODES))
-PART_MODE_VIEWS   := $(foreach mode,$(HANDOFF_MODES),$(VIEW_CORNERS:%=$(PART_VIEWS_DIR)/modes/prx_part_$(mode)_%.lib))
+PART_GRADED_VIEWS := $(GRADED_RUNS:%=$(PART_VIEWS_DIR)/grades/prx_part_%.lib)
 
-views-part: $(PART_VIEWS) $(PART_MODE_VIEWS)
+views-part: $(PART_VIEWS) $(PART_GRADED_VIEWS)
 
 # -----------------------------------------------------------------------------
 # Top
@@ -350,16 +359,18 @@ $(TOP_STAMPS)/views_%.sha256: $(TOP_DIR)/final/prx_top.odb FORCE
 $(TOP_VIEWS_DIR)/prx_top_%.lib: $(TOP_STAMPS)/views_func_a_%.sha256
 	$(call run_stage,$(TOP_ENV) MODE=func_a CORNER=$*,flow/prx_top/views.tcl,$(TOP_DIR)/logs/views_func_a_$*.log)
 
-$(TOP_VIEWS_DIR)/modes/prx_top_%.lib: $(TOP_STAMPS)/views_%.sha256
-	$(call run_stage,$(TOP_ENV) MODE=$(call mode_of,$*) CORNER=$(call corner_of,$*), \
+# Hand-off models of every grade, mode and corner
+$(TOP_VIEWS_DIR)/grades/prx_top_%.lib: $(TOP_STAMPS)/views_%.sha256
+	$(call run_stage,$(TOP_ENV) GRADE=$(call grade_of,$*) MODE=$(call mode_of,$(call graded_run,$*)) \
+	  CORNER=$(call corner_of,$*) VIEW_NAME=prx_top_$* VIEW_DIR=$(TOP_VIEWS_DIR)/grades, \
 	  flow/prx_top/views.tcl,$(TOP_DIR)/logs/views_$*.log)
 
 $(TOP_VIEWS_DIR)/prx_top.lef: $(TOP_VIEWS_DIR)/prx_top_slow.lib
 
-TOP_VIEWS := $(VIEW_CORNERS:%=$(TOP_VIEWS_DIR)/prx_top_%.lib) $(TOP_VIEWS_DIR)/prx_top.lef \
-             $(foreach mode,$(HANDOFF_MODES),$(VIEW_CORNERS:%=$(TOP_VIEWS_DIR)/modes/prx_top_$(mode)_%.lib))
+TOP_VIEWS        := $(VIEW_CORNERS:%=$(TOP_VIEWS_DIR)/prx_top_%.lib) $(TOP_VIEWS_DIR)/prx_top.lef
+TOP_GRADED_VIEWS := $(GRADED_RUNS:%=$(TOP_VIEWS_DIR)/grades/prx_top_%.lib)
 
-views-top: $(TOP_VIEWS)
+views-top: $(TOP_VIEWS) $(TOP_GRADED_VIEWS)
 
 layout: route-part views-part route-top views-top
 

@@ -93,9 +93,16 @@ if {$view eq "model"} {
   }
   lassign $corner($corner_name) cell_suffix sram_suffix
 
-  set default_model build/prx_top/views/prx_top_$corner_name.lib
-  if {$mode ne "func_a"} {
-    set default_model build/prx_top/views/modes/prx_top_${mode}_$corner_name.lib
+  # Hand-off models name their grade, the layout's func_a views do not
+  set grade [setting GRADE]
+  if {$grade ne ""} {
+    set expected prx_top_${grade}_${mode}_$corner_name
+    set default_model build/prx_top/views/grades/$expected.lib
+  } elseif {$mode eq "func_a"} {
+    set expected prx_top_$corner_name
+    set default_model build/prx_top/views/$expected.lib
+  } else {
+    stop_input "a model of mode $mode is a hand-off model, so GRADE must be given"
   }
   set model_file [readable [setting MODEL $default_model] "block model"]
   set sdc_file   [readable [setting SDC_FILE constraints/prx_top_$mode.sdc] "constraints"]
@@ -105,17 +112,13 @@ if {$view eq "model"} {
     "cell library"  $cell_lib \
     "constraints"   $sdc_file]
 
-  # A model of another corner or mode reads without complaint, so its
-  # library name is checked first
+  # A model of another corner, mode or grade reads without complaint, so
+  # its library name is checked first
   set in [open $model_file]
   set head [read $in 2000]
   close $in
   if {![regexp -line {^\s*library\s*\(\s*"?([^\s")]+)"?\s*\)} $head -> model_library]} {
     stop_input "$model_file has no Liberty library header"
-  }
-  set expected prx_top_$corner_name
-  if {$mode ne "func_a"} {
-    set expected prx_top_${mode}_$corner_name
   }
   if {$model_library ne $expected} {
     stop_input "$model_file holds library $model_library, not $expected"

@@ -9,19 +9,26 @@ set start [clock milliseconds]
 set view_source [env_or VIEW_SOURCE $place_dir/place.odb]
 set view_dir    [env_or VIEW_DIR $place_dir]
 file mkdir $view_dir
+
+# The func_a view at the layout's grade is the one the top is laid out and
+# signed off on. Hand-off models of every grade and mode are named by make
+# (VIEW_NAME) and written from that grade's mode SDC (GRADE).
+set mode      [env_or MODE func_a]
+set view_name [env_or VIEW_NAME ""]
+set view_tag  ${mode}_$session_corner
+if {$view_name ne ""} {
+  set model_name $view_name
+  set view_tag   ${grade}_$view_tag
+} elseif {$mode eq "func_a"} {
+  set model_name $design(name)_$session_corner
+} else {
+  error "abstract: a view of mode $mode is a hand-off model and needs VIEW_NAME"
+}
+set model_dir   $view_dir
+set layout_view [expr {$view_name eq ""}]
+
 load_stage $view_source
 
-# The func_a view is the one the top is laid out and signed off on. The
-# other modes' views are written for hand-off, in a folder of their own.
-set mode [env_or MODE func_a]
-if {$mode eq "func_a"} {
-  set model_name $design(name)_$session_corner
-  set model_dir  $view_dir
-} else {
-  set model_name $design(name)_${mode}_$session_corner
-  set model_dir  $view_dir/modes
-  file mkdir $model_dir
-}
 
 set routed 0
 foreach net [[block] getNets] {
@@ -33,7 +40,7 @@ foreach net [[block] getNets] {
 
 # The views are written without set_driving_cell, which would count the
 # clock port's driver into every arc and name the slow library at all corners
-set view_sdc_file $model_dir/view_${mode}_$session_corner.sdc
+set view_sdc_file $model_dir/view_$view_tag.sdc
 set view_sdc [open $view_sdc_file w]
 foreach line [split [sdc_text [mode_sdc $design(name) $mode]] "\n"] {
   if {![regexp {^\s*set_driving_cell\M} $line]} {
@@ -54,7 +61,7 @@ if {$routed} {
 
 # The registers' clock latency, which the top's tree balances its own
 # registers against. Spare registers have no clock and are left out.
-if {$routed && $mode eq "func_a"} {
+if {$routed && $layout_view} {
   set latencies {}
   foreach pin [all_registers -clock [all_clocks] -clock_pins] {
     lappend latencies [get_property $pin arrival_max_rise]
@@ -68,7 +75,7 @@ if {$routed && $mode eq "func_a"} {
 }
 
 write_timing_model -library_name $model_name -cell_name $design(name) $model_dir/$model_name.lib
-if {$session_corner eq "slow" && $mode eq "func_a"} {
+if {$session_corner eq "slow" && $layout_view} {
   write_abstract_lef -bloat_occupied_layers $view_dir/$design(name).lef
 
   # TopMetal1 holds only the supply pins, which the top's straps cover
@@ -86,4 +93,4 @@ if {$session_corner eq "slow" && $mode eq "func_a"} {
   close $lef
   file copy -force $fp_dir/outline.tcl $view_dir/$design(name)_outline.tcl
 }
-stage_timer $build_dir/stage_times.rpt [expr {$routed ? "views" : "abstract"}]_${mode}_$session_corner $start
+stage_timer $build_dir/stage_times.rpt [expr {$routed ? "views" : "abstract"}]_$view_tag $start
