@@ -176,20 +176,40 @@ ci:
 # Hand-off
 # =============================================================================
 # Views, netlists, parasitics and the AFE pin order of both levels, with
-# each mode's constraints resolved to numbers, and the timing read back
-# from those files alone against the sign-off figures
+# each grade's and mode's constraints resolved to numbers and the timing
+# read back from those files alone against the grade's sign-off figures.
+# One layout serves both grades, so the layout files and parasitics are
+# given once, and the timing models and constraints once for each grade.
+#
+#   LEVEL.gds  LEVEL.lef  LEVEL.v              layout, abstract and netlist
+#   LEVEL_CORNER.spef                          parasitics (slow, typ, fast)
+#   LEVEL_GRADE_MODE_CORNER.lib                timing model (a133, a147)
+#   LEVEL_GRADE_MODE.resolved.sdc              constraints of the model
+#   afe_pin_order.csv                          AFE pins as built
+#   readback.rpt                               slacks set against sign-off
+#
+# Each model is written in a session of its own corner from the grade's
+# mode SDC. The partition's func_a models of the layout's grade are handed
+# off with any choice of grades, since the top is read back on them. A
+# grade's sign-off run is build/signoff/LEVEL for a133 and
+# build/signoff/LEVEL_GRADE for every other grade.
 HANDOFF_DIR      ?= build/handoff
 HANDOFF_WORK     ?= $(CHECK_DIR)/handoff
 HANDOFF_JOBS     ?= 2
+HANDOFF_GRADES   ?= $(VIEW_GRADES)
 HANDOFF_PINS     ?= $(TOP_DIR)/final/afe_pin_order.csv
-HANDOFF_SDCS      = $(foreach level,prx_part prx_top,$(MODES:%=$(HANDOFF_DIR)/$(level)_%.resolved.sdc))
+HANDOFF_RUNS      = $(foreach grade,$(HANDOFF_GRADES),$(TIMING_RUNS:%=$(grade)_%))
+HANDOFF_SDCS      = $(foreach level,prx_part prx_top,$(foreach grade,$(HANDOFF_GRADES), \
+                      $(MODES:%=$(HANDOFF_DIR)/$(level)_$(grade)_%.resolved.sdc)))
 
 HANDOFF_FILES = $(PART_DIR)/final/prx_part.gds $(TOP_DIR)/final/prx_top.gds \
                 $(PART_DIR)/final/prx_part.v $(TOP_DIR)/final/prx_top.v \
                 $(PART_VIEWS_DIR)/prx_part.lef $(TOP_VIEWS_DIR)/prx_top.lef \
-                $(foreach corner,$(VIEW_CORNERS),$(PART_VIEWS_DIR)/prx_part_$(corner).lib \
-                  $(PART_DIR)/final/prx_part_$(corner).spef $(TOP_DIR)/final/prx_top_$(corner).spef) \
-                $(PART_MODE_VIEWS) $(filter %.lib,$(TOP_VIEWS)) $(HANDOFF_PINS)
+                $(foreach corner,$(VIEW_CORNERS),$(PART_DIR)/final/prx_part_$(corner).spef \
+                  $(TOP_DIR)/final/prx_top_$(corner).spef) \
+                $(sort $(HANDOFF_RUNS:%=$(PART_VIEWS_DIR)/grades/prx_part_%.lib) \
+                  $(VIEW_CORNERS:%=$(PART_VIEWS_DIR)/grades/prx_part_$(LAYOUT_GRADE)_func_a_%.lib)) \
+                $(HANDOFF_RUNS:%=$(TOP_VIEWS_DIR)/grades/prx_top_%.lib) $(HANDOFF_PINS)
 
 .PHONY: handoff handoff-files handoff-sdc handoff-readback
 handoff: layout
@@ -202,34 +222,40 @@ handoff-files:
 	@mkdir -p $(HANDOFF_DIR)
 	cp $(HANDOFF_FILES) $(HANDOFF_DIR)/
 
-# One session for each level and mode, from the final netlist and SPEF of
-# every corner, with the partition's func_a views under the top. It runs in
-# OpenSTA, because the router's write_sdc names the slow library in every
-# set_driving_cell, which a session of another corner cannot read. The modes
-# are known only once the layout rules are read, so the files are made by
-# a second make.
+# One session for each level, grade and mode, from the final netlist and
+# SPEF of every corner, with the partition's func_a views under the top.
+# It runs in OpenSTA, because the router's write_sdc names the slow library
+# in every set_driving_cell, which a session of another corner cannot read.
+# The modes are known only once the layout rules are read, so the files are
+# made by a second make.
 handoff-sdc:
 	@$(MAKE) --no-print-directory $(HANDOFF_SDCS)
 
+# The stem is LEVEL_GRADE_MODE, prx_top_a147_scan_shift for example
 handoff_level = $(word 1,$(subst _, ,$(1)))_$(word 2,$(subst _, ,$(1)))
+handoff_grade = $(word 3,$(subst _, ,$(1)))
+handoff_mode  = $(patsubst $(call handoff_level,$(1))_$(call handoff_grade,$(1))_%,%,$(1))
 handoff_build = $(if $(filter prx_part,$(call handoff_level,$(1))),$(PART_DIR),$(TOP_DIR))
 
 $(HANDOFF_DIR)/%.resolved.sdc: FORCE
 	@mkdir -p $(HANDOFF_WORK) $(@D)
 	@rm -f $@
-	LEVEL=$(call handoff_level,$*) MODE=$(patsubst $(call handoff_level,$*)_%,%,$*) \
+	LEVEL=$(call handoff_level,$*) MODE=$(call handoff_mode,$*) GRADE=$(call handoff_grade,$*) \
+	  SDC_FILE=$(call grade_sdc,$(call handoff_level,$*),$(call handoff_mode,$*),$(call handoff_grade,$*)) \
 	  NETLIST=$(call handoff_build,$*)/final/$(call handoff_level,$*).v SPEF_DIR=$(call handoff_build,$*)/final \
 	  PART_VIEWS=$(PART_VIEWS_DIR) OUT=$@ $(CHECK_STA) scripts/resolve_sdc.tcl \
 	  > $(HANDOFF_WORK)/resolve_$*.log 2>&1 || { grep -E '^FAIL|rror' $(HANDOFF_WORK)/resolve_$*.log | head -20; exit 1; }
 	@tail -1 $(HANDOFF_WORK)/resolve_$*.log
 
-# Reads only the hand-off folder and the kit's Liberty; the top reads the
-# partition's func_a view in every mode, as it is signed off on it
+# Reads only the hand-off folder and the kit's Liberty. The top reads the
+# partition's func_a model of the layout's grade at every grade, as it is
+# laid out and signed off on that view.
 handoff-readback:
 	$(CHECK_PYTHON) scripts/handoff_readback.py --handoff $(HANDOFF_DIR) \
-	  --signoff prx_part=$(CHECK_SIGNOFF_PART)/report.json --signoff prx_top=$(CHECK_SIGNOFF_TOP)/report.json \
-	  --modes "$(MODES)" --corners "$(VIEW_CORNERS)" --timer "$(PNR) -exit" --jobs $(HANDOFF_JOBS) \
-	  --work $(HANDOFF_WORK)/readback --report $(HANDOFF_DIR)/readback.rpt
+	  $(foreach grade,$(HANDOFF_GRADES),--signoff prx_part:$(grade)=$(call grade_signoff,$(CHECK_SIGNOFF_PART),$(grade))/report.json \
+	    --signoff prx_top:$(grade)=$(call grade_signoff,$(CHECK_SIGNOFF_TOP),$(grade))/report.json) \
+	  --part-grade $(LAYOUT_GRADE) --modes "$(MODES)" --corners "$(VIEW_CORNERS)" --timer "$(PNR) -exit" \
+	  --jobs $(HANDOFF_JOBS) --work $(HANDOFF_WORK)/readback --report $(HANDOFF_DIR)/readback.rpt
 
 # Pictures of both levels from their final layouts, generated by make
 # pictures into runs/. Each is drawn in PICTURE_WORK and reduced to a

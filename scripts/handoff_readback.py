@@ -13,16 +13,20 @@ import shlex
 import subprocess
 import sys
 
+import clock_periods
+
 ROOT = pathlib.Path(__file__).resolve().parents[1]
 SESSION = ROOT / "scripts" / "handoff_readback.tcl"
-LINE = re.compile(r"^readback (\S+) (\S+) (\S+) (\S+) setup (-?[0-9.]+) hold (-?[0-9.]+)$")
-PERIOD = re.compile(r"^create_clock\b.*\s-period\s+([0-9.]+)")
+LINE = re.compile(r"^readback (\S+) (\S+) (\S+) (\S+) (\S+) setup (-?[0-9.]+) hold (-?[0-9.]+)$")
+SIGNOFF = re.compile(r"^(\w+):(\w+)=(.+)$")
 
 
 def arguments():
     parser = argparse.ArgumentParser(description="Read the hand-off timing back and compare it with sign-off")
     parser.add_argument("--handoff", required=True, type=pathlib.Path)
-    parser.add_argument("--signoff", action="append", default=[], metavar="LEVEL=REPORT_JSON", required=True)
+    parser.add_argument("--signoff", action="append", default=[], metavar="LEVEL:GRADE=REPORT_JSON", required=True,
+                        help="sign-off figures of one level at one grade, prx_top:a147=build/signoff/prx_top_a147/report.json")
+    parser.add_argument("--part-grade", required=True, help="grade of the partition model that the top reads, the layout's")
     parser.add_argument("--modes", default="func_a func_b scan_shift")
     parser.add_argument("--corners", default="slow typ fast")
     parser.add_argument("--timer", default="sta -no_splash -threads 4 -exit", help="timing tool command, the script follows it")
@@ -34,9 +38,10 @@ def arguments():
     return parser.parse_args()
 
 
-def session(args, work, level, mode, corner):
-    log = work / f"{level}_{mode}_{corner}.log"
-    environment = dict(os.environ, LEVEL=level, MODE=mode, CORNER=corner, HANDOFF_DIR=str(args.handoff.resolve()))
+def session(args, work, level, grade, mode, corner):
+    log = work / f"{level}_{grade}_{mode}_{corner}.log"
+    environment = dict(os.environ, LEVEL=level, GRADE=grade, PART_GRADE=args.part_grade, MODE=mode, CORNER=corner,
+                       HANDOFF_DIR=str(args.handoff.resolve()))
     command = shlex.split(args.timer) + [str(SESSION)]
     try:
         with open(log, "w") as out:
@@ -55,22 +60,19 @@ def session(args, work, level, mode, corner):
         problems.append(f"exit {status} with {len(found)} readback lines, see {log}")
         return None, problems
     match = found[0]
-    if match.group(1, 2, 3) != (level, mode, corner):
-        return None, [f"readback line names {' '.join(match.group(1, 2, 3))}, see {log}"]
-    return (match.group(4), float(match.group(5)), float(match.group(6))), problems
+    if match.group(1, 2, 3, 4) != (level, grade, mode, corner):
+        return None, [f"readback line names {' '.join(match.group(1, 2, 3, 4))}, see {log}"]
+    return (match.group(5), float(match.group(6)), float(match.group(7))), problems
 
 
 # Sign-off records a slack within 2% of the period, taken here as the
-# shortest clock period of the mode's resolved constraints
-def shortest_period(handoff, level, mode):
-    path = handoff / f"{level}_{mode}.resolved.sdc"
+# shortest clock period of the grade's and mode's resolved constraints
+def shortest_period(handoff, level, grade, mode):
+    path = handoff / f"{level}_{grade}_{mode}.resolved.sdc"
     try:
-        periods = [float(match.group(1)) for match in map(PERIOD.match, path.read_text().splitlines()) if match]
-    except OSError as error:
-        return None, f"{path} unreadable: {error}"
-    if not periods:
-        return None, f"{path} defines no clock period"
-    return min(periods), None
+        return clock_periods.shortest_period(path), None
+    except clock_periods.PeriodError as error:
+        return None, str(error)
 
 
 def main():
@@ -80,57 +82,65 @@ def main():
     modes = args.modes.split()
     corners = args.corners.split()
 
-    # Sign-off figures of each level
+    # Sign-off figures of each level and grade
     figures = {}
     failures = []
     for item in args.signoff:
-        level, _, path = item.partition("=")
+        match = SIGNOFF.match(item)
+        if not match:
+            failures.append(f"--signoff {item} is not LEVEL:GRADE=REPORT_JSON")
+            continue
+        level, grade, path = match.groups()
         try:
-            figures[level] = json.loads(pathlib.Path(path).read_text())["figures"]
+            figures[(level, grade)] = json.loads(pathlib.Path(path).read_text())["figures"]
         except (OSError, ValueError, KeyError, TypeError) as error:
-            failures.append(f"{level}: sign-off figures unreadable in {path}: {error}")
-            figures[level] = {}
-    levels = list(figures)
+            failures.append(f"{level} {grade}: sign-off figures unreadable in {path}: {error}")
+            figures[(level, grade)] = {}
 
-    runs = [(level, mode, corner) for level in levels for mode in modes for corner in corners]
+    runs = [(level, grade, mode, corner) for level, grade in figures for mode in modes for corner in corners]
     with concurrent.futures.ThreadPoolExecutor(max_workers=max(1, args.jobs)) as pool:
         results = dict(zip(runs, pool.map(lambda run: session(args, work, *run), runs)))
 
     # Table
-    lines = [f"{'level':<9} {'mode':<11} {'corner':<7} {'check':<6} {'read back':>10} {'sign-off':>10} "
+    lines = [f"{'level':<9} {'grade':<6} {'mode':<11} {'corner':<7} {'check':<6} {'read back':>10} {'sign-off':>10} "
              f"{'difference':>11} {'tolerance':>10}  result"]
     compared = 0
     over = 0
-    for level, mode, corner in runs:
-        values, problems = results[(level, mode, corner)]
-        failures += [f"{level} {mode} {corner}: {problem}" for problem in problems]
+    periods = {}
+    for level, grade, mode, corner in runs:
+        values, problems = results[(level, grade, mode, corner)]
+        name = f"{level} {grade} {mode} {corner}"
+        head = f"{level:<9} {grade:<6} {mode:<11} {corner:<7}"
+        failures += [f"{name}: {problem}" for problem in problems]
         if values is None:
-            lines.append(f"{level:<9} {mode:<11} {corner:<7} {'-':<6} {'-':>10} {'-':>10} {'-':>11} {'-':>10}  no result")
+            lines.append(f"{head} {'-':<6} {'-':>10} {'-':>10} {'-':>11} {'-':>10}  no result")
             continue
         library_corner, setup, hold = values
-        period, problem = shortest_period(args.handoff, level, mode)
+        if (level, grade, mode) not in periods:
+            periods[(level, grade, mode)] = shortest_period(args.handoff, level, grade, mode)
+        period, problem = periods[(level, grade, mode)]
         if problem:
-            failures.append(f"{level} {mode} {corner}: {problem}")
+            failures.append(f"{name}: {problem}")
+            lines.append(f"{head} {'-':<6} {'-':>10} {'-':>10} {'-':>11} {'-':>10}  no period")
             continue
         for check, measured in (("setup", setup), ("hold", hold)):
             key = f"{check}_slack_{mode}_{library_corner}_ns"
-            figure = figures[level].get(key)
+            figure = figures[(level, grade)].get(key)
             if not isinstance(figure, (int, float)):
-                failures.append(f"{level} {mode} {corner}: no sign-off figure {key}")
-                lines.append(f"{level:<9} {mode:<11} {corner:<7} {check:<6} {measured:>10.4f} {'-':>10} "
-                             f"{'-':>11} {'-':>10}  no figure")
+                failures.append(f"{name}: no sign-off figure {key}")
+                lines.append(f"{head} {check:<6} {measured:>10.4f} {'-':>10} {'-':>11} {'-':>10}  no figure")
                 continue
             compared += 1
             difference = measured - figure
             tolerance = args.tolerance * period
             within = abs(difference) <= tolerance
             over += not within
-            lines.append(f"{level:<9} {mode:<11} {corner:<7} {check:<6} {measured:>10.4f} {figure:>10.4f} "
+            lines.append(f"{head} {check:<6} {measured:>10.4f} {figure:>10.4f} "
                          f"{difference:>+11.4f} {tolerance:>10.4f}  {'ok' if within else 'OVER'}")
 
-    lines.append(f"slacks in ns, tolerance {100 * args.tolerance:g}% of the mode's shortest clock period")
+    lines.append(f"slacks in ns, tolerance {100 * args.tolerance:g}% of the grade's and mode's shortest clock period")
     lines += [f"FAIL {failure}" for failure in failures]
-    lines.append(f"handoff_readback: {compared} compared, {over} over tolerance")
+    lines.append(f"handoff_readback: {compared} of {2 * len(runs)} compared, {over} over tolerance")
     text = "\n".join(lines) + "\n"
     print(text, end="")
     if args.report:

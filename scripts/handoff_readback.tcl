@@ -35,6 +35,8 @@ foreach name {FLOW_HOME PDK_ROOT} {
 source $root/flow/config/common.tcl
 
 set level       [setting LEVEL prx_top]
+set grade       [setting GRADE a133]
+set part_grade  [setting PART_GRADE $grade]
 set mode        [setting MODE func_a]
 set corner_name [setting CORNER slow]
 set handoff     [setting HANDOFF_DIR build/handoff]
@@ -49,7 +51,7 @@ lassign $corner($corner_name) cell_suffix sram_suffix
 # -----------------------------------------------------------------------------
 set netlist [readable $handoff/$level.v netlist]
 set spef    [readable $handoff/${level}_$corner_name.spef parasitics]
-set sdc     [readable $handoff/${level}_$mode.resolved.sdc "resolved constraints"]
+set sdc     [readable $handoff/${level}_${grade}_$mode.resolved.sdc "resolved constraints"]
 
 # The kit's rules are nominal, so each corner's SPEF must carry its scale
 set in [open $spef]
@@ -63,14 +65,15 @@ if {[string toupper $c_unit] ne "PF" || ![string is double -strict $c_scale]
   stop_input "$spef has '*C_UNIT $c_scale $c_unit', $corner_name needs '*C_UNIT $rc_scale($corner_name) PF'"
 }
 
-# Standard cells and SRAMs of the kit, and the partition's own func_a view
-# in every mode, as the top is signed off on it
+# Standard cells and SRAMs of the kit, and the partition's own func_a model
+# of the layout's grade in every mode and grade, as the top is signed off
+# on it
 read_liberty [readable $kit(platform)/lib/sg13g2_stdcell_$cell_suffix.lib Liberty]
 foreach macro $design(macros) {
   read_liberty [readable $kit(sram)/lib/${macro}_$sram_suffix.lib Liberty]
 }
 foreach block $design(blocks) {
-  read_liberty [readable $handoff/${block}_$corner_name.lib "$block view"]
+  read_liberty [readable $handoff/${block}_${part_grade}_func_a_$corner_name.lib "$block model"]
 }
 
 read_verilog $netlist
@@ -94,5 +97,5 @@ foreach value [list $setup $hold] {
     exit 2
   }
 }
-puts [format "readback %s %s %s %s setup %.6f hold %.6f" $level $mode $corner_name $cell_suffix \
+puts [format "readback %s %s %s %s %s setup %.6f hold %.6f" $level $grade $mode $corner_name $cell_suffix \
   [expr {$setup * 1e9}] [expr {$hold * 1e9}]]

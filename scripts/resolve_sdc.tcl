@@ -44,8 +44,10 @@ if {$check_only ne ""} {
   set netlist  [readable [setting NETLIST build/$level/final/$level.v] netlist]
   set spef_dir [setting SPEF_DIR build/$level/final]
   set view_dir [setting PART_VIEWS build/prx_part/views]
-  set sdc_file [readable [setting SDC_FILE constraints/${level}_$mode.sdc] "mode constraints"]
-  set out      [setting OUT build/handoff/${level}_$mode.resolved.sdc]
+  set grade    [setting GRADE a133]
+  set suffix   [expr {$grade eq "a133" ? "" : "_$grade"}]
+  set sdc_file [readable [setting SDC_FILE constraints/${level}_$mode$suffix.sdc] "mode constraints"]
+  set out      [setting OUT build/handoff/${level}_${grade}_$mode.resolved.sdc]
   source $root/flow/config/${level}_floorplan.tcl
 
   # The budgets count from the registers' mean clock arrival, which moves with
@@ -133,10 +135,20 @@ if {$budgets == 0} {
   incr failures
 }
 
+# Every clock's period must read as a number, since the read-back takes its
+# tolerance from the shortest
+source $root/scripts/sdc_eval.tcl
+if {[catch {sdc_eval::clock_periods $out} periods]} {
+  puts "FAIL clock: $periods"
+  incr failures
+  set periods {}
+}
+
 set name [file tail $out]
 if {$failures > 0} {
   puts "resolve_sdc: $name, $failures failed"
   exit 1
 }
-puts "PASS $name: $budgets port budgets, $referenced against a reference pin, no file named"
+set clocks [join [lmap pair $periods {join $pair " "}] ", "]
+puts "PASS $name: $budgets port budgets, $referenced against a reference pin, no file named, clocks $clocks ns"
 puts "resolve_sdc: $name, 0 failed"
