@@ -936,19 +936,38 @@ are off, and only the APB logic, the mux, the trunk and leakage draw power.
 The idle standard-cell power must be at most 15% of the power in a
 sustained frame.
 
-On the bench's sustained workload the block draws 108.56 mW at the typical
-corner (sign-off, run 17), 46.4 mW of it in the partitions' SRAMs, against
-106.31 mW in release 1.2 and 140.92 mW in release 1.1. The weight writes of
-section 2.4 and the register gates of section 5.5 make the difference to
-release 1.1. The 2.1% over release 1.2 are clock power of the larger tree
-buffers of section 5.4, and the spares draw leakage alone.
+On the bench's sustained workload the block draws 107.90 mW at the typical
+corner with ``clk_a`` at 133.12 MHz and 117.85 mW at 147.456 MHz
+(sign-off, run 21), 46.4 and 50.4 mW of it in the partitions' SRAMs. The
+power is given by group in the following table.
+
+=================================  ==============  ==============  ==============
+Group (mW)                         Release 1.3     2.0, a133       2.0, a147
+=================================  ==============  ==============  ==============
+Partition SRAMs, each              11.61           11.61           12.60
+Partition registers, each          6.00            6.03            6.63
+Partition clock, each              2.77            2.62            2.88
+Partition combinational, each      3.74            3.65            4.01
+Top SRAMs                          1.59            1.59            1.73
+Top registers                      3.88            3.87            4.17
+Top clock                          6.17            6.34            6.93
+Top combinational                  0.48            0.47            0.52
+Block                              108.56          107.90          117.85
+=================================  ==============  ==============  ==============
+
+Release 1.2 drew 106.31 mW and release 1.1 140.92 mW at 133.12 MHz. The
+weight writes of section 2.4 and the register gates of section 5.5 make
+the difference to release 1.1, and the larger tree buffers of section 5.4
+most of the 1.5% over release 1.2. The faster grade draws 9.2% more, a
+little less than its clock ratio of 1.108, and the spares draw leakage
+alone.
 
 10 Test
 =======
 
 Every flop except the clock-mux synchronizers, enables and stopped flags,
 the reset synchronizers and the spare registers of section 11.1 is a scan
-flop. There are eight chains, each
+flop, ``REFUSED`` and its enable included from release 2.0. There are eight chains, each
 from ``scan_in[k]`` through a top segment and then partitions 0 to 3 to
 ``scan_out[k]``, about 1,700 flops each. A chain that passes from one clock tree to another has a lockup latch,
 and no chain ends on a synchronizer's first stage. The clock gates take
@@ -993,7 +1012,8 @@ scan_shift  false path ``-to u_part*/afe_data*``      the AFE inputs reach only 
 
 The simulations of the routed netlists with extracted delays (the clock
 switch at the slow and fast corners, the scan shift at the typical corner)
-run with the timing checks of the cell models. A violation is accepted only
+run with the timing checks of the cell models, at each speed grade with
+``clk_a`` at the grade's period. A violation is accepted only
 at the first stage of a synchronizer that the table of section 7 or section
 6.1 names. These are 24 flops: 20 in the top (command, acknowledge, status
 and ``line_sync`` synchronizers, the mux synchronizers and the reset
