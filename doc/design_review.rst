@@ -326,13 +326,13 @@ are listed below with the runs that cover them.
        over the specification's 3.75 ns. A small change of load behind the
        output stage can break the switch simulation's criterion.
      - medium
-     - The layout gives 3.754 / 3.758 ns at every corner, 4 ps of margin.
-       The timing arcs leave 0.4 ps between the edges at slow, and the
-       simulation's rounding of each SDF arc to whole picoseconds 2 ps
-       (run 17c). Three layouts aimed at the last picosecond each broke
-       another margin.
+     - Release 1.3 gave 3.754 / 3.758 ns at every corner, 4 ps of margin
+       (run 17c). The layout of release 2.0 gives 3.755 / 3.757 ns at slow
+       and typical and 3.756 / 3.756 ns at fast, 5 ps of margin (runs 20d
+       and 21). The mux's cells and placement rules are unchanged, so the
+       last picosecond comes from the new placement, not from a fix.
      - clock-switch netlist simulation at slow, typical and fast
-     - open (``signoff/pending``)
+     - closed
    * - DR-15
      - Control mutant 95 (``tap_shift`` without its step term) survives the
        mutation run. The status snapshot copies the tap delays while a
