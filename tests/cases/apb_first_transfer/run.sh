@@ -98,5 +98,27 @@ else
   fi
 fi
 
+# =============================================================================
+# Mutant 107
+# =============================================================================
+# The sign-off's control mutant 107 inverts '!pready' in the registering
+# of read data and refusal, which the bench does not kill
+copy mutant
+unit=$work/mutant/rtl/top/prx_apb.sv
+line='    if (setup || (access && !pready)) begin'
+if [ "$(grep -cxF "$line" "$unit")" != 1 ]; then
+  fail "the registering condition occurs $(grep -cxF "$line" "$unit") times in prx_apb.sv, so mutant 107 was not tested" /dev/null
+else
+  awk -v line="$line" '$0 == line { print "    if (setup || (access && pready)) begin"; next } { print }' \
+    "$root/rtl/top/prx_apb.sv" > "$unit"
+  check mutant
+  status=$?
+  if [ $status -ne 0 ] && grep -qF "$pslverr" "$work/mutant.log"; then
+    pass "mutant 107: fails on the refused write"
+  else
+    fail "mutant 107: exit $status without the refused write's error" "$work/mutant.log"
+  fi
+fi
+
 echo "$passed passed, $failed failed"
 [ $failed -eq 0 ]
