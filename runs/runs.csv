@@ -90,3 +90,7 @@ clean_12,prx_top_eco1,signoff PASS (make signoff; frozen on the base),0.616,0.00
 release_5,prx_part,signoff PASS (--release),1.028,0.000,0.068,0,0,349840,b760cc9
 release_5,prx_top,signoff PASS (--release),0.617,0.000,0.098,0,0,305821,b760cc9
 release_5,prx_top_eco1,signoff PASS (--release),0.616,0.000,0.098,0,0,305821,b760cc9
+signoff_20,prx_part,signoff PASS (--record; 133.12 MHz),1.355,0.000,0.059,0,0,347850,25e3798
+signoff_20,prx_top,signoff PASS (--record; 133.12 MHz),0.977,0.000,0.061,0,0,309979,25e3798
+signoff_20,prx_part_a147,signoff PASS (--record; 147.456 MHz),0.624,0.000,0.059,0,0,347850,25e3798
+signoff_20,prx_top_a147,signoff PASS (--record; 147.456 MHz),0.459,0.000,0.061,0,0,309979,25e3798

@@ -63,19 +63,3 @@ prx_top_a147,setup_slack_ns,0.458639
 prx_top_a147,synth_cells,9713
 prx_top_a147,timed_endpoints,23289
 prx_top_a147,wire_length_um,1.51839e+06
-prx_top_eco1,bench_cm_latency_cycles,6
-prx_top_eco1,bench_idle_end_ns,11622
-prx_top_eco1,bench_sample_cycles,256
-prx_top_eco1,cell_area_um2,305821
-prx_top_eco1,core_area_um2,6.40382e+06
-prx_top_eco1,die_area_um2,6.44397e+06
-prx_top_eco1,excepted_endpoints,12367
-prx_top_eco1,exceptions,44
-prx_top_eco1,hold_slack_ns,0.09812
-prx_top_eco1,max_delays_ns,7.512
-prx_top_eco1,period_ns,7.512
-prx_top_eco1,power_mw,108.567
-prx_top_eco1,setup_slack_ns,0.616495
-prx_top_eco1,synth_cells,9733
-prx_top_eco1,timed_endpoints,23281
-prx_top_eco1,wire_length_um,1.48745e+06
