@@ -45,6 +45,9 @@ name = "prx_part"
 lef  = "build/prx_part/views/prx_part.lef"
 gds  = "build/prx_part/final/prx_part.gds"
 lib  = { slow = "build/prx_part/views/prx_part_slow.lib", typical = "build/prx_part/views/prx_part_typ.lib", fast = "build/prx_part/views/prx_part_fast.lib" }
+# The partition's power and verdict come from its run at the same grade,
+# since both grades' runs of the partition stand under build/signoff
+report = "build/signoff/prx_part_a147/report.json"
 
 [[macro]]
 name = "RM_IHPSG13_2P_256x16_c2_bm_bist"
