@@ -191,8 +191,9 @@ specification and the reference model.
 No row stays open. The rows that a layout run covers were closed by run
 08, ``make signoff`` from a clean checkout of commit 2d6d5ff, and run again
 in run 10 on the resized outline, in run 11, the release run on commit
-8150e61, in run 12 on commit 2df9b6a with the reset order of DR-11, and in
-run 15 on commit 661ee98, release 1.2, with the changes of section 5.
+8150e61, in run 12 on commit 2df9b6a with the reset order of DR-11, in
+run 15 on commit 661ee98, release 1.2, with the changes of section 5, and
+in run 21 on commit 25e3798, release 2.0, at both speed grades.
 
 DR-6 is closed by the switch simulation with random-phase resets, whose
 bench passes on the RTL (``tests/run_switch.sh``, three seeds) and on the
@@ -205,14 +206,15 @@ checks, and in runs 12 and 15 leave no violation beyond the listed
 synchronizer first stages at either corner (DR-11, specification 10.1).
 
 DR-8 is closed by the same simulation, whose shortest mux output phases
-are 3.751 ns high and 3.761 ns low with the slow corner's extracted delays
-in run 15 (3.755 and 3.757 ns in run 12), and by the sign-off pulse-width
-check, which passes in func_a and func_b at every corner.
+are 3.755 ns high and 3.757 ns low with the slow corner's extracted delays
+at 133.12 MHz and 3.389 and 3.392 ns at 147.456 MHz in run 21 (3.751 and
+3.761 ns in run 15), and by the sign-off pulse-width check, which passes in
+func_a and func_b at every corner at both grades.
 
-DR-9 is closed by the clock tree check on flat timing: 4.918 ns
-insertion at the slow corner, 0.598 ns skew across the block and
-0.392 ns at most inside a partition, every sink listed by domain (run
-15; run 12 gave 4.775, 0.642 and 0.430 ns).
+DR-9 is closed by the clock tree check on flat timing: 4.852 ns
+insertion at the slow corner, 0.661 ns skew across the block and
+0.294 ns at most inside a partition, every sink listed by domain, at both
+grades (run 21; run 15 gave 4.918, 0.598 and 0.392 ns).
 
 DR-10 is closed by the floorplan check, which CI runs on every placed top,
 and by the top's routing, which ends with no overflow and no router

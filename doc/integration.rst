@@ -12,12 +12,12 @@ Rangiora-PRX integration notes
 Rangiora-PRX is delivered as one hard block, ``prx_top``, on IHP SG13G2,
 with four copies of the hardened partition ``prx_part`` and five SRAMs of
 its own. It runs in three modes on one layout: ``func_a`` (core at
-133.12 MHz), ``func_b`` (96 MHz) and ``scan_shift``. This is release 1.3,
-which has two layouts of the top on one partition: the base, release 1.2
-with spare cells, and the base with ECO 1 (section 8). Run 19 is ``make
-signoff`` on a fresh clone of commit b760cc9 with an empty build folder.
-Figures that name run 15 are release 1.2's and hold for the base where no
-newer figure is given.
+133.12 MHz, or at 147.456 MHz in the faster speed grade), ``func_b``
+(96 MHz) and ``scan_shift``. This is release 2.0, one new layout of each
+level signed off at both grades (section 8). Run 21 is ``make signoff`` on
+a fresh clone of commit 25e3798 with an empty build folder. Figures that
+name an earlier run are those of an earlier release and are given where
+no newer figure exists.
 
 1.1 Outlines
 ------------
@@ -126,6 +126,7 @@ synchronized inside the block (specification 7).
 Clock             Defined on                           func_a      func_b      scan_shift
 ================  ===================================  ==========  ==========  ============
 ``clk_a``         port                                 7.512 ns    7.512 ns    held at 0
+                                                       (6.781 ns)  (6.781 ns)
 ``clk_b``         port                                 10.416 ns   10.416 ns   held at 0
 ``pclk``          port                                 40 ns       40 ns       \-
 ``scan_clk``      port                                 \-          \-          40 ns
@@ -135,7 +136,9 @@ Clock             Defined on                           func_a      func_b      s
 ================  ===================================  ==========  ==========  ============
 
 ``core``, ``scan_pclk`` and ``core_clk_out`` are generated clocks with a
-combinational source and take the clock named in each column. In
+combinational source and take the clock named in each column. The figures
+in parentheses are those of the 147.456 MHz grade, which changes nothing
+else. In
 ``scan_shift`` the test muxes put ``scan_clk`` on every tree, and
 ``scan_pclk`` is its branch to the APB registers.
 
@@ -145,28 +148,37 @@ combinational source and take the clock named in each column. In
 The mux hands over only on falling edges of both clocks, so ``clk_a`` and
 ``clk_b`` must both run while ``core_rst_n`` is released and while a
 protocol switch is in progress. The mux must never pass a phase shorter
-than 3.75 ns (``set_min_pulse_width`` on its output). The half period of
-``clk_a``, 3.756 ns, leaves 6 ps for duty-cycle distortion from the port to
-the mux output. The switch simulation drives ``clk_a`` with exact half
-periods and measures 3.751 ns high and 3.761 ns low at slow, and 3.755 ns
-high and 3.757 ns low at fast (run 15). At slow 1 ps is left for any
-duty-cycle error of ``clk_a`` at the port.
+than half a ``clk_a`` period less 6 ps (``set_min_pulse_width`` on its
+output): 3.75 ns at 133.12 MHz and 3.385 ns at 147.456 MHz. The switch
+simulation drives ``clk_a`` with exact half periods (3.390 and 3.391 ns at
+the faster grade) and measures the shortest phases given in the following
+table (run 21 at slow and fast, run 20 at typical). At 133.12 MHz 5 ps are
+left for any duty-cycle error of ``clk_a`` at the port, and 3 ps at
+147.456 MHz.
+
+=======  ======================  ======================
+Corner   133.12 MHz, high / low  147.456 MHz, high / low
+=======  ======================  ======================
+slow     3.755 / 3.757 ns        3.389 / 3.392 ns
+typ      3.755 / 3.757 ns        3.388 / 3.393 ns
+fast     3.756 / 3.756 ns        3.390 / 3.391 ns
+=======  ======================  ======================
 
 The insertion delay from ``clk_a`` or ``clk_b`` to every core register and
-SRAM is at most 5.1 ns, to balance with the touch processor. Run 15
-measures 4.918 ns (func_b, slow), with 0.598 ns of skew across the block
-and 0.392 ns inside a partition. In the top, each of the 33 register-bank
-clock gates (specification 5.5) heads a branch of the tree, which is
-balanced against the other registers of its unit. The mux synchronizers
-and the APB registers are ahead of the core trunk and have a shorter
-latency.
+SRAM is at most 5.1 ns, to balance with the touch processor. Run 21
+measures 4.852 ns (func_b, slow), with 0.661 ns of skew across the block
+and 0.294 ns inside a partition, at both grades. In the top, each of the
+33 register-bank clock gates (specification 5.5) heads a branch of the
+tree, which is balanced against the other registers of its unit. The mux
+synchronizers and the APB registers are ahead of the core trunk and have
+a shorter latency.
 
 No pin of a clock network may see a transition slower than 0.25 ns, and
 the clock ports count as such pins. The chip must deliver ``clk_a``,
 ``clk_b``, ``pclk`` and ``scan_clk`` within that limit. With a
 ``sg13g2_buf_4`` driving each clock port, as the SDCs assume, the worst
-clock-path transition is 0.239 ns at slow, 0.156 ns at typical and
-0.132 ns at fast (run 15, ``make check-clock-slew``).
+clock-path transition is 0.230 ns at slow, 0.155 ns at typical and
+0.133 ns at fast (run 21, ``make check-clock-slew``).
 
 3.3 Forwarded clock
 -------------------
@@ -369,8 +381,11 @@ holds no test patterns.
 =================
 
 The source constraints of a mode are ``constraints/prx_top_MODE.sdc`` and
-``constraints/prx_part_MODE.sdc``, which source the level's common file
-and, in the top's functional modes, ``prx_top_crossings.sdc``. func_a and func_b take core from ``clk_a`` and
+``constraints/prx_part_MODE.sdc`` at 133.12 MHz, and the same names with
+``_a147`` at 147.456 MHz. They source the grade's file
+(``prx_grade_a133.sdc`` or ``prx_grade_a147.sdc``, which sets the ``clk_a``
+period and the values that follow from it), the level's common file and,
+in the top's functional modes, ``prx_top_crossings.sdc``. func_a and func_b take core from ``clk_a`` and
 ``clk_b`` respectively, with ``test_mode`` and ``scan_en`` at 0. scan_shift
 holds ``test_mode``, ``scan_en`` and both resets at 1 and ``clk_a`` and
 ``clk_b`` at 0.
@@ -388,26 +403,27 @@ section 1.
 into ``build/handoff/``. They are listed in the following table. CORNER is
 ``slow``, ``typ`` or ``fast``, which are the kit's ``slow_1p08V_125C``,
 ``typ_1p20V_25C`` and ``fast_1p32V_m40C`` (``fast_1p32V_m55C`` for the
-SRAMs). LEVEL is ``prx_top`` or ``prx_part``. MODE is any of the three
-modes for the SDC, and ``func_b`` or ``scan_shift`` for the Liberty models,
-since the func_a models carry no mode in their name.
+SRAMs). LEVEL is ``prx_top`` or ``prx_part``, GRADE is ``a133``
+(133.12 MHz) or ``a147`` (147.456 MHz), and MODE is any of the three modes.
+One layout serves both grades, so the layout files and parasitics are
+given once, and the timing models and constraints once for each grade.
 
 ================  ==========================================  ===========================================
 View              Files                                       Contents
 ================  ==========================================  ===========================================
 GDS               ``LEVEL.gds``                               cells, SRAMs and, in the top, partitions
 LEF               ``LEVEL.lef``                               outline, pins and obstructions
-Liberty           ``LEVEL_CORNER.lib``                        func_a model of each corner
-Liberty           ``LEVEL_MODE_CORNER.lib``                   func_b and scan_shift models
+Liberty           ``LEVEL_GRADE_MODE_CORNER.lib``             model of each grade, mode and corner
 Netlist           ``LEVEL.v``                                 final Verilog netlist
 SPEF              ``LEVEL_CORNER.spef``                       extracted parasitics, scaled for the corner
-SDC               ``LEVEL_MODE.resolved.sdc``                 resolved constraints of each mode
+SDC               ``LEVEL_GRADE_MODE.resolved.sdc``           resolved constraints of each grade and mode
 AFE pin order     ``afe_pin_order.csv``                       electrode, bit, x in um and layer
 Read-back         ``readback.rpt``                            hand-off timing against sign-off
 ================  ==========================================  ===========================================
 
-Each Liberty model is written in a session with one mode and one corner
-loaded, from the mode's SDC without its ``set_driving_cell``, which would
+Each Liberty model is written in a session with one grade, one mode and
+one corner loaded, from that grade's mode SDC without its
+``set_driving_cell``, which would
 otherwise count the port driver into every arc. The wire capacitance of
 the kit's nominal extraction is scaled by 1.12 at slow and 0.88 at fast,
 as sign-off scales it, and the SPEF files carry the scale in their
@@ -446,43 +462,37 @@ are the project's.
 ------------------------------
 
 ``make handoff`` reads the hand-off back in a fresh timing session per
-level, mode and corner that loads only the hand-off netlist, the corner's
-SPEF, the resolved SDC and the kit's Liberty of the corner. The top's
-session reads the partition's func_a models in every mode, as sign-off
-does. The worst slacks are given in the following table as read-back /
-sign-off (run 15). Each must lie within sign-off's record tolerance, 2% of
-the mode's shortest clock period (0.150 ns in func_a and in the top's
-func_b, 0.208 ns in the partition's func_b and 0.800 ns in scan_shift),
-and all 36 do.
+level, grade, mode and corner that loads only the hand-off netlist, the
+corner's SPEF, the grade's resolved SDC and the kit's Liberty of the
+corner. The top's session reads the partition's func_a models of the
+layout's grade in every mode, as sign-off does. Each worst slack must lie
+within sign-off's record tolerance of the same grade, 2% of the mode's
+shortest clock period, and all 72 do in run 21. The largest difference
+of each level, grade and mode, read-back less sign-off, is given in the
+following table.
 
-=========  ==========  ======  ==========================  ========================
-Level      Mode        Corner  Setup, ns                   Hold, ns
-=========  ==========  ======  ==========================  ========================
-prx_part   func_a      slow    0.971 / 1.075 (-104 ps)     0.219 / 0.206 (+13 ps)
-prx_part   func_a      typ     2.276 / 2.273 (+3 ps)       0.159 / 0.153 (+6 ps)
-prx_part   func_a      fast    2.658 / 2.654 (+5 ps)       0.079 / 0.081 (-2 ps)
-prx_part   func_b      slow    1.633 / 1.638 (-6 ps)       0.219 / 0.206 (+13 ps)
-prx_part   func_b      typ     2.546 / 2.547 (-1 ps)       0.159 / 0.153 (+6 ps)
-prx_part   func_b      fast    3.050 / 3.048 (+2 ps)       0.079 / 0.081 (-2 ps)
-prx_part   scan_shift  slow    28.174 / 28.293 (-119 ps)   0.219 / 0.206 (+13 ps)
-prx_part   scan_shift  typ     28.843 / 28.919 (-76 ps)    0.099 / 0.099 (0 ps)
-prx_part   scan_shift  fast    29.217 / 29.269 (-52 ps)    0.028 / 0.030 (-2 ps)
-prx_top    func_a      slow    0.687 / 0.718 (-30 ps)      0.253 / 0.247 (+6 ps)
-prx_top    func_a      typ     1.845 / 1.847 (-3 ps)       0.137 / 0.134 (+3 ps)
-prx_top    func_a      fast    2.462 / 2.464 (-1 ps)       0.073 / 0.070 (+3 ps)
-prx_top    func_b      slow    0.701 / 0.730 (-29 ps)      0.253 / 0.247 (+6 ps)
-prx_top    func_b      typ     3.070 / 3.092 (-22 ps)      0.137 / 0.134 (+3 ps)
-prx_top    func_b      fast    3.506 / 3.506 (0 ps)        0.073 / 0.070 (+3 ps)
-prx_top    scan_shift  slow    0.776 / 0.770 (+6 ps)       0.253 / 0.247 (+6 ps)
-prx_top    scan_shift  typ     2.552 / 2.553 (-1 ps)       0.137 / 0.134 (+3 ps)
-prx_top    scan_shift  fast    3.550 / 3.550 (0 ps)        0.073 / 0.070 (+3 ps)
-=========  ==========  ======  ==========================  ========================
+=========  =====  ==========  =====================  =====================  =========
+Level      Grade  Mode        Setup, largest (ps)    Hold, largest (ps)     Tolerance
+=========  =====  ==========  =====================  =====================  =========
+prx_part   a133   func_a      -70 at slow            +11 at slow            0.150 ns
+prx_part   a133   func_b      -6 at slow             +11 at slow            0.208 ns
+prx_part   a133   scan_shift  -91 at slow            +11 at slow            0.800 ns
+prx_part   a147   func_a      -70 at slow            +11 at slow            0.136 ns
+prx_part   a147   func_b      -6 at slow             +11 at slow            0.208 ns
+prx_part   a147   scan_shift  -91 at slow            +11 at slow            0.800 ns
+prx_top    a133   func_a      -7 at slow             -16 at slow            0.150 ns
+prx_top    a133   func_b      -37 at slow            -18 at slow            0.150 ns
+prx_top    a133   scan_shift  -6 at slow             -4 at slow             0.800 ns
+prx_top    a147   func_a      -49 at slow            -16 at slow            0.136 ns
+prx_top    a147   func_b      -37 at slow            -18 at slow            0.136 ns
+prx_top    a147   scan_shift  -6 at slow             -4 at slow             0.800 ns
+=========  =====  ==========  =====================  =====================  =========
 
 The hand-off SPEFs come from the layout tool's extraction, and sign-off
 extracts the same layout again with its own. The two differ by about 1%
 in wire capacitance and in how resistance is spread along a net, which
 gives most of the difference on the partition's register paths (up to
-104 ps in func_a at slow, where the constraints play no part). The
+70 ps in func_a at slow, where the constraints play no part). The
 resolved SDC places every budget against one reference pin for all
 corners, while sign-off picks the pin of each corner, which moves the
 port paths by a few tens of picoseconds. Before run 11 the hand-off SPEFs
@@ -540,76 +550,87 @@ slow), where flat timing meets it (+0.464 and +0.950 ns). The model
 carries no OCV derate of its own; the derates of chip timing apply to its
 delay arcs but not to its setup and hold arcs.
 
+On release 2.0 (run 21) the check passes all 16 interfaces at both
+grades, at most 4 ps optimistic, and the differences are the same at both,
+since the period moves the flat and the model side alike. At 147.456 MHz
+the tolerance follows the shorter period (0.136 ns). The pessimism has the
+same shape as above: 0.96 ns on ``afe_convert`` setup and 1.32 ns on
+``afe_data`` hold at slow in func_a, where the model reads the hold of
+``afe_data`` and ``res_ready`` negative (-0.852 and -0.262 ns) and flat
+timing meets it (+0.466 and +0.712 ns).
+
 7 Limitations and open items
 ============================
 
-The sign-off of run 19 passes for the partition, the base top and the top
-with ECO 1 in every mode and corner, with DRC and LVS clean. The open
-items of ``signoff/pending``, the netlist timing checks of the switch
-simulation and the thinnest margins of the base are listed in the
-following table.
+The sign-off of run 21 passes for both levels at both grades in every mode
+and corner, with DRC and LVS clean. The open item of ``signoff/pending``
+and the thinnest margins are listed in the following table.
 
 ==============================  =================================  =============================  ==========================
 Item                            Figure                             Limit                          Run
 ==============================  =================================  =============================  ==========================
-Placed size (open)              96,243 cells, 95,171 without       about 78,000, at most 86,000   run 19, sign-off
+Placed size (open)              96,433 cells, 95,361 without       about 78,000, at most 86,000   run 21, sign-off
                                 spares
-Mux phase margin (open)         3.754 ns (high, slow, typ, fast)   at least 3.75 ns, 5 ps kept    run 19, switch simulation
-Netlist timing checks           0 at slow, 0 at fast               only listed stages             run 19, switch simulation
-``core_clk_out`` phase          3.894 ns (high, slow)              at least 3.89 ns               run 19, switch simulation
-Insertion delay                 4.750 ns (func_b, slow)            at most 5.1 ns                 run 19, clock tree
-Clock-path transition           0.204 ns (slow)                    at most 0.25 ns                run 19, clock slew
-Reset to ``afe_convert`` low    0.818 ns (slow)                    at most 5 ns                   run 19, reset check
-Partition hold                  +0.068 ns (scan_shift, fast)       at least 0                     run 19, sign-off
-Top hold                        +0.098 ns (func_a, fast)           at least 0                     run 19, sign-off
+Mux phase, 133.12 MHz           3.755 ns (high, every corner)      at least 3.75 ns, 5 ps kept    run 21, run 20 (typical)
+Mux phase, 147.456 MHz          3.388 ns (high, typical)           at least 3.385 ns              run 20, switch simulation
+``core_clk_out`` low phase      3.607 ns (slow, 133.12 MHz),       at least 3.60 / 3.23 ns        run 21, switch simulation
+                                3.242 ns (slow, 147.456 MHz)
+Insertion delay                 4.852 ns (func_b, slow)                             at most 5.1 ns                 run 21, clock tree
+Clock-path transition           0.230 ns (slow)                    at most 0.25 ns                run 21, clock slew
+Top setup, 147.456 MHz          +0.459 ns (func_b, slow)           at least 0                     run 21, sign-off
+Flat scan-data setup, 147.456   +0.407 ns (func_a, slow)           at least 0                     run 20, worst paths
+MHz
+Partition hold                  +0.059 ns (fast)                   at least 0                     run 21, sign-off
+Top hold                        +0.061 ns (fast)                   at least 0                     run 21, sign-off
 ==============================  =================================  =============================  ==========================
 
-The block places 96,243 cells in the base of release 1.3 (4 x 19,925 in
-the partitions and 16,543 in the top), 1,072 of them spare cells and their
-ties, 23% over the plan's about 78,000 placed cells and over the release
-limit of 86,000. Release 1.2 placed 93,284. At synthesis it holds 72,162
-cells (sign-off's ``synth_cells`` in run 19), and placement adds scan, the clock trees, hold
-and slew buffers, tie cells and antenna diodes (specification 1.3).
-Shared tie cells, the longest delay cell for hold repair, the smaller AFE
-hold margin and the top's register gates took 4,998 cells off the 98,282
-of release 1.1 (run record 14).
+The block places 96,433 cells in release 2.0 (4 x 19,854 in the
+partitions and 17,017 in the top), 1,072 of them spare cells and their
+ties, 24% over the plan's about 78,000 placed cells and over the release
+limit of 86,000. At synthesis it holds 72,861 cells (sign-off's
+``synth_cells``), and placement adds scan, the clock trees, hold and slew
+buffers, tie cells and antenna diodes (specification 1.3). The top holds
+298 hold cells more than release 1.3's, in its new layout.
 
-The clock-switch simulation of the routed netlists passes its judged timing
-checks at slow and at fast in run 19. Every violation that it reports (276
-at slow, 4 at fast) comes before 50 ns, while the flops leave X at
-power-up, and none remains beyond the listed first stages. The violations
-of run 11, setup checks within 10 ns of a ``core_rst_n`` assertion (96 at
-slow, 42 at fast), are removed by the reset order of specification 6.1,
-which clears core and the partitions only once the clock mux has stopped
-core. ``presetn`` is still asserted at any phase of pclk, so the same class
-can occur among the APB registers. The switch simulation asserts it three
-times at each corner and sees no violation there (specification 10.1).
+The clock-switch simulation of the routed netlists passes its judged
+timing checks at slow and at fast at both grades in run 21. Every
+violation that it reports comes before 50 ns, while the flops leave X at
+power-up, and none remains beyond the listed first stages. ``presetn`` is
+still asserted at any phase of pclk, so the same class can occur among
+the APB registers. The switch simulation asserts it three times at each
+corner and sees no violation there (specification 10.1).
 
-8 Release 1.3 and ECO 1
-=======================
+8 Releases
+==========
 
-The base of release 1.3 keeps release 1.2's outlines, pins, pin order,
-supply straps, clocks, resets, modes and constraints. It adds 162 spare
-cells to each level (specification 11.1), each partition copy its own,
-and its layout differs from release 1.2's around them. A chip that takes
-the base takes it as a new hard block with the same views.
+Release 2.0 is a new mask set of both levels. It keeps release 1.3's
+outlines, pin sides, pin shapes and AFE pin order (``runs/afe_pin_order.csv``
+is unchanged), supply straps, clocks, resets and modes, so that a chip's
+floorplan takes it in place of release 1.3. Its partition holds the same
+logic, synthesized and laid out again at 147.456 MHz. The chip signs off
+with the models and resolved constraints of the grade it runs: ``a133`` for
+``clk_a`` at 133.12 MHz, ``a147`` at 147.456 MHz (section 6.1). The port
+budgets are the same at both grades.
 
-ECO 1 changes the top only, in metal. ``IRQ_STATUS[1]`` and
-``IRQ_ENABLE[1]`` are new (interface 3), and ``irq`` also rises on a
-refused access where its enable is set. Every port, pin shape, the pin
-order, the outline, the cells and their places and the fill are the
-base's, as the ECO's frozen sign-off shows. The masks that change are
-Metal1 to Metal5 and Via1 to Via4 in the top, on signal wires only.
-TopVia1, TopMetal1 and TopMetal2 and every supply shape are unchanged,
-and the partitions' GDS is the base's.
+``IRQ_STATUS.REFUSED`` and its enable are given by each release as follows.
 
-The ECO's hand-off set is made by ``make eco1-handoff`` into
-``build/handoff_eco1``, with the top's GDS, LEF, netlist, SPEF, Liberty
-models and resolved constraints taken from the ECO's layout and the
-partition's views from the base. A chip that takes ECO 1 replaces the
-top's views, and its own timing then sees the two new registers on the
-pclk tree and the changed ``irq`` and ``PRDATA[1]`` paths, which keep
-more than 11 ns of setup at slow (run record 18). Firmware that enables
-``REFUSED`` must clear it with a W1C of bit 1, since it stays set
-otherwise.
+============================  ==================================================
+Release and layout            ``REFUSED`` and its enable
+============================  ==================================================
+1.2 and earlier               absent; bit 1 of both registers reads 0
+1.3 base                      absent; bit 1 of both registers reads 0
+1.3 with ECO 1                in spare cells of the top, added in metal only,
+                              on no scan chain
+2.0, both grades              in the RTL, ordinary scan registers on a chain
+                              of the APB branch
+============================  ==================================================
 
+Firmware that enables ``REFUSED`` must clear it with a W1C of bit 1, since
+it stays set otherwise. From release 2.0 an APB master may also start a
+transfer on the first pclk edge after ``presetn`` is released (section 4).
+
+Release 1.3's ECO 1 changed the top only, in metal. Every port, pin
+shape, the pin order, the outline, the cells and their places and the fill
+were the base's, and the masks that changed were Metal1 to Metal5 and Via1
+to Via4 in the top, on signal wires only. Its hand-off set is built from
+commit b760cc9 with ``make eco1-handoff``.

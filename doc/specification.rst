@@ -100,55 +100,59 @@ ceilings on growth, not the plan. The following table compares the counts
 of each level with the plan: at synthesis (sign-off's ``synth_cells``, the
 top synthesized against the partition's placed views, before scan, the
 trees and repair) and placed and routed (sign-off's ``placed_cells``,
-without fill and decap cells), in the base of release 1.3 (run 17), with
-and without the spare cells of section 11.1 and their tie cells.
+without fill and decap cells), in release 2.0 (run 21), with and without
+the spare cells of section 11.1 and their tie cells. One layout serves
+both speed grades, so the counts hold for both.
 
 =========  =======  ==========  ==========  ========  ==========  ===============
 Level      Plan     Synthesis   Difference  Placed    Difference  Without spares
 =========  =======  ==========  ==========  ========  ==========  ===============
-prx_part   17,000   15,617      -8%         19,925    +17%        19,711
-prx_top    10,000   9,694       -3%         16,543    +65%        16,327
-block      78,000   72,162      -7%         96,243    +23%        95,171
+prx_part   17,000   15,787      -7%         19,854    +17%        19,640
+prx_top    10,000   9,713       -3%         17,017    +70%        16,801
+block      78,000   72,861      -7%         96,433    +24%        95,361
 =========  =======  ==========  ==========  ========  ==========  ===============
 
-Placed, the block is 23% over the plan's placed count and over the
+Placed, the block is 24% over the plan's placed count and over the
 release's limit of 86,000, and this stands as a miss in
-``signoff/pending``. Release 1.2 placed 93,284 cells (4 x 19,284 and
-16,148), release 1.1 98,282 (4 x 19,850 and 18,882). The placed cells of each level are given by kind in the following table,
-release 1.2 (run 15) against the base of release 1.3 (run 17), counted by
-``make census``.
+``signoff/pending``. Release 1.3's base placed 96,243 cells (4 x 19,925 and
+16,543), release 1.2 93,284 (4 x 19,284 and 16,148), release 1.1 98,282
+(4 x 19,850 and 18,882). The placed cells of each level are given by kind
+in the following table, the base of release 1.3 (run 17) against release
+2.0 (run 21), counted by ``make census``.
 
 ==========  ==========  ==========  ==========  ==========
 Kind        Partition   Partition   Top         Top
-            1.2         1.3         1.2         1.3
+            1.3         2.0         1.3         2.0
 ==========  ==========  ==========  ==========  ==========
-Logic       12,116      12,304      6,151       6,197
-Registers   2,798       2,798       2,717       2,717
-Repair      2,231       2,353       2,778       2,788
-Hold        1,150       1,249       845         860
-Tie         114         114         144         144
-Clock tree  752         759         1,356       1,464
-Ports       120         132         1,685       1,685
-Antenna     3           2           417         416
-Lockup      0           0           55          56
-Spare       0           214         0           216
-Placed      19,284      19,925      16,148      16,543
+Logic       12,304      12,318      6,197       6,278
+Registers   2,798       2,798       2,717       2,719
+Repair      2,353       2,417       2,788       2,869
+Hold        1,249       1,110       860         1,158
+Tie         114         115         144         142
+Clock tree  759         710         1,464       1,480
+Ports       132         168         1,685       1,685
+Antenna     2           4           416         416
+Lockup      0           0           56          54
+Spare       214         214         216         216
+Placed      19,925      19,854      16,543      17,017
 ==========  ==========  ==========  ==========  ==========
 
-The spares add 214 cells to a partition and 216 to the top, and the
-placement around them 427 and 179 more (run record 17). Against release
-1.1, sharing tie cells, the longest delay cell for hold and the derived
-AFE hold margin took the partition down. The register gates of section 5.5
-took 2,403 cells of enable multiplexers out of the top's logic, for 503
-more clock-tree cells and 401 more hold cells. The rest follows from the
-kit and the interfaces. The fanout limit of 8 (section 5.6) puts trees on
-the partition's reset and scan enable (2,794 loads each) and on every net
-of more than 8 loads, about 1,700 repair buffers in a partition. Every
-port of both levels has a buffer: 1,548 AFE buffers in the top and 490 in
-each partition, 373 of these resized to delay cells by hold repair and
-counted as hold cells. The AFE inputs keep 0.20 ns of hold beyond their
-budget, since the top cannot delay them. Run record 14 gives the trials
-that did not pay.
+Release 2.0 synthesizes and lays out both levels at 147.456 MHz. The top
+gains two registers (``REFUSED`` and its enable) and 298 hold cells, and the
+partition 64 repair cells, against 139 fewer hold cells. The spares add 214
+cells to a partition and 216 to the top, and the placement around them 427
+and 179 more (run record 17). Against release 1.1, sharing tie cells, the
+longest delay cell for hold and the derived AFE hold margin took the
+partition down. The register gates of section 5.5 took 2,403 cells of enable
+multiplexers out of the top's logic, for 503 more clock-tree cells and 401
+more hold cells. The rest follows from the kit and the interfaces. The
+fanout limit of 8 (section 5.6) puts trees on the partition's reset and scan
+enable (2,794 loads each) and on every net of more than 8 loads, about 1,700
+repair buffers in a partition. Every port of both levels has a buffer: 1,548
+AFE buffers in the top and 490 in each partition, 373 of these resized to
+delay cells by hold repair and counted as hold cells. The AFE inputs keep
+0.20 ns of hold beyond their budget, since the top cannot delay them. Run
+record 14 gives the trials that did not pay.
 
 2 Data path
 ===========

@@ -94,3 +94,11 @@ signoff_20,prx_part,signoff PASS (--record; 133.12 MHz),1.355,0.000,0.059,0,0,34
 signoff_20,prx_top,signoff PASS (--record; 133.12 MHz),0.977,0.000,0.061,0,0,309979,25e3798
 signoff_20,prx_part_a147,signoff PASS (--record; 147.456 MHz),0.624,0.000,0.059,0,0,347850,25e3798
 signoff_20,prx_top_a147,signoff PASS (--record; 147.456 MHz),0.459,0.000,0.061,0,0,309979,25e3798
+clean_13,prx_part,signoff PASS (make signoff),1.355,0.000,0.059,0,0,347850,25e3798
+clean_13,prx_top,signoff PASS (make signoff),0.977,0.000,0.061,0,0,309979,25e3798
+clean_13,prx_part_a147,signoff PASS (make signoff),0.624,0.000,0.059,0,0,347850,25e3798
+clean_13,prx_top_a147,signoff PASS (make signoff),0.459,0.000,0.061,0,0,309979,25e3798
+release_6,prx_part,signoff PASS (--release),1.355,0.000,0.059,0,0,347850,25e3798
+release_6,prx_part_a147,signoff PASS (--release),0.624,0.000,0.059,0,0,347850,25e3798
+release_6,prx_top,signoff PASS (--release; grade's partition report),0.976,0.000,0.061,0,0,309979,d20190a
+release_6,prx_top_a147,signoff PASS (--release; grade's partition report),0.459,0.000,0.061,0,0,309979,d20190a
