@@ -344,12 +344,13 @@ outputs, so chip timing can check it against the port's own bound.
 5 Test
 ======
 
-Every flop except the clock-mux synchronizers, enables and stopped flags
-and the reset synchronizers is a scan flop.
-Eight chains run from ``scan_in[k]`` through a segment of the top and then
-through partitions 0, 1, 2 and 3 to ``scan_out[k]``. A chain takes 349 or
-350 shift cycles in a partition and 1,732 to 1,737 through the block, as
-the scan simulations of run 15 counted them.
+Every flop except the clock-mux synchronizers, enables and stopped flags,
+the reset synchronizers and the spare registers is a scan flop, ``REFUSED``
+and its enable included from release 2.0. Eight chains run from
+``scan_in[k]`` through a segment of the top and then through partitions 0,
+1, 2 and 3 to ``scan_out[k]``. A chain takes 349 or 350 shift cycles in a
+partition and 1,733 to 1,738 through the block, as the scan simulations of
+run 21 counted them.
 
 A chain passes a lockup latch wherever it changes clock tree and where
 it enters a partition, 40 latches in the top (run 15). No chain ends on
@@ -368,7 +369,7 @@ low. This stops the mux-enable and reset synchronizers, the only flops
 outside the chains. The ``scan_shift`` SDC budgets ``scan_in`` and
 ``scan_out`` at 10 ns against the mean arrival of ``scan_clk`` at the
 registers, and the tester must hold ``scan_in`` for 1.0 ns after that
-arrival. In run 15 the shift simulation with typical-corner delays passes
+arrival. In run 21 the shift simulation with typical-corner delays passes
 through every chain at both levels. It is judged from 10 ns, while the tie
 cells and clock inverters leave X before that (specification 10.1), and
 it reports no timing-check violation at either level. In func_a and
