@@ -132,12 +132,13 @@ Weak points, found by reasoning, probes or the runs:
 - R-16, DR-20: ECO 1's reroute changed Metal5, which also carries the
   straps, although its guides ended at Metal4. The metal ECO stage keeps
   this until the next change restricts the router's layers.
-- The top's mutation runs leave control survivors 96 (`setup` held at 1
-  in the `prdata` logic, visible as `PSLVERR` and `PRDATA` changing after
-  an access, which the held bench does not check) and 102 (a case match of
-  the sequencer's `stop_pending`), and survivors 15, 17, 18 and 20 of all
-  mutants. The bench is held, so each stays listed with the check that
-  would kill it (tb/README.rst).
+- The top's mutation runs on the 2.0 RTL leave control survivors 101 (a
+  case match of the sequencer's `stop_pending`, which changes nothing at
+  the ports) and 107 (`!pready` inverted in the registering of read data
+  and refusal, which brings DR-18 back and which the first-transfer case
+  kills), and survivors 15, 17, 18 and 20 of all mutants; the partition's
+  leave 11, 18, 96 and 101. The bench is held, so each stays listed with
+  its reason or the check that kills it (tb/README.rst 5).
 - The first-transfer test uses `FRAME` alone, one phase of the `presetn`
   release, and netlists without delays.
 - `presetn` is still asserted at any phase of pclk (specification 10.1).
