@@ -30,9 +30,9 @@ run of `prx_top` had taken the faster grade's partition power (run 21b),
 and the release runs of both tops were made on it. The other commits after
 25e3798, up to HEAD, change only documents, run records, the pictures, the
 sign-off record (release 1.3's ECO rows dropped) and the first-transfer
-case, which gains a check of mutant 107. A dry run of `.ci/run` on a clean
-clone of 25e3798 with an empty HOME gave `ci: 36 passed, 0 failed` in 34
-minutes.
+case, which gains a check of mutant 107. Dry runs of `.ci/run` on clean
+clones of 25e3798 and of ba9aff5 with an empty HOME gave `ci: 36 passed, 0
+failed`, in 34 and 27 minutes.
 
 The release is one new layout of each level, signed off at two speed
 grades of protocol A:
