@@ -293,3 +293,4 @@ signoff:
 -include scripts/checks.mk
 -include tests/checks.mk
 -include tests/proofs/proofs.mk
+-include eco/eco2.mk

@@ -14,6 +14,7 @@ and is found in either polarity. The result is a Tcl file with one line per
 signal:
 
     set eco_signal(NAME) {NET 1}     ;# 1: the net is the signal, 0: its complement
+    set eco_copies(NAME) {{NET 1} {NET 0} ...}   ;# every net that carries it
 
 A signal that no net carries, or an unparsed cell, fails the run.
 """
@@ -223,6 +224,8 @@ def main():
             nets.sort(key=lambda entry: (-entry[1], entry[0]))
             for net, polarity in nets[:1]:
                 out.write(f"set eco_signal({name}) {{{{{net}}} {polarity}}}\n")
+            copies = " ".join(f"{{{{{net}}} {polarity}}}" for net, polarity in nets)
+            out.write(f"set eco_copies({name}) {{{copies}}}\n")
             print(f"eco_signals: {name}: {len(nets)} nets, "
                   + ", ".join(f"{net}{'' if polarity else ' (complement)'}" for net, polarity in nets[:6]))
     if missing:
