@@ -102,3 +102,4 @@ release_6,prx_part,signoff PASS (--release),1.355,0.000,0.059,0,0,347850,25e3798
 release_6,prx_part_a147,signoff PASS (--release),0.624,0.000,0.059,0,0,347850,25e3798
 release_6,prx_top,signoff PASS (--release; grade's partition report),0.976,0.000,0.061,0,0,309979,d20190a
 release_6,prx_top_a147,signoff PASS (--release; grade's partition report),0.459,0.000,0.061,0,0,309979,d20190a
+trace_22,prx_top,timing and placement sessions on run 21 (no layout; skew and clock slew from ECO padding beyond bank 3's SRAM),,,,,,,25e3798
