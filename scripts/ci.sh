@@ -46,6 +46,13 @@ signoff_step signoff_part signoff/prx_part.toml --only lock,design,bench,coverag
 signoff_step signoff_top signoff/prx_top.toml --only lock,design,bench,coverage,mutants \
   --out build/signoff/ci_top -j "$jobs"
 
+# The bench on ECO 2's patched copy of the RTL and the model
+step eco2_src make eco2-src
+signoff_step signoff_part_eco2 signoff/prx_part_eco2.toml --only lock,design,bench \
+  --out build/signoff/ci_part_eco2 -j "$jobs"
+signoff_step signoff_top_eco2 signoff/prx_top_eco2.toml --only lock,design,bench \
+  --out build/signoff/ci_top_eco2 -j "$jobs"
+
 # -----------------------------------------------------------------------------
 # Flow through global placement, floorplan targets, equivalence
 # -----------------------------------------------------------------------------

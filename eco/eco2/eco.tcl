@@ -11,6 +11,12 @@
 # so that this file names no net of one synthesis.
 set eco(fanout) 8
 
+# Nets the router may lay again: in each lane the new net, the register
+# and the copy of s3_first that gain a load, the nor's output that loses its
+# loads and at most two tie nets that lose a spare input. Every other wire
+# is held, so the router moves none aside.
+set eco(bound) 12
+
 proc lane_register {lane name} {
   return "g_lane\[$lane\].u_lane.${name}\$_DFF_PP0_"
 }

@@ -21,6 +21,9 @@ extract_wires $eco_dir/base_slow.spef
 # -----------------------------------------------------------------------------
 source $eco_file
 eco_edits
+if {[llength $eco(touched)] > $eco(bound)} {
+  error "eco: [llength $eco(touched)] nets touched, over the bound of $eco(bound)"
+}
 
 # Pins whose timing the report compares with the released layout's
 set out [open $eco_dir/endpoints.txt w]
