@@ -218,6 +218,7 @@ SIM_CASES := switch_grade switch_duty switch_port_phase scan_broken fourstate_un
              apb_first_transfer
 
 include tests/apb_reset/apb_reset.mk
+include tests/lane_rounding/lane_rounding.mk
 
 check-sim-cases: $(SIM_CASES:%=sim-case-%)
 

@@ -1,0 +1,23 @@
+# -----------------------------------------------------------------------------
+# lane_rounding.mk  ECO 2 rounding test of the lane output
+# -----------------------------------------------------------------------------
+
+# Read from checks.mk, whose inputs and SIM_CMD it takes. The netlist run
+# takes ROUNDING_NETLIST, the partition netlist of the newest layout unless
+# named.
+
+ROUNDING_DIR      ?= $(SIM_CHECKS_DIR)/lane_rounding
+ROUNDING_NETLIST  ?= $(SIM_PART_NETLIST)
+
+.PHONY: check-lane-rounding check-lane-rounding-rtl check-lane-rounding-netlist
+
+check-lane-rounding: check-lane-rounding-rtl check-lane-rounding-netlist
+
+check-lane-rounding-rtl:
+	NUM_THREADS=$(NUM_THREADS) $(SIM_TESTS)/lane_rounding/run_lane_rounding.sh --name rtl \
+	  --out $(ROUNDING_DIR)/rtl
+
+check-lane-rounding-netlist:
+	$(call sim_need,$(ROUNDING_NETLIST),partition netlist)
+	NUM_THREADS=$(NUM_THREADS) $(SIM_TESTS)/lane_rounding/run_lane_rounding.sh --name netlist \
+	  --netlist $(ROUNDING_NETLIST) --out $(ROUNDING_DIR)/netlist
