@@ -215,7 +215,7 @@ check-power-%: $(SIM_CHECKS_DIR)/sdf/prx_part_typ.spef $(SIM_CHECKS_DIR)/sdf/prx
 # Bad inputs
 # =============================================================================
 SIM_CASES := switch_grade switch_duty switch_port_phase scan_broken fourstate_unknown power_idle_high sync_checks \
-             apb_first_transfer
+             apb_first_transfer lane_rounding
 
 include tests/apb_reset/apb_reset.mk
 include tests/lane_rounding/lane_rounding.mk
