@@ -82,6 +82,13 @@ A symbol is 1,024 words, and ``res_last`` is 1 on the last. ``res_ready`` may
 change in any cycle, and the stream waits for it without limit until the
 next dump, which then overruns (specification, section 3.4).
 
+Each word is one I or Q sum of a channel and tone, accumulated over the
+symbol from the channel's filtered output ``y`` (specification, sections
+2.4 and 2.5). From ECO 2 (release 2.1) ``y`` rounds the filter's sum to
+nearest, with ties up, where release 2.0 and earlier truncate it. The
+words of the two forms therefore differ for the same input, and a
+reference that checks the stream must follow the form of the release.
+
 1.3 Forwarded clock
 -------------------
 
@@ -138,6 +145,8 @@ The top drives ``bc_valid`` with word j (j = 0 to 23) of a sample in the cycle
 before edge 6+j of that sample. ``acc_valid`` is high for 256 consecutive
 cycles in a dump, word i at the address given in the specification, section
 2.7.
+From ECO 2 (release 2.1) the dump words are sums of the rounded ``y``, as
+the result words are (section 1.2).
 
 3 Registers
 ===========

@@ -264,6 +264,18 @@ change.
 With ``ctl_mu`` from 0 to 15 the step shift is 8 to 23. For a reference of
 about 4,096 on all 16 taps the update stays stable for shifts of 8 and more.
 
+From ECO 2 (release 2.1) the lane rounds ``sum / 2^20`` to the nearest
+integer, with ties rounded up:
+
+    ``y[n] = sat_16(d_c[n] - ((sum + 2^19) >>> 20))``
+
+Release 2.0 and earlier truncate, as in the formula above. An unsaturated
+``y`` then lies between 0 and just under 1 LSB above the exact value
+``d_c[n] - sum / 2^20``, half an LSB on average in every channel. The
+rounded ``y`` lies between -0.5 LSB and just under +0.5 LSB of it, with no
+bias. The error ``e`` that the weights adapt on is the ``y`` of the same
+form. ``eco/eco2/model.patch`` brings the model to the rounded form.
+
 2.5 Demodulator
 ---------------
 
