@@ -630,6 +630,23 @@ Firmware that enables ``REFUSED`` must clear it with a W1C of bit 1, since
 it stays set otherwise. From release 2.0 an APB master may also start a
 transfer on the first pclk edge after ``presetn`` is released (section 4).
 
+The lane output ``y`` (specification 2.4), from which every result word is
+accumulated, is given by each release as follows.
+
+============================  ==================================================
+Release and layout            Lane output ``y``
+============================  ==================================================
+2.0 and earlier               ``sum / 2^20`` truncated, half an LSB above the
+                              exact value on average in every channel
+2.1 (ECO 2)                   ``sum / 2^20`` rounded to nearest with ties up,
+                              in the partition by a metal-only edit of release
+                              2.0's routed layout
+============================  ==================================================
+
+ECO 2 changes no port or register. A host that corrects release 2.0's
+results for the truncation's offset must not apply that correction to
+release 2.1.
+
 Release 1.3's ECO 1 changed the top only, in metal. Every port, pin
 shape, the pin order, the outline, the cells and their places and the fill
 were the base's, and the masks that changed were Metal1 to Metal5 and Via1
