@@ -206,6 +206,7 @@ grades, and every own check on its good and bad inputs.
 | `make check-flat-timing`, `check-clock-tree`, `check-clock-slew`, `check-reset`, `check-port-model` | the own timing checks at both grades (`CHECK_GRADES=a147` for one), reports in `build/checks/GRADE/` |
 | `make check-sim` | the switch, four-state, power and first-transfer simulations at both grades (`SIM_GRADES=a147` for one) and the scan shift, with their bad-input cases |
 | `make check-apb-reset-rtl`, `check-apb-reset-netlist` | the first transfer after `presetn` on the RTL or the final netlists |
+| `make check-lane-rounding-rtl`, `check-lane-rounding-netlist`, `check-lane-rounding-case` | ECO 2's rounding of the lane output on the patched RTL or a partition netlist (`ROUNDING_NETLIST`), and its case against release 2.0 (`ROUNDING_RELEASED` names its netlist), in `eco/README.rst` |
 | `make pin-order` | the AFE pin order from the final DEF, committed as `runs/afe_pin_order.csv` |
 | `make pictures` | `runs/prx_top.png` and `runs/prx_part.png` from the final layouts |
 | `make boundary-slack` | worst slack through each group of partition pins, views against flat timing |
