@@ -37,7 +37,8 @@ The testbench needs no change, so ECO 2 has no ``tb.patch``. The 12 runs of
 (``signoff run signoff/prx_top.toml --only lock,design,bench``, 12 of 12
 ``BENCH PASS`` in 61 s). With ``model.patch`` alone, on release 2.0's RTL,
 11 of the runs fail at the first result word. The idle run, which captures
-no sample, passes.
+no sample, passes. Sign-off's coverage and mutation checks were not run on
+the patched sources.
 
 The edit list and the layout stage of ECO 2 are described in its run
 record.
