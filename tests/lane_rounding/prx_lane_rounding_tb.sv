@@ -489,8 +489,9 @@ module prx_lane_rounding_tb;
   // Random frame
   // ---------------------------------------------------------------------------
 
-  // Delays 1 to 15 and one training step from random taps and differences,
-  // again after errors of 0, then MEASURED samples at fixed weights
+  // Tap t delayed by t samples and one training step from random taps and
+  // differences, again after errors of 0, then MEASURED samples at fixed
+  // weights
   task automatic random_frame();
     prx_cfg_t frame_cfg;
     int       needed [LOCAL];
