@@ -398,7 +398,25 @@ are listed below with the runs that cover them.
        although its guides ended at Metal4, so a metal-only change can
        touch one more mask than planned.
      - low
-     - None yet. The metal ECO stage keeps it as a listed weakness until
-       the next change restricts the router's layers.
-     - not covered; release 1.3's ECO record (run 18) gives the masks
-     - open
+     - ECO 2's stage routes the touched nets up to Metal4 in a session
+       where every other wire is held as fixed special wiring, and splices
+       them into the released DEF, so Metal5, Via4, TopVia1 and TopMetal1
+       stay as released (run 23b).
+     - the [frozen] table of ``prx_part_eco2`` and ``prx_part_eco2_a147``,
+       and the layer-by-layer GDS comparison ``make eco2-xor``, whose case
+       fails on a changed Metal5 strap and an added Via4
+     - closed
+   * - DR-24
+     - The GDS writer stores the time of writing, so a layout written
+       again with the same shapes differs from the released file, and a
+       byte compare cannot show that the released top is unchanged.
+     - low
+     - An unchanged layout is judged on the DEF's bytes and on a
+       layer-by-layer comparison of the GDS cells. ECO 2's top keeps
+       release 2.0's DEF byte for byte, and its GDS differs from 2.0's
+       only inside the partition cell, on Metal1 to Metal4 and Via1 to
+       Via3 (run 23c).
+     - ``make eco2-xor`` (``scripts/gds_xor.py`` with its case
+       ``tests/cases/gds_xor``), the [frozen] table of ``prx_top_eco2``
+       and ``prx_top_eco2_a147``
+     - closed

@@ -40,8 +40,20 @@ The testbench needs no change, so ECO 2 has no ``tb.patch``. The 12 runs of
 no sample, passes. Sign-off's coverage and mutation checks were not run on
 the patched sources.
 
-The edit list and the layout stage of ECO 2 are described in its run
-record.
+``eco2/eco.tcl`` is the edit list of the metal stage. In each lane a spare
+``nand2_1`` takes the register ``acc_q[19]`` and an inverted copy of
+``s3_first`` that the released netlist holds, and takes over the loads of
+the nor that formed the inverted start bit. It also sets the bound of 12
+rerouted nets, above which the stage stops. ``make eco2`` runs the stage on
+release 2.0's final partition database: the edits
+(``flow/prx_part/metal_eco.tcl``), the reroute of the touched nets up to
+Metal4 with every other wire held as special wiring
+(``flow/common/eco_route.tcl``), the splice of the rerouted nets into the
+released DEF (``scripts/eco_splice.py``) and the final database
+(``flow/prx_part/eco_final.tcl``). It then writes the ECO partition's views,
+times the released top on them, merges its GDS, proves the ECO netlist
+equal to the patched RTL and compares both GDS files with release 2.0's by
+layer (``make eco2-xor``). Run 23 gives the figures.
 
 The directed test ``tests/lane_rounding`` drives one partition at its ports
 from the model with ECO 2. It takes the taps and the period flags from the
@@ -80,7 +92,8 @@ Target                                       Run
 The case takes release 2.0 as its RTL, or as the partition netlist named by
 ``ROUNDING_RELEASED``. CI runs it on the RTL. The netlist run is not part of
 ``make check-sim``, since the layout built from ``rtl/`` is release 2.0's,
-which fails it.
+which fails it. ``make eco2-checks-sim`` runs it on the ECO layout's
+netlist.
 
 With seed 1 the two frames check 7,680 outputs, 704 of them with a sum of 0. Of these, 222 are exact
 ties (109 with a positive sum), 3,175 have bit 19 set, 3,475 have it clear
