@@ -101,6 +101,9 @@ $(SIM_CHECKS_DIR)/sdf/prx_top_%.sdf: sim-always
 
 $(SIM_CHECKS_DIR)/sdf/%.spef: $(SIM_CHECKS_DIR)/sdf/%.sdf ;
 
+# Both levels' SDF of a corner
+sim_sdf = $(SIM_CHECKS_DIR)/sdf/prx_part_$(1).sdf $(SIM_CHECKS_DIR)/sdf/prx_top_$(1).sdf
+
 .PHONY: sim-always
 sim-always:
 
@@ -182,11 +185,9 @@ define switch_netlist
 	  --port-phases "$(call switch_port_figures,$(2),$(1))" --out $(SIM_CHECKS_DIR)/$(2)/switch/$(1)
 endef
 
-switch_sdf = $(SIM_CHECKS_DIR)/sdf/prx_part_$(1).sdf $(SIM_CHECKS_DIR)/sdf/prx_top_$(1).sdf
-
-check-switch-slow-%: $(call switch_sdf,slow) ; $(call switch_netlist,slow,$*)
-check-switch-typ-%:  $(call switch_sdf,typ)  ; $(call switch_netlist,typ,$*)
-check-switch-fast-%: $(call switch_sdf,fast) ; $(call switch_netlist,fast,$*)
+check-switch-slow-%: $(call sim_sdf,slow) ; $(call switch_netlist,slow,$*)
+check-switch-typ-%:  $(call sim_sdf,typ)  ; $(call switch_netlist,typ,$*)
+check-switch-fast-%: $(call sim_sdf,fast) ; $(call switch_netlist,fast,$*)
 
 # Reset arrival at the flops that trip at a core_rst_n assertion, a report
 # for the diagnosis of the judged switch runs of REACH_GRADE

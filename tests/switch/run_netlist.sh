@@ -105,28 +105,17 @@ cd "$root"
 } > "$out/files.f"
 
 # =============================================================================
-# Synchronizer first stages
+# Delays
 # =============================================================================
-# Only these may see a timing-check violation, so their checks are taken
-# out of the SDF, and the cells' own limits of zero check nothing
 scope=prx_switch_tb.dut
-python3 tests/sync_stages.py --level prx_top --top-netlist "$top_netlist" --part-netlist "$part_netlist" \
-  --scope "$scope" --out "$out/sync_stages.tsv"
-
-# The top's delays stop at the partition pins, whose insides come from the
-# partition's own file
-python3 tests/switch/sdf_cut.py "$top_sdf" "$out/prx_top_cells.sdf" --drop-celltype prx_part \
-  --drop-checks "$out/sync_stages.tsv" --scope "$scope" --dropped "$out/cut_top.txt" > /dev/null
-annotation=(--sdf-value "$value" --sdf "$scope=$out/prx_top_cells.sdf")
-cuts=("$out/cut_top.txt")
-if [[ -n $part_sdf ]]; then
-  for part in 0 1 2 3; do
-    python3 tests/switch/sdf_cut.py "$part_sdf" "$out/prx_part$part.sdf" --drop-checks "$out/sync_stages.tsv" \
-      --scope "$scope.u_part$part" --dropped "$out/cut_part$part.txt" > /dev/null
-    annotation+=(--sdf "$scope.u_part$part=$out/prx_part$part.sdf")
-    cuts+=("$out/cut_part$part.txt")
-  done
-fi
+tests/netlist_sdf.sh --scope "$scope" --part-netlist "$part_netlist" --top-netlist "$top_netlist" \
+  ${part_sdf:+--part-sdf "$part_sdf"} --top-sdf "$top_sdf" --out "$out"
+annotation=(--sdf-value "$value")
+cuts=()
+while IFS=$'\t' read -r sdf_scope sdf_file cut; do
+  annotation+=(--sdf "$sdf_scope=$sdf_file")
+  cuts+=("$cut")
+done < "$out/sdf_scopes.tsv"
 
 # =============================================================================
 # Runs
