@@ -241,4 +241,5 @@ check-sim:
 	@$(MAKE) --no-print-directory -j$(SIM_JOBS) --output-sync=target NUM_THREADS=1 check-sim-runs
 
 check-sim-runs: check-switch-netlist $(filter sim-case-switch_%,$(SIM_CASES:%=sim-case-%)) check-power \
-                check-sim-cases check-scan check-apb-reset $(SIM_GRADES:%=check-sim-grade-%)
+                check-sim-cases check-scan $(APB_RESET_CORNERS:%=check-apb-reset-%) check-apb-reset \
+                $(SIM_GRADES:%=check-sim-grade-%)
