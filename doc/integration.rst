@@ -576,7 +576,7 @@ Mux phase, 133.12 MHz           3.755 ns (high, every corner)      at least 3.75
 Mux phase, 147.456 MHz          3.388 ns (high, typical)           at least 3.385 ns              run 20, switch simulation
 ``core_clk_out`` low phase      3.607 ns (slow, 133.12 MHz),       at least 3.60 / 3.23 ns        run 21, switch simulation
                                 3.242 ns (slow, 147.456 MHz)
-Insertion delay                 4.852 ns (func_b, slow)                             at most 5.1 ns                 run 21, clock tree
+Insertion delay                 4.852 ns (func_b, slow)            at most 5.1 ns                 run 21, clock tree
 Clock-path transition           0.230 ns (slow)                    at most 0.25 ns                run 21, clock slew
 Top setup, 147.456 MHz          +0.459 ns (func_b, slow)           at least 0                     run 21, sign-off
 Flat scan-data setup, 147.456   +0.407 ns (func_a, slow)           at least 0                     run 20, worst paths
