@@ -73,7 +73,7 @@ module prx_apb_reset_tb;
     registers.push_back('{name, addr, reset, written, readback, refusable, refused});
   endfunction
 
-  // The unused bits of each value are set to show that they read 0. CTRL
+  // The values but FRAME's set the unused bits, which must read 0. CTRL
   // takes STOP, which idle core acknowledges without effect, and a pair of
   // commands, refused in every state. Writing ones to IRQ_STATUS clears it.
   function automatic void fill_registers();
