@@ -379,9 +379,10 @@ are listed below with the runs that cover them.
      - Release 2.0: an access phase held by ``PREADY`` registers the read
        data and the refusal again, and a transfer stores or sets
        ``REFUSED`` only as it completes (interface 3).
-     - ``tests/apb_reset``: a refused and an accepted write and a read with
-       the setup phase on that edge, on the RTL and the final netlists;
-       its case fails on release 1.3's port
+     - ``tests/apb_reset``: every writable register written, refused where
+       the field rules allow it and read at 13 release phases, on the RTL
+       and the final netlists without and with delays; its case fails on
+       release 1.3's port
      - closed
    * - DR-19
      - ECO 1's two registers (``REFUSED`` and its enable) are on no scan

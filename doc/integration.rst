@@ -301,35 +301,16 @@ are bypassed, and both resets must stay high while the chains shift.
 From release 2.0 an APB transfer may start at any time after ``presetn``
 is released. A setup phase taken by the first rising ``pclk`` edge after
 the release meets ``PREADY`` low from the synchronizer, waits one cycle
-and then completes by the field rules (interface 3). In release 1.3 and
-earlier such a write was stored without the field rules' refusal, so a
-master there must leave reset with ``presetn`` (design review DR-18).
-
-``make check-apb-reset-rtl`` and ``make check-apb-reset-netlist``
-(``tests/apb_reset``) simulate that case on the RTL and on the final
-netlists, the latter without delays and with ``test_mode`` and ``scan_en``
-low. ``presetn`` is held low for five pclk cycles and released 25 ns after
-a rising edge, and the setup phase is driven 1 ns later, so that the first
-edge takes it. Each transfer follows its own ``presetn`` pulse and must
-take exactly one wait state, as given in the following table.
-
-==============  =======================  ==============================================
-Transfer        Data                     Checked at completion and afterwards
-==============  =======================  ==============================================
-refused write   ``FRAME`` = 0x00FF_0404  ``PSLVERR`` 1, ``FRAME`` unchanged,
-                                         ``REFUSED`` set, ``irq`` with its enable
-accepted write  ``FRAME`` = 0x0010_0820  ``PSLVERR`` 0, value read back,
-                                         ``REFUSED`` clear
-read            ``FRAME``                ``PSLVERR`` 0, ``PRDATA`` 0x00FF_0408,
-                                         ``REFUSED`` clear
-==============  =======================  ==============================================
-
-The RTL and the final netlists of release 2.0 pass. Release 1.3's port
-with ECO 1, in RTL and in run 19's netlists, stores the refused write with
-``PSLVERR`` low and sets no ``REFUSED`` (4 errors), and the case
-``tests/cases/apb_first_transfer`` passes only if it fails there. With the
-setup phase one edge later, release 1.3's port shows no fault, so a master
-that leaves reset with ``presetn`` never met DR-18.
+and then completes by the field rules (interface 3). The synchronizer's
+first stage sees ``pclk`` behind the clock tree, so a release shortly
+after a rising edge at the port is still taken by that edge. A setup
+phase on the next edge then meets ``PREADY`` high and completes without a
+wait state, by the same rules. On the release 2.0 layout the first
+stage's recovery and removal limits put that point between 0.51 and
+0.54 ns after the edge at slow and between 0.23 and 0.25 ns at fast. In
+release 1.3 and earlier such a write was stored without the field rules'
+refusal, so a master there must leave reset with ``presetn`` (design
+review DR-18).
 
 Within 5 ns of the fall of ``core_rst_n``, ``res_valid`` and
 ``afe_convert`` are low (specification 6.2), held low by the port through
@@ -340,6 +321,170 @@ only after the stop, long after the gate. Run 15 gives 0.612 ns for
 ``res_valid`` and 0.644 ns for ``afe_convert`` at slow (0.231 and 0.254 ns
 at fast). The Liberty models carry the arc from ``core_rst_n`` to both
 outputs, so chip timing can check it against the port's own bound.
+
+4.1 First transfer after presetn
+--------------------------------
+
+``tests/apb_reset`` simulates the first transfer after ``presetn`` on the
+RTL, on the final netlists without delays and on the final netlists with
+the extracted delays of the slow and the fast corner. The netlist runs hold
+``test_mode`` and ``scan_en`` low. The runs with delays take the SDF of the
+switch simulation, with the checks of the synchronizer first stages cut,
+and judge the timing checks from 50 ns as it does (specification 10.1).
+The make targets are listed in the following table.
+
+=============================  =============================================
+Target                         Run
+=============================  =============================================
+``check-apb-reset-rtl``        RTL
+``check-apb-reset-netlist``    final netlists without delays
+``check-apb-reset-slow``       final netlists with the slow SDF, late values
+``check-apb-reset-fast``       final netlists with the fast SDF, early values
+=============================  =============================================
+
+All four are prerequisites of ``make check-sim`` and so of ``make
+signoff``. They take the netlists, layout databases and SDF through
+``SIM_PART_NETLIST``, ``SIM_TOP_NETLIST``, ``SIM_PART_DB``,
+``SIM_TOP_DB`` and ``SIM_CHECKS_DIR``, which ``PART_DIR`` and ``TOP_DIR``
+set for a whole layout, so another layout is run by setting them.
+``check-apb-reset-typ`` runs the typical corner on request, and
+``APB_RESET_CORNERS`` names the corners of ``check-apb-reset`` and
+``check-sim``. One run serves both grades, since neither ``pclk`` nor its
+paths change with the grade.
+
+Each first transfer follows its own ``presetn`` pulse. ``presetn`` falls
+23 ns after a rising ``pclk`` edge, is held low for five cycles and rises
+at one of the release phases below, counted from the rising edge at the
+port. ``presetn`` is asserted asynchronously, its release is synchronized
+and the SDCs check no hold on it, so it may rise at any phase. A transfer
+may start only after the release, and its setup phase must reach the port
+within the 20 ns input budget of the edge that takes it (interface 1). The
+master drives the setup phase 1 ns after the release, so a release up to
+19 ns after the edge is followed by a setup phase on the first edge after
+it. A later release leaves no time for that edge, and its setup phase is
+driven 1 ns after the next edge and taken by the second. These later
+phases cover a release close before the rising edge.
+
+The release phases are listed in the following table with the wait states
+of each run. For the runs with delays the table also gives where the
+release reaches the first synchronizer stage, in ns before or after the
+clock edge at that stage.
+
+=================  ======  =======  ============  =====  ============  =====
+Release, ns after  Setup   RTL and  Slow, first   Slow   Fast, first   Fast
+the rising edge    edge    netlist  stage         waits  stage         waits
+=================  ======  =======  ============  =====  ============  =====
+0.1                first   1        0.619 before  0      0.215 before  0
+0.4                first   1        0.319 before  0      0.085 after   1
+0.7                first   1        0.019 before  0      0.385 after   1
+0.8                first   1        0.081 after   1      0.485 after   1
+2, 5, 10, 15, 19   first   1        1.281 after   1      1.685 after   1
+                                    or more              or more
+25, 32             second  0        8.719 before  0      8.315 before  0
+                                    or more              or more
+39.5               second  0        1.219 before  0      0.815 before  0
+39.9               second  0        0.819 before  0      0.415 before  0
+=================  ======  =======  ============  =====  ============  =====
+
+One wait state is due where the setup edge takes the release into the
+first stage, and none where an earlier edge did. The bench reads that
+stage half a cycle before the setup edge, so that the count it expects
+follows the layout. The cell model takes a release on any clock edge that
+it precedes at the pins, which puts the point 0.72 ns after the edge at
+slow and 0.31 ns at fast in the simulation. The release at 0.7 ns at slow
+thus reaches the first stage 19 ps ahead of its clock edge and is taken
+by it, where the Liberty's removal limit of -0.175 ns leaves it to the
+next edge and no check fires. Both outcomes complete by the field rules.
+
+Between 0.51 and 0.54 ns after the edge at slow, and between 0.23 and
+0.25 ns at fast, the release also meets the recovery check of the
+synchronizer's second stage. Its data input is low then, so it cannot go
+metastable, but the judgement accepts violations only at first stages. A
+run at 0.52 ns at slow (``run_apb_reset.sh --phase 0.52``) fails with 118
+recovery violations at ``u_reset.u_apb_sync.stage2``, one for each first
+transfer, so the phases keep clear of both windows.
+
+Every writable register is written, refused where the field rules allow
+it and read at each phase, as given in the following table. The writes
+to every register but ``FRAME`` set its unused bits, which must read 0.
+
+========================  ===========================  ==========================  ==============
+Register                  Accepted write, read back    Refused write               First read
+========================  ===========================  ==========================  ==============
+``FRAME``                 0x0010_0820                  0x00FF_0404 (4 samples)     0x00FF_0408
+``CONFIG``                0x5A00_BBDF, 0x0000_B3D1     none                        0x0000_4420
+``IRQ_ENABLE``            0xFFFF_FFFF, 0x0000_0003     none                        0
+``IRQ_STATUS``            0xFFFF_FFFF (W1C), 0         none                        0
+``NCO_A[i]``              0xA56B_2C40 + i,             none                        0
+                          0x006B_2C40 + i
+``NCO_B[i]``              0x5A93_D1B0 + i,             none                        0
+                          0x0093_D1B0 + i
+``DELAY_A[t]``            0xFFFF_FF00 + 8t + 3,        0xFFFF_FF00 (delay 0)       8t
+                          8t + 3
+``DELAY_B[t]``            0xFFFF_FF00 + 8t + 5,        0xFFFF_FF00 (delay 0)       8t
+                          8t + 5
+``CTRL``                  ``STOP``, 0                  0x0000_0003 (two commands)  0
+========================  ===========================  ==========================  ==============
+
+Each phase thus holds 118 first transfers over the 43 registers, 32 of
+them refused. Every first transfer must end with ``PSLVERR`` as the field
+rules give and with the wait states above. An accepted write must read
+back and leave ``REFUSED`` clear. A refused write must leave the register
+unchanged and set ``REFUSED``, ``irq`` must follow its enable, and a W1C
+must clear it. A first read must return the reset value. The accepted
+``STOP`` must show ``CMD_BUSY`` until idle core has acknowledged it, and
+the refused pair must show none. ``PREADY`` must be low while ``presetn``
+is low, and no edge before the setup edge may see ``PSEL``.
+
+The runs on commit c787dc0 with ``PART_DIR`` and ``TOP_DIR`` set to run
+21's build and ``NUM_THREADS=1`` give the figures in the following table.
+The times include writing each corner's SDF. ``make -k check-sim
+SIM_JOBS=3`` with the same settings passed every run, these four among
+them, in 18 minutes (run 21 took 17 at four jobs).
+
+=================================  =========  ===========  ==========================  ======  ========
+Command                            Transfers  Waits 0 / 1  Timing checks after 50 ns   Result  Time, s
+=================================  =========  ===========  ==========================  ======  ========
+``make check-apb-reset-rtl``       1534       472 / 1062   not judged                  pass    1.5
+``make check-apb-reset-netlist``   1534       472 / 1062   not judged                  pass    6.3
+``make check-apb-reset-slow``      1534       826 / 708    0 (162 before 50 ns)        pass    20.7
+``make check-apb-reset-fast``      1534       590 / 944    0 (127 before 50 ns)        pass    23.0
+=================================  =========  ===========  ==========================  ======  ========
+
+The case ``tests/cases/apb_first_transfer`` runs the RTL alone. It passes
+the fixed RTL and needs four faulty forms to fail. Release 1.3's port with
+ECO 1 (``released.patch``) and control mutant 107 fail on each of the 32
+refused writes at the 9 phases whose setup edge meets ``PREADY`` low and
+at none of the 4 later phases, while the refused write away from the reset
+passes. A setup phase one edge late is reported on all 1534 transfers, so
+a master that leaves reset with ``presetn`` never met DR-18. A ``presetn``
+synchronizer of one stage fails on the wait states of the 1062 transfers
+at the 9 early phases, and a ``PREADY`` held low times out.
+
+The following stays out of the test.
+
+- The typical corner, and ``clk_a`` at the 147.456 MHz grade's period.
+  ``clk_a`` runs at 7.512 ns.
+- Release phases other than the 13 listed, a release at the same instant
+  as an edge, and the two windows of the second stage.
+- A setup phase on the first edge after a release later than 19 ns, which
+  the input budget does not allow.
+- ``presetn`` asserted at any phase other than 23 ns after a rising edge,
+  and pulses other than five cycles, so the class of specification 10.1
+  at an assertion stays open.
+- The refusals that need a START in flight (``CONFIG``, ``NCO_A``,
+  ``NCO_B``, and ``FRAME`` and the delays beyond their own value rules)
+  and a command while ``CMD_BUSY``. The ``presetn`` pulse clears the
+  request, and a running core drops its acknowledge well within the
+  pulse, so none of them can meet a first transfer here.
+- A command while ``CORE_RESET``, since core stays out of reset
+  throughout.
+- The registers that are not writable (``STATUS``, ``OVERRUN_COUNT``,
+  ``LINE_PERIOD``, ``TAP_DELAY``), addresses outside the map and the absent
+  ``DELAY_A[0]`` and ``DELAY_B[0]``.
+- ``test_mode`` and ``scan_en`` high.
+- Release 1.3's netlists, which saw only the earlier test of ``FRAME`` at
+  one phase without delays (run 19's netlists, 4 errors).
 
 5 Test
 ======

@@ -162,8 +162,11 @@ whose setup phase falls on the first rising ``pclk`` edge after the release
 therefore waits one cycle in its access phase, and then completes by the
 field rules of section 3.1 as they stand at its end: a refused write ends
 with ``PSLVERR`` and stores nothing, an accepted one is stored, and a read
-returns the reset value. Release 1.3 and earlier lost ``PSLVERR`` in that
-wait state and stored the write.
+returns the reset value. A release within the clock tree's delay after a
+rising edge at the port is still taken by that edge, and an access with
+its setup phase on the next edge then completes by the same rules without
+the wait state (integration notes 4). Release 1.3 and earlier lost
+``PSLVERR`` in that wait state and stored the write.
 
 ==========  ===================  ======  ===========  ==============================================
 Address     Name                 Access  Reset        Fields

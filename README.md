@@ -28,9 +28,14 @@ minutes) ([runs/21_release.rst](runs/21_release.rst)). Commit d20190a names
 each grade's partition run as the top's macro report, after a first release
 run of `prx_top` had taken the faster grade's partition power (run 21b),
 and the release runs of both tops were made on it. The other commits after
-25e3798, up to HEAD, change only documents, run records, the pictures, the
-sign-off record (release 1.3's ECO rows dropped) and the first-transfer
-case, which gains a check of mutant 107. Dry runs of `.ci/run` on clean
+25e3798, up to bd8da36, change only documents, run records, the pictures,
+the sign-off record (release 1.3's ECO rows dropped) and the first-transfer
+case, which gains a check of mutant 107, and add ECO 2's patches in
+`eco/eco2`. The commits after bd8da36 widen the first-transfer test to
+every writable register, 13 phases of the `presetn` release and the final
+netlists with delays, which `make check-sim` runs (integration notes 4.1),
+and take the switch simulation's SDF cut into `tests/netlist_sdf.sh`,
+which both share. Dry runs of `.ci/run` on clean
 clones of 25e3798 and of ba9aff5 with an empty HOME gave `ci: 36 passed, 0
 failed`, in 34 and 27 minutes.
 
@@ -44,9 +49,10 @@ grades of protocol A:
 - **DR-18 fixed.** A transfer whose setup phase falls on the first pclk
   edge after `presetn` is released waits one cycle and then completes by
   the field rules, with `PSLVERR` where they refuse it and nothing stored
-  then. `make check-apb-reset-rtl` and `check-apb-reset-netlist` test it on
-  the RTL and the final netlists, and its case fails on release 1.3's port
-  (integration notes 4).
+  then. `make check-apb-reset` tests it on every writable register at 13
+  phases of the `presetn` release, on the RTL and on the final netlists
+  without delays and with the slow and fast SDF, and its case fails on
+  release 1.3's port (integration notes 4.1).
 - **The 147.456 MHz grade.** `clk_a` at 6.781 ns (576 kS/s) beside the
   released 7.512 ns (520 kS/s), on release 1.3's outlines, pin sides and AFE
   pin order. Each grade has its own sign-off configurations
@@ -139,8 +145,9 @@ Weak points, found by reasoning, probes or the runs:
   kills), and survivors 15, 17, 18 and 20 of all mutants; the partition's
   leave 11, 18, 96 and 101. The bench is held, so each stays listed with
   its reason or the check that kills it (tb/README.rst 5).
-- The first-transfer test uses `FRAME` alone, one phase of the `presetn`
-  release, and netlists without delays.
+- The first-transfer test leaves out the typical corner, `presetn`
+  asserted at other phases, and the refusals that need a START in flight,
+  which cannot meet a first transfer (integration notes 4.1).
 - `presetn` is still asserted at any phase of pclk (specification 10.1).
 - Through the block's Liberty model, `afe_data` hold reads pessimistic
   against flat timing (integration notes 6.4), and through the partition
@@ -205,7 +212,7 @@ grades, and every own check on its good and bad inputs.
 | `make handoff` | GDS, LEF, Liberty of each grade, mode and corner, netlists, SPEF, resolved SDCs and the AFE pin order of both levels in `build/handoff/`, read back against each grade's sign-off figures |
 | `make check-flat-timing`, `check-clock-tree`, `check-clock-slew`, `check-reset`, `check-port-model` | the own timing checks at both grades (`CHECK_GRADES=a147` for one), reports in `build/checks/GRADE/` |
 | `make check-sim` | the switch, four-state, power and first-transfer simulations at both grades (`SIM_GRADES=a147` for one) and the scan shift, with their bad-input cases |
-| `make check-apb-reset-rtl`, `check-apb-reset-netlist` | the first transfer after `presetn` on the RTL or the final netlists |
+| `make check-apb-reset-rtl`, `check-apb-reset-netlist`, `check-apb-reset-slow`, `check-apb-reset-fast` | the first transfer after `presetn` on the RTL, the final netlists without delays, or with the slow or fast SDF |
 | `make check-lane-rounding-rtl`, `check-lane-rounding-netlist`, `check-lane-rounding-case` | ECO 2's rounding of the lane output on the patched RTL or a partition netlist (`ROUNDING_NETLIST`), and its case against release 2.0 (`ROUNDING_RELEASED` names its netlist), in `eco/README.rst` |
 | `make pin-order` | the AFE pin order from the final DEF, committed as `runs/afe_pin_order.csv` |
 | `make pictures` | `runs/prx_top.png` and `runs/prx_part.png` from the final layouts |
