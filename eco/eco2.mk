@@ -5,7 +5,7 @@
 ECO2_DIR      ?= build/eco2
 ECO2_SRC      := $(ECO2_DIR)/src
 ECO2_PATCHES  := $(wildcard eco/eco2/rtl.patch eco/eco2/model.patch eco/eco2/tb.patch)
-ECO2_TREES    := rtl model tb tests constraints designs
+ECO2_TREES    := rtl model tb tests constraints designs eco
 ECO2_PART_DIR ?= build/prx_part_eco2
 ECO2_TOP_DIR  ?= build/prx_top_eco2
 
@@ -365,8 +365,14 @@ ECO2_SIM_VARS = SIM_TESTS=$(abspath $(ECO2_SRC))/tests SIM_CMD=$(abspath tools/s
                 SIM_SYNTH_PART=$(abspath $(ECO2_NETLIST)) \
                 SIM_SYNTH_TOP=$(abspath $(SYNTH_TOP_DIR)/prx_top.v)
 
+# The bad-input cases of the simulation scripts run once, on release 2.0,
+# and the rounding test joins the layout's runs
+ECO2_SIM_RUNS = check-switch-netlist check-power check-scan check-apb-reset $(SIM_GRADES:%=check-sim-grade-%) \
+                check-lane-rounding-netlist
+
 eco2-checks-sim: $(ECO2_SRC)/applied
-	@$(MAKE) --no-print-directory -k check-sim $(ECO2_SIM_VARS)
+	@$(MAKE) --no-print-directory -k -j$(SIM_JOBS) --output-sync=target NUM_THREADS=1 $(ECO2_SIM_RUNS) \
+	  $(ECO2_SIM_VARS) ROUNDING_NETLIST=$(abspath $(ECO2_FINAL).v)
 
 eco2-checks: eco2-checks-timing eco2-checks-layout eco2-checks-port-model eco2-checks-sim
 
