@@ -1200,3 +1200,26 @@ products. Bit 1 of both registers reads back through the same setup-phase
 register as every read. Release 1.3 carries the change in spare cells, in
 its ECO 1 layout only. From release 2.0 it is part of the RTL, and its two
 registers are ordinary scan registers on the chains.
+
+11.4 ECO 2
+----------
+
+ECO 2 rounds the lane output to nearest (section 2.4) in the partition's
+metal, so that all four copies change together. In each lane the sum's
+start value loses bit 19 of its fraction, which the released netlist forms
+inverted in one nor gate of ``s3_first`` and ``acc_q[19]``. A spare
+``nand2_1`` takes ``acc_q[19]`` and an inverted copy of ``s3_first`` that
+the release already holds, and drives the nor's loads. Two spares of the
+partition's 162 are used, both from the group of lane 0, and no cell is
+added, removed, moved or resized.
+
+The partition's stage (``flow/prx_part/metal_eco.tcl``) differs from the
+top's of section 11.2 in how it routes. The touched nets are routed in a
+scratch session read from the patched DEF, in which every other routed net
+is a special net with its wiring fixed, on guides and a top layer of
+Metal4. Their wiring is then put into the released DEF, whose other lines
+stay as released. Only Metal1 to Metal4 and Via1 to Via3 can change, and
+the supply grid, Metal5, Via4, TopVia1 and TopMetal1 stay as in release
+2.0. The partition's pins and LEF and the top's DEF are unchanged, and
+the top is timed and signed off again on the ECO partition's views.
+Release 2.1 is release 2.0 with ECO 2.
