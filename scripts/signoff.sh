@@ -39,12 +39,6 @@ signoff_level() {
   signoff run "$@" | tee /dev/stderr | grep -q "^SIGNOFF PASS"
 }
 
-# A top's run holds the most memory, so the two streams take turns with
-# their tops
-signoff_top() {
-  flock "$logs/top.lock" signoff run "$@" | tee /dev/stderr | grep -q "^SIGNOFF PASS"
-}
-
 # -----------------------------------------------------------------------------
 # Layout of both levels from a clean build, then ECO 2 on the partition
 # -----------------------------------------------------------------------------
@@ -56,9 +50,9 @@ step eco2_layout make eco2
 # -----------------------------------------------------------------------------
 release() {
   step signoff_part signoff_level signoff/prx_part.toml -j "$cores" --out build/signoff/prx_part
-  step signoff_top signoff_top signoff/prx_top.toml -j "$cores" --out build/signoff/prx_top
+  step signoff_top signoff_level signoff/prx_top.toml -j "$cores" --out build/signoff/prx_top
   step signoff_part_a147 signoff_level signoff/prx_part_a147.toml -j "$cores" --out build/signoff/prx_part_a147
-  step signoff_top_a147 signoff_top signoff/prx_top_a147.toml -j "$cores" --out build/signoff/prx_top_a147
+  step signoff_top_a147 signoff_level signoff/prx_top_a147.toml -j "$cores" --out build/signoff/prx_top_a147
 
   step flat_timing make -j "$jobs" check-flat-timing CHECK_SPEF=signoff
   step clock_tree make -j "$jobs" check-clock-tree CHECK_SPEF=signoff
@@ -79,8 +73,8 @@ eco2() {
   step signoff_part_eco2 signoff_level signoff/prx_part_eco2.toml -j "$cores" --out build/signoff/prx_part_eco2
   step signoff_part_eco2_a147 signoff_level signoff/prx_part_eco2_a147.toml -j "$cores" \
     --out build/signoff/prx_part_eco2_a147
-  step signoff_top_eco2 signoff_top signoff/prx_top_eco2.toml -j "$cores" --out build/signoff/prx_top_eco2
-  step signoff_top_eco2_a147 signoff_top signoff/prx_top_eco2_a147.toml -j "$cores" \
+  step signoff_top_eco2 signoff_level signoff/prx_top_eco2.toml -j "$cores" --out build/signoff/prx_top_eco2
+  step signoff_top_eco2_a147 signoff_level signoff/prx_top_eco2_a147.toml -j "$cores" \
     --out build/signoff/prx_top_eco2_a147
 
   step eco2_timing_checks make eco2-checks-timing SIGNOFF_JOBS="$jobs"
