@@ -31,6 +31,38 @@ prx_part_a147,setup_slack_ns,0.624031
 prx_part_a147,synth_cells,15787
 prx_part_a147,timed_endpoints,23072
 prx_part_a147,wire_length_um,959834
+prx_part_eco2,bench_cm_latency_cycles,6
+prx_part_eco2,bench_idle_end_ns,11622
+prx_part_eco2,bench_sample_cycles,256
+prx_part_eco2,cell_area_um2,347850
+prx_part_eco2,core_area_um2,1.14835e+06
+prx_part_eco2,die_area_um2,1.16158e+06
+prx_part_eco2,excepted_endpoints,13981
+prx_part_eco2,exceptions,11
+prx_part_eco2,hold_slack_ns,0.058807
+prx_part_eco2,max_delays_ns,7.512
+prx_part_eco2,period_ns,7.512
+prx_part_eco2,power_mw,23.9175
+prx_part_eco2,setup_slack_ns,1.3542
+prx_part_eco2,synth_cells,15725
+prx_part_eco2,timed_endpoints,23072
+prx_part_eco2,wire_length_um,961048
+prx_part_eco2_a147,bench_cm_latency_cycles,6
+prx_part_eco2_a147,bench_idle_end_ns,11622
+prx_part_eco2_a147,bench_sample_cycles,256
+prx_part_eco2_a147,cell_area_um2,347850
+prx_part_eco2_a147,core_area_um2,1.14835e+06
+prx_part_eco2_a147,die_area_um2,1.16158e+06
+prx_part_eco2_a147,excepted_endpoints,13981
+prx_part_eco2_a147,exceptions,11
+prx_part_eco2_a147,hold_slack_ns,0.058807
+prx_part_eco2_a147,max_delays_ns,6.781
+prx_part_eco2_a147,period_ns,6.781
+prx_part_eco2_a147,power_mw,26.1344
+prx_part_eco2_a147,setup_slack_ns,0.6232
+prx_part_eco2_a147,synth_cells,15725
+prx_part_eco2_a147,timed_endpoints,23072
+prx_part_eco2_a147,wire_length_um,961048
 prx_top,bench_cm_latency_cycles,6
 prx_top,bench_idle_end_ns,11622
 prx_top,bench_sample_cycles,256
@@ -63,3 +95,35 @@ prx_top_a147,setup_slack_ns,0.458639
 prx_top_a147,synth_cells,9713
 prx_top_a147,timed_endpoints,23289
 prx_top_a147,wire_length_um,1.51839e+06
+prx_top_eco2,bench_cm_latency_cycles,6
+prx_top_eco2,bench_idle_end_ns,11622
+prx_top_eco2,bench_sample_cycles,256
+prx_top_eco2,cell_area_um2,309979
+prx_top_eco2,core_area_um2,6.40382e+06
+prx_top_eco2,die_area_um2,6.44397e+06
+prx_top_eco2,excepted_endpoints,12381
+prx_top_eco2,exceptions,44
+prx_top_eco2,hold_slack_ns,0.061275
+prx_top_eco2,max_delays_ns,7.512
+prx_top_eco2,period_ns,7.512
+prx_top_eco2,power_mw,107.931
+prx_top_eco2,setup_slack_ns,0.976366
+prx_top_eco2,synth_cells,9713
+prx_top_eco2,timed_endpoints,23289
+prx_top_eco2,wire_length_um,1.51839e+06
+prx_top_eco2_a147,bench_cm_latency_cycles,6
+prx_top_eco2_a147,bench_idle_end_ns,11622
+prx_top_eco2_a147,bench_sample_cycles,256
+prx_top_eco2_a147,cell_area_um2,309979
+prx_top_eco2_a147,core_area_um2,6.40382e+06
+prx_top_eco2_a147,die_area_um2,6.44397e+06
+prx_top_eco2_a147,excepted_endpoints,12381
+prx_top_eco2_a147,exceptions,44
+prx_top_eco2_a147,hold_slack_ns,0.061275
+prx_top_eco2_a147,max_delays_ns,6.781
+prx_top_eco2_a147,period_ns,6.781
+prx_top_eco2_a147,power_mw,117.883
+prx_top_eco2_a147,setup_slack_ns,0.458639
+prx_top_eco2_a147,synth_cells,9713
+prx_top_eco2_a147,timed_endpoints,23289
+prx_top_eco2_a147,wire_length_um,1.51839e+06
