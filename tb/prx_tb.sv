@@ -521,6 +521,18 @@ module prx_tb;
     regs.set_reset();
   endtask
 
+  // Released 5 ns after a pclk edge, so that the next edge is the first
+  // after the release and takes the setup phase of an access with first set
+  task automatic release_before_first_setup();
+    @(posedge pclk);
+    presetn = 1'b0;
+    wait_ns(APB_RESET_NS);
+    @(posedge pclk);
+    #(5ns);
+    presetn = 1'b1;
+    regs.set_reset();
+  endtask
+
   // ---------------------------------------------------------------------------
   // Scenes and settings
   // ---------------------------------------------------------------------------
@@ -659,6 +671,7 @@ module prx_tb;
   // Register map, field rules and quiet data ports with no frame
   task automatic test_idle();
     logic [31:0] data;
+    bit          error;
     logic [11:0] unused [9] = '{12'h020, 12'h03C, 12'h060, 12'h07C, 12'h080, 12'h0C0, 12'h140, 12'h800, 12'hFFC};
 
     power_up(300.0, 200.0);
@@ -755,6 +768,22 @@ module prx_tb;
     pulse_apb_reset(APB_RESET_NS + 20.0);
     reg_write(REG_FRAME, 32'h0010_0A09);
     apb.expect_read(REG_FRAME, 32'h0010_0A09, 32'hFFFF_FFFF, "written first after presetn");
+
+    // setup phase on the first edge after the release: one wait state, then
+    // the field rules as they stand after the reset
+    release_before_first_setup();
+    apb.access(1'b0, REG_CONFIG, 32'd0, data, error, 1'b0, 1'b1);
+    if (error || data !== CONFIG_RESET)
+      report_error($sformatf("APB: CONFIG read on the first edge after presetn gives 0x%08h, PSLVERR %b",
+                             data, error));
+    release_before_first_setup();
+    apb.write(REG_FRAME, 32'h0012_0B0A, 1'b0, 1'b0, 1'b1);
+    regs.store(REG_FRAME, 32'h0012_0B0A);
+    apb.expect_read(REG_FRAME, 32'h0012_0B0A, 32'hFFFF_FFFF, "written on the first edge after presetn");
+    release_before_first_setup();
+    apb.write(REG_FRAME, 32'h0001_0107, 1'b1, 1'b0, 1'b1);
+    apb.expect_read(REG_FRAME, FRAME_RESET, 32'hFFFF_FFFF, "refused on the first edge after presetn");
+    expect_irq_status(1'b0, "refusal on the first edge after presetn");
 
     // edges on line_sync while idle are ignored
     wait_ns(6000.0);
@@ -1866,6 +1895,11 @@ module prx_tb;
     regs.set_reset();
     command(CMD_START | CMD_SWITCH, 1'b1);
     expect_refused("refusal first after a late presetn release");
+
+    // a refusal whose setup phase meets the first edge after the release
+    release_before_first_setup();
+    apb.write(REG_DELAY_B + 12'd16, 32'd0, 1'b1, 1'b0, 1'b1);
+    expect_refused("refusal on the first edge after presetn");
     check_regs("at the end");
   endtask
 

@@ -18,6 +18,7 @@ module prx_tb_apb (
   import prx_tb_pkg::*;
 
   localparam int READY_LIMIT = 2000;
+  localparam int FIRST_WAITS = 1;
 
   bit chained = 1'b0;
 
@@ -42,11 +43,15 @@ module prx_tb_apb (
   // With chain set the task returns on the completion edge with psel high,
   // and the next call must follow at once to make a back-to-back transfer.
   // A read drives pwdata with a filler, and with the bits of wdata set on top.
+  // With first set the setup phase starts at once, for the caller to place
+  // on the first pclk edge after presetn is released. The access phase must
+  // then wait exactly one cycle for the APB reset synchronizer.
   task automatic access(input bit write, input logic [11:0] addr, input logic [31:0] wdata,
-                        output logic [31:0] rdata, output bit err, input bit chain = 1'b0);
+                        output logic [31:0] rdata, output bit err, input bit chain = 1'b0,
+                        input bit first = 1'b0);
     int waits;
     bit reset_seen;
-    if (!chained)
+    if (!chained && !first)
       @(posedge pclk);
     #1ns;
     psel    = 1'b1;
@@ -70,7 +75,10 @@ module prx_tb_apb (
         break;
       end
     end
-    if (waits != 0 && !reset_seen)
+    if (first && waits != FIRST_WAITS)
+      report_error($sformatf("APB: %0d wait states at 0x%03h in the first transfer after presetn, expected %0d",
+                             waits, addr, FIRST_WAITS));
+    else if (!first && waits != 0 && !reset_seen)
       report_error($sformatf("APB: %0d wait states at 0x%03h", waits, addr));
     rdata = prdata;
     err   = pslverr;
@@ -89,10 +97,10 @@ module prx_tb_apb (
   // ---------------------------------------------------------------------------
 
   task automatic write(input logic [11:0] addr, input logic [31:0] data,
-                       input bit refuse = 1'b0, input bit chain = 1'b0);
+                       input bit refuse = 1'b0, input bit chain = 1'b0, input bit first = 1'b0);
     logic [31:0] unused;
     bit          err;
-    access(1'b1, addr, data, unused, err, chain);
+    access(1'b1, addr, data, unused, err, chain, first);
     if (err != refuse)
       report_error($sformatf("APB: write 0x%08h to 0x%03h %s", data, addr,
                              refuse ? "accepted, expected PSLVERR" : "refused with PSLVERR"));
