@@ -57,6 +57,7 @@ signoff_step signoff_top_eco2 signoff/prx_top_eco2.toml --only lock,design,bench
 # Flow through global placement, floorplan targets, equivalence
 # -----------------------------------------------------------------------------
 step proof_line_sync make proof-line-sync
+step proof_sequencer make proof-sequencer
 step apb_reset_rtl make check-apb-reset-rtl
 
 step flow make ci-flow

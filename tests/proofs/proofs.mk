@@ -5,7 +5,7 @@
 PROOF_DIR     ?= build/proofs
 PROOF_TIMEOUT ?= 1800
 
-.PHONY: proof-line-sync proof-line-sync-status
+.PHONY: proof-line-sync proof-line-sync-status proof-sequencer
 
 # =============================================================================
 # Line unit and control mutant 95
@@ -28,3 +28,19 @@ proof-line-sync:
 proof-line-sync-status:
 	$(LINE_SYNC_PROOF) $(MUTANT_95) --task status --expect fail --assertion out_taps_always \
 	  --timeout $(PROOF_TIMEOUT) --out $(PROOF_DIR)/line_sync_mutant
+
+# =============================================================================
+# Sequencer and top control mutant 101
+# =============================================================================
+# The mutant clears a pending STOP on segment_done in every state rather
+# than in S_RUN alone. The second substitution puts that clear ahead of the
+# case statement, where no other branch assigns stop_pending.
+SEQUENCER_PROOF := python3 tests/proofs/sequencer_mutant/run_proof.py
+MUTANT_101      := --replace "              stop_pending <= 1'b0;" "" \
+                   --replace "      case (state)" \
+                             "      if (segment_done && (stop_pending || symbols_complete)) stop_pending <= 1'b0; case (state)"
+
+# Every output in every cycle, with all other inputs free
+proof-sequencer:
+	$(SEQUENCER_PROOF) $(MUTANT_101) --expect pass --timeout $(PROOF_TIMEOUT) \
+	  --out $(PROOF_DIR)/sequencer_mutant
