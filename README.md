@@ -138,13 +138,13 @@ Weak points, found by reasoning, probes or the runs:
 - R-16, DR-20: ECO 1's reroute changed Metal5, which also carries the
   straps, although its guides ended at Metal4. The metal ECO stage keeps
   this until the next change restricts the router's layers.
-- The top's mutation runs on the 2.0 RTL leave control survivors 101 (a
-  case match of the sequencer's `stop_pending`, which changes nothing at
-  the ports) and 107 (`!pready` inverted in the registering of read data
-  and refusal, which brings DR-18 back and which the first-transfer case
-  kills), and survivors 15, 17, 18 and 20 of all mutants; the partition's
-  leave 11, 18, 96 and 101. The bench is held, so each stays listed with
-  its reason or the check that kills it (tb/README.rst 5).
+- The mutation runs on the 2.0 RTL leave top survivors 15, 17, 18 and 20
+  of all mutants and control survivor 101, and partition survivors 11, 18,
+  96 and 101. Top mutant 101 is proved equivalent (`make
+  proof-sequencer`) and the others are argued equivalent, not proved
+  (tb/README.rst 5). Control mutant 107, which brings DR-18 back, is now
+  killed by the bench's first transfers after `presetn` (run 22,
+  [runs/22_mutants.rst](runs/22_mutants.rst)).
 - The first-transfer test leaves out the typical corner, `presetn`
   asserted at other phases, and the refusals that need a START in flight,
   which cannot meet a first transfer (integration notes 4.1).
@@ -195,8 +195,9 @@ Integration notes 8 say what each form of `REFUSED` means for the chip.
 
 The test command is `make test`, which CI runs through `.ci/run`. It runs
 the reference model's self-test, the sign-off checks lock, design, bench,
-coverage and mutants at both levels, the proof of the line unit against
-mutant 95, the first-transfer simulation on the RTL, the flow of both
+coverage and mutants at both levels, the proofs of the line unit against
+mutant 95 and of the sequencer against mutant 101, the first-transfer
+simulation on the RTL, the flow of both
 levels through placement with the floorplan and scan checks, the
 equivalence of the placed partition with the RTL, the supply grid of the
 routed partition, the early sign-off checks of both levels at both speed
@@ -223,6 +224,7 @@ grades, and every own check on its good and bad inputs.
 | `make worst-paths` | the worst functional and scan-data setup paths and the worst hold path of each level and flat, with their largest stages |
 | `make proof-line-sync` | proof that the line unit and its control mutant 95 give the same outputs wherever the block reads them while the unit is idle |
 | `make proof-line-sync-status` | the counterexample of mutant 95 at the status snapshot, which copies the delays during a load |
+| `make proof-sequencer` | proof that the sequencer and the top's control mutant 101 give the same outputs in every cycle |
 
 The project needs these tools on the machine: the sign-off command
 `signoff`, which is the project's sign-off (only SIGNOFF PASS is signed
