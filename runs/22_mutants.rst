@@ -104,6 +104,14 @@ allows, and their arguments stand in ``tb/README.rst`` 5. Each rests on a
 register or memory word that is written before any read after the change,
 or on a read that no output takes.
 
+The sign-off's mutant builds of runs 22c and 22d were also run with each of
+these mutants, and the top's with none, on all fourteen tests of the bench
+(``refused`` and ``tapload`` included), seeds 1, 13 and 29, and registers
+and memories filled with ones and at random (``+verilator+rand+reset+1``
+and ``+2``). All 840 runs, 84 of them without a mutant, end with BENCH
+PASS. In the same build mutant 107 fails ``commands`` with seed 13 and a
+random fill.
+
 22e ECO 2
 =========
 
@@ -112,19 +120,19 @@ to a copy of the tree of commit 530ebc0 outside the checkout, whose
 design files name the copy's RTL and model. Runs 22f and 22g pass all
 twelve bench runs at both grades, and the simulator of ``tools/sim_run.sh``
 passes them on the same copy. The bench needs no change for the rounded
-form, so ``eco/eco2`` has no bench patch. In that simulator the copy's
-RTL with release 2.0's model fails ``workload`` with 6,068 errors, the first ``symbol 0
-word 0 (channel 0, tone 0, I): 0xffffd875, model 0xffffd85c``, so the
-bench sees the rounding.
+form, so ``eco/eco2`` has no bench patch. In that simulator the copy's RTL
+with release 2.0's model fails ``workload`` with 6,068 errors, the first
+``symbol 0 word 0 (channel 0, tone 0, I): 0xffffd875, model 0xffffd85c``,
+so the bench sees the rounding.
 
 22f Not run
 ===========
 
 - No survivor but 107 is killed, and only top mutant 101 is proved. The
   other eight rest on the arguments of ``tb/README.rst`` 5.
-- The mutation runs of the 147.456 MHz configurations, gate-level
-  simulation and the partition's own bench configurations at that grade
-  were not run. The bench at that grade ran through ``prx_top_a147``.
+- The mutation runs at 147.456 MHz, gate-level simulation and the bench
+  of ``prx_part_a147`` were not run. The bench at that grade ran through
+  ``prx_top_a147``.
 - ECO 2's copy ran the bench alone, without coverage or mutants.
 - ``.ci/run`` was not run whole. Its new steps, ``make proof-sequencer``
   and the case, ran on their own.
