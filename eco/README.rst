@@ -35,10 +35,11 @@ formula. Release 2.0's ``rtl/`` and ``model/`` stay as they are.
 The testbench needs no change, so ECO 2 has no ``tb.patch``. The 12 runs of
 ``tb/runs.txt`` pass on a copy of the sources with both patches applied
 (``signoff run signoff/prx_top.toml --only lock,design,bench``, 12 of 12
-``BENCH PASS`` in 61 s), also at 147.456 MHz (run 24). With ``model.patch`` alone, on release 2.0's RTL,
-11 of the runs fail at the first result word. The idle run, which captures
-no sample, passes. Sign-off's coverage and mutation checks were not run on
-the patched sources.
+``BENCH PASS`` in 61 s), and also with ``clk_a`` at 147.456 MHz (run 24).
+With ``model.patch`` alone, on release 2.0's RTL, 11 of the runs fail at
+the first result word. The idle run, which captures no sample, passes.
+Sign-off's coverage and mutation checks run on the patched sources in the
+ECO configurations (``signoff/prx_part_eco2.toml`` and the others).
 
 ``eco2/eco.tcl`` is the edit list of the metal stage. In each lane a spare
 ``nand2_1`` takes the register ``acc_q[19]`` and an inverted copy of
@@ -76,4 +77,55 @@ The test runs two frames:
 Every dump word is compared with the model, and each case must be met a
 set number of times. The make targets are listed in the following table.
 
-===========================================  ========================================
+===========================================  ===============================================
+Target                                       Run
+===========================================  ===============================================
+``make check-lane-rounding-rtl``             ``rtl/`` with ``eco2/rtl.patch``
+``make check-lane-rounding-netlist``         the partition netlist ``ROUNDING_NETLIST``, by
+                                             default that of the newest layout
+``make check-lane-rounding-case``            the case ``tests/cases/lane_rounding``: ECO 2's
+                                             RTL passes, release 2.0 fails on every tie and
+                                             set bit 19 alone with a bias of +0.45 to +0.55
+                                             LSB, and ties rounded down fail on the ties
+                                             alone
+===========================================  ===============================================
+
+The case takes release 2.0 as its RTL, or as the partition netlist named by
+``ROUNDING_RELEASED``. CI runs it on the RTL. The netlist run is not part of
+``make check-sim``, since the layout built from ``rtl/`` is release 2.0's,
+which fails it. ``make eco2-checks-sim`` runs it on the ECO layout's
+netlist.
+
+With seed 1 the two frames check 7,680 outputs, 704 of them with a sum of 0. Of these, 222 are exact
+ties (109 with a positive sum), 3,175 have bit 19 set, 3,475 have it clear
+with a sum other than 0, and 8 reach a limit by rounding and 96 by
+clamping. The results are given in the following table, each from a run of
+the test as it stands at commit 8a25b1f. The bias is the mean of
+``y - (d - sum / 2^20)`` in output LSB over the random frame's 4,096
+channel samples, positive where ``y`` lies above the exact value.
+
+===========================================  ===============  ==============  =========  ====
+Form                                         Outputs wrong    Words wrong     Bias, LSB  Time
+===========================================  ===============  ==============  =========  ====
+Release 2.0, final partition netlist of      3,399            26,554          +0.5016    6 s
+run 21
+Release 2.0, RTL (``--released``)            3,399            26,554          +0.5016    2 s
+ECO 2, RTL (``check-lane-rounding-rtl``)     0                0               +0.0002    2 s
+ECO 2, RTL synthesized (``synth-part``)      0                0               +0.0002    4 s
+ECO 2, metal-edited layout                   0                0               +0.0002    5 s
+(``build/prx_part_eco2/final/prx_part.v``,
+sha256 8a7f6607)
+===========================================  ===============  ==============  =========  ====
+
+Release 2.0 fails on all 3,397 ties and set bits 19, and on 2 of the 4
+outputs that reach -32768 by rounding (exact values -32767.5 and
+-32767.75), which it truncates to -32767. It is right on every sum with
+bit 19 clear. Its summary line reads as follows.
+
+.. code-block:: text
+
+   BIAS +0.5016 LSB over 4096 channel samples, y - (d - sum/2^20) from +0.0006 to +0.9999
+
+With ECO 2 the same line reads ``BIAS +0.0002 LSB ... from -0.4997 to
++0.4997``. Both ranges lie inside those of specification 2.4. The case runs
+in about 5 s on the RTL and 9 s with release 2.0's netlist.

@@ -1,19 +1,19 @@
 .. ---------------------------------------------------------------------------
-.. 22_mutants.rst  Mutation survivors of release 2.0
+.. 24_mutants.rst  Mutation survivors of release 2.0
 .. ---------------------------------------------------------------------------
 
 =========================================
-Run 22: mutation survivors of release 2.0
+Run 24: mutation survivors of release 2.0
 =========================================
 
 The sign-off's mutation runs on release 2.0's RTL left top mutants 15, 17,
 18, 20, 101 and 107 and partition mutants 11, 18, 96 and 101. The bench
 was held for the release, and each survivor was listed with its reason in
-``tb/README.rst``. Run 22 extends the bench in its existing runs, proves
+``tb/README.rst``. Run 24 extends the bench in its existing runs, proves
 top mutant 101 equivalent, and checks the bench against ECO 2's rounded
 lane output. The RTL and the model are unchanged.
 
-22a Runs
+24a Runs
 ========
 
 The runs are listed in the following table. Each sign-off run is
@@ -24,24 +24,24 @@ RTL and bench, and commit 530ebc0 holds the new bench and the proof.
 =====  ===========================================  ========  =================================  =========
 Run    Command                                      Commit    Result                             Time
 =====  ===========================================  ========  =================================  =========
-22a    ``prx_top``                                  bd8da36   26 of 30, control 18 of 20         9 min 14 s
-22b    ``prx_part``, without ``lock``               bd8da36   28 of 30, control 18 of 20         5 min 49 s
-22c    ``prx_top``                                  530ebc0   26 of 30, control 19 of 20         10 min 39 s
-22d    ``prx_part``                                 530ebc0   28 of 30, control 18 of 20         6 min 5 s
-22e    ``prx_top_a147 --only design,bench``         530ebc0   12 of 12 runs pass                 59 s bench
-22f    ECO 2 copy, ``prx_top --only design,bench``  530ebc0   12 of 12 runs pass                 1 min 6 s
-22g    ECO 2 copy, ``prx_top_a147`` likewise        530ebc0   12 of 12 runs pass                 62 s bench
-22h    ``make proof-sequencer``                     530ebc0   proved, induction over 4 steps     2 s
-22i    ``tests/cases/sequencer_proof/run.sh``       530ebc0   7 passed, 0 failed                 11 s
+24a    ``prx_top``                                  bd8da36   26 of 30, control 18 of 20         9 min 14 s
+24b    ``prx_part``, without ``lock``               bd8da36   28 of 30, control 18 of 20         5 min 49 s
+24c    ``prx_top``                                  530ebc0   26 of 30, control 19 of 20         10 min 39 s
+24d    ``prx_part``                                 530ebc0   28 of 30, control 18 of 20         6 min 5 s
+24e    ``prx_top_a147 --only design,bench``         530ebc0   12 of 12 runs pass                 59 s bench
+24f    ECO 2 copy, ``prx_top --only design,bench``  530ebc0   12 of 12 runs pass                 1 min 6 s
+24g    ECO 2 copy, ``prx_top_a147`` likewise        530ebc0   12 of 12 runs pass                 62 s bench
+24h    ``make proof-sequencer``                     530ebc0   proved, induction over 4 steps     2 s
+24i    ``tests/cases/sequencer_proof/run.sh``       530ebc0   7 passed, 0 failed                 11 s
 =====  ===========================================  ========  =================================  =========
 
-Run 22a compared no lock, and 22b was made on a separate checkout of
+Run 24a compared no lock, and 24b was made on a separate checkout of
 bd8da36 without it. The mutation check took 553 s in 22a and 637 s in
 22c, and 347 s and 364 s at the partition. The twelve bench runs took
 12.9 s together in 22a and 12.6 s in 22c, the longest (``commands``) 2.8
 and 2.5 s.
 
-22b Top mutant 107
+24b Top mutant 107
 ==================
 
 The mutant inverts ``!pready`` in the condition that registers read data
@@ -57,7 +57,7 @@ once and whose access phase must wait exactly one cycle. ``idle`` makes
 three after pulses of ``presetn`` released 5 ns after a pclk edge: a read
 of ``CONFIG``, an accepted write of ``FRAME`` and a refused one.
 ``commands`` ends its ``REFUSED`` steps with a refused write of
-``DELAY_B[4]`` (``tb/README.rst`` 2.3). Run 22c catches the mutant in
+``DELAY_B[4]`` (``tb/README.rst`` 2.3). Run 24c catches the mutant in
 ``idle`` with seed 2, as ``mutants.csv`` gives it::
 
   107,control,caught,"test=idle,seed=2","rtl/top/prx_apb.sv:254: '!pready' inverted, in the logic of u_apb.prdata"
@@ -73,7 +73,7 @@ wait-state check was seen to fail on a copy whose ``PREADY`` is tied high
 (``APB: 0 wait states at 0x010 in the first transfer after presetn,
 expected 1``).
 
-22c Top mutant 101
+24c Top mutant 101
 ==================
 
 The mutant lets the clear of a pending STOP act in every state rather
@@ -84,7 +84,7 @@ free at every step. It asserts all outputs and registers equal and four
 invariants of the released copy: a period kind other than none, a
 ``segment_go`` and a ``segment_done`` occur only in ``S_RUN``, and the
 gate's enable is high in ``S_LOAD``, ``S_RUN`` and a switch that resumes
-the frame. Run 22h proves it by k-induction. Run 22i gives::
+the frame. Run 24h proves it by k-induction. Run 24i gives::
 
   mutant 101: proved (outputs: PASS in 2 s, induction over 4 steps)
   same copy: proved
@@ -95,7 +95,7 @@ the frame. Run 22h proves it by k-induction. Run 22i gives::
   no prover: refused
   7 passed, 0 failed
 
-22d Other survivors
+24d Other survivors
 ===================
 
 Top mutants 15, 17, 18 and 20 and partition mutants 11, 18, 96 and 101
@@ -112,7 +112,7 @@ and ``+2``). All 840 runs, 84 of them without a mutant, end with BENCH
 PASS. In the same build mutant 107 fails ``commands`` with seed 13 and a
 random fill.
 
-22e ECO 2
+24e ECO 2
 =========
 
 ``eco/eco2/model.patch`` and ``rtl.patch`` were applied with ``patch -p1``
@@ -125,7 +125,7 @@ with release 2.0's model fails ``workload`` with 6,068 errors, the first
 ``symbol 0 word 0 (channel 0, tone 0, I): 0xffffd875, model 0xffffd85c``,
 so the bench sees the rounding.
 
-22f Not run
+24f Not run
 ===========
 
 - No survivor but 107 is killed, and only top mutant 101 is proved. The

@@ -143,8 +143,8 @@ Weak points, found by reasoning, probes or the runs:
   96 and 101. Top mutant 101 is proved equivalent (`make
   proof-sequencer`) and the others are argued equivalent, not proved
   (tb/README.rst 5). Control mutant 107, which brings DR-18 back, is now
-  killed by the bench's first transfers after `presetn` (run 22,
-  [runs/22_mutants.rst](runs/22_mutants.rst)).
+  killed by the bench's first transfers after `presetn` (run 24,
+  [runs/24_mutants.rst](runs/24_mutants.rst)).
 - The first-transfer test leaves out the typical corner, `presetn`
   asserted at other phases, and the refusals that need a START in flight,
   which cannot meet a first transfer (integration notes 4.1).
