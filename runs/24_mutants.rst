@@ -36,9 +36,9 @@ Run    Command                                      Commit    Result            
 =====  ===========================================  ========  =================================  =========
 
 Run 24a compared no lock, and 24b was made on a separate checkout of
-bd8da36 without it. The mutation check took 553 s in 22a and 637 s in
-22c, and 347 s and 364 s at the partition. The twelve bench runs took
-12.9 s together in 22a and 12.6 s in 22c, the longest (``commands``) 2.8
+bd8da36 without it. The mutation check took 553 s in 24a and 637 s in
+24c, and 347 s and 364 s at the partition. The twelve bench runs took
+12.9 s together in 24a and 12.6 s in 24c, the longest (``commands``) 2.8
 and 2.5 s.
 
 24b Top mutant 107
@@ -104,7 +104,7 @@ allows, and their arguments stand in ``tb/README.rst`` 5. Each rests on a
 register or memory word that is written before any read after the change,
 or on a read that no output takes.
 
-The sign-off's mutant builds of runs 22c and 22d were also run with each of
+The sign-off's mutant builds of runs 24c and 24d were also run with each of
 these mutants, and the top's with none, on all fourteen tests of the bench
 (``refused`` and ``tapload`` included), seeds 1, 13 and 29, and registers
 and memories filled with ones and at random (``+verilator+rand+reset+1``
@@ -117,7 +117,7 @@ random fill.
 
 ``eco/eco2/model.patch`` and ``rtl.patch`` were applied with ``patch -p1``
 to a copy of the tree of commit 530ebc0 outside the checkout, whose
-design files name the copy's RTL and model. Runs 22f and 22g pass all
+design files name the copy's RTL and model. Runs 24f and 24g pass all
 twelve bench runs at both grades, and the simulator of ``tools/sim_run.sh``
 passes them on the same copy. The bench needs no change for the rounded
 form, so ``eco/eco2`` has no bench patch. In that simulator the copy's RTL
