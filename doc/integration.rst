@@ -792,6 +792,18 @@ ECO 2 changes no port or register. A host that corrects release 2.0's
 results for the truncation's offset must not apply that correction to
 release 2.1.
 
+Release 2.1 changes the partition only, in metal, on two of its spare
+cells, so all four copies change together. The partition's pins, LEF,
+outline, cells, their places and fill are release 2.0's, and its masks
+that change are Metal1 to Metal4 and Via1 to Via3, on signal wires only.
+Metal5, Via4, TopVia1, TopMetal1 and every supply shape are unchanged. The
+top's DEF is release 2.0's byte for byte, and its GDS differs only inside
+the partition cell (run 23). ``make eco2-handoff`` builds release 2.1's
+hand-off set in ``build/handoff_eco2/`` with the names of section 6.1, each
+partition file taken from the ECO layout, the top's timing models written
+on the ECO partition's models and both levels read back against the ECO
+sign-off runs. Release 2.0's set stays ``make handoff`` on commit 25e3798.
+
 Release 1.3's ECO 1 changed the top only, in metal. Every port, pin
 shape, the pin order, the outline, the cells and their places and the fill
 were the base's, and the masks that changed were Metal1 to Metal5 and Via1
