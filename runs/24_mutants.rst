@@ -19,7 +19,8 @@ lane output. The RTL and the model are unchanged.
 The runs are listed in the following table. Each sign-off run is
 ``signoff run signoff/LEVEL.toml --only lock,design,bench,coverage,mutants
 -j 4`` unless the table says otherwise. Commit bd8da36 holds release 2.0's
-RTL and bench, and commit 530ebc0 holds the new bench and the proof.
+RTL and bench, and commit 530ebc0 holds the new bench and the proof. Run
+24j is CI's script with ``CI_CORES=4`` on a fresh clone.
 
 =====  ===========================================  ========  =================================  =========
 Run    Command                                      Commit    Result                             Time
@@ -33,6 +34,7 @@ Run    Command                                      Commit    Result            
 24g    ECO 2 copy, ``prx_top_a147`` likewise        530ebc0   12 of 12 runs pass                 62 s bench
 24h    ``make proof-sequencer``                     530ebc0   proved, induction over 4 steps     2 s
 24i    ``tests/cases/sequencer_proof/run.sh``       530ebc0   7 passed, 0 failed                 11 s
+24j    ``.ci/run`` on a fresh clone, 4 cores        0817917   ``ci: 38 passed, 0 failed``        34 min 23 s
 =====  ===========================================  ========  =================================  =========
 
 Run 24a compared no lock, and 24b was made on a separate checkout of
@@ -134,7 +136,5 @@ so the bench sees the rounding.
   of ``prx_part_a147`` were not run. The bench at that grade ran through
   ``prx_top_a147``.
 - ECO 2's copy ran the bench alone, without coverage or mutants.
-- ``.ci/run`` was not run whole. Its new steps, ``make proof-sequencer``
-  and the case, ran on their own.
 - First transfers are tested with one phase of the ``presetn`` release
   only.
