@@ -103,3 +103,7 @@ release_6,prx_part_a147,signoff PASS (--release),0.624,0.000,0.059,0,0,347850,25
 release_6,prx_top,signoff PASS (--release; grade's partition report),0.976,0.000,0.061,0,0,309979,d20190a
 release_6,prx_top_a147,signoff PASS (--release; grade's partition report),0.459,0.000,0.061,0,0,309979,d20190a
 trace_22,prx_top,timing and placement sessions on run 21 (no layout; skew and clock slew from ECO padding beyond bank 3's SRAM),,,,,,,25e3798
+eco_23,prx_part_eco2,metal ECO on release 2.0's partition (2 spares; 9 nets rerouted on Metal1-Metal4),1.354,0.000,0.059,0,0,347850,bd3ea8d
+eco_23,prx_part_eco2_a147,metal ECO on release 2.0's partition (2 spares; 9 nets rerouted on Metal1-Metal4),0.623,0.000,0.059,0,0,347850,bd3ea8d
+eco_23,prx_top_eco2,release 2.0's top on the ECO partition (DEF unchanged),0.976,0.000,0.061,0,0,309979,bd3ea8d
+eco_23,prx_top_eco2_a147,release 2.0's top on the ECO partition (DEF unchanged),0.459,0.000,0.061,0,0,309979,bd3ea8d
