@@ -107,3 +107,11 @@ eco_23,prx_part_eco2,metal ECO on release 2.0's partition (2 spares; 9 nets rero
 eco_23,prx_part_eco2_a147,metal ECO on release 2.0's partition (2 spares; 9 nets rerouted on Metal1-Metal4),0.623,0.000,0.059,0,0,347850,bd3ea8d
 eco_23,prx_top_eco2,release 2.0's top on the ECO partition (DEF unchanged),0.976,0.000,0.061,0,0,309979,bd3ea8d
 eco_23,prx_top_eco2_a147,release 2.0's top on the ECO partition (DEF unchanged),0.459,0.000,0.061,0,0,309979,bd3ea8d
+release_7,prx_part,signoff PASS (--release; run 25),1.355,0.000,0.059,0,0,347850,0b09541
+release_7,prx_part_a147,signoff PASS (--release; run 25),0.624,0.000,0.059,0,0,347850,0b09541
+release_7,prx_top,signoff PASS (--release; run 25),0.976,0.000,0.061,0,0,309979,0b09541
+release_7,prx_top_a147,signoff PASS (--release; run 25),0.459,0.000,0.061,0,0,309979,0b09541
+release_7,prx_part_eco2,signoff PASS (--release; run 25; 9 nets rerouted),1.354,0.000,0.059,0,0,347850,0b09541
+release_7,prx_part_eco2_a147,signoff PASS (--release; run 25; 9 nets rerouted),0.623,0.000,0.059,0,0,347850,0b09541
+release_7,prx_top_eco2,signoff PASS (--release; run 25; top DEF unchanged),0.976,0.000,0.061,0,0,309979,0b09541
+release_7,prx_top_eco2_a147,signoff PASS (--release; run 25; top DEF unchanged),0.459,0.000,0.061,0,0,309979,0b09541

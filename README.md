@@ -14,7 +14,182 @@ one layout, with a scan shift mode on `scan_clk`.
 ![prx_top layout](runs/prx_top.png)
 
 The picture is drawn by `make pictures` from the final layout of release
-2.0 in run 21; `runs/prx_part.png` shows the partition.
+2.0 in run 21, whose top release 2.1 keeps byte for byte;
+`runs/prx_part.png` shows the partition. ECO 2 changes nine nets of the
+partition, which do not show at this scale.
+
+## Release 2.1
+
+Release 2.1 is release 2.0 with ECO 2, which rounds each lane's output to
+nearest, ties up, where release 2.0 truncates (specification 2.4 and
+11.4). Release 2.0 is treated as taped out: its RTL, model, scripts and
+layouts stay as they are, and ECO 2 reaches its routed partition as an
+edit in metal only on two spare cells, so that all four partition copies
+change together. The top's layout is release 2.0's, byte for byte, and is
+timed, merged and signed off again on the ECO partition. Both speed grades
+run on the one layout, as in release 2.0.
+
+Run 25 is `make signoff` on a fresh clone of commit 0b09541 with an empty
+build folder: the layouts of release 2.0, ECO 2 on them, and the sign-off
+command and every own check on both releases at both grades, in two streams
+side by side ([runs/25_release.rst](runs/25_release.rst)). All 23 steps pass, in 135 minutes, and the sign-off command gives SIGNOFF PASS for all eight configurations: `prx_part`, `prx_top`, `prx_part_a147` and `prx_top_a147` of release 2.0, and `prx_part_eco2`, `prx_top_eco2`, `prx_part_eco2_a147` and `prx_top_eco2_a147` of release 2.1, each in func_a, func_b and scan_shift at the slow, typical and fast corners.
+The final DEFs of both releases are byte-identical to those of the working
+build, on which `runs/signoff.csv` was recorded and run 23 was made.
+`signoff run --release` on all eight in the same build gives SIGNOFF PASS with `release` true for each. The commits after 0b09541, up to HEAD, change only documents
+and run records. A dry run of `.ci/run` on a clean clone of 0b09541 with an empty HOME gave `ci: 45 passed, 0 failed` in 41 minutes on four cores, beside run 25. `signoff lock` passes in the working checkout.
+
+ECO 2 is made of these parts:
+
+- **Patches.** `eco/eco2/rtl.patch` starts each lane's sum from its
+  difference with the fraction 0x7FFFF in place of 0xFFFFF, and
+  `eco/eco2/model.patch` gives the reference model the same rounding.
+  `make eco2-src` applies them to a copy, so `rtl/` and `model/` stay as
+  released. The bench needs no patch (run 24).
+- **Directed test.** `tests/lane_rounding` drives the partition with sums
+  whose bit 19 is set and clear, exact ties and both output limits, checked
+  against the patched model. It passes on the patched RTL and on the ECO
+  netlist and fails on release 2.0's netlist, on every tie and set bit 19
+  and on nothing else (`eco/README.rst`).
+- **Metal stage.** `make eco2` runs the edit list `eco/eco2/eco.tcl` on
+  release 2.0's final partition database. In each lane a spare `nand2_1`
+  takes over the start bit that a nor gate formed. The touched nets are
+  routed up to Metal4 in a session where every other wire is held as fixed
+  special wiring, and are then put into the released DEF, so no other net
+  can move ([runs/23_eco2.rst](runs/23_eco2.rst)).
+- **Checks of the unchanged parts.** The partition's LEF equals the
+  released one pin by pin and is handed off as released. The top's DEF is
+  compared byte for byte. Both GDS files are compared with release 2.0's
+  cell by cell and layer by layer (`make eco2-xor`, design review DR-24).
+  Equivalence proves the ECO netlist, spares and scan chains included,
+  equal to the patched RTL.
+
+The ECO's own figures are given in the following table. The bound, the
+frozen layers and the cell targets were written into `eco/eco2/eco.tcl` and
+the sign-off configurations before the run.
+
+| Figure | Target | ECO 2 | Run |
+|---|---|---|---|
+| Spare cells used | spares of the partition only | 2 of 162 (`nand2_1`, both of lane 0's group) | run 23 |
+| Cells added, removed, moved, resized | 0 | 0, 0, 0, 0 | runs 23 and 25, sign-off frozen |
+| Nets rerouted | at most 12 | 9 (2 new, 7 with changed pins; no other net moved) | runs 23 and 25, sign-off frozen |
+| Layers changed | Metal1 to Metal4, Via1 to Via3 | Metal1 to Metal4 and Via1 to Via3; Metal5, Via4, TopVia1, TopMetal1 unchanged | run 23, sign-off frozen and `make eco2-xor` |
+| Partition pins and LEF | unchanged | unchanged (501 pins compared) | run 25, `make eco2` |
+| Top DEF, top GDS outside the partitions | unchanged | DEF byte-identical; GDS differs only in cell `prx_part` | run 25, `make eco2` |
+| AFE pin order | unchanged | unchanged | run 25, sign-off rebuilt |
+| Mean error of `y` against `d - sum / 2^20` | about 0 | +0.5016 LSB in 2.0, +0.0002 LSB in 2.1 | `tests/lane_rounding`, seed 1 |
+| Worst setup through the changed pins, 147.456 MHz, slow | at least 0 | +0.714 ns (release 2.0 there: +1.746 ns) | run 23 |
+
+Releases 2.0 and 2.1 are compared in the following table, both from the
+same run and with slacks at slow for setup and at fast for hold, with 5%
+OCV.
+
+| Figure | 2.0 at 133.12 MHz | 2.1 at 133.12 MHz | 2.0 at 147.456 MHz | 2.1 at 147.456 MHz |
+|---|---|---|---|---|
+| Spare cells used, partition | none | 2 of 162 | none | 2 of 162 |
+| Nets of the partition changed by the ECO | - | 9 (wire +1,214 um: Metal2 to Metal4 longer, Metal1 3 um shorter, Metal5 unchanged) | - | the same layout |
+| Workload power, block (typical) | 107.90 mW | 107.93 mW | 117.85 mW | 117.88 mW |
+| Partition power (its own run) | 23.909 mW | 23.918 mW | 26.125 mW | 26.134 mW |
+| Setup func_a, partition / top (sign-off) | +1.355 / +0.976 ns | +1.354 / +0.976 ns | +0.624 / +0.459 ns | +0.623 / +0.459 ns |
+| Hold, partition / top (sign-off) | +0.059 / +0.061 ns | +0.059 / +0.061 ns | +0.059 / +0.061 ns | +0.059 / +0.061 ns |
+| Flat setup / hold, every mode and corner | +0.988 / +0.059 ns | +0.988 / +0.059 ns | +0.395 / +0.059 ns | +0.395 / +0.059 ns |
+| Insertion (func_a, slow); skew block / partition | 4.840; 0.661 / 0.294 ns | 4.840; 0.661 / 0.294 ns | the same | the same |
+| Clock-path transition, slow / typical / fast | 0.230 / 0.155 / 0.133 ns | 0.230 / 0.155 / 0.133 ns | the same | the same |
+| Reset to `res_valid` / `afe_convert` low (slow) | 0.692 / 0.647 ns | 0.692 / 0.647 ns | the same | the same |
+| Static IR drop, partition / top | 0.090% / 0.133% | 0.090% / 0.133% | 0.099% / 0.147% | 0.099% / 0.147% |
+| Block model at the ports, most optimistic | 4 ps (16 of 16) | 4 ps (16 of 16) | 4 ps (16 of 16) | 4 ps (16 of 16) |
+| Mux phases, slow / typical / fast (shortest high / low) | 3.755 / 3.757, 3.755 / 3.757, 3.756 / 3.756 ns | the same | 3.389 / 3.392, 3.389 / 3.392, 3.390 / 3.391 ns | the same |
+| `core_clk_out` shortest phases, slow (high / low) | 3.905 / 3.607 ns | 3.905 / 3.607 ns | 3.539 / 3.242 ns | 3.539 / 3.242 ns |
+| Idle power ratio | 3.64% | 3.64% | 3.44% | 3.44% |
+| First transfer after `presetn`: RTL, netlist, slow and fast delays | 1,534 transfers each, pass | 1,534 transfers each, pass | one run serves both grades | the same |
+| Lane rounding test on the final partition netlist | fails, bias +0.5016 LSB (run 21's identical netlist) | passes, bias +0.0002 LSB | the same netlist | the same netlist |
+
+Closed in this release:
+
+- ECO 2, the rounded lane output, in metal on the released partition, with
+  SIGNOFF PASS for `prx_part_eco2`, `prx_top_eco2`, `prx_part_eco2_a147`
+  and `prx_top_eco2_a147`.
+- R-16, DR-20: ECO 2 changes Metal1 to Metal4 and Via1 to Via3 only;
+  Metal5 and the straps on it are unchanged (frozen layers and the GDS
+  comparison).
+- DR-24: an unchanged layout is judged on the DEF's bytes and a GDS
+  comparison by layer.
+- The mutation survivors of the 2.0 RTL: control mutant 107 is killed by
+  the bench's first transfers after `presetn`, top mutant 101 is proved
+  equivalent (`make proof-sequencer`), and the others are argued
+  equivalent in `tb/README.rst` 5 (run 24).
+- R-14: the first-transfer test covers every writable register, 13 phases
+  of the `presetn` release and the final netlists with delays at slow and
+  fast (integration notes 4.1).
+- The switch simulation at typical is a step of `make signoff`, for both
+  releases.
+- The cause of release 2.0's block skew (0.661 ns) and clock-path
+  transition (0.230 ns) is traced to result bank 3's padding cells, which
+  the top's ECO stage legalized 159 um from their gates
+  ([runs/22_clock_growth.rst](runs/22_clock_growth.rst)). Its fix to the
+  clock scripts waits for the next layout.
+
+Open (in `signoff/pending`):
+
+- The placed size: 96,433 cells with the spares and 95,361 without, against
+  the requirement's about 78,000 placed cells and the release limit of
+  86,000. At synthesis the block holds 72,861 cells. ECO 2 adds none.
+
+Weak points, found by reasoning, probes or the runs:
+
+- The thinnest margins are at hold: +0.059 ns in the partition and +0.061
+  ns at the top at fast, and at the forwarded clock: `core_clk_out`'s low
+  phase at slow keeps 7 ps at 133.12 MHz and 12 ps at 147.456 MHz over its
+  stated minimum.
+- The clock-path transition (0.230 ns) and block skew (0.661 ns) of
+  release 2.0 stay in release 2.1, since the top's layout is unchanged; the
+  fix suggested by run 22 is not tried.
+- Sign-off refuses a `[frozen]` start that equals the final layout, so the
+  ECO tops' frozen tables start from release 2.0's top netlist (ports,
+  netlist, clock tree, logic), and the top's DEF and GDS are judged by the
+  project's own byte compare and GDS comparison.
+- The mutants argued equivalent (top 15, 17, 18, 20 and partition 11, 18,
+  96, 101) are not proved (tb/README.rst 5).
+- The first-transfer test leaves out the typical corner, the 147.456 MHz
+  grade, `presetn` asserted at other phases and the releases within
+  0.51 to 0.54 ns (slow) and 0.23 to 0.25 ns (fast) after a pclk edge,
+  where the reset synchronizer's second stage meets its recovery check
+  (integration notes 4.1). A release within the clock tree's delay after
+  an edge is taken by that edge, and the first access then has no wait
+  state.
+- `presetn` is still asserted at any phase of pclk (specification 10.1).
+- Through the block's Liberty model, `afe_data` hold reads pessimistic
+  against flat timing (integration notes 6.4), and through the partition
+  views `scan_in` setup reads optimistic, which only the shift uses.
+- Power comes from sign-off's single workload at the typical corner, from
+  a simulation without cell delays, so glitch power is left out.
+
+The targets and the measured results of release 2.1 are given in the
+following table. Each figure names the run that gave it.
+
+| Target | Specification | 133.12 MHz | 147.456 MHz | Run |
+|---|---|---|---|---|
+| Setup, func_a, slow, 5% OCV | slack at least 0 | partition +1.354 ns, top +0.976 ns | partition +0.623 ns, top +0.471 ns | run 25, sign-off |
+| Setup, func_b (96 MHz), slow | slack at least 0 | partition +1.794 ns, top +1.190 ns | partition +1.063 ns, top +0.459 ns | run 25, sign-off |
+| Hold, all modes and corners | slack at least 0 | partition +0.059 ns, top +0.061 ns | the same | run 25, sign-off |
+| Flat setup and hold, every mode and corner | slack at least 0 | setup +0.988 ns, hold +0.059 ns | setup +0.395 ns (func_b), hold +0.059 ns | run 25, flat timing |
+| Insertion delay | at most 5.1 ns | 4.852 ns (func_b, slow) | 4.852 ns (func_b, slow) | run 25, clock tree |
+| Skew in a partition / across the block | at most 0.6 / 0.8 ns | 0.294 / 0.661 ns | 0.294 / 0.661 ns | run 25, clock tree |
+| Clock-path transition | at most 0.25 ns | 0.230 ns (slow) | 0.230 ns (slow) | run 25, clock slew |
+| Mux output phases | at least half a period less 6 ps | 3.755 ns (slow, typical), 3.756 ns (fast) against 3.750 ns | 3.389 ns (slow, typical), 3.390 ns (fast) against 3.385 ns | run 25, switch simulation |
+| `core_clk_out` phases | stated minima (integration notes 3.3) | slow 3.905 / 3.607 ns against 3.89 / 3.60 ns | slow 3.539 / 3.242 ns against 3.52 / 3.23 ns | run 25, switch simulation |
+| Reset to `res_valid` and `afe_convert` low | within 5 ns | `res_valid` 0.692 ns, `afe_convert` 0.647 ns (slow) | the same | run 25, reset check |
+| Workload power | at 133.12 MHz at most release 1.3's 108.56 mW plus noise | 107.93 mW | 117.88 mW | run 25, sign-off |
+| Idle standard-cell power | at most 15% of full load | 3.64% | 3.44% | run 25, idle ratio |
+| Outline, pin sides, AFE pin order | as release 1.3 | 1,056.00 x 1,099.98 um and 4,382.40 x 1,470.42 um, AFE pin order unchanged | same layout | run 25, sign-off rebuilt |
+| Static IR drop | 1.0% partition, 1.5% top | 0.090%, 0.133% | 0.099%, 0.147% | run 25, sign-off |
+| DRC, LVS | clean | clean at both levels | same layout | run 25, sign-off |
+| Lane output | rounded to nearest, ties up | bias +0.0002 LSB, every tie and set bit 19 as the model | the same netlist | `tests/lane_rounding`, run 25 |
+| Size | about 78,000 placed cells; release limit 86,000 | 72,861 at synthesis; 96,433 placed, 95,361 without spares (open) | same layout | run 25 |
+| Hand-off read-back | within 2% of the period | 72 of 72 at each release; release 2.1 largest difference 0.091 ns (partition scan_shift, 0.800 ns allowed), 0.070 ns in func_a (0.150 ns allowed) | | run 25, hand-off |
+| Block model at the ports | no more optimistic than 2% of the period | 16 of 16, at most 4 ps optimistic | 16 of 16, at most 4 ps optimistic | run 25, port model |
+
+Release 2.0 stays buildable: `git checkout 25e3798`, then `make signoff`
+in a clean build folder.
 
 ## Release 2.0
 
@@ -106,81 +281,6 @@ slow for setup and at fast for hold, with 5% OCV.
 | Static IR drop, partition / top | 0.075% / 0.119% | 0.090% / 0.133% | 0.100% / 0.147% |
 | Idle power ratio | 3.56% | 3.64% | 3.44% |
 
-Closed in this release:
-
-- ECO 1 in the RTL, with `REFUSED` and its enable on the scan chains
-  (review finding R-15, design review DR-19).
-- R-14, DR-18: the first transfer after `presetn`, fixed in the RTL and
-  tested by a directed simulation on RTL and netlist that fails on release
-  1.3's port.
-- The 147.456 MHz grade on the one layout, with every target met at both
-  grades.
-- R-11: the mux keeps 5 ps over its 3.75 ns at every corner at 133.12 MHz
-  (3.755 ns), where release 1.3 kept 4 ps (runs 20d and 21).
-
-Open (in `signoff/pending`):
-
-- The placed size: 96,433 cells with the spares and 95,361 without, against
-  the requirement's about 78,000 placed cells and the release limit of
-  86,000. At synthesis the block holds 72,861 cells.
-
-Weak points, found by reasoning, probes or the runs:
-
-- The thinnest margins are at hold: +0.059 ns in the partition and +0.061
-  ns at the top at fast (release 1.3: +0.068 and +0.098 ns), and at the
-  forwarded clock: `core_clk_out`'s low phase at slow keeps 7 ps at
-  133.12 MHz and 12 ps at 147.456 MHz over its stated minimum. One more
-  trunk cell takes about 30 ps (integration notes 3.3).
-- The clock-path transition (0.230 ns at slow, release 1.3: 0.204 ns) and
-  the skew across the block (0.661 ns, release 1.3: 0.487 ns) got worse in
-  the new layout and keep 20 ps and 0.14 ns to their limits; their cause
-  was not traced (run 21c).
-- R-16, DR-20: ECO 1's reroute changed Metal5, which also carries the
-  straps, although its guides ended at Metal4. The metal ECO stage keeps
-  this until the next change restricts the router's layers.
-- The mutation runs on the 2.0 RTL leave top survivors 15, 17, 18 and 20
-  of all mutants and control survivor 101, and partition survivors 11, 18,
-  96 and 101. Top mutant 101 is proved equivalent (`make
-  proof-sequencer`) and the others are argued equivalent, not proved
-  (tb/README.rst 5). Control mutant 107, which brings DR-18 back, is now
-  killed by the bench's first transfers after `presetn` (run 24,
-  [runs/24_mutants.rst](runs/24_mutants.rst)).
-- The first-transfer test leaves out the typical corner, `presetn`
-  asserted at other phases, and the refusals that need a START in flight,
-  which cannot meet a first transfer (integration notes 4.1).
-- `presetn` is still asserted at any phase of pclk (specification 10.1).
-- Through the block's Liberty model, `afe_data` hold reads pessimistic
-  against flat timing (integration notes 6.4), and through the partition
-  views `scan_in` setup reads optimistic, which only the shift uses.
-- Power comes from sign-off's single workload at the typical corner, from
-  a simulation without cell delays, so glitch power is left out.
-- The switch simulation at typical is not a step of `make signoff`; it was
-  run by hand at both grades in run 20.
-
-The targets and the measured results are given in the following table.
-Each figure names the run that gave it.
-
-| Target | Specification | 133.12 MHz | 147.456 MHz | Run |
-|---|---|---|---|---|
-| Setup, func_a, slow, 5% OCV | slack at least 0 | partition +1.355 ns, top +0.977 ns | partition +0.624 ns, top +0.471 ns | run 21, sign-off |
-| Setup, func_b (96 MHz), slow | slack at least 0 | partition +1.794 ns, top +1.190 ns | partition +1.063 ns, top +0.459 ns | run 21, sign-off |
-| Hold, all modes and corners | slack at least 0 | partition +0.059 ns, top +0.061 ns | the same | run 21, sign-off |
-| Flat setup and hold, every mode and corner | slack at least 0 | setup +0.988 ns, hold +0.059 ns | setup +0.395 ns (func_b), hold +0.059 ns | run 21, flat timing |
-| Insertion delay | at most 5.1 ns | 4.852 ns (func_b, slow) | 4.852 ns (func_b, slow) | run 21, clock tree |
-| Skew in a partition / across the block | at most 0.6 / 0.8 ns | 0.294 / 0.661 ns | 0.294 / 0.661 ns | run 21, clock tree |
-| Clock-path transition | at most 0.25 ns | 0.230 ns (slow) | 0.230 ns (slow) | run 21, clock slew |
-| Mux output phases | at least half a period less 6 ps | 3.755 ns against 3.750 ns | 3.388 ns against 3.385 ns | run 21 (slow, fast), run 20 (typical) |
-| `core_clk_out` phases | stated minima (integration notes 3.3) | slow 3.905 / 3.607 ns against 3.89 / 3.60 ns | slow 3.539 / 3.242 ns against 3.52 / 3.23 ns | run 21, switch simulation |
-| Reset to `res_valid` and `afe_convert` low | within 5 ns | `res_valid` 0.692 ns, `afe_convert` 0.647 ns (slow) | the same | run 21, reset check |
-| Workload power | at 133.12 MHz at most release 1.3's 108.56 mW plus noise | 107.90 mW | 117.85 mW | run 21, sign-off |
-| Idle standard-cell power | at most 15% of full load | 3.64% | 3.44% | run 21, idle ratio |
-| Outline, pin sides, AFE pin order | as release 1.3 | 1,056.00 x 1,099.98 um and 4,382.40 x 1,470.42 um, `runs/afe_pin_order.csv` unchanged | same layout | run 21, sign-off rebuilt |
-| Static IR drop | 1.0% partition, 1.5% top | 0.090%, 0.133% | 0.100%, 0.147% | run 21, sign-off |
-| DRC, LVS | clean | clean at both levels | same layout | run 21, sign-off |
-| Size | about 78,000 placed cells; release limit 86,000 | 72,861 at synthesis; 96,433 placed, 95,361 without spares (open) | same layout | run 21 |
-| Hand-off read-back | within 2% of the period | 72 of 72, largest difference 0.091 ns (partition scan_shift, 0.800 ns allowed), 0.070 ns in func_a (0.150 / 0.136 ns allowed) | | run 21, hand-off |
-| Block model at the ports | no more optimistic than 2% of the period | 16 of 16, at most 4 ps optimistic | 16 of 16, at most 4 ps optimistic | run 21, port model |
-
 ## Release 1.3
 
 Release 1.3 stands on commit b760cc9 (run 19). It has two layouts of the
@@ -195,7 +295,8 @@ Integration notes 8 say what each form of `REFUSED` means for the chip.
 
 The test command is `make test`, which CI runs through `.ci/run`. It runs
 the reference model's self-test, the sign-off checks lock, design, bench,
-coverage and mutants at both levels, the proofs of the line unit against
+coverage and mutants at both levels, the bench on ECO 2's patched copy of
+the sources at both levels, the proofs of the line unit against
 mutant 95 and of the sequencer against mutant 101, the first-transfer
 simulation on the RTL, the flow of both
 levels through placement with the floorplan and scan checks, the
@@ -208,7 +309,10 @@ grades, and every own check on its good and bad inputs.
 | `make test` | the landing checks above, ending with `ci: N passed, N failed` |
 | `make synth` | both netlists in `build/prx_*/synth/` |
 | `make layout` | both levels to GDS in `build/prx_*/final/`, laid out at 147.456 MHz, with the views of each level in `build/prx_*/views/` |
-| `make signoff` | `make layout`, the sign-off command on the partition and the top at both grades, the project's own checks at both grades and the hand-off |
+| `make signoff` | `make layout` and `make eco2`, then release 2.0 and ECO 2 side by side: the sign-off command on the partition and the top at both grades, the project's own checks at both grades and the hand-off |
+| `make eco2` | ECO 2: the patched copy (`make eco2-src`), its synthesis, the metal stage on release 2.0's partition, the ECO partition's views, the top timed, viewed and merged on it, equivalence with the patched RTL and `make eco2-xor` |
+| `make eco2-xor` | the ECO's unchanged parts: partition LEF pin by pin, top DEF and AFE pin order byte for byte, both GDS files by cell and layer, and the nets changed per layer |
+| `make eco2-checks`, `eco2-handoff` | the own checks at both grades on the ECO layouts (`build/checks_eco2/`, `build/sim_checks_eco2/`), and release 2.1's hand-off set in `build/handoff_eco2/` |
 | `make cells` | cell counts of both netlists |
 | `make handoff` | GDS, LEF, Liberty of each grade, mode and corner, netlists, SPEF, resolved SDCs and the AFE pin order of both levels in `build/handoff/`, read back against each grade's sign-off figures |
 | `make check-flat-timing`, `check-clock-tree`, `check-clock-slew`, `check-reset`, `check-port-model` | the own timing checks at both grades (`CHECK_GRADES=a147` for one), reports in `build/checks/GRADE/` |
