@@ -709,8 +709,10 @@ timing meets it (+0.466 and +0.712 ns).
 ============================
 
 The sign-off of run 21 passes for both levels at both grades in every mode
-and corner, with DRC and LVS clean. The open item of ``signoff/pending``
-and the thinnest margins are listed in the following table.
+and corner, with DRC and LVS clean, and so does that of run 25 for release
+2.0 and for release 2.1, whose figures differ from release 2.0's by at
+most 1 ps here (README). The open item of ``signoff/pending`` and the
+thinnest margins are listed in the following table.
 
 ==============================  =================================  =============================  ==========================
 Item                            Figure                             Limit                          Run

@@ -32,11 +32,19 @@ run on the one layout, as in release 2.0.
 Run 25 is `make signoff` on a fresh clone of commit 0b09541 with an empty
 build folder: the layouts of release 2.0, ECO 2 on them, and the sign-off
 command and every own check on both releases at both grades, in two streams
-side by side ([runs/25_release.rst](runs/25_release.rst)). All 23 steps pass, in 135 minutes, and the sign-off command gives SIGNOFF PASS for all eight configurations: `prx_part`, `prx_top`, `prx_part_a147` and `prx_top_a147` of release 2.0, and `prx_part_eco2`, `prx_top_eco2`, `prx_part_eco2_a147` and `prx_top_eco2_a147` of release 2.1, each in func_a, func_b and scan_shift at the slow, typical and fast corners.
-The final DEFs of both releases are byte-identical to those of the working
+side by side ([runs/25_release.rst](runs/25_release.rst)). All 23 steps
+pass, in 135 minutes, and the sign-off command gives SIGNOFF PASS for all
+eight configurations: `prx_part`, `prx_top`, `prx_part_a147` and
+`prx_top_a147` of release 2.0, and `prx_part_eco2`, `prx_top_eco2`,
+`prx_part_eco2_a147` and `prx_top_eco2_a147` of release 2.1, each in
+func_a, func_b and scan_shift at the slow, typical and fast corners. The
+final DEFs of both releases are byte-identical to those of the working
 build, on which `runs/signoff.csv` was recorded and run 23 was made.
-`signoff run --release` on all eight in the same build gives SIGNOFF PASS with `release` true for each. The commits after 0b09541, up to HEAD, change only documents
-and run records. A dry run of `.ci/run` on a clean clone of 0b09541 with an empty HOME gave `ci: 45 passed, 0 failed` in 41 minutes on four cores, beside run 25. `signoff lock` passes in the working checkout.
+`signoff run --release` on all eight in the same build gives SIGNOFF PASS
+with `release` true for each. The commits after 0b09541, up to HEAD, change
+only documents and run records. A dry run of `.ci/run` on a clean clone of
+0b09541 with an empty HOME gave `ci: 45 passed, 0 failed` in 41 minutes on
+four cores, beside run 25. `signoff lock` passes in the working checkout.
 
 ECO 2 is made of these parts:
 
@@ -76,7 +84,7 @@ the sign-off configurations before the run.
 | Partition pins and LEF | unchanged | unchanged (501 pins compared) | run 25, `make eco2` |
 | Top DEF, top GDS outside the partitions | unchanged | DEF byte-identical; GDS differs only in cell `prx_part` | run 25, `make eco2` |
 | AFE pin order | unchanged | unchanged | run 25, sign-off rebuilt |
-| Mean error of `y` against `d - sum / 2^20` | about 0 | +0.5016 LSB in 2.0, +0.0002 LSB in 2.1 | `tests/lane_rounding`, seed 1 |
+| Mean error of `y` against `d - sum / 2^20` | about 0 | +0.5016 LSB in 2.0, +0.0002 LSB in 2.1 | `tests/lane_rounding`, seed 1: run 25 (2.1), run 21's identical netlist (2.0) |
 | Worst setup through the changed pins, 147.456 MHz, slow | at least 0 | +0.714 ns (release 2.0 there: +1.746 ns) | run 23 |
 
 Releases 2.0 and 2.1 are compared in the following table, both from the
@@ -114,9 +122,10 @@ Closed in this release:
 - DR-24: an unchanged layout is judged on the DEF's bytes and a GDS
   comparison by layer.
 - The mutation survivors of the 2.0 RTL: control mutant 107 is killed by
-  the bench's first transfers after `presetn`, top mutant 101 is proved
-  equivalent (`make proof-sequencer`), and the others are argued
-  equivalent in `tb/README.rst` 5 (run 24).
+  the bench's first transfers after `presetn` (top control mutants caught
+  19 of 20, before 18), and top mutant 101 is proved equivalent (`make
+  proof-sequencer`). The other eight stay listed with written arguments
+  (weak points, run 24).
 - R-14: the first-transfer test covers every writable register, 13 phases
   of the `presetn` release and the final netlists with delays at slow and
   fast (integration notes 4.1).
