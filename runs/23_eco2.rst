@@ -52,7 +52,13 @@ used, so 160 stay free.
 The edit touches 9 nets: the two new nets, the two register outputs and
 the two copies of ``!s3_first`` that gain a load, the two nor outputs that
 lose their loads, and the tie net that held both spares' inputs. The edit
-list sets the bound at 12 before the run, and the stage stops above it.
+list sets the bound at 12 before the run, and the stage stops above it. A
+copy of the edit list with the bound at 8, run by hand on the working
+build, stopped the stage as intended:
+
+.. code-block:: text
+
+   Error: metal_eco.tcl, 26 eco: 9 nets touched, over the bound of 8
 
 23b Reroute with the masks held
 ===============================
