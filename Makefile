@@ -294,3 +294,4 @@ signoff:
 -include tests/checks.mk
 -include tests/proofs/proofs.mk
 -include eco/eco2.mk
+-include eco/eco3.mk

@@ -41,7 +41,7 @@ endef
 
 # $(call check,level,def,report)
 define check
-	QT_QPA_PLATFORM=offscreen CHECK_LEVEL=$(1) CHECK_DEF=$(2) VIEWS_DIR=$(PART_VIEWS_DIR) \
+	QT_QPA_PLATFORM=offscreen CHECK_LEVEL=$(1) CHECK_DEF=$(2) VIEWS_DIR=$(TOP_PART_VIEWS_DIR) \
 	  $(OPENROAD) -exit -no_splash scripts/check_floorplan.tcl > $(3) 2>&1 || { grep '^FAIL' $(3); exit 1; }
 	@tail -1 $(3)
 endef
@@ -234,8 +234,15 @@ views-part: $(PART_VIEWS) $(PART_GRADED_VIEWS)
 # Top
 # -----------------------------------------------------------------------------
 # The top is laid out on the partition's hand-off views, whose clock
-# latency its tree is balanced against
-TOP_ENV     := BUILD_DIR=$(TOP_DIR) VIEWS_DIR=$(PART_VIEWS_DIR) NETLIST=$(TOP_NETLIST) \
+# latency its tree is balanced against. A later change can lay out the top
+# again around another partition layout with the same pins.
+TOP_PART_VIEWS_DIR ?= $(PART_VIEWS_DIR)
+TOP_PART_GDS       ?= $(PART_DIR)/final/prx_part.gds
+TOP_PART_VIEWS      = $(VIEW_CORNERS:%=$(TOP_PART_VIEWS_DIR)/prx_part_%.lib) \
+                      $(VIEW_CORNERS:%=$(TOP_PART_VIEWS_DIR)/prx_part_clock_%.tcl) \
+                      $(TOP_PART_VIEWS_DIR)/prx_part.lef $(TOP_PART_VIEWS_DIR)/prx_part_outline.tcl
+
+TOP_ENV     := BUILD_DIR=$(TOP_DIR) VIEWS_DIR=$(TOP_PART_VIEWS_DIR) NETLIST=$(TOP_NETLIST) \
                SDC_FILE=$(TOP_SDC)
 TOP_SDCS    := $(sort $(TOP_SDC) $(wildcard constraints/prx_top_*.sdc constraints/prx_grade_*.sdc))
 TOP_MACROS  := RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_2P_256x16_c2_bm_bist
@@ -243,15 +250,15 @@ TOP_STAMPS  := $(TOP_DIR)/stamps
 
 TOP_FLOORPLAN_IN = $(TOP_NETLIST) $(TOP_SDCS) $(FLOW_SETUP) flow/prx_top/setup.tcl \
                    flow/config/prx_top_floorplan.tcl flow/prx_top/floorplan.tcl flow/scan/swap.tcl \
-                   $(PART_VIEWS_DIR)/prx_part.lef $(PART_VIEWS_DIR)/prx_part_outline.tcl
+                   $(TOP_PART_VIEWS_DIR)/prx_part.lef $(TOP_PART_VIEWS_DIR)/prx_part_outline.tcl
 TOP_PDN_IN       = $(TOP_DIR)/floorplan/floorplan.odb flow/config/prx_top_grid.tcl flow/prx_top/pdn.tcl \
                    $(FLOW_SETUP) flow/prx_top/setup.tcl
 TOP_PLACE_IN     = $(TOP_DIR)/floorplan/pdn.odb flow/config/prx_top_place.tcl flow/prx_top/place.tcl \
-                   flow/scan/stitch.tcl flow/common/timing.tcl $(PART_VIEWS) \
+                   flow/scan/stitch.tcl flow/common/timing.tcl $(TOP_PART_VIEWS) \
                    $(FLOW_SETUP) flow/prx_top/setup.tcl
 TOP_CLOCK_IN     = $(TOP_DIR)/place/place.odb flow/config/prx_top_clock.tcl flow/config/prx_top_route.tcl \
                    flow/prx_top/clock.tcl flow/prx_top/balance.tcl \
-                   flow/common/timing.tcl $(TOP_SDCS) $(PART_VIEWS) $(PNR_HOOKS) \
+                   flow/common/timing.tcl $(TOP_SDCS) $(TOP_PART_VIEWS) $(PNR_HOOKS) \
                    $(FLOW_SETUP) flow/prx_top/setup.tcl
 TOP_ROUTE_IN     = $(TOP_DIR)/clock/clock.odb flow/config/prx_top_clock.tcl \
                    flow/config/prx_top_route.tcl flow/prx_top/route.tcl \
@@ -259,12 +266,12 @@ TOP_ROUTE_IN     = $(TOP_DIR)/clock/clock.odb flow/config/prx_top_clock.tcl \
 TOP_ECO_IN       = $(TOP_DIR)/route/route.odb flow/config/prx_top_clock.tcl \
                    flow/config/prx_top_route.tcl flow/prx_top/eco.tcl \
                    flow/prx_top/balance.tcl \
-                   $(PART_VIEWS) \
+                   $(TOP_PART_VIEWS) \
                    $(FLOW_SETUP) flow/prx_top/setup.tcl
 TOP_FINAL_IN     = $(TOP_DIR)/eco/eco.odb flow/prx_top/final.tcl \
                    $(FLOW_SETUP) flow/prx_top/setup.tcl
 
-$(TOP_STAMPS)/floorplan.sha256: $(TOP_NETLIST) $(PART_VIEWS) FORCE
+$(TOP_STAMPS)/floorplan.sha256: $(TOP_NETLIST) $(TOP_PART_VIEWS) FORCE
 	$(call stamp,$(TOP_FLOORPLAN_IN),$(TOP_ENV) $(PNR_STAMP))
 
 $(TOP_STAMPS)/pdn.sha256: $(TOP_DIR)/floorplan/floorplan.odb FORCE
@@ -311,7 +318,7 @@ $(TOP_DIR)/final/prx_top.def $(TOP_DIR)/final/prx_top.v: $(TOP_DIR)/final/prx_to
 
 $(TOP_STAMPS)/timing_%.sha256: $(TOP_DIR)/final/prx_top.odb FORCE
 	$(call stamp,$< flow/common/final_timing.tcl flow/common/timing.tcl $(FLOW_SETUP) flow/prx_top/setup.tcl \
-	  constraints/prx_top_$(call mode_of,$*).sdc $(TOP_SDCS) $(PART_VIEWS),$(PNR_STAMP))
+	  constraints/prx_top_$(call mode_of,$*).sdc $(TOP_SDCS) $(TOP_PART_VIEWS),$(PNR_STAMP))
 
 $(TOP_DIR)/final/timing_%.rpt: $(TOP_STAMPS)/timing_%.sha256
 	@rm -f $@
@@ -319,25 +326,25 @@ $(TOP_DIR)/final/timing_%.rpt: $(TOP_STAMPS)/timing_%.sha256
 	  flow/common/final_timing.tcl,$(TOP_DIR)/logs/timing_$*.log)
 
 # GDS with the partitions' own GDS merged in, and picture
-TOP_GDS_IN = $(TOP_DIR)/final/prx_top.def flow/common/gds.py $(PART_DIR)/final/prx_part.gds \
-             $(PART_VIEWS_DIR)/prx_part.lef
+TOP_GDS_IN = $(TOP_DIR)/final/prx_top.def flow/common/gds.py $(TOP_PART_GDS) \
+             $(TOP_PART_VIEWS_DIR)/prx_part.lef
 
-$(TOP_STAMPS)/gds.sha256: $(TOP_DIR)/final/prx_top.odb $(PART_DIR)/final/prx_part.gds FORCE
+$(TOP_STAMPS)/gds.sha256: $(TOP_DIR)/final/prx_top.odb $(TOP_PART_GDS) FORCE
 	$(call stamp,$(TOP_GDS_IN),$(TOP_MACROS))
 
 $(TOP_DIR)/final/prx_top.gds: $(TOP_STAMPS)/gds.sha256
 	$(call gds,$(TOP_DIR)/final/prx_top.def,prx_top, \
-	  $(TOP_MACROS:%=$(SRAM_DIR)/lef/%.lef) $(PART_VIEWS_DIR)/prx_part.lef, \
-	  $(TOP_MACROS:%=$(SRAM_DIR)/gds/%.gds) $(PART_DIR)/final/prx_part.gds,$@)
+	  $(TOP_MACROS:%=$(SRAM_DIR)/lef/%.lef) $(TOP_PART_VIEWS_DIR)/prx_part.lef, \
+	  $(TOP_MACROS:%=$(SRAM_DIR)/gds/%.gds) $(TOP_PART_GDS),$@)
 
 $(TOP_STAMPS)/picture.sha256: $(TOP_DIR)/final/prx_top.odb FORCE
-	$(call stamp,$(TOP_DIR)/final/prx_top.def flow/common/picture.tcl $(PART_VIEWS_DIR)/prx_part.lef,$(OPENROAD))
+	$(call stamp,$(TOP_DIR)/final/prx_top.def flow/common/picture.tcl $(TOP_PART_VIEWS_DIR)/prx_part.lef,$(OPENROAD))
 
 $(TOP_DIR)/final/prx_top.png: $(TOP_STAMPS)/picture.sha256
-	$(call picture,prx_top,$(TOP_DIR)/final/prx_top.def,$@,$(PART_VIEWS_DIR))
+	$(call picture,prx_top,$(TOP_DIR)/final/prx_top.def,$@,$(TOP_PART_VIEWS_DIR))
 
 $(TOP_DIR)/place/prx_top.png: $(TOP_DIR)/place/place.def flow/common/picture.tcl
-	$(call picture,prx_top,$<,$@,$(PART_VIEWS_DIR))
+	$(call picture,prx_top,$<,$@,$(TOP_PART_VIEWS_DIR))
 
 $(TOP_DIR)/place/check_floorplan.rpt: $(TOP_DIR)/place/place.def scripts/check_floorplan.tcl
 	$(call check,prx_top,$<,$@)
@@ -350,7 +357,7 @@ route-top: $(TOP_DIR)/final/prx_top.gds $(TOP_DIR)/final/prx_top.png \
 
 # Hand-off views of the top, a session for each mode and corner
 TOP_VIEWS_DIR = $(TOP_DIR)/views
-TOP_VIEWS_IN  = $(TOP_DIR)/final/prx_top.odb flow/prx_top/views.tcl $(TOP_SDCS) $(PART_VIEWS) \
+TOP_VIEWS_IN  = $(TOP_DIR)/final/prx_top.odb flow/prx_top/views.tcl $(TOP_SDCS) $(TOP_PART_VIEWS) \
                    $(FLOW_SETUP) flow/prx_top/setup.tcl
 
 $(TOP_STAMPS)/views_%.sha256: $(TOP_DIR)/final/prx_top.odb FORCE
