@@ -153,9 +153,16 @@ if {$limited} {
     result [expr {$skew <= $part_skew_limit}] [format "%s %s core skew in %s %.3f ns at most %.1f, %.3f to %.3f ns over %d pins" \
       $mode $corner_name $group $skew $part_skew_limit $least $most $count]
   }
+  # The tree is balanced to 5.1 ns at the slow corner, so there every core
+  # sink must also lie within the block's skew limit below it
   if {$corner_name eq "slow"} {
     lassign [spread $core] count least mean most skew
-    set balance [format "%s %s core mean %.3f ns against the balance point of %.1f ns" $mode $corner_name $mean $insertion_limit]
+    set earliest [lindex [lsort -real -index 4 $core] 0]
+    set floor [expr {$insertion_limit - $block_skew_limit}]
+    result [expr {$least >= $floor - 1e-6}] [format "%s %s core insertion %.3f ns at least %.1f, at %s" \
+      $mode $corner_name $least $floor [lindex $earliest 5]]
+    set balance [format "%s %s core earliest, mean and latest %.3f, %.3f and %.3f ns against the balance point of %.1f ns" \
+      $mode $corner_name $least $mean $most $insertion_limit]
     lappend results "     $balance"
     puts "     $balance"
   }

@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 # -----------------------------------------------------------------------------
-# generate.py  Tiny block with a balanced, a skewed and a late tree
+# generate.py  Tiny block with balanced, skewed, early and late trees
 # -----------------------------------------------------------------------------
 
 import importlib.util
@@ -16,10 +16,13 @@ spec.loader.exec_module(tiny_block)
 
 
 def main():
-    # Two delay cells put one flop of each partition about 1.2 ns late at
-    # the slow corner, and nine in the trunk put every core sink past 5.1 ns
-    tiny_block.write(HERE / "good", *tiny_block.block(), 7.512)
-    tiny_block.write(HERE / "skewed", *tiny_block.block(part_skew=2), 7.512)
+    # Seven delay cells in the trunk put every core sink between 4.3 and
+    # 5.1 ns at the slow corner, none leave them all below 4.3 ns and nine
+    # put them past 5.1 ns. Two more in a partition put one flop of each
+    # about 1.2 ns late.
+    tiny_block.write(HERE / "good", *tiny_block.block(trunk=7), 7.512)
+    tiny_block.write(HERE / "skewed", *tiny_block.block(part_skew=2, trunk=7), 7.512)
+    tiny_block.write(HERE / "early", *tiny_block.block(), 7.512)
     tiny_block.write(HERE / "late", *tiny_block.block(trunk=9), 7.512)
 
 

@@ -1,6 +1,6 @@
 #!/bin/bash
 # -----------------------------------------------------------------------------
-# run.sh  Clock tree check of the tiny block, good, skewed and late
+# run.sh  Clock tree check of the tiny block, good, skewed, early and late
 # -----------------------------------------------------------------------------
 
 here=$(cd "$(dirname "$0")" && pwd)
@@ -39,7 +39,8 @@ expect() {
 
 expect good 0 '^clock_tree_check: func_a slow, 13 sinks' "passes"
 expect skewed 1 '^FAIL func_a slow core skew in u_part0' "fails on the skew inside each partition"
-expect late 1 '^FAIL func_a slow core insertion' "fails on the insertion delay"
+expect early 1 '^FAIL func_a slow core insertion [0-9.]* ns at least' "fails on sinks below the balance window"
+expect late 1 '^FAIL func_a slow core insertion [0-9.]* ns at most' "fails on the insertion delay"
 
 echo "$passed passed, $failed failed"
 [ $failed -eq 0 ]

@@ -1,0 +1,6 @@
+create_clock -name clk_a -period 7.512 [get_ports clk_a]
+create_generated_clock -name core -source [get_ports clk_a] -combinational [get_pins u_merge/X]
+set_input_delay 0.5 -clock core [get_ports d_in]
+set_output_delay 0.5 -clock core [get_ports q_out]
+set_clock_uncertainty -setup 0.21 [all_clocks]
+set_clock_uncertainty -hold 0.05 [all_clocks]

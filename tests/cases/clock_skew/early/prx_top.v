@@ -1,0 +1,28 @@
+module prx_top (clk_a, d_in, q_out);
+  input clk_a;
+  input d_in;
+  output q_out;
+  wire broadcast;
+  wire capture_1_q;
+  wire capture_2_q;
+  wire capture_3_q;
+  wire core_root;
+  wire core_tree;
+  wire one;
+  wire result_0;
+  wire result_1;
+  wire result_2;
+  wire result_3;
+  sg13g2_tiehi tie (.L_HI(one));
+  sg13g2_buf_4 u_merge (.A(clk_a), .X(core_root));
+  sg13g2_buf_4 core_buffer (.A(core_root), .X(core_tree));
+  sg13g2_dfrbpq_1 launch (.D(d_in), .CLK(core_tree), .RESET_B(one), .Q(broadcast));
+  prx_part u_part0 (.clk(core_tree), .d_in(broadcast), .q_out(result_0));
+  sg13g2_dfrbpq_1 capture_0 (.D(result_0), .CLK(core_tree), .RESET_B(one), .Q(q_out));
+  prx_part u_part1 (.clk(core_tree), .d_in(broadcast), .q_out(result_1));
+  sg13g2_dfrbpq_1 capture_1 (.D(result_1), .CLK(core_tree), .RESET_B(one), .Q(capture_1_q));
+  prx_part u_part2 (.clk(core_tree), .d_in(broadcast), .q_out(result_2));
+  sg13g2_dfrbpq_1 capture_2 (.D(result_2), .CLK(core_tree), .RESET_B(one), .Q(capture_2_q));
+  prx_part u_part3 (.clk(core_tree), .d_in(broadcast), .q_out(result_3));
+  sg13g2_dfrbpq_1 capture_3 (.D(result_3), .CLK(core_tree), .RESET_B(one), .Q(capture_3_q));
+endmodule
