@@ -59,7 +59,7 @@ $(ECO3_LOGIC): PART_FILES    = $(ECO3_PART_FILES)
 $(ECO3_LOGIC): SYNTH_TOP_DIR = $(ECO3_SYNTH_DIR)
 $(ECO3_LOGIC): EQUIV_TOP_DIR = $(ECO3_EQUIV_DIR)
 
-$(ECO3_SYNTH_DIR)/inputs.sha256: $(ECO3_TOP_FILES) $(ECO3_PART_FILES) $(PART_VIEW_LIB) $(PART_VIEW_LEF) FORCE
+$(ECO3_SYNTH_DIR)/inputs.sha256: $(ECO3_TOP_FILES) $(ECO3_PART_FILES) FORCE
 	$(call stamp,$(SYNTH_TOP_INPUTS),$(SYNTH_TOP_RUN) $(SYNTH_VERSION))
 
 $(ECO3_NETLIST): $(ECO3_SYNTH_DIR)/inputs.sha256
@@ -78,7 +78,12 @@ $(ECO3_EQUIV_DIR)/proved: $(ECO3_EQUIV_DIR)/inputs.sha256
 	@$(EQUIV_TOP_RUN)
 	@touch $@
 
-eco3-synth: $(ECO3_NETLIST)
+# The partition's placed views are made first, apart from the rules above:
+# those rules' file lists would otherwise reach the release's partition
+# synthesis, which its prerequisites run under them.
+eco3-synth: $(PART_VIEW_LIB) $(PART_VIEW_LEF)
+	@$(MAKE) --no-print-directory $(ECO3_NETLIST)
+
 eco3-equiv: $(ECO3_EQUIV_DIR)/proved
 
 # =============================================================================
@@ -91,13 +96,14 @@ ECO3_TOP_VARS = TOP_DIR=$(ECO3_TOP_DIR) TOP_NETLIST=$(ECO3_NETLIST) \
                 TOP_PART_VIEWS_DIR=$(ECO2_VIEWS_DIR) TOP_PART_GDS=$(ECO2_FINAL).gds \
                 CHECK_TOP_DIR=$(ECO3_TOP_DIR)
 
-eco3-place: $(ECO3_NETLIST) $(ECO2_VIEWS)
+eco3-place: eco3-synth $(ECO2_VIEWS)
 	@$(MAKE) --no-print-directory place-top $(ECO3_TOP_VARS)
 
-eco3-top: $(ECO3_NETLIST) $(ECO2_VIEWS) $(ECO2_FINAL).gds
+eco3-top: eco3-synth $(ECO2_VIEWS) $(ECO2_FINAL).gds
 	@$(MAKE) --no-print-directory route-top views-top pin-order $(ECO3_TOP_VARS)
 
-eco3: eco3-src eco3-synth eco2-part eco3-top eco3-equiv eco2-equiv
+eco3: eco3-src eco3-synth eco2-part eco3-top eco2-equiv
+	@$(MAKE) --no-print-directory eco3-equiv
 
 # =============================================================================
 # Own checks on the ECO 3 layouts
