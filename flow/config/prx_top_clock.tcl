@@ -7,7 +7,7 @@
 # -----------------------------------------------------------------------------
 # Late latency at the slow corner midway between the partitions' earliest
 # and latest register, at most, which keeps the latest of all below 4.9 ns
-# and the 5.1 ns limit
+# and the 5.1 ns limit, and the earliest above 4.3 ns
 set clock(target)           4.60
 set clock(trunk_cell)       sg13g2_dlygate4sd1_1
 set clock(trunk_driver)     sg13g2_buf_16
@@ -22,6 +22,11 @@ set clock(htree_cell)       sg13g2_buf_8
 set clock(htree_height)     180.0
 set clock(htree_step)       360.0
 set clock(root_clearance)   40.0
+
+# Buffers at a partition pin that levels the H-tree's branches, and the
+# delay each is taken to add until one is measured
+set clock(part_pad_cell)    sg13g2_buf_2
+set clock(part_pad_delay)   0.11
 
 # -----------------------------------------------------------------------------
 # Own registers

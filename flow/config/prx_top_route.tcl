@@ -31,3 +31,8 @@ set route(end_iterations)  64
 # most rounds
 set route(hold_floor)      0.03
 set route(eco_rounds)      3
+
+# Clock padding beside its gate takes about 0.11 ns. Legalized beyond a
+# result bank's SRAM it took up to 0.31 ns and gave a 0.23 ns edge, so a
+# cell farther than this from its load is taken out again.
+set route(padding_reach)   20.0

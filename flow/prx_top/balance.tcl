@@ -224,14 +224,18 @@ proc balance_delay {} {
 # One round over the branches: early ones get cells, late ones lose theirs.
 # A cell ahead of a branch adds more than one in the common chain, as it
 # drives a gate or a root, so the lower count is taken and the next round
-# corrects. Returns the cells added and removed.
-proc balance_round {target step} {
+# corrects. A last round only takes cells away, so that every cell added
+# is measured by a later round. Returns the cells added and removed.
+proc balance_round {target step {only_remove 0}} {
   set changed 0
   dict for {key branch} [branches] {
     lassign $branch head sinks
     set middle [middle_arrival [get_pins $sinks]]
     set cells [padding $head]
     set count [expr {max(int(($target - $middle) / $step), -[llength $cells])}]
+    if {$only_remove} {
+      set count [expr {min($count, 0)}]
+    }
     puts [format "clock: branch %-40s %4d registers at %.3f ns, %+d cells" \
       [lindex $sinks 0] [llength $sinks] $middle $count]
     if {$count > 0} {
@@ -244,4 +248,27 @@ proc balance_round {target step} {
     incr changed [expr {abs($count)}]
   }
   return $changed
+}
+
+# Padding cells that legalization put farther than the limit from their
+# load, which then drive a long wire and add two to three steps
+proc far_padding {insts limit} {
+  set far {}
+  foreach inst $insts {
+    if {![string match clock_branch* [$inst getName]]} {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    foreach iterm [[[$inst findITerm X] getNet] getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      lassign [[$iterm getInst] getLocation] load_x load_y
+      if {[um [expr {abs($x - $load_x) + abs($y - $load_y)}]] > $limit} {
+        lappend far $inst
+        break
+      }
+    }
+  }
+  return $far
 }

@@ -345,6 +345,52 @@ update_timing
 stage_timer $build_dir/stage_times.rpt clock_tree $step
 
 # -----------------------------------------------------------------------------
+# Partition pins
+# -----------------------------------------------------------------------------
+# The gates stand east of the centre, so the branches to the western pair
+# are longer by twice that shift and their pins clock about 0.24 ns after
+# the eastern pair's. Buffers at the end of each earlier branch bring its
+# pin level with the latest. Every sink lies within the block's skew limit
+# below 5.1 ns only with the pins level.
+proc part_pin_arrivals {} {
+  global fp clock
+  set arrivals {}
+  foreach part [insts_of_master $fp(part_master)] {
+    dict set arrivals [$part getName] \
+      [get_property [get_pins [$part getName]/$clock(part_pin)] arrival_max_rise]
+  }
+  return $arrivals
+}
+
+set part_pads {}
+set pad_step $clock(part_pad_delay)
+for {set round 1} {$round <= 3} {incr round} {
+  set arrivals [part_pin_arrivals]
+  set latest [tcl::mathfunc::max {*}[dict values $arrivals]]
+  set added {}
+  dict for {name arrival} $arrivals {
+    set count [expr {int(round(($latest - $arrival) / $pad_step))}]
+    puts [format "clock: %s pin at %.3f ns, %.3f ns before the latest, +%d cells" \
+      $name $arrival [expr {$latest - $arrival}] $count]
+    set location [lrange [lindex [dict get $legs $name] 1] end-1 end]
+    for {set index 0} {$index < $count} {incr index} {
+      lappend added [get_full_name [insert_buffer -load_pins [get_pins $name/$clock(part_pin)] \
+        -buffer_cell $clock(part_pad_cell) -location $location \
+        -buffer_name clock_part_pad -net_name clock_part_pad]]
+    }
+  }
+  if {[llength $added] == 0} {
+    break
+  }
+  lappend part_pads {*}$added
+  update_timing
+  set pad [lindex $added 0]
+  set pad_step [expr {[get_property [get_pins $pad/X] arrival_max_rise]
+    - [get_property [get_pins $pad/A] arrival_max_rise]}]
+  puts [format "clock: %d pin buffers of %.3f ns" [llength $part_pads] $pad_step]
+}
+
+# -----------------------------------------------------------------------------
 # Trunk length
 # -----------------------------------------------------------------------------
 # The partitions' registers lie their own latency behind their pins. The
@@ -376,7 +422,7 @@ if {$change != 0} {
   update_timing
   puts [format "clock: partitions at %.3f ns with %d trunk cells" [part_latency] [expr {[llength $trunk] - 2}]]
 }
-set_dont_touch [concat $trunk $htree [lmap gate [dict values $gate_of] {$gate getName}]]
+set_dont_touch [concat $trunk $htree $part_pads [lmap gate [dict values $gate_of] {$gate getName}]]
 
 # -----------------------------------------------------------------------------
 # Clock-path transition

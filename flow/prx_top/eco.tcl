@@ -42,6 +42,7 @@ proc count_violations {} {
     set middle [middle_arrival [get_pins $sinks]]
     if {$middle < $target - $balance_step
         || ($middle > $target + $balance_step && [llength [padding $head]] > 0)} {
+      puts [format "eco: branch %s at %.3f ns against %.3f ns" [lindex $sinks 0] $middle $target]
       incr violations
     }
   }
@@ -79,7 +80,8 @@ for {set round 1} {$round <= $route(eco_rounds) && ($violations > 0 || $edits ne
         [[[$inst findITerm X] getNet] getName]]
     }
   }
-  balance_round [expr {[part_latency] + $clock(own_offset)}] $balance_step
+  balance_round [expr {[part_latency] + $clock(own_offset)}] $balance_step \
+    [expr {$round == $route(eco_rounds)}]
   repair_design
   repair_timing -setup -setup_margin $clock(setup_margin)
   # Only the ends under the floor are mended, and up to it: with the full
@@ -103,6 +105,17 @@ for {set round 1} {$round <= $route(eco_rounds) && ($violations > 0 || $edits ne
   foreach inst $locked {
     $inst setPlacementStatus PLACED
   }
+
+  # A padding cell legalized far from its load is taken out again, and its
+  # branch stays a step early
+  set dropped_nets {}
+  foreach inst [far_padding $changed $route(padding_reach)] {
+    set name [$inst getName]
+    lappend dropped_nets [[[$inst findITerm A] getNet] getName]
+    set changed [lsearch -all -inline -not -exact $changed $inst]
+    drop_buffer $name
+    puts "eco: $name stood beyond $route(padding_reach) um from its load and is taken out"
+  }
   if {[llength $changed] == 0 && [dict size $before] == [llength [[block] getInsts]]} {
     puts "eco: round $round changes nothing, and the rounds end"
     global_route -end_incremental
@@ -120,6 +133,12 @@ for {set round 1} {$round <= $route(eco_rounds) && ($violations > 0 || $edits ne
       if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
         dict set nets [$net getName] $net
       }
+    }
+  }
+  foreach net_name $dropped_nets {
+    set net [[block] findNet $net_name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+      dict set nets $net_name $net
     }
   }
   dict for {name pair} $padding_nets {
