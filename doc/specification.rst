@@ -194,9 +194,12 @@ Other samples            ``h[n] = S[n] - (A >>> k)``,  ``A = A + h[n]``
 Both                     ``CM[n] = sat_16(h[n] >>> g)``
 =======================  ===============================================
 
-Removing the DC level keeps the LMS step usable, and the fixed gain is taken
-up by the weights. Loading A at a segment's first sample makes the estimate
-start at zero, so a DC offset on the electrodes produces no step.
+Removing the DC level from the reference keeps the LMS step usable for any
+common level of the panel, and the fixed gain is taken up by the weights.
+The channel differences are not high-passed, and the limit that the
+electrodes' own offsets set is given in section 2.4. Loading A at a
+segment's first sample makes the estimate start at zero, so a DC offset on
+the electrodes produces no step in the reference.
 
 2.3 History and reference taps
 ------------------------------
@@ -263,6 +266,32 @@ change.
 
 With ``ctl_mu`` from 0 to 15 the step shift is 8 to 23. For a reference of
 about 4,096 on all 16 taps the update stays stable for shifts of 8 and more.
+
+A DC difference between neighbouring electrodes enters the error, because
+``d_c`` carries it and ``e`` is not high-passed (only the reference is,
+section 2.2). Each update then adds that difference times the reference to
+the weights as noise, in proportion to the step, and this limits the usable
+step and training. The following table gives the display noise that the lanes remove
+on a panel with a reference of about 4,190, ``SAMPLES`` = 32 and display
+tones at 1 and 3 cycles per symbol, for a spread of the electrodes' DC
+levels about their mean.
+
+==================================  ======  =======  =====================
+DC spread of the electrodes         MU      TRAIN    Display noise removed
+==================================  ======  =======  =====================
+none (one common level)             0       6        31 dB
+±100 LSB, neighbours up to 200 LSB  0       6        0.6 dB
+±100 LSB, neighbours up to 200 LSB  3       20       about 18 dB
+±100 LSB, neighbours up to 200 LSB  4       100      about 25 dB
+±300 LSB                            0       6        -8 dB (noise rises)
+==================================  ======  =======  =====================
+
+The result words are exactly those of the formulas above, so the loss
+comes from the algorithm and not from the lanes. A spread of ±100 LSB thus
+needs ``MU`` = 3 and 20 training symbols, or ``MU`` = 4 and 100. The noise
+that the offsets add grows with the spread and with the step, so a wider
+spread needs a larger ``MU``, and its smaller step needs more training
+symbols.
 
 From ECO 2 (release 2.1) the lane rounds ``sum / 2^20`` to the nearest
 integer, with ties rounded up:
