@@ -142,6 +142,9 @@ else. In
 ``scan_shift`` the test muxes put ``scan_clk`` on every tree, and
 ``scan_pclk`` is its branch to the APB registers.
 
+``line_sync`` is not a clock. It is synchronized into core, so the chip may
+drive it from any clock, with the high and low times of interface 1.
+
 3.2 Mux and tree
 ----------------
 

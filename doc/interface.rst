@@ -44,6 +44,12 @@ Port                Dir    Width   Edge      Clock     Budget and use
 ``scan_out``        out    8       north     scan_clk  chain outputs
 ==================  =====  ======  ========  ========  ===================================
 
+``line_sync`` is sampled by a two-flop synchronizer on core, which runs as
+slow as 10.416 ns (``clk_b``). It must stay high for at least 11 ns and low
+for at least 11 ns, one ``clk_b`` period with the first stage's setup and
+hold. A shorter pulse or gap can fall between two core edges, and two lines
+then merge into one.
+
 1.1 AFE sample bus
 ------------------
 
