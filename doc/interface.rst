@@ -158,8 +158,11 @@ the result words are (section 1.2).
 ===========
 
 The APB slave decodes ``paddr[11:2]``. Accesses take two cycles with
-``PREADY`` high and no wait state. A read of an address not listed returns 0,
-and a write to it is ignored, both without error. All registers reset to the
+``PREADY`` high and no wait state. Read data is registered on the rising
+``pclk`` edge that ends the setup phase, so a read returns the state before
+that edge. A read of an address not listed returns 0. A write to it, or to
+a read-only register (``STATUS``, ``OVERRUN_COUNT``, ``LINE_PERIOD``,
+``TAP_DELAY``), is ignored, both without error. All registers reset to the
 values in the table on ``presetn``.
 
 ``presetn`` is released to the registers through a two-stage synchronizer
@@ -195,8 +198,9 @@ Address     Name                 Access  Reset        Fields
 ==========  ===================  ======  ===========  ==============================================
 
 ``DELAY_A[0]`` and ``DELAY_B[0]`` (addresses 0x080 and 0x0C0) do not exist,
-since tap 0 has no delay. ``STATUS`` resets to ``CORE_RESET`` as core reports
-it and the other bits 0. The reset of ``FRAME`` gives 8 samples, 4 symbols
+since tap 0 has no delay. They behave as addresses not listed, so a write of
+0 there is ignored without error, and ``TAP_DELAY[0]`` reads 0. ``STATUS``
+resets to ``CORE_RESET`` as core reports it and the other bits 0. The reset of ``FRAME`` gives 8 samples, 4 symbols
 and continuous training.
 
 3.1 Field rules
@@ -208,15 +212,17 @@ returns ``PSLVERR`` and changes nothing.
 =========================  ==================================================
 Register                   Refused
 =========================  ==================================================
-``CTRL``                   more than one bit set; a command while
-                           ``CMD_BUSY``; any command while ``CORE_RESET``
+``CTRL``                   more than one of bits 2:0 set; a command
+                           while ``CMD_BUSY``; any command while
+                           ``CORE_RESET``
 ``FRAME``                  ``SAMPLES`` below 8
 ``DELAY_A``, ``DELAY_B``   a delay of 0
 ``CONFIG``, ``FRAME``,     any write while a START is in flight
 ``NCO_*``, ``DELAY_*``
 =========================  ==================================================
 
-A write of 0 to ``CTRL`` is accepted and does nothing.
+Bits 31:3 of ``CTRL`` are ignored, so a write of 0x9 is a START. A write
+with bits 2:0 at 0 is accepted and does nothing.
 
 Every access that ends with ``PSLVERR`` sets ``IRQ_STATUS.REFUSED``, for
 systems whose bus bridge does not pass ``PSLVERR`` on. A W1C write of bit 1
@@ -232,10 +238,25 @@ refusal sets nothing.
 
 ``RUNNING``, ``PROTOCOL``, ``PERIOD_VALID``, ``OVERRUN_COUNT``,
 ``LINE_PERIOD`` and ``TAP_DELAY`` are copied from core under a toggle
-handshake, one snapshot at a time. A snapshot is at most about 10 pclk
-cycles old. An overrun in core sets ``IRQ_STATUS.OVERRUN`` through the same
-handshake. ``irq`` is high while any bit of ``IRQ_STATUS & IRQ_ENABLE``
-is set.
+handshake, one snapshot at a time. The pclk side copies a snapshot on the
+third pclk edge after core took it, or on the fourth where the toggle's
+synchronizer resolves late, and core takes the next snapshot on the third or
+fourth core edge after that copy. Counted back from the edge that ends a
+read's setup phase (section 3), every field but ``TAP_DELAY`` returns core's
+values from at most 6 pclk cycles earlier (240 ns) with core on ``clk_a``,
+and at most 7 (280 ns) with core on ``clk_b``, where four core cycles exceed
+a pclk cycle and a copy can land one edge later. ``TAP_DELAY`` can in
+addition keep the delays from before a load of line-locked delays for the
+load's 16 core cycles. A read of ``TAP_DELAY[t]`` therefore returns tap t's
+delay from before or after a load, never another tap's.
+
+The first copy after ``presetn`` holds a snapshot that core took no later
+than the start of that reset, and the bound holds from the next copy on.
+After a core reset the fields read their reset values until the first
+snapshot taken after the release has been copied (specification 7).
+
+An overrun in core sets ``IRQ_STATUS.OVERRUN`` through the same handshake.
+``irq`` is high while any bit of ``IRQ_STATUS & IRQ_ENABLE`` is set.
 
 4 Requests that meet
 ====================
@@ -251,10 +272,15 @@ configuration write while a START is in       refused with ``PSLVERR``
 flight
 START, then configuration, then START         each START uses the values written before it
 a second command while ``CMD_BUSY``           refused with ``PSLVERR``
+STOP or SWITCH while one of its kind is       waits in its handshake with ``CMD_BUSY`` set until the
+pending in a frame                            pending one has acted (a SWITCH once core runs on the new
+                                              clock), and every other command is refused meanwhile
 STOP and SWITCH pending at one symbol end     one flush; the frame ends and the clock switches after it
 SWITCH during a dump or the stream            taken at the next symbol end; the stream keeps its words
                                               and continues on the new clock
 SWITCH while idle                             the clock switches at once
+SWITCH taken after the flush that ends a      the clock switches when the frame has ended, once the
+frame                                         stream has drained
 START while running, STOP while idle          no effect
 stream not drained when the next dump begins  the new symbol is dropped, ``OVERRUN`` set, count +1
 ``res_ready`` low for a long time             words wait; no word is lost or repeated
@@ -263,6 +289,9 @@ W1C write and a new refusal in one cycle      the bit stays set; cannot occur at
                                               since a write to ``IRQ_STATUS`` is never refused
 ``core_rst_n`` during a dump or the stream    the symbol is lost, ``res_valid`` falls within 5 ns
 ``presetn`` during a frame                    the frame continues; registers return to reset values
+``presetn`` while a START is in its           the START is lost, or starts a frame with the
+handshake                                     configuration written before it or with the registers'
+                                              reset values, depending on timing, never a mixture
 setup phase on the first ``pclk`` edge after  one wait state, then the field rules apply (section 3)
 ``presetn`` is released
 ============================================  ==========================================================

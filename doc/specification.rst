@@ -454,10 +454,32 @@ At a symbol end with STOP or SWITCH pending the sequencer does not pulse
 - for a SWITCH alone, drives the clock mux to the other protocol, waits until
   the mux reports the new clock, and starts a new segment.
 
-A command that arrives during the last sample of a symbol, after its
-``afe_convert``, is taken at that symbol end, and the conversion in flight is
+A command that core takes during the last sample of a symbol, after its
+``afe_convert``, acts at that symbol end, and the conversion in flight is
 dropped. At most one conversion is therefore lost at a switch, and no sample
-that was captured is lost.
+that was captured is lost. A STOP or SWITCH taken during a flush period
+counts at that flush's symbol end. A STOP taken in the flush before a switch
+therefore ends the frame after that flush, and the clock then switches.
+
+The latencies of the handshake for a command that core can take at once
+(interface 4) are given in the following table, counted from the rising
+pclk edge that ends the ``CTRL`` write. A synchronizer passes a change on
+the second edge of its clock after it, or on the third where its first stage
+resolves late.
+
+=====================  ========================================  ========================================
+Event                  Core on ``clk_a`` (133.12 MHz)            Core on ``clk_b`` (96 MHz)
+=====================  ========================================  ========================================
+core takes command     3rd or 4th core edge (15.0 to 30.0 ns)    3rd or 4th core edge (20.8 to 41.7 ns)
+``CMD_BUSY`` clears    5th pclk edge (200 ns)                    5th to 7th pclk edge (200 to 280 ns)
+=====================  ========================================  ========================================
+
+The core edge that takes a command decides the symbol end at which it acts.
+On ``clk_b`` four core cycles exceed a pclk cycle, so the acknowledge and its
+fall can each reach pclk one edge later. A read returns ``STATUS`` as it
+stood before the edge that ends its setup phase (interface 3). With
+``CMD_BUSY`` clearing on the fifth edge, back-to-back reads after the write
+first return it as 0 in the read that ends 280 or 320 ns after the write.
 
 A frame ends when its flush dump has been written and the stream has sent the
 last symbol. The partition clock gates and the top's datapath gates then
@@ -872,10 +894,11 @@ them low. ``res_data`` and ``res_last`` change only at rising edges of
 has had no rising edge for at least 7.5 ns (section 6.1). The stream then
 holds ``res_valid`` low and ignores ``res_ready``, ``afe_convert`` stays
 low, and the weights, accumulators and history are invalid until a new
-segment starts. The APB registers keep their values. While core is in reset
-``STATUS.CORE_RESET`` is 1 and a write to ``CTRL`` is refused with
-``PSLVERR``. A command whose handshake was in flight is taken by core after
-the reset if its request is still raised.
+segment starts. The configuration and interrupt registers keep their
+values, and the status fields read as after a reset (section 7). While core
+is in reset ``STATUS.CORE_RESET`` is 1 and a command written to ``CTRL`` is
+refused with ``PSLVERR``. A command whose handshake was in flight is taken
+by core after the reset if its request is still raised.
 
 ``presetn`` alone returns the APB registers to their reset values and
 refuses no core transfer. A running frame continues on its own copy of the
