@@ -149,10 +149,11 @@ drive it from any clock, with the high and low times of interface 1.
 ----------------
 
 The mux hands over only on falling edges of both clocks, so ``clk_a`` and
-``clk_b`` must both run while ``core_rst_n`` is released and while a
-protocol switch is in progress. The mux must never pass a phase shorter
-than half a ``clk_a`` period less 6 ps (``set_min_pulse_width`` on its
-output): 3.75 ns at 133.12 MHz and 3.385 ns at 147.456 MHz. The switch
+``clk_b`` must both run during a core reset and its release and during a
+protocol switch, over the spans given in specification 5.3. At other times
+the clock that is not selected may stop. The mux must never pass a phase
+shorter than half a ``clk_a`` period less 6 ps (``set_min_pulse_width`` on
+its output): 3.75 ns at 133.12 MHz and 3.385 ns at 147.456 MHz. The switch
 simulation drives ``clk_a`` with exact half periods (3.390 and 3.391 ns at
 the faster grade) and measures the shortest phases given in the following
 table (run 21 at slow and fast, run 20 at typical). At 133.12 MHz 5 ps are

@@ -619,8 +619,11 @@ NAND2 size, and gives the second stage's output a wire whose load cancels
 the rest. The switch simulation with delays measures the result.
 
 The sequencer drives the select and waits until the enable of the new clock,
-synchronized into core, is seen. Both ``clk_a`` and ``clk_b`` must run while
-``core_rst_n`` is released and during a switch.
+synchronized into core, is seen. Both ``clk_a`` and ``clk_b`` must run
+during a core reset and its release, from the fall of ``core_rst_n`` until
+core runs on ``clk_a`` (as it does once ``STATUS.CORE_RESET`` reads 0),
+and during a switch, from the select change until core runs on the new
+clock. At other times the clock that is not selected may stop.
 
 5.4 Clock tree
 --------------
