@@ -250,8 +250,8 @@ addition keep the delays from before a load of line-locked delays for the
 load's 16 core cycles. A read of ``TAP_DELAY[t]`` therefore returns tap t's
 delay from before or after a load, never another tap's.
 
-The first copy after ``presetn`` holds a snapshot that core took no later
-than the start of that reset, and the bound holds from the next copy on.
+The first copy after ``presetn`` holds a snapshot that core took around the
+start of that reset, and the bound holds from the next copy on.
 After a core reset the fields read their reset values until the first
 snapshot taken after the release has been copied (specification 7).
 
