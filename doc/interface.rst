@@ -200,8 +200,8 @@ Address     Name                 Access  Reset        Fields
 ``DELAY_A[0]`` and ``DELAY_B[0]`` (addresses 0x080 and 0x0C0) do not exist,
 since tap 0 has no delay. They behave as addresses not listed, so a write of
 0 there is ignored without error, and ``TAP_DELAY[0]`` reads 0. ``STATUS``
-resets to ``CORE_RESET`` as core reports it and the other bits 0. The reset of ``FRAME`` gives 8 samples, 4 symbols
-and continuous training.
+resets to ``CORE_RESET`` as core reports it and the other bits 0. The reset
+of ``FRAME`` gives 8 samples, 4 symbols and continuous training.
 
 3.1 Field rules
 ---------------
@@ -251,9 +251,9 @@ load's 16 core cycles. A read of ``TAP_DELAY[t]`` therefore returns tap t's
 delay from before or after a load, never another tap's.
 
 The first copy after ``presetn`` holds a snapshot that core took around the
-start of that reset, and the bound holds from the next copy on.
-After a core reset the fields read their reset values until the first
-snapshot taken after the release has been copied (specification 7).
+start of that reset, and the bound holds from the next copy on. After a core
+reset the fields read their reset values until the first snapshot taken
+after the release has been copied (specification 7).
 
 An overrun in core sets ``IRQ_STATUS.OVERRUN`` through the same handshake.
 ``irq`` is high while any bit of ``IRQ_STATUS & IRQ_ENABLE`` is set.
