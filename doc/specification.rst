@@ -731,9 +731,9 @@ and the partitions' ``acc_valid``. Each enable is also true while core is
 in reset, so that a two-state simulation that starts in reset clears the
 bank on a clock edge. Each gate takes ``test_mode`` on its test enable, so
 that scan shift clocks every bank. The gates stand below the datapath
-gates of the clock entry, except the status snapshot's gate, which is on
-core itself. The 33 gates hold 1,541 registers and are listed in the
-following table.
+gates of the clock entry, except the status snapshot's two gates, which
+are on core itself. The 34 gates hold 1,541 registers and are listed in
+the following table.
 
 ===================================  =================  ===============================================  ==============================================
 Gate                                 Clock              Registers                                        Enable
@@ -751,7 +751,8 @@ Gate                                 Clock              Registers               
 ``u_cm.u_cm_value_gate``             ``cm_clk``         ``cm_value``, ``high_q`` (37)                    cycle 3 of a sample period
 ``u_cm.u_mean_low_gate``             ``cm_clk``         ``mean_low``, ``mean_carry`` (19)                cycle 4 of a sample period
 ``u_cm.u_mean_high_gate``            ``cm_clk``         ``mean_high`` (18)                               cycle 4 (first sample) or 5 of a sample period
-``u_cmd_sync.u_snapshot_gate``       core               every ``snap_*`` register (156)                  the status snapshot is free
+``u_cmd_sync.u_snapshot_gate``       core               ``snap_*`` but the delays (36)                   the status snapshot is free
+``u_cmd_sync.u_tap_snapshot_gate``   core               ``snap_tap_delay`` (120)                         the snapshot is free and the line unit idle
 ``u_broadcast.u_bc_data_gate``       ``broadcast_clk``  ``bc_data``, ``bc_addr`` (21)                    broadcast window
 ``u_results.u_overrun_count_gate``   ``results_clk``    ``overrun_count`` (16)                           an overrun is counted
 ``u_results.g_fifo[k].u_fifo_gate``  ``results_clk``    FIFO entry k (33 each, 8 gates)                  write of entry k
@@ -935,12 +936,22 @@ core stopped             clk_a/b to core  flags that only assert the core reset
 =======================  ===============  =====================================
 
 The words of the status snapshot have no reset, so that a core reset never
-changes them while the pclk side copies them. The reset of the toggle
-starts such a copy two pclk edges later at the earliest. During a reset the
-snapshot is free, so the words take the reset values of their sources at
-the next core edge, long before that copy. Cleared by the core reset, a
+changes them while the pclk side copies them. Cleared by the core reset, a
 word had changed 0.10 ns before the pclk edge that copied it, in the switch
-simulation with fast-corner delays.
+simulation with fast-corner delays. Core has no edge during a core reset,
+so the words keep the state from before the reset until core takes its
+first snapshot after the release, and the pclk side copies them again in
+that time. The reset restarts the toggle from 0, so that first snapshot
+arrives as toggle 1. From the moment the pclk side sees the core reset
+until it has copied that snapshot, ``STATUS.RUNNING``, ``PROTOCOL`` and
+``PERIOD_VALID``, ``OVERRUN_COUNT``, ``LINE_PERIOD`` and ``TAP_DELAY`` read
+as after a reset (0, protocol A).
+
+The line unit loads line-locked delays by shifting them through its tap
+registers, one tap a cycle, for the 16 core cycles after a segment start.
+While it is busy the snapshot keeps its delays from its last copy before
+the load, and takes every other field as usual, so a ``TAP_DELAY`` read
+returns tap t's delay from before or after the load.
 
 Each crossing is bounded in the SDC with ``set_max_delay
 -ignore_clock_latency`` and ``set_false_path -hold``.
