@@ -9,7 +9,7 @@ ECO2_TREES    := rtl model tb tests constraints designs eco
 ECO2_PART_DIR ?= build/prx_part_eco2
 ECO2_TOP_DIR  ?= build/prx_top_eco2
 
-.PHONY: eco2-src eco2-synth eco2-equiv eco2-layout eco2-part eco2-top eco2 eco2-xor eco2-handoff \
+.PHONY: eco2-src eco2-synth eco2-equiv eco2-layout eco2-part eco2-top eco2 eco2-xor eco2-xor-part eco2-handoff \
         eco2-checks eco2-checks-timing eco2-checks-layout eco2-checks-port-model eco2-checks-sim
 
 # =============================================================================
@@ -304,15 +304,18 @@ $(ECO2_XOR_DIR)/prx_top.rpt: $(ECO2_TOP_FINAL).gds $(TOP_DIR)/final/prx_top.gds 
 	  -rd inside=prx_part -rd report=$@ > $(@:.rpt=.log) 2>&1 || { tail -20 $(@:.rpt=.log); exit 1; }
 	@tail -1 $@
 
-eco2-xor: $(ECO2_XOR_DIR)/prx_part.rpt $(ECO2_XOR_DIR)/prx_top.rpt
-	cmp $(TOP_DIR)/final/prx_top.def $(ECO2_TOP_FINAL).def
+# The partition's part serves every release built on ECO 2's partition
+eco2-xor-part: $(ECO2_XOR_DIR)/prx_part.rpt
 	$(CHECK_PYTHON) scripts/lef_compare.py --released $(PART_VIEWS_DIR)/prx_part.lef \
 	  --written $(ECO2_VIEWS_DIR)/prx_part_written.lef
 	cmp $(PART_VIEWS_DIR)/prx_part.lef $(ECO2_VIEWS_DIR)/prx_part.lef
-	diff <(grep -v "^#" $(TOP_DIR)/final/afe_pin_order.csv) <(grep -v "^#" $(ECO2_PINS))
 	$(CHECK_PYTHON) scripts/eco_layers.py --start $(PART_DIR)/final/prx_part.def --result $(ECO2_FINAL).def \
 	  --report $(ECO2_XOR_DIR)/prx_part_nets.rpt
 	@tail -3 $(ECO2_XOR_DIR)/prx_part_nets.rpt
+
+eco2-xor: eco2-xor-part $(ECO2_XOR_DIR)/prx_top.rpt
+	cmp $(TOP_DIR)/final/prx_top.def $(ECO2_TOP_FINAL).def
+	diff <(grep -v "^#" $(TOP_DIR)/final/afe_pin_order.csv) <(grep -v "^#" $(ECO2_PINS))
 
 # =============================================================================
 # Targets

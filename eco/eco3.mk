@@ -103,6 +103,7 @@ eco3-top: eco3-synth $(ECO2_VIEWS) $(ECO2_FINAL).gds
 	@$(MAKE) --no-print-directory route-top views-top pin-order $(ECO3_TOP_VARS)
 
 eco3: eco3-src eco3-synth eco2-part eco3-top eco2-equiv
+	@$(MAKE) --no-print-directory eco2-xor-part
 	@$(MAKE) --no-print-directory eco3-equiv
 
 # =============================================================================

@@ -11,7 +11,7 @@ results=$logs/results.txt
 mkdir -p "$logs"
 rm -f "$results" "$logs"/stream_*.txt
 
-# Release 2.0 and ECO 2 are signed off side by side, each on about half of
+# The two speed grades are signed off side by side, each on about half of
 # the cores. Timing checks run two sessions of four threads a stream.
 cores=${SIGNOFF_CORES:-7}
 jobs=${SIGNOFF_JOBS:-2}
@@ -40,57 +40,44 @@ signoff_level() {
 }
 
 # -----------------------------------------------------------------------------
-# Layout of both levels from a clean build, then ECO 2 on the partition
+# Layout: release 2.0's partition, ECO 2 on it, and ECO 3's top around it
 # -----------------------------------------------------------------------------
-step layout make layout
-step eco2_layout make eco2
+step part_layout make route-part views-part
+step eco2_layout make eco2-src eco2-synth eco2-part eco2-equiv eco2-xor-part
+step eco3_layout make eco3
 
 # -----------------------------------------------------------------------------
-# Release 2.0: sign-off at both grades, own checks and hand-off
+# Sign-off of release 2.2 at both grades, own checks and hand-off
 # -----------------------------------------------------------------------------
-release() {
-  step signoff_part signoff_level signoff/prx_part.toml -j "$cores" --out build/signoff/prx_part
-  step signoff_top signoff_level signoff/prx_top.toml -j "$cores" --out build/signoff/prx_top
-  step signoff_part_a147 signoff_level signoff/prx_part_a147.toml -j "$cores" --out build/signoff/prx_part_a147
-  step signoff_top_a147 signoff_level signoff/prx_top_a147.toml -j "$cores" --out build/signoff/prx_top_a147
+# The top's run reads its partition's run at the same grade, so each grade
+# is a stream of its own. Checks that read the sign-off parasitics follow
+# the a133 stream, and the simulations, which read the layouts only, follow
+# the a147 stream.
+grade_a133() {
+  step signoff_part signoff_level signoff/prx_part_eco3.toml -j "$cores" --out build/signoff/prx_part_eco3
+  step signoff_top signoff_level signoff/prx_top_eco3.toml -j "$cores" --out build/signoff/prx_top_eco3
+  step timing_checks make eco3-checks-timing SIGNOFF_JOBS="$jobs"
+}
 
-  step flat_timing make -j "$jobs" check-flat-timing CHECK_SPEF=signoff
-  step clock_tree make -j "$jobs" check-clock-tree CHECK_SPEF=signoff
-  step clock_slew make -j "$jobs" check-clock-slew CHECK_SPEF=signoff
-  step reset make -j "$jobs" check-reset CHECK_SPEF=signoff
-  step layout_figures make check-layout
-  step port_model make -j "$jobs" check-port-model
+grade_a147() {
+  step signoff_part_a147 signoff_level signoff/prx_part_eco3_a147.toml -j "$cores" \
+    --out build/signoff/prx_part_eco3_a147
+  step signoff_top_a147 signoff_level signoff/prx_top_eco3_a147.toml -j "$cores" \
+    --out build/signoff/prx_top_eco3_a147
   # Every simulation runs even when one fails, so that each gives its figures
-  step own_simulations make -k check-sim
-
-  step handoff make handoff
+  step simulations make -k eco3-checks-sim
 }
 
-# -----------------------------------------------------------------------------
-# ECO 2: the same on the ECO partition and the released top around it
-# -----------------------------------------------------------------------------
-eco2() {
-  step signoff_part_eco2 signoff_level signoff/prx_part_eco2.toml -j "$cores" --out build/signoff/prx_part_eco2
-  step signoff_part_eco2_a147 signoff_level signoff/prx_part_eco2_a147.toml -j "$cores" \
-    --out build/signoff/prx_part_eco2_a147
-  step signoff_top_eco2 signoff_level signoff/prx_top_eco2.toml -j "$cores" --out build/signoff/prx_top_eco2
-  step signoff_top_eco2_a147 signoff_level signoff/prx_top_eco2_a147.toml -j "$cores" \
-    --out build/signoff/prx_top_eco2_a147
+grade_a133 > "$logs/stream_a133.txt" 2>&1 &
+a133_pid=$!
+grade_a147 > "$logs/stream_a147.txt" 2>&1 &
+a147_pid=$!
+wait "$a133_pid" "$a147_pid"
+cat "$logs/stream_a133.txt" "$logs/stream_a147.txt"
 
-  step eco2_timing_checks make eco2-checks-timing SIGNOFF_JOBS="$jobs"
-  step eco2_layout_figures make eco2-checks-layout
-  step eco2_port_model make eco2-checks-port-model SIGNOFF_JOBS="$jobs"
-  step eco2_simulations make eco2-checks-sim
-
-  step eco2_handoff make eco2-handoff
-}
-
-release > "$logs/stream_release.txt" 2>&1 &
-release_pid=$!
-eco2 > "$logs/stream_eco2.txt" 2>&1 &
-eco2_pid=$!
-wait "$release_pid" "$eco2_pid"
-cat "$logs/stream_release.txt" "$logs/stream_eco2.txt"
+step layout_figures make eco3-checks-layout
+step port_model make eco3-checks-port-model SIGNOFF_JOBS="$jobs"
+step handoff make eco3-handoff
 
 passed=$(grep -c '^pass ' "$results")
 failed=$(grep -c '^FAIL ' "$results")
