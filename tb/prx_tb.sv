@@ -13,6 +13,8 @@ module prx_tb;
   localparam real NEAR_EDGE_NS   = 0.05;
   localparam real CLEAR_QUIET_NS = 7.5;
   localparam int  TAP_LOADS      = 8;
+  localparam int  LINE_CYCLES    = 16;
+  localparam real TAIL_HIGH_NS   = 200.0;
 
   // ---------------------------------------------------------------------------
   // Clocks and ports
@@ -533,6 +535,13 @@ module prx_tb;
     regs.set_reset();
   endtask
 
+  // Rising edge of line_sync in the middle of the period of frame sample n
+  task automatic line_edge_at(int n);
+    wait_sample(n / int'(core.cfg.samples), n % int'(core.cfg.samples));
+    wait_core(128);
+    core.pulse_line(LINE_CYCLES);
+  endtask
+
   // ---------------------------------------------------------------------------
   // Scenes and settings
   // ---------------------------------------------------------------------------
@@ -891,6 +900,9 @@ module prx_tb;
     wait_cmd_idle();
   endtask
 
+  // Core reset lengths after which the status is read, in B and A in turn
+  real status_lengths [4] = '{1450.0, 1000.0, 5000.0, 3000.0};
+
   task automatic test_resets();
     logic [31:0] data;
     int          words;
@@ -1035,6 +1047,115 @@ module prx_tb;
     wait_frame_done();
     if (core.symbols_received != data + 2)
       report_error("final frame incomplete");
+
+    // status read right after core resets in both protocols and of 1 to 5 us
+    foreach (status_lengths[i])
+      for (int skew = 0; skew < 2; skew++)
+        status_after_reset(i % 2 == 0, status_lengths[i], skew);
+  endtask
+
+  function automatic string status_name(logic [11:0] addr);
+    if (addr == REG_STATUS)
+      return "STATUS";
+    if (addr == REG_OVERRUN_COUNT)
+      return "OVERRUN_COUNT";
+    if (addr == REG_LINE_PERIOD)
+      return "LINE_PERIOD";
+    return $sformatf("TAP_DELAY[%0d]", int'(addr[5:2]));
+  endfunction
+
+  // Bits that a core reset clears, CMD_BUSY left out of STATUS
+  function automatic logic [31:0] cleared_mask(logic [11:0] addr);
+    if (addr == REG_STATUS)
+      return 32'h1B;
+    if (addr >= REG_TAP_DELAY)
+      return 32'hFF;
+    return 32'hFFFF;
+  endfunction
+
+  task automatic check_cleared(logic [11:0] addr, logic [31:0] data, bit error, real after_ns, real length_ns,
+                               int protocol);
+    if (error)
+      report_error($sformatf("APB: read of %s gave PSLVERR", status_name(addr)));
+    if ((data & cleared_mask(addr)) != 32'd0)
+      report_error($sformatf("%s reads 0x%0h %.0f ns after a core reset of %.0f ns in protocol %s, with CORE_RESET 0, expected 0",
+                             status_name(addr), data & cleared_mask(addr), after_ns, length_ns,
+                             protocol ? "B" : "A"));
+  endtask
+
+  // A frame with a valid L and two overruns, ended by core_rst_n. STATUS is
+  // then read back to back, one read every two pclk cycles. The snapshot
+  // copied as CORE_RESET falls can stand for a single pclk cycle, so each
+  // case runs twice with the reads one cycle apart (skew 0 and 1).
+  task automatic status_after_reset(int protocol, real length_ns, int skew);
+    logic [11:0] order [$];
+    logic [31:0] data;
+    logic [31:0] want;
+    bit          error;
+    int          reads;
+    real         limit;
+    real         release_ns;
+
+    if (core.protocol != protocol) begin
+      command(CMD_SWITCH);
+      core.idle_switch();
+      wait_cmd_idle();
+    end
+    expect_status(ST_PROTOCOL, protocol[0], "PROTOCOL");
+    set_frame(8, 0, 255);
+    reg_write(REG_FRAME, regs.frame_word());
+    core.set_ready(READY_LOW);
+    start_frame();
+
+    // lines of one period until L is valid
+    for (int n = 0; n < 17; n++)
+      line_edge_at(n);
+    limit = now_ns() + 200000.0;
+    while (core.overruns < 2 && now_ns() < limit)
+      @(negedge core_clk_out);
+    if (!core.model.period_valid() || core.overruns < 2)
+      report_error($sformatf("bench: L valid %b and %0d overruns before the core reset, expected 1 and 2",
+                             core.model.period_valid(), core.overruns));
+
+    // state before the reset
+    want = (32'd1 << ST_RUNNING) | (32'(protocol) << ST_PROTOCOL) | (32'd1 << ST_PERIOD_VALID);
+    for (reads = 0; reads < 40; reads++) begin
+      read_status(data);
+      if ((data & 32'h1B) == want)
+        break;
+    end
+    if ((data & 32'h1B) != want)
+      report_error($sformatf("STATUS reads 0x%02h before the core reset, expected 0x%02h", data & 32'h1B, want));
+    apb.read(REG_OVERRUN_COUNT, data);
+    if (data[15:0] == 16'd0)
+      report_error("OVERRUN_COUNT reads 0 before the core reset, expected 1 or more");
+    check_line_period("before the core reset");
+    check_tap_delays("before the core reset");
+
+    pulse_core_reset(length_ns);
+    release_ns = now_ns();
+    core.set_ready(READY_HIGH);
+    wait_pclk(skew);
+
+    // STATUS until CORE_RESET falls
+    reads = 0;
+    do begin
+      apb.access(1'b0, REG_STATUS, 32'd0, data, error, 1'b1);
+      reads++;
+    end while (data[ST_CORE_RESET] && reads < 60);
+    if (data[ST_CORE_RESET])
+      report_error($sformatf("STATUS.CORE_RESET stays 1 for %0d reads after core_rst_n", reads));
+
+    // every field of the snapshot from that read on
+    check_cleared(REG_STATUS, data, error, now_ns() - release_ns, length_ns, protocol);
+    order = '{REG_STATUS, REG_STATUS, REG_STATUS, REG_STATUS, REG_OVERRUN_COUNT, REG_LINE_PERIOD};
+    for (int t = 1; t < 16; t++)
+      order.push_back(REG_TAP_DELAY + 12'(4 * t));
+    order.push_back(REG_STATUS);
+    foreach (order[i]) begin
+      apb.access(1'b0, order[i], 32'd0, data, error, i < order.size() - 1);
+      check_cleared(order[i], data, error, now_ns() - release_ns, length_ns, protocol);
+    end
   endtask
 
   // Random stalls, then two overruns with the interrupt off and on
@@ -1193,6 +1314,50 @@ module prx_tb;
     wait_frame_done();
     if (core.symbols_received != 7)
       report_error($sformatf("%0d symbols received, expected 7", core.symbols_received));
+
+    frame_tail_lines();
+  endtask
+
+  task automatic expect_no_line_period(string when);
+    logic [31:0] data;
+    logic [31:0] status;
+    wait_pclk(16);
+    apb.read(REG_LINE_PERIOD, data);
+    read_status(status);
+    if (status[ST_PERIOD_VALID] || data[15:0] != 16'd0)
+      report_error($sformatf("LINE_PERIOD %s reads %0d with PERIOD_VALID %b, expected 0 and 0", when,
+                             data[15:0], status[ST_PERIOD_VALID]));
+  endtask
+
+  // Fifteen lines of two periods end in the frame's last sample, so that
+  // a line closed after the flush would count the flush period alone. The
+  // stream is held, so the frame has not ended when the tail edges come.
+  task automatic frame_tail_lines();
+    int tail_cycles;
+
+    set_frame(8, 4, 255);
+    reg_write(REG_FRAME, regs.frame_word());
+    core.set_ready(READY_LOW);
+    start_frame();
+    for (int n = 1; n < 32; n += 2)
+      line_edge_at(n);
+    while (core.state != IDLE)
+      @(negedge core_clk_out);
+    wait_core(256 + LINE_CYCLES);
+    if (core.model.period_valid() || core.expected.size() == 0)
+      report_error("bench: L valid or the stream drained before the frame's tail");
+    expect_no_line_period("after 15 lines");
+
+    // three edges while the stream still holds the last symbol
+    tail_cycles = int'($ceil(TAIL_HIGH_NS / core.period_ns[core.protocol]));
+    repeat (3) begin
+      wait_ns(1000.0 + 1000.0 * rng.uniform());
+      core.pulse_line(tail_cycles);
+    end
+    wait_ns(1000.0);
+    core.set_ready(READY_HIGH);
+    wait_frame_done();
+    expect_no_line_period("after line edges in the frame's tail");
   endtask
 
   // Line-locked frame of unlimited length on lines of 3.7 samples
@@ -1355,6 +1520,92 @@ module prx_tb;
     wait_cmd_idle();
     expect_status(ST_PROTOCOL, 1'b0, "PROTOCOL");
     check_line_period("after the idle switch");
+
+    tap_delays_at_start();
+  endtask
+
+  // TAP_DELAY read in turn from a START whose line-locked load replaces
+  // register delays of 181 to 195 by those of L = 48 (3t). A core reset
+  // clears the kept L first, so that the frame before it runs on the
+  // register delays and measures L itself.
+  task automatic tap_delays_at_start();
+    bit [7:0]    old_delays [16];
+    bit [7:0]    new_delays [16];
+    bit [7:0]    reads [$];
+    int          taps [$];
+    real         times [$];
+    logic [31:0] data;
+    bit          error;
+    bit          more;
+    int          segments;
+    int          tap;
+    real         limit;
+    real         start_ns;
+
+    pulse_core_reset(CORE_RESET_NS);
+    wait_core_ready();
+    command(CMD_SWITCH);
+    core.idle_switch();
+    wait_cmd_idle();
+    expect_status(ST_PROTOCOL, 1'b1, "PROTOCOL");
+    regs.line_locked = 1'b1;
+    reg_write(REG_CONFIG, regs.config_word());
+    for (int t = 1; t < 16; t++)
+      reg_write(REG_DELAY_B + 12'(4 * t), 32'(180 + t));
+    set_frame(8, 8, 255);
+    reg_write(REG_FRAME, regs.frame_word());
+
+    // lines of three periods
+    start_frame();
+    for (int n = 0; n < 64; n += 3)
+      line_edge_at(n);
+    wait_frame_done();
+    if (!core.model.period_valid() || core.model.line_period() != 16'd48)
+      report_error($sformatf("bench: L %0d valid %b after lines of 3 periods, expected 48", core.model.line_period(),
+                             core.model.period_valid()));
+    check_line_period("after lines of 3 periods");
+    check_tap_delays("on the register delays of B");
+
+    // reads from the START to 2 us after the segment start
+    for (int t = 1; t < 16; t++)
+      old_delays[t] = core.model.tap_delay(t);
+    set_frame(8, 2, 255);
+    reg_write(REG_FRAME, regs.frame_word());
+    segments = core.segments;
+    core.expect_start(regs.cfg());
+    apb.write(REG_CTRL, CMD_START, 1'b0, 1'b1);
+    start_ns = 0.0;
+    limit    = now_ns() + 20000.0;
+    tap      = 1;
+    do begin
+      if (start_ns == 0.0 && core.segments != segments) begin
+        start_ns = now_ns();
+        limit    = start_ns + 2000.0;
+      end
+      more = now_ns() < limit;
+      apb.access(1'b0, REG_TAP_DELAY + 12'(4 * tap), 32'd0, data, error, more);
+      if (error)
+        report_error($sformatf("APB: read of TAP_DELAY[%0d] gave PSLVERR", tap));
+      reads.push_back(data[7:0]);
+      taps.push_back(tap);
+      times.push_back(now_ns());
+      tap = (tap == 15) ? 1 : tap + 1;
+    end while (more);
+    if (start_ns == 0.0)
+      report_error("no frame start within 20 us of START");
+    for (int t = 1; t < 16; t++) begin
+      new_delays[t] = core.model.tap_delay(t);
+      if (new_delays[t] != 8'((t * 48 + 8) >> 4))
+        report_error($sformatf("bench: model delay %0d for tap %0d from L = 48", new_delays[t], t));
+    end
+
+    foreach (reads[i])
+      if (reads[i] != old_delays[taps[i]] && reads[i] != new_delays[taps[i]])
+        report_error($sformatf("TAP_DELAY[%0d] reads %0d at %.0f ns from the segment start, expected %0d before the load or %0d after it",
+                               taps[i], reads[i], times[i] - start_ns, old_delays[taps[i]], new_delays[taps[i]]));
+    wait_cmd_idle();
+    wait_frame_done();
+    check_tap_delays("after the load at frame start");
   endtask
 
   // Delay loads alone, without the rest of linelock

@@ -585,6 +585,22 @@ module prx_tb_core (
     end
   endfunction
 
+  // Edge placed by a test. The model ignores it while no frame runs, as
+  // after the flush that ends a frame.
+  function void pulse_line(int cycles);
+    bit [15:0] period_before;
+    bit        valid_before;
+    line_sync     = 1'b1;
+    line_fall     = cycle + cycles;
+    period_before = model.line_period();
+    valid_before  = model.period_valid();
+    model.line_edge();
+    shadow.line_edge();
+    line_edges++;
+    if (model.line_period() != period_before || model.period_valid() != valid_before)
+      line_change_ns = now_ns();
+  endfunction
+
   // ---------------------------------------------------------------------------
   // Core clock processes
   // ---------------------------------------------------------------------------
