@@ -292,6 +292,6 @@ signoff:
 -include flow/layout.mk
 -include scripts/checks.mk
 -include tests/checks.mk
--include tests/proofs/proofs.mk
 -include eco/eco2.mk
 -include eco/eco3.mk
+-include tests/proofs/proofs.mk

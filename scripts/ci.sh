@@ -56,6 +56,7 @@ signoff_step signoff_top_a147 signoff/prx_top_eco3_a147.toml --only lock,design,
 # -----------------------------------------------------------------------------
 step proof_line_sync make proof-line-sync
 step proof_sequencer make proof-sequencer
+step proof_sequencer_eco3 make proof-sequencer-eco3
 step apb_reset_rtl make check-apb-reset-rtl
 
 step flow make ci-flow

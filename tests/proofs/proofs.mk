@@ -5,7 +5,7 @@
 PROOF_DIR     ?= build/proofs
 PROOF_TIMEOUT ?= 1800
 
-.PHONY: proof-line-sync proof-line-sync-status proof-sequencer
+.PHONY: proof-line-sync proof-line-sync-status proof-sequencer proof-sequencer-eco3
 
 # =============================================================================
 # Line unit and control mutant 95
@@ -44,3 +44,8 @@ MUTANT_101      := --replace "              stop_pending <= 1'b0;" "" \
 proof-sequencer:
 	$(SEQUENCER_PROOF) $(MUTANT_101) --expect pass --timeout $(PROOF_TIMEOUT) \
 	  --out $(PROOF_DIR)/sequencer_mutant
+
+# The same on ECO 3's sequencer, which adds the line unit's running output
+proof-sequencer-eco3: $(ECO3_SRC)/applied
+	$(SEQUENCER_PROOF) $(MUTANT_101) --rtl-root $(ECO3_SRC) --expect pass --timeout $(PROOF_TIMEOUT) \
+	  --out $(PROOF_DIR)/sequencer_mutant_eco3
