@@ -129,3 +129,47 @@ bit 19 clear. Its summary line reads as follows.
 With ECO 2 the same line reads ``BIAS +0.0002 LSB ... from -0.4997 to
 +0.4997``. Both ranges lie inside those of specification 2.4. The case runs
 in about 5 s on the RTL and 9 s with release 2.0's netlist.
+
+ECO 3
+-----
+
+ECO 3 mends three faults of the top's logic and lays the top out again
+around ECO 2's partition, which stays as it is. ``eco3/rtl.patch`` changes
+four files of ``rtl/top``. ``make eco3-src`` applies ECO 2's patches and
+then ECO 3's to a copy in ``build/eco3/src``, so ``rtl/`` and ``model/``
+stay as released. The model needs no change.
+
+===========================  ==================================================  ===========================================
+Fault                        Change                                              Test (``tb/``)
+===========================  ==================================================  ===========================================
+Status after a core reset    ``prx_apb.sv``: a flag cleared while the core       ``resets``: ``STATUS`` read every two pclk
+                             reset is seen in pclk and set by the first copy     cycles from eight releases, then the
+                             of a snapshot with toggle 1 masks the status        counters and ``TAP_DELAY``
+                             fields in place of the synchronized reset
+Line edges in a frame's      ``prx_sequencer.sv``, ``prx_top.sv``: the line      ``frame``: three edges after the last flush
+tail                         unit takes edges only while the frame still has     of a frame with 15 lines
+                             periods, not in the drain after the last flush
+``TAP_DELAY`` during a       ``prx_cmd_sync.sv``: the tap delays of the          ``linelock``: ``TAP_DELAY[1]`` to ``[15]``
+line-locked load             snapshot have a gate of their own, closed while     read in turn over a load at a frame start
+                             the line unit is busy
+===========================  ==================================================  ===========================================
+
+The three tests fail on release 2.1's sources (``make eco2-src``, bench of
+``signoff/prx_top_eco2.toml``) and pass on ECO 3's, as run 26 records.
+
+``make eco3`` synthesizes the patched top on the placed partition's views,
+runs the release's top flow in ``build/prx_top_eco3`` with ECO 2's
+partition views and GDS (``TOP_PART_VIEWS_DIR`` and ``TOP_PART_GDS`` of
+``flow/layout.mk``), proves the synthesized top equal to the patched RTL
+and compares ECO 2's partition with release 2.0's (``make eco2-xor-part``).
+The new top also levels the partitions' clock pins, so that every core sink
+lies between 4.3 and 5.1 ns at slow (specification 5.4). The configurations
+``signoff/prx_part_eco3.toml`` and ``signoff/prx_top_eco3.toml``, with
+their ``_a147`` forms, sign off release 2.2: ECO 2's partition layout with
+ECO 3's sources, and ECO 3's top. ``make eco3-checks`` and ``make
+eco3-handoff`` run the own checks and the hand-off on them.
+
+ECO 2's rules for the top (``make eco2-top``, ``make eco2-xor``) and the
+configurations of releases 2.0 and 2.1 stay in the tree, outside
+``make signoff`` and CI. They run at commit 6e318db, where the top flow and
+the testbench are those of release 2.1.

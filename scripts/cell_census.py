@@ -46,6 +46,7 @@ TOOL_NAMES = [
     (re.compile(r"^clkbuf_"), "clock", "tree buffers"),
     (re.compile(r"^clock_trunk\d*$"), "clock", "trunk"),
     (re.compile(r"^clock_htree\d*$"), "clock", "H-tree"),
+    (re.compile(r"^clock_part_pad\d*$"), "clock", "partition pin padding"),
     (re.compile(r"^clock_(own|core)\d*$"), "clock", "branch roots"),
     (re.compile(r"^clock_branch\d*$"), "clock", "branch delay"),
     (re.compile(r"^clock_split\d*$"), "clock", "branch splits"),
