@@ -63,6 +63,38 @@ prx_part_eco2_a147,setup_slack_ns,0.6232
 prx_part_eco2_a147,synth_cells,15725
 prx_part_eco2_a147,timed_endpoints,23072
 prx_part_eco2_a147,wire_length_um,961048
+prx_part_eco3,bench_cm_latency_cycles,6
+prx_part_eco3,bench_idle_end_ns,11622
+prx_part_eco3,bench_sample_cycles,256
+prx_part_eco3,cell_area_um2,347850
+prx_part_eco3,core_area_um2,1.14835e+06
+prx_part_eco3,die_area_um2,1.16158e+06
+prx_part_eco3,excepted_endpoints,13981
+prx_part_eco3,exceptions,11
+prx_part_eco3,hold_slack_ns,0.058807
+prx_part_eco3,max_delays_ns,7.512
+prx_part_eco3,period_ns,7.512
+prx_part_eco3,power_mw,23.9175
+prx_part_eco3,setup_slack_ns,1.3542
+prx_part_eco3,synth_cells,15725
+prx_part_eco3,timed_endpoints,23072
+prx_part_eco3,wire_length_um,961048
+prx_part_eco3_a147,bench_cm_latency_cycles,6
+prx_part_eco3_a147,bench_idle_end_ns,11622
+prx_part_eco3_a147,bench_sample_cycles,256
+prx_part_eco3_a147,cell_area_um2,347850
+prx_part_eco3_a147,core_area_um2,1.14835e+06
+prx_part_eco3_a147,die_area_um2,1.16158e+06
+prx_part_eco3_a147,excepted_endpoints,13981
+prx_part_eco3_a147,exceptions,11
+prx_part_eco3_a147,hold_slack_ns,0.058807
+prx_part_eco3_a147,max_delays_ns,6.781
+prx_part_eco3_a147,period_ns,6.781
+prx_part_eco3_a147,power_mw,26.1344
+prx_part_eco3_a147,setup_slack_ns,0.6232
+prx_part_eco3_a147,synth_cells,15725
+prx_part_eco3_a147,timed_endpoints,23072
+prx_part_eco3_a147,wire_length_um,961048
 prx_top,bench_cm_latency_cycles,6
 prx_top,bench_idle_end_ns,11622
 prx_top,bench_sample_cycles,256
@@ -127,3 +159,35 @@ prx_top_eco2_a147,setup_slack_ns,0.458639
 prx_top_eco2_a147,synth_cells,9713
 prx_top_eco2_a147,timed_endpoints,23289
 prx_top_eco2_a147,wire_length_um,1.51839e+06
+prx_top_eco3,bench_cm_latency_cycles,6
+prx_top_eco3,bench_idle_end_ns,11622
+prx_top_eco3,bench_sample_cycles,256
+prx_top_eco3,cell_area_um2,307318
+prx_top_eco3,core_area_um2,6.40382e+06
+prx_top_eco3,die_area_um2,6.44397e+06
+prx_top_eco3,excepted_endpoints,12388
+prx_top_eco3,exceptions,44
+prx_top_eco3,hold_slack_ns,0.075936
+prx_top_eco3,max_delays_ns,7.512
+prx_top_eco3,period_ns,7.512
+prx_top_eco3,power_mw,107.681
+prx_top_eco3,setup_slack_ns,0.683199
+prx_top_eco3,synth_cells,9716
+prx_top_eco3,timed_endpoints,23301
+prx_top_eco3,wire_length_um,1.4934e+06
+prx_top_eco3_a147,bench_cm_latency_cycles,6
+prx_top_eco3_a147,bench_idle_end_ns,11622
+prx_top_eco3_a147,bench_sample_cycles,256
+prx_top_eco3_a147,cell_area_um2,307318
+prx_top_eco3_a147,core_area_um2,6.40382e+06
+prx_top_eco3_a147,die_area_um2,6.44397e+06
+prx_top_eco3_a147,excepted_endpoints,12388
+prx_top_eco3_a147,exceptions,44
+prx_top_eco3_a147,hold_slack_ns,0.075936
+prx_top_eco3_a147,max_delays_ns,6.781
+prx_top_eco3_a147,period_ns,6.781
+prx_top_eco3_a147,power_mw,117.605
+prx_top_eco3_a147,setup_slack_ns,0.3177
+prx_top_eco3_a147,synth_cells,9716
+prx_top_eco3_a147,timed_endpoints,23301
+prx_top_eco3_a147,wire_length_um,1.4934e+06
