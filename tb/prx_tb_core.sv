@@ -97,6 +97,7 @@ module prx_tb_core (
   int                 stall_max;
   int                 stall_left         = 0;
   bit                 stream_on_rise     = 1'b0;
+  logic               convert_at_rise;
 
   // line sync
   int                 line_mode;
@@ -613,14 +614,18 @@ module prx_tb_core (
     rise_ns        = now_ns();
   end
 
-  // Outputs are read and inputs driven half a core cycle after each edge
+  // Outputs are read and inputs driven half a core cycle after each edge.
+  // With +stream_edge=rise afe_convert is taken at the rising edge before,
+  // as the AFE takes it: at the slow corner it can change just after the
+  // falling edge and fall again just before the next, so that no falling
+  // edge sees it high.
   always @(negedge core_clk) begin
     bit ready;
     cycle++;
     ready     = next_ready();
     res_ready = ready;
     if (armed && core_rst_n) begin
-      track(afe_convert === 1'b1);
+      track((stream_on_rise ? convert_at_rise : afe_convert) === 1'b1);
       if (!stream_on_rise)
         stream(ready, res_valid, res_data, res_last);
       line_step();
@@ -638,9 +643,11 @@ module prx_tb_core (
     input res_data;
     input res_last;
     input res_ready;
+    input afe_convert;
   endclocking
 
   always @(stream_cb) begin
+    convert_at_rise = stream_cb.afe_convert;
     if (stream_on_rise && armed && core_rst_n)
       stream(stream_cb.res_ready, stream_cb.res_valid, stream_cb.res_data, stream_cb.res_last);
   end
