@@ -113,10 +113,11 @@ Section 3 gives the layout runs that close the rows covered by a layout.
        falling-edge select flops behind the trunk, where a select change cuts
        a 0.54 ns pulse.
      - medium
-     - 5.1 ns is a maximum. Core sinks are balanced close to it. The mux
-       synchronizers and APB flops stay ahead of the trunk
-       (specification 5.4).
-     - insertion-delay and skew script on flat timing, every sink by domain
+     - 5.1 ns is the balance point of the core sinks, which all lie
+       between 4.3 and 5.1 ns at slow. The mux synchronizers and APB flops
+       stay ahead of the trunk (specification 5.4).
+     - insertion-delay and skew script on flat timing, judging the latest
+       and, at slow, the earliest core sink, every sink by domain
      - closed
    * - DR-10
      - A 416.64 um result memory above a 357 um free column covers the
@@ -211,10 +212,14 @@ at 133.12 MHz and 3.389 and 3.392 ns at 147.456 MHz in run 21 (3.751 and
 3.761 ns in run 15), and by the sign-off pulse-width check, which passes in
 func_a and func_b at every corner at both grades.
 
-DR-9 is closed by the clock tree check on flat timing: 4.852 ns
-insertion at the slow corner, 0.661 ns skew across the block and
-0.294 ns at most inside a partition, every sink listed by domain, at both
-grades (run 21; run 15 gave 4.918, 0.598 and 0.392 ns).
+DR-9 is closed by the clock tree check on flat timing, which judges the
+latest core sink against 5.1 ns at every corner and the earliest against
+4.3 ns at slow, in func_a and func_b. Release 2.2 gives 4.376 to 4.820 ns
+in func_a and 4.394 to 4.838 ns in func_b at slow, 0.444 ns of skew
+across the block and 0.294 ns at most inside a partition, every sink
+listed by domain, at both grades (run 27). Releases 2.0 and 2.1 met
+5.1 ns as a maximum only, with the earliest sink at 4.179 ns (runs 21 and
+25), which the check now fails (run 26).
 
 DR-10 is closed by the floorplan check, which CI runs on every placed top,
 and by the top's routing, which ends with no overflow and no router

@@ -630,16 +630,21 @@ clock. At other times the clock that is not selected may stop.
 
 The insertion delay is at most 5.1 ns at every corner from the clock port to
 every flop and SRAM clock pin, in ``func_a`` and ``func_b``. Core sinks are
-balanced close to 5.1 ns at the slow corner, to match the touch processor,
-within the skew limits of 0.6 ns inside a partition and 0.8 ns across the
-block. Most of the core latency is spent in a common trunk after the mux and
+balanced to 5.1 ns at the slow corner, to match the touch processor, within
+the skew limits of 0.6 ns inside a partition and 0.8 ns across the block:
+at slow every core sink lies between 4.3 and 5.1 ns in both modes, so that
+the block's whole spread lies within the block limit below the balance
+point. ``make check-clock-tree`` judges both ends. Most of the core latency is spent in a common trunk after the mux and
 before the partition gates, so that the 5% OCV acts only on the part below
 the gates (about 2.5 ns). The trunk is built of whole delay cells, and
 takes a cell only while the partitions' middle latency stays at or below
 4.60 ns at slow, since each cell also shortens the low phase at
 ``core_clk_out`` by about 30 ps (integration notes 3.3). The gates feed an H-tree in the top strip to the
 four partition clock pins, each at the north edge of the partition's free
-column. The mux synchronizers and the APB flops are not behind the trunk and
+column. The gates stand east of the centre, clear of the channel between
+the SRAMs, so the branches to the western pair are longer, and the clock
+stage puts ``sg13g2_buf_2`` cells at the end of each earlier branch until
+the four pins are level on the global routes. The mux synchronizers and the APB flops are not behind the trunk and
 have a shorter latency, because the mux select must change while its clock
 is low and pclk has no balancing requirement.
 
@@ -653,8 +658,10 @@ and behind the buffers, and delay buffers ahead of each such branch bring
 its middle latency to that of the partitions' registers plus 0.1 ns. Left
 to the tree builder, which does not balance a gated tree against the
 registers beside it, the bank gates' registers came out up to 0.86 ns
-after the others. Run 15 gives 4.918 ns of insertion and 0.598 ns of skew
-across the block at slow.
+after the others. In release 2.2 (run 27) the core sinks lie between
+4.376 and 4.820 ns in ``func_a`` and between 4.394 and 4.838 ns in
+``func_b`` at slow, with 0.444 ns of skew across the block and 0.294 ns
+inside a partition.
 
 No pin of a clock network sees a transition slower than 0.25 ns, at any
 corner and in any mode: the ports, the clock entry's muxes and gates, the
