@@ -156,24 +156,25 @@ shorter than half a ``clk_a`` period less 6 ps (``set_min_pulse_width`` on
 its output): 3.75 ns at 133.12 MHz and 3.385 ns at 147.456 MHz. The switch
 simulation drives ``clk_a`` with exact half periods (3.390 and 3.391 ns at
 the faster grade) and measures the shortest phases given in the following
-table (run 21 at slow and fast, run 20 at typical). At 133.12 MHz 5 ps are
-left for any duty-cycle error of ``clk_a`` at the port, and 3 ps at
-147.456 MHz.
+table (run 27). At 133.12 MHz 5 ps are left for any duty-cycle error of
+``clk_a`` at the port, and 5 ps at 147.456 MHz.
 
 =======  ======================  ======================
 Corner   133.12 MHz, high / low  147.456 MHz, high / low
 =======  ======================  ======================
-slow     3.755 / 3.757 ns        3.389 / 3.392 ns
-typ      3.755 / 3.757 ns        3.388 / 3.393 ns
+slow     3.757 / 3.755 ns        3.391 / 3.390 ns
+typ      3.756 / 3.756 ns        3.390 / 3.391 ns
 fast     3.756 / 3.756 ns        3.390 / 3.391 ns
 =======  ======================  ======================
 
 The insertion delay from ``clk_a`` or ``clk_b`` to every core register and
-SRAM is at most 5.1 ns, to balance with the touch processor. Run 21
-measures 4.852 ns (func_b, slow), with 0.661 ns of skew across the block
-and 0.294 ns inside a partition, at both grades. In the top, each of the
-33 register-bank clock gates (specification 5.5) heads a branch of the
-tree, which is balanced against the other registers of its unit. The mux
+SRAM is at most 5.1 ns, and at slow every one lies between 4.3 and 5.1 ns,
+to balance with the touch processor. Run 27 measures 4.376 to 4.820 ns in
+func_a and 4.394 to 4.838 ns in func_b at slow (mean 4.689 and 4.707 ns),
+with 0.444 ns of skew across the block and 0.294 ns inside a partition, at
+both grades. In the top, each of the 34 register-bank clock gates
+(specification 5.5) heads a branch of the tree, which is balanced against
+the other registers of its unit. The mux
 synchronizers and the APB registers are ahead of the core trunk and have
 a shorter latency.
 
@@ -181,8 +182,8 @@ No pin of a clock network may see a transition slower than 0.25 ns, and
 the clock ports count as such pins. The chip must deliver ``clk_a``,
 ``clk_b``, ``pclk`` and ``scan_clk`` within that limit. With a
 ``sg13g2_buf_4`` driving each clock port, as the SDCs assume, the worst
-clock-path transition is 0.230 ns at slow, 0.155 ns at typical and
-0.133 ns at fast (run 21, ``make check-clock-slew``).
+clock-path transition is 0.178 ns at slow, 0.140 ns at typical and
+0.116 ns at fast (run 27, ``make check-clock-slew``).
 
 3.3 Forwarded clock
 -------------------
@@ -229,6 +230,17 @@ The figures cover every phase of the run, on either input clock and across
 each switch. The low phase is the shorter one at every corner, 0.143 ns
 under the half period of ``clk_a`` at slow. The high phase at slow lies
 9 ps above its minimum.
+
+Release 2.2 gives the phases in the following table (run 27), with the
+minima of each grade that ``make check-switch-netlist`` judges.
+
+======  ==============================  ==============================
+Corner  133.12 MHz, high / low (min)    147.456 MHz, high / low (min)
+======  ==============================  ==============================
+slow    3.909 / 3.603 (3.89 / 3.60) ns  3.543 / 3.238 (3.52 / 3.23) ns
+typ     3.853 / 3.659 (3.83 / 3.65) ns  3.487 / 3.294 (3.47 / 3.28) ns
+fast    3.816 / 3.696 (3.80 / 3.68) ns  3.450 / 3.331 (3.43 / 3.32) ns
+======  ==============================  ==============================
 
 At 147.456 MHz the minima are derived by the same rule from the phases of
 the release 2.0 layout at that grade, measured by the switch simulation
@@ -712,40 +724,39 @@ timing meets it (+0.466 and +0.712 ns).
 7 Limitations and open items
 ============================
 
-The sign-off of run 21 passes for both levels at both grades in every mode
-and corner, with DRC and LVS clean, and so does that of run 25 for release
-2.0 and for release 2.1, whose figures differ from release 2.0's by at
-most 1 ps here (README). The open item of ``signoff/pending`` and the
-thinnest margins are listed in the following table.
+The sign-off of run 27 passes for release 2.2's partition and top at both
+grades in every mode and corner, with DRC and LVS clean (README). The open
+item of ``signoff/pending`` and the thinnest margins are listed in the
+following table.
 
 ==============================  =================================  =============================  ==========================
 Item                            Figure                             Limit                          Run
 ==============================  =================================  =============================  ==========================
-Placed size (open)              96,433 cells, 95,361 without       about 78,000, at most 86,000   run 21, sign-off
+Placed size (open)              96,108 cells, 95,036 without       about 78,000, at most 86,000   run 26, cell census
                                 spares
-Mux phase, 133.12 MHz           3.755 ns (high, every corner)      at least 3.75 ns, 5 ps kept    run 21, run 20 (typical)
-Mux phase, 147.456 MHz          3.388 ns (high, typical)           at least 3.385 ns              run 20, switch simulation
-``core_clk_out`` low phase      3.607 ns (slow, 133.12 MHz),       at least 3.60 / 3.23 ns        run 21, switch simulation
-                                3.242 ns (slow, 147.456 MHz)
-Insertion delay                 4.852 ns (func_b, slow)            at most 5.1 ns                 run 21, clock tree
-Clock-path transition           0.230 ns (slow)                    at most 0.25 ns                run 21, clock slew
-Top setup, 147.456 MHz          +0.459 ns (func_b, slow)           at least 0                     run 21, sign-off
-Flat scan-data setup, 147.456   +0.407 ns (func_a, slow)           at least 0                     run 20, worst paths
-MHz
-Partition hold                  +0.059 ns (fast)                   at least 0                     run 21, sign-off
-Top hold                        +0.061 ns (fast)                   at least 0                     run 21, sign-off
+Mux phase, 133.12 MHz           3.755 ns (low, slow)               at least 3.75 ns, 5 ps kept    run 27, switch simulation
+Mux phase, 147.456 MHz          3.390 ns (every corner)            at least 3.385 ns              run 27, switch simulation
+``core_clk_out`` low phase      3.603 ns (slow, 133.12 MHz),       at least 3.60 / 3.23 ns        run 27, switch simulation
+                                3.238 ns (slow, 147.456 MHz)
+Insertion delay                 4.376 to 4.838 ns (slow)           4.3 to 5.1 ns                  run 27, clock tree
+Clock-path transition           0.178 ns (slow)                    at most 0.25 ns                run 27, clock slew
+Top setup, 147.456 MHz          +0.318 ns (func_a, slow, a scan    at least 0                     run 27, sign-off
+                                path)
+Flat setup, 147.456 MHz         +0.193 ns (func_b, slow, a         at least 0                     run 27, flat timing
+                                ``scan_in`` port)
+Partition hold                  +0.059 ns (fast)                   at least 0                     run 27, sign-off
+Top hold                        +0.076 ns (fast)                   at least 0                     run 27, sign-off
 ==============================  =================================  =============================  ==========================
 
-The block places 96,433 cells in release 2.0 (4 x 19,854 in the
-partitions and 17,017 in the top), 1,072 of them spare cells and their
-ties, 24% over the plan's about 78,000 placed cells and over the release
-limit of 86,000. At synthesis it holds 72,861 cells (sign-off's
-``synth_cells``), and placement adds scan, the clock trees, hold and slew
-buffers, tie cells and antenna diodes (specification 1.3). The top holds
-298 hold cells more than release 1.3's, in its new layout.
+The block places 96,108 cells in release 2.2 (4 x 19,854 in the
+partitions and 16,692 in the top), 1,072 of them spare cells and their
+ties, 23% over the plan's about 78,000 placed cells and over the release
+limit of 86,000. At synthesis it holds 72,864 cells, and placement adds
+scan, the clock trees, hold and slew buffers, tie cells and antenna diodes
+(specification 1.3).
 
 The clock-switch simulation of the routed netlists passes its judged
-timing checks at slow and at fast at both grades in run 21. Every
+timing checks at slow, typical and fast at both grades in run 27. Every
 violation that it reports comes before 50 ns, while the flops leave X at
 power-up, and none remains beyond the listed first stages. ``presetn`` is
 still asserted at any phase of pclk, so the same class can occur among
@@ -773,7 +784,7 @@ Release and layout            ``REFUSED`` and its enable
 1.3 base                      absent; bit 1 of both registers reads 0
 1.3 with ECO 1                in spare cells of the top, added in metal only,
                               on no scan chain
-2.0, both grades              in the RTL, ordinary scan registers on a chain
+2.0 and later, both grades    in the RTL, ordinary scan registers on a chain
                               of the APB branch
 ============================  ==================================================
 
@@ -789,7 +800,7 @@ Release and layout            Lane output ``y``
 ============================  ==================================================
 2.0 and earlier               ``sum / 2^20`` truncated, half an LSB above the
                               exact value on average in every channel
-2.1 (ECO 2)                   ``sum / 2^20`` rounded to nearest with ties up,
+2.1 (ECO 2) and 2.2           ``sum / 2^20`` rounded to nearest with ties up,
                               in the partition by a metal-only edit of release
                               2.0's routed layout
 ============================  ==================================================
@@ -809,6 +820,29 @@ hand-off set in ``build/handoff_eco2/`` with the names of section 6.1, each
 partition file taken from the ECO layout, the top's timing models written
 on the ECO partition's models and both levels read back against the ECO
 sign-off runs. Release 2.0's set stays ``make handoff`` on commit 25e3798.
+
+Release 2.2 (ECO 3) is a new mask set of the top around release 2.1's
+partition, which is unchanged. The top keeps release 2.0's outline, pin
+sides, pin shapes, AFE pin order (``runs/afe_pin_order_eco3.csv`` equals
+``runs/afe_pin_order.csv``), supply straps, clocks, resets and modes, so
+that a chip's floorplan takes it in place of release 2.1. No port or
+register is added. Firmware sees three changes:
+
+- After a core reset the status fields read 0 and protocol A until the
+  first snapshot taken after the release has been copied, where release
+  2.1 could show the state from before the reset for one or two reads.
+- ``line_sync`` edges after the flush that ends a frame are ignored, so a
+  line closed there no longer gives a short L.
+- A ``TAP_DELAY`` read during a line-locked load returns the tap's delay
+  from before or after the load.
+
+Every core sink lies between 4.3 and 5.1 ns at slow (section 3.2), so the
+chip needs no extra delay at the block's clock entry to balance with the
+touch processor. ``make eco3-handoff`` builds release 2.2's hand-off set in
+``build/handoff_eco3/`` with the names of section 6.1, the partition's
+files taken from ECO 2's layout and the top's from ECO 3's, both levels
+read back against release 2.2's sign-off runs. Release 2.1's set is built
+by ``make eco2-handoff`` on commit 6e318db.
 
 Release 1.3's ECO 1 changed the top only, in metal. Every port, pin
 shape, the pin order, the outline, the cells and their places and the fill

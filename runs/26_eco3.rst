@@ -104,7 +104,7 @@ Figure (slow, late)                            Release 2.0 / 2.1          ECO 3
 Core sinks, func_a: earliest, mean, latest     4.179, 4.537, 4.840 ns     4.376, 4.689, 4.820 ns
 Core sinks, func_b: earliest, mean, latest     4.191, 4.549, 4.852 ns     4.394, 4.707, 4.838 ns
 Skew across the block                          0.661 ns                   0.444 ns
-Earliest sink of each partition, 0 / 1 / 2 / 3 4.402 / 4.424 / 4.226 /    4.525 / 4.376 / 4.505 /
+Earliest sink of partition 0 / 1 / 2 / 3       4.402 / 4.424 / 4.226 /    4.525 / 4.376 / 4.505 /
                                                4.179 ns                   4.475 ns
 Skew inside a partition                        0.294 ns                   0.294 ns
 Worst clock-path transition, func_a            0.230 ns                   0.178 ns
