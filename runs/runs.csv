@@ -115,3 +115,7 @@ release_7,prx_part_eco2,signoff PASS (--release; run 25; 9 nets rerouted),1.354,
 release_7,prx_part_eco2_a147,signoff PASS (--release; run 25; 9 nets rerouted),0.623,0.000,0.059,0,0,347850,0b09541
 release_7,prx_top_eco2,signoff PASS (--release; run 25; top DEF unchanged),0.976,0.000,0.061,0,0,309979,0b09541
 release_7,prx_top_eco2_a147,signoff PASS (--release; run 25; top DEF unchanged),0.459,0.000,0.061,0,0,309979,0b09541
+eco_26,prx_part_eco3,ECO 2's partition with ECO 3's sources (signoff PASS),1.354,0.000,0.059,0,0,347850,66e2009
+eco_26,prx_part_eco3_a147,ECO 2's partition with ECO 3's sources (signoff PASS),0.623,0.000,0.059,0,0,347850,66e2009
+eco_26,prx_top_eco3,ECO 3 top laid out again on ECO 2's partition (signoff PASS),0.683,0.000,0.076,0,0,307318,66e2009
+eco_26,prx_top_eco3_a147,ECO 3 top laid out again on ECO 2's partition (signoff PASS),0.318,0.000,0.076,0,0,307318,66e2009
