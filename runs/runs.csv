@@ -119,3 +119,7 @@ eco_26,prx_part_eco3,ECO 2's partition with ECO 3's sources (signoff PASS),1.354
 eco_26,prx_part_eco3_a147,ECO 2's partition with ECO 3's sources (signoff PASS),0.623,0.000,0.059,0,0,347850,66e2009
 eco_26,prx_top_eco3,ECO 3 top laid out again on ECO 2's partition (signoff PASS),0.683,0.000,0.076,0,0,307318,66e2009
 eco_26,prx_top_eco3_a147,ECO 3 top laid out again on ECO 2's partition (signoff PASS),0.318,0.000,0.076,0,0,307318,66e2009
+release_8,prx_part_eco3,signoff PASS (--release; run 27; ECO 2's partition),1.354,0.000,0.059,0,0,347850,d1ff1bb
+release_8,prx_part_eco3_a147,signoff PASS (--release; run 27; ECO 2's partition),0.623,0.000,0.059,0,0,347850,d1ff1bb
+release_8,prx_top_eco3,signoff PASS (--release; run 27; ECO 3's top),0.683,0.000,0.076,0,0,307318,d1ff1bb
+release_8,prx_top_eco3_a147,signoff PASS (--release; run 27; ECO 3's top),0.318,0.000,0.076,0,0,307318,d1ff1bb

@@ -14,11 +14,189 @@ one layout, with a scan shift mode on `scan_clk`.
 ![prx_top layout](runs/prx_top.png)
 
 The picture is drawn by `make pictures` from the final layout of release
-2.0 in run 21, whose top release 2.1 keeps byte for byte;
-`runs/prx_part.png` shows the partition. ECO 2 changes nine nets of the
-partition, which do not show at this scale.
+2.2's top (ECO 3, run 26, byte-identical in run 27); `runs/prx_part.png`
+shows its partition, ECO 2's, whose nine changed nets do not show at this
+scale.
+
+## Release 2.2
+
+Release 2.2 is release 2.1 with ECO 3, which mends three faults of the
+top's logic and lays the top out again around ECO 2's partition:
+
+- after a core reset the status fields read as after the reset until the
+  first snapshot taken after the release has reached the APB side, where
+  they read the state from before the reset (specification 7);
+- `line_sync` edges after the flush that ends a frame are ignored, where
+  one closed a short line and could set a short L (specification 2.8);
+- `TAP_DELAY[t]` returns tap t's delay from before or after a line-locked
+  load, where a read during the load could return another tap's
+  (specification 7, interface 3.2).
+
+The new top also levels the partitions' clock pins, so that every core
+sink lies between 4.3 and 5.1 ns at slow in func_a and func_b, and the
+clock tree check judges both ends (specification 5.4, DR-9). The lock
+holds release 2.0's RTL and model, so ECO 3 is a patch in `eco/eco3/` that
+make applies to a copy after ECO 2's (`eco/README.rst`). The partition's
+layout is ECO 2's, unchanged. The configurations of release 2.2 are
+`prx_part_eco3`, `prx_top_eco3`, `prx_part_eco3_a147` and
+`prx_top_eco3_a147`.
+
+Run 27 is `make signoff` on a fresh clone of commit d1ff1bb with an empty
+build folder: release 2.0's partition, ECO 2 on it and ECO 3's top around
+it, then the sign-off command and every own check on release 2.2 at both
+grades, in two streams side by side
+([runs/27_release.rst](runs/27_release.rst)). All 12 steps pass, in 65
+minutes, and the sign-off command gives SIGNOFF PASS for all four
+configurations, each in func_a, func_b and scan_shift at the slow, typical
+and fast corners. The final DEFs are byte-identical to those of the working
+build, on which `runs/signoff.csv` was recorded and run 26 was made.
+`signoff run --release` on all four in the same build gives SIGNOFF PASS
+with `release` true for each; its lock check is not applicable in a fresh
+clone, which does not hold the locked files. The commits after d1ff1bb, up to HEAD, change only
+documents and run records. A dry run of `.ci/run` on a clean clone of
+f6a1904 (documents only after d1ff1bb) with an empty HOME gave `ci: 46
+passed, 0 failed` in 30 minutes on four cores, beside run 27. `signoff
+lock` passes in the working checkout.
+
+ECO 3 is made of these parts:
+
+- **Patch.** `eco/eco3/rtl.patch` changes the APB side's status masks, the
+  snapshot's gate for the tap delays and the sequencer's signal to the line
+  unit. The model needs no change.
+- **Tests.** Each fault has a test in the bench run where it fits
+  (`resets`, `frame`, `linelock`; tb/README.rst 2.4). All three fail on
+  release 2.1's sources and pass on ECO 3's
+  ([runs/26_eco3.rst](runs/26_eco3.rst)).
+- **Layout.** `make eco3` synthesizes the patched top, runs the top flow in
+  `build/prx_top_eco3` on ECO 2's partition views and GDS, proves the top
+  netlist equal to the patched RTL and compares ECO 2's partition with
+  release 2.0's. The outline, pins, supply straps and AFE pin order are
+  release 2.0's.
+- **Clock tree.** Buffers at the end of the earlier H-tree branches level
+  the partition pins, and the ECO stage takes out padding that landed far
+  from its gate (run 22's cause). The check fails on release 2.1's top,
+  whose earliest sink is at 4.179 ns.
+
+Release 2.1 and 2.2 are compared in the following table, with slacks at
+slow for setup and at fast for hold, 5% OCV, both grades on one layout.
+
+| Figure | 2.1, 133.12 MHz | 2.2, 133.12 MHz | 2.1, 147.456 MHz | 2.2, 147.456 MHz |
+|---|---|---|---|---|
+| Setup func_a, partition / top (sign-off) | +1.354 / +0.976 ns | +1.354 / +0.683 ns | +0.623 / +0.471 ns | +0.623 / +0.318 ns |
+| Setup func_b, partition / top (sign-off) | +1.794 / +1.190 ns | +1.794 / +1.050 ns | +1.063 / +0.459 ns | +1.063 / +0.319 ns |
+| Hold, partition / top (sign-off) | +0.059 / +0.061 ns | +0.059 / +0.076 ns | the same | +0.059 / +0.076 ns |
+| Core sinks at slow, func_a / func_b | 4.179 to 4.840 / 4.191 to 4.852 ns | 4.376 to 4.820 / 4.394 to 4.838 ns | the same layout | the same layout |
+| Skew across the block / in a partition | 0.661 / 0.294 ns | 0.444 / 0.294 ns | the same | the same |
+| Clock-path transition, slow / typical / fast | 0.230 / 0.155 / 0.133 ns | 0.178 / 0.140 / 0.116 ns | the same | the same |
+| Workload power, block (typical) | 107.93 mW | 107.68 mW | 117.88 mW | 117.60 mW |
+| Static IR drop, partition / top | 0.090% / 0.133% | 0.090% / 0.141% | 0.099% / 0.147% | 0.099% / 0.155% |
+| Placed cells, top / block | 17,017 / 96,433 | 16,692 / 96,108 | the same layout | the same layout |
+| Mux phases, slow (shortest high / low) | 3.755 / 3.757 ns | 3.757 / 3.755 ns | 3.389 / 3.392 ns | 3.391 / 3.390 ns |
+| `core_clk_out` shortest phases, slow (high / low) | 3.905 / 3.607 ns | 3.909 / 3.603 ns | 3.539 / 3.242 ns | 3.543 / 3.238 ns |
+| Idle power ratio | 3.64% | 3.67% | 3.44% | 3.47% |
+| Status, tail edges and `TAP_DELAY` tests | fail | pass | fail | pass (simulator runs) |
+
+The top's setup falls at both grades on scan paths that func_a and func_b
+time. Its worst func_a path runs from partition 2's `scan_out` into a
+lockup latch, and the two buffers at that partition's clock pin launch it
+0.36 ns later. Its worst func_b path is a `scan_in` port timed by its
+maximum delay. In flat
+timing at 147.456 MHz the functional paths keep +0.623 ns in func_a (the
+partition's own worst) and +2.779 ns in func_b, and with the scan paths
++0.211 and +0.193 ns. Hold at the top rises to +0.076 ns at the AFE
+inputs.
+
+Closed in this release:
+
+- The three faults of the top, each with a test that fails on release 2.1
+  and passes on release 2.2.
+- The insertion delay as a balance point: every core sink between 4.3 and
+  5.1 ns at slow in func_a and func_b, judged by `make check-clock-tree`,
+  whose case fails on a tree below the window. Release 2.0's skew and
+  transition growth (run 22) are gone with the new top.
+- Control mutant 101 is proved equivalent on ECO 3's sequencer too (`make
+  proof-sequencer-eco3`).
+- Documents: the LMS step with electrode DC offsets (specification 2.4),
+  `line_sync`'s minimum high and low time and its edges near a frame's end
+  and a switch, the register and command points of interface 3 and 4 and
+  specification 3.3 and 6.2, the snapshot's age bound and the clocks that
+  must run (specification 5.3, integration notes 3.2).
+
+Open (in `signoff/pending`):
+
+- The placed size: 96,108 cells with the spares and 95,036 without,
+  against the requirement's about 78,000 placed cells and the release limit
+  of 86,000. At synthesis the block holds 72,864 cells.
+
+Weak points, found by reasoning, probes or the runs:
+
+- The thinnest margins: `core_clk_out`'s low phase at slow keeps 3 ps at
+  133.12 MHz and 8 ps at 147.456 MHz over its stated minimum, the
+  partition's hold +0.059 ns, the top's +0.076 ns, and the top's setup at
+  147.456 MHz +0.318 ns on a scan path.
+- The bench of the sign-off configurations runs `clk_a` at 133.12 MHz at
+  both grades; the three new tests were run at 147.456 MHz by the
+  simulator directly (run 26).
+- On release 2.1 the core-reset test catches the stale snapshot in
+  `STATUS` alone. The snapshot stands for about one pclk cycle, and the
+  counter and delay reads come after it (run 26).
+- The first status copy after `presetn` holds a snapshot that core took
+  around the start of that reset (interface 3.2).
+- The netlist simulations read `afe_convert` at the rising edge of
+  `core_clk_out` from release 2.2 on, as the AFE does. At slow and 133.12
+  MHz it changed just after a falling edge, so the falling-edge read that
+  release 2.1's runs used saw no prime period on ECO 3's top (commit
+  d1ff1bb).
+- The mutants argued equivalent (top 15, 17, 18, 20 and partition 11, 18,
+  96, 101) are not proved (tb/README.rst 5). Top control mutant 95 survives
+  the draw of `prx_top_eco3`, because the snapshot no longer shows a
+  delay load, and is argued equivalent from `make proof-line-sync` and the
+  snapshot's gate, without a proof of the whole top.
+- The first-transfer test leaves out the typical corner, the 147.456 MHz
+  grade, `presetn` asserted at other phases and the releases within
+  0.51 to 0.54 ns (slow) and 0.23 to 0.25 ns (fast) after a pclk edge
+  (integration notes 4.1). `presetn` is still asserted at any phase of pclk
+  (specification 10.1).
+- Power comes from sign-off's single workload at the typical corner, from
+  a simulation without cell delays, so glitch power is left out.
+
+The targets and the measured results of release 2.2 are given in the
+following table. Each figure names the run that gave it.
+
+| Target | Specification | 133.12 MHz | 147.456 MHz | Run |
+|---|---|---|---|---|
+| Setup, func_a, slow, 5% OCV | slack at least 0 | partition +1.354 ns, top +0.683 ns | partition +0.623 ns, top +0.318 ns | run 27, sign-off |
+| Setup, func_b (96 MHz), slow | slack at least 0 | partition +1.794 ns, top +1.050 ns | partition +1.063 ns, top +0.319 ns | run 27, sign-off |
+| Hold, all modes and corners | slack at least 0 | partition +0.059 ns, top +0.076 ns | the same | run 27, sign-off |
+| Flat setup and hold, every mode and corner | slack at least 0 | setup +0.695 ns, hold +0.059 ns | setup +0.193 ns (func_b, a `scan_in` port), hold +0.059 ns | run 27, flat timing |
+| Insertion delay | 5.1 ns, every core sink within the block's skew limit below it | 4.376 to 4.820 ns (func_a), 4.394 to 4.838 ns (func_b), slow | the same | run 27, clock tree |
+| Skew in a partition / across the block | at most 0.6 / 0.8 ns | 0.294 / 0.444 ns | 0.294 / 0.444 ns | run 27, clock tree |
+| Clock-path transition | at most 0.25 ns | 0.178 ns (slow) | 0.178 ns (slow) | run 27, clock slew |
+| Mux output phases | at least half a period less 6 ps | 3.755 ns (slow), 3.756 ns (typical, fast) against 3.750 ns | 3.390 ns (every corner) against 3.385 ns | run 27, switch simulation |
+| `core_clk_out` phases | stated minima (integration notes 3.3) | slow 3.909 / 3.603 ns against 3.89 / 3.60 ns | slow 3.543 / 3.238 ns against 3.52 / 3.23 ns | run 27, switch simulation |
+| Reset to `res_valid` and `afe_convert` low | within 5 ns | `res_valid` 0.715 ns, `afe_convert` 0.647 ns (slow) | the same | run 27, reset check |
+| Workload power | at 133.12 MHz at most release 1.3's 108.56 mW plus noise | 107.68 mW | 117.60 mW | run 27, sign-off |
+| Idle standard-cell power | at most 15% of full load | 3.67% | 3.47% | run 27, idle ratio |
+| Outline, pin sides, AFE pin order | as release 1.3 | 1,056.00 x 1,099.98 um and 4,382.40 x 1,470.42 um, AFE pin order unchanged | same layout | run 27, sign-off rebuilt |
+| Static IR drop | 1.0% partition, 1.5% top | 0.090%, 0.141% | 0.099%, 0.155% | run 27, sign-off |
+| DRC, LVS | clean | clean at both levels | same layout | run 27, sign-off |
+| Status after a core reset, tail edges, `TAP_DELAY` during a load | specification 7 and 2.8, interface 3.2 | the three tests pass (fail on release 2.1) | pass by the simulator, seeds 1 to 20 | runs 26 and 27, bench |
+| Lane output | rounded to nearest, ties up | bias +0.0002 LSB, every tie and set bit 19 as the model | the same netlist | `tests/lane_rounding`, run 27 |
+| Size | about 78,000 placed cells; release limit 86,000 | 72,864 at synthesis; 96,108 placed, 95,036 without spares (open) | same layout | run 26, cell census |
+| Hand-off read-back | within 2% of the period | 72 of 72; largest difference 0.091 ns (partition scan_shift, 0.800 ns allowed), 0.070 ns in func_a (0.150 ns allowed) | | run 27, hand-off |
+| Block model at the ports | no more optimistic than 2% of the period | 16 of 16, at most 6 ps optimistic | 16 of 16, at most 6 ps optimistic | run 27, port model |
+
+Releases 2.0 and 2.1, with ECO 2's rules for the top and their sign-off
+configurations (`prx_part`, `prx_top`, `prx_part_eco2`, `prx_top_eco2` and
+their `_a147` forms), are built and signed off at commit 6e318db, as
+described below. From release 2.2 on, `make signoff` and CI build and sign
+off release 2.2 alone.
 
 ## Release 2.1
+
+Release 2.1 stands on commit 6e318db, where `make signoff` builds and
+signs off releases 2.0 and 2.1 and CI runs their benches (run 25). The
+rest of this section describes it as it stood there.
 
 Release 2.1 is release 2.0 with ECO 2, which rounds each lane's output to
 nearest, ties up, where release 2.0 truncates (specification 2.4 and
@@ -303,33 +481,37 @@ Integration notes 8 say what each form of `REFUSED` means for the chip.
 ## Use
 
 The test command is `make test`, which CI runs through `.ci/run`. It runs
-the reference model's self-test, the sign-off checks lock, design, bench,
-coverage and mutants at both levels, the bench on ECO 2's patched copy of
-the sources at both levels, the proofs of the line unit against
-mutant 95 and of the sequencer against mutant 101, the first-transfer
-simulation on the RTL, the flow of both
-levels through placement with the floorplan and scan checks, the
-equivalence of the placed partition with the RTL, the supply grid of the
-routed partition, the early sign-off checks of both levels at both speed
-grades, and every own check on its good and bad inputs.
+the reference model's self-test; on release 2.2's sources (release 2.0's
+RTL and model with ECO 2's and ECO 3's patches, `make eco3-src`) the
+sign-off checks lock, design, bench, coverage and mutants at both levels
+and the bench of the 147.456 MHz top; the proofs of the line unit against
+mutant 95 and of the sequencer against mutant 101, on release 2.0's and
+ECO 3's sequencer; the first-transfer simulation on the RTL; the flow of
+both levels through placement with the floorplan and scan checks, and of
+ECO 3's top on ECO 2's partition; the equivalence of the placed partition
+with the RTL; the supply grid of the routed partition; the early sign-off
+checks of release 2.2's partition and top at both speed grades; and every
+own check on its good and bad inputs.
 
 | Command | Result |
 |---|---|
 | `make test` | the landing checks above, ending with `ci: N passed, N failed` |
 | `make synth` | both netlists in `build/prx_*/synth/` |
-| `make layout` | both levels to GDS in `build/prx_*/final/`, laid out at 147.456 MHz, with the views of each level in `build/prx_*/views/` |
-| `make signoff` | `make layout` and `make eco2`, then release 2.0 and ECO 2 side by side: the sign-off command on the partition and the top at both grades, the project's own checks at both grades and the hand-off |
+| `make layout` | release 2.0's partition and a top from `rtl/` to GDS in `build/prx_*/final/`, laid out at 147.456 MHz, with the views of each level in `build/prx_*/views/` |
+| `make signoff` | release 2.0's partition, ECO 2 on it and ECO 3's top around it, then release 2.2 at both grades side by side: the sign-off command on the partition and the top, the project's own checks and the hand-off |
+| `make eco3` | ECO 3: the patched copy (`make eco3-src`), the top's synthesis, the top laid out on ECO 2's partition in `build/prx_top_eco3/`, equivalence of the top with the patched RTL, ECO 2's partition with its equivalence and `make eco2-xor-part` |
+| `make eco3-checks`, `eco3-handoff` | the own checks at both grades on release 2.2 (`build/checks_eco3/`, `build/sim_checks_eco3/`), and its hand-off set in `build/handoff_eco3/` |
 | `make eco2` | ECO 2: the patched copy (`make eco2-src`), its synthesis, the metal stage on release 2.0's partition, the ECO partition's views, the top timed, viewed and merged on it, equivalence with the patched RTL and `make eco2-xor` |
-| `make eco2-xor` | the ECO's unchanged parts: partition LEF pin by pin, top DEF and AFE pin order byte for byte, both GDS files by cell and layer, and the nets changed per layer |
-| `make eco2-checks`, `eco2-handoff` | the own checks at both grades on the ECO layouts (`build/checks_eco2/`, `build/sim_checks_eco2/`), and release 2.1's hand-off set in `build/handoff_eco2/` |
+| `make eco2-xor-part`, `eco2-xor` | ECO 2's unchanged parts: partition LEF pin by pin, the partition GDS by cell and layer and the nets changed per layer; `eco2-xor` adds release 2.1's top (DEF and AFE pin order byte for byte, GDS by cell and layer) |
+| `make eco2-checks`, `eco2-handoff` | release 2.1's own checks and hand-off (at commit 6e318db) |
 | `make cells` | cell counts of both netlists |
 | `make handoff` | GDS, LEF, Liberty of each grade, mode and corner, netlists, SPEF, resolved SDCs and the AFE pin order of both levels in `build/handoff/`, read back against each grade's sign-off figures |
 | `make check-flat-timing`, `check-clock-tree`, `check-clock-slew`, `check-reset`, `check-port-model` | the own timing checks at both grades (`CHECK_GRADES=a147` for one), reports in `build/checks/GRADE/` |
 | `make check-sim` | the switch, four-state, power and first-transfer simulations at both grades (`SIM_GRADES=a147` for one) and the scan shift, with their bad-input cases |
 | `make check-apb-reset-rtl`, `check-apb-reset-netlist`, `check-apb-reset-slow`, `check-apb-reset-fast` | the first transfer after `presetn` on the RTL, the final netlists without delays, or with the slow or fast SDF |
 | `make check-lane-rounding-rtl`, `check-lane-rounding-netlist`, `check-lane-rounding-case` | ECO 2's rounding of the lane output on the patched RTL or a partition netlist (`ROUNDING_NETLIST`), and its case against release 2.0 (`ROUNDING_RELEASED` names its netlist), in `eco/README.rst` |
-| `make pin-order` | the AFE pin order from the final DEF, committed as `runs/afe_pin_order.csv` |
-| `make pictures` | `runs/prx_top.png` and `runs/prx_part.png` from the final layouts |
+| `make pin-order` | the AFE pin order from the final DEF, committed as `runs/afe_pin_order.csv` (release 2.0) and `runs/afe_pin_order_eco3.csv` (release 2.2) |
+| `make pictures` | `runs/prx_top.png` and `runs/prx_part.png` from the final layouts (`PART_DIR=build/prx_part_eco2 TOP_DIR=build/prx_top_eco3` for release 2.2's) |
 | `make boundary-slack` | worst slack through each group of partition pins, views against flat timing |
 | `make switch-reset-reach-CORNER` | reset arrival at each flop that trips a check at a `core_rst_n` assertion in a judged switch run |
 | `make census` | placed cells of each level by kind and repair rule, and hold cells by the endpoints that needed them |
@@ -337,7 +519,7 @@ grades, and every own check on its good and bad inputs.
 | `make worst-paths` | the worst functional and scan-data setup paths and the worst hold path of each level and flat, with their largest stages |
 | `make proof-line-sync` | proof that the line unit and its control mutant 95 give the same outputs wherever the block reads them while the unit is idle |
 | `make proof-line-sync-status` | the counterexample of mutant 95 at the status snapshot, which copies the delays during a load |
-| `make proof-sequencer` | proof that the sequencer and the top's control mutant 101 give the same outputs in every cycle |
+| `make proof-sequencer`, `proof-sequencer-eco3` | proof that the sequencer and the top's control mutant 101 give the same outputs in every cycle, on release 2.0's and ECO 3's sequencer |
 
 The project needs these tools on the machine: the sign-off command
 `signoff`, which is the project's sign-off (only SIGNOFF PASS is signed
@@ -361,5 +543,5 @@ link to a folder outside the checkout.
 | `scripts/` | floorplan, timing and layout checks, CI and sign-off steps |
 | `signoff/` | sign-off configurations, locked limits and the pending list |
 | `tools/` | everything specific to the synthesis, layout, simulation and equivalence tools |
-| `eco/` | the record of each engineering change made in metal on a released layout |
+| `eco/` | the patches, edit lists and make rules of each engineering change on a released layout |
 | `runs/` | the table of runs and a record of each run that decided something |
