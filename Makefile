@@ -294,4 +294,5 @@ signoff:
 -include tests/checks.mk
 -include eco/eco2.mk
 -include eco/eco3.mk
+-include eco/eco4.mk
 -include tests/proofs/proofs.mk

@@ -5,7 +5,8 @@
 PROOF_DIR     ?= build/proofs
 PROOF_TIMEOUT ?= 1800
 
-.PHONY: proof-line-sync proof-line-sync-status proof-sequencer proof-sequencer-eco3
+.PHONY: proof-line-sync proof-line-sync-status proof-sequencer proof-sequencer-eco3 \
+        proof-sequencer-eco4
 
 # =============================================================================
 # Line unit and control mutant 95
@@ -49,3 +50,9 @@ proof-sequencer:
 proof-sequencer-eco3: $(ECO3_SRC)/applied
 	$(SEQUENCER_PROOF) $(MUTANT_101) --rtl-root $(ECO3_SRC) --expect pass --timeout $(PROOF_TIMEOUT) \
 	  --out $(PROOF_DIR)/sequencer_mutant_eco3
+
+# The same on ECO 4's sequencer, whose line unit output follows the period
+# kind
+proof-sequencer-eco4: $(ECO4_SRC)/applied
+	$(SEQUENCER_PROOF) $(MUTANT_101) --rtl-root $(ECO4_SRC) --expect pass --timeout $(PROOF_TIMEOUT) \
+	  --out $(PROOF_DIR)/sequencer_mutant_eco4
