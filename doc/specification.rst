@@ -366,12 +366,12 @@ between its rising edge and the previous one. The counts of 16 consecutive
 lines are summed, which gives L in samples with 4 fraction bits, and L is
 then valid and replaced every 16 lines. A count over 4,095 discards the sum
 and starts again. At each segment start the sum and the count restart, and
-the first edge after it only starts the count. Edges are ignored while no
-frame runs and after the flush period that ends a frame, although the stream
-may still be sending. An edge between the flush period before a protocol
-switch inside a frame and the next segment start is either counted, with a
-count exact to within one period, or ignored. A valid L is kept between
-frames. At a protocol switch a valid L is converted to the new sample rate
+the first edge after it only starts the count. Edges are taken only while a
+segment's periods run, from its segment start to the end of its flush
+period. They are ignored while no frame runs, before a frame's first period,
+between the flush period before a protocol switch and the next segment
+start, and after the flush period that ends a frame, although the stream may
+still be sending. A valid L is kept between frames. At a protocol switch a valid L is converted to the new sample rate
 as
 
 ====================  ====================================
