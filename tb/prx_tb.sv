@@ -15,6 +15,8 @@ module prx_tb;
   localparam int  TAP_LOADS      = 8;
   localparam int  LINE_CYCLES    = 16;
   localparam real TAIL_HIGH_NS   = 200.0;
+  localparam real START_HIGH_NS  = 20.0;
+  localparam real GAP_HIGH_NS    = 30.0;
 
   // ---------------------------------------------------------------------------
   // Clocks and ports
@@ -214,6 +216,11 @@ module prx_tb;
     end else
       irq_wrong = 1'b0;
   end
+
+  real pclk_rise_ns = -1.0e9;
+
+  always @(posedge pclk)
+    pclk_rise_ns = now_ns();
 
   always @(posedge res_valid) begin
     if (armed && first_valid_ns < 0.0)
@@ -863,6 +870,90 @@ module prx_tb;
     wait_frame_done();
     if (core.symbols_received != 8)
       report_error($sformatf("%0d symbols received in two frames, expected 8", core.symbols_received));
+
+    switch_gap_lines();
+  endtask
+
+  real gap_offsets [3] = '{55.0, 70.0, 85.0};
+
+  // Fifteen lines of two periods, the last closed in the segment's last
+  // sample, then one edge between the end of the flush period and the next
+  // prime. Each case is a frame of its own after a core reset, so that no L
+  // is kept from the case before, and cases alternate A to B and B to A.
+  task automatic switch_gap_lines();
+    logic [31:0] status;
+    logic [31:0] data;
+    int          from;
+    int          segments;
+    int          allowed;
+    real         offset;
+    real         flush_end_ns;
+    real         edge_ns;
+    string       when;
+
+    core.set_ready(READY_HIGH);
+    regs.line_locked = 1'b0;
+    reg_write(REG_CONFIG, regs.config_word());
+    set_frame(8, 0, 255);
+    reg_write(REG_FRAME, regs.frame_word());
+
+    for (int i = 0; i < 2 * $size(gap_offsets); i++) begin
+      from   = i % 2;
+      offset = gap_offsets[i / 2];
+      pulse_core_reset(CORE_RESET_NS);
+      wait_core_ready();
+      if (from == 1) begin
+        command(CMD_SWITCH);
+        core.idle_switch();
+        wait_cmd_idle();
+      end
+      expect_status(ST_PROTOCOL, from[0], "PROTOCOL");
+      start_frame();
+
+      // SWITCH early in symbol 3, so that period 33 is the flush
+      for (int n = 1; n < 32; n += 2) begin
+        if (n == 27) begin
+          wait_sample(3, 2);
+          wait_core(20);
+          command(CMD_SWITCH);
+          core.plan_switch(3);
+          wait_cmd_idle();
+        end
+        line_edge_at(n);
+      end
+      while (core.state != GAP)
+        @(negedge core_clk_out);
+      if (core.model.period_valid())
+        report_error("bench: L valid after 15 lines before a switch");
+
+      // edge after the flush period, before the next prime
+      segments     = core.segments;
+      flush_end_ns = core.flush_edge_ns + 256.0 * core.period_ns[from];
+      wait_ns(flush_end_ns + offset - now_ns());
+      if (core.segments != segments)
+        report_error($sformatf("bench: prime period less than %.0f ns after the flush", offset));
+      edge_ns = now_ns();
+      core.pulse_line_ignored(GAP_HIGH_NS);
+      wait_ns(edge_ns + 3000.0 - now_ns());
+
+      allowed = convert_period(31, 1 - from);
+      when    = $sformatf("after a line edge %.0f ns after the flush of a switch from %s", offset, from ? "B" : "A");
+      expect_line_ignored(when, allowed, status, data);
+      if (core.model.period_valid())
+        report_error($sformatf("bench: model L valid %s", when));
+      if (core.segments == segments + 1)
+        $display("line edge %.0f ns after the flush of a switch from %s: prime %.1f ns after the flush, STATUS 0x%02h, LINE_PERIOD %0d",
+                 offset, from ? "B" : "A", core.prime_edge_ns - flush_end_ns, status[4:0], data[15:0]);
+    end
+
+    // end the last frame early in the new segment's first symbol
+    wait_sample(4, 2);
+    wait_core(20);
+    command(CMD_STOP);
+    core.plan_stop(4);
+    wait_cmd_idle();
+    wait_frame_done();
+    expect_status(ST_PROTOCOL, 1'b0, "PROTOCOL");
   endtask
 
   // One START with a reset placed k pclk cycles after its write
@@ -1316,6 +1407,7 @@ module prx_tb;
       report_error($sformatf("%0d symbols received, expected 7", core.symbols_received));
 
     frame_tail_lines();
+    start_edge_lines();
   endtask
 
   task automatic expect_no_line_period(string when);
@@ -1327,6 +1419,21 @@ module prx_tb;
     if (status[ST_PERIOD_VALID] || data[15:0] != 16'd0)
       report_error($sformatf("LINE_PERIOD %s reads %0d with PERIOD_VALID %b, expected 0 and 0", when,
                              data[15:0], status[ST_PERIOD_VALID]));
+  endtask
+
+  // No L, or where allowed is given, that L valid
+  task automatic expect_line_ignored(string when, int allowed, output logic [31:0] status,
+                                     output logic [31:0] data);
+    bit none;
+    bit other;
+    read_status(status);
+    apb.read(REG_LINE_PERIOD, data);
+    none  = !status[ST_PERIOD_VALID] && data[15:0] == 16'd0;
+    other = allowed >= 0 && status[ST_PERIOD_VALID] && data[15:0] == 16'(allowed);
+    if (!none && !other)
+      report_error($sformatf("STATUS and LINE_PERIOD %s read 0x%02h and %0d, expected PERIOD_VALID 0 and LINE_PERIOD 0%s",
+                             when, status[4:0], data[15:0],
+                             allowed >= 0 ? $sformatf(", or PERIOD_VALID 1 and LINE_PERIOD %0d", allowed) : ""));
   endtask
 
   // Fifteen lines of two periods end in the frame's last sample, so that
@@ -1358,6 +1465,61 @@ module prx_tb;
     core.set_ready(READY_HIGH);
     wait_frame_done();
     expect_no_line_period("after line edges in the frame's tail");
+  endtask
+
+  real start_offsets [5] = '{6.0, 14.0, 22.0, 30.0, 38.0};
+
+  // Fifteen lines of two periods end in the frame's last sample, so that the
+  // flush period is counted after the last edge. After 2 to 3 us of idle one
+  // edge follows the START of a one-symbol frame, before its prime. Each
+  // offset from the CTRL write runs after a core reset, which clears any
+  // kept L.
+  task automatic start_edge_lines();
+    logic [31:0] status;
+    logic [31:0] data;
+    real         write_ns;
+    real         edge_ns;
+    string       when;
+
+    core.set_ready(READY_HIGH);
+    regs.line_locked = 1'b0;
+    reg_write(REG_CONFIG, regs.config_word());
+
+    foreach (start_offsets[i]) begin
+      pulse_core_reset(CORE_RESET_NS);
+      wait_core_ready();
+      set_frame(8, 4, 255);
+      reg_write(REG_FRAME, regs.frame_word());
+      start_frame();
+      for (int n = 1; n < 32; n += 2)
+        line_edge_at(n);
+      wait_frame_done();
+      if (core.model.period_valid())
+        report_error("bench: L valid after 15 lines");
+      wait_ns(2000.0 + 1000.0 * rng.uniform());
+
+      // edge after the pclk edge that ends the START write
+      set_frame(8, 1, 255);
+      reg_write(REG_FRAME, regs.frame_word());
+      core.expect_start(regs.cfg());
+      command(CMD_START);
+      write_ns = pclk_rise_ns;
+      wait_ns(write_ns + start_offsets[i] - now_ns());
+      if (core.state != IDLE)
+        report_error($sformatf("bench: prime period less than %.0f ns after START", start_offsets[i]));
+      edge_ns = now_ns();
+      core.pulse_line_ignored(START_HIGH_NS);
+      wait_ns(edge_ns + 2000.0 - now_ns());
+
+      when = $sformatf("after a line edge %.0f ns after START", start_offsets[i]);
+      expect_line_ignored(when, -1, status, data);
+      if (core.model.period_valid())
+        report_error($sformatf("bench: model L valid %s", when));
+      if (core.state == SEGMENT)
+        $display("line edge %.0f ns after START: prime %.1f ns after the edge, STATUS 0x%02h, LINE_PERIOD %0d",
+                 start_offsets[i], core.prime_edge_ns - edge_ns, status[4:0], data[15:0]);
+    end
+    wait_frame_done();
   endtask
 
   // Line-locked frame of unlimited length on lines of 3.7 samples

@@ -55,6 +55,8 @@ module prx_tb_core (
   int                 cur_symbol         = -1;
   int                 cur_sample         = -1;
   real                last_prime_ns      = 0.0;
+  real                prime_edge_ns      = 0.0;
+  real                flush_edge_ns      = 0.0;
 
   // plans from the test
   int                 start_mode;
@@ -371,6 +373,7 @@ module prx_tb_core (
     closed_symbol  = -1;
     cur_symbol     = -1;
     cur_sample     = -1;
+    prime_edge_ns  = rise_ns;
     segments++;
     strobes++;
     strobe_before  = 1'b1;
@@ -431,7 +434,8 @@ module prx_tb_core (
 
   function void on_flush(bit strobe);
     bit frame_end;
-    kind = FLUSH;
+    kind          = FLUSH;
+    flush_edge_ns = rise_ns;
     if (strobe)
       report_error("afe_convert in a flush period");
     frame_end = (cfg.symbols != 0 && ending_symbol == int'(cfg.symbols) - 1) || ending_symbol == stop_symbol;
@@ -601,6 +605,16 @@ module prx_tb_core (
     if (model.line_period() != period_before || model.period_valid() != valid_before)
       line_change_ns = now_ns();
   endfunction
+
+  // Edge that the block must ignore, kept from the model. It is timed
+  // in ns, since core may not run while it is high, and line_step leaves it
+  // alone until it falls.
+  task automatic pulse_line_ignored(real high_ns);
+    line_fall = longint'(1) << 62;
+    line_sync = 1'b1;
+    #(high_ns * 1ns);
+    line_sync = 1'b0;
+  endtask
 
   // ---------------------------------------------------------------------------
   // Core clock processes
