@@ -1,5 +1,5 @@
 # ------------------------------------------------------------------
-# prx_top_eco4.toml  ECO 4 top sign-off configuration
+# prx_top_eco4.toml  Release 2.3 top sign-off configuration
 # ------------------------------------------------------------------
 
 include = "signoff/prx_top.limits.toml"
@@ -14,6 +14,39 @@ related_clocks = [["scan_clk", "scan_pclk"]]
 synth = "build/eco4/synth/prx_top.v"
 def   = "build/prx_top_eco4/final/prx_top.def"
 gds   = "build/prx_top_eco4/final/prx_top.gds"
+
+# ------------------------------------------------------------------
+# Metal-only change on ECO 3's top
+# ------------------------------------------------------------------
+# The start is ECO 3's final layout. The ECO may change Metal1 to
+# Metal4 and Via1 to Via3 only; the listed layers, the straps on Metal5
+# among them, must not change.
+[frozen]
+start  = "build/prx_top_eco3/final/prx_top.def"
+keep   = ["base_layers", "placement", "clock_tree", "ports", "pins", "pin_order", "outline"]
+layers = ["Metal5", "Via4", "TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
+reason = "ECO 4 passes the line unit's raw edge through one spare mux2 that the sequencer's idle period kind holds low, and reroutes only the nets whose pins change"
+
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+# The bound of the edit list (eco/eco4/eco.tcl), written before the run
+[[goal]]
+figure = "nets_rerouted"
+max = 8
 
 # ------------------------------------------------------------------
 # Modes
