@@ -40,15 +40,15 @@ signoff_step() {
 # Reference model and testbench
 # -----------------------------------------------------------------------------
 # The bench runs on the delivered sources, release 2.0's RTL and model with
-# ECO 2's and ECO 3's patches, in a copy that make writes
+# the patches of ECO 2, 3 and 4, in a copy that make writes
 step model_selftest make model-test
-step eco3_src make eco3-src
+step eco4_src make eco4-src
 
-signoff_step signoff_part signoff/prx_part_eco3.toml --only lock,design,bench,coverage,mutants \
+signoff_step signoff_part signoff/prx_part_eco4.toml --only lock,design,bench,coverage,mutants \
   --out build/signoff/ci_part -j "$jobs"
-signoff_step signoff_top signoff/prx_top_eco3.toml --only lock,design,bench,coverage,mutants \
+signoff_step signoff_top signoff/prx_top_eco4.toml --only lock,design,bench,coverage,mutants \
   --out build/signoff/ci_top -j "$jobs"
-signoff_step signoff_top_a147 signoff/prx_top_eco3_a147.toml --only lock,design,bench \
+signoff_step signoff_top_a147 signoff/prx_top_eco4_a147.toml --only lock,design,bench \
   --out build/signoff/ci_top_a147 -j "$jobs"
 
 # -----------------------------------------------------------------------------
@@ -56,29 +56,29 @@ signoff_step signoff_top_a147 signoff/prx_top_eco3_a147.toml --only lock,design,
 # -----------------------------------------------------------------------------
 step proof_line_sync make proof-line-sync
 step proof_sequencer make proof-sequencer
-step proof_sequencer_eco3 make proof-sequencer-eco3
+step proof_sequencer_eco4 make proof-sequencer-eco4
 step apb_reset_rtl make check-apb-reset-rtl
 
 step flow make ci-flow
 step equiv_placed make equiv-part-placed
 
-# ECO 3's top is placed around ECO 2's partition, which takes the
-# partition's routed layout and the metal change
+# ECO 3's top, which ECO 4 changes in metal only, is placed around ECO 2's
+# partition, which takes the partition's routed layout and the metal change
 step eco3_place make eco3-place
 
 # The partition's supplies are checked for pieces that no supply pin reaches
-signoff_step grid_part signoff/prx_part_eco3.toml --only grid \
+signoff_step grid_part signoff/prx_part_eco4.toml --only grid \
   --out build/signoff/ci_grid_part -j "$jobs"
 
-signoff_step early_part signoff/prx_part_eco3.toml --early build/prx_part/place/place.def \
+signoff_step early_part signoff/prx_part_eco4.toml --early build/prx_part/place/place.def \
   --out build/signoff/ci_early_part -j "$jobs"
-signoff_step early_top signoff/prx_top_eco3.toml --early build/prx_top_eco3/place/place.def \
+signoff_step early_top signoff/prx_top_eco4.toml --early build/prx_top_eco3/place/place.def \
   --out build/signoff/ci_early_top -j "$jobs"
 
 # The same placements at the 147.456 MHz grade
-signoff_step early_part_a147 signoff/prx_part_eco3_a147.toml --early build/prx_part/place/place.def \
+signoff_step early_part_a147 signoff/prx_part_eco4_a147.toml --early build/prx_part/place/place.def \
   --out build/signoff/ci_early_part_a147 -j "$jobs"
-signoff_step early_top_a147 signoff/prx_top_eco3_a147.toml --early build/prx_top_eco3/place/place.def \
+signoff_step early_top_a147 signoff/prx_top_eco4_a147.toml --early build/prx_top_eco3/place/place.def \
   --out build/signoff/ci_early_top_a147 -j "$jobs"
 
 # -----------------------------------------------------------------------------

@@ -40,32 +40,32 @@ signoff_level() {
 }
 
 # -----------------------------------------------------------------------------
-# Layout: release 2.0's partition, ECO 2 on it, and ECO 3's top around it
+# Layout: release 2.0's partition, ECO 2 on it, and ECO 4's top around it
 # -----------------------------------------------------------------------------
 step part_layout make route-part views-part
 step eco2_layout make eco2-src eco2-synth eco2-part eco2-equiv eco2-xor-part
-step eco3_layout make eco3
+step eco4_layout make eco4
 
 # -----------------------------------------------------------------------------
-# Sign-off of release 2.2 at both grades, own checks and hand-off
+# Sign-off of release 2.3 at both grades, own checks and hand-off
 # -----------------------------------------------------------------------------
 # The top's run reads its partition's run at the same grade, so each grade
 # is a stream of its own. Checks that read the sign-off parasitics follow
 # the a133 stream, and the simulations, which read the layouts only, follow
 # the a147 stream.
 grade_a133() {
-  step signoff_part signoff_level signoff/prx_part_eco3.toml -j "$cores" --out build/signoff/prx_part_eco3
-  step signoff_top signoff_level signoff/prx_top_eco3.toml -j "$cores" --out build/signoff/prx_top_eco3
-  step timing_checks make eco3-checks-timing SIGNOFF_JOBS="$jobs"
+  step signoff_part signoff_level signoff/prx_part_eco4.toml -j "$cores" --out build/signoff/prx_part_eco4
+  step signoff_top signoff_level signoff/prx_top_eco4.toml -j "$cores" --out build/signoff/prx_top_eco4
+  step timing_checks make eco4-checks-timing SIGNOFF_JOBS="$jobs"
 }
 
 grade_a147() {
-  step signoff_part_a147 signoff_level signoff/prx_part_eco3_a147.toml -j "$cores" \
-    --out build/signoff/prx_part_eco3_a147
-  step signoff_top_a147 signoff_level signoff/prx_top_eco3_a147.toml -j "$cores" \
-    --out build/signoff/prx_top_eco3_a147
+  step signoff_part_a147 signoff_level signoff/prx_part_eco4_a147.toml -j "$cores" \
+    --out build/signoff/prx_part_eco4_a147
+  step signoff_top_a147 signoff_level signoff/prx_top_eco4_a147.toml -j "$cores" \
+    --out build/signoff/prx_top_eco4_a147
   # Every simulation runs even when one fails, so that each gives its figures
-  step simulations make -k eco3-checks-sim
+  step simulations make -k eco4-checks-sim
 }
 
 grade_a133 > "$logs/stream_a133.txt" 2>&1 &
@@ -75,9 +75,9 @@ a147_pid=$!
 wait "$a133_pid" "$a147_pid"
 cat "$logs/stream_a133.txt" "$logs/stream_a147.txt"
 
-step layout_figures make eco3-checks-layout
-step port_model make eco3-checks-port-model SIGNOFF_JOBS="$jobs"
-step handoff make eco3-handoff
+step layout_figures make eco4-checks-layout
+step port_model make eco4-checks-port-model SIGNOFF_JOBS="$jobs"
+step handoff make eco4-handoff
 
 passed=$(grep -c '^pass ' "$results")
 failed=$(grep -c '^FAIL ' "$results")
