@@ -1300,3 +1300,17 @@ the supply grid, Metal5, Via4, TopVia1 and TopMetal1 stay as in release
 2.0. The partition's pins and LEF and the top's DEF are unchanged, and
 the top is timed and signed off again on the ECO partition's views.
 Release 2.1 is release 2.0 with ECO 2.
+
+11.5 ECO 4
+----------
+
+ECO 4 makes the line unit ignore ``line_sync`` edges outside a segment's
+periods (section 2.8) in the top's metal. The line unit's raw edge, the
+synchronizer's last stage and not ``line_last``, passes a spare
+``mux2_1``, whose select is the sequencer's decode of the period kind
+``KIND_NONE`` and whose other input is tied low. One spare of the top's 162
+is used, from the group of the result banks, and no cell is added, removed,
+moved or resized. The top's stage works as the partition's of section 11.4
+(``flow/prx_top/eco_edit.tcl``), and also routes again the signal nets whose
+wires cross the spare on Metal1 or Metal2. Only Metal1 to Metal4 and Via1
+to Via3 of the top change. Release 2.3 is release 2.2 with ECO 4.

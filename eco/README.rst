@@ -173,3 +173,51 @@ ECO 2's rules for the top (``make eco2-top``, ``make eco2-xor``) and the
 configurations of releases 2.0 and 2.1 stay in the tree, outside
 ``make signoff`` and CI. They run at commit 6e318db, where the top flow and
 the testbench are those of release 2.1.
+
+ECO 4
+-----
+
+ECO 4 lets the line unit take ``line_sync`` edges only while a period runs
+(specification 2.8). ``eco4/rtl.patch`` adds the sequencer's period kind to
+the line unit's running signal, so that an edge between a START and its
+prime period, or between the flush before a protocol switch and the next
+segment start, is ignored as one in the drain is. The drain term of ECO 3
+stays, which keeps the change a single gate in the released netlist.
+``make eco4-src`` applies the patches of ECO 2, 3 and 4 in order to a copy
+in ``build/eco4/src``. The model needs no change.
+
+Two tests of the bench cover it (``tb/README.rst`` 2.5): an edge 6 to 38 ns
+after the ``CTRL`` write of a START, at the end of ``frame``, and an edge 55
+to 85 ns after the flush of an in-frame switch, both ways, at the end of
+``switch``. Both fail on ECO 3's sources and pass on ECO 4's (run 28).
+
+The change is made in metal on ECO 3's final top, which ``make eco3`` still
+builds as the base. ``eco4/eco.tcl`` finds two nets by function in ECO 3's
+netlist, the raw edge (the synchronizer's last stage and not
+``line_last``) and the idle decode of the period kind, and puts a spare
+``mux2_1`` between the raw edge and its one load. The idle decode selects
+the mux's tie-low input. The stage ``flow/prx_top/eco_edit.tcl`` makes the
+edit, ``flow/common/eco_route.tcl`` routes the touched nets with every
+other wire held, ``scripts/eco_splice.py`` puts them into ECO 3's DEF and
+``flow/prx_top/eco_final.tcl`` writes the final database. Signal nets whose
+wires cross the spare on Metal1 or Metal2 are routed again too, since a
+held wire there blocked the way to a pin that changes net. The edit list
+bounds the rerouted nets at 8, and the sign-off configurations
+``signoff/prx_top_eco4.toml`` and ``_a147`` freeze ECO 3's cells, clock
+tree, pins and layers from Metal5 up. ``make eco4-xor`` compares the GDS
+with ECO 3's by layer and the DEF net by net, and the AFE pin order with
+ECO 3's.
+
+The sign-off command compares the final netlist with the resynthesized
+RTL and with the patched RTL, so the stage has no equivalence run of its
+own on the layout. ``make eco4-equiv`` proves the synthesized top equal to
+the patched RTL. Release 2.3 is signed off by
+``signoff/prx_part_eco4.toml``, ``signoff/prx_top_eco4.toml`` and their
+``_a147`` forms, and ``make eco4-checks`` and ``make eco4-handoff`` run the
+own checks and the hand-off on them.
+
+ECO 3's layout rules stay in the build as the base of ECO 4. ECO 3's
+sign-off configurations, own checks and hand-off (``signoff/*_eco3*.toml``,
+``make eco3-checks``, ``make eco3-handoff``) stay in the tree, outside
+``make signoff`` and CI, and run at commit 401300f, where the testbench is
+release 2.2's.
