@@ -800,7 +800,7 @@ Release and layout            Lane output ``y``
 ============================  ==================================================
 2.0 and earlier               ``sum / 2^20`` truncated, half an LSB above the
                               exact value on average in every channel
-2.1 (ECO 2) and 2.2           ``sum / 2^20`` rounded to nearest with ties up,
+2.1 (ECO 2) to 2.3            ``sum / 2^20`` rounded to nearest with ties up,
                               in the partition by a metal-only edit of release
                               2.0's routed layout
 ============================  ==================================================
@@ -843,6 +843,20 @@ touch processor. ``make eco3-handoff`` builds release 2.2's hand-off set in
 files taken from ECO 2's layout and the top's from ECO 3's, both levels
 read back against release 2.2's sign-off runs. Release 2.1's set is built
 by ``make eco2-handoff`` on commit 6e318db.
+
+Release 2.3 (ECO 4) changes release 2.2's top in metal only, on one spare
+cell. Every port, pin shape, the pin order (``runs/afe_pin_order_eco4.csv``
+equals ``runs/afe_pin_order_eco3.csv``), the outline, the cells and their
+places, the clock tree and the fill are release 2.2's, and the masks that
+change are Metal1 to Metal4 and Via1 to Via3 of the top, on signal wires
+only. The partition is release 2.1's. Firmware sees one change: a
+``line_sync`` edge between a START and the frame's first period, or between
+the flush before an in-frame SWITCH and the next segment's first period,
+is ignored, where release 2.2 could close a line there and give a short L
+or one in the old protocol's rate. ``make eco4-handoff`` builds release
+2.3's hand-off set in ``build/handoff_eco4/``, the partition's files taken
+from ECO 2's layout and the top's from ECO 4's. Release 2.2's set is built
+by ``make eco3-handoff`` on commit 401300f.
 
 Release 1.3's ECO 1 changed the top only, in metal. Every port, pin
 shape, the pin order, the outline, the cells and their places and the fill
