@@ -95,6 +95,38 @@ prx_part_eco3_a147,setup_slack_ns,0.6232
 prx_part_eco3_a147,synth_cells,15725
 prx_part_eco3_a147,timed_endpoints,23072
 prx_part_eco3_a147,wire_length_um,961048
+prx_part_eco4,bench_cm_latency_cycles,6
+prx_part_eco4,bench_idle_end_ns,11622
+prx_part_eco4,bench_sample_cycles,256
+prx_part_eco4,cell_area_um2,347850
+prx_part_eco4,core_area_um2,1.14835e+06
+prx_part_eco4,die_area_um2,1.16158e+06
+prx_part_eco4,excepted_endpoints,13981
+prx_part_eco4,exceptions,11
+prx_part_eco4,hold_slack_ns,0.058807
+prx_part_eco4,max_delays_ns,7.512
+prx_part_eco4,period_ns,7.512
+prx_part_eco4,power_mw,23.9175
+prx_part_eco4,setup_slack_ns,1.3542
+prx_part_eco4,synth_cells,15725
+prx_part_eco4,timed_endpoints,23072
+prx_part_eco4,wire_length_um,961048
+prx_part_eco4_a147,bench_cm_latency_cycles,6
+prx_part_eco4_a147,bench_idle_end_ns,11622
+prx_part_eco4_a147,bench_sample_cycles,256
+prx_part_eco4_a147,cell_area_um2,347850
+prx_part_eco4_a147,core_area_um2,1.14835e+06
+prx_part_eco4_a147,die_area_um2,1.16158e+06
+prx_part_eco4_a147,excepted_endpoints,13981
+prx_part_eco4_a147,exceptions,11
+prx_part_eco4_a147,hold_slack_ns,0.058807
+prx_part_eco4_a147,max_delays_ns,6.781
+prx_part_eco4_a147,period_ns,6.781
+prx_part_eco4_a147,power_mw,26.1344
+prx_part_eco4_a147,setup_slack_ns,0.6232
+prx_part_eco4_a147,synth_cells,15725
+prx_part_eco4_a147,timed_endpoints,23072
+prx_part_eco4_a147,wire_length_um,961048
 prx_top,bench_cm_latency_cycles,6
 prx_top,bench_idle_end_ns,11622
 prx_top,bench_sample_cycles,256
@@ -191,3 +223,35 @@ prx_top_eco3_a147,setup_slack_ns,0.3177
 prx_top_eco3_a147,synth_cells,9716
 prx_top_eco3_a147,timed_endpoints,23301
 prx_top_eco3_a147,wire_length_um,1.4934e+06
+prx_top_eco4,bench_cm_latency_cycles,6
+prx_top_eco4,bench_idle_end_ns,11622
+prx_top_eco4,bench_sample_cycles,256
+prx_top_eco4,cell_area_um2,307318
+prx_top_eco4,core_area_um2,6.40382e+06
+prx_top_eco4,die_area_um2,6.44397e+06
+prx_top_eco4,excepted_endpoints,12388
+prx_top_eco4,exceptions,44
+prx_top_eco4,hold_slack_ns,0.075356
+prx_top_eco4,max_delays_ns,7.512
+prx_top_eco4,period_ns,7.512
+prx_top_eco4,power_mw,107.686
+prx_top_eco4,setup_slack_ns,0.683199
+prx_top_eco4,synth_cells,9721
+prx_top_eco4,timed_endpoints,23301
+prx_top_eco4,wire_length_um,1.49431e+06
+prx_top_eco4_a147,bench_cm_latency_cycles,6
+prx_top_eco4_a147,bench_idle_end_ns,11622
+prx_top_eco4_a147,bench_sample_cycles,256
+prx_top_eco4_a147,cell_area_um2,307318
+prx_top_eco4_a147,core_area_um2,6.40382e+06
+prx_top_eco4_a147,die_area_um2,6.44397e+06
+prx_top_eco4_a147,excepted_endpoints,12388
+prx_top_eco4_a147,exceptions,44
+prx_top_eco4_a147,hold_slack_ns,0.075356
+prx_top_eco4_a147,max_delays_ns,6.781
+prx_top_eco4_a147,period_ns,6.781
+prx_top_eco4_a147,power_mw,117.61
+prx_top_eco4_a147,setup_slack_ns,0.3177
+prx_top_eco4_a147,synth_cells,9721
+prx_top_eco4_a147,timed_endpoints,23301
+prx_top_eco4_a147,wire_length_um,1.49431e+06
