@@ -217,7 +217,8 @@ latest core sink against 5.1 ns at every corner and the earliest against
 4.3 ns at slow, in func_a and func_b. Release 2.2 gives 4.376 to 4.820 ns
 in func_a and 4.394 to 4.838 ns in func_b at slow, 0.444 ns of skew
 across the block and 0.294 ns at most inside a partition, every sink
-listed by domain, at both grades (run 27). Releases 2.0 and 2.1 met
+listed by domain, at both grades (run 27). Release 2.3 gives 4.382 to
+4.822 ns and 4.400 to 4.840 ns, with 0.440 ns across the block (run 29). Releases 2.0 and 2.1 met
 5.1 ns as a maximum only, with the earliest sink at 4.179 ns (runs 21 and
 25), which the check now fails (run 26).
 

@@ -156,7 +156,7 @@ shorter than half a ``clk_a`` period less 6 ps (``set_min_pulse_width`` on
 its output): 3.75 ns at 133.12 MHz and 3.385 ns at 147.456 MHz. The switch
 simulation drives ``clk_a`` with exact half periods (3.390 and 3.391 ns at
 the faster grade) and measures the shortest phases given in the following
-table (run 27). At 133.12 MHz 5 ps are left for any duty-cycle error of
+table (runs 27 and 29). At 133.12 MHz 5 ps are left for any duty-cycle error of
 ``clk_a`` at the port, and 5 ps at 147.456 MHz.
 
 =======  ======================  ======================
@@ -183,7 +183,7 @@ the clock ports count as such pins. The chip must deliver ``clk_a``,
 ``clk_b``, ``pclk`` and ``scan_clk`` within that limit. With a
 ``sg13g2_buf_4`` driving each clock port, as the SDCs assume, the worst
 clock-path transition is 0.178 ns at slow, 0.140 ns at typical and
-0.116 ns at fast (run 27, ``make check-clock-slew``).
+0.116 ns at fast (runs 27 and 29, ``make check-clock-slew``).
 
 3.3 Forwarded clock
 -------------------
@@ -231,8 +231,9 @@ each switch. The low phase is the shorter one at every corner, 0.143 ns
 under the half period of ``clk_a`` at slow. The high phase at slow lies
 9 ps above its minimum.
 
-Release 2.2 gives the phases in the following table (run 27), with the
-minima of each grade that ``make check-switch-netlist`` judges.
+Releases 2.2 and 2.3 give the phases in the following table (runs 27 and
+29), with the minima of each grade that ``make check-switch-netlist``
+judges.
 
 ======  ==============================  ==============================
 Corner  133.12 MHz, high / low (min)    147.456 MHz, high / low (min)
@@ -724,7 +725,7 @@ timing meets it (+0.466 and +0.712 ns).
 7 Limitations and open items
 ============================
 
-The sign-off of run 27 passes for release 2.2's partition and top at both
+The sign-off of run 29 passes for release 2.3's partition and top at both
 grades in every mode and corner, with DRC and LVS clean (README). The open
 item of ``signoff/pending`` and the thinnest margins are listed in the
 following table.
@@ -734,21 +735,21 @@ Item                            Figure                             Limit        
 ==============================  =================================  =============================  ==========================
 Placed size (open)              96,108 cells, 95,036 without       about 78,000, at most 86,000   run 26, cell census
                                 spares
-Mux phase, 133.12 MHz           3.755 ns (low, slow)               at least 3.75 ns, 5 ps kept    run 27, switch simulation
-Mux phase, 147.456 MHz          3.390 ns (every corner)            at least 3.385 ns              run 27, switch simulation
-``core_clk_out`` low phase      3.603 ns (slow, 133.12 MHz),       at least 3.60 / 3.23 ns        run 27, switch simulation
+Mux phase, 133.12 MHz           3.755 ns (low, slow)               at least 3.75 ns, 5 ps kept    run 29, switch simulation
+Mux phase, 147.456 MHz          3.390 ns (every corner)            at least 3.385 ns              run 29, switch simulation
+``core_clk_out`` low phase      3.603 ns (slow, 133.12 MHz),       at least 3.60 / 3.23 ns        run 29, switch simulation
                                 3.238 ns (slow, 147.456 MHz)
-Insertion delay                 4.376 to 4.838 ns (slow)           4.3 to 5.1 ns                  run 27, clock tree
-Clock-path transition           0.178 ns (slow)                    at most 0.25 ns                run 27, clock slew
-Top setup, 147.456 MHz          +0.318 ns (func_a, slow, a scan    at least 0                     run 27, sign-off
+Insertion delay                 4.382 to 4.840 ns (slow)           4.3 to 5.1 ns                  run 29, clock tree
+Clock-path transition           0.178 ns (slow)                    at most 0.25 ns                run 29, clock slew
+Top setup, 147.456 MHz          +0.318 ns (func_a, slow, a scan    at least 0                     run 29, sign-off
                                 path)
-Flat setup, 147.456 MHz         +0.193 ns (func_b, slow, a         at least 0                     run 27, flat timing
+Flat setup, 147.456 MHz         +0.191 ns (func_b, slow, a         at least 0                     run 29, flat timing
                                 ``scan_in`` port)
-Partition hold                  +0.059 ns (fast)                   at least 0                     run 27, sign-off
-Top hold                        +0.076 ns (fast)                   at least 0                     run 27, sign-off
+Partition hold                  +0.059 ns (fast)                   at least 0                     run 29, sign-off
+Top hold                        +0.075 ns (fast)                   at least 0                     run 29, sign-off
 ==============================  =================================  =============================  ==========================
 
-The block places 96,108 cells in release 2.2 (4 x 19,854 in the
+The block places 96,108 cells in releases 2.2 and 2.3 (4 x 19,854 in the
 partitions and 16,692 in the top), 1,072 of them spare cells and their
 ties, 23% over the plan's about 78,000 placed cells and over the release
 limit of 86,000. At synthesis it holds 72,864 cells, and placement adds
@@ -756,7 +757,7 @@ scan, the clock trees, hold and slew buffers, tie cells and antenna diodes
 (specification 1.3).
 
 The clock-switch simulation of the routed netlists passes its judged
-timing checks at slow, typical and fast at both grades in run 27. Every
+timing checks at slow, typical and fast at both grades in run 29. Every
 violation that it reports comes before 50 ns, while the flops leave X at
 power-up, and none remains beyond the listed first stages. ``presetn`` is
 still asserted at any phase of pclk, so the same class can occur among

@@ -658,9 +658,9 @@ and behind the buffers, and delay buffers ahead of each such branch bring
 its middle latency to that of the partitions' registers plus 0.1 ns. Left
 to the tree builder, which does not balance a gated tree against the
 registers beside it, the bank gates' registers came out up to 0.86 ns
-after the others. In release 2.2 (run 27) the core sinks lie between
-4.376 and 4.820 ns in ``func_a`` and between 4.394 and 4.838 ns in
-``func_b`` at slow, with 0.444 ns of skew across the block and 0.294 ns
+after the others. In release 2.3 (run 29) the core sinks lie between
+4.382 and 4.822 ns in ``func_a`` and between 4.400 and 4.840 ns in
+``func_b`` at slow, with 0.440 ns of skew across the block and 0.294 ns
 inside a partition.
 
 No pin of a clock network sees a transition slower than 0.25 ns, at any

@@ -123,3 +123,11 @@ release_8,prx_part_eco3,signoff PASS (--release; run 27; ECO 2's partition),1.35
 release_8,prx_part_eco3_a147,signoff PASS (--release; run 27; ECO 2's partition),0.623,0.000,0.059,0,0,347850,d1ff1bb
 release_8,prx_top_eco3,signoff PASS (--release; run 27; ECO 3's top),0.683,0.000,0.076,0,0,307318,d1ff1bb
 release_8,prx_top_eco3_a147,signoff PASS (--release; run 27; ECO 3's top),0.318,0.000,0.076,0,0,307318,d1ff1bb
+eco_28,prx_part_eco4,ECO 2's partition with ECO 4's sources (signoff PASS),1.354,0.000,0.059,0,0,347850,d777edb
+eco_28,prx_part_eco4_a147,ECO 2's partition with ECO 4's sources (signoff PASS),0.623,0.000,0.059,0,0,347850,d777edb
+eco_28,prx_top_eco4,ECO 4 metal change on ECO 3's top (signoff PASS),0.683,0.000,0.075,0,0,307318,d777edb
+eco_28,prx_top_eco4_a147,ECO 4 metal change on ECO 3's top (signoff PASS),0.318,0.000,0.075,0,0,307318,d777edb
+release_9,prx_part_eco4,signoff PASS (--release; run 29; ECO 2's partition),1.354,0.000,0.059,0,0,347850,d777edb
+release_9,prx_part_eco4_a147,signoff PASS (--release; run 29; ECO 2's partition),0.623,0.000,0.059,0,0,347850,d777edb
+release_9,prx_top_eco4,signoff PASS (--release; run 29; ECO 4 on ECO 3's top),0.683,0.000,0.075,0,0,307318,d777edb
+release_9,prx_top_eco4_a147,signoff PASS (--release; run 29; ECO 4 on ECO 3's top),0.318,0.000,0.075,0,0,307318,d777edb

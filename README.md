@@ -14,11 +14,177 @@ one layout, with a scan shift mode on `scan_clk`.
 ![prx_top layout](runs/prx_top.png)
 
 The picture is drawn by `make pictures` from the final layout of release
-2.2's top (ECO 3, run 26, byte-identical in run 27); `runs/prx_part.png`
-shows its partition, ECO 2's, whose nine changed nets do not show at this
-scale.
+2.3's top (ECO 4 on ECO 3's top, run 28, byte-identical in run 29);
+`runs/prx_part.png` shows its partition, ECO 2's. The nets that ECO 2 and
+ECO 4 change do not show at this scale.
+
+## Release 2.3
+
+Release 2.3 is release 2.2 with ECO 4, which makes the line unit ignore
+`line_sync` edges wherever no period runs. Release 2.2 ignored them in the
+drain after a frame's last flush, but still took them in the sequencer
+states before a frame's prime period and between the flush before an
+in-frame switch and the next segment start. There an edge could close the
+last frame's open line across the idle time and set a short L, or complete
+an L after the switch's conversion had been decided, so that L stayed in
+the old protocol's rate. Edges are now taken only from a segment's start to
+the end of its flush period (specification 2.8).
+
+ECO 4 is a change of release 2.2's top in metal only. One spare `mux2_1`
+passes the line unit's raw edge while the sequencer's period kind is set
+and holds it low otherwise. No cell is added, removed, moved or resized,
+7 nets are routed again, and only Metal1 to Metal4 and Via1 to Via3 of the
+top change. The clock tree, pins, outline, straps and AFE pin order are
+release 2.2's, and the partition is ECO 2's, unchanged. The configurations
+of release 2.3 are `prx_part_eco4`, `prx_top_eco4`, `prx_part_eco4_a147`
+and `prx_top_eco4_a147`.
+
+Run 29 is `make signoff` on a fresh clone of commit d777edb with an empty
+build folder: release 2.0's partition, ECO 2 on it, ECO 3's top around it
+and ECO 4 on that top, then the sign-off command and every own check on
+release 2.3 at both grades, in two streams side by side
+([runs/29_release.rst](runs/29_release.rst)). All 12 steps pass, in 94.5
+minutes, and the sign-off command gives SIGNOFF PASS for all four
+configurations, each in func_a, func_b and scan_shift at the slow, typical
+and fast corners. The final DEFs are byte-identical to those of the working
+build, on which `runs/signoff.csv` was recorded and run 28 was made.
+`signoff run --release` on all four in the same build gives SIGNOFF PASS
+with `release` true for each; its lock check is not applicable in a fresh
+clone, which does not hold the locked files. The commits after d777edb, up
+to HEAD, change only documents, pictures and run records. A dry run of
+`.ci/run` on a clean clone of d777edb with an empty HOME gave `ci: 46
+passed, 0 failed` in 40 minutes on four cores, beside run 29. `signoff
+lock` passes in the working checkout.
+
+ECO 4 is made of these parts:
+
+- **Patch.** `eco/eco4/rtl.patch` adds the period kind to the sequencer's
+  running signal to the line unit and keeps ECO 3's drain term, so that the
+  change is one gate in release 2.2's netlist. The model needs no change.
+- **Tests.** Two tests of the bench (tb/README.rst 2.5): an edge 6 to 38 ns
+  after the `CTRL` write of a START, at the end of `frame`, and one 55 to
+  85 ns after the flush of an in-frame switch, from A to B and from B to A,
+  at the end of `switch`. Both fail on release 2.2's sources and pass on
+  release 2.3's, in the sign-off bench and by the simulator with seeds 1
+  to 10 at both grades ([runs/28_eco4.rst](runs/28_eco4.rst)).
+- **Metal stage.** `make eco4` builds ECO 3's top as the base and runs the
+  edit list `eco/eco4/eco.tcl` on its final database. The touched nets, and
+  three nets whose wires cross the spare, are routed up to Metal4 with
+  every other wire held and put into ECO 3's DEF.
+- **Checks of the unchanged parts.** `make eco4-xor` compares the GDS with
+  ECO 3's by cell and layer (11 of 11,832 cell layers changed, all
+  allowed), the DEF net by net (7 nets) and the AFE pin order. The sign-off
+  command's frozen check counts the cells and nets against the bounds
+  written before the run, and its equivalence checks compare the final
+  netlist with the resynthesized and the patched RTL.
+- **A new top run, left.** The change was first laid out as a new run of
+  the top, as ECO 3 was. That tree put a result bank's sinks at 5.104 ns
+  at slow, over the 5.1 ns limit, so the metal change took its place
+  (run 28).
+
+Releases 2.2 and 2.3 are compared in the following table, with slacks at
+slow for setup and at fast for hold, 5% OCV, both grades on one layout.
+
+| Figure | 2.2, 133.12 MHz | 2.3, 133.12 MHz | 2.2, 147.456 MHz | 2.3, 147.456 MHz |
+|---|---|---|---|---|
+| Setup func_a, partition / top (sign-off) | +1.354 / +0.683 ns | +1.354 / +0.683 ns | +0.623 / +0.318 ns | +0.623 / +0.318 ns |
+| Setup func_b, partition / top (sign-off) | +1.794 / +1.050 ns | +1.794 / +1.050 ns | +1.063 / +0.319 ns | +1.063 / +0.319 ns |
+| Hold, partition / top (sign-off) | +0.059 / +0.076 ns | +0.059 / +0.075 ns | +0.059 / +0.076 ns | +0.059 / +0.075 ns |
+| Workload power, block (typical) | 107.68 mW | 107.69 mW | 117.60 mW | 117.61 mW |
+| Static IR drop, partition / top | 0.090% / 0.141% | 0.090% / 0.142% | 0.099% / 0.155% | 0.099% / 0.156% |
+| Placed cells, top / block | 16,692 / 96,108 | 16,692 / 96,108 | the same layout | the same layout |
+| Nets of the top changed from release 2.2 | | 7, on Metal1 to Metal4 | | the same layout |
+| Line edges before a prime and in a switch's gap | fail | pass | fail | pass (simulator runs) |
+
+The mux and `core_clk_out` phases, the clock-path transitions, the idle
+ratio, the reset check and the block model read as in release 2.2. The
+clock tree check reads the earliest core sink at 4.382 ns, 6 ps later than
+release 2.2's, and a skew of 0.440 ns (run 29, table below).
+
+Closed in this release:
+
+- Line edges before a frame's first period and in a switch's gap are
+  ignored, with two tests that fail on release 2.2 and pass on release 2.3.
+- Control mutant 101 is proved equivalent on ECO 4's sequencer too (`make
+  proof-sequencer-eco4`).
+
+Open (in `signoff/pending`):
+
+- The placed size: 96,108 cells with the spares and 95,036 without,
+  against the requirement's about 78,000 placed cells and the release limit
+  of 86,000. At synthesis the block holds 72,864 cells.
+
+Weak points, found by reasoning, probes or the runs:
+
+- The thinnest margins: `core_clk_out`'s low phase at slow keeps 3 ps at
+  133.12 MHz and 8 ps at 147.456 MHz over its stated minimum, the
+  partition's hold +0.059 ns, the top's +0.075 ns, and the top's setup at
+  147.456 MHz +0.318 ns on a scan path.
+- The switch-gap test accepts 31 converted (22 from A, 43 from B), so a
+  block that closes the line on the gap edge before it converts L passes
+  it; from B the 55 ns edge does exactly that on release 2.2. The time from
+  the flush to the next prime is printed and not checked. The last offset
+  of each sweep can rise just before the prime (tb/README.rst 4).
+- The line unit's running input keeps ECO 3's drain term, which the kind
+  term implies. A mutant of it would survive as equivalent; none was drawn.
+- The bench of the sign-off configurations runs `clk_a` at 133.12 MHz at
+  both grades; the new tests were run at 147.456 MHz by the simulator
+  directly (run 28).
+- The first status copy after `presetn` holds a snapshot that core took
+  around the start of that reset (interface 3.2).
+- The mutants argued equivalent (top 15, 17, 18, 20 and partition 11, 18,
+  96, 101) are not proved (tb/README.rst 5). Top control mutant 95
+  survives both draws of `prx_top_eco4` and is argued equivalent from
+  `make proof-line-sync` and the snapshot's gate, without a proof of the
+  whole top.
+- The first-transfer test leaves out the typical corner, the 147.456 MHz
+  grade, `presetn` asserted at other phases and the releases within
+  0.51 to 0.54 ns (slow) and 0.23 to 0.25 ns (fast) after a pclk edge
+  (integration notes 4.1). `presetn` is still asserted at any phase of pclk
+  (specification 10.1).
+- Power comes from sign-off's single workload at the typical corner, from
+  a simulation without cell delays, so glitch power is left out.
+
+The targets and the measured results of release 2.3 are given in the
+following table. Each figure names the run that gave it.
+
+| Target | Specification | 133.12 MHz | 147.456 MHz | Run |
+|---|---|---|---|---|
+| Setup, func_a, slow, 5% OCV | slack at least 0 | partition +1.354 ns, top +0.683 ns | partition +0.623 ns, top +0.318 ns | run 29, sign-off |
+| Setup, func_b (96 MHz), slow | slack at least 0 | partition +1.794 ns, top +1.050 ns | partition +1.063 ns, top +0.319 ns | run 29, sign-off |
+| Hold, all modes and corners | slack at least 0 | partition +0.059 ns, top +0.075 ns | the same | run 29, sign-off |
+| Flat setup and hold, every mode and corner | slack at least 0 | setup +0.695 ns, hold +0.059 ns | setup +0.191 ns (func_b, a `scan_in` port), hold +0.059 ns | run 29, flat timing |
+| Insertion delay | 5.1 ns, every core sink within the block's skew limit below it | 4.382 to 4.822 ns (func_a), 4.400 to 4.840 ns (func_b), slow | the same | run 29, clock tree |
+| Skew in a partition / across the block | at most 0.6 / 0.8 ns | 0.294 / 0.440 ns | 0.294 / 0.440 ns | run 29, clock tree |
+| Clock-path transition | at most 0.25 ns | 0.178 ns (slow) | 0.178 ns (slow) | run 29, clock slew |
+| Mux output phases | at least half a period less 6 ps | 3.755 ns (slow), 3.756 ns (typical, fast) against 3.750 ns | 3.390 ns (every corner) against 3.385 ns | run 29, switch simulation |
+| `core_clk_out` phases | stated minima (integration notes 3.3) | slow 3.909 / 3.603 ns against 3.89 / 3.60 ns | slow 3.543 / 3.238 ns against 3.52 / 3.23 ns | run 29, switch simulation |
+| Reset to `res_valid` and `afe_convert` low | within 5 ns | `res_valid` 0.715 ns, `afe_convert` 0.647 ns (slow) | the same | run 29, reset check |
+| Workload power | at 133.12 MHz at most release 1.3's 108.56 mW plus noise | 107.69 mW | 117.61 mW | run 29, sign-off |
+| Idle standard-cell power | at most 15% of full load | 3.67% | 3.47% | run 29, idle ratio |
+| Outline, pin sides, AFE pin order | as release 1.3 | 1,056.00 x 1,099.98 um and 4,382.40 x 1,470.42 um, AFE pin order unchanged | same layout | run 29, sign-off rebuilt |
+| Static IR drop | 1.0% partition, 1.5% top | 0.090%, 0.142% | 0.099%, 0.156% | run 29, sign-off |
+| DRC, LVS | clean | clean at both levels | same layout | run 29, sign-off |
+| Status after a core reset, tail edges, `TAP_DELAY` during a load | specification 7 and 2.8, interface 3.2 | the three tests pass (fail on release 2.1) | pass by the simulator, seeds 1 to 20 | runs 26 and 29, bench |
+| Line edges before a frame's first period and in a switch's gap | specification 2.8 | both tests pass (fail on release 2.2) | pass by the simulator, seeds 1 to 10 | runs 28 and 29, bench |
+| Metal-only change on release 2.2's top | no cell added, removed, moved or resized; at most 8 nets rerouted; Metal5 and above unchanged | 0 cells; 7 nets on Metal1 to Metal4; 11 of 11,832 cell layers changed, all allowed | same layout | run 29, sign-off frozen, `make eco4-xor` |
+| Lane output | rounded to nearest, ties up | bias +0.0002 LSB, every tie and set bit 19 as the model | the same netlist | `tests/lane_rounding`, run 29 |
+| Size | about 78,000 placed cells; release limit 86,000 | 72,864 at synthesis; 96,108 placed, 95,036 without spares (open) | same layout | run 26 (ECO 3's placement, which ECO 4 keeps), cell census |
+| Hand-off read-back | within 2% of the period | 72 of 72; largest difference 0.091 ns (partition scan_shift, 0.800 ns allowed), 0.070 ns in func_a (0.150 ns allowed) | | run 29, hand-off |
+| Block model at the ports | no more optimistic than 2% of the period | 16 of 16, at most 6 ps optimistic | 16 of 16, at most 6 ps optimistic | run 29, port model |
+
+Release 2.2, with ECO 3's configurations (`prx_part_eco3`, `prx_top_eco3`
+and their `_a147` forms), its own checks and hand-off, is built and signed
+off at commit 401300f, where the testbench is release 2.2's. ECO 3's
+layout rules stay in the build as the base of ECO 4. Releases 2.0 and 2.1
+are built and signed off at commit 6e318db. From release 2.3 on, `make
+signoff` and CI build and sign off release 2.3 alone.
 
 ## Release 2.2
+
+Release 2.2 stands on commit 401300f, where `make signoff` builds and
+signs off release 2.2 and CI runs its benches (run 27). The rest of this
+section describes it as it stood there.
 
 Release 2.2 is release 2.1 with ECO 3, which mends three faults of the
 top's logic and lays the top out again around ECO 2's partition:
@@ -481,26 +647,30 @@ Integration notes 8 say what each form of `REFUSED` means for the chip.
 ## Use
 
 The test command is `make test`, which CI runs through `.ci/run`. It runs
-the reference model's self-test; on release 2.2's sources (release 2.0's
-RTL and model with ECO 2's and ECO 3's patches, `make eco3-src`) the
+the reference model's self-test; on release 2.3's sources (release 2.0's
+RTL and model with the patches of ECO 2, 3 and 4, `make eco4-src`) the
 sign-off checks lock, design, bench, coverage and mutants at both levels
 and the bench of the 147.456 MHz top; the proofs of the line unit against
 mutant 95 and of the sequencer against mutant 101, on release 2.0's and
-ECO 3's sequencer; the first-transfer simulation on the RTL; the flow of
+ECO 4's sequencer; the first-transfer simulation on the RTL; the flow of
 both levels through placement with the floorplan and scan checks, and of
-ECO 3's top on ECO 2's partition; the equivalence of the placed partition
-with the RTL; the supply grid of the routed partition; the early sign-off
-checks of release 2.2's partition and top at both speed grades; and every
-own check on its good and bad inputs.
+ECO 3's top, which ECO 4 changes in metal, on ECO 2's partition; the
+equivalence of the placed partition with the RTL; the supply grid of the
+routed partition; the early sign-off checks of release 2.3's partition and
+top at both speed grades, on that placement; and every own check on its
+good and bad inputs.
 
 | Command | Result |
 |---|---|
 | `make test` | the landing checks above, ending with `ci: N passed, N failed` |
 | `make synth` | both netlists in `build/prx_*/synth/` |
 | `make layout` | release 2.0's partition and a top from `rtl/` to GDS in `build/prx_*/final/`, laid out at 147.456 MHz, with the views of each level in `build/prx_*/views/` |
-| `make signoff` | release 2.0's partition, ECO 2 on it and ECO 3's top around it, then release 2.2 at both grades side by side: the sign-off command on the partition and the top, the project's own checks and the hand-off |
+| `make signoff` | release 2.0's partition, ECO 2 on it, ECO 3's top around it and ECO 4 on that top, then release 2.3 at both grades side by side: the sign-off command on the partition and the top, the project's own checks and the hand-off |
+| `make eco4` | ECO 4: the patched copy (`make eco4-src`), the top's synthesis and its equivalence with the patched RTL, ECO 3's top as the base (`make eco3`), the metal stage on it in `build/prx_top_eco4/` with timing, views, GDS and picture, and `make eco4-xor` |
+| `make eco4-xor` | ECO 4's unchanged parts: the top's GDS by cell and layer against ECO 3's, the nets changed per layer and the AFE pin order |
+| `make eco4-checks`, `eco4-handoff` | the own checks at both grades on release 2.3 (`build/checks_eco4/`, `build/sim_checks_eco4/`), and its hand-off set in `build/handoff_eco4/` |
 | `make eco3` | ECO 3: the patched copy (`make eco3-src`), the top's synthesis, the top laid out on ECO 2's partition in `build/prx_top_eco3/`, equivalence of the top with the patched RTL, ECO 2's partition with its equivalence and `make eco2-xor-part` |
-| `make eco3-checks`, `eco3-handoff` | the own checks at both grades on release 2.2 (`build/checks_eco3/`, `build/sim_checks_eco3/`), and its hand-off set in `build/handoff_eco3/` |
+| `make eco3-checks`, `eco3-handoff` | release 2.2's own checks and hand-off (at commit 401300f) |
 | `make eco2` | ECO 2: the patched copy (`make eco2-src`), its synthesis, the metal stage on release 2.0's partition, the ECO partition's views, the top timed, viewed and merged on it, equivalence with the patched RTL and `make eco2-xor` |
 | `make eco2-xor-part`, `eco2-xor` | ECO 2's unchanged parts: partition LEF pin by pin, the partition GDS by cell and layer and the nets changed per layer; `eco2-xor` adds release 2.1's top (DEF and AFE pin order byte for byte, GDS by cell and layer) |
 | `make eco2-checks`, `eco2-handoff` | release 2.1's own checks and hand-off (at commit 6e318db) |
@@ -510,8 +680,8 @@ own check on its good and bad inputs.
 | `make check-sim` | the switch, four-state, power and first-transfer simulations at both grades (`SIM_GRADES=a147` for one) and the scan shift, with their bad-input cases |
 | `make check-apb-reset-rtl`, `check-apb-reset-netlist`, `check-apb-reset-slow`, `check-apb-reset-fast` | the first transfer after `presetn` on the RTL, the final netlists without delays, or with the slow or fast SDF |
 | `make check-lane-rounding-rtl`, `check-lane-rounding-netlist`, `check-lane-rounding-case` | ECO 2's rounding of the lane output on the patched RTL or a partition netlist (`ROUNDING_NETLIST`), and its case against release 2.0 (`ROUNDING_RELEASED` names its netlist), in `eco/README.rst` |
-| `make pin-order` | the AFE pin order from the final DEF, committed as `runs/afe_pin_order.csv` (release 2.0) and `runs/afe_pin_order_eco3.csv` (release 2.2) |
-| `make pictures` | `runs/prx_top.png` and `runs/prx_part.png` from the final layouts (`PART_DIR=build/prx_part_eco2 TOP_DIR=build/prx_top_eco3` for release 2.2's) |
+| `make pin-order` | the AFE pin order from the final DEF, committed as `runs/afe_pin_order.csv` (release 2.0), `runs/afe_pin_order_eco3.csv` (release 2.2) and `runs/afe_pin_order_eco4.csv` (release 2.3) |
+| `make pictures` | `runs/prx_top.png` and `runs/prx_part.png` from the final layouts (`PART_DIR=build/prx_part_eco2 TOP_DIR=build/prx_top_eco4` for release 2.3's) |
 | `make boundary-slack` | worst slack through each group of partition pins, views against flat timing |
 | `make switch-reset-reach-CORNER` | reset arrival at each flop that trips a check at a `core_rst_n` assertion in a judged switch run |
 | `make census` | placed cells of each level by kind and repair rule, and hold cells by the endpoints that needed them |
@@ -519,7 +689,7 @@ own check on its good and bad inputs.
 | `make worst-paths` | the worst functional and scan-data setup paths and the worst hold path of each level and flat, with their largest stages |
 | `make proof-line-sync` | proof that the line unit and its control mutant 95 give the same outputs wherever the block reads them while the unit is idle |
 | `make proof-line-sync-status` | the counterexample of mutant 95 at the status snapshot, which copies the delays during a load |
-| `make proof-sequencer`, `proof-sequencer-eco3` | proof that the sequencer and the top's control mutant 101 give the same outputs in every cycle, on release 2.0's and ECO 3's sequencer |
+| `make proof-sequencer`, `proof-sequencer-eco3`, `proof-sequencer-eco4` | proof that the sequencer and the top's control mutant 101 give the same outputs in every cycle, on release 2.0's, ECO 3's and ECO 4's sequencer |
 
 The project needs these tools on the machine: the sign-off command
 `signoff`, which is the project's sign-off (only SIGNOFF PASS is signed
