@@ -152,19 +152,6 @@ equiv-part-placed: build/prx_part/place/place.odb
 	  --work $(EQUIV_PLACED_DIR) --files $(PART_FILES) --clock clk --scan
 
 # =============================================================================
-# Reference model self-test
-# =============================================================================
-MODEL_DIR := build/model
-
-.PHONY: model-test
-model-test:
-	@mkdir -p $(MODEL_DIR)
-	verilator --binary --timing -Wno-fatal -Wno-lint --top-module prx_model_test \
-	  model/prx_model_pkg.sv model/prx_model_test.sv -Mdir $(MODEL_DIR)/obj > $(MODEL_DIR)/build.log 2>&1
-	$(MODEL_DIR)/obj/Vprx_model_test | tee $(MODEL_DIR)/run.log | tail -n 3
-	@grep -q '^MODEL PASS' $(MODEL_DIR)/run.log
-
-# =============================================================================
 # Landing checks
 # =============================================================================
 .PHONY: test ci signoff
@@ -295,4 +282,5 @@ signoff:
 -include eco/eco2.mk
 -include eco/eco3.mk
 -include eco/eco4.mk
+-include model/model.mk
 -include tests/proofs/proofs.mk

@@ -17,9 +17,12 @@ module prx_model_test;
   // Checks and stimulus
   // ---------------------------------------------------------------------------
 
+  // A failed check prints a line of its own, CHECK FAIL, its name and its
+  // values separated by tabs, which scripts/model_selftest.py reads
   function automatic void expect_equal(string what, longint got, longint want);
     if (got != want) begin
       errors++;
+      $display("CHECK FAIL\t%s\tgot %0d, expected %0d", what, got, want);
       $error("%s: got %0d, expected %0d", what, got, want);
     end
   endfunction
@@ -27,6 +30,7 @@ module prx_model_test;
   function automatic void expect_true(string what, bit condition);
     if (!condition) begin
       errors++;
+      $display("CHECK FAIL\t%s\tfalse", what);
       $error("%s", what);
     end
   endfunction
@@ -80,11 +84,11 @@ module prx_model_test;
     int       b        [8] = '{   0,  1500,     0, -1500, 2000,  -500, -1500,  -500};
     int       x0_want  [8] = '{0,  32767, -32768, -32768,  32767, -32768, -32768,  32767};
     int       x1_want  [8] = '{0,      0,  32767, -32768, -32768,  32767, -32768, -32768};
-    longint   sum_want [8] = '{0, 0, 0, 64'sd8388378624, -64'sd25164820487, 64'sd25164308616,
-                               -64'sd41931407360, 64'sd402623593947};
-    int       y_want   [8] = '{2000, -2000, 2000, -5999, 25000, -25998, 32767, -32768};
-    int       w0_want  [8] = '{0, 0, -255993, -511993,  255879,  3455781,  6783525,  2589349};
-    int       w1_want  [8] = '{0, 0,       0,  255992, 1023864, -2176136, -5503779, -8388608};
+    longint   sum_want [8] = '{0, 0, 0, 64'sd8388378624, -64'sd25164820487, 64'sd25164308488,
+                               -64'sd41939795968, 64'sd402623593819};
+    int       y_want   [8] = '{2000, -2000, 2000, -6000, 24999, -25999, 32767, -32768};
+    int       w0_want  [8] = '{0, 0, -255993, -511993,  256007,  3455781,  6783653,  2589477};
+    int       w1_want  [8] = '{0, 0,       0,  255992, 1023992, -2175880, -5503651, -8388608};
 
     m   = new();
     cfg = base_cfg();
@@ -110,10 +114,13 @@ module prx_model_test;
       expect_equal($sformatf("channel w1[%0d]", n),  m.weight(0, 1), w1_want[n]);
     end
 
-    // n = 3: sum / 2^20 = 7999.78 gives 7999, y = 2000 - 7999
-    // n = 4: sum / 2^20 = -23999.08 gives -24000, y = 1000 + 24000
-    //        w0 = -511993 + (-5999 * -32768 >>> 8) = -511993 + 767872
-    // n = 7: w1 = -5503779 + (32767 * -32768 >>> 8) = -9697955 saturates
+    // The lane rounds sum / 2^20 to the nearest integer, ties up
+    // (specification 2.4, from ECO 2).
+    // n = 3: sum / 2^20 = 7999.78 gives 8000, y = 2000 - 8000
+    // n = 4: sum / 2^20 = -23999.04 gives -23999, y = 1000 + 23999
+    //        w0 = -511993 + (-6000 * -32768 >>> 8) = -511993 + 768000
+    // n = 5: sum / 2^20 = 23998.55 gives 23999, y = -2000 - 23999
+    // n = 7: w1 = -5503651 + (32767 * -32768 >>> 8) = -9697827 saturates
     $display("channel: y = %0d, w1 = %0d (saturated)", m.y_last(0), m.weight(0, 1));
   endtask
 
@@ -609,10 +616,12 @@ module prx_model_test;
     test_line();
     test_train();
     test_pen();
-    if (errors == 0)
+    if (errors == 0) begin
       $display("MODEL PASS");
-    else
+    end else begin
+      $display("MODEL FAIL\t%0d", errors);
       $error("model self-test: %0d checks failed", errors);
+    end
     $finish;
   end
 
