@@ -5,7 +5,7 @@
 
 MODEL_DIR ?= build/model
 
-.PHONY: model-test model-test-released
+.PHONY: model-test model-test-released model-test-eco3
 
 # One run of the self-test in the simulator: $(1) the folder that holds the
 # model's package and the self-test, $(2) the run's folder, $(3) the
@@ -30,3 +30,10 @@ model-test: $(ECO4_SRC)/applied
 # listed in tests/model/released_fails.txt.
 model-test-released:
 	$(call model_selftest,model,$(MODEL_DIR)/released,--expect-fails tests/model/released_fails.txt)
+
+# ECO 3's copy holds the model of release 2.2, which release 2.3 kept until
+# ECO 4's model patch: ECO 2's patch only. The self-test must fail there in
+# exactly the checks of its switch-gap case, which tests/model/eco3_fails.txt
+# lists.
+model-test-eco3: $(ECO3_SRC)/applied
+	$(call model_selftest,$(ECO3_SRC)/model,$(MODEL_DIR)/eco3,--expect-fails tests/model/eco3_fails.txt)

@@ -400,13 +400,13 @@ module prx_model_test;
     expect_equal("tap 15 on B", m.tap_delay(15), 83);
 
     // a fresh measurement on B at 5.553 samples per line, whose last edge
-    // falls in the flush period (period 91)
+    // falls in the segment's last sample period (period 90)
     period = 0;
-    run_lines(m, period, 2.3, 5.553, 0, 16, first, last);
+    run_lines(m, period, 1.3, 5.553, 0, 16, first, last);
     advance_to(m, period, 90);
-    m.flush(0);
     m.line_edge();
-    expect_equal("L measured on B", m.line_period(), 91 - first);
+    m.flush(0);
+    expect_equal("L measured on B", m.line_period(), 90 - first);
     expect_equal("L measured on B, value", m.line_period(), 89);
     $display("line: L on A = %0d (%.4f samples), converted to B = %0d, measured on B = %0d",
              l_a, l_a / 16.0, l_b, m.line_period());
@@ -468,6 +468,65 @@ module prx_model_test;
     // line-locked delays saturate at 255
     m.start_frame(cfg);
     expect_equal("tap 1 from a long line", m.tap_delay(1), 255);
+    m.flush(1);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Line edge between the flush before a switch and the next segment
+  // ---------------------------------------------------------------------------
+
+  // Specification 2.8 takes edges only from a segment start to the end of
+  // its flush period. A frame of 8 samples a symbol with no symbol count
+  // has edges after sample periods 2, 4, ... 32, which leave 15 lines of 2
+  // periods summed, and its flush period 33 ends the segment before an
+  // in-frame switch. An edge after that flush would close a 16th line of
+  // 15 x 2 + 1 periods, L = 31 and 22 once converted to B. It is ignored,
+  // and the first edge of the next segment only starts the count.
+  task automatic test_line_gap();
+    prx_model m;
+    prx_cfg_t cfg;
+    int       period;
+    bit       gap_valid;
+    int       gap_period;
+
+    m   = new();
+    cfg = base_cfg();
+    cfg.samples = 8'd8;
+    cfg.symbols = 8'd0;
+    m.start_frame(cfg);
+    for (period = 1; period <= 32; period++) begin
+      fill_noise(100);
+      m.sample(words);
+      if (period % 2 == 0)
+        m.line_edge();
+    end
+    expect_true("line gap: L invalid after 15 lines", !m.period_valid());
+    m.flush(0);
+    m.line_edge();
+    gap_valid  = m.period_valid();
+    gap_period = m.line_period();
+    expect_true("line gap: edge after the flush ignored", !gap_valid);
+    expect_equal("line gap: L after the edge", gap_period, 0);
+    m.switch_protocol();
+    expect_equal("line gap: protocol B", m.protocol(), 1);
+    expect_true("line gap: L invalid after the switch", !m.period_valid());
+    expect_equal("line gap: L after the switch", m.line_period(), 0);
+    $display("line gap: after the gap edge valid %0d, L = %0d; after the switch valid %0d, L = %0d",
+             gap_valid, gap_period, m.period_valid(), m.line_period());
+
+    // in B, edges after sample periods 1, 4, ... 46 start the count and
+    // close 15 lines of 3, and the edge after period 49 the 16th
+    for (period = 1; period <= 49; period++) begin
+      fill_noise(100);
+      m.sample(words);
+      if (period % 3 == 1 && period < 49)
+        m.line_edge();
+    end
+    expect_true("line gap: L invalid after 15 lines in B", !m.period_valid());
+    m.line_edge();
+    expect_true("line gap: L valid after 16 lines in B", m.period_valid());
+    expect_equal("line gap: L measured in B", m.line_period(), 48);
+    $display("line gap: L measured in B = %0d", m.line_period());
     m.flush(1);
   endtask
 
@@ -614,6 +673,7 @@ module prx_model_test;
     test_stale();
     test_cm();
     test_line();
+    test_line_gap();
     test_train();
     test_pen();
     if (errors == 0) begin
