@@ -41,10 +41,12 @@ signoff_step() {
 # -----------------------------------------------------------------------------
 # The bench runs on the delivered sources, release 2.0's RTL and model with
 # the patches of ECO 2, 3 and 4, in a copy that make writes. The model's
-# self-test passes on that copy and fails on the model as released in the
-# checks that its list names.
+# self-test passes on that copy, and fails in the checks that its lists
+# name on ECO 3's copy, without ECO 4's model patch, and on the model as
+# released.
 step eco4_src make eco4-src
 step model_selftest make model-test
+step model_selftest_eco3 make model-test-eco3
 step model_selftest_released make model-test-released
 
 signoff_step signoff_part signoff/prx_part_eco4.toml --only lock,design,bench,coverage,mutants \
