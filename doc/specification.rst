@@ -371,7 +371,8 @@ segment's periods run, from its segment start to the end of its flush
 period. They are ignored while no frame runs, before a frame's first period,
 between the flush period before a protocol switch and the next segment
 start, and after the flush period that ends a frame, although the stream may
-still be sending. A valid L is kept between frames. At a protocol switch a valid L is converted to the new sample rate
+still be sending. ``eco/eco4/model.patch`` gives the reference model this
+rule (ECO 4). A valid L is kept between frames. At a protocol switch a valid L is converted to the new sample rate
 as
 
 ====================  ====================================

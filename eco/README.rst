@@ -183,8 +183,14 @@ the line unit's running signal, so that an edge between a START and its
 prime period, or between the flush before a protocol switch and the next
 segment start, is ignored as one in the drain is. The drain term of ECO 3
 stays, which keeps the change a single gate in the released netlist.
-``make eco4-src`` applies the patches of ECO 2, 3 and 4 in order to a copy
-in ``build/eco4/src``. The model needs no change.
+``eco4/model.patch`` gives the reference model the same rule: an edge
+after a flush is ignored until the next segment starts (``model/README.rst``
+1.1). ``make eco4-src`` applies the patches of ECO 2, 3 and 4 in order to a
+copy in ``build/eco4/src``, so ``rtl/`` and ``model/`` stay as released.
+The model's self-test has a case of that input, which fails on ECO 3's copy
+and passes on ECO 4's (``make model-test-eco3``, ``make model-test``). The
+bench gives the model no edge outside a prime or sample period, and its
+runs of release 2.3's configurations pass on the patched model (run 30).
 
 Two tests of the bench cover it (``tb/README.rst`` 2.5): an edge 6 to 38 ns
 after the ``CTRL`` write of a START, at the end of ``frame``, and an edge 55

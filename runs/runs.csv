@@ -131,3 +131,7 @@ release_9,prx_part_eco4,signoff PASS (--release; run 29; ECO 2's partition),1.35
 release_9,prx_part_eco4_a147,signoff PASS (--release; run 29; ECO 2's partition),0.623,0.000,0.059,0,0,347850,d777edb
 release_9,prx_top_eco4,signoff PASS (--release; run 29; ECO 4 on ECO 3's top),0.683,0.000,0.075,0,0,307318,d777edb
 release_9,prx_top_eco4_a147,signoff PASS (--release; run 29; ECO 4 on ECO 3's top),0.318,0.000,0.075,0,0,307318,d777edb
+release_10,prx_part_eco4,signoff PASS (--release; run 30; ECO 4's model patch; ECO 2's partition),1.354,0.000,0.059,0,0,347850,ca639bb
+release_10,prx_part_eco4_a147,signoff PASS (--release; run 30; ECO 4's model patch; ECO 2's partition),0.623,0.000,0.059,0,0,347850,ca639bb
+release_10,prx_top_eco4,signoff PASS (--release; run 30; ECO 4's model patch; ECO 4 on ECO 3's top),0.683,0.000,0.075,0,0,307318,ca639bb
+release_10,prx_top_eco4_a147,signoff PASS (--release; run 30; ECO 4's model patch; ECO 4 on ECO 3's top),0.318,0.000,0.075,0,0,307318,ca639bb

@@ -28,7 +28,8 @@ in-frame switch and the next segment start. There an edge could close the
 last frame's open line across the idle time and set a short L, or complete
 an L after the switch's conversion had been decided, so that L stayed in
 the old protocol's rate. Edges are now taken only from a segment's start to
-the end of its flush period (specification 2.8).
+the end of its flush period (specification 2.8), and the reference model
+follows the same rule.
 
 ECO 4 is a change of release 2.2's top in metal only. One spare `mux2_1`
 passes the line unit's raw edge while the sequencer's period kind is set
@@ -50,17 +51,34 @@ and fast corners. The final DEFs are byte-identical to those of the working
 build, on which `runs/signoff.csv` was recorded and run 28 was made.
 `signoff run --release` on all four in the same build gives SIGNOFF PASS
 with `release` true for each; its lock check is not applicable in a fresh
-clone, which does not hold the locked files. The commits after d777edb, up
-to HEAD, change only documents, pictures and run records. A dry run of
-`.ci/run` on a clean clone of d777edb with an empty HOME gave `ci: 46
-passed, 0 failed` in 40 minutes on four cores, beside run 29. `signoff
-lock` passes in the working checkout.
+clone, which does not hold the locked files.
+
+Run 30 repeats `make signoff` on a fresh clone of commit ca639bb, which
+adds ECO 4's model patch and runs the model's self-test on the delivered
+model ([runs/30_model.rst](runs/30_model.rst)). All 12 steps pass, in 56.4
+minutes, with SIGNOFF PASS for all four configurations, and `signoff run
+--release` on all four in that build gives SIGNOFF PASS with `release`
+true. Its final DEFs, the figures of its four sign-off reports and the 142
+reports of its own checks and hand-off equal run 29's, so every figure
+below that names run 29 holds for ca639bb. The commits after ca639bb, up to
+HEAD, change only documents and run records. A dry run of `.ci/run` on a
+clean clone of ca639bb with an empty HOME gave `ci: 48 passed, 0 failed` in
+25 minutes on four cores, beside run 30. `signoff lock` passes in the
+working checkout.
 
 ECO 4 is made of these parts:
 
 - **Patch.** `eco/eco4/rtl.patch` adds the period kind to the sequencer's
   running signal to the line unit and keeps ECO 3's drain term, so that the
-  change is one gate in release 2.2's netlist. The model needs no change.
+  change is one gate in release 2.2's netlist.
+- **Model patch.** `eco/eco4/model.patch` makes the reference model ignore
+  a line edge after a flush until the next segment starts
+  (model/README.rst 1.1). The model's self-test has a case with an edge
+  after the flush before an in-frame switch, which fails on release 2.2's
+  model and passes on release 2.3's (`make model-test-eco3`, `make
+  model-test`, run 30). The bench gives the model edges only in prime and
+  sample periods, so its results are unchanged, and the bench of release
+  2.3's four configurations passes on the patched model (run 30).
 - **Tests.** Two tests of the bench (tb/README.rst 2.5): an edge 6 to 38 ns
   after the `CTRL` write of a START, at the end of `frame`, and one 55 to
   85 ns after the flush of an in-frame switch, from A to B and from B to A,
@@ -95,6 +113,7 @@ slow for setup and at fast for hold, 5% OCV, both grades on one layout.
 | Placed cells, top / block | 16,692 / 96,108 | 16,692 / 96,108 | the same layout | the same layout |
 | Nets of the top changed from release 2.2 | | 7, on Metal1 to Metal4 | | the same layout |
 | Line edges before a prime and in a switch's gap | fail | pass | fail | pass (simulator runs) |
+| Model, line edge in a switch's gap (self-test) | fail | pass | the same model | the same model |
 
 The mux and `core_clk_out` phases, the clock-path transitions, the idle
 ratio, the reset check and the block model read as in release 2.2. The
@@ -107,6 +126,13 @@ Closed in this release:
   ignored, with two tests that fail on release 2.2 and pass on release 2.3.
 - Control mutant 101 is proved equivalent on ECO 4's sequencer too (`make
   proof-sequencer-eco4`).
+- The reference model ignores a line edge between the flush before an
+  in-frame switch and the next segment start, as the block does.
+- The model's self-test runs on the delivered model, release 2.0's source
+  with the model patches of ECO 2 and ECO 4, and passes there. Its channel
+  case follows the rounding of specification 2.4, so the source as
+  released must fail in exactly 12 channel checks and the 5 of the line
+  gap case (`make model-test-released`).
 
 Open (in `signoff/pending`):
 
@@ -144,6 +170,9 @@ Weak points, found by reasoning, probes or the runs:
   (specification 10.1).
 - Power comes from sign-off's single workload at the typical corner, from
   a simulation without cell delays, so glitch power is left out.
+- A flush call stands for the whole flush period in the model, so an edge
+  inside a flush period, which the block takes, cannot be given to it. The
+  bench gives none (model/README.rst 1.1).
 
 The targets and the measured results of release 2.3 are given in the
 following table. Each figure names the run that gave it.
@@ -167,6 +196,7 @@ following table. Each figure names the run that gave it.
 | DRC, LVS | clean | clean at both levels | same layout | run 29, sign-off |
 | Status after a core reset, tail edges, `TAP_DELAY` during a load | specification 7 and 2.8, interface 3.2 | the three tests pass (fail on release 2.1) | pass by the simulator, seeds 1 to 20 | runs 26 and 29, bench |
 | Line edges before a frame's first period and in a switch's gap | specification 2.8 | both tests pass (fail on release 2.2) | pass by the simulator, seeds 1 to 10 | runs 28 and 29, bench |
+| Reference model, line edge after the flush before a switch | specification 2.8 | self-test passes on the delivered model (fails on release 2.2's in the 5 checks of its case); bench unchanged | the same model | run 30, self-test and bench |
 | Metal-only change on release 2.2's top | no cell added, removed, moved or resized; at most 8 nets rerouted; Metal5 and above unchanged | 0 cells; 7 nets on Metal1 to Metal4; 11 of 11,832 cell layers changed, all allowed | same layout | run 29, sign-off frozen, `make eco4-xor` |
 | Lane output | rounded to nearest, ties up | bias +0.0002 LSB, every tie and set bit 19 as the model | the same netlist | `tests/lane_rounding`, run 29 |
 | Size | about 78,000 placed cells; release limit 86,000 | 72,864 at synthesis; 96,108 placed, 95,036 without spares (open) | same layout | run 26 (ECO 3's placement, which ECO 4 keeps), cell census |
@@ -647,7 +677,9 @@ Integration notes 8 say what each form of `REFUSED` means for the chip.
 ## Use
 
 The test command is `make test`, which CI runs through `.ci/run`. It runs
-the reference model's self-test; on release 2.3's sources (release 2.0's
+the reference model's self-test on the delivered model, and on release
+2.2's model and the model as released, where it must fail in the checks
+that `tests/model/` lists; on release 2.3's sources (release 2.0's
 RTL and model with the patches of ECO 2, 3 and 4, `make eco4-src`) the
 sign-off checks lock, design, bench, coverage and mutants at both levels
 and the bench of the 147.456 MHz top; the proofs of the line unit against
@@ -663,6 +695,7 @@ good and bad inputs.
 | Command | Result |
 |---|---|
 | `make test` | the landing checks above, ending with `ci: N passed, N failed` |
+| `make model-test` | the reference model's self-test on the delivered model (`build/eco4/src/model`); `model-test-eco3` and `model-test-released` run it on release 2.2's model and on `model/` as released, where it must fail in the checks that `tests/model/` lists |
 | `make synth` | both netlists in `build/prx_*/synth/` |
 | `make layout` | release 2.0's partition and a top from `rtl/` to GDS in `build/prx_*/final/`, laid out at 147.456 MHz, with the views of each level in `build/prx_*/views/` |
 | `make signoff` | release 2.0's partition, ECO 2 on it, ECO 3's top around it and ECO 4 on that top, then release 2.3 at both grades side by side: the sign-off command on the partition and the top, the project's own checks and the hand-off |
@@ -707,7 +740,7 @@ link to a folder outside the checkout.
 | `rtl/` | SystemVerilog RTL: `part/`, `top/` and the wrappers in `common/` |
 | `model/` | bit-exact reference model and its self-test |
 | `tb/` | self-checking top-level testbench and its test plan |
-| `tests/` | clock-switch, scan, four-state and power simulations, formal proofs, and the cases of the own checks |
+| `tests/` | clock-switch, scan, four-state and power simulations, formal proofs, the cases of the own checks, and the failed checks that the model's self-test must give on earlier models (`tests/model/`) |
 | `constraints/` | SDC of each level and mode, and the speed grades' files |
 | `flow/` | floorplan, grid, placement, clock, route and ECO scripts of each level |
 | `scripts/` | floorplan, timing and layout checks, CI and sign-off steps |
